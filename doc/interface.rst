@@ -290,3 +290,421 @@ frame are due on the same word, the R_RDY goes first and the frame starts on
 the next word.
 
 R_RDYs received from the fabric add to the transmit credit (see Transmit).
+
+Receive
+-------
+
+Frame checker
+~~~~~~~~~~~~~
+
+A frame starts with an SOF word in ACTIVE and ends with an EOF word. The 2:1
+gearbox packs the frame's words into doublewords in CLK_FAB. The checker
+computes the CRC-32 of Fibre Channel (polynomial 04C11DB7h, initial value
+FFFFFFFFh, the complement of the remainder sent most significant bit first)
+over the header and payload, and compares it with the word before EOF. The
+CRC word is not stored.
+
+A frame is dropped (``rxd_drop`` = 1, counted in ``RX_CRC_ERRORS`` or
+``RX_BAD_FRAMES``) when:
+
+* its CRC is wrong (``RX_CRC_ERRORS``),
+* it ended with EOFa, or had a code violation, an ordered set other than
+  Idle or R_RDY inside it, fewer than 7 words before EOF, or more than
+  ``6 + RDFS/4 + 1`` words (``RX_BAD_FRAMES``; words past the limit are not
+  stored),
+* it is an ELS request that the responder answers (FLOGI, PLOGI, PRLI), or
+* it found no exchange index (``RX_REFUSED``).
+
+An R_RDY inside a frame is taken as a credit and is not part of the frame. A
+frame cut short by the link leaving ACTIVE ends there and is dropped.
+
+Header fields used (words of the 24-byte header):
+
+====== ================ ==============================================
+word   bits             field
+====== ================ ==============================================
+0      [31:24] [23:0]   R_CTL, D_ID
+1      [23:0]           S_ID
+2      [31:24] [23:0]   TYPE, F_CTL
+3      [31:24] [15:0]   SEQ_ID, SEQ_CNT
+4      [31:16] [15:0]   OX_ID, RX_ID
+5      [31:0]           Parameter
+====== ================ ==============================================
+
+F_CTL bits used: 23 Exchange_Context, 22 Sequence_Context, 21
+First_Sequence, 20 Last_Sequence, 19 End_Sequence and 16 Sequence_Initiative.
+A frame with Exchange_Context = 1 is a reply in an exchange that the block
+originated. The block originates none, so such a frame is dropped and counted
+in ``RX_BAD_FRAMES``.
+
+Exchange index
+~~~~~~~~~~~~~~
+
+Each port keeps 64 exchange indexes in a free list, handed out lowest first
+after a reset. The index is the RX_ID that the emulator uses in its replies.
+
+* A frame with RX_ID = FFFFh is matched on (S_ID, OX_ID) in the tag table of
+  exchanges still in their first sequence. A hit gives that index. A miss
+  with SOFi takes a new index from the free list and enters (S_ID, OX_ID) in
+  the tag table. A miss without SOFi, or with the free list empty, is refused.
+* A frame with RX_ID below 64 whose index is allocated uses it. Any other
+  RX_ID is refused.
+* The tag entry is removed when the exchange's first sequence ends (a frame
+  with End_Sequence is received for it).
+* An index returns to the free list when a frame with Last_Sequence and
+  End_Sequence is received for it, when the emulator sends a frame with
+  Last_Sequence and End_Sequence whose RX_ID is that index, and on link loss
+  (``link_up`` falling), which ends every allocated index.
+* An index ended by link loss is reported to the top on the descriptor
+  interface with ``rxd_abort`` = 1, one descriptor for each index, so the top
+  discards what it has staged for it and tells the emulator.
+
+A refused class 2 frame is answered with P_RJT. A refused class 3 frame is
+discarded. Both count in ``RX_REFUSED``.
+
+Pool write bursts
+~~~~~~~~~~~~~~~~~
+
+The checker writes the frame (header and payload, as doublewords) into the RX
+FIFO, 16 doublewords deep. The port requests a burst when the FIFO holds 16
+words of one frame, or the rest of a frame whose end has been seen. A burst
+carries at most 16 words (8 doublewords, one granule) and never mixes two
+frames.
+
+* ``rxq_req`` is high with ``rxq_words`` and ``rxq_end`` stable until
+  ``rxq_grant``.
+* In the cycle after the grant, ``rxq_valid`` rises and the burst's
+  doublewords follow on ``rxq_data`` in consecutive cycles, first word first.
+  An odd last word is in ``[63:32]``.
+* ``rxq_req`` may rise again in the cycle after the last doubleword of the
+  burst.
+* A frame that is dropped still writes its bursts, and the top frees its
+  granules; a frame found bad after its first burst cannot be recalled.
+
+Descriptor
+~~~~~~~~~~
+
+After the last burst of a frame has been sent, the port offers one descriptor
+per frame on ``rxd_*``, in frame order, held until ``rxd_ready``. Descriptors
+of ``rxd_abort`` = 1 carry only ``rxd_index`` and have no frame. The port
+never has more than 4 frames whose last burst is sent but whose descriptor is
+not taken; beyond that it stops requesting bursts.
+
+Responder
+---------
+
+The responder answers three ELS requests and acknowledges class 2 frames.
+An ELS request is a frame with R_CTL = 22h and TYPE = 01h; its command is the
+first payload byte. The request's own frame is dropped after parsing.
+
+======== ======= ===================================================================
+request  code    answer
+======== ======= ===================================================================
+FLOGI    04h     LS_ACC with the login payload; the port first holds BB_CREDIT slots
+PLOGI    03h     LS_ACC with the login payload; the port first holds BB_CREDIT slots
+PRLI     20h     LS_ACC with the PRLI payload
+======== ======= ===================================================================
+
+Other ELS requests are ordinary frames and go to the emulator. A FLOGI or PLOGI
+request also sets the transmit credit limit to the BB_Credit field of its
+payload (bits [15:0] of payload word 1), 1 if that field is 0.
+
+Accept frames
+~~~~~~~~~~~~~
+
+Header of every frame that the responder sends (R is the request frame):
+
+========== ==================================================================
+field      value
+========== ==================================================================
+R_CTL      23h for LS_ACC, C0h for ACK_1, C3h for P_RJT
+D_ID       S_ID of R
+S_ID       D_ID of R
+TYPE       01h for LS_ACC, 00h otherwise
+F_CTL      R's F_CTL with bits 23 and 22 inverted and bits 16 to 0 cleared;
+           LS_ACC also sets bits 21, 20, 19 (first, last, end of sequence)
+SEQ_ID     R's SEQ_ID (LS_ACC: 00h)
+DF_CTL     00h
+SEQ_CNT    R's SEQ_CNT (LS_ACC: 0000h)
+OX_ID      R's OX_ID
+RX_ID      the exchange index for ACK_1 of a staged frame; R's RX_ID otherwise
+Parameter  ACK_1: 00000001h. P_RJT: 01290000h. LS_ACC: 00000000h
+========== ==================================================================
+
+Word 2's low byte and word 3's bits [23:16] are DF_CTL; they are 00h.
+
+The LS_ACC payload comes from the template set, 16 rows of 64 bits, written
+over the register port:
+
+* Login accept (FLOGI, PLOGI): word 0 is 02000000h, then rows 0 to 13 (112
+  bytes), 116 bytes in all. Two fields are overwritten as sent: bits [15:0] of
+  row 0's first word (payload word 1, BB_Credit) with ``BB_CREDIT``, and bits
+  [11:0] of row 0's second word (payload word 2, receive data field size)
+  with ``RDFS``.
+* PRLI accept: word 0 is 02100014h, then rows 14 and 15 (16 bytes), 20 bytes
+  in all.
+
+A row is sent whole, either as it was before a write or after it; which one
+is free while a write to that row meets an accept in progress. A row changes
+only when its second word (the odd address) is written; the first word waits
+in a holding register.
+
+A class 2 frame that is staged, or that is an ELS request the responder
+answers, is acknowledged with ACK_1. A refused class 2 frame gets P_RJT. A
+class 2 frame dropped for any other reason (CRC, format) gets nothing.
+ELS accepts are sent with SOFi3
+and EOFt when the request was class 3, and SOFi2 and EOFt for class 2.
+ACK_1 and P_RJT are sent with SOFn2 and EOFt when the acknowledged frame had
+End_Sequence, else EOFn.
+
+The responder queue holds 4 frames. When it is full, the port stops taking
+new bursts into its RX FIFO, so a class 2 frame is never left without its
+answer.
+
+Transmit
+--------
+
+Frames for the fabric come from two sources: the responder queue and the TX
+FIFO. Both need transmit credit. The transmit credit starts at 1 when the
+link enters ACTIVE from OFFLINE, is set to the login limit by a FLOGI or
+PLOGI request, goes down by one for each frame sent and up by one for each
+R_RDY received, and never exceeds the limit. It returns to the limit after a
+link reset.
+
+The framer starts a frame only in ACTIVE, with credit, and with at least six
+fill words sent since the last frame. The responder goes first. A TX FIFO
+frame starts only when its last beat is in the FIFO or at least 8 beats of
+it are. Frames are sent with the SOF that the emulator chose (``emu_tx_sofi``
+and ``emu_tx_class2``), and with EOFt when F_CTL has End_Sequence, else EOFn.
+If the FIFO runs dry inside a frame, the frame ends with EOFa, the rest of
+its beats are discarded as they arrive, and ``TX_UNDERRUNS`` counts it.
+
+TX FIFO
+~~~~~~~
+
+16 beats of 128 bits, written in CLK_SYS and read 64 bits at a time in
+CLK_FAB. ``txq_ready`` is high when a beat can be written this cycle.
+``txq_room`` is high when at least 8 beats are free, or the link is not
+ACTIVE. While the link is not ACTIVE, the port takes beats at full rate and
+discards them, counting each discarded frame in ``TX_FLUSHED``, and a frame
+already in the FIFO is discarded too.
+
+Frame pool
+----------
+
+The pool has ``NUM_BANKS`` banks of 256 doublewords (16 by default, even, 12
+to 20), in two groups. A granule is one row across a group, ``NUM_BANKS/2``
+doublewords (64 bytes by default), and the pool holds 512 granules. Each
+burst from a port fills one granule.
+
+* The allocator grants at most one burst a cycle over all ports, round robin
+  from the port after the last one granted, and only to a port whose frame
+  has a slot behind it. It takes the group with fewer writers, group 0 on a
+  tie, and never more than four writers in a group.
+* Two ports requesting in one cycle: one is granted, the other in a later
+  cycle. Which goes first is free; no request waits more than 8 grants.
+* A granule is free again once the re-sequencer has read it, or when its
+  frame or sequence is dropped.
+
+Slots and quota
+~~~~~~~~~~~~~~~
+
+``POOL_QUOTA[N]`` limits what port N may hold, in granules: its staged
+granules plus ``slot_size`` for each slot that it holds or that is set aside
+for it. The register block refuses a write that would make the quotas add up
+to more than 512 (the write ends with an ERROR response and changes
+nothing). After a reset every quota is 64.
+
+* The top sets a slot aside for port N (``slot_ready``) when ``link_up`` is
+  high and the port's count plus ``slot_size`` is within its quota.
+* The granules of a frame come out of the slot that the frame uses. When the
+  frame's last burst is written, the rest of the slot is released.
+* A frame longer than a slot (possible only after RDFS was changed) is cut
+  at the slot and dropped.
+* A slot taken and the next one being set aside in the same cycle: the
+  take is counted first, so the new slot is checked against the quota with
+  the taken one included. ``slot_ready`` is low for at least one cycle
+  between two slots.
+
+When port N cannot have a slot set aside because of its quota, and none of
+its sequences is complete, the top drops its oldest incomplete sequence (the
+one whose first frame was staged first), frees its granules and counts it in
+``POOL_DROPS[N]``. A sequence larger than its port's quota is therefore
+never released, and the pool never fills with sequences that cannot
+complete.
+
+Staging and order
+~~~~~~~~~~~~~~~~~
+
+Each port has a context table of 64 entries, one per exchange index. A
+sequence is staged frame by frame, in SEQ_CNT order:
+
+* A frame with SOFi opens the sequence (any earlier incomplete sequence of
+  the same index is dropped and counted in ``POOL_DROPS``). Its SEQ_CNT is
+  the sequence's first.
+* A frame whose SEQ_CNT is the next expected one is appended. Up to 4 frames
+  of a port that arrive ahead of the expected one are parked and appended
+  when the gap closes. A frame that cannot be parked (table full), a frame of
+  a sequence that has no SOFi frame, and a frame whose SEQ_ID differs from
+  the open sequence's without SOFi are dropped; the sequence they belong to
+  is dropped too once it is complete or replaced, and never released.
+* A sequence is complete when its End_Sequence frame is appended. Complete
+  sequences are released in the order in which they completed, over all
+  ports.
+* A descriptor with ``rxd_abort`` drops the index's open sequence and its
+  parked frames, and the release stream then carries a notice for the index
+  (see below).
+
+Release to the emulator
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The re-sequencer sends each complete sequence on ``emu_rx_*``, frame after
+frame in SEQ_CNT order, each frame as its header and payload in beats of 16
+bytes. ``emu_rx_port`` and ``emu_rx_index`` hold for the whole sequence.
+
+* ``emu_rx_first`` marks a frame's first beat, whose first 16 bytes are the
+  header's words 0 to 3. ``emu_rx_last`` marks its last beat, with
+  ``emu_rx_bytes`` valid bytes (4, 8, 12 or 0 for 16).
+* ``emu_rx_seq_end`` is high on the last beat of the sequence's last frame.
+* A notice is a single beat with ``emu_rx_first``, ``emu_rx_last``,
+  ``emu_rx_seq_end`` and ``emu_rx_drop`` high, data zero and
+  ``emu_rx_bytes`` 0: the exchange of ``emu_rx_index`` on ``emu_rx_port`` has
+  ended without its sequences, and the index may be reused.
+* A beat is transferred when ``emu_rx_valid`` and ``emu_rx_ready`` are both
+  high. ``emu_rx_valid`` does not fall, and the beat does not change, until it
+  is transferred.
+* Sequences of different exchanges may interleave only at sequence
+  boundaries; a sequence is never interrupted.
+
+Transmit steering
+~~~~~~~~~~~~~~~~~
+
+``emu_tx_*`` carries whole frames, beats back to back, each frame's port on
+its first beat. ``emu_tx_port_ready[N]`` is port N's ``txq_room``. The
+emulator starts a frame only for a port whose flag is high, and then sends its
+beats without gaps unless ``emu_tx_ready`` is low. ``emu_tx_ready`` is the
+addressed port's ``txq_ready``. A beat with ``emu_tx_first`` low outside a
+frame, or a first beat inside a frame, is discarded and counted in
+``EMU_TX_ERRORS``.
+
+Registers
+---------
+
+The AHB-Lite port supports single 32-bit transfers (HSIZE = 010); any other
+size, and an unaligned address, end with an ERROR response. Bursts are taken
+as single transfers. Every transfer has at most 3 wait states. Reads of
+unused addresses return 0, and writes to them or to read-only registers are
+ignored, with an OKAY response. Counters are 32 bits, count from 0 after
+their domain's reset and wrap.
+
+Top registers
+~~~~~~~~~~~~~
+
+=============== ======== ==== ============== =================================================
+name            address  kind reset          function
+=============== ======== ==== ============== =================================================
+ID              0000h    RO   46435341h      block identifier
+POOL_FREE       0004h    RO   512            granules neither staged nor in a slot
+EMU_TX_ERRORS   0008h    RO   0              framing errors on ``emu_tx_*``
+POOL_QUOTA[N]   0040h+4N RW   64             [9:0] granules port N may hold
+POOL_DROPS[N]   0060h+4N RO   0              sequences of port N dropped by the top
+POOL_USED[N]    0080h+4N RO   0              granules held by port N (staged and slots)
+=============== ======== ==== ============== =================================================
+
+Port registers
+~~~~~~~~~~~~~~
+
+Port N's window starts at 1000h + 200h x N. Addresses below are offsets.
+
+=============== ======== ==== ============== =================================================
+name            offset   kind reset          function
+=============== ======== ==== ============== =================================================
+LINK_CTRL       000h     RW   0              [0] enable
+LINK_STATUS     004h     RO   0              [1:0] state (0 OFFLINE, 1 LR_SEND, 2 LRR_SEND,
+                                             3 ACTIVE), [11:8] slots held, [19:16] transmit
+                                             credit
+BB_CREDIT       008h     RW   1              [3:0] credit advertised, 1 to 15
+RDFS            00Ch     RW   2112           [11:0] receive data field size, 256 to 2112,
+                                             a multiple of 4
+RX_FRAMES       010h     RO   0              frames staged
+RX_CRC_ERRORS   014h     RO   0              frames dropped for their CRC
+RX_BAD_FRAMES   018h     RO   0              frames dropped for their format
+RX_REFUSED      01Ch     RO   0              frames refused for want of an exchange index
+TX_FRAMES       020h     RO   0              frames sent, responder frames included
+TX_UNDERRUNS    024h     RO   0              frames ended with EOFa
+TX_FLUSHED      028h     RO   0              frames discarded while the link was down
+TEMPLATE[r]     080h+8r  RW   0              row r, [63:32] at the even word, [31:0] at the
+                                             odd word, which commits the row
+=============== ======== ==== ============== =================================================
+
+BB_CREDIT and RDFS take a write only while the link is OFFLINE; a write at
+another time, or of a value outside the range, is ignored. Counters of the
+receive and transmit paths belong to CLK_FAB; ``TX_FLUSHED`` belongs to
+CLK_SYS.
+
+Resets
+------
+
+A full reset is all three reset pins low together. It also restarts the clock
+dividers. Each reset pin alone resets its own domain in every port and in the
+top, and is released on one edge of its clock everywhere. While a domain is in
+reset, every interface that it serves refuses transfers.
+
+========== =================================================================================
+reset      effect
+========== =================================================================================
+link       Each port's link state goes to OFFLINE (OLS on ``pcsN_tx_*``), with ``held`` and owed R_RDYs zero,
+           so ``link_up`` falls and the top returns the ports' slots and ends their
+           exchanges. Received words are ignored during reset. A frame being received is
+           cut short and dropped; a frame being sent is cut off on the link and counted in
+           ``TX_UNDERRUNS``. ``LINK_CTRL`` keeps its value, so the link restarts by itself.
+fab        All receive and transmit state of the ports, the pool, staging and release are
+           cleared: every granule is free, every context and exchange index is free, the
+           RX and TX FIFOs are empty, and the RX counters are zero. ``slot_ready`` is low,
+           the ports' link state machines go to OFFLINE and ``emu_tx_port_ready``,
+           ``emu_tx_ready`` and ``emu_rx_valid`` are low. A sequence partly sent on
+           ``emu_rx_*`` is not finished.
+sys        Registers return to their reset values, so every link is disabled and goes to
+           OFFLINE. The TX FIFOs' write side and TX steering are cleared, and a frame being
+           written is lost. ``emu_rx_valid`` and ``emu_tx_ready`` are low and the AHB port
+           answers with ``ahb_hreadyout`` low. The re-sequencer drops the sequence that it
+           is sending and resumes with the next complete one after the reset.
+========== =================================================================================
+
+After each reset the first transfer may come in the first cycle after release:
+an AHB access, a beat on ``emu_tx_*`` to a port whose flag is high, or a word
+on ``pcsN_rx_*``.
+
+Where requests meet
+-------------------
+
+==================================================== ==================================================
+case                                                 outcome
+==================================================== ==================================================
+two bursts requested in one cycle, same or other     one grant a cycle, round robin; order free;
+group                                                 each waits at most 8 grants
+a fifth writer for a group                           goes to the other group, or waits
+slot taken while the allocator sets the next aside   take counted first; ``slot_ready`` low at least
+                                                     one cycle; new slot checked with the take included
+R_RDY and a frame start due on one word              R_RDY first, frame on the next word
+R_RDY due inside a transmitted frame                 sent after that frame's EOF
+responder frame and TX FIFO frame both ready         responder first
+AHB write to a template row during an accept         each row sent whole, old or new; which is free
+two frames of one exchange back to back              staged in arrival order; SEQ_CNT decides the
+                                                     order of release
+descriptors of several ports in one cycle            each port stages independently; release follows
+                                                     completion order, ties by lower port number
+quota reached with no complete sequence              oldest incomplete sequence of that port dropped
+link loss with exchanges open                        indexes freed; staged incomplete sequences
+                                                     dropped; one notice per index on ``emu_rx_*``
+a domain reset during a transfer                     see Resets
+==================================================== ==================================================
+
+Not built in this version
+-------------------------
+
+These rules are part of the specification; the RTL does not yet follow them,
+and the test plan lists them:
+
+* Freeing an initiator's exchange indexes on LOGO, a new PLOGI from the same
+  S_ID, or ABTS, with the same notice as on link loss.
