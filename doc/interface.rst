@@ -299,10 +299,12 @@ Frame checker
 
 A frame starts with an SOF word in ACTIVE and ends with an EOF word. The 2:1
 gearbox packs the frame's words into doublewords in CLK_FAB. The checker
-computes the CRC-32 of Fibre Channel (polynomial 04C11DB7h, initial value
-FFFFFFFFh, the complement of the remainder sent most significant bit first)
-over the header and payload, and compares it with the word before EOF. The
-CRC word is not stored.
+computes the CRC-32 over the header and payload and compares it with the
+word before EOF, which is not stored. The CRC takes the words as they stand
+on the bus, bit 31 first, with polynomial 04C11DB7h, initial value FFFFFFFFh
+and no reflection, and the word sent is the complement of the remainder (the
+parameters known as CRC-32/BZIP2). Over the 9 ASCII bytes "123456789" it
+gives FC891918h.
 
 A frame is dropped (``rxd_drop`` = 1, counted in ``RX_CRC_ERRORS`` or
 ``RX_BAD_FRAMES``) when:
