@@ -264,8 +264,9 @@ have that many frames outstanding, and each R_RDY that the port sends returns
 one. Every credit that the fabric holds is backed by a slot: space in the
 pool for one frame of the advertised receive data field size.
 
-* A slot is ``slot_size`` granules, ``slot_size = ceil((24 + RDFS) / 64)``
-  (34 at the default RDFS of 2,112 bytes).
+* A slot is ``slot_size`` granules, ``slot_size = ceil((24 + RDFS) / (4 x
+  NUM_BANKS))`` (34 at the default RDFS of 2,112 bytes and 16 banks, whose
+  granule is 64 bytes).
 * The top sets a slot aside for the port while the port's quota allows and
   shows it on ``slot_ready``. The port takes it with a one-cycle
   ``slot_take`` pulse. The top lowers ``slot_ready`` in the cycle after the
@@ -276,7 +277,11 @@ pool for one frame of the advertised receive data field size.
   one, and the top releases the part of that slot that the frame did not use
   once the frame's last burst is written.
 * Before sending a FLOGI or PLOGI accept, the port takes slots until it holds
-  ``BB_CREDIT``. The accept waits for them.
+  ``BB_CREDIT``. The accept waits for them, so ``POOL_QUOTA`` must allow
+  ``BB_CREDIT`` slots. For the EOF to R_RDY bound the port also needs its
+  ready slot, so software sets ``POOL_QUOTA[N]`` to at least ``(BB_CREDIT +
+  1) x slot_size`` (68 granules at the defaults). The reset quota of 64 is
+  below that: after reset a port's R_RDY waits for pool space to be released.
 * Each frame received adds one owed R_RDY. While an R_RDY is owed and a slot
   is ready and not yet taken, the port takes the slot and sends R_RDY in
   place of the next fill word.
@@ -368,10 +373,10 @@ Pool write bursts
 ~~~~~~~~~~~~~~~~~
 
 The checker writes the frame (header and payload, as doublewords) into the RX
-FIFO, 16 doublewords deep. The port requests a burst when the FIFO holds 16
-words of one frame, or the rest of a frame whose end has been seen. A burst
-carries at most 16 words (8 doublewords, one granule) and never mixes two
-frames.
+FIFO, 16 doublewords deep. The port requests a burst when the FIFO holds a
+granule of one frame (``NUM_BANKS`` words, 16 at 16 banks), or the rest of a
+frame whose end has been seen. A burst carries at most one granule and never
+mixes two frames.
 
 * ``rxq_req`` is high with ``rxq_words`` and ``rxq_end`` stable until
   ``rxq_grant``.
@@ -640,7 +645,8 @@ TEMPLATE[r]     080h+8r  RW   0              row r, [63:32] at the even word, [3
 =============== ======== ==== ============== =================================================
 
 BB_CREDIT and RDFS take a write only while the link is OFFLINE; a write at
-another time, or of a value outside the range, is ignored. Counters of the
+another time, or of a value outside the range, is ignored with an OKAY
+response. Counters of the
 receive and transmit paths belong to CLK_FAB; ``TX_FLUSHED`` belongs to
 CLK_SYS.
 

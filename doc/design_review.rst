@@ -1,0 +1,243 @@
+Pinerolo-FCSA design review
+===========================
+
+The plan was reviewed before any design work, against the requirements alone.
+The review worked concrete cases through the plan step by step and
+recomputed its budgets, and it kept only faults that it could show with a
+failing case. A second review, of the interface specification against the
+plan, added four cases (S1 to S4). The fixes are now part of the plan and the
+*Pinerolo-FCSA interface specification*.
+
+Severity is one of:
+
+* serious: a reachable case loses or corrupts data, deadlocks, or misses a
+  target,
+* moderate: the fault appears only at some parameter setting, or uses up a
+  margin that another budget needs,
+* minor: a figure in the plan is wrong with no effect on the design.
+
+Each serious finding is covered by a testbench run (``+test=NAME``), a
+protocol model or a flow run that fails without its fix. A cover marked
+"planned" does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With the context index taken from OX_ID[5:0], port 2 opening OX_ID
+       0005h and 0045h puts both exchanges in entry 5, and the second
+       overwrites the first while 62 entries are free. Two initiators that use
+       the same OX_ID on one port are merged into one sequence, because S_ID
+       is not kept.
+     - serious
+     - The port hands out the index as RX_ID from a 64-entry free list. A
+       frame with RX_ID FFFFh is matched on (S_ID, OX_ID) in a tag table of
+       exchanges in their first sequence. A frame that finds no free index
+       is refused (P_RJT for class 2) and counted in ``RX_REFUSED``.
+     - ``order`` with 0005h and 0045h on one port, one OX_ID from two S_IDs
+       and 65 open exchanges (planned). ``class2`` for the P_RJT of a refused
+       frame (planned).
+   * - R2
+     - At BB_CREDIT 2 on all ports and RDFS 2,112, the fabric holds 16
+       credits worth 16 x 34 = 544 granules against a pool of 512. A credited
+       frame finds no space and the RX FIFO overflows. Even at BB_CREDIT 1, a
+       frame in flight and a ready slot on each port need 8 x 68 = 544.
+     - serious
+     - The slot follows the advertised RDFS. A port takes BB_CREDIT slots
+       before its login accept and one slot with each R_RDY. Quotas count
+       slots, and a quota write that would make the sum exceed 512 ends with
+       an ERROR response. The R_RDY bound is stated for a port that has a
+       ready slot.
+     - ``model/credit.m`` with BB_CREDIT up to two (planned). ``quota`` with
+       BB_CREDIT 2 and full-size frames on all ports, and a refused quota
+       write (planned). ``login`` for the slots held before the accept
+       (planned).
+   * - R3
+     - Quotas of 64 that count only staged data. Each port receives two
+       30-granule frames of a three-frame sequence. After the second round
+       480 granules are staged and 32 are free, so no slot can be set aside,
+       no R_RDY goes out, the third frames never arrive and nothing
+       completes. The quota drop never fires.
+     - serious
+     - A quota counts staged granules, held slots and the ready slot. A port
+       at its quota with no complete sequence drops its oldest incomplete
+       sequence and counts it in ``POOL_DROPS``. The emulator sizes the
+       sequences it solicits to fit the quota less the credit slots.
+     - ``model/credit.m`` (two ports, slot of two granules, pool of six,
+       three-frame sequences), whose counterexamples become bench runs
+       (planned). ``quota`` with a sequence larger than its port's quota
+       (planned).
+   * - R4
+     - Ports 2 and 5 reach EOF of in-order frames in one cycle with both
+       tails in group 0. Each append reads and rewrites an entry of the same
+       single-port link memory, four accesses in one cycle, and a pipeline
+       that writes a fixed two cycles after its read cannot wait. With
+       minimum frames on eight ports, two link writes per frame come to 1.65
+       a cycle, beyond one memory when the groups are unbalanced.
+     - serious
+     - Each granule's link entry is written once, when its successor is
+       known, and the tail's pending entry is held in the context. Each link
+       memory has an arbiter with a queue per port. The staging pipeline
+       stalls for its link access, with forwarding across the stall. At most
+       four writers share a group.
+     - ``model/staging.m`` (planned). ``minframes`` (planned).
+   * - R5
+     - At 18 or 20 banks a link entry with the full SEQ_CNT needs
+       9 + 4 + 4 + 16 = 33 bits in a 32-bit memory. At 12 or 14 banks a group
+       has 6 or 7 phases, less one for release, fewer than the seven writers
+       then allowed. At 20 banks the bank rows run into the staging area and
+       top utilization reaches 55.9%.
+     - moderate
+     - SEQ_CNT is stored relative to the sequence's first (9 bits). The cap
+       is four writers per group at every count. Slot size, rows and outline
+       are derived again for the chosen count.
+     - Elaboration check on ``NUM_BANKS``, which must pass at 12 to 20 even
+       and stop at 10, 15 and 22 (planned). Synthesis and placement at the
+       chosen bank count (planned).
+   * - R6
+     - Port 3's link is down and its TX FIFO is full. Its next beat holds
+       ``emu_tx_ready`` low and the other seven ports stop. In a second case
+       the emulator alternates beats for ports 0 and 1 at 18 Gb/s each while
+       both send at 27.9 Gb/s, and a FIFO runs dry about 720 bytes into a
+       frame.
+     - serious
+     - ``emu_tx_*`` carries whole frames with back-to-back beats and the port
+       on the first beat, and ``emu_tx_port_ready`` gives a ready flag per
+       port. The framer starts a frame with credit and 8 beats or the last
+       beat queued. A frame that runs dry ends with EOFa and counts in
+       ``TX_UNDERRUNS``. A port whose link is down takes beats and discards
+       them, counting frames in ``TX_FLUSHED``.
+     - ``txpath`` with one link down while the others transmit, and with a
+       gap inside an emulator frame (planned).
+   * - R7
+     - The tester raises ``scan_mode`` with the PLL stopped. If the
+       functional-side enable of a glitch-free mux is cleared through a
+       synchronizer on the stopped clock, SCAN_CLK is never enabled and no
+       register shifts.
+     - serious
+     - ``scan_mode`` clears the functional-side enables directly. Only the
+       SCAN_CLK side is synchronized.
+     - Scan shift simulation started with ``clk_link`` held low (planned).
+   * - R8
+     - At SS a divider flop's clock-to-output is 69 to 95 ps and a mux about
+       75 ps, so a 60 ps clock root is really about 205 ps. With a 200 ps
+       spine and a port tree of 150 to 200 ps, CLK_LINK insertion is 560 to
+       610 ps against 595.
+     - serious
+     - The dividers move to the taps as clock gates of one type for all
+       three clocks, and the entry is one buffer. Planned insertion is
+       495 ps.
+     - Insertion delay from the first clock tree at port and top, SS and FF
+       (planned).
+   * - R9
+     - With the three clocks split at the root, about 525 ps of each clock
+       path is not shared. 5% OCV, late at launch and early at capture, adds
+       40 to 52 ps to a 40 + 40 ps split, 120 to 132 ps against the 100 ps
+       limit.
+     - serious
+     - One CLK_LINK trunk with the dividers at the taps leaves about 350 ps
+       unshared. The split is 35 ps OCV, 25 ps at the port pins, 30 ps inside
+       a port and 10 ps reserve.
+     - Crossing report, both directions, SS and FF (planned).
+   * - R10
+     - ``slot_ready`` leaves an allocator flop clocked at about 225 ps and
+       reaches a port's credit flop clocked at about 410 ps, 185 ps apart.
+       Pool writes from port flops reach SRAM clock pins that arrive 150 to
+       250 ps earlier. Both break the 100 ps limit across the hierarchy.
+     - serious
+     - Top leaves are built to the latency of the port registers, taken from
+       the port abstract. SRAM clock pins are leaves of the register tree.
+       Transfers between top and port registers get the crossing split and
+       are listed in the crossing report.
+     - Flat timing across the hierarchy (planned). Crossing report
+       (planned).
+   * - R11
+     - On a linear spine the east tap is about 158 ps after the west one.
+       Padding the west taps with cells balances them at SS, but at FF the
+       118 ps of spine meets 95 ps of pad, because wire delay does not scale
+       with the corner. That uses 23 of the 30 ps allowed between ports.
+     - moderate
+     - H-tree trunks with the same wire length to each tap.
+     - Spread of clock arrival at the eight ports' pins from the top clock
+       tree, SS and FF (planned).
+   * - R12
+     - Eight ports within 30 ps plus a port that uses its 80 ps skew limit
+       give 110 ps across the hierarchy, against 100.
+     - moderate
+     - Skew inside a port is planned at 60 ps.
+     - The project's skew script at port and top (planned).
+   * - R13
+     - The longest port-to-bank wire is about 470 um, not 300.
+     - minor
+     - The plan gives 473 um. It still fits one CLK_FAB cycle.
+     - Placed timing of the pool write paths at the chosen bank count
+       (planned).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The emulator and the AHB master run on CLK_SYS, but the block gave
+       them neither the clock nor its phase. A divider outside the block
+       starts at any of four CLK_LINK phases against the one inside, so the
+       ``emu_*`` and ``ahb_*`` budgets count from an edge that the outside
+       logic does not have.
+     - serious
+     - CLK_SYS leaves the block on ``emu_clk`` and ``ahb_hclk``. The
+       ``emu_*`` and ``ahb_*`` pins are timed against these outputs, defined
+       as generated clocks on them.
+     - Top timing in ``func`` at SS and FF with the ``emu_*`` and ``ahb_*``
+       delays on the forwarded clocks (planned). All bench runs clock their
+       emulator and AHB models from ``emu_clk`` and ``ahb_hclk`` (planned).
+   * - S2
+     - The SOFi frame of a three-frame sequence is dropped for its CRC. The
+       other two arrive, the End_Sequence frame completes the sequence, and
+       it is released without its first frame.
+     - serious
+     - The descriptor carries ``rxd_sofi``, and only a SOFi frame opens a
+       sequence. Frames of a sequence without one are dropped, and that
+       sequence is never released.
+     - ``order`` with a lost SOFi frame (planned).
+   * - S3
+     - LR arrives while the port owes R_RDYs and holds no slots. The link
+       reset gives the fabric its full credit back, the owed R_RDYs still go
+       out afterwards, and the LRR can be sent before any slot is held. The
+       fabric then holds credit that no pool space backs, and the RX FIFO can
+       overflow.
+     - serious
+     - Entering LRR_SEND cancels the owed R_RDYs. The port sends LRR only
+       once it holds ``credit_target`` slots.
+     - ``linkreset`` with owed R_RDYs and no ready slot (planned).
+       ``model/credit.m`` with LR and LRR among its messages (planned).
+   * - S4
+     - The link drops with exchanges open. Their indexes are freed only by a
+       Last_Sequence End_Sequence frame, which never comes, so after a few
+       link losses the free list is empty and every new exchange is refused.
+       The emulator is not told that the exchanges ended.
+     - serious
+     - On link loss (``link_up`` falling) the port frees every allocated
+       index and reports each on a descriptor with ``rxd_abort``. The top
+       drops what it staged for the index and sends one notice per index on
+       ``emu_rx_*``. Freeing on LOGO, on a new PLOGI from the same S_ID and
+       on ABTS is specified but not built yet.
+     - ``rst_link`` with open exchanges, one notice per index, then 64 new
+       exchanges accepted (planned). LOGO, PLOGI and ABTS freeing has no run
+       until it is built.

@@ -1,0 +1,240 @@
+Pinerolo-FCSA integration notes
+===============================
+
+``fcsa_top`` is a hard block of 459 x 306 um in ASAP7, long east-west. It
+contains eight ``fcsa_port`` partitions and 26 SRAMs, routes signals on M1 to
+M7 and carries its power straps on M8 and M9. A 40 x 40 um keep-out at the
+middle of the west edge (x 0 to 40, y 133 to 173) is left empty for the link
+PLL and its loop filter. Ports 0 to 3 sit along the north edge and ports 4 to
+7 along the south edge, each facing its SerDes quad. The emulator streams and
+the AHB port are on the east edge.
+
+Pins, registers and behaviour are defined in the *Pinerolo-FCSA interface
+specification*, and the floorplan and budgets in the *Pinerolo-FCSA plan*.
+These notes give what the chip must provide and what the logic around the
+block must do.
+
+Placement and pins
+------------------
+
+============================ =====================================================
+place                        pins
+============================ =====================================================
+north edge, west to east     ``pcs0_*`` to ``pcs3_*``, each over its port, with
+                             that port's ``scan_in``/``scan_out`` (8N to 8N+7)
+south edge, west to east     ``pcs4_*`` to ``pcs7_*``, the same way
+east edge, y 72 to 234       ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``,
+                             ``ahb_hclk``, ``ahb_*``, ``scan_in``/``scan_out``
+                             64 to 71
+keep-out east face (x 40)    ``clk_link``, ``scan_clk``
+west edge, beside keep-out   ``rst_link_n``, ``rst_fab_n``, ``rst_sys_n``,
+                             ``scan_mode``, ``scan_en``
+============================ =====================================================
+
+The exact order and position of each pin is in the pin order files of the
+hand-off. The keep-out is free of the block's cells, routing and straps on
+all layers, so the PLL can be placed there and reach ``clk_link`` directly.
+
+Clocks
+------
+
+``clk_link`` is the 1.125 GHz output of the link PLL. It must be driven from
+inside the keep-out onto the pin at its east face, with a short wire, because
+all clock budgets of the block start at that pin. The block divides it by 2
+and 4 itself. The planned insertion from ``clk_link`` to the registers is
+495 ps at SS, and the figures of the built tree are in the Liberty views (to
+be measured).
+
+``scan_clk`` (100 MHz at most) also enters at the keep-out's east face, so the
+chip routes it into the PLL area. It is asynchronous to ``clk_link``.
+
+CLK_SYS (281.25 MHz) leaves the block on two outputs. ``emu_clk`` is for the
+emulator cable block and ``ahb_hclk`` for the AHB master. The logic on the
+other side of ``emu_*`` and ``ahb_*`` must launch and capture on these
+clocks. A CLK_SYS made outside the block from ``clk_link`` will not work,
+because its divider starts at any of four phases against the one inside.
+
+The budgets of the outside logic at the block's pins, counted from the
+forwarded clock at its own pin, are:
+
+=============== ============= ============================ =============================
+pins            clock         outside logic may use        block holds its outputs
+=============== ============= ============================ =============================
+``emu_*``       ``emu_clk``   1.78 ns of 3.556 ns          at least 0 ns after the edge
+``ahb_*``       ``ahb_hclk``  1.96 ns of 3.556 ns          at least 0 ns after the edge
+``pcsN_*``      CLK_LINK      355 ps of 889 ps             at least 0 ns after the edge
+=============== ============= ============================ =============================
+
+For inputs the outside share covers its clock-to-output and wire to the
+block's pin. For outputs it covers the wire and setup at its flop. The clock
+insertion of the outside logic, measured from ``emu_clk`` or ``ahb_hclk``,
+comes out of its share, and its hold needs the same care. The PCS budgets
+count from the mean CLK_LINK arrival at the block's PCS registers, so the PCS
+clock must be balanced to the latency that the Liberty view gives.
+
+In ``shift`` the forwarded clocks carry SCAN_CLK, because the clock switch
+sits ahead of them. The emulator and AHB master should be quiet during scan.
+
+Resets
+------
+
+============== ======= ============================================================
+pin            domain  effect
+============== ======= ============================================================
+``rst_link_n`` link    all links go OFFLINE; open exchanges end with notices
+``rst_fab_n``  fabric  pool, staging, release and FIFOs cleared
+``rst_sys_n``  system  registers to reset values, so all links are disabled
+============== ======= ============================================================
+
+The pins are active low and may be asserted asynchronously. Each is released
+inside the block on an edge of its own clock, in every port and at top. A
+full reset is all three pins low together. It is the only reset that restarts
+the clock dividers, and it must be applied at power-up with ``clk_link``
+running. A reset of one domain alone leaves the dividers, and so the phase of
+``emu_clk`` and ``ahb_hclk``, as they were.
+
+When the dividers restart, one period of ``emu_clk`` and ``ahb_hclk`` next to
+the release can be shorter than four ``clk_link`` periods. Logic on those
+clocks should be held in reset across a full reset.
+
+While a domain is in reset, every interface that it serves refuses transfers
+(``emu_rx_valid``, ``emu_tx_ready`` and ``emu_tx_port_ready`` low, or
+``ahb_hreadyout`` low for ``rst_sys_n``). After a release the first transfer
+may come in the first cycle. A sequence partly sent on ``emu_rx_*`` when
+``rst_fab_n`` or ``rst_sys_n`` is asserted is not finished, so the emulator
+must discard it. The full list of effects is in the interface specification,
+section Resets.
+
+Scan
+----
+
+========= ============= =========== ============================================
+mode      ``scan_mode`` ``scan_en`` clocks
+========= ============= =========== ============================================
+func      0             0           ``clk_link`` and its divided clocks
+shift     1             1           ``scan_clk`` on every register
+========= ============= =========== ============================================
+
+``scan_mode`` is static during a test. There are 72 chains, 8 per port
+(``scan_in``/``scan_out`` 8N to 8N+7 for port N) and 8 at top (64 to 71),
+with no more than 1,000 registers in a chain. Shift works with ``clk_link``
+stopped, because ``scan_mode`` switches the clocks without waiting for an edge
+of the functional clock. The SCAN_CLK side of the switch is enabled after two
+``scan_clk`` edges, so the tester must give two edges before shifting. The
+block is timed in ``func`` and ``shift``. A capture cycle (``scan_mode`` 1,
+``scan_en`` 0) runs on ``scan_clk`` too, and is not a separately timed mode.
+Chain lengths are listed with the pin orders (to be measured).
+
+PCS groups
+----------
+
+Port N connects to one lane of its SerDes quad through ``pcsN_*``. The PCS
+delivers one 32-bit word per ``clk_link`` cycle with ``pcsN_rx_valid`` high,
+and a ``pcsN_rx_ctrl`` bit for each byte that is a control character. On
+transmit the block offers a word every cycle and holds it until
+``pcsN_tx_ready`` is high. The PCS must hold ``pcsN_rx_valid`` low in empty
+cycles, since the link clock runs faster than the line.
+
+Power
+-----
+
+The supply nets are VDD and VSS. The block is fed at bump sites on its M9
+straps, and the chip's bumps must land on those sites. The static IR limit of
+2.5% per rail is taken inside the block (0.5% in a port and 2.0% at top), with
+each SRAM at 2 mW. The drop in the chip's grid above the bumps is not part of
+it.
+
+Hand-off views
+--------------
+
+``make handoff`` builds these views from a clean checkout.
+
+================== ======================= ===================================================
+view               levels                  contents
+================== ======================= ===================================================
+GDS                ``fcsa_top``            full layout, ports and SRAMs merged
+LEF                ``fcsa_top``,           abstracts with pins, obstructions and the keep-out
+                   ``fcsa_port``
+Liberty            ``fcsa_top``,           SS and FF timing from the routed layout
+                   ``fcsa_port``
+netlist            ``fcsa_top``,           routed Verilog
+                   ``fcsa_port``
+SPEF               ``fcsa_top``,           extracted parasitics
+                   ``fcsa_port``
+SDC                ``fcsa_top``            one per mode, ``func`` and ``shift``
+pin orders         ``fcsa_top``,           pins by edge and position, chain lengths
+                   ``fcsa_port``
+crossing report    ``fcsa_top``            every path between CLK_LINK, CLK_FAB and CLK_SYS,
+                                           both directions, SS and FF, with each path's clock
+                                           arrival difference
+================== ======================= ===================================================
+
+The SRAM views are typical only. Their timing carries a 10% derate, so
+figures that rest on them are estimates.
+
+Emulator
+--------
+
+Receive stream (``emu_rx_*``):
+
+* The block sends each complete sequence whole, frame after frame in SEQ_CNT
+  order, and does not interleave another sequence inside it.
+  ``emu_rx_port`` and ``emu_rx_index`` hold for the whole sequence.
+* A frame starts with ``emu_rx_first``, whose beat holds header words 0 to 3,
+  and ends with ``emu_rx_last`` and ``emu_rx_bytes``. ``emu_rx_seq_end``
+  marks the last beat of the sequence.
+* The emulator must use ``emu_rx_index`` as RX_ID in every frame that it sends
+  in that exchange.
+* A notice is a single beat with ``emu_rx_first``, ``emu_rx_last``,
+  ``emu_rx_seq_end`` and ``emu_rx_drop`` high, data zero and ``emu_rx_bytes``
+  0. It means that the exchange of ``emu_rx_index`` on ``emu_rx_port`` has
+  ended without its sequences. The emulator must drop what it holds for that
+  exchange and send no more frames with that RX_ID for it, because the index
+  can be given to a new exchange.
+* Back pressure with ``emu_rx_ready`` is allowed at any beat.
+
+Transmit stream (``emu_tx_*``):
+
+* A frame is its header and payload. The block adds SOF, CRC and EOF, using
+  ``emu_tx_sofi`` and ``emu_tx_class2`` from the first beat, and EOFt when
+  F_CTL has End_Sequence.
+* The emulator starts a frame only for a port whose ``emu_tx_port_ready`` bit
+  is high, with ``emu_tx_port`` on the first beat, and then sends its beats
+  back to back, pausing only while ``emu_tx_ready`` is low. A gap inside a
+  frame can empty the port's FIFO, and the frame then ends on the link with
+  EOFa (``TX_UNDERRUNS``).
+* A frame with Last_Sequence and End_Sequence whose RX_ID is an exchange index
+  returns that index to the port's free list.
+* Frames for a port whose link is down are taken and discarded
+  (``TX_FLUSHED``). Framing errors on the stream are discarded and counted
+  (``EMU_TX_ERRORS``).
+
+A sequence larger than its port's quota is dropped and never released. When
+the emulator solicits data from an initiator, it must size each sequence to
+fit in the port's quota less BB_CREDIT slots, in granules, where a frame of B
+bytes (header and payload) takes ceil(B / 64) granules.
+
+Software
+--------
+
+* Quotas (``POOL_QUOTA``) must add up to 512 granules or less. A write that
+  would exceed 512 ends with an AHB ERROR and changes nothing, so to move
+  space between ports, lower one quota before raising another. After reset
+  each quota is 64.
+* A port's quota must be at least BB_CREDIT x ``slot_size``, or its login
+  accept waits for slots that it cannot get. The R_RDY bound needs one slot
+  more, (BB_CREDIT + 1) x ``slot_size``, which is 68 granules at BB_CREDIT 1
+  and RDFS 2,112.
+* ``BB_CREDIT`` (1 to 15) and ``RDFS`` (256 to 2,112, a multiple of 4) take a
+  write only while the link is OFFLINE. Any other write is ignored, so
+  software should clear ``LINK_CTRL.enable``, check that
+  ``LINK_STATUS`` shows OFFLINE, write the value and read it back.
+* A template row changes when its odd word is written. Write the even word
+  first and the odd word second. Rows 0 to 13 form the login accept and rows
+  14 and 15 the PRLI accept. The BB_Credit and receive data field size
+  fields of row 0 are replaced by ``BB_CREDIT`` and ``RDFS`` as the accept is
+  sent.
+* Set quotas, ``BB_CREDIT``, ``RDFS`` and the templates before setting
+  ``LINK_CTRL.enable``.
+* The AHB port takes single 32-bit transfers. Other sizes and unaligned
+  addresses end with ERROR. Counters are 32 bits and wrap.
