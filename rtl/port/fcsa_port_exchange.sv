@@ -1,0 +1,436 @@
+// Exchange index: free list, tag table, frame outcome and abort descriptors on link loss.
+module fcsa_port_exchange
+  import fcsa_pkg::*;
+  import fcsa_port_pkg::*;
+(
+  input  logic        clk_fab,
+  input  logic        rst_fab,
+  input  logic        link_offline,     // link state OFFLINE as seen in CLK_FAB
+
+  // admission
+  input  logic        admit,
+  input  logic [1:0]  admit_need,
+  output logic        info_room,
+  output logic [2:0]  answer_room,
+  input  logic [3:0]  info_count,
+  input  logic [2:0]  answer_count,
+
+  // end of frame, from the checker
+  input  logic        end_valid,
+  input  logic        end_admitted,
+  input  logic        end_format_bad,
+  input  logic [1:0]  end_need,
+  input  logic        end_sof_init,
+  input  logic        end_class2,
+  input  logic [9:0]  end_words,
+  input  logic [7:0]  hdr_r_ctl,
+  input  logic [23:0] hdr_d_id,
+  input  logic [23:0] hdr_s_id,
+  input  logic [7:0]  hdr_type,
+  input  logic [23:17] hdr_f_ctl,
+  input  logic [7:0]  hdr_seq_id,
+  input  logic [15:0] hdr_seq_cnt,
+  input  logic [15:0] hdr_ox_id,
+  input  logic [15:0] hdr_rx_id,
+  input  logic [7:0]  hdr_command,
+  input  logic [15:0] hdr_bb_credit,
+  input  logic        crc_valid,
+  input  logic        crc_good,
+
+  // abort walk may start
+  input  logic        receive_idle,
+
+  // index ended by a transmitted frame
+  input  logic        tx_free,
+  input  logic [5:0]  tx_free_index,
+
+  // descriptor information, in frame order
+  output logic        info_push,
+  output logic        info_abort,
+  output logic [5:0]  info_index,
+  output logic [7:0]  info_seq_id,
+  output logic [15:0] info_seq_cnt,
+  output logic        info_sofi,
+  output logic        info_end_seq,
+  output logic        info_last_seq,
+  output logic        info_drop,
+
+  // responder request
+  output logic        answer_push,
+  output logic [1:0]  answer_ack,
+  output logic [1:0]  answer_accept,
+  output logic        answer_class2,
+  output logic [23:0] answer_s_id,
+  output logic [23:0] answer_d_id,
+  output logic [6:0]  answer_f_ctl,
+  output logic [7:0]  answer_seq_id,
+  output logic [15:0] answer_seq_cnt,
+  output logic [15:0] answer_ox_id,
+  output logic [15:0] answer_rx_id,
+  output logic [1:0]  answer_frames,
+
+  // transmit credit limit from a login request
+  output logic        login_limit_valid,
+  output logic [15:0] login_limit,
+
+  output logic [31:0] rx_frames,
+  output logic [31:0] rx_crc_errors,
+  output logic [31:0] rx_bad_frames,
+  output logic [31:0] rx_refused
+);
+
+  localparam logic [7:0] RCTL_ELS_REQUEST = 8'h22;
+  localparam logic [7:0] TYPE_ELS = 8'h01;
+
+  // INDEX STATE
+  logic [INDEXES-1:0] allocated;
+  logic [INDEXES-1:0] ending;
+  logic [INDEXES-1:0] tag_valid;
+  logic [23:0]        tag_s_id  [INDEXES];
+  logic [15:0]        tag_ox_id [INDEXES];
+
+  // RESERVATIONS
+  logic [3:0] inflight;
+  logic [2:0] reserved;
+  logic [3:0] answer_used;
+
+  assign info_room = ({1'b0, info_count} + {1'b0, inflight}) < 5'd8;
+  assign answer_used = {1'b0, answer_count} + {1'b0, reserved};
+  assign answer_room = (answer_used >= 4'd4) ? 3'd0 : 3'(4'd4 - answer_used);
+
+  // STAGE 2: TAG COMPARE
+  logic               e2_valid;
+  logic               e2_admitted;
+  logic               e2_format_bad;
+  logic [1:0]         e2_need;
+  logic               e2_sofi;
+  logic               e2_class2;
+  logic [1:0]         e2_accept;
+  logic [15:0]        e2_credit;
+  logic [INDEXES-1:0] e2_hit;
+  logic               e2_rx_open;
+  logic               e2_rx_index_ok;
+  logic [23:0]        e2_d_id;
+  logic [23:0]        e2_s_id;
+  logic [6:0]         e2_f_ctl;
+  logic [7:0]         e2_seq_id;
+  logic [15:0]        e2_seq_cnt;
+  logic [15:0]        e2_ox_id;
+  logic [15:0]        e2_rx_id;
+  logic               is_els;
+  logic [1:0]         accept_kind;
+
+  assign is_els = (hdr_r_ctl == RCTL_ELS_REQUEST) && (hdr_type == TYPE_ELS) && (end_words >= 10'd7);
+
+  always_comb begin
+    accept_kind = ACC_NONE;
+    if (is_els && (hdr_command == ELS_FLOGI || hdr_command == ELS_PLOGI)) begin
+      accept_kind = ACC_LOGIN;
+    end else if (is_els && hdr_command == ELS_PRLI) begin
+      accept_kind = ACC_PRLI;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= end_valid;
+    end
+    e2_admitted <= end_admitted;
+    e2_format_bad <= end_format_bad || hdr_f_ctl[23];
+    e2_need <= end_need;
+    e2_sofi <= end_sof_init;
+    e2_class2 <= end_class2;
+    e2_accept <= accept_kind;
+    e2_credit <= (end_words >= 10'd8 && hdr_bb_credit != 16'h0) ? hdr_bb_credit : 16'h1;
+    e2_rx_open <= (hdr_rx_id == 16'hFFFF);
+    e2_rx_index_ok <= (hdr_rx_id[15:6] == 10'd0) && allocated[hdr_rx_id[5:0]] && !ending[hdr_rx_id[5:0]];
+    e2_d_id <= hdr_d_id;
+    e2_s_id <= hdr_s_id;
+    e2_f_ctl <= hdr_f_ctl;
+    e2_seq_id <= hdr_seq_id;
+    e2_seq_cnt <= hdr_seq_cnt;
+    e2_ox_id <= hdr_ox_id;
+    e2_rx_id <= hdr_rx_id;
+    for (int i = 0; i < INDEXES; i++) begin
+      e2_hit[i] <= tag_valid[i] && (tag_s_id[i] == hdr_s_id) && (tag_ox_id[i] == hdr_ox_id);
+    end
+  end
+
+  // STAGE 3: INDEX
+  // The index and its one-hot form are settled here, so that the commit
+  // below only gates them with the CRC result.
+  logic               e3_valid;
+  logic               e3_admitted;
+  logic               e3_format_bad;
+  logic [1:0]         e3_need;
+  logic               e3_sofi;
+  logic               e3_class2;
+  logic [1:0]         e3_accept;
+  logic [15:0]        e3_credit;
+  logic               e3_found;
+  logic               e3_new;
+  logic [5:0]         e3_index;
+  logic [INDEXES-1:0] e3_select;
+  logic [23:0]        e3_d_id;
+  logic [23:0]        e3_s_id;
+  logic [6:0]         e3_f_ctl;
+  logic [7:0]         e3_seq_id;
+  logic [15:0]        e3_seq_cnt;
+  logic [15:0]        e3_ox_id;
+  logic [15:0]        e3_rx_id;
+  logic [5:0]         hit_index;
+  logic [5:0]         free_index;
+  logic               candidate_found;
+  logic               candidate_new;
+  logic [5:0]         candidate_index;
+
+  // Tags are unique, so the hit vector is one-hot and an OR encoder serves.
+  always_comb begin
+    hit_index = 6'd0;
+    for (int i = 0; i < INDEXES; i++) begin
+      if (e2_hit[i]) begin
+        hit_index = hit_index | 6'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    free_index = 6'd0;
+    for (int i = INDEXES - 1; i >= 0; i--) begin
+      if (!allocated[i]) begin
+        free_index = 6'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    candidate_found = 1'b0;
+    candidate_new = 1'b0;
+    candidate_index = 6'd0;
+    if (e2_rx_open) begin
+      if (e2_hit != '0) begin
+        candidate_found = 1'b1;
+        candidate_index = hit_index;
+      end else if (e2_sofi && !(&allocated)) begin
+        candidate_found = 1'b1;
+        candidate_new = 1'b1;
+        candidate_index = free_index;
+      end
+    end else if (e2_rx_index_ok) begin
+      candidate_found = 1'b1;
+      candidate_index = e2_rx_id[5:0];
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      e3_valid <= 1'b0;
+    end else begin
+      e3_valid <= e2_valid;
+    end
+    e3_admitted <= e2_admitted;
+    e3_format_bad <= e2_format_bad;
+    e3_need <= e2_need;
+    e3_sofi <= e2_sofi;
+    e3_class2 <= e2_class2;
+    e3_accept <= e2_accept;
+    e3_credit <= e2_credit;
+    e3_found <= candidate_found;
+    e3_new <= candidate_new;
+    e3_index <= candidate_index;
+    e3_select <= INDEXES'(1) << candidate_index;
+    e3_d_id <= e2_d_id;
+    e3_s_id <= e2_s_id;
+    e3_f_ctl <= e2_f_ctl;
+    e3_seq_id <= e2_seq_id;
+    e3_seq_cnt <= e2_seq_cnt;
+    e3_ox_id <= e2_ox_id;
+    e3_rx_id <= e2_rx_id;
+  end
+
+  // OUTCOME
+  logic       good;
+  logic       accept;
+  logic       lookup;
+  logic       allocate;
+  logic       staged;
+  logic       refused;
+  logic [5:0] index;
+  logic       end_seq;
+  logic       last_seq;
+  logic [1:0] ack;
+
+  assign end_seq = e3_f_ctl[2];
+  assign last_seq = e3_f_ctl[3];
+  assign good = e3_valid && !e3_format_bad && crc_good;
+  assign accept = good && (e3_accept != ACC_NONE);
+  assign lookup = good && !accept;
+  assign index = e3_index;
+  assign allocate = lookup && e3_found && e3_new;
+
+  assign staged = lookup && e3_found;
+  assign refused = lookup && !e3_found;
+
+  always_comb begin
+    ack = ACK_NONE;
+    if (e3_class2 && (staged || accept)) begin
+      ack = ACK_ACK1;
+    end else if (e3_class2 && refused) begin
+      ack = ACK_PRJT;
+    end
+  end
+
+  // DESCRIPTOR INFORMATION
+  // The abort walk runs only with the receive path empty, so that every
+  // frame received before the link loss is described first.
+  logic       walk;
+  logic [5:0] walk_index;
+
+  always_comb begin
+    walk_index = 6'd0;
+    for (int i = INDEXES - 1; i >= 0; i--) begin
+      if (ending[i]) begin
+        walk_index = 6'(i);
+      end
+    end
+  end
+
+  assign walk = (ending != '0) && receive_idle && !end_valid && !e2_valid && !e3_valid && info_room;
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      info_push <= 1'b0;
+    end else begin
+      info_push <= (e3_valid && e3_admitted) || walk;
+    end
+    info_abort <= walk;
+    info_index <= walk ? walk_index : index;
+    info_seq_id <= e3_seq_id;
+    info_seq_cnt <= e3_seq_cnt;
+    info_sofi <= e3_sofi;
+    info_end_seq <= end_seq;
+    info_last_seq <= last_seq;
+    info_drop <= !staged;
+  end
+
+  // RESPONDER REQUEST
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      answer_push <= 1'b0;
+    end else begin
+      answer_push <= (ack != ACK_NONE) || accept;
+    end
+    answer_ack <= ack;
+    answer_accept <= accept ? e3_accept : ACC_NONE;
+    answer_class2 <= e3_class2;
+    answer_s_id <= e3_s_id;
+    answer_d_id <= e3_d_id;
+    answer_f_ctl <= e3_f_ctl;
+    answer_seq_id <= e3_seq_id;
+    answer_seq_cnt <= e3_seq_cnt;
+    answer_ox_id <= e3_ox_id;
+    answer_rx_id <= staged ? {10'd0, index} : e3_rx_id;
+    answer_frames <= {1'b0, ack != ACK_NONE} + {1'b0, accept};
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      login_limit_valid <= 1'b0;
+    end else begin
+      login_limit_valid <= accept && (e3_accept == ACC_LOGIN);
+    end
+    login_limit <= e3_credit;
+  end
+
+  // Reservations are released when the frame's answers are queued.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      inflight <= 4'd0;
+      reserved <= 3'd0;
+    end else begin
+      inflight <= inflight + {3'd0, admit} - {3'd0, e3_valid && e3_admitted};
+      reserved <= reserved + (admit ? {1'b0, admit_need} : 3'd0) - ((e3_valid && e3_admitted) ? {1'b0, e3_need} : 3'd0);
+    end
+  end
+
+  // INDEX AND TAG UPDATES
+  logic [INDEXES-1:0] set_allocated;
+  logic [INDEXES-1:0] clear_allocated;
+  logic [INDEXES-1:0] clear_tag;
+
+  always_comb begin
+    set_allocated = e3_select & {INDEXES{allocate}};
+    clear_tag = e3_select & {INDEXES{staged && end_seq}};
+    clear_allocated = e3_select & {INDEXES{staged && end_seq && last_seq}};
+    if (tx_free) begin
+      clear_allocated[tx_free_index] = 1'b1;
+      clear_tag[tx_free_index] = 1'b1;
+    end
+    if (walk) begin
+      clear_allocated[walk_index] = 1'b1;
+    end
+  end
+
+  // A new allocation wins over a free of the same index in one cycle.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      allocated <= '0;
+      tag_valid <= '0;
+      ending <= '0;
+    end else begin
+      allocated <= (allocated & ~clear_allocated) | set_allocated;
+      if (link_offline) begin
+        tag_valid <= '0;
+        ending <= allocated & ~clear_allocated;
+      end else begin
+        tag_valid <= (tag_valid & ~clear_tag) | (set_allocated & {INDEXES{!end_seq}});
+        if (walk) begin
+          ending[walk_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    for (int i = 0; i < INDEXES; i++) begin
+      if (set_allocated[i]) begin
+        tag_s_id[i] <= e3_s_id;
+        tag_ox_id[i] <= e3_ox_id;
+      end
+    end
+  end
+
+  // COUNTERS
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      rx_frames <= 32'd0;
+      rx_crc_errors <= 32'd0;
+      rx_bad_frames <= 32'd0;
+      rx_refused <= 32'd0;
+    end else if (e3_valid) begin
+      if (staged) begin
+        rx_frames <= rx_frames + 32'd1;
+      end
+      if (e3_format_bad) begin
+        rx_bad_frames <= rx_bad_frames + 32'd1;
+      end
+      if (!e3_format_bad && !crc_good) begin
+        rx_crc_errors <= rx_crc_errors + 32'd1;
+      end
+      if (refused) begin
+        rx_refused <= rx_refused + 32'd1;
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab) begin
+      assert (!(e3_valid && !crc_valid)) else $error("CRC result out of step");
+      assert ((e2_hit & (e2_hit - 1'b1)) == '0) else $error("two tags hit");
+    end
+  end
+
+endmodule

@@ -1,0 +1,233 @@
+// Link state machine, held slots, owed R_RDYs and slot takes.
+module fcsa_port_link_ctrl
+  import fcsa_pkg::*;
+(
+  input  logic       clk_link,
+  input  logic       rst_link,
+  input  logic       rst_fab,          // CLK_FAB level, sampled here
+  input  logic       fab_toggle,       // CLK_FAB toggle, sampled here
+
+  input  logic       link_enable,      // CLK_SYS level
+  input  logic [3:0] bb_credit,        // CLK_SYS level, changes only in OFFLINE
+
+  input  logic       dec_valid,
+  input  logic       dec_idle,
+  input  logic       dec_rrdy,
+  input  logic       seq_nos,
+  input  logic       seq_ols,
+  input  logic       seq_lr,
+  input  logic       seq_lrr,
+  input  logic       frame_end,        // a received frame ended or was cut this cycle
+
+  input  logic       slot_ready,       // CLK_FAB input pin
+  input  logic       login_wait,       // CLK_FAB level from the responder
+  input  logic       login_toggle,     // CLK_FAB toggle: a login accept was started
+
+  input  logic       lr_taken,
+  input  logic       lrr_taken,
+  input  logic       rrdy_sent,
+
+  output logic [1:0] state,
+  output logic [3:0] held,
+  output logic [3:0] credit_target,
+  output logic [3:0] rrdy_due,
+  output logic       take_toggle,      // read by CLK_FAB
+  output logic       login_ready,      // read by CLK_FAB
+  output logic       fab_reset
+);
+
+  // CROSSINGS FROM CLK_FAB
+  // Sampled directly; the clocks are synchronous and timed at their ratio.
+  logic fab_toggle_seen;
+  logic fab_toggle_last;
+  logic fab_edge_next;
+  logic slot_ready_seen;
+  logic login_wait_seen;
+  logic login_toggle_seen;
+  logic login_toggle_last;
+
+  always_ff @(posedge clk_link) begin
+    fab_reset <= rst_fab;
+    fab_toggle_seen <= fab_toggle;
+    fab_toggle_last <= fab_toggle_seen;
+    slot_ready_seen <= slot_ready;
+    login_wait_seen <= login_wait;
+    login_toggle_seen <= login_toggle;
+    login_toggle_last <= login_toggle_seen;
+  end
+
+  // The cycle that ends on a CLK_FAB edge.
+  assign fab_edge_next = fab_toggle_seen ^ fab_toggle_last;
+
+  // STATE MACHINE
+  logic       active;
+  logic       offline_sampled;
+  logic       lr_sent;
+  logic       lrr_sent;
+  logic [1:0] state_next;
+
+  assign active = (state == LINK_ACTIVE);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      LINK_OFFLINE: begin
+        if (offline_sampled && (seq_ols || seq_lr || seq_lrr || (dec_valid && dec_idle))) begin
+          state_next = LINK_LR_SEND;
+        end
+      end
+      LINK_LR_SEND: begin
+        if (seq_lr) begin
+          state_next = LINK_LRR_SEND;
+        end else if (seq_lrr && lr_sent) begin
+          state_next = LINK_ACTIVE;
+        end
+      end
+      LINK_LRR_SEND: begin
+        if (lrr_sent && dec_valid && (dec_idle || dec_rrdy)) begin
+          state_next = LINK_ACTIVE;
+        end
+      end
+      default: begin
+        if (seq_nos || seq_ols) begin
+          state_next = LINK_OFFLINE;
+        end else if (seq_lr) begin
+          state_next = LINK_LRR_SEND;
+        end
+      end
+    endcase
+    if (!link_enable || fab_reset) begin
+      state_next = LINK_OFFLINE;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      state <= LINK_OFFLINE;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // OFFLINE must be seen by CLK_FAB before it is left, so link_up falls at the top.
+  always_ff @(posedge clk_link) begin
+    if (rst_link || state != LINK_OFFLINE) begin
+      offline_sampled <= 1'b0;
+    end else if (fab_edge_next && !fab_reset) begin
+      offline_sampled <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || state_next != state) begin
+      lr_sent <= 1'b0;
+      lrr_sent <= 1'b0;
+    end else begin
+      if (lr_taken && state == LINK_LR_SEND) begin
+        lr_sent <= 1'b1;
+      end
+      if (lrr_taken && state == LINK_LRR_SEND) begin
+        lrr_sent <= 1'b1;
+      end
+    end
+  end
+
+  // SLOT TAKES
+  logic       wait_low;
+  logic [3:0] owed;
+  logic       owed_any;
+  logic       slot_free;
+  logic       take_want;
+  logic       take;
+  logic       take_rrdy;
+  logic       frame_used;
+  logic       leave_offline;
+  logic       enter_lrr;
+
+  assign owed_any = (owed != 4'd0) || (frame_end && active);
+  assign slot_free = slot_ready_seen && !wait_low && (held != 4'hF);
+
+  always_comb begin
+    take_want = 1'b0;
+    case (state)
+      LINK_ACTIVE: take_want = owed_any || (login_wait_seen && held < bb_credit);
+      LINK_LR_SEND: take_want = held < credit_target;
+      LINK_LRR_SEND: take_want = held < credit_target;
+      default: take_want = 1'b0;
+    endcase
+  end
+
+  assign take = slot_free && take_want && state_next == state;
+  assign take_rrdy = take && active && owed_any;
+  assign frame_used = frame_end && (held != 4'd0);
+  assign leave_offline = (state_next == LINK_OFFLINE);
+  assign enter_lrr = (state_next == LINK_LRR_SEND) && (state != LINK_LRR_SEND);
+
+  // After a take, slot_ready is ignored until it has been seen low.
+  always_ff @(posedge clk_link) begin
+    if (rst_link || leave_offline) begin
+      wait_low <= 1'b1;
+    end else if (take) begin
+      wait_low <= 1'b1;
+    end else if (!slot_ready_seen) begin
+      wait_low <= 1'b0;
+    end
+  end
+
+  // Reset with CLK_FAB only, so that a link reset alone makes no slot_take.
+  always_ff @(posedge clk_link) begin
+    if (fab_reset) begin
+      take_toggle <= 1'b0;
+    end else if (take) begin
+      take_toggle <= !take_toggle;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || leave_offline) begin
+      held <= 4'd0;
+    end else begin
+      held <= held + {3'd0, take} - {3'd0, frame_used};
+    end
+  end
+
+  // A link reset gives the fabric its credit back, so owed R_RDYs are dropped.
+  always_ff @(posedge clk_link) begin
+    if (rst_link || leave_offline || enter_lrr) begin
+      owed <= 4'd0;
+      rrdy_due <= 4'd0;
+    end else begin
+      owed <= owed + {3'd0, frame_end && active} - {3'd0, take_rrdy};
+      rrdy_due <= rrdy_due + {3'd0, take_rrdy} - {3'd0, rrdy_sent};
+    end
+  end
+
+  // CREDIT TARGET
+  logic login_started;
+
+  assign login_started = login_toggle_seen ^ login_toggle_last;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || state == LINK_OFFLINE) begin
+      credit_target <= 4'd1;
+    end else if (login_started) begin
+      credit_target <= bb_credit;
+    end
+  end
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      login_ready <= 1'b0;
+    end else begin
+      login_ready <= active && (held >= bb_credit);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk_link) begin
+    if (!rst_link) begin
+      assert (!(rrdy_sent && rrdy_due == 4'd0)) else $error("R_RDY sent without a take");
+    end
+  end
+
+endmodule
