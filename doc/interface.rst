@@ -683,6 +683,50 @@ After each reset the first transfer may come in the first cycle after release:
 an AHB access, a beat on ``emu_tx_*`` to a port whose flag is high, or a word
 on ``pcsN_rx_*``.
 
+Port details
+------------
+
+These rules complete the sections above at points where a frame or a link
+event can take more than one course.
+
+* A primitive sequence counts as received for as long as its run continues.
+  One Idle word is enough for "Idle received". The second byte may be 95h or
+  B5h for Idle, R_RDY and the EOFs. SOFs are recognized in the B5h form only.
+* An SOF inside a frame ends the open frame as bad and starts a new one. The
+  ended frame uses a slot and owes an R_RDY. A frame cut by a link reset uses
+  a slot, and owes an R_RDY only if it ended in ACTIVE.
+* A frame is counted once. A format error takes precedence over a CRC error.
+* A frame with nothing to store (too short, or cut before its first stored
+  word) still sends one burst of one zero word with ``rxq_end``, so the top
+  can release its slot. An over-long frame stores whole doublewords up to the
+  limit. On an odd last word, ``[31:0]`` of the last doubleword is zero.
+* At its SOF a frame is admitted when the RX FIFO has a free entry and the
+  descriptor queue has room, and it reserves room for the responder frames
+  it may need (two for class 2, one for class 3). A frame that finds no room
+  is dropped as bad, with one zero word stored and no answer.
+* Exchange indexes are handed out lowest free first. Allocation, tag changes
+  and frees happen only for frames whose CRC and format are good.
+* On link loss, the abort descriptors follow every descriptor of a frame
+  received before the loss, lowest index first, and an index is reused only
+  after its abort is queued. The responder queue is cleared in OFFLINE. A
+  responder frame cut by a link reset is sent again from its start.
+* Any loss of ACTIVE while a frame is being sent counts in ``TX_UNDERRUNS``.
+  ``TX_FLUSHED`` counts frames whose first beat was discarded. An emulator
+  frame frees an exchange index only when it ends with a normal EOF. A reset
+  of CLK_SYS alone empties the whole TX FIFO.
+* ``credit_target`` becomes ``BB_CREDIT`` when the login accept's SOF is
+  sent. ``LINK_STATUS`` fields saturate at 15.
+* A template read returns the committed row, not the holding register.
+* While 4 frames wait for their descriptors, the port requests no burst.
+* ``link_up`` falls only after every slot take that the port made has reached
+  the top.
+* An ELS request is recognized only with at least one payload word, and the
+  FLOGI or PLOGI credit field only with at least two; a shorter login request
+  sets the transmit credit limit to 1. For a class 2 ELS request, ACK_1 is
+  sent before the LS_ACC.
+* After an EOFa, the rest of that frame's beats, and any beat outside a
+  frame, are discarded until the next first beat.
+
 Where requests meet
 -------------------
 
