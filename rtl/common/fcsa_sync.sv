@@ -1,0 +1,23 @@
+// Two-stage synchronizer for signals from another clock or from a pin.
+module fcsa_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             clear_n,        // asynchronous
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
+      first_stage <= '0;
+      data_out <= '0;
+    end else begin
+      first_stage <= data_in;
+      data_out <= first_stage;
+    end
+  end
+
+endmodule
