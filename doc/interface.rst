@@ -63,9 +63,18 @@ shift     1             1           SCAN_CLK drives every register
 
 Raising ``scan_mode`` switches the three functional clocks to SCAN_CLK through
 glitch-free muxes. The functional side of each mux is disabled by
-``scan_mode`` directly, so shift works with ``clk_link`` stopped. The SCAN_CLK
-side is enabled after two rising edges of SCAN_CLK. Lowering ``scan_mode``
-reverses this. The clock generators and reset synchronizers are not scanned.
+``scan_mode`` directly, so shift works with ``clk_link`` stopped low (stopped
+high, shift cannot start). The first SCAN_CLK pulse comes at the third rising
+edge of SCAN_CLK after ``scan_mode`` rises. Lowering ``scan_mode`` shuts the
+SCAN_CLK side at once and opens the functional side after two more rising
+edges of SCAN_CLK, so SCAN_CLK must give two pulses when shift ends. One
+functional pulse at a mode change can be cut short, so a full reset follows
+shift. The mux synchronizers are cleared directly by a full reset, so the
+three reset pins must not all be low during shift. The clock generators and
+reset synchronizers are not scanned.
+
+AHB accesses take one wait state, except port register reads (three) and the
+ERROR response of a refused quota write (two cycles after one wait state).
 
 Top-level pins (``fcsa_top``)
 -----------------------------
@@ -599,7 +608,8 @@ Registers
 
 The AHB-Lite port supports single 32-bit transfers (HSIZE = 010); any other
 size, and an unaligned address, end with an ERROR response. Bursts are taken
-as single transfers. Every transfer has at most 3 wait states. Reads of
+as single transfers. Every transfer has at most 3 wait states (see Modes for
+the exact counts). Reads of
 unused addresses return 0, and writes to them or to read-only registers are
 ignored, with an OKAY response. Counters are 32 bits, count from 0 after
 their domain's reset and wrap.
