@@ -1,0 +1,40 @@
+include = "signoff/fcsa_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fcsa_top/synth/synth.v"
+def = "build/fcsa_top/final/fcsa_top.def"
+gds = "build/fcsa_top/final/fcsa_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fcsa_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcsa_top.shift.sdc"]
+
+[[macro]]
+name = "fcsa_port"
+lef = "build/fcsa_port/views/fcsa_port.lef"
+gds = "build/fcsa_port/final/fcsa_port.gds"
+lib = { slow = "build/fcsa_port/views/fcsa_port_SS.lib", typical = "build/fcsa_port/views/fcsa_port_TT.lib", fast = "build/fcsa_port/views/fcsa_port_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
