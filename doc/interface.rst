@@ -286,8 +286,10 @@ pool for one frame of the advertised receive data field size.
   one, and the top releases the part of that slot that the frame did not use
   once the frame's last burst is written.
 * Before sending a FLOGI or PLOGI accept, the port takes slots until it holds
-  ``BB_CREDIT``. The accept waits for them, so ``POOL_QUOTA`` must allow
-  ``BB_CREDIT`` slots. For the EOF to R_RDY bound the port also needs its
+  ``BB_CREDIT``. An owed R_RDY takes a ready slot before the accept does, so
+  the port never holds a slot that the fabric cannot use. ``POOL_QUOTA[N]``
+  must allow at least ``BB_CREDIT`` slots: below that the accept, or the LRR
+  after a link reset, waits for ever. For the EOF to R_RDY bound the port also needs its
   ready slot, so software sets ``POOL_QUOTA[N]`` to at least ``(BB_CREDIT +
   1) x slot_size`` (68 granules at the defaults). The reset quota of 64 is
   below that: after reset a port's R_RDY waits for pool space to be released.
@@ -537,6 +539,8 @@ nothing). After a reset every quota is 64.
   frame's last burst is written, the rest of the slot is released.
 * A frame longer than a slot (possible only after RDFS was changed) is cut
   at the slot and dropped.
+* A port's ``slot_take`` reaches the top before any burst of the frame that
+  the slot backs.
 * A slot taken and the next one being set aside in the same cycle: the
   take is counted first, so the new slot is checked against the quota with
   the taken one included. ``slot_ready`` is low for at least one cycle
