@@ -18,8 +18,8 @@ const
   -- quota from QUOTA_MIN whose sum fits the pool
   ALL_CONFIGS: 0;
 
-  -- Rule choices where the specification is open: see README.rst
-  ACCEPT_HOLD: 0;           -- 0 accept waits for held + owed >= BB_CREDIT, 1 for held >= BB_CREDIT
+  -- Accept rule: 0 waits for held + owed >= BB_CREDIT, 1 for held >= BB_CREDIT
+  ACCEPT_HOLD: 0;
 
   -- Seeded faults, 0 for the real model
   FAULT: 0;
