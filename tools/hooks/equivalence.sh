@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+dir=$(realpath -m "$EQ_DIR")
+rm -rf "$dir"
+mkdir -p "$dir/in"
+
+boxes=()
+for box in $EQ_BLACKBOXES; do boxes+=(--blackbox "$box"); done
+libs=()
+for lib in $EQ_LIBS; do libs+=(--lib "$lib"); done
+
+"$GATESYN" ref --top "$EQ_TOP" "${libs[@]}" "${boxes[@]}" \
+  --findings "$dir/in/ref.findings" -o "$dir/in/ref.v" $EQ_SOURCES > "$dir/ref.log" 2>&1 \
+  || { tail -20 "$dir/ref.log"; exit 1; }
+
+cp -r "$(realpath "$EQ_STAGES")" "$dir/in/stages"
+
+# Tap cells have no function and no ports.
+grep -v '^ *TAPCELL_ASAP7_75t_[A-Z]* ' "$EQ_NETLIST" > "$dir/in/net.v"
+
+quote_list() { local out=""; for item in "$@"; do out="$out${out:+, }'$item'"; done; echo "[$out]"; }
+quote_map() { local out=""; for item in "$@"; do out="$out${out:+, }${item%%=*}: ${item#*=}"; done; echo "{$out}"; }
+
+{
+  echo "input_paths:"
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  echo "verilog_design1_top: '$EQ_TOP'"
+  echo "verilog_design2_top: '$EQ_TOP'"
+  echo "liberty_files: $(quote_list $EQ_LIBS)"
+  echo "mode: replace"
+  echo "golden_x: free"
+  echo "coarse_cells: true"
+  echo "clock: $(quote_list $EQ_CLOCKS)"
+  echo "constants: $(quote_map $EQ_CONSTANTS)"
+  echo "control_rule: off"
+  echo "hints: ['in/stages']"
+  echo "budget_wall_s: $EQ_WALL_S"
+  echo "threads: $NUM_CORES"
+  echo "report_json: report.json"
+  echo "log_file: eqcheck.log"
+} > "$dir/job.yaml"
+
+cd "$dir"
+status=0
+"$EQCHECK" --config job.yaml || status=$?
+case $status in
+  0) echo "equivalence: $EQ_TOP proved equal to its RTL" ;;
+  1) echo "equivalence: $EQ_TOP differs from its RTL (see $dir/report.json)"; exit 1 ;;
+  2) echo "equivalence: no answer within the budget, which is no pass"; exit 1 ;;
+  *) echo "equivalence: the check did not run (exit $status)"; exit 1 ;;
+esac
