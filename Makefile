@@ -1,0 +1,273 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+NUM_CORES ?= 8
+
+export FLOW_HOME
+export FCSA_ROOT := $(CURDIR)
+export FCSA_BUILD := $(abspath $(BUILD))
+
+include flow/cells.mk
+include tools/tools.mk
+
+# SOURCES
+RTL_COMMON_DIR ?= rtl/common
+RTL_PORT_DIR ?= rtl/port
+RTL_TOP_DIR ?= rtl/top
+PORT_SDC ?= constraints/fcsa_port.func.sdc
+TOP_SDC ?= constraints/fcsa_top.func.sdc
+export FCSA_PORT_SDC = $(abspath $(PORT_SDC))
+export FCSA_TOP_SDC = $(abspath $(TOP_SDC))
+
+PACKAGES = $(sort $(wildcard $(RTL_COMMON_DIR)/*_pkg.sv))
+COMMON_RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_COMMON_DIR)/*.sv)))
+PORT_PACKAGES = $(sort $(wildcard $(RTL_PORT_DIR)/*_pkg.sv))
+PORT_RTL = $(COMMON_RTL) $(PORT_PACKAGES) \
+  $(filter-out $(PORT_PACKAGES),$(sort $(wildcard $(RTL_PORT_DIR)/*.sv)))
+# The top sees the port as a black box with the ports of its RTL.
+TOP_PACKAGES = $(sort $(wildcard $(RTL_TOP_DIR)/*_pkg.sv))
+TOP_RTL = $(COMMON_RTL) $(TOP_PACKAGES) $(PORT_PACKAGES) \
+  $(filter-out $(TOP_PACKAGES),$(sort $(wildcard $(RTL_TOP_DIR)/*.sv))) $(RTL_PORT_DIR)/fcsa_port.sv
+NUM_BANKS = $(shell sed -n 's/.*localparam *int *NUM_BANKS *= *\([0-9]*\).*/\1/p' $(RTL_COMMON_DIR)/fcsa_pkg.sv)
+
+PORT = $(FCSA_BUILD)/fcsa_port
+TOP = $(FCSA_BUILD)/fcsa_top
+
+STAGE = flow/scripts/stage.sh
+CELL_REPORT = python3 flow/scripts/cell_report.py
+OPENROAD = openroad
+
+# The stock flow, on one level's configuration.
+# $(call orfs,LEVEL,TARGETS,MORE VARIABLES)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FCSA_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FCSA_BUILD)/$(1)/orfs \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FCSA_DONT_USE)' $(ORFS_TOOLS) $(3) $(2)
+
+# A step of our own inside the stock flow's environment.
+# $(call orfs_run,LEVEL,SCRIPT,LOG STEM,MORE VARIABLES)
+orfs_run = $(call orfs,$(1),run,RUN_SCRIPT=$(FCSA_ROOT)/$(2) RUN_LOG_NAME_STEM=$(3) $(4))
+
+FLOW_COMMON = flow/common.mk flow/cells.mk tools/tools.mk $(STAGE)
+
+.PHONY: all port top ci-flow ci-equivalence early-port early-top counts images
+all: port top
+
+# PORT: SYNTHESIS
+PORT_SYNTH_INPUTS = $(PORT_RTL) $(PORT_SDC) tools/synth.tcl $(FLOW_COMMON)
+
+.PHONY: synth-port do-synth-port
+synth-port:
+	@$(STAGE) synth-port $(PORT)/stamps/synth "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT_SYNTH_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-synth-port
+
+do-synth-port:
+	$(call synthesize,fcsa_port,$(PORT)/synth,$(PORT_RTL),$(PORT_SDC),,)
+	$(CELL_REPORT) --netlist $(PORT)/synth/synth.v --top fcsa_port \
+	  --max-slvt $(FCSA_SLVT_MAX_PCT) --out $(PORT)/synth/cells.txt
+
+# PORT: FLOORPLAN, SCAN SWAP, GRID
+PORT_FLOOR_INPUTS = $(PORT)/stamps/synth $(PORT_SDC) flow/fcsa_port/config.mk \
+  flow/scripts/port_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/port_pdn.tcl \
+  flow/scripts/place_report.tcl $(FLOW_COMMON)
+
+.PHONY: floorplan-port do-floorplan-port
+floorplan-port: synth-port
+	@$(STAGE) floorplan-port $(PORT)/stamps/floorplan "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT_FLOOR_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-floorplan-port
+
+do-floorplan-port:
+	rm -rf $(PORT)/orfs
+	$(call orfs,fcsa_port,do-yosys do-1_synth do-floorplan)
+	$(call orfs_run,fcsa_port,flow/scripts/place_report.tcl,2_report,\
+	  FCSA_ODB=2_floorplan.odb FCSA_SDC=2_floorplan.sdc FCSA_STEM=floorplan FCSA_TIMING=0 FCSA_REPORT_DIR=$(PORT)/reports)
+
+# PORT: GLOBAL PLACEMENT (pins are placed in between)
+PORT_GLOBAL_PLACE_INPUTS = $(PORT)/stamps/floorplan flow/fcsa_port/config.mk flow/scripts/port_pins.tcl \
+  flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
+
+.PHONY: global-place-port do-global-place-port
+global-place-port: floorplan-port
+	@$(STAGE) global-place-port $(PORT)/stamps/global_place "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT_GLOBAL_PLACE_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-global-place-port
+
+do-global-place-port:
+	$(call orfs,fcsa_port,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call orfs_run,fcsa_port,flow/scripts/place_report.tcl,3_3_report,\
+	  FCSA_ODB=3_3_place_gp.odb FCSA_SDC=2_floorplan.sdc FCSA_STEM=global_place FCSA_REPORT_DIR=$(PORT)/reports)
+	$(call orfs_run,fcsa_port,flow/scripts/place_checks.tcl,3_3_checks,\
+	  FCSA_ODB=3_3_place_gp.odb FCSA_REPORT_DIR=$(PORT)/reports)
+
+# PORT: DETAILED PLACEMENT
+PORT_PLACE_INPUTS = $(PORT)/stamps/global_place flow/fcsa_port/config.mk \
+  flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
+
+.PHONY: place-port do-place-port
+place-port: global-place-port
+	@$(STAGE) place-port $(PORT)/stamps/place "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT_PLACE_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-place-port
+
+do-place-port:
+	$(call orfs,fcsa_port,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call orfs_run,fcsa_port,flow/scripts/place_report.tcl,3_report,\
+	  FCSA_ODB=3_place.odb FCSA_SDC=3_place.sdc FCSA_STEM=place FCSA_REPORT_DIR=$(PORT)/reports)
+	$(call orfs_run,fcsa_port,flow/scripts/place_checks.tcl,3_checks,\
+	  FCSA_ODB=3_place.odb FCSA_REPORT_DIR=$(PORT)/reports FCSA_LEGAL=1)
+
+# PORT: ABSTRACT FOR THE TOP
+# Each corner's view is written in a session of its own.
+.PHONY: abstract-port do-abstract-port
+abstract-port: place-port
+	@$(STAGE) abstract-port $(PORT)/stamps/abstract "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT)/stamps/place \
+	  $(PORT_SDC) flow/scripts/port_abstract.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory do-abstract-port
+
+do-abstract-port:
+	mkdir -p $(PORT)/abstract
+	$(call orfs_run,fcsa_port,flow/scripts/port_abstract.tcl,abstract_slow,\
+	  CORNERS=slow FCSA_ABSTRACT_DIR=$(PORT)/abstract)
+	$(call orfs_run,fcsa_port,flow/scripts/port_abstract.tcl,abstract_fast,\
+	  CORNERS=fast FCSA_ABSTRACT_DIR=$(PORT)/abstract)
+
+port: place-port image-port check-floorplan-port
+
+# TOP: SYNTHESIS
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_COMMON)
+
+.PHONY: synth-top do-synth-top
+synth-top:
+	@$(STAGE) synth-top $(TOP)/stamps/synth "$(NUM_CORES) $(TOOL_VERSIONS)" $(TOP_SYNTH_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-synth-top
+
+do-synth-top:
+	$(call synthesize,fcsa_top,$(TOP)/synth,$(TOP_RTL),$(TOP_SDC),fcsa_port,$(FCSA_SRAM_LIBS))
+	$(CELL_REPORT) --netlist $(TOP)/synth/synth.v --top fcsa_top \
+	  --max-slvt $(FCSA_SLVT_MAX_PCT) --out $(TOP)/synth/cells.txt
+
+# TOP: FLOORPLAN, MACROS, SCAN SWAP, GRID
+TOP_FLOOR_INPUTS = $(TOP)/stamps/synth $(PORT)/stamps/abstract $(TOP_SDC) flow/fcsa_top/config.mk \
+  flow/scripts/top_floorplan.tcl flow/scripts/top_macros.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/top_pdn.tcl $(FLOW_COMMON)
+
+.PHONY: floorplan-top do-floorplan-top
+floorplan-top: synth-top abstract-port
+	@$(STAGE) floorplan-top $(TOP)/stamps/floorplan "$(NUM_CORES) $(NUM_BANKS) $(TOOL_VERSIONS)" $(TOP_FLOOR_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-floorplan-top
+
+do-floorplan-top:
+	rm -rf $(TOP)/orfs
+	$(call orfs,fcsa_top,do-yosys do-1_synth do-floorplan,FCSA_NUM_BANKS=$(NUM_BANKS))
+	$(call orfs_run,fcsa_top,flow/scripts/place_report.tcl,2_report,\
+	  FCSA_ODB=2_floorplan.odb FCSA_SDC=2_floorplan.sdc FCSA_STEM=floorplan FCSA_TIMING=0 FCSA_REPORT_DIR=$(TOP)/reports)
+
+# TOP: GLOBAL AND DETAILED PLACEMENT
+TOP_GLOBAL_PLACE_INPUTS = $(TOP)/stamps/floorplan flow/fcsa_top/config.mk flow/scripts/top_pins.tcl \
+  flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
+
+.PHONY: global-place-top do-global-place-top
+global-place-top: floorplan-top
+	@$(STAGE) global-place-top $(TOP)/stamps/global_place "$(NUM_CORES) $(TOOL_VERSIONS)" $(TOP_GLOBAL_PLACE_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-global-place-top
+
+do-global-place-top:
+	$(call orfs,fcsa_top,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call orfs_run,fcsa_top,flow/scripts/place_report.tcl,3_3_report,\
+	  FCSA_ODB=3_3_place_gp.odb FCSA_SDC=2_floorplan.sdc FCSA_STEM=global_place FCSA_REPORT_DIR=$(TOP)/reports)
+	$(call orfs_run,fcsa_top,flow/scripts/place_checks.tcl,3_3_checks,\
+	  FCSA_ODB=3_3_place_gp.odb FCSA_REPORT_DIR=$(TOP)/reports)
+
+TOP_PLACE_INPUTS = $(TOP)/stamps/global_place flow/fcsa_top/config.mk \
+  flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
+
+.PHONY: place-top do-place-top
+place-top: global-place-top
+	@$(STAGE) place-top $(TOP)/stamps/place "$(NUM_CORES) $(TOOL_VERSIONS)" $(TOP_PLACE_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-place-top
+
+do-place-top:
+	$(call orfs,fcsa_top,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call orfs_run,fcsa_top,flow/scripts/place_report.tcl,3_report,\
+	  FCSA_ODB=3_place.odb FCSA_SDC=3_place.sdc FCSA_STEM=place FCSA_REPORT_DIR=$(TOP)/reports)
+	$(call orfs_run,fcsa_top,flow/scripts/place_checks.tcl,3_checks,\
+	  FCSA_ODB=3_place.odb FCSA_REPORT_DIR=$(TOP)/reports FCSA_LEGAL=1)
+
+top: place-top image-top check-floorplan-top
+
+# PICTURES
+# The router's database is not readable by OpenROAD, so pictures start from
+# the DEF.
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/scripts/image.tcl
+
+.PHONY: image-port image-top
+image-port: place-port
+	FCSA_DEF=$(PORT)/reports/place.def FCSA_IMAGE=$(PORT)/fcsa_port_placed.png \
+	FCSA_LEFS='$(PORT_LEFS)' $(PICTURE)
+
+image-top: place-top
+	FCSA_DEF=$(TOP)/reports/place.def FCSA_IMAGE=$(TOP)/fcsa_top_placed.png \
+	FCSA_LEFS='$(TOP_LEFS)' $(PICTURE)
+
+images: image-port image-top
+
+# FLOORPLAN AND SCAN TARGETS
+# The starting utilization is read from the floorplan, the rest from the
+# placed design. The port is checked after global placement, as in CI. The
+# top is checked after legalization, since the global placer may leave cells
+# overlapping the keep-out's edge.
+FLOORPLAN_CHECK = $(OPENROAD) -no_init -no_splash -exit checks/floorplan_check.tcl
+PORT_LEFS = $(FCSA_TECH_LEF) $(FCSA_CELL_LEFS)
+TOP_LEFS = $(PORT_LEFS) $(FCSA_SRAM_LEFS) $(PORT)/abstract/fcsa_port.lef
+
+# $(call floorplan_check,LEVEL,DIR,LEFS,PLACED STEM)
+define floorplan_check
+FCSA_LEVEL=$(1) FCSA_PART=start FCSA_DEF=$(2)/reports/floorplan.def FCSA_LEFS='$(3)' \
+FCSA_SETTINGS='$(2)/reports/floorplan.settings $(2)/reports/floorplan.sizing' $(FLOORPLAN_CHECK)
+FCSA_LEVEL=$(1) FCSA_PART=placed FCSA_DEF=$(2)/reports/$(4).def FCSA_LEFS='$(3)' \
+FCSA_SETTINGS='$(2)/reports/$(4).settings $(2)/reports/floorplan.sizing' $(FLOORPLAN_CHECK)
+endef
+
+.PHONY: check-floorplan-port check-floorplan-top test-floorplan-check
+check-floorplan-port: global-place-port
+	$(call floorplan_check,port,$(PORT),$(PORT_LEFS),global_place)
+
+check-floorplan-top: place-top
+	$(call floorplan_check,top,$(TOP),$(TOP_LEFS),place)
+
+test-floorplan-check:
+	FLOORPLAN_CHECK='$(FLOORPLAN_CHECK)' PORT_LEFS='$(PORT_LEFS)' SRAM_LEFS='$(FCSA_SRAM_LEFS)' \
+	  tests/cases/floorplan_check/run.sh
+
+# The place checks, each seen to fail on a copy of a placed level that a
+# case breaks.
+.PHONY: test-place-checks-port test-place-checks-top
+test-place-checks-port: global-place-port
+	PLACE_CHECK="$(call orfs_run,fcsa_port,flow/scripts/place_checks.tcl,test_checks,\
+	  FCSA_ODB=3_3_place_gp.odb)" SDC=$(FCSA_PORT_SDC) \
+	WORK=$(PORT)/test_checks tests/cases/place_checks/run.sh port
+
+test-place-checks-top: place-top
+	PLACE_CHECK="$(call orfs_run,fcsa_top,flow/scripts/place_checks.tcl,test_checks,\
+	  FCSA_ODB=3_place.odb)" SDC=$(FCSA_TOP_SDC) \
+	WORK=$(TOP)/test_checks tests/cases/place_checks/run.sh top
+
+# CELL COUNTS
+counts: synth-port synth-top
+	$(CELL_REPORT) --total $(PORT)/synth/cells.txt $(TOP)/synth/cells.txt --copies 8
+
+# CI
+ci-flow: global-place-port check-floorplan-port test-floorplan-check test-place-checks-port
+
+ci-equivalence: global-place-port
+	$(call equivalence,$(PORT)/equivalence,fcsa_port,$(PORT_RTL),$(PORT)/reports/global_place.v,,\
+	  clk_link clk_fab clk_sys,scan_en=0,$(PORT)/synth/stages,)
+
+# EARLY SIGN-OFF
+early-port: global-place-port
+	signoff run signoff/fcsa_port.toml --early $(PORT)/reports/global_place.def
+
+early-top: synth-top
+	signoff run signoff/fcsa_top.toml --early $(TOP)/synth/synth.v
+
+.PHONY: clean-port clean-top
+clean-port:
+	rm -rf $(PORT)
+clean-top:
+	rm -rf $(TOP)

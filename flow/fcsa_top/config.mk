@@ -1,0 +1,47 @@
+export DESIGN_NAME = fcsa_top
+include $(FCSA_ROOT)/flow/common.mk
+
+export SYNTH_NETLIST_FILES = $(FCSA_BUILD)/fcsa_top/synth/synth.v
+export SDC_FILE = $(FCSA_TOP_SDC)
+
+# MACROS
+# The ports are placed on an abstract of the placed port.
+FCSA_PORT_VIEWS = $(FCSA_BUILD)/fcsa_port/abstract
+export ADDITIONAL_LEFS = $(FCSA_SRAM_LEFS) $(FCSA_PORT_VIEWS)/fcsa_port.lef
+export ADDITIONAL_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_slow.lib
+export FCSA_SLOW_MACRO_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_slow.lib
+export FCSA_FAST_MACRO_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_fast.lib
+
+# FLOORPLAN
+# The die is sized from ports, SRAMs and the top's own cells to the starting
+# utilization over the core less the keep-out, as a 3:2 rectangle, and grows
+# where the port columns, the bank rows or the staging column need more.
+export FCSA_UTILIZATION = 54
+export FCSA_ASPECT = 3 2
+export FCSA_CORE_MARGIN = 1.08
+export FCSA_KEEPOUT_SIZE = 40 40
+export FCSA_PORT_COLUMN_X = 4
+export FCSA_PORT_CHANNEL = 12
+export FCSA_PORT_EDGE_GAP = 2
+export FCSA_BUS_BAND = 27
+export FCSA_BANK_X = 118
+export FCSA_BANK_CHANNEL = 8
+export FCSA_BANK_ROW_GAP = 24
+export FCSA_STAGING_X = 328 400
+export FCSA_EAST_BAND = 40
+export FCSA_SCAN_EXCLUDE = u_clocking.*
+export PRE_FLOORPLAN_TCL = $(FCSA_ROOT)/flow/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FCSA_ROOT)/flow/scripts/top_keepout.tcl
+export MACRO_PLACEMENT_TCL = $(FCSA_ROOT)/flow/scripts/top_macros.tcl
+export PDN_TCL = $(FCSA_ROOT)/flow/scripts/top_pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FCSA_ROOT)/flow/scripts/top_pins.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,19 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The constraints leave out their driving cells under writing_views, since
+# write_timing_model would count the clock's driver into every arc.
+set ::writing_views 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# TIMING VIEW AND LEF
+# One corner is loaded per session, so the view of each is its own.
+set corner $::env(CORNERS)
+write_timing_model -corner $corner -library_name fcsa_port_$corner \
+  $::env(FCSA_ABSTRACT_DIR)/fcsa_port_$corner.lib
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(FCSA_ABSTRACT_DIR)/fcsa_port.lef
+}
