@@ -266,6 +266,13 @@ early-port: global-place-port
 early-top: synth-top
 	signoff run signoff/fcsa_top.toml --early $(TOP)/synth/synth.v
 
+.PHONY: model
+# PROTOCOL MODELS
+# Outside CI: the model checker comes from the distribution's rumur package.
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model
+
 .PHONY: clean-port clean-top
 clean-port:
 	rm -rf $(PORT)

@@ -17,9 +17,9 @@ sdc = ["constraints/fcsa_top.shift.sdc"]
 
 [[macro]]
 name = "fcsa_port"
-lef = "build/fcsa_port/views/fcsa_port.lef"
+lef = "build/fcsa_port/abstract/fcsa_port.lef"
 gds = "build/fcsa_port/final/fcsa_port.gds"
-lib = { slow = "build/fcsa_port/views/fcsa_port_SS.lib", typical = "build/fcsa_port/views/fcsa_port_TT.lib", fast = "build/fcsa_port/views/fcsa_port_FF.lib" }
+lib = { slow = "build/fcsa_port/abstract/fcsa_port_slow.lib", fast = "build/fcsa_port/abstract/fcsa_port_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
