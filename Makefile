@@ -13,8 +13,8 @@ include tools/tools.mk
 RTL_COMMON_DIR ?= rtl/common
 RTL_PORT_DIR ?= rtl/port
 RTL_TOP_DIR ?= rtl/top
-PORT_SDC ?= constraints/fcsa_port.func.sdc
-TOP_SDC ?= constraints/fcsa_top.func.sdc
+PORT_SDC ?= constraints/fcsa_port.flow.sdc
+TOP_SDC ?= constraints/fcsa_top.flow.sdc
 export FCSA_PORT_SDC = $(abspath $(PORT_SDC))
 export FCSA_TOP_SDC = $(abspath $(TOP_SDC))
 
