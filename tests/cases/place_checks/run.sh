@@ -25,7 +25,7 @@ try() {
 
 if [ "$level" = port ]; then
   { cat "$SDC"; echo 'set_false_path -to [get_ports no_such_port]'; } > "$WORK/unmatched.sdc"
-  grep -v 'set_output_delay {\*}$fabric' "$SDC" > "$WORK/no_output_delay.sdc"
+  { cat "$SDC"; echo 'unset_output_delay -clock CLK_FAB [get_ports rxq_data*]'; } > "$WORK/no_output_delay.sdc"
   try unmatched-name     "$WORK/unmatched.sdc"       ""                       "constraint matches nothing: get_ports no_such_port"
   try unconstrained      "$WORK/no_output_delay.sdc" ""                       "unconstrained endpoints"
   try open-supply        "$SDC"                      "$here/open_supply.tcl"  "supply pins are on no net"
