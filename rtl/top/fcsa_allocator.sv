@@ -1,0 +1,231 @@
+// Pool write grants: one burst a cycle, with its group, row and bank phase.
+module fcsa_allocator
+  import fcsa_pkg::*;
+  import fcsa_top_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   rst,
+
+  // PORT REQUESTS
+  input  logic [PORTS-1:0]                       rxq_req,
+  input  logic [PORTS-1:0][4:0]                  rxq_words,
+  input  logic [PORTS-1:0]                       rxq_end,
+  output logic [PORTS-1:0]                       rxq_grant,
+  input  logic [PORTS-1:0]                       port_ok,        // room for the burst's records, slot behind the frame
+  input  logic [PORTS-1:0]                       port_cut,       // frame has used its slot
+
+  // GRANT EVENT, the cycle after the decision
+  output logic                                   event_valid,
+  output logic [2:0]                             event_port,
+  output logic                                   event_cut,
+  output logic [8:0]                             event_granule,
+  output logic [ROT_BITS-1:0]                    event_rot,
+  output logic [WORDS_BITS-1:0]                  event_words,
+  output logic                                   event_end,
+
+  // BANK CONTROL
+  output logic [1:0][GROUP_BANKS-1:0]            write_enable,
+  output logic [1:0][GROUP_BANKS-1:0][7:0]       write_row,
+  output logic [1:0][GROUP_BANKS-1:0][2:0]       write_port,
+  output logic [ROT_BITS-1:0]                    reserved_bank,  // bank on the read phase this cycle
+
+  // FREED GRANULES
+  input  logic [1:0]                             free_valid,
+  input  logic [1:0][8:0]                        free_granule
+);
+
+  localparam int G = GROUP_BANKS;
+  localparam int LEAD = 2;                          // cycles from install to the first write
+
+  typedef struct packed {
+    logic            busy;
+    logic [1:0]      lead;
+    logic [2:0]      port;
+    logic [7:0]      row;
+    logic [3:0]      left;                          // doublewords still to write
+  } lane_t;
+
+  lane_t [1:0][G-1:0]  lane;
+  logic  [1:0][2:0]    writers;
+  logic  [2:0]         last_port;
+
+  logic  [1:0]         row_valid;
+  logic  [1:0][7:0]    row_head;
+  logic  [1:0]         row_take;
+  logic  [1:0][1:0]    release_valid;
+  logic  [1:0][1:0][7:0] release_row;
+
+  logic  [1:0]         group_open;
+  logic                group_pick;
+  logic  [PORTS-1:0]   eligible;
+  logic                grant_any;
+  logic  [2:0]         grant_port;
+  logic                grant_cut;
+  logic                install;
+  logic  [ROT_BITS-1:0] free_lane;
+  logic  [1:0]         finishing;
+
+  function automatic logic [ROT_BITS-1:0] lane_after(logic [ROT_BITS-1:0] index, int steps);
+    return ROT_BITS'((int'(index) + steps) % G);
+  endfunction
+
+  // FREE ROWS
+  for (genvar g = 0; g < 2; g++) begin : gen_rows
+    for (genvar s = 0; s < 2; s++) begin : gen_release
+      assign release_valid[g][s] = free_valid[s] && free_granule[s][8] == 1'(g);
+      assign release_row[g][s] = free_granule[s][7:0];
+    end
+
+    fcsa_free_rows u_rows (
+      .clk           (clk),
+      .rst           (rst),
+      .take          (row_take[g]),
+      .row_valid     (row_valid[g]),
+      .row           (row_head[g]),
+      .release_valid (release_valid[g]),
+      .release_row   (release_row[g])
+    );
+  end
+
+  // GROUP CHOICE
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      group_open[g] = row_valid[g] && writers[g] < 3'(MAX_WRITERS);
+    end
+    if (group_open[0] && group_open[1]) begin
+      group_pick = writers[1] < writers[0];
+    end else begin
+      group_pick = !group_open[0];
+    end
+  end
+
+  // ROUND ROBIN
+  assign eligible = rxq_req & ~rxq_grant & port_ok & (port_cut | {PORTS{|group_open}});
+
+  always_comb begin
+    grant_any = 1'b0;
+    grant_port = '0;
+    for (int step = PORTS; step >= 1; step--) begin
+      if (eligible[3'(int'(last_port) + step)]) begin
+        grant_any = 1'b1;
+        grant_port = 3'(int'(last_port) + step);
+      end
+    end
+    grant_cut = port_cut[grant_port];
+    install = grant_any && !grant_cut;
+  end
+
+  // FREE PHASE, never the reserved one
+  always_comb begin
+    free_lane = '0;
+    for (int i = G - 1; i >= 0; i--) begin
+      if (!lane[group_pick][i].busy && ROT_BITS'(i) != reserved_bank) begin
+        free_lane = ROT_BITS'(i);
+      end
+    end
+  end
+
+  for (genvar g = 0; g < 2; g++) begin : gen_take
+    assign row_take[g] = install && group_pick == 1'(g);
+  end
+
+  // LANES: each lane moves one bank a cycle, so a lane's writer is on bank (phase + t) mod G
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      finishing[g] = 1'b0;
+      for (int i = 0; i < G; i++) begin
+        write_enable[g][i] = lane[g][i].busy && lane[g][i].lead == '0;
+        write_row[g][i] = lane[g][i].row;
+        write_port[g][i] = lane[g][i].port;
+        if (write_enable[g][i] && lane[g][i].left == 4'd1) begin
+          finishing[g] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int i = 0; i < G; i++) begin
+          lane[g][i].busy <= 1'b0;
+        end
+      end
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        for (int i = 0; i < G; i++) begin
+          lane[g][(i + 1) % G].busy <= lane[g][i].busy && !(write_enable[g][i] && lane[g][i].left == 4'd1);
+        end
+        if (install && group_pick == 1'(g)) begin
+          lane[g][lane_after(free_lane, 1)].busy <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < G; i++) begin
+        lane[g][(i + 1) % G].port <= lane[g][i].port;
+        lane[g][(i + 1) % G].row <= lane[g][i].row;
+        lane[g][(i + 1) % G].lead <= lane[g][i].lead - (lane[g][i].lead != '0 ? 2'd1 : 2'd0);
+        lane[g][(i + 1) % G].left <= lane[g][i].left - (write_enable[g][i] ? 4'd1 : 4'd0);
+      end
+      if (install && group_pick == 1'(g)) begin
+        lane[g][lane_after(free_lane, 1)].port <= grant_port;
+        lane[g][lane_after(free_lane, 1)].row <= row_head[g];
+        lane[g][lane_after(free_lane, 1)].lead <= 2'(LEAD);
+        lane[g][lane_after(free_lane, 1)].left <= 4'((int'(rxq_words[grant_port]) + 1) / 2);
+      end
+    end
+  end
+
+  // WRITER COUNT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writers <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        writers[g] <= writers[g] + ((install && group_pick == 1'(g)) ? 3'd1 : 3'd0) - (finishing[g] ? 3'd1 : 3'd0);
+      end
+    end
+  end
+
+  // RESERVED PHASE, G-1 at t = 0
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reserved_bank <= ROT_BITS'(G - 1);
+    end else begin
+      reserved_bank <= lane_after(reserved_bank, 1);
+    end
+  end
+
+  // GRANT AND EVENT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rxq_grant <= '0;
+      last_port <= 3'(PORTS - 1);
+      event_valid <= 1'b0;
+    end else begin
+      rxq_grant <= '0;
+      if (grant_any) begin
+        rxq_grant[grant_port] <= 1'b1;
+        last_port <= grant_port;
+      end
+      event_valid <= grant_any;
+    end
+  end
+
+  // The burst's first doubleword reaches its bank LEAD + 1 cycles after the lane is installed.
+  always_ff @(posedge clk) begin
+    if (grant_any) begin
+      event_port <= grant_port;
+      event_cut <= grant_cut;
+      event_granule <= {group_pick, row_head[group_pick]};
+      event_rot <= lane_after(free_lane, LEAD + 1);
+      event_words <= rxq_words[grant_port];
+      event_end <= rxq_end[grant_port];
+    end
+  end
+
+endmodule

@@ -1,0 +1,82 @@
+// Free rows of one bank group, with a prefetch queue filled by a scanner.
+module fcsa_free_rows #(
+  parameter int PREFETCH = 4
+) (
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            take,             // head row handed to a burst
+  output logic            row_valid,
+  output logic [7:0]      row,
+  input  logic [1:0]      release_valid,
+  input  logic [1:0][7:0] release_row
+);
+
+  localparam int CHUNK = 16;
+  localparam int CHUNKS = 256 / CHUNK;
+
+  logic [CHUNKS-1:0][CHUNK-1:0] free_map;           // free and not yet prefetched
+  logic [3:0]                   chunk;
+  logic [CHUNK-1:0]             chunk_bits;
+  logic                         found;
+  logic [3:0]                   found_bit;
+  logic                         fill;
+  logic                         prefetch_full;
+
+  // SCANNER
+  assign chunk_bits = free_map[chunk];
+
+  always_comb begin
+    found = 1'b0;
+    found_bit = '0;
+    for (int i = CHUNK - 1; i >= 0; i--) begin
+      if (chunk_bits[i]) begin
+        found = 1'b1;
+        found_bit = 4'(i);
+      end
+    end
+  end
+
+  assign fill = found && !prefetch_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chunk <= '0;
+    end else if (!found) begin
+      chunk <= chunk + 1'b1;
+    end
+  end
+
+  // FREE MAP
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map <= '1;
+    end else begin
+      for (int c = 0; c < CHUNKS; c++) begin
+        for (int b = 0; b < CHUNK; b++) begin
+          if (fill && chunk == 4'(c) && found_bit == 4'(b)) begin
+            free_map[c][b] <= 1'b0;
+          end else if ((release_valid[0] && release_row[0] == 8'(c * CHUNK + b)) ||
+                       (release_valid[1] && release_row[1] == 8'(c * CHUNK + b))) begin
+            free_map[c][b] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // PREFETCH QUEUE
+  fcsa_queue #(
+    .WIDTH (8),
+    .DEPTH (PREFETCH)
+  ) u_prefetch (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (fill),
+    .push_data ({chunk, found_bit}),
+    .pop       (take),
+    .head      (row),
+    .valid     (row_valid),
+    .full      (prefetch_full)
+  );
+
+endmodule

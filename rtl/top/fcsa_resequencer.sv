@@ -1,0 +1,611 @@
+// Release of complete sequences: link walk, granule reads on the reserved phase, and frees.
+module fcsa_resequencer
+  import fcsa_pkg::*;
+  import fcsa_top_pkg::*;
+(
+  input  logic                             clk_fab,
+  input  logic                             rst_fab,
+  input  logic                             clk_sys,
+  input  logic                             rst_sys,
+  input  logic                             fab_reset_hold,   // fabric reset as seen from CLK_SYS
+
+  // FROM STAGING, lowest port first
+  input  logic [PORTS-1:0]                 release_req,
+  input  release_entry_t [PORTS-1:0]       release_entry,
+  output logic [PORTS-1:0]                 release_ack,
+  input  logic [PORTS-1:0]                 walk_req,
+  input  walk_entry_t [PORTS-1:0]          walk_entry,
+  output logic [PORTS-1:0]                 walk_ack,
+  output logic [PORTS-1:0]                 complete_waiting,
+  output logic [PORTS-1:0]                 walks_pending,
+
+  // LINK MEMORIES
+  output logic [1:0]                       release_link_req,
+  output logic [1:0][7:0]                  release_link_row,
+  input  logic [1:0]                       release_link_valid,
+  output logic [1:0]                       walk_link_req,
+  output logic [1:0][7:0]                  walk_link_row,
+  input  logic [1:0]                       walk_link_ack,
+  input  logic [1:0]                       walk_link_valid,
+  input  logic [1:0][LINK_BITS-1:0]        link_read_data,
+
+  // POOL READS
+  input  logic [ROT_BITS-1:0]              reserved_bank,
+  output logic                             pool_read_enable,
+  output logic                             pool_read_group,
+  output logic [7:0]                       pool_read_row,
+  input  logic [63:0]                      pool_read_data,
+
+  // FREED GRANULES: release first, drop walk second
+  output logic [1:0]                       free_valid,
+  output logic [1:0][8:0]                  free_granule,
+  output logic [1:0][2:0]                  free_port,
+
+  // EMULATOR STREAM
+  output logic                             emu_rx_valid,
+  input  logic                             emu_rx_ready,
+  output logic [127:0]                     emu_rx_data,
+  output logic                             emu_rx_first,
+  output logic                             emu_rx_last,
+  output logic [3:0]                       emu_rx_bytes,
+  output logic [2:0]                       emu_rx_port,
+  output logic [5:0]                       emu_rx_index,
+  output logic                             emu_rx_seq_end,
+  output logic                             emu_rx_drop
+);
+
+  localparam int G = GROUP_BANKS;
+  localparam int DEPTH = 16;
+  // Two granules and two beats of room cover the read latency, so long frames leave at full rate.
+  localparam int SIZE = 2 * G + 4;
+  localparam int POS_BITS = $clog2(SIZE + 1);
+  localparam int WAIT_BITS = $clog2(DEPTH + 2);
+
+  // RELEASE QUEUE
+  logic              push;
+  release_entry_t    push_entry;
+  logic              queue_valid;
+  logic              queue_full;
+  release_entry_t    queue_head;
+  logic              pop;
+
+  always_comb begin
+    release_ack = '0;
+    push_entry = release_entry[0];
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (release_req[p]) begin
+        release_ack = '0;
+        release_ack[p] = !queue_full;
+        push_entry = release_entry[p];
+        push_entry.port = 3'(p);
+      end
+    end
+  end
+
+  assign push = |release_ack;
+
+  fcsa_queue #(
+    .WIDTH ($bits(release_entry_t)),
+    .DEPTH (DEPTH)
+  ) u_queue (
+    .clk       (clk_fab),
+    .rst       (rst_fab),
+    .push      (push),
+    .push_data (push_entry),
+    .pop       (pop),
+    .head      (queue_head),
+    .valid     (queue_valid),
+    .full      (queue_full)
+  );
+
+  // PREFETCH: the chain gives the next granule to fetch, pend holds it until the reader takes it
+  // The tail's link entry is not written; its words and rotation come with the release entry.
+  typedef enum logic [1:0] {
+    EMPTY,
+    FETCH,
+    READY
+  } pend_state_t;
+
+  typedef struct packed {
+    logic [8:0]  granule;
+    logic [2:0]  port;
+    logic [5:0]  index;
+    logic        head;
+    logic        frame_first;
+    logic        notice;
+    logic        discard;
+  } item_t;
+
+  typedef struct packed {
+    logic                  seq_end;
+    logic                  frame_end;
+    logic [ROT_BITS-1:0]   rot;
+    logic [WORDS_BITS-1:0] words;
+    logic [8:0]            next;
+  } entry_t;
+
+  pend_state_t       pend_state;
+  item_t             pend;
+  entry_t            pend_entry;
+  logic              chain_active;
+  logic [8:0]        chain_next;
+  logic              chain_frame_first;
+  logic [2:0]        chain_port;
+  logic [5:0]        chain_index;
+  logic              chain_discard;
+  logic [8:0]        chain_tail;
+  logic [WORDS_BITS-1:0] chain_tail_words;
+  logic [ROT_BITS-1:0]   chain_tail_rot;
+  logic              fetch;
+  logic              fetch_head;
+  logic [8:0]        fetch_granule;
+  logic              fetch_tail;
+  entry_t            tail_entry;
+  entry_t            fetched;
+  link_entry_t       link_entry;
+  logic              fetched_valid;
+  logic              take;
+  logic              flush;
+  logic              flush_seen;
+  logic              flush_start;
+  logic              chain_flush;
+
+  // A system reset ends the sequence being sent; the release carries on with the next one.
+  // The sequence being sent is the reader's, and the chain's unless the chain has moved on to a new head.
+  assign flush = rst_sys;
+  assign flush_start = rst_sys && !flush_seen;
+  assign chain_flush = flush_start && !(pend_state != EMPTY && pend.head);
+
+  always_ff @(posedge clk_fab) begin
+    flush_seen <= rst_sys;
+  end
+
+  always_comb begin
+    fetch_head = pend_state == EMPTY && !chain_active && queue_valid;
+    fetch = pend_state == EMPTY && (chain_active || queue_valid && !queue_head.notice);
+    fetch_granule = chain_active ? chain_next : queue_head.head;
+    fetch_tail = chain_active ? chain_next == chain_tail : queue_head.head == queue_head.tail;
+    tail_entry.seq_end = 1'b1;
+    tail_entry.frame_end = 1'b1;
+    tail_entry.rot = chain_active ? chain_tail_rot : queue_head.tail_rot;
+    tail_entry.words = chain_active ? chain_tail_words : queue_head.tail_words;
+    tail_entry.next = '0;
+  end
+
+  assign pop = fetch_head;
+
+  always_comb begin
+    release_link_req = '0;
+    release_link_req[fetch_granule[8]] = fetch && !fetch_tail;
+    release_link_row[0] = fetch_granule[7:0];
+    release_link_row[1] = fetch_granule[7:0];
+  end
+
+  assign fetched_valid = pend_state == FETCH && release_link_valid[pend.granule[8]];
+  assign link_entry = link_entry_t'(link_read_data[pend.granule[8]][ENTRY_BITS-1:0]);
+
+  always_comb begin
+    fetched.seq_end = 1'b0;
+    fetched.frame_end = link_entry.frame_end;
+    fetched.rot = link_entry.rot;
+    fetched.words = link_entry.words;
+    fetched.next = link_entry.next;
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      pend_state <= EMPTY;
+      chain_active <= 1'b0;
+    end else begin
+      if (fetch && fetch_tail) begin
+        chain_active <= 1'b0;
+      end else if (fetch_head) begin
+        chain_active <= !queue_head.notice;
+      end
+      if (pend_state == EMPTY) begin
+        if (fetch_head && queue_head.notice || fetch && fetch_tail) begin
+          pend_state <= READY;
+        end else if (fetch) begin
+          pend_state <= FETCH;
+        end
+      end else if (fetched_valid) begin
+        pend_state <= READY;
+      end else if (take) begin
+        pend_state <= EMPTY;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (fetch_head) begin
+      chain_port <= queue_head.port;
+      chain_index <= queue_head.index;
+      chain_tail <= queue_head.tail;
+      chain_tail_words <= queue_head.tail_words;
+      chain_tail_rot <= queue_head.tail_rot;
+      chain_discard <= 1'b0;
+    end else if (chain_flush) begin
+      chain_discard <= 1'b1;
+    end
+    if (fetched_valid) begin
+      chain_next <= fetched.next;
+      chain_frame_first <= fetched.frame_end;
+      pend_entry <= fetched;
+    end else if (fetch && fetch_tail) begin
+      pend_entry <= tail_entry;
+    end
+    if (pend_state == EMPTY) begin
+      if (fetch_head) begin
+        pend.granule <= queue_head.head;
+        pend.port <= queue_head.port;
+        pend.index <= queue_head.index;
+        pend.head <= 1'b1;
+        pend.frame_first <= 1'b1;
+        pend.notice <= queue_head.notice;
+        pend.discard <= 1'b0;
+      end else begin
+        pend.granule <= chain_next;
+        pend.port <= chain_port;
+        pend.index <= chain_index;
+        pend.head <= 1'b0;
+        pend.frame_first <= chain_frame_first;
+        pend.notice <= 1'b0;
+        pend.discard <= chain_discard || chain_flush;
+      end
+    end else if (chain_flush) begin
+      pend.discard <= 1'b1;
+    end
+  end
+
+  // READER
+  // Two granules are read at once, so the younger one uses the banks that the older one is waiting for.
+  // Slot 0 is the older; a notice or a discarded granule only ever takes slot 0.
+  typedef struct packed {
+    item_t                item;
+    entry_t               entry;
+    logic [3:0]           dwords;
+    logic [POS_BITS-1:0]  base;
+    logic [POS_BITS-1:0]  end_pos;
+    logic                 end_lap;
+  } slot_t;
+
+  logic [1:0]                 slot_valid;
+  slot_t [1:0]                slot;
+  logic [1:0][G-1:0]          todo;
+  logic [1:0]                 slot_done;           // every word issued, waiting for slot 0
+  logic [POS_BITS-1:0]        issue_pos;           // after the youngest granule taken
+  logic                       issue_lap;
+  logic [POS_BITS-1:0]        drain_pos;
+  logic                       drain_lap;
+  logic [ROT_BITS-1:0]        next_bank;
+  logic [1:0][ROT_BITS-1:0]   word;
+  logic [1:0]                 room;
+  logic [1:0]                 can_issue;
+  logic [1:0]                 issue;
+  logic                       issue_any;
+  logic                       issue_slot;
+  logic                       notice_go;
+  logic [1:0][G-1:0]          todo_after;
+  logic [1:0]                 complete;            // the slot's last word is issued this cycle
+  logic                       retire;              // slot 0 leaves
+  logic                       retire_both;
+  logic                       load_first;
+  logic                       load_second;
+  logic [3:0]                 pend_dwords;
+  logic                       pend_pad;
+  logic [POS_BITS-1:0]        pend_need;
+  logic [POS_BITS:0]          pend_sum;
+  logic [POS_BITS-1:0]        pend_end;
+  logic                       pend_end_lap;
+  logic [1:0][POS_BITS:0]     word_sum;
+  logic [1:0][POS_BITS-1:0]   word_pos;
+  logic                       second_ok;
+
+  function automatic logic [G-1:0] needed_words(logic [3:0] dwords);
+    logic [G-1:0] mask;
+    for (int w = 0; w < G; w++) begin
+      mask[w] = w < int'(dwords);
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [POS_BITS:0] distance(logic [POS_BITS-1:0] from_pos, logic from_lap,
+                                                 logic [POS_BITS-1:0] to_pos, logic to_lap);
+    if (from_lap == to_lap) begin
+      return (POS_BITS + 1)'(to_pos) - (POS_BITS + 1)'(from_pos);
+    end
+    return (POS_BITS + 1)'(SIZE) - (POS_BITS + 1)'(from_pos) + (POS_BITS + 1)'(to_pos);
+  endfunction
+
+  // WORD CHOICE
+  always_comb begin
+    next_bank = reserved_bank == ROT_BITS'(G - 1) ? '0 : reserved_bank + 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      if (next_bank >= slot[i].entry.rot) begin
+        word[i] = next_bank - slot[i].entry.rot;
+      end else begin
+        word[i] = ROT_BITS'(int'(next_bank) + G - int'(slot[i].entry.rot));
+      end
+      room[i] = !flush && distance(drain_pos, drain_lap, slot[i].end_pos, slot[i].end_lap) <= (POS_BITS + 1)'(SIZE);
+      can_issue[i] = slot_valid[i] && todo[i][word[i]] && room[i];
+      word_sum[i] = (POS_BITS + 1)'(slot[i].base) + (POS_BITS + 1)'(word[i]);
+      word_pos[i] = word_sum[i] >= (POS_BITS + 1)'(SIZE) ? POS_BITS'(word_sum[i] - (POS_BITS + 1)'(SIZE))
+                                                         : POS_BITS'(word_sum[i]);
+    end
+    issue[0] = can_issue[0];
+    issue[1] = can_issue[1] && !can_issue[0];
+    issue_any = |issue;
+    issue_slot = issue[1];
+    notice_go = slot_valid[0] && slot[0].item.notice && !slot[0].item.discard && room[0];
+    for (int i = 0; i < 2; i++) begin
+      todo_after[i] = todo[i] & ~(issue[i] ? G'(1) << word[i] : '0);
+      complete[i] = slot_valid[i] && !slot_done[i] && todo_after[i] == '0 && todo[i] != '0;
+    end
+    retire = slot_valid[0] && (complete[0] || notice_go || slot[0].item.discard);
+    retire_both = retire && slot_valid[1] && slot_done[1];
+  end
+
+  // TAKING THE PREFETCHED GRANULE
+  always_comb begin
+    pend_dwords = 4'((int'(pend_entry.words) + 1) / 2);
+    pend_pad = pend_entry.frame_end && (issue_pos[0] ^ pend_dwords[0]);
+    if (pend.notice) begin
+      pend_need = POS_BITS'(2);
+    end else if (pend.discard || chain_flush) begin
+      pend_need = '0;
+    end else begin
+      pend_need = POS_BITS'(pend_dwords) + POS_BITS'(pend_pad);
+    end
+    pend_sum = (POS_BITS + 1)'(issue_pos) + (POS_BITS + 1)'(pend_need);
+    if (pend_sum >= (POS_BITS + 1)'(SIZE)) begin
+      pend_end = POS_BITS'(pend_sum - (POS_BITS + 1)'(SIZE));
+      pend_end_lap = !issue_lap;
+    end else begin
+      pend_end = POS_BITS'(pend_sum);
+      pend_end_lap = issue_lap;
+    end
+    second_ok = !pend.notice && !pend.discard && !chain_flush && !slot[0].item.notice && !slot[0].item.discard;
+    load_first = pend_state == READY && (!slot_valid[0] || retire && (!slot_valid[1] || retire_both));
+    load_second = pend_state == READY && !load_first && second_ok && slot_valid[0] && !retire && !slot_valid[1];
+    take = load_first || load_second;
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      slot_valid <= '0;
+      slot_done <= '0;
+      issue_pos <= '0;
+      issue_lap <= 1'b0;
+    end else begin
+      if (retire_both || retire && !slot_valid[1]) begin
+        slot_valid[0] <= load_first;
+        slot_valid[1] <= 1'b0;
+        slot_done <= '0;
+      end else if (retire) begin
+        slot_valid[0] <= 1'b1;
+        slot_valid[1] <= 1'b0;
+        slot_done[0] <= complete[1];
+        slot_done[1] <= 1'b0;
+      end else begin
+        if (load_first) begin
+          slot_valid[0] <= 1'b1;
+        end
+        if (load_second) begin
+          slot_valid[1] <= 1'b1;
+        end
+        if (complete[1]) begin
+          slot_done[1] <= 1'b1;
+        end
+      end
+      if (flush) begin
+        issue_pos <= '0;
+        issue_lap <= 1'b0;
+      end else if (take) begin
+        issue_pos <= pend_end;
+        issue_lap <= pend_end_lap;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    for (int i = 0; i < 2; i++) begin
+      todo[i] <= todo_after[i];
+    end
+    if (retire) begin
+      slot[0] <= slot[1];
+      todo[0] <= todo_after[1];
+    end
+    if (load_first || load_second) begin
+      slot[load_second].item <= pend;
+      slot[load_second].item.discard <= pend.discard || chain_flush;
+      slot[load_second].entry <= pend_entry;
+      slot[load_second].dwords <= pend_dwords;
+      slot[load_second].base <= issue_pos;
+      slot[load_second].end_pos <= pend_end;
+      slot[load_second].end_lap <= pend_end_lap;
+      todo[load_second] <= pend.notice || pend.discard || chain_flush ? '0 : needed_words(pend_dwords);
+    end
+    if (flush_start) begin
+      slot[0].item.discard <= 1'b1;
+      slot[1].item.discard <= 1'b1;
+      todo <= '0;
+    end
+  end
+
+  // POOL READ AND WRITE PIPELINE
+  // A read issued for cycle t returns its doubleword in t + 2; the token keeps its place and flags.
+  typedef struct packed {
+    logic                 write;
+    logic                 data;
+    logic [POS_BITS-1:0]  pos;
+    logic                 first;
+    logic                 last;
+    logic                 half;
+    logic                 seq_end;
+    logic                 notice;
+    logic [2:0]           port;
+    logic [5:0]           index;
+    logic                 fill;
+    logic [POS_BITS-1:0]  fill_pos;
+    logic                 fill_lap;
+  } token_t;
+
+  token_t [2:0] token;
+  token_t       token_next;
+  slot_t        chosen;
+  logic         chosen_word_last;
+  logic [ROT_BITS-1:0] chosen_word;
+
+  always_comb begin
+    chosen = slot[issue_slot];
+    chosen_word = word[issue_slot];
+    chosen_word_last = 4'(chosen_word) + 4'd1 == chosen.dwords;
+    token_next.write = issue_any || notice_go;
+    token_next.data = issue_any;
+    token_next.pos = notice_go ? slot[0].base : word_pos[issue_slot];
+    token_next.first = notice_go || chosen.item.frame_first && chosen_word == '0;
+    token_next.last = notice_go || chosen.entry.frame_end && chosen_word_last;
+    token_next.half = !notice_go && chosen.entry.words[0] && chosen_word_last;
+    token_next.seq_end = notice_go || chosen.entry.frame_end && chosen.entry.seq_end && chosen_word_last;
+    token_next.notice = notice_go;
+    token_next.port = chosen.item.port;
+    token_next.index = chosen.item.index;
+    token_next.fill = retire && !slot[0].item.discard;
+    token_next.fill_pos = retire_both ? slot[1].end_pos : slot[0].end_pos;
+    token_next.fill_lap = retire_both ? slot[1].end_lap : slot[0].end_lap;
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab || flush) begin
+      token[0].write <= 1'b0;
+      token[1].write <= 1'b0;
+      token[2].write <= 1'b0;
+      token[0].fill <= 1'b0;
+      token[1].fill <= 1'b0;
+      token[2].fill <= 1'b0;
+      pool_read_enable <= 1'b0;
+    end else begin
+      token[0] <= token_next;
+      token[1] <= token[0];
+      token[2] <= token[1];
+      pool_read_enable <= issue_any;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    pool_read_group <= chosen.item.granule[8];
+    pool_read_row <= chosen.item.granule[7:0];
+  end
+
+  fcsa_release_buffer #(
+    .SIZE     (SIZE),
+    .POS_BITS (POS_BITS)
+  ) u_buffer (
+    .clk_fab           (clk_fab),
+    .flush_fab         (rst_fab || flush),
+    .clk_sys           (clk_sys),
+    .flush_sys         (rst_sys || fab_reset_hold),
+    .write             (token[2].write),
+    .write_data_enable (token[2].data),
+    .write_pos         (token[2].pos),
+    .write_data        (pool_read_data),
+    .write_first       (token[2].first),
+    .write_last        (token[2].last),
+    .write_half        (token[2].half),
+    .write_seq_end     (token[2].seq_end),
+    .write_notice      (token[2].notice),
+    .write_port        (token[2].port),
+    .write_index       (token[2].index),
+    .fill              (token[2].fill),
+    .fill_pos          (token[2].fill_pos),
+    .fill_lap          (token[2].fill_lap),
+    .drain_pos         (drain_pos),
+    .drain_lap         (drain_lap),
+    .emu_rx_valid      (emu_rx_valid),
+    .emu_rx_ready      (emu_rx_ready),
+    .emu_rx_data       (emu_rx_data),
+    .emu_rx_first      (emu_rx_first),
+    .emu_rx_last       (emu_rx_last),
+    .emu_rx_bytes      (emu_rx_bytes),
+    .emu_rx_port       (emu_rx_port),
+    .emu_rx_index      (emu_rx_index),
+    .emu_rx_seq_end    (emu_rx_seq_end),
+    .emu_rx_drop       (emu_rx_drop)
+  );
+
+  // FREES
+  logic       walk_free_valid;
+  logic [8:0] walk_free_granule;
+  logic [2:0] walk_free_port;
+
+  // A granule is freed once its last read is issued; at most one slot gets there in a cycle.
+  logic   freeing;
+  slot_t  freed;
+
+  always_comb begin
+    freeing = complete[0] || complete[1] || slot_valid[0] && slot[0].item.discard && !slot[0].item.notice;
+    freed = complete[1] ? slot[1] : slot[0];
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      free_valid[0] <= 1'b0;
+    end else begin
+      free_valid[0] <= freeing;
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (freeing) begin
+      free_granule[0] <= freed.item.granule;
+      free_port[0] <= freed.item.port;
+    end
+  end
+
+  assign free_valid[1] = walk_free_valid;
+  assign free_granule[1] = walk_free_granule;
+  assign free_port[1] = walk_free_port;
+
+  // COMPLETE SEQUENCES OF EACH PORT, queued or being released
+  logic [PORTS-1:0][WAIT_BITS-1:0] waiting;
+  logic                            sequence_done;
+
+  assign sequence_done = freeing && freed.entry.seq_end;
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      waiting <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        waiting[p] <= waiting[p]
+                      + WAIT_BITS'(push && !push_entry.notice && push_entry.port == 3'(p))
+                      - WAIT_BITS'(sequence_done && freed.item.port == 3'(p));
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : gen_waiting
+    assign complete_waiting[p] = waiting[p] != '0;
+  end
+
+  // DROP WALKS
+  fcsa_drop_walker u_walker (
+    .clk          (clk_fab),
+    .rst          (rst_fab),
+    .walk_req     (walk_req),
+    .walk_entry   (walk_entry),
+    .walk_ack     (walk_ack),
+    .walks_pending (walks_pending),
+    .link_req     (walk_link_req),
+    .link_row     (walk_link_row[0]),
+    .link_ack     (walk_link_ack),
+    .link_valid   (walk_link_valid),
+    .link_data    (link_read_data),
+    .free_valid   (walk_free_valid),
+    .free_granule (walk_free_granule),
+    .free_port    (walk_free_port)
+  );
+
+  assign walk_link_row[1] = walk_link_row[0];
+
+endmodule
