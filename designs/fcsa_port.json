@@ -76,6 +76,7 @@
       "rtl/top/fcsa_regs.sv",
       "rtl/top/fcsa_release_buffer.sv",
       "rtl/top/fcsa_resequencer.sv",
+      "rtl/top/fcsa_staging.sv",
       "rtl/top/fcsa_top.sv",
       "rtl/top/fcsa_tx_steer.sv",
       "rtl/top/fcsa_write_context.sv",
