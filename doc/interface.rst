@@ -200,7 +200,10 @@ Link words
 ----------
 
 The PCS delivers one word per CLK_LINK cycle with ``pcs_rx_valid`` high, and
-holds ``pcs_rx_valid`` low in empty cycles. A word with ``pcs_rx_ctrl`` equal
+holds ``pcs_rx_valid`` low in empty cycles. The block sustains the 32GFC rate
+of 27.9 Gb/s, at most 78% of cycles with a word averaged over any frame; a
+longer run of words at the full 36 Gb/s can overflow the RX FIFO, and the
+frame that finds no room is dropped as bad. A word with ``pcs_rx_ctrl`` equal
 to ``1000`` and ``[31:24]`` equal to BCh (K28.5) is an ordered set. A word
 with ``pcs_rx_ctrl`` equal to ``0000`` is data. Any other control pattern is a
 code violation.
@@ -546,10 +549,19 @@ nothing). After a reset every quota is 64.
   the taken one included. ``slot_ready`` is low for at least one cycle
   between two slots.
 
-When port N cannot have a slot set aside because of its quota, and none of
-its sequences is complete, the top drops its oldest incomplete sequence (the
-one whose first frame was staged first), frees its granules and counts it in
-``POOL_DROPS[N]``. A sequence larger than its port's quota is therefore
+When port N cannot have a slot set aside because of its quota (its link is
+up and ``slot_ready`` has been low for a cycle), none of its sequences is
+complete and waiting for release, and none of its drops is still freeing
+granules, the top drops its oldest incomplete sequence (the one whose first
+frame was staged first), frees its granules and counts it in
+``POOL_DROPS[N]``. ``POOL_DROPS`` also counts sequences replaced by a new
+SOFi and broken sequences when they complete, but not aborted ones.
+
+``POOL_USED[N]`` is the port's staged granules plus ``slot_size`` for each
+slot held or set aside, less the granules already written of the frame in
+flight. ``POOL_FREE`` is 512 less the sum of ``POOL_USED``. When ``link_up``
+falls, the port's slots return at once, except the one behind a frame still
+being written, which returns at that frame's end. A sequence larger than its port's quota is therefore
 never released, and the pool never fills with sequences that cannot
 complete.
 
@@ -563,11 +575,17 @@ sequence is staged frame by frame, in SEQ_CNT order:
   the same index is dropped and counted in ``POOL_DROPS``). Its SEQ_CNT is
   the sequence's first.
 * A frame whose SEQ_CNT is the next expected one is appended. Up to 4 frames
-  of a port that arrive ahead of the expected one are parked and appended
-  when the gap closes. A frame that cannot be parked (table full), a frame of
-  a sequence that has no SOFi frame, and a frame whose SEQ_ID differs from
-  the open sequence's without SOFi are dropped; the sequence they belong to
-  is dropped too once it is complete or replaced, and never released.
+  of a port that arrive ahead of the expected one (by 1 to 32767, modulo
+  2^16) are parked and appended when the gap closes.
+* A frame of the open sequence that cannot be parked (table full), or that
+  arrives behind the expected count, breaks the sequence: it is dropped, and
+  so is the sequence once it completes or is replaced; a broken sequence is
+  never released.
+* A frame with no open sequence and no SOFi, a frame whose SEQ_ID differs
+  from the open sequence's without SOFi, a frame that the port marked as
+  dropped, and a frame cut at its slot are dropped alone, and leave the open
+  sequence as it was. A sequence with a missing frame therefore waits until
+  it is replaced, dropped at the quota or ended by an abort.
 * A sequence is complete when its End_Sequence frame is appended. Complete
   sequences are released in the order in which they completed, over all
   ports.
@@ -584,7 +602,8 @@ bytes. ``emu_rx_port`` and ``emu_rx_index`` hold for the whole sequence.
 
 * ``emu_rx_first`` marks a frame's first beat, whose first 16 bytes are the
   header's words 0 to 3. ``emu_rx_last`` marks its last beat, with
-  ``emu_rx_bytes`` valid bytes (4, 8, 12 or 0 for 16).
+  ``emu_rx_bytes`` valid bytes (4, 8, 12 or 0 for 16). Bytes beyond them are
+  zero.
 * ``emu_rx_seq_end`` is high on the last beat of the sequence's last frame.
 * A notice is a single beat with ``emu_rx_first``, ``emu_rx_last``,
   ``emu_rx_seq_end`` and ``emu_rx_drop`` high, data zero and
@@ -685,12 +704,13 @@ fab        All receive and transmit state of the ports, the pool, staging and re
            RX and TX FIFOs are empty, and the RX counters are zero. ``slot_ready`` is low,
            the ports' link state machines go to OFFLINE and ``emu_tx_port_ready``,
            ``emu_tx_ready`` and ``emu_rx_valid`` are low. A sequence partly sent on
-           ``emu_rx_*`` is not finished.
+           ``emu_rx_*`` is not finished. TX steering keeps its state.
 sys        Registers return to their reset values, so every link is disabled and goes to
-           OFFLINE. The TX FIFOs' write side and TX steering are cleared, and a frame being
-           written is lost. ``emu_rx_valid`` and ``emu_tx_ready`` are low and the AHB port
-           answers with ``ahb_hreadyout`` low. The re-sequencer drops the sequence that it
-           is sending and resumes with the next complete one after the reset.
+           OFFLINE. The TX FIFOs and TX steering are cleared, and a frame being written is
+           lost. ``emu_rx_valid`` and ``emu_tx_ready`` are low and the AHB port answers with
+           ``ahb_hreadyout`` low. The re-sequencer drops the sequence that it is reading
+           and what its output buffer holds, a notice included, and resumes with the next
+           complete sequence after the reset.
 ========== =================================================================================
 
 After each reset the first transfer may come in the first cycle after release:
