@@ -89,8 +89,8 @@ pin                    dir   width clock     function
 ``scan_clk``           in    1     -         scan shift clock
 ``scan_mode``          in    1     static    selects SCAN_CLK for all registers
 ``scan_en``            in    1     SCAN_CLK  shift enable
-``scan_in``            in    72    SCAN_CLK  chain inputs: 8N..8N+7 port N, 64..71 top
-``scan_out``           out   72    SCAN_CLK  chain outputs, same numbering
+``scan_in``            in    108   SCAN_CLK  chain inputs: 12N..12N+11 port N, 96..107 top
+``scan_out``           out   108   SCAN_CLK  chain outputs, same numbering
 ``rst_link_n``         in    1     async     CLK_LINK domain reset
 ``rst_fab_n``          in    1     async     CLK_FAB domain reset
 ``rst_sys_n``          in    1     async     CLK_SYS domain reset
@@ -152,8 +152,8 @@ pin               dir   width clock     function
 ``rst_fab``       in    1     CLK_FAB   fabric domain reset
 ``rst_sys``       in    1     CLK_SYS   system domain reset
 ``scan_en``       in    1     SCAN_CLK  shift enable
-``scan_in``       in    8     SCAN_CLK  chain inputs
-``scan_out``      out   8     SCAN_CLK  chain outputs
+``scan_in``       in    12    SCAN_CLK  chain inputs
+``scan_out``      out   12    SCAN_CLK  chain outputs
 ``pcs_rx_valid``  in    1     CLK_LINK  as ``pcsN_rx_valid``
 ``pcs_rx_data``   in    32    CLK_LINK  as ``pcsN_rx_data``
 ``pcs_rx_ctrl``   in    4     CLK_LINK  as ``pcsN_rx_ctrl``

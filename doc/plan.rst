@@ -541,8 +541,12 @@ own where the shipped one lacks pins of the LEF.
 Scan
 ----
 
-Each port has eight chains and the top has eight (chains 64 to 71). No
-chain holds more than 1,000 registers. A port's chains run from top pins on
+The first synthesis gave each port 10,578 registers (725 in CLK_LINK, 6,520
+in CLK_FAB and 3,333 in CLK_SYS) and the top 11,112 of its own (10,436 in
+CLK_FAB, 676 in CLK_SYS). Eight chains of at most 1,000 registers can't hold a
+port, so each port has twelve chains (seven in CLK_FAB, four in CLK_SYS and
+one in CLK_LINK) and the top has twelve (chains 96 to 107). No chain holds
+more than 1,000 registers, and none needs to cross a domain inside a port. A port's chains run from top pins on
 its own edge and back, so no chain crosses a partition. A chain that must
 cross a clock domain does so through a lockup latch (DLLx1) clocked by the
 launching domain. Clock gates take ``scan_en`` on their test input. The tap

@@ -10,8 +10,8 @@ module fcsa_port
   input  logic         rst_fab,
   input  logic         rst_sys,
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out,
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out,
 
   input  logic         pcs_rx_valid,
   input  logic [31:0]  pcs_rx_data,
@@ -62,7 +62,7 @@ module fcsa_port
 
   // SCAN
   // The chains are stitched in the layout.
-  assign scan_out = 8'h00;
+  assign scan_out = 12'h000;
 
   // CLOCK PHASE
   // A toggle in CLK_FAB lets the link side find the CLK_FAB edges.
