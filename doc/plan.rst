@@ -259,7 +259,43 @@ banks      group  granule  pool   slot at     writer   row     row end   SRAM   
   into the staging area, so the rows, staging area and outline are placed
   again for those counts.
 * The slot size, rows and outline are derived again when the bank count is
-  set after trial synthesis. We plan for 16.
+  set after trial synthesis. The first synthesis set it to 12 (see First
+  synthesis and the planned size).
+
+First synthesis and the planned size
+------------------------------------
+
+The first synthesis of the whole RTL (slow corner, mixed threshold voltage,
+registers kept under their RTL names) gave these counts. The port's counts
+do not depend on the bank count.
+
+=============================== ============ ============ ============
+netlist                         cells        registers    estimate
+=============================== ============ ============ ============
+``fcsa_port``                   41,285       10,578       26,000
+``fcsa_top`` of its own, 16     55,485       11,226       18,000
+banks
+``fcsa_top`` of its own, 12     52,985       10,856
+banks
+total at 16 banks               385,765                   226,000
+total at 12 banks               383,265
+=============================== ============ ============ ============
+
+The port is larger than planned because of the storage that the
+specification fixes: the (S_ID, OX_ID) tag table (64 x 40 bits, about 12,100
+cells with its compare), the TX FIFO (16 x 136 bits, about 6,300), the RX
+FIFO (about 4,200) and the template set (16 x 64 bits, in the register block
+of about 3,700). At the top, the eight staging pipelines with their parking
+tables take about 21,000 cells, the re-sequencer 8,500, the write crossbar
+7,300 and the allocator 4,300.
+
+The bank count moves the total by 2,500 cells across the accepted range, 0.6%
+of it, so it cannot bring the design near 226,000 cells. We build with 12
+banks, the count nearest the estimate, and correct the planned size to about
+383,000 placed cells before the clock tree (eight ports of 41,000 and a top of
+53,000 of its own), with 22 SRAMs. At 12 banks the pool holds 24 KB, a
+granule is 48 bytes and a slot at the full RDFS is 45 granules. Neither
+padding nor cutting of function was used to move the count.
 
 Emulator stream
 ---------------
