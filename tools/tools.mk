@@ -29,10 +29,10 @@ ORFS_TOOLS = OPENROAD_EXE=$(LAYPNR)
 simulate = $(POPPY) sim -f $(1) --top $(2) --seed $(3)
 
 # EQUIVALENCE
-# $(call equivalence,DIR,TOP,SOURCES,NETLIST,BLACKBOXES,CLOCKS,CONSTANTS,STAGES,MACRO_LIBS)
+# $(call equivalence,DIR,TOP,SOURCES,NETLIST,BLACKBOXES,CLOCKS,CONSTANTS,STAGES,MACRO_LIBS,REMOVED OUTPUTS)
 define equivalence
 EQ_DIR='$(1)' EQ_TOP='$(2)' EQ_SOURCES='$(abspath $(3))' EQ_NETLIST='$(abspath $(4))' \
-EQ_BLACKBOXES='$(5)' EQ_CLOCKS='$(6)' EQ_CONSTANTS='$(7)' EQ_STAGES='$(abspath $(8))' \
+EQ_BLACKBOXES='$(5)' EQ_CLOCKS='$(6)' EQ_CONSTANTS='$(7)' EQ_STAGES='$(abspath $(8))' EQ_REMOVED_OUTPUTS='$(10)' \
 EQ_LIBS='$(FCSA_SLOW_STD_LIBS) $(9)' EQ_WALL_S='$(EQ_WALL_S)' NUM_CORES='$(NUM_CORES)' \
 GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
   $(FCSA_ROOT)/tools/hooks/equivalence.sh

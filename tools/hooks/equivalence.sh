@@ -12,14 +12,38 @@ for box in $EQ_BLACKBOXES; do boxes+=(--blackbox "$box"); done
 libs=()
 for lib in $EQ_LIBS; do libs+=(--lib "$lib"); done
 
-"$GATESYN" ref --top "$EQ_TOP" "${libs[@]}" "${boxes[@]}" \
+removed=()
+for port in $EQ_REMOVED_OUTPUTS; do removed+=(--remove-port "$port"); done
+
+"$GATESYN" ref --top "$EQ_TOP" "${libs[@]}" "${boxes[@]}" "${removed[@]}" \
   --findings "$dir/in/ref.findings" -o "$dir/in/ref.v" $EQ_SOURCES > "$dir/ref.log" 2>&1 \
   || { tail -20 "$dir/ref.log"; exit 1; }
 
 cp -r "$(realpath "$EQ_STAGES")" "$dir/in/stages"
 
-# Tap cells have no function and no ports.
+# Tap cells have no function and no ports. The removed outputs become plain
+# wires of the netlist, since the stitched chains drive them and the RTL
+# ties them low.
 grep -v '^ *TAPCELL_ASAP7_75t_[A-Z]* ' "$EQ_NETLIST" > "$dir/in/net.v"
+if [ -n "$EQ_REMOVED_OUTPUTS" ]; then
+  python3 - "$dir/in/net.v" $EQ_REMOVED_OUTPUTS <<'PYTHON' || exit 1
+import re, sys
+path, ports = sys.argv[1], sys.argv[2:]
+text = open(path).read()
+header = re.search(r"module\s+\w+\s*\((.*?)\);", text, re.S)
+names = [name.strip() for name in header.group(1).split(",")]
+for port in ports:
+    if port not in names:
+        sys.exit(f"equivalence: {port} is not a port of the netlist")
+    declaration = re.compile(rf"^(\s*)output(\s+\[\d+:\d+\])?\s+{re.escape(port)};", re.M)
+    if not declaration.search(text):
+        sys.exit(f"equivalence: {port} is not declared as an output")
+    text = declaration.sub(lambda m: f"{m.group(1)}wire{m.group(2) or ''} {port};", text)
+kept = ",\n    ".join(name for name in names if name not in ports)
+text = text[:header.start(1)] + kept + text[header.end(1):]
+open(path, "w").write(text)
+PYTHON
+fi
 
 quote_list() { local out=""; for item in "$@"; do out="$out${out:+, }'$item'"; done; echo "[$out]"; }
 quote_map() { local out=""; for item in "$@"; do out="$out${out:+, }${item%%=*}: ${item#*=}"; done; echo "{$out}"; }
