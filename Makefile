@@ -82,7 +82,7 @@ do-floorplan-port:
 
 # PORT: GLOBAL PLACEMENT (pins are placed in between)
 PORT_GLOBAL_PLACE_INPUTS = $(PORT)/stamps/floorplan flow/fcsa_port/config.mk flow/scripts/port_pins.tcl \
-  flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
+  flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
 
 .PHONY: global-place-port do-global-place-port
 global-place-port: floorplan-port
@@ -127,6 +127,13 @@ do-abstract-port:
 	$(call orfs_run,fcsa_port,flow/scripts/port_abstract.tcl,abstract_fast,\
 	  CORNERS=fast FCSA_ABSTRACT_DIR=$(PORT)/abstract)
 
+# PORT: STATIC IR ESTIMATE
+# Not part of the port target, since the estimate rests on a guessed
+# activity. It fails above the port's 0.5% share of the drop.
+.PHONY: ir-port
+ir-port: place-port
+	$(call orfs_run,fcsa_port,flow/scripts/port_ir.tcl,ir,FCSA_REPORT_DIR=$(PORT)/reports)
+
 port: place-port image-port check-floorplan-port
 
 # TOP: SYNTHESIS
@@ -160,7 +167,7 @@ do-floorplan-top:
 
 # TOP: GLOBAL AND DETAILED PLACEMENT
 TOP_GLOBAL_PLACE_INPUTS = $(TOP)/stamps/floorplan flow/fcsa_top/config.mk flow/scripts/top_pins.tcl \
-  flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
+  flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/place_checks.tcl $(FLOW_COMMON)
 
 .PHONY: global-place-top do-global-place-top
 global-place-top: floorplan-top
@@ -257,7 +264,7 @@ ci-flow: global-place-port check-floorplan-port test-floorplan-check test-place-
 
 ci-equivalence: global-place-port
 	$(call equivalence,$(PORT)/equivalence,fcsa_port,$(PORT_RTL),$(PORT)/reports/global_place.v,,\
-	  clk_link clk_fab clk_sys,scan_en=0,$(PORT)/synth/stages,)
+	  clk_link clk_fab clk_sys,scan_en=0,$(PORT)/synth/stages,,scan_out)
 
 # EARLY SIGN-OFF
 early-port: global-place-port

@@ -54,6 +54,8 @@ set targets(port,max_layer) M5
 set targets(top,max_layer) M7
 set targets(port,supply_layer) M5
 set targets(top,supply_layer) M9
+set targets(port,grid_layers) {M1 M2 M4 M5}
+set targets(top,grid_layers) {M1 M2 M5 M8 M9}
 set targets(port_channel) 12.0
 set targets(ports) 8
 
@@ -190,6 +192,7 @@ hold { [llength $high_pins] == 0 } \
 hold { [llength $supply_pins] == 0 } \
   "layers: supply pins on $supply_layer only [lrange $supply_pins 0 4]"
 set top_supply 0
+set grid_layers {}
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} } {
     continue
@@ -203,9 +206,17 @@ foreach net [$block getNets] {
       if { $level_used > $top_supply } {
         set top_supply $level_used
       }
+      # Pieces of via stacks do not count as straps or rails.
+      if { [um [expr { max([$box getDX], [$box getDY]) }]] > 2.0 &&
+           [[$box getTechLayer] getName] ni $grid_layers } {
+        lappend grid_layers [[$box getTechLayer] getName]
+      }
     }
   }
 }
+set grid_layers [lsort -dictionary $grid_layers]
+hold { $grid_layers == $targets($level,grid_layers) } \
+  "layers: supply wires on $targets($level,grid_layers) (found: $grid_layers)"
 hold { $top_supply == [[$tech findLayer $supply_layer] getRoutingLevel] } \
   "layers: the grid reaches $supply_layer and goes no higher"
 
@@ -376,7 +387,8 @@ foreach term [$block getBTerms] {
     if { ![near $y $edge] || $x < [um [$port_box xMin]] - 0.5 || $x > [um [$port_box xMax]] + 0.5 } {
       lappend wrong $name
     }
-  } elseif { [string match emu_* $name] || [string match ahb_* $name] } {
+  } elseif { [string match emu_* $name] || [string match ahb_* $name] ||
+             ([regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] && $index >= 96) } {
     if { ![near $x $die_x2] } {
       lappend wrong $name
     }
@@ -387,7 +399,7 @@ foreach term [$block getBTerms] {
   }
 }
 hold { [llength $wrong] == 0 } \
-  "pins: pcsN_* beside port N on its edge, emu_* and ahb_* on the east edge [lrange $wrong 0 4]"
+  "pins: pcsN_* beside port N on its edge, emu_*, ahb_* and the top's scan pins on the east edge [lrange $wrong 0 4]"
 hold { [llength $astray] == 0 } "pins: clk_link and scan_clk on the keep-out's east face $astray"
 
 finish

@@ -12,3 +12,11 @@ if {[info exists ::env(FCSA_ROOT)]} {
 # that its buffer tree reaches every scan flop within one CLK_LINK cycle.
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock CLK_LINK 444.4 [get_ports scan_en]
+
+# FANOUT
+# Repair builds a tree for scan_en, resets and wide enables only as slew and
+# load ask, which left up to 63 loads a net at the top. A limit of 32 gives
+# every such net a proper tree. At the top it brought the scan_en paths from
+# 199 ps short of their one-period target to 36 ps, for 1% more cells (run
+# top-max-fanout).
+set_max_fanout 32 [current_design]

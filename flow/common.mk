@@ -20,6 +20,18 @@ export TIE_SEPARATION = 5
 export FCSA_SCAN_SWAP = $(FCSA_ROOT)/flow/scripts/scan_swap.tcl
 export FCSA_SCAN_EXCLUDE =
 
+# SCAN CHAINS
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FCSA_ROOT)/flow/scripts/scan_stitch.tcl
+export FCSA_SCAN_MAX_LENGTH = 1000
+export FCSA_SCAN_DIR = $(FCSA_BUILD)/$(DESIGN_NAME)/scan
+
+# GRID
+# The top's M8 straps feed the ports' M5 straps where they cross, so their
+# pitch sets how far a port's current runs along M5. The estimate of a
+# port's own drop was 2.5% of the supply at 20 um, against its 0.5% share,
+# and 0.44% at 10 um (run port-ir-grid).
+export FCSA_M8_PITCH = 10.0
+
 # PLACEMENT
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -30,6 +30,8 @@ export FCSA_BANK_ROW_GAP = 24
 export FCSA_STAGING_X = 328 400
 export FCSA_EAST_BAND = 40
 export FCSA_SCAN_EXCLUDE = u_clocking.*
+export FCSA_KEEP_CELLS = u_clocking.u_*_buf u_clocking.u_tap*.u_gate_*.u_cell u_clocking.u_tap*.u_mux_*.u_or \
+  u_clocking.u_tap*.u_mux_*.u_gate_*
 export PRE_FLOORPLAN_TCL = $(FCSA_ROOT)/flow/scripts/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FCSA_ROOT)/flow/scripts/top_keepout.tcl
 export MACRO_PLACEMENT_TCL = $(FCSA_ROOT)/flow/scripts/top_macros.tcl
@@ -42,6 +44,13 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+
+# SCAN CHAINS
+# The top's own chains 96 to 106 in CLK_FAB and 107 in CLK_SYS, with their
+# pins on the east edge.
+export FCSA_SCAN_PLAN = CLK_FAB 11 CLK_SYS 1
+export FCSA_SCAN_EDGE = east
+export FCSA_SCAN_FIRST = 96
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

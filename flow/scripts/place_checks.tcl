@@ -48,6 +48,190 @@ if { [regexp {There (is|are) ([0-9]+) unconstrained endpoint} $text -> verb coun
   lappend failures "$count unconstrained endpoints, listed in $setup_report"
 }
 
+# SCAN CHAINS
+# Each chain is traced from its scan_in pin through SI and QN, and through
+# the buffers and inverter pairs that repair put on it, to the scan_out pin
+# of the same index.
+# Chain counts per clock and the length limit are the specification's.
+set scan_plans {
+  fcsa_port {0 {CLK_FAB 7 CLK_SYS 4 CLK_LINK 1}}
+  fcsa_top {96 {CLK_FAB 11 CLK_SYS 1}}
+}
+set scan_max_length 1000
+lassign [dict get $scan_plans $::env(DESIGN_NAME)] first_chain scan_plan
+
+proc chain_step { net } {
+  set flops {}
+  set outputs {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { [string match SDFH* $master] && $pin == "SI" } {
+        lappend flops $inst
+      } elseif { [regexp {^(BUF|HB|INV)} $master] && $pin == "A" } {
+        set next [[$inst findITerm Y] getNet]
+        if { $next != "NULL" } {
+          lappend nets $next
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [string match scan_out* [$bterm getName]] } {
+        lappend outputs [$bterm getName]
+      }
+    }
+  }
+  return [list $flops $outputs]
+}
+
+proc flop_clock { inst } {
+  set clocks {}
+  foreach clock [get_property [get_pins -quiet [$inst getName]/CLK] clocks] {
+    lappend clocks [get_full_name $clock]
+  }
+  return $clocks
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    incr scan_flops
+  }
+}
+set chain_count 0
+foreach {clock count} $scan_plan {
+  incr chain_count $count
+}
+set on_chains [dict create]
+set chains_by_clock [dict create]
+set traced {}
+for { set index $first_chain } { $index < $first_chain + $chain_count } { incr index } {
+  set in_term [$block findBTerm "scan_in\[$index\]"]
+  if { $in_term == "NULL" || [$in_term getNet] == "NULL" } {
+    lappend failures "scan chain $index: no scan_in\[$index\] pin with a net"
+    continue
+  }
+  set net [$in_term getNet]
+  set order {}
+  set problem ""
+  while { 1 } {
+    lassign [chain_step $net] flops outputs
+    if { [llength $flops] == 0 && $outputs == [list "scan_out\[$index\]"] } {
+      break
+    }
+    if { [llength $flops] != 1 || [llength $outputs] > 0 } {
+      set problem "after [llength $order] flops it reaches [llength $flops] SI pins and ports {$outputs}"
+      break
+    }
+    set inst [lindex $flops 0]
+    if { [dict exists $on_chains [$inst getName]] } {
+      set problem "[$inst getName] is on chain [dict get $on_chains [$inst getName]] already"
+      break
+    }
+    dict set on_chains [$inst getName] $index
+    lappend order $inst
+    set net [[$inst findITerm QN] getNet]
+    if { $net == "NULL" } {
+      set problem "[$inst getName] drives nothing from QN"
+      break
+    }
+  }
+  if { $problem != "" } {
+    lappend failures "scan chain $index does not reach scan_out\[$index\]: $problem"
+    continue
+  }
+  set clocks {}
+  foreach inst $order {
+    foreach clock [flop_clock $inst] {
+      if { $clock ni $clocks } {
+        lappend clocks $clock
+      }
+    }
+  }
+  set length [llength $order]
+  if { [llength $clocks] != 1 } {
+    lappend failures "scan chain $index holds flops of the clocks {$clocks}"
+  } else {
+    dict incr chains_by_clock [lindex $clocks 0]
+  }
+  if { $length == 0 || $length > $scan_max_length } {
+    lappend failures "scan chain $index holds $length flops, limit $scan_max_length"
+  }
+  if { $length > 0 && [string match *first_stage* [[lindex $order end] getName]] } {
+    lappend failures "scan chain $index ends on a synchronizer's first stage [[lindex $order end] getName]"
+  }
+  if { $length > 0 } {
+    lappend traced [list $index [lindex $clocks 0] $length \
+      [string map {\\ {}} [[lindex $order 0] getName]] [string map {\\ {}} [[lindex $order end] getName]]]
+  }
+}
+foreach {clock count} $scan_plan {
+  set found [expr { [dict exists $chains_by_clock $clock] ? [dict get $chains_by_clock $clock] : 0 }]
+  if { $found != $count } {
+    lappend failures "scan: $found chains in $clock, $count planned"
+  }
+}
+if { [dict size $on_chains] != $scan_flops } {
+  lappend failures "scan: [dict size $on_chains] of $scan_flops scan flops are on the chains"
+}
+
+# The chain list for the shift simulation must describe this netlist.
+set chain_file $::env(FCSA_SCAN_DIR)/chains.txt
+if { ![file readable $chain_file] } {
+  lappend failures "scan: the chain list $chain_file cannot be read"
+} else {
+  set listed {}
+  set channel [open $chain_file]
+  foreach line [split [read $channel] \n] {
+    if { [regexp {^(\d+)\s+(\S+)\s+(\d+)\s+\S+\s+\S+\s+\S+\s+(\S+)\s+(\S+)$} $line -> index clock length first last] } {
+      lappend listed [list $index $clock $length $first $last]
+    }
+  }
+  close $channel
+  if { $listed != $traced } {
+    lappend failures "scan: $chain_file does not match the chains traced in the netlist"
+  }
+}
+
+# SCAN ENABLE TREE
+# scan_en must reach every scan flop through a buffer tree whose nets keep
+# the fanout limit of the flow constraints.
+set scan_enable_fanout 32
+set enable_term [$block findBTerm scan_en]
+set enable_pins 0
+set widest 0
+set nets [expr { $enable_term == "NULL" ? {} : [list [$enable_term getNet]] }]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match SDFH* $master] && [[$iterm getMTerm] getName] == "SE" } {
+      incr enable_pins
+    } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set widest [expr { max($widest, $loads) }]
+}
+if { $enable_pins != $scan_flops } {
+  lappend failures "scan_en reaches $enable_pins of $scan_flops scan flops"
+}
+if { $widest > $scan_enable_fanout } {
+  lappend failures "a net of the scan_en tree drives $widest loads, limit $scan_enable_fanout"
+}
+
 # MACROS
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -139,5 +323,5 @@ close $report
 if { [llength $failures] > 0 } {
   utl::error FLW 910 "[llength $failures] place checks failed"
 }
-puts [format "Place checks passed: constraints, endpoints, %d macros, SLVT %.1f%%, supplies" \
-  [llength $macros] $slvt_pct]
+puts [format "Place checks passed: constraints, endpoints, %d scan chains, scan_en fanout %d, %d macros, SLVT %.1f%%, supplies" \
+  [llength $traced] $widest [llength $macros] $slvt_pct]

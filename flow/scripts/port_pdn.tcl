@@ -19,7 +19,11 @@ set row_height [expr { double([[$row getSite] getHeight]) / [$block getDbUnitsPe
 set m4_width 0.024
 add_pdn_stripe -grid port -layer M4 -width $m4_width -spacing [expr { $row_height - $m4_width }] \
   -pitch [expr { 20 * $row_height }] -offset [expr { 10.5 * $row_height - $m4_width / 2 }]
-add_pdn_stripe -grid port -layer M5 -width 0.12 -spacing 0.12 -pitch 10.8 -offset 2.7
+
+# The M5 straps stand every 5.4 um. At 10.8 um the estimate of the port's
+# own drop was 0.53% of the supply, over its 0.5% share, and at 5.4 um it
+# was 0.23% (run port-ir-grid).
+add_pdn_stripe -grid port -layer M5 -width 0.12 -spacing 0.12 -pitch 5.4 -offset 2.7
 
 add_pdn_connect -grid port -layers {M1 M2}
 add_pdn_connect -grid port -layers {M2 M5}

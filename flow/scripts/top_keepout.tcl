@@ -43,3 +43,21 @@ puts [format "Keep-out: x %.1f to %.1f, y %.1f to %.1f um" \
 
 # SCAN FLOP SWAP
 source $::env(FCSA_SCAN_SWAP)
+
+# CLOCK CELLS OF THE RTL
+# The placer's remove_buffers takes out every buffer that is not dont_touch,
+# and the forwarded clocks are defined on the input of u_emu_clk_buf and
+# u_ahb_hclk_buf. The tap gates and muxes are kept too, since the
+# constraints name their pins.
+set kept 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $::env(FCSA_KEEP_CELLS) {
+    if { [string match $pattern $name] } {
+      $inst setDoNotTouch 1
+      incr kept
+      break
+    }
+  }
+}
+puts "Clock cells kept: $kept"

@@ -1,8 +1,9 @@
 # TOP PINS
-# emu_* and ahb_* go to the east edge. A pin whose net goes straight to a
-# port, of the PCS pins and chain ends, sits on that port's outer die edge,
-# in line with the port's own pin. Both clocks enter at the east face of
-# the PLL keep-out. The rest goes on the west edge above the keep-out.
+# emu_* and ahb_* go to the east edge, with the ends of the top's own
+# chains. A pin whose net goes straight to a port, of the PCS pins and chain
+# ends, sits on that port's outer die edge, in line with the port's own pin.
+# Both clocks enter at the east face of the PLL keep-out. The rest goes on
+# the west edge above the keep-out.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -32,7 +33,9 @@ foreach term [$block getBTerms] {
       }
     }
   }
-  if { $port_pin != "" } {
+  if { $port_pin == "" && [regexp {^scan_(in|out)\[} $name] } {
+    lappend east $name
+  } elseif { $port_pin != "" } {
     set inst [$port_pin getInst]
     set x [expr { ([[$port_pin getBBox] xMin] + [[$port_pin getBBox] xMax]) / 2.0 / $dbu }]
     set y [expr { [[$inst getBBox] yMin] > [$die yMax] / 2 ? $die_top : 0.0 }]

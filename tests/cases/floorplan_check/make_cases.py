@@ -66,12 +66,22 @@ def pins(south_pcs=False, high_pin=False):
     return lines
 
 
-def special_nets():
+def special_nets(grid_layers=("M1", "M2", "M4", "M5")):
+    # Rails on M1 and M2 along the first two row edges, one M4 strap and the
+    # M5 straps, which are the supply pins.
     lines = ["SPECIALNETS 2 ;"]
-    for net, x in (("VDD", 2760), ("VSS", 3000)):
+    for k, (net, x) in enumerate((("VDD", 2760), ("VSS", 3000))):
         use = "POWER" if net == "VDD" else "GROUND"
+        y = MARGIN + k * ROW
+        wires = []
+        for layer in ("M1", "M2"):
+            if layer in grid_layers:
+                wires.append(f"{layer} 18 + SHAPE FOLLOWPIN ( {MARGIN} {y} ) ( {DIE[0] - MARGIN} {y} )")
+        if "M4" in grid_layers:
+            wires.append(f"M4 24 + SHAPE STRIPE ( {MARGIN} {y + 5 * ROW} ) ( {DIE[0] - MARGIN} {y + 5 * ROW} )")
+        wires.append(f"M5 120 + SHAPE STRIPE ( {x} {MARGIN} ) ( {x} {DIE[1] - MARGIN} )")
         lines.append(f"- {net} ( * {net} ) + USE {use}")
-        lines.append(f"  + ROUTED M5 120 + SHAPE STRIPE ( {x} {MARGIN} ) ( {x} {DIE[1] - MARGIN} ) ;")
+        lines.append("  + ROUTED " + "\n    NEW ".join(wires) + " ;")
     lines.append("END SPECIALNETS")
     return lines
 
@@ -85,7 +95,7 @@ def nets(south_pcs=False, high_pin=False):
     return lines
 
 
-def layout(flops, plain=0, south_pcs=False, high_pin=False):
+def layout(flops, plain=0, south_pcs=False, high_pin=False, grid_layers=("M1", "M2", "M4", "M5")):
     lines = [
         "# Written by make_cases.py",
         "VERSION 5.8 ;",
@@ -98,7 +108,7 @@ def layout(flops, plain=0, south_pcs=False, high_pin=False):
     lines += rows()
     lines += components(flops, plain)
     lines += pins(south_pcs, high_pin)
-    lines += special_nets()
+    lines += special_nets(grid_layers)
     lines += nets()
     lines.append("END DESIGN")
     return "\n".join(lines) + "\n"
@@ -112,7 +122,8 @@ KEEPOUT = (0, 40000, 10000, 50000)
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
-def top_layout(channel=12000, port5="FS", cell_in_keepout=False, emu_west=False, open_layer=None):
+def top_layout(channel=12000, port5="FS", cell_in_keepout=False, emu_west=False, open_layer=None,
+               scan_west=False):
     die_x, die_y = TOP_DIE
     rows = (die_y - 2 * MARGIN) // ROW
     sites = (die_x - 2 * MARGIN) // SITE
@@ -151,6 +162,8 @@ def top_layout(channel=12000, port5="FS", cell_in_keepout=False, emu_west=False,
         ("scan_clk", "INPUT", "M4", 10500, 46000, "N"),
         ("emu_rx_valid", "OUTPUT", "M4", 0 if emu_west else die_x, 70000 if emu_west else 45000,
          "E" if emu_west else "W"),
+        ("scan_in[96]", "INPUT", "M4", 0 if scan_west else die_x, 72000 if scan_west else 47000,
+         "E" if scan_west else "W"),
     ]
     lines.append(f"PINS {len(pins) + 2} ;")
     for name, direction, layer, x, y, orient in pins:
@@ -169,10 +182,18 @@ def top_layout(channel=12000, port5="FS", cell_in_keepout=False, emu_west=False,
     lines.append(f"- PLACEMENT RECT ( {x1} {y1} ) ( {x2} {y2} ) ;")
     lines.append("END BLOCKAGES")
     lines.append("SPECIALNETS 2 ;")
-    for net, x in (("VDD", 60000), ("VSS", 64000)):
+    for k, (net, x) in enumerate((("VDD", 60000), ("VSS", 64000))):
         use = "POWER" if net == "VDD" else "GROUND"
+        y = MARGIN + k * ROW
+        wires = [
+            f"M1 18 + SHAPE FOLLOWPIN ( {MARGIN} {y} ) ( {die_x - MARGIN} {y} )",
+            f"M2 18 + SHAPE FOLLOWPIN ( {MARGIN} {y} ) ( {die_x - MARGIN} {y} )",
+            f"M5 120 + SHAPE STRIPE ( {x + 2000} {MARGIN} ) ( {x + 2000} {die_y - MARGIN} )",
+            f"M8 1600 + SHAPE STRIPE ( 20000 {y + 20000} ) ( {die_x - MARGIN} {y + 20000} )",
+            f"M9 1600 + SHAPE STRIPE ( {x} 5000 ) ( {x} 85000 )",
+        ]
         lines.append(f"- {net} ( * {net} ) + USE {use}")
-        lines.append(f"  + ROUTED M9 1600 + SHAPE STRIPE ( {x} 5000 ) ( {x} 85000 ) ;")
+        lines.append("  + ROUTED " + "\n    NEW ".join(wires) + " ;")
     lines.append("END SPECIALNETS")
     names = [pin[0] for pin in pins]
     lines.append(f"NETS {len(names)} ;")
@@ -195,12 +216,14 @@ def main():
         "pcs_south.def": layout(at_target, south_pcs=True),
         "plain_flop.def": layout(at_target, plain=3),
         "pin_on_m7.def": layout(at_target, high_pin=True),
+        "no_m4_straps.def": layout(at_target, grid_layers=("M1", "M2", "M5")),
         "top_good.def": top_layout(),
         "top_port5_r0.def": top_layout(port5="N"),
         "top_wide_channel.def": top_layout(channel=20000),
         "top_cell_in_keepout.def": top_layout(cell_in_keepout=True),
         "top_emu_west.def": top_layout(emu_west=True),
         "top_m6_open.def": top_layout(open_layer="M6"),
+        "top_scan_west.def": top_layout(scan_west=True),
     }
     for name, text in cases.items():
         with open(os.path.join(HERE, name), "w") as out:

@@ -78,9 +78,15 @@ PINS 9 ;
 END PINS
 SPECIALNETS 2 ;
 - VDD ( * VDD ) + USE POWER
-  + ROUTED M5 120 + SHAPE STRIPE ( 2760 1080 ) ( 2760 4920 ) ;
+  + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1080 ) ( 6920 1080 )
+    NEW M2 18 + SHAPE FOLLOWPIN ( 1080 1080 ) ( 6920 1080 )
+    NEW M4 24 + SHAPE STRIPE ( 1080 2430 ) ( 6920 2430 )
+    NEW M5 120 + SHAPE STRIPE ( 2760 1080 ) ( 2760 4920 ) ;
 - VSS ( * VSS ) + USE GROUND
-  + ROUTED M5 120 + SHAPE STRIPE ( 3000 1080 ) ( 3000 4920 ) ;
+  + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1350 ) ( 6920 1350 )
+    NEW M2 18 + SHAPE FOLLOWPIN ( 1080 1350 ) ( 6920 1350 )
+    NEW M4 24 + SHAPE STRIPE ( 1080 2700 ) ( 6920 2700 )
+    NEW M5 120 + SHAPE STRIPE ( 3000 1080 ) ( 3000 4920 ) ;
 END SPECIALNETS
 NETS 7 ;
 - pcs_rx_valid ( PIN pcs_rx_valid ) ;

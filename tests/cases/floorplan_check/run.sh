@@ -36,6 +36,7 @@ try pcs-south       placed "$here/pcs_south.def"      "$here/port.settings"    1
 try plain-flop      placed "$here/plain_flop.def"     "$here/port.settings"    1 "FAIL scan: no plain flop"
 try pin-on-m7       placed "$here/pin_on_m7.def"      "$here/port.settings"    1 "FAIL layers: no signal pin above M5"
 try m7-setting      placed "$here/good_placed.def"    "$here/port_m7.settings" 1 "FAIL settings: signals route up to M7"
+try no-m4-straps    placed "$here/no_m4_straps.def"   "$here/port.settings"    1 "FAIL layers: supply wires on M1 M2 M4 M5"
 try missing-def     placed "$here/no_such.def"        "$here/port.settings"    1 "FAIL input"
 try broken-def      placed "$here/broken.def"         "$here/port.settings"    1 "FAIL input"
 try broken-settings placed "$here/good_placed.def"    "$here/broken.settings"  1 "FAIL input"
@@ -47,6 +48,7 @@ try top-wide-channel   placed "$here/top_wide_channel.def"    "$here/top.setting
 try top-keepout-cell   placed "$here/top_cell_in_keepout.def" "$here/top.settings" 1 "FAIL keep-out: nothing placed"
 try top-emu-west       placed "$here/top_emu_west.def"        "$here/top.settings" 1 "FAIL pins: pcsN_*"
 try top-m6-open        placed "$here/top_m6_open.def"         "$here/top.settings" 1 "FAIL keep-out: every routing layer"
+try top-scan-west      placed "$here/top_scan_west.def"       "$here/top.settings" 1 "FAIL pins: pcsN_*"
 
 echo "floorplan check cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -347,7 +347,7 @@ COMPONENTS 15 ;
 - flop_4 SDFHx1_ASAP7_75t_R + PLACED ( 25400 28080 ) N ;
 - flop_5 SDFHx1_ASAP7_75t_R + PLACED ( 26750 28080 ) N ;
 END COMPONENTS
-PINS 7 ;
+PINS 8 ;
 - pcs0_rx_valid + NET pcs0_rx_valid + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER M5 ( -12 0 ) ( 12 84 ) + PLACED ( 14000 90000 ) S ;
 - pcs5_tx_ready + NET pcs5_tx_ready + DIRECTION INPUT + USE SIGNAL
@@ -358,6 +358,8 @@ PINS 7 ;
   + PORT + LAYER M4 ( -12 0 ) ( 12 84 ) + PLACED ( 10500 46000 ) N ;
 - emu_rx_valid + NET emu_rx_valid + DIRECTION OUTPUT + USE SIGNAL
   + PORT + LAYER M4 ( -12 0 ) ( 12 84 ) + PLACED ( 0 70000 ) E ;
+- scan_in[96] + NET scan_in[96] + DIRECTION INPUT + USE SIGNAL
+  + PORT + LAYER M4 ( -12 0 ) ( 12 84 ) + PLACED ( 130000 47000 ) W ;
 - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
   + PORT + LAYER M9 ( -800 -40000 ) ( 800 40000 ) + FIXED ( 60000 45000 ) N ;
 - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
@@ -378,15 +380,24 @@ BLOCKAGES 11 ;
 END BLOCKAGES
 SPECIALNETS 2 ;
 - VDD ( * VDD ) + USE POWER
-  + ROUTED M9 1600 + SHAPE STRIPE ( 60000 5000 ) ( 60000 85000 ) ;
+  + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1080 ) ( 128920 1080 )
+    NEW M2 18 + SHAPE FOLLOWPIN ( 1080 1080 ) ( 128920 1080 )
+    NEW M5 120 + SHAPE STRIPE ( 62000 1080 ) ( 62000 88920 )
+    NEW M8 1600 + SHAPE STRIPE ( 20000 21080 ) ( 128920 21080 )
+    NEW M9 1600 + SHAPE STRIPE ( 60000 5000 ) ( 60000 85000 ) ;
 - VSS ( * VSS ) + USE GROUND
-  + ROUTED M9 1600 + SHAPE STRIPE ( 64000 5000 ) ( 64000 85000 ) ;
+  + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1350 ) ( 128920 1350 )
+    NEW M2 18 + SHAPE FOLLOWPIN ( 1080 1350 ) ( 128920 1350 )
+    NEW M5 120 + SHAPE STRIPE ( 66000 1080 ) ( 66000 88920 )
+    NEW M8 1600 + SHAPE STRIPE ( 20000 21350 ) ( 128920 21350 )
+    NEW M9 1600 + SHAPE STRIPE ( 64000 5000 ) ( 64000 85000 ) ;
 END SPECIALNETS
-NETS 5 ;
+NETS 6 ;
 - pcs0_rx_valid ( PIN pcs0_rx_valid ) ;
 - pcs5_tx_ready ( PIN pcs5_tx_ready ) ;
 - clk_link ( PIN clk_link ) ;
 - scan_clk ( PIN scan_clk ) ;
 - emu_rx_valid ( PIN emu_rx_valid ) ;
+- scan_in[96] ( PIN scan_in[96] ) ;
 END NETS
 END DESIGN

@@ -29,8 +29,12 @@ if [ "$level" = port ]; then
   try unmatched-name     "$WORK/unmatched.sdc"       ""                       "constraint matches nothing: get_ports no_such_port"
   try unconstrained      "$WORK/no_output_delay.sdc" ""                       "unconstrained endpoints"
   try open-supply        "$SDC"                      "$here/open_supply.tcl"  "supply pins are on no net"
+  try chain-two-clocks   "$SDC"                      "$here/chain_two_clocks.tcl" "scan chain 0 holds flops of the clocks"
+  try chain-too-long     "$SDC"                      "$here/chain_too_long.tcl" "flops, limit 1000"
+  try flat-scan-enable   "$SDC"                      "$here/flat_scan_enable.tcl" "a net of the scan_en tree drives"
 else
   try macro-overlap      "$SDC"                      "$here/macro_overlap.tcl" "overlap"
+  try chain-two-clocks   "$SDC"                      "$here/chain_two_clocks.tcl" "scan chain 96 holds flops of the clocks"
 fi
 
 echo "place check cases: $passed passed, $failed failed"
