@@ -21,11 +21,11 @@ Placement and pins
 place                        pins
 ============================ =====================================================
 north edge, west to east     ``pcs0_*`` to ``pcs3_*``, each over its port, with
-                             that port's ``scan_in``/``scan_out`` (8N to 8N+7)
+                             that port's ``scan_in``/``scan_out`` (12N to 12N+11)
 south edge, west to east     ``pcs4_*`` to ``pcs7_*``, the same way
 east edge, y 72 to 234       ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``,
                              ``ahb_hclk``, ``ahb_*``, ``scan_in``/``scan_out``
-                             64 to 71
+                             96 to 107
 keep-out east face (x 40)    ``clk_link``, ``scan_clk``
 west edge, beside keep-out   ``rst_link_n``, ``rst_fab_n``, ``rst_sys_n``,
                              ``scan_mode``, ``scan_en``
@@ -115,9 +115,12 @@ func      0             0           ``clk_link`` and its divided clocks
 shift     1             1           ``scan_clk`` on every register
 ========= ============= =========== ============================================
 
-``scan_mode`` is static during a test. There are 72 chains, 8 per port
-(``scan_in``/``scan_out`` 8N to 8N+7 for port N) and 8 at top (64 to 71),
-with no more than 1,000 registers in a chain. Shift works with ``clk_link``
+``scan_mode`` is static during a test. There are 108 chains, 12 per port
+(``scan_in``/``scan_out`` 12N to 12N+11 for port N: 12N to 12N+6 in CLK_FAB,
+12N+7 to 12N+10 in CLK_SYS and 12N+11 in CLK_LINK) and 12 at top (96 to 106
+in CLK_FAB, 107 in CLK_SYS), with no more than 1,000 registers in a chain.
+ASAP7's scan flop has only an inverted output, so a chain of odd length
+inverts. Shift works with ``clk_link``
 stopped, because ``scan_mode`` switches the clocks without waiting for an edge
 of the functional clock. The SCAN_CLK side of the switch is enabled after two
 ``scan_clk`` edges, so the tester must give two edges before shifting. The

@@ -408,15 +408,15 @@ Pins by side:
      - pins
      - count
    * - north
-     - ``pcs0_`` to ``pcs3_`` and ``scan_in``/``scan_out`` 0 to 31, each
+     - ``pcs0_`` to ``pcs3_`` and ``scan_in``/``scan_out`` 0 to 47, each
        port's over its column
      - 360
    * - south
-     - ``pcs4_`` to ``pcs7_`` and ``scan_in``/``scan_out`` 32 to 63
+     - ``pcs4_`` to ``pcs7_`` and ``scan_in``/``scan_out`` 48 to 95
      - 360
    * - east, y 72 to 234
      - ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``, ``ahb_*`` and
-       ``scan_in``/``scan_out`` 64 to 71
+       ``scan_in``/``scan_out`` 96 to 107
      - 404
    * - keep-out east face
      - ``clk_link``, ``scan_clk``
