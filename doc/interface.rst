@@ -277,8 +277,8 @@ one. Every credit that the fabric holds is backed by a slot: space in the
 pool for one frame of the advertised receive data field size.
 
 * A slot is ``slot_size`` granules, ``slot_size = ceil((24 + RDFS) / (4 x
-  NUM_BANKS))``: 45 at the default RDFS of 2,112 bytes and the 12 banks that
-  the block is built with, whose granule is 48 bytes.
+  NUM_BANKS))``: 34 at the default RDFS of 2,112 bytes and the 16 banks that
+  the block is built with, whose granule is 64 bytes.
 * The top sets a slot aside for the port while the port's quota allows and
   shows it on ``slot_ready``. The port takes it with a one-cycle
   ``slot_take`` pulse. The top lowers ``slot_ready`` in the cycle after the
@@ -294,7 +294,7 @@ pool for one frame of the advertised receive data field size.
   must allow at least ``BB_CREDIT`` slots: below that the accept, or the LRR
   after a link reset, waits for ever. For the EOF to R_RDY bound the port also needs its
   ready slot, so software sets ``POOL_QUOTA[N]`` to at least ``(BB_CREDIT +
-  1) x slot_size`` (90 granules at the defaults). The reset quota of 64 is
+  1) x slot_size`` (68 granules at the defaults). The reset quota of 64 is
   below that: after reset a port's R_RDY waits for pool space to be released.
 * Each frame received adds one owed R_RDY. While an R_RDY is owed and a slot
   is ready and not yet taken, the port takes the slot and sends R_RDY in
@@ -388,7 +388,7 @@ Pool write bursts
 
 The checker writes the frame (header and payload, as doublewords) into the RX
 FIFO, 16 doublewords deep. The port requests a burst when the FIFO holds a
-granule of one frame (``NUM_BANKS`` words, 12 at 12 banks), or the rest of a
+granule of one frame (``NUM_BANKS`` words, 16 at 16 banks), or the rest of a
 frame whose end has been seen. A burst carries at most one granule and never
 mixes two frames.
 
@@ -397,8 +397,8 @@ mixes two frames.
 * In the cycle after the grant, ``rxq_valid`` rises and the burst's
   doublewords follow on ``rxq_data`` in consecutive cycles, first word first.
   An odd last word is in ``[63:32]``.
-* ``rxq_req`` may rise again in the cycle after the last doubleword of the
-  burst.
+* ``rxq_req`` may rise again in the cycle of the burst's last doubleword,
+  so a port can take a grant every ``NUM_BANKS/2 + 1`` cycles.
 * A frame that is dropped still writes its bursts, and the top frees its
   granules; a frame found bad after its first burst cannot be recalled.
 
@@ -514,9 +514,9 @@ Frame pool
 ----------
 
 The pool has ``NUM_BANKS`` banks of 256 doublewords, in two groups. The bank
-count is a parameter (even, 12 to 20), and the block is built with 12, so the
-pool holds 24 KB. A granule is one row across a group, ``NUM_BANKS/2``
-doublewords (48 bytes at 12 banks), and the pool holds 512 granules whatever
+count is a parameter (even, 12 to 20), and the block is built with 16, so the
+pool holds 32 KB. A granule is one row across a group, ``NUM_BANKS/2``
+doublewords (64 bytes at 16 banks), and the pool holds 512 granules whatever
 the bank count. Each burst from a port fills one granule.
 
 * The allocator grants at most one burst a cycle over all ports, round robin

@@ -290,12 +290,20 @@ tables take about 21,000 cells, the re-sequencer 8,500, the write crossbar
 7,300 and the allocator 4,300.
 
 The bank count moves the total by 2,500 cells across the accepted range, 0.6%
-of it, so it cannot bring the design near 226,000 cells. We build with 12
-banks, the count nearest the estimate, and correct the planned size to about
-383,000 placed cells before the clock tree (eight ports of 41,000 and a top of
-53,000 of its own), with 22 SRAMs. At 12 banks the pool holds 24 KB, a
-granule is 48 bytes and a slot at the full RDFS is 45 granules. Neither
-padding nor cutting of function was used to move the count.
+of it, so it cannot bring the design near 226,000 cells, and we correct the
+planned size to about 386,000 cells after synthesis (eight ports of 41,000
+and a top of 55,000 of its own). Neither padding nor cutting of function was
+used to move the count.
+
+The count nearest the estimate, 12, does not carry the pool's write rate.
+The allocator grants one burst a cycle, and a burst fills one granule of
+``NUM_BANKS/2`` doublewords, so 12 banks take at most 6 doublewords a CLK_FAB
+cycle, while eight ports at 27.9 Gb/s bring 8 x 0.78 = 6.2. The first bench
+runs at 12 banks showed it as RX FIFO overflow under round robin. 14 banks
+(7 doublewords a cycle) is the smallest count that carries the rate, with 12%
+margin on the allocator, but it was not simulated. We build with 16, the
+planned count with 29% margin and 22 + 4 = 26 SRAMs, and list 14 as a trial
+for the next pass.
 
 Emulator stream
 ---------------

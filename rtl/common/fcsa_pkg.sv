@@ -2,7 +2,7 @@
 package fcsa_pkg;
 
   // POOL GEOMETRY
-  localparam int NUM_BANKS = 12;                    // even, 12 to 20
+  localparam int NUM_BANKS = 16;                    // even, 12 to 20
   localparam int GROUP_BANKS = NUM_BANKS / 2;
   localparam int GRANULE_DW = GROUP_BANKS;          // doublewords in one granule
   localparam int GRANULE_WORDS = 2 * GRANULE_DW;
