@@ -302,7 +302,7 @@ cycle, while eight ports at 27.9 Gb/s bring 8 x 0.78 = 6.2. The first bench
 runs at 12 banks showed it as RX FIFO overflow under round robin. 14 banks
 (7 doublewords a cycle) is the smallest count that carries the rate, with 12%
 margin on the allocator, but it was not simulated. We build with 16, the
-planned count with 29% margin and 22 + 4 = 26 SRAMs, and list 14 as a trial
+planned count with 29% margin and 26 SRAMs, and list 14 as a trial
 for the next pass.
 
 Emulator stream

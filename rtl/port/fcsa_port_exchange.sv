@@ -361,7 +361,7 @@ module fcsa_port_exchange
   logic [INDEXES-1:0] clear_tag;
 
   always_comb begin
-    set_allocated = e3_select & {INDEXES{allocate}};
+    set_allocated = e3_select & {INDEXES{allocate && !(end_seq && last_seq)}};
     clear_tag = e3_select & {INDEXES{staged && end_seq}};
     clear_allocated = e3_select & {INDEXES{staged && end_seq && last_seq}};
     if (tx_free) begin
@@ -373,7 +373,8 @@ module fcsa_port_exchange
     end
   end
 
-  // A new allocation wins over a free of the same index in one cycle.
+  // A new allocation wins over a transmit free of the same index in one
+  // cycle. A one-frame exchange is never entered, since its own frame ends it.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       allocated <= '0;

@@ -74,6 +74,9 @@ module fcsa_port_rx_fifo
 
   // BURST REQUEST
   // A burst is a granule of one frame, or the rest of a frame whose end is in.
+  // The next request is prepared during the last load of a burst, from the
+  // pointer after that load, so that it rises with the burst's last
+  // doubleword. A registered grant then keeps a granule every seven cycles.
   logic       found_end;
   logic [2:0] end_offset;
   logic       end_odd;
@@ -84,21 +87,28 @@ module fcsa_port_rx_fifo
   logic [2:0] load_left;
   logic       burst_end;
   logic       load;
+  logic       last_load;
+  logic [3:0] scan_pointer;
+  logic [4:0] scan_count;
   logic [3:0] offset_pointer;
+
+  assign last_load = (load_left == 3'd1);
+  assign scan_pointer = read_pointer[3:0] + {3'd0, last_load};
+  assign scan_count = count - {4'd0, last_load};
 
   always_comb begin
     found_end = 1'b0;
     end_offset = 3'd0;
     end_odd = 1'b0;
     for (int i = GRANULE_DW - 1; i >= 0; i--) begin
-      offset_pointer = read_pointer[3:0] + 4'(i);
-      if (5'(i) < count && slot_last[offset_pointer]) begin
+      offset_pointer = scan_pointer + 4'(i);
+      if (5'(i) < scan_count && slot_last[offset_pointer]) begin
         found_end = 1'b1;
         end_offset = 3'(i);
         end_odd = slot_odd[offset_pointer];
       end
     end
-    burst_ready = found_end || (count >= 5'(GRANULE_DW));
+    burst_ready = found_end || (scan_count >= 5'(GRANULE_DW));
     if (found_end) begin
       burst_words = {1'b0, end_offset, 1'b0} + 5'd2 - {4'd0, end_odd};
     end else begin
@@ -106,7 +116,8 @@ module fcsa_port_rx_fifo
     end
   end
 
-  assign waiting_full = (waiting + {2'd0, rxd_valid && !rxd_abort}) >= 3'(WAITING_LIMIT);
+  // A frame whose last burst is still going out counts as waiting already.
+  assign waiting_full = (waiting + {2'd0, rxd_valid && !rxd_abort} + {2'd0, last_load && burst_end}) >= 3'(WAITING_LIMIT);
 
   // The grant goes straight into the read pointer; this is the one
   // combinational path from an input pin to a register.
@@ -129,12 +140,18 @@ module fcsa_port_rx_fifo
       end else if (load_left != 3'd0) begin
         load_left <= load_left - 3'd1;
       end
-      if (!rxq_req && load_left == 3'd0 && burst_ready && !waiting_full) begin
+      if (!rxq_req && (load_left == 3'd0 || last_load) && burst_ready && !waiting_full) begin
         rxq_req <= 1'b1;
         rxq_words <= burst_words;
         rxq_end <= found_end;
-        burst_end <= found_end;
       end
+    end
+  end
+
+  // The end flag of the burst on the bus, kept apart from the one on request.
+  always_ff @(posedge clk_fab) begin
+    if (rxq_req && rxq_grant) begin
+      burst_end <= rxq_end;
     end
   end
 

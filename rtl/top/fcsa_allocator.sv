@@ -63,7 +63,8 @@ module fcsa_allocator
   logic                grant_cut;
   logic                install;
   logic  [ROT_BITS-1:0] free_lane;
-  logic  [1:0]         finishing;
+  logic  [1:0][2:0]    finishing;                 // lanes writing their last doubleword
+  logic  [1:0][G-1:0]  lane_open;                 // idle, or free from the next cycle
 
   function automatic logic [ROT_BITS-1:0] lane_after(logic [ROT_BITS-1:0] index, int steps);
     return ROT_BITS'((int'(index) + steps) % G);
@@ -90,7 +91,7 @@ module fcsa_allocator
   // GROUP CHOICE
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      group_open[g] = row_valid[g] && writers[g] < 3'(MAX_WRITERS);
+      group_open[g] = row_valid[g] && (writers[g] - finishing[g]) < 3'(MAX_WRITERS);
     end
     if (group_open[0] && group_open[1]) begin
       group_pick = writers[1] < writers[0];
@@ -116,10 +117,12 @@ module fcsa_allocator
   end
 
   // FREE PHASE, never the reserved one
+  // A lane writing its last doubleword can be taken again at once, because
+  // the new burst spends its lead cycles there before its first write.
   always_comb begin
     free_lane = '0;
     for (int i = G - 1; i >= 0; i--) begin
-      if (!lane[group_pick][i].busy && ROT_BITS'(i) != reserved_bank) begin
+      if (lane_open[group_pick][i] && ROT_BITS'(i) != reserved_bank) begin
         free_lane = ROT_BITS'(i);
       end
     end
@@ -132,13 +135,15 @@ module fcsa_allocator
   // LANES: each lane moves one bank a cycle, so a lane's writer is on bank (phase + t) mod G
   always_comb begin
     for (int g = 0; g < 2; g++) begin
-      finishing[g] = 1'b0;
+      finishing[g] = 3'd0;
       for (int i = 0; i < G; i++) begin
         write_enable[g][i] = lane[g][i].busy && lane[g][i].lead == '0;
         write_row[g][i] = lane[g][i].row;
         write_port[g][i] = lane[g][i].port;
+        lane_open[g][i] = !lane[g][i].busy;
         if (write_enable[g][i] && lane[g][i].left == 4'd1) begin
-          finishing[g] = 1'b1;
+          finishing[g] = finishing[g] + 3'd1;
+          lane_open[g][i] = 1'b1;
         end
       end
     end
@@ -186,7 +191,7 @@ module fcsa_allocator
       writers <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
-        writers[g] <= writers[g] + ((install && group_pick == 1'(g)) ? 3'd1 : 3'd0) - (finishing[g] ? 3'd1 : 3'd0);
+        writers[g] <= writers[g] + ((install && group_pick == 1'(g)) ? 3'd1 : 3'd0) - finishing[g];
       end
     end
   end

@@ -346,6 +346,13 @@ module fcsa_resequencer
   end
 
   // TAKING THE PREFETCHED GRANULE
+  // While the output is flushed, a granule that will be sent waits in pend,
+  // because its place in the output buffer is only known once the flush has
+  // reset the issue position. Discarded granules go on, so they are freed.
+  logic pend_held;
+
+  assign pend_held = flush && !(pend.discard || chain_flush);
+
   always_comb begin
     pend_dwords = 4'((int'(pend_entry.words) + 1) / 2);
     pend_pad = pend_entry.frame_end && (issue_pos[0] ^ pend_dwords[0]);
@@ -365,8 +372,8 @@ module fcsa_resequencer
       pend_end_lap = issue_lap;
     end
     second_ok = !pend.notice && !pend.discard && !chain_flush && !slot[0].item.notice && !slot[0].item.discard;
-    load_first = pend_state == READY && (!slot_valid[0] || retire && (!slot_valid[1] || retire_both));
-    load_second = pend_state == READY && !load_first && second_ok && slot_valid[0] && !retire && !slot_valid[1];
+    load_first = pend_state == READY && !pend_held && (!slot_valid[0] || retire && (!slot_valid[1] || retire_both));
+    load_second = pend_state == READY && !pend_held && !load_first && second_ok && slot_valid[0] && !retire && !slot_valid[1];
     take = load_first || load_second;
   end
 

@@ -139,6 +139,7 @@ module fcsa_staging
   logic                      scan_load;
   logic [5:0]                scan_best;
   logic                      write_closes_gap;     // the item in the write stage will make a parked frame ready
+  logic                      drop_waiting;         // a quota drop with an open sequence to take
 
   always_comb begin
     any_ready = 1'b0;
@@ -151,10 +152,15 @@ module fcsa_staging
     end
   end
 
+  // A quota drop holds back descriptors only while there is an open sequence
+  // to drop. With none, the drop is answered at once, so that the frames
+  // still on their way can be described and their granules freed.
+  assign drop_waiting = quota_drop && (open != '0);
+
   // A parked frame whose gap the write stage closes goes ahead of the next descriptor.
   assign take_parked = !read_valid && !scan_active && !scan_load && any_ready;
   assign take_descriptor = !read_valid && !scan_active && !scan_load && !any_ready && !(write_valid && write_closes_gap) &&
-                           !quota_drop && rxd_valid && (rxd_abort || record_valid && links_written);
+                           !drop_waiting && rxd_valid && (rxd_abort || record_valid && links_written);
   assign load_read = take_parked || take_descriptor || scan_load;
   assign rxd_ready = take_descriptor;
   assign record_pop = take_descriptor && !rxd_abort;
@@ -239,9 +245,10 @@ module fcsa_staging
       quota_drop_done <= 1'b0;
     end else begin
       scan_load <= 1'b0;
-      quota_drop_done <= quota_finish || scan_active && scan_count == 7'd65 && !scan_found;
+      quota_drop_done <= quota_finish || scan_active && scan_count == 7'd65 && !scan_found ||
+                         quota_drop && !quota_drop_done && !scan_active && !scan_load && (open == '0);
       scan_data_valid <= scan_active && scan_count < 7'd64 && open[scan_count[5:0]];
-      if (!scan_active && !scan_load && quota_drop && !quota_drop_done && !read_valid && !write_valid && !any_ready) begin
+      if (!scan_active && !scan_load && drop_waiting && !quota_drop_done && !read_valid && !write_valid && !any_ready) begin
         scan_active <= 1'b1;
       end else if (scan_active && scan_count == 7'd65) begin
         scan_active <= 1'b0;

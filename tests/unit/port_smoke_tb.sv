@@ -305,7 +305,10 @@ module port_smoke_tb;
     send_frame(SOFI3, EOFT, header_words);
     repeat (200) @(posedge clk_link);
 
-    if (bursts != 1 || burst_words_seen != 14 || !burst_end_seen) begin
+    // Seven doublewords go out as whole granules and the rest with the end.
+    if (bursts != (7 + fcsa_pkg::GRANULE_DW - 1) / fcsa_pkg::GRANULE_DW
+        || burst_words_seen != 2 * (7 - (7 - 1) / fcsa_pkg::GRANULE_DW * fcsa_pkg::GRANULE_DW)
+        || !burst_end_seen) begin
       fail($sformatf("bursts %0d, words %0d, end %0d", bursts, burst_words_seen, burst_end_seen));
     end
     if (burst_data.size() != 7) begin
