@@ -552,8 +552,9 @@ nothing). After a reset every quota is 64.
 
 When port N cannot have a slot set aside because of its quota (its link is
 up and ``slot_ready`` has been low for a cycle), none of its sequences is
-complete and waiting for release, and none of its drops is still freeing
-granules, the top drops its oldest incomplete sequence (the one whose first
+complete and waiting for release, none of its drops is still freeing
+granules, and all this has held for 255 CLK_FAB cycles, the top drops its
+oldest incomplete sequence (the one whose first
 frame was staged first), frees its granules and counts it in
 ``POOL_DROPS[N]``. ``POOL_DROPS`` also counts sequences replaced by a new
 SOFi and broken sequences when they complete, but not aborted ones.

@@ -42,6 +42,8 @@ module fcsa_credit
   logic [PORTS-1:0]                 ready_gap;      // slot_ready was low in the last cycle
   logic [PORTS-1:0]                 blocked;
 
+  localparam int DROP_HOLD_BITS = 8;               // 255 CLK_FAB cycles
+
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
     logic                   granted;
     logic                   frame_end;
@@ -104,13 +106,29 @@ module fcsa_credit
 
     // QUOTA DROP
     // A drop waits for the walks of earlier drops, whose granules still count.
+    // The quota is also blocked for a few cycles at every frame boundary, until
+    // the frame's last burst releases the rest of its slot, so the condition
+    // must hold for 255 cycles before the oldest sequence is dropped.
+    logic                       drop_cause;
+    logic [DROP_HOLD_BITS-1:0]  drop_wait;
+
+    assign drop_cause = link_up[p] && !slot_ready[p] && ready_gap[p] && blocked[p] &&
+                        !complete_waiting[p] && !walks_pending[p];
+
+    always_ff @(posedge clk) begin
+      if (rst || !drop_cause || quota_drop[p]) begin
+        drop_wait <= '0;
+      end else if (drop_wait != '1) begin
+        drop_wait <= drop_wait + 1'b1;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         quota_drop[p] <= 1'b0;
       end else if (quota_drop_done[p]) begin
         quota_drop[p] <= 1'b0;
-      end else if (link_up[p] && !slot_ready[p] && ready_gap[p] && blocked[p] &&
-                   !complete_waiting[p] && !walks_pending[p]) begin
+      end else if (drop_cause && drop_wait == '1) begin
         quota_drop[p] <= 1'b1;
       end
     end
