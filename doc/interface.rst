@@ -690,7 +690,11 @@ Resets
 
 A full reset is all three reset pins low together. It also restarts the clock
 dividers. Each reset pin alone resets its own domain in every port and in the
-top, and is released on one edge of its clock everywhere. While a domain is in
+top, and is released on one edge of its clock everywhere. A reset passes a
+synchronizer and a distribution pipeline, so its effects show at the pins
+within 8 cycles of its own clock after the pin falls, and the domain leaves
+reset within 8 cycles after the pin rises. A reset pin must stay low for at
+least 16 cycles of its clock. While a domain is in
 reset, every interface that it serves refuses transfers.
 
 ========== =================================================================================
