@@ -126,6 +126,8 @@ do-abstract-port:
 	  CORNERS=slow FCSA_ABSTRACT_DIR=$(PORT)/abstract)
 	$(call orfs_run,fcsa_port,flow/scripts/port_abstract.tcl,abstract_fast,\
 	  CORNERS=fast FCSA_ABSTRACT_DIR=$(PORT)/abstract)
+	$(call orfs_run,fcsa_port,flow/scripts/port_abstract.tcl,abstract_typical,\
+	  CORNERS=typical FCSA_ABSTRACT_DIR=$(PORT)/abstract)
 
 # PORT: STATIC IR ESTIMATE
 # Not part of the port target, since the estimate rests on a guessed
@@ -270,7 +272,7 @@ ci-equivalence: global-place-port
 early-port: global-place-port
 	signoff run signoff/fcsa_port.toml --early $(PORT)/reports/global_place.def
 
-early-top: synth-top
+early-top: synth-top abstract-port
 	signoff run signoff/fcsa_top.toml --early $(TOP)/synth/synth.v
 
 .PHONY: model

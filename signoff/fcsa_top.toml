@@ -19,7 +19,7 @@ sdc = ["constraints/fcsa_top.shift.sdc"]
 name = "fcsa_port"
 lef = "build/fcsa_port/abstract/fcsa_port.lef"
 gds = "build/fcsa_port/final/fcsa_port.gds"
-lib = { slow = "build/fcsa_port/abstract/fcsa_port_slow.lib", fast = "build/fcsa_port/abstract/fcsa_port_fast.lib" }
+lib = { slow = "build/fcsa_port/abstract/fcsa_port_slow.lib", typical = "build/fcsa_port/abstract/fcsa_port_typical.lib", fast = "build/fcsa_port/abstract/fcsa_port_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

@@ -11,6 +11,7 @@ export ADDITIONAL_LEFS = $(FCSA_SRAM_LEFS) $(FCSA_PORT_VIEWS)/fcsa_port.lef
 export ADDITIONAL_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_slow.lib
 export FCSA_SLOW_MACRO_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_slow.lib
 export FCSA_FAST_MACRO_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_fast.lib
+export FCSA_TYPICAL_MACRO_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_typical.lib
 
 # FLOORPLAN
 # The die is sized from ports, SRAMs and the top's own cells to the starting
