@@ -29,4 +29,6 @@ top-max-fanout              2026-12-20 uncommitted detailed placement,      280.
 top-fanout-final            2026-12-20 uncommitted detailed placement       341.9, -183.5, -239.9, -286.8   -154,184     -4.6   0.0999   --   66,407 9,903
 top-scan-en-two-periods     2026-12-20 uncommitted port, detailed placement 120.4, 75.5, 29.3               0            0.7    0.0999   --   44,892 7,294
 top-scan-en-two-periods     2026-12-20 uncommitted detailed placement       657.9, 82.7, 78.3, 27.3         0            -4.3   0.0994   --   65,928 9,903
+both-levels-16-banks        2026-12-20 see record  port, detailed placement 99.1, 88.6, 19.1                0            0.6    --       --   44,134 7,273
+both-levels-16-banks        2026-12-20 see record  detailed placement       633.2, 40.8, 133.4, 27.4        0            -7.3   --       --   86,997 12,109
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ====== ======

@@ -5,7 +5,8 @@ Both levels with scan_en bounded at two periods
 early-port`` with the final settings: chains stitched at both levels, the
 fanout limit of 32, the port's M5 straps every 5.4 um, the top's M8 straps
 every 10 um, and at the top scan_en bounded by a maximum delay of two
-CLK_LINK periods. This is the state handed over.
+CLK_LINK periods. The package then had 12 banks, so the top here has 22
+SRAMs; the run at 16 banks that followed is both-levels-16-banks.
 
 Port
 ----
