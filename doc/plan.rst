@@ -345,7 +345,10 @@ cells, estimate                     26,000
 cell area, estimate                 4,200 um2 (about 0.16 um2 a cell)
 core needed at 58%                  4,200 / 0.58 = 7,241 um2
 outline                             104 x 70 um = 7,280 um2, 57.7%
-measured after first synthesis      cell area and utilization: to be filled
+measured after first synthesis      7,026 um2 of cells (with scan flops), so
+                                    the core is 12,062 um2 and the die
+                                    135.9 x 92.3 um, 58.2% at the start
+                                    (run both-levels-16-banks)
 =================================== ==========================================
 
 The outline is derived again from the first synthesized cell area. A change
@@ -376,7 +379,10 @@ total                               74,751
 core at 54%, plus 40 x 40 keep-out  74,751 / 0.54 + 1,600 = 140,028
 3:2 outline                         x = sqrt(1.5 x 140,028) = 458.3, so 459 x 306
 utilization at 459 x 306            74,751 / (140,454 - 1,600) = 53.8%
-measured after first synthesis      top cell area and utilization: to be filled
+measured after first synthesis      ports 8 x 12,550, SRAMs 13,811, top
+                                    cells 9,351 um2: die 587.6 x 391.8 um,
+                                    54.6% at the start (run
+                                    both-levels-16-banks)
 =================================== ==========================================
 
 The width also fits the port columns: 4 + 4 x 104 + 3 x 12 = 456 um, leaving
