@@ -519,12 +519,15 @@ pool holds 32 KB. A granule is one row across a group, ``NUM_BANKS/2``
 doublewords (64 bytes at 16 banks), and the pool holds 512 granules whatever
 the bank count. Each burst from a port fills one granule.
 
-* The allocator grants at most one burst a cycle over all ports, round robin
+* The allocator grants at most one burst a cycle in each group, round robin
   from the port after the last one granted, and only to a port whose frame
-  has a slot behind it. It takes the group with fewer writers, group 0 on a
-  tie, and never more than four writers in a group.
-* Two ports requesting in one cycle: one is granted, the other in a later
-  cycle. Which goes first is free; no request waits more than 8 grants.
+  has a slot behind it. The first port in that order takes the group with
+  fewer writers, group 0 on a tie, the next port the other group, and a
+  group never has more than four writers.
+* Two ports requesting in one cycle are granted together, one in each group,
+  when both groups can take a writer. Otherwise one is granted and the other
+  in a later cycle. Which goes first is free; no request waits more than 8
+  grants.
 * A granule is free again once the re-sequencer has read it, or when its
   frame or sequence is dropped.
 
@@ -773,8 +776,8 @@ Where requests meet
 ==================================================== ==================================================
 case                                                 outcome
 ==================================================== ==================================================
-two bursts requested in one cycle, same or other     one grant a cycle, round robin; order free;
-group                                                 each waits at most 8 grants
+two bursts requested in one cycle, same or other     one grant a cycle in each group, round robin;
+group                                                 order free; each waits at most 8 grants
 a fifth writer for a group                           goes to the other group, or waits
 slot taken while the allocator sets the next aside   take counted first; ``slot_ready`` low at least
                                                      one cycle; new slot checked with the take included

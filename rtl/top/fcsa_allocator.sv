@@ -1,4 +1,4 @@
-// Pool write grants: one burst a cycle, with its group, row and bank phase.
+// Pool write grants: one burst a cycle in each group, with its row and bank phase.
 module fcsa_allocator
   import fcsa_pkg::*;
   import fcsa_top_pkg::*;
@@ -14,14 +14,14 @@ module fcsa_allocator
   input  logic [PORTS-1:0]                       port_ok,        // room for the burst's records, slot behind the frame
   input  logic [PORTS-1:0]                       port_cut,       // frame has used its slot
 
-  // GRANT EVENT, the cycle after the decision
-  output logic                                   event_valid,
-  output logic [2:0]                             event_port,
-  output logic                                   event_cut,
-  output logic [8:0]                             event_granule,
-  output logic [ROT_BITS-1:0]                    event_rot,
-  output logic [WORDS_BITS-1:0]                  event_words,
-  output logic                                   event_end,
+  // GRANT EVENTS, the cycle after the decision, one for each grant
+  output logic [1:0]                             event_valid,
+  output logic [1:0][2:0]                        event_port,
+  output logic [1:0]                             event_cut,
+  output logic [1:0][8:0]                        event_granule,
+  output logic [1:0][ROT_BITS-1:0]               event_rot,
+  output logic [1:0][WORDS_BITS-1:0]             event_words,
+  output logic [1:0]                             event_end,
 
   // BANK CONTROL
   output logic [1:0][GROUP_BANKS-1:0]            write_enable,
@@ -58,11 +58,18 @@ module fcsa_allocator
   logic  [1:0]         group_open;
   logic                group_pick;
   logic  [PORTS-1:0]   eligible;
-  logic                grant_any;
-  logic  [2:0]         grant_port;
-  logic                grant_cut;
-  logic                install;
-  logic  [ROT_BITS-1:0] free_lane;
+  logic  [PORTS-1:0]   eligible_second;
+  logic                first_any;
+  logic  [2:0]         first_port;
+  logic                second_any;
+  logic  [2:0]         second_port;
+  logic  [1:0]         grant_any;
+  logic  [1:0][2:0]    grant_port;
+  logic  [1:0]         grant_cut;
+  logic  [1:0]         grant_group;
+  logic  [1:0]         install;
+  logic  [1:0][ROT_BITS-1:0] free_lane;
+  logic  [1:0][2:0]    install_port;              // port whose burst enters each group
   logic  [1:0][2:0]    finishing;                 // lanes writing their last doubleword
   logic  [1:0][G-1:0]  lane_open;                 // idle, or free from the next cycle
 
@@ -101,35 +108,61 @@ module fcsa_allocator
   end
 
   // ROUND ROBIN
+  // The first grant takes the chosen group and the next eligible port the other.
   assign eligible = rxq_req & ~rxq_grant & port_ok & (port_cut | {PORTS{|group_open}});
 
   always_comb begin
-    grant_any = 1'b0;
-    grant_port = '0;
+    first_any = 1'b0;
+    first_port = '0;
     for (int step = PORTS; step >= 1; step--) begin
       if (eligible[3'(int'(last_port) + step)]) begin
-        grant_any = 1'b1;
-        grant_port = 3'(int'(last_port) + step);
+        first_any = 1'b1;
+        first_port = 3'(int'(last_port) + step);
       end
     end
-    grant_cut = port_cut[grant_port];
-    install = grant_any && !grant_cut;
   end
+
+  // The second port is granted only if it can take the other group, so that
+  // no port is passed over in the round.
+  always_comb begin
+    eligible_second = eligible;
+    eligible_second[first_port] = 1'b0;
+    second_any = 1'b0;
+    second_port = '0;
+    for (int step = PORTS - 1; step >= 1; step--) begin
+      if (first_any && eligible_second[3'(int'(first_port) + step)]) begin
+        second_any = 1'b1;
+        second_port = 3'(int'(first_port) + step);
+      end
+    end
+    second_any = second_any && (port_cut[second_port] || group_open[!group_pick]);
+  end
+
+  assign grant_any = {second_any, first_any};
+  assign grant_port = {second_port, first_port};
+  assign grant_cut = {port_cut[second_port], port_cut[first_port]};
+  assign grant_group = {!group_pick, group_pick};
+
+  assign install[0] = grant_any[0] && !grant_cut[0];
+  assign install[1] = grant_any[1] && !grant_cut[1];
 
   // FREE PHASE, never the reserved one
   // A lane writing its last doubleword can be taken again at once, because
   // the new burst spends its lead cycles there before its first write.
   always_comb begin
-    free_lane = '0;
-    for (int i = G - 1; i >= 0; i--) begin
-      if (lane_open[group_pick][i] && ROT_BITS'(i) != reserved_bank) begin
-        free_lane = ROT_BITS'(i);
+    for (int g = 0; g < 2; g++) begin
+      free_lane[g] = '0;
+      for (int i = G - 1; i >= 0; i--) begin
+        if (lane_open[g][i] && ROT_BITS'(i) != reserved_bank) begin
+          free_lane[g] = ROT_BITS'(i);
+        end
       end
     end
   end
 
   for (genvar g = 0; g < 2; g++) begin : gen_take
-    assign row_take[g] = install && group_pick == 1'(g);
+    assign install_port[g] = grant_group[1] == 1'(g) && install[1] ? grant_port[1] : grant_port[0];
+    assign row_take[g] = (install[0] && grant_group[0] == 1'(g)) || (install[1] && grant_group[1] == 1'(g));
   end
 
   // LANES: each lane moves one bank a cycle, so a lane's writer is on bank (phase + t) mod G
@@ -161,8 +194,8 @@ module fcsa_allocator
         for (int i = 0; i < G; i++) begin
           lane[g][(i + 1) % G].busy <= lane[g][i].busy && !(write_enable[g][i] && lane[g][i].left == 4'd1);
         end
-        if (install && group_pick == 1'(g)) begin
-          lane[g][lane_after(free_lane, 1)].busy <= 1'b1;
+        if (row_take[g]) begin
+          lane[g][lane_after(free_lane[g], 1)].busy <= 1'b1;
         end
       end
     end
@@ -176,11 +209,11 @@ module fcsa_allocator
         lane[g][(i + 1) % G].lead <= lane[g][i].lead - (lane[g][i].lead != '0 ? 2'd1 : 2'd0);
         lane[g][(i + 1) % G].left <= lane[g][i].left - (write_enable[g][i] ? 4'd1 : 4'd0);
       end
-      if (install && group_pick == 1'(g)) begin
-        lane[g][lane_after(free_lane, 1)].port <= grant_port;
-        lane[g][lane_after(free_lane, 1)].row <= row_head[g];
-        lane[g][lane_after(free_lane, 1)].lead <= 2'(LEAD);
-        lane[g][lane_after(free_lane, 1)].left <= 4'((int'(rxq_words[grant_port]) + 1) / 2);
+      if (row_take[g]) begin
+        lane[g][lane_after(free_lane[g], 1)].port <= install_port[g];
+        lane[g][lane_after(free_lane[g], 1)].row <= row_head[g];
+        lane[g][lane_after(free_lane[g], 1)].lead <= 2'(LEAD);
+        lane[g][lane_after(free_lane[g], 1)].left <= 4'((int'(rxq_words[install_port[g]]) + 1) / 2);
       end
     end
   end
@@ -191,7 +224,7 @@ module fcsa_allocator
       writers <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
-        writers[g] <= writers[g] + ((install && group_pick == 1'(g)) ? 3'd1 : 3'd0) - finishing[g];
+        writers[g] <= writers[g] + (row_take[g] ? 3'd1 : 3'd0) - finishing[g];
       end
     end
   end
@@ -210,12 +243,14 @@ module fcsa_allocator
     if (rst) begin
       rxq_grant <= '0;
       last_port <= 3'(PORTS - 1);
-      event_valid <= 1'b0;
+      event_valid <= '0;
     end else begin
       rxq_grant <= '0;
-      if (grant_any) begin
-        rxq_grant[grant_port] <= 1'b1;
-        last_port <= grant_port;
+      for (int k = 0; k < 2; k++) begin
+        if (grant_any[k]) begin
+          rxq_grant[grant_port[k]] <= 1'b1;
+          last_port <= grant_port[k];
+        end
       end
       event_valid <= grant_any;
     end
@@ -223,13 +258,15 @@ module fcsa_allocator
 
   // The burst's first doubleword reaches its bank LEAD + 1 cycles after the lane is installed.
   always_ff @(posedge clk) begin
-    if (grant_any) begin
-      event_port <= grant_port;
-      event_cut <= grant_cut;
-      event_granule <= {group_pick, row_head[group_pick]};
-      event_rot <= lane_after(free_lane, LEAD + 1);
-      event_words <= rxq_words[grant_port];
-      event_end <= rxq_end[grant_port];
+    for (int k = 0; k < 2; k++) begin
+      if (grant_any[k]) begin
+        event_port[k] <= grant_port[k];
+        event_cut[k] <= grant_cut[k];
+        event_granule[k] <= {grant_group[k], row_head[grant_group[k]]};
+        event_rot[k] <= lane_after(free_lane[grant_group[k]], LEAD + 1);
+        event_words[k] <= rxq_words[grant_port[k]];
+        event_end[k] <= rxq_end[grant_port[k]];
+      end
     end
   end
 

@@ -14,10 +14,10 @@ module fcsa_credit
   input  logic [PORTS-1:0][USED_BITS-1:0]     quota,            // CLK_SYS
 
   // GRANTS AND FREES
-  input  logic                                event_valid,
-  input  logic [2:0]                          event_port,
-  input  logic                                event_cut,
-  input  logic                                event_end,
+  input  logic [1:0]                          event_valid,
+  input  logic [1:0][2:0]                     event_port,
+  input  logic [1:0]                          event_cut,
+  input  logic [1:0]                          event_end,
   input  logic [PORTS-1:0]                    frame_open,
   input  logic [PORTS-1:0][COUNT_BITS-1:0]    frame_granules,
   input  logic [1:0]                          free_valid,
@@ -52,8 +52,11 @@ module fcsa_credit
     logic [USED_BITS+1:0]   slot_total;
     logic [USED_BITS+1:0]   want;
 
-    assign granted = event_valid && event_port == 3'(p) && !event_cut;
-    assign frame_end = event_valid && event_port == 3'(p) && event_end;
+    // The two grants of a cycle always go to different ports.
+    assign granted = (event_valid[0] && event_port[0] == 3'(p) && !event_cut[0]) ||
+                     (event_valid[1] && event_port[1] == 3'(p) && !event_cut[1]);
+    assign frame_end = (event_valid[0] && event_port[0] == 3'(p) && event_end[0]) ||
+                       (event_valid[1] && event_port[1] == 3'(p) && event_end[1]);
     assign freed = 2'(free_valid[0] && free_port[0] == 3'(p)) + 2'(free_valid[1] && free_port[1] == 3'(p));
     assign frame_slot[p] = slots[p] != '0 || frame_open[p];
 

@@ -637,13 +637,13 @@ module fcsa_top
   logic [PORTS-1:0]                 port_cut;
   logic [PORTS-1:0]                 burst_room;
   logic [PORTS-1:0]                 frame_slot;
-  logic                             event_valid;
-  logic [2:0]                       event_port;
-  logic                             event_cut;
-  logic [8:0]                       event_granule;
-  logic [ROT_BITS-1:0]              event_rot;
-  logic [WORDS_BITS-1:0]            event_words;
-  logic                             event_end;
+  logic [1:0]                       event_valid;
+  logic [1:0][2:0]                  event_port;
+  logic [1:0]                       event_cut;
+  logic [1:0][8:0]                  event_granule;
+  logic [1:0][ROT_BITS-1:0]         event_rot;
+  logic [1:0][WORDS_BITS-1:0]       event_words;
+  logic [1:0]                       event_end;
   logic [1:0][G-1:0]                write_enable;
   logic [1:0][G-1:0][7:0]           write_row;
   logic [1:0][G-1:0][2:0]           write_port;
@@ -709,16 +709,25 @@ module fcsa_top
   logic [PORTS-1:0]                  record_pop;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_context
+    logic event_hit;
+    logic event_second;
+    logic port_event_valid;
+
+    // pick this port's grant event
+    assign event_hit = event_valid[0] && event_port[0] == 3'(p);
+    assign event_second = event_valid[1] && event_port[1] == 3'(p);
+    assign port_event_valid = event_hit || event_second;
+
     fcsa_write_context u_context (
       .clk            (clk_fab),
       .rst            (rst_fab),
       .slot_size      (slot_size[p]),
-      .event_valid    (event_valid && event_port == 3'(p)),
-      .event_cut      (event_cut),
-      .event_granule  (event_granule),
-      .event_rot      (event_rot),
-      .event_words    (event_words),
-      .event_end      (event_end),
+      .event_valid    (port_event_valid),
+      .event_cut      (event_cut[event_second]),
+      .event_granule  (event_granule[event_second]),
+      .event_rot      (event_rot[event_second]),
+      .event_words    (event_words[event_second]),
+      .event_end      (event_end[event_second]),
       .burst_room     (burst_room[p]),
       .cut            (port_cut[p]),
       .frame_open     (frame_open[p]),

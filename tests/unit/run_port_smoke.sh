@@ -24,4 +24,4 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --assert \
   rtl/port/fcsa_port.sv \
   tests/unit/port_smoke_tb.sv > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
 "$build/port_smoke" | tee "$build/run.log"
-tail -n 1 "$build/run.log" | grep -q '^SMOKE PASS$'
+grep -q '^SMOKE PASS$' "$build/run.log" && ! grep -q 'SMOKE FAIL' "$build/run.log"
