@@ -1,0 +1,1654 @@
+module fcsa_tb;
+  import fcsa_ref_pkg::*;
+  import fcsa_agents_pkg::*;
+
+  // CLOCKS
+  real period_ns = 0.888889;
+  logic clk_link = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever
+      #(period_ns / 2.0) clk_link = ~clk_link;
+  end
+
+  always #5 scan_clk = ~scan_clk;
+
+  // RESETS
+  logic rst_link_n = 1'b0;
+  logic rst_fab_n = 1'b0;
+  logic rst_sys_n = 1'b0;
+
+  // PCS GROUPS
+  logic [PORTS-1:0]       pcs_rx_valid = '0;
+  logic [PORTS-1:0][31:0] pcs_rx_data = '0;
+  logic [PORTS-1:0][3:0]  pcs_rx_ctrl = '0;
+  logic [PORTS-1:0]       pcs_tx_ready = '1;
+  wire  [PORTS-1:0][31:0] pcs_tx_data;
+  wire  [PORTS-1:0][3:0]  pcs_tx_ctrl;
+
+  // EMULATOR STREAMS
+  wire          emu_clk;
+  wire          emu_rx_valid;
+  logic         emu_rx_ready = 1'b0;
+  wire  [127:0] emu_rx_data;
+  wire          emu_rx_first;
+  wire          emu_rx_last;
+  wire  [3:0]   emu_rx_bytes;
+  wire  [2:0]   emu_rx_port;
+  wire  [5:0]   emu_rx_index;
+  wire          emu_rx_seq_end;
+  wire          emu_rx_drop;
+  logic         emu_tx_valid = 1'b0;
+  wire          emu_tx_ready;
+  logic [127:0] emu_tx_data = '0;
+  logic         emu_tx_first = 1'b0;
+  logic         emu_tx_last = 1'b0;
+  logic [3:0]   emu_tx_bytes = '0;
+  logic [2:0]   emu_tx_port = '0;
+  logic         emu_tx_sofi = 1'b0;
+  logic         emu_tx_class2 = 1'b0;
+  wire  [7:0]   emu_tx_port_ready;
+
+  // AHB-LITE
+  wire          ahb_hclk;
+  logic         ahb_hsel = 1'b0;
+  logic [15:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'b010;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hready = ahb_hreadyout;
+
+  wire  [71:0]  scan_out;
+
+  fcsa_top dut (
+    .clk_link          (clk_link),
+    .scan_clk          (scan_clk),
+    .scan_mode         (1'b0),
+    .scan_en           (1'b0),
+    .scan_in           (72'd0),
+    .scan_out          (scan_out),
+    .rst_link_n        (rst_link_n),
+    .rst_fab_n         (rst_fab_n),
+    .rst_sys_n         (rst_sys_n),
+    .pcs0_rx_valid     (pcs_rx_valid[0]),
+    .pcs0_rx_data      (pcs_rx_data[0]),
+    .pcs0_rx_ctrl      (pcs_rx_ctrl[0]),
+    .pcs0_tx_data      (pcs_tx_data[0]),
+    .pcs0_tx_ctrl      (pcs_tx_ctrl[0]),
+    .pcs0_tx_ready     (pcs_tx_ready[0]),
+    .pcs1_rx_valid     (pcs_rx_valid[1]),
+    .pcs1_rx_data      (pcs_rx_data[1]),
+    .pcs1_rx_ctrl      (pcs_rx_ctrl[1]),
+    .pcs1_tx_data      (pcs_tx_data[1]),
+    .pcs1_tx_ctrl      (pcs_tx_ctrl[1]),
+    .pcs1_tx_ready     (pcs_tx_ready[1]),
+    .pcs2_rx_valid     (pcs_rx_valid[2]),
+    .pcs2_rx_data      (pcs_rx_data[2]),
+    .pcs2_rx_ctrl      (pcs_rx_ctrl[2]),
+    .pcs2_tx_data      (pcs_tx_data[2]),
+    .pcs2_tx_ctrl      (pcs_tx_ctrl[2]),
+    .pcs2_tx_ready     (pcs_tx_ready[2]),
+    .pcs3_rx_valid     (pcs_rx_valid[3]),
+    .pcs3_rx_data      (pcs_rx_data[3]),
+    .pcs3_rx_ctrl      (pcs_rx_ctrl[3]),
+    .pcs3_tx_data      (pcs_tx_data[3]),
+    .pcs3_tx_ctrl      (pcs_tx_ctrl[3]),
+    .pcs3_tx_ready     (pcs_tx_ready[3]),
+    .pcs4_rx_valid     (pcs_rx_valid[4]),
+    .pcs4_rx_data      (pcs_rx_data[4]),
+    .pcs4_rx_ctrl      (pcs_rx_ctrl[4]),
+    .pcs4_tx_data      (pcs_tx_data[4]),
+    .pcs4_tx_ctrl      (pcs_tx_ctrl[4]),
+    .pcs4_tx_ready     (pcs_tx_ready[4]),
+    .pcs5_rx_valid     (pcs_rx_valid[5]),
+    .pcs5_rx_data      (pcs_rx_data[5]),
+    .pcs5_rx_ctrl      (pcs_rx_ctrl[5]),
+    .pcs5_tx_data      (pcs_tx_data[5]),
+    .pcs5_tx_ctrl      (pcs_tx_ctrl[5]),
+    .pcs5_tx_ready     (pcs_tx_ready[5]),
+    .pcs6_rx_valid     (pcs_rx_valid[6]),
+    .pcs6_rx_data      (pcs_rx_data[6]),
+    .pcs6_rx_ctrl      (pcs_rx_ctrl[6]),
+    .pcs6_tx_data      (pcs_tx_data[6]),
+    .pcs6_tx_ctrl      (pcs_tx_ctrl[6]),
+    .pcs6_tx_ready     (pcs_tx_ready[6]),
+    .pcs7_rx_valid     (pcs_rx_valid[7]),
+    .pcs7_rx_data      (pcs_rx_data[7]),
+    .pcs7_rx_ctrl      (pcs_rx_ctrl[7]),
+    .pcs7_tx_data      (pcs_tx_data[7]),
+    .pcs7_tx_ctrl      (pcs_tx_ctrl[7]),
+    .pcs7_tx_ready     (pcs_tx_ready[7]),
+    .emu_clk           (emu_clk),
+    .emu_rx_valid      (emu_rx_valid),
+    .emu_rx_ready      (emu_rx_ready),
+    .emu_rx_data       (emu_rx_data),
+    .emu_rx_first      (emu_rx_first),
+    .emu_rx_last       (emu_rx_last),
+    .emu_rx_bytes      (emu_rx_bytes),
+    .emu_rx_port       (emu_rx_port),
+    .emu_rx_index      (emu_rx_index),
+    .emu_rx_seq_end    (emu_rx_seq_end),
+    .emu_rx_drop       (emu_rx_drop),
+    .emu_tx_valid      (emu_tx_valid),
+    .emu_tx_ready      (emu_tx_ready),
+    .emu_tx_data       (emu_tx_data),
+    .emu_tx_first      (emu_tx_first),
+    .emu_tx_last       (emu_tx_last),
+    .emu_tx_bytes      (emu_tx_bytes),
+    .emu_tx_port       (emu_tx_port),
+    .emu_tx_sofi       (emu_tx_sofi),
+    .emu_tx_class2     (emu_tx_class2),
+    .emu_tx_port_ready (emu_tx_port_ready),
+    .ahb_hclk          (ahb_hclk),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hready),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hresp         (ahb_hresp),
+    .ahb_hrdata        (ahb_hrdata)
+  );
+
+  // AGENTS
+  fcsa_model model;
+  link_peer peers[PORTS];
+  emu_source source;
+  emu_sink sink;
+  bit agents_on = 0;
+  bit reset_checks = 0;
+  int link_reset_cycles = 0;
+  int link_release_cycles = 0;
+  int fab_reset_cycles = 0;
+  int sys_reset_cycles = 0;
+  bit disturbed = 0;                 // a reset is under way: frames to the ports may be flushed
+  string test_name = "workload";
+  bit verbose = 0;
+  int max_errors = 1;
+  bit [PORTS-1:0] traffic_ports = '1;   // ports that the workload, rrdy and reset runs load
+
+  function automatic bit [PORTS-1:0] link_settled();
+    bit [PORTS-1:0] mask;
+    for (int n = 0; n < PORTS; n++)
+      mask[n] = peers[n].settled() && !disturbed;
+    return mask;
+  endfunction
+
+  function automatic void fail(string text);
+    $display("BENCH FAIL at %.1f ns: %s (test %s)", $realtime, text, test_name);
+    $finish;
+  endfunction
+
+  always @(posedge clk_link)
+    if (agents_on) begin
+      for (int n = 0; n < PORTS; n++) begin
+        peers[n].step(pcs_tx_data[n], pcs_tx_ctrl[n], link_reset_cycles > 0 || link_release_cycles < 32);
+        pcs_rx_valid[n] <= peers[n].rx_valid;
+        pcs_rx_data[n] <= peers[n].rx_data;
+        pcs_rx_ctrl[n] <= peers[n].rx_ctrl;
+        pcs_tx_ready[n] <= peers[n].tx_ready;
+      end
+      if (model.errors >= max_errors)
+        fail(model.first_error);
+    end
+
+  always @(posedge emu_clk)
+    if (agents_on) begin
+      sink.step(emu_rx_valid, emu_rx_data, emu_rx_first, emu_rx_last, emu_rx_bytes, emu_rx_port,
+                emu_rx_index, emu_rx_seq_end, emu_rx_drop, !rst_fab_n || !rst_sys_n);
+      source.step(emu_tx_ready, emu_tx_port_ready, link_settled());
+      emu_rx_ready <= sink.ready;
+      emu_tx_valid <= source.valid;
+      emu_tx_data <= source.data;
+      emu_tx_first <= source.first;
+      emu_tx_last <= source.last;
+      emu_tx_bytes <= source.bytes;
+      emu_tx_port <= source.port;
+      emu_tx_sofi <= source.sofi;
+      emu_tx_class2 <= source.class2;
+    end
+
+  // INTERFACES HELD IN RESET
+  // Checked from 16 cycles of the domain's clock after its pin falls, to allow for the synchronizer
+  // and the output registers behind it.
+
+  always @(posedge clk_link) begin
+    link_reset_cycles <= rst_link_n ? 0 : link_reset_cycles + 1;
+    link_release_cycles <= !rst_link_n ? 0 : link_release_cycles + (link_release_cycles < 1000);
+    fab_reset_cycles <= rst_fab_n ? 0 : fab_reset_cycles + 1;
+    sys_reset_cycles <= rst_sys_n ? 0 : sys_reset_cycles + 1;
+    if (reset_checks && link_reset_cycles > 16)
+      for (int n = 0; n < PORTS; n++)
+        if (pcs_tx_data[n] != OS_OLS || pcs_tx_ctrl[n] != CTRL_OS)
+          fail($sformatf("port %0d sends %s during the link reset", n, os_name(pcs_tx_data[n])));
+  end
+
+  always @(posedge emu_clk)
+    if (reset_checks) begin
+      if (fab_reset_cycles > 32 || sys_reset_cycles > 64) begin
+        if (emu_rx_valid)
+          fail("emu_rx_valid high during a reset");
+        if (emu_tx_ready)
+          fail("emu_tx_ready high during a reset");
+      end
+      if (fab_reset_cycles > 32 && emu_tx_port_ready != 0)
+        fail($sformatf("emu_tx_port_ready %b during the fabric reset", emu_tx_port_ready));
+      if (sys_reset_cycles > 64 && ahb_hreadyout)
+        fail("ahb_hreadyout high during the system reset");
+    end
+
+  // TIMING HELPERS
+  task automatic link_cycles(int count);
+    repeat (count) @(posedge clk_link);
+  endtask
+
+  task automatic sys_cycles(int count);
+    repeat (count) @(posedge emu_clk);
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+  endtask
+
+  // AHB MASTER
+  // The bus is driven from its own process so that the pins change with non-blocking
+  // assignments; tasks only post a request and wait for its result.
+  bit ahb_allow_waits = 0;
+  bit ahb_request = 0;
+  bit ahb_done = 0;
+  int ahb_phase = 0;
+  bit ahb_request_write;
+  bit [15:0] ahb_request_address;
+  bit [31:0] ahb_request_data;
+  bit [2:0] ahb_request_size;
+  bit [31:0] ahb_result;
+  bit ahb_error;
+  bit ahb_error_first;
+  int ahb_waits;
+
+  always @(posedge ahb_hclk)
+    case (ahb_phase)
+      0: if (ahb_request && !ahb_done) begin
+        ahb_hsel <= 1'b1;
+        ahb_haddr <= ahb_request_address;
+        ahb_htrans <= 2'b10;
+        ahb_hwrite <= ahb_request_write;
+        ahb_hsize <= ahb_request_size;
+        ahb_phase = 1;
+      end
+      1: if (ahb_hreadyout) begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= ahb_request_data;
+        ahb_waits = 0;
+        ahb_error_first = 0;
+        ahb_phase = 2;
+      end
+      default: if (ahb_hreadyout) begin
+        ahb_result = ahb_hrdata;
+        ahb_error = ahb_hresp;
+        ahb_done = 1;
+        ahb_phase = 0;
+      end else begin
+        ahb_waits++;
+        ahb_error_first = ahb_hresp;
+      end
+    endcase
+
+  task automatic ahb_access(input bit write, input bit [15:0] address, input bit [31:0] write_data,
+                            input bit [2:0] size, output bit [31:0] read_data, output bit error);
+    ahb_request_write = write;
+    ahb_request_address = address;
+    ahb_request_data = write_data;
+    ahb_request_size = size;
+    ahb_done = 0;
+    ahb_request = 1;
+    while (!ahb_done)
+      @(posedge ahb_hclk);
+    ahb_request = 0;
+    ahb_done = 0;
+    read_data = ahb_result;
+    error = ahb_error;
+    if (ahb_waits > 3 && !ahb_allow_waits)
+      fail($sformatf("AHB transfer to %h took %0d wait states", address, ahb_waits));
+    if (error && !ahb_error_first)
+      fail($sformatf("AHB ERROR response to %h without its first cycle", address));
+  endtask
+
+  task automatic reg_read(input bit [15:0] address, output bit [31:0] value);
+    bit error;
+    ahb_access(0, address, 32'h0, 3'b010, value, error);
+    if (error)
+      fail($sformatf("ERROR response to a read of %h", address));
+  endtask
+
+  task automatic reg_expect(bit [15:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (value !== expected)
+      fail($sformatf("%s reads %h, expected %h", what, value, expected));
+  endtask
+
+  // Mirrors a register write into the model and tells whether an ERROR response is due.
+  function automatic bit mirror_write(bit [15:0] address, bit [31:0] value);
+    int port;
+    bit [15:0] offset;
+    if (address >= REG_POOL_QUOTA && address < REG_POOL_QUOTA + 32) begin
+      int total;
+      port = (address - REG_POOL_QUOTA) / 4;
+      total = 0;
+      foreach (model.ports[n])
+        total += n == port ? int'(value[9:0]) : model.ports[n].quota;
+      if (total > POOL_GRANULES)
+        return 1;
+      model.ports[port].quota = value[9:0];
+      return 0;
+    end
+    if (address < PORT_BASE || address >= PORT_BASE + PORTS * PORT_STRIDE)
+      return 0;
+    port = (address - PORT_BASE) / PORT_STRIDE;
+    offset = (address - PORT_BASE) % PORT_STRIDE;
+    case (offset)
+      LINK_CTRL:
+        model.ports[port].enable = value[0];
+      BB_CREDIT:
+        if (!model.ports[port].enable && value[3:0] >= 1 && value <= 15)
+          model.ports[port].bb_credit = value[3:0];
+      RDFS:
+        if (!model.ports[port].enable && value >= 256 && value <= 2112 && value[1:0] == 0)
+          model.ports[port].rdfs = value[11:0];
+      default:
+        if (offset >= TEMPLATE && offset < TEMPLATE + 128) begin
+          int row;
+          row = (offset - TEMPLATE) / 8;
+          if (offset[2] == 0)
+            model.ports[port].held_word = value;
+          else begin
+            model.ports[port].rows[row] = {model.ports[port].held_word, value};
+            model.template_committed(port, row);
+          end
+        end
+    endcase
+    return 0;
+  endfunction
+
+  task automatic reg_write(bit [15:0] address, bit [31:0] value);
+    bit [31:0] unused;
+    bit error;
+    bit expected;
+    ahb_access(1, address, value, 3'b010, unused, error);
+    expected = mirror_write(address, value);
+    if (error != expected)
+      fail($sformatf("write of %h to %h ended with %s", value, address, error ? "ERROR" : "OKAY"));
+  endtask
+
+  // PORT SET-UP
+
+  // Quotas are written so that their sum never passes the pool on the way.
+  task automatic set_quotas(int quotas[PORTS]);
+    for (int n = 0; n < PORTS; n++)
+      if (quotas[n] < model.ports[n].quota)
+        reg_write(REG_POOL_QUOTA + 4 * n, quotas[n]);
+    for (int n = 0; n < PORTS; n++)
+      if (quotas[n] > model.ports[n].quota)
+        reg_write(REG_POOL_QUOTA + 4 * n, quotas[n]);
+    for (int n = 0; n < PORTS; n++)
+      reg_expect(REG_POOL_QUOTA + 4 * n, quotas[n], $sformatf("POOL_QUOTA[%0d]", n));
+  endtask
+
+  task automatic configure_port(int n, int bb_credit, int rdfs);
+    reg_write(port_reg(n, BB_CREDIT), bb_credit);
+    reg_write(port_reg(n, RDFS), rdfs);
+  endtask
+
+  task automatic write_templates(int n);
+    for (int r = 0; r < 16; r++) begin
+      bit [31:0] high_word;
+      bit [31:0] low_word;
+      high_word = rng();
+      low_word = rng();
+      reg_write(port_reg(n, TEMPLATE + 8 * r), high_word);
+      reg_write(port_reg(n, TEMPLATE + 8 * r + 4), low_word);
+    end
+  endtask
+
+  task automatic links_up(bit [PORTS-1:0] ports);
+    longint deadline;
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        reg_write(port_reg(n, LINK_CTRL), 1);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n]) begin
+        int waited;
+        waited = 0;
+        while (!peers[n].active()) begin
+          link_cycles(8);
+          waited += 8;
+          if (waited > 4000)
+            stop($sformatf("port %0d link did not come up (peer state %0d)", n, peers[n].state));
+        end
+      end
+    // transmit credit is 1 on entry to ACTIVE, unless a frame went out already
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n]) begin
+        bit [31:0] value;
+        reg_read(port_reg(n, LINK_STATUS), value);
+        if (value[1:0] != 3 || value[11:8] != model.ports[n].credit_target
+            || value[19:16] != 1 && peers[n].frames_since_up == 0)
+          stop($sformatf("port %0d LINK_STATUS %h after link up, expected ACTIVE, %0d slots and transmit credit 1",
+                         n, value, model.ports[n].credit_target));
+      end
+  endtask
+
+  // TRAFFIC
+  bit [15:0] next_ox[PORTS];
+
+  function automatic bit [23:0] fabric_id(int n);
+    return 24'h0A0001 + 24'(n) * 24'h100;
+  endfunction
+
+  function automatic bit [23:0] port_id(int n);
+    return 24'hEF0000 + 24'(n);
+  endfunction
+
+  function automatic bit [23:0] initiator_f_ctl(bit first_sequence, bit last_sequence, bit end_sequence);
+    bit [23:0] f_ctl;
+    f_ctl = 0;
+    f_ctl[FCTL_FIRST_SEQUENCE] = first_sequence;
+    f_ctl[FCTL_LAST_SEQUENCE] = last_sequence;
+    f_ctl[FCTL_END_SEQUENCE] = end_sequence;
+    f_ctl[FCTL_SEQ_INITIATIVE] = end_sequence;
+    return f_ctl;
+  endfunction
+
+  // One sequence as frames, SEQ_CNT from seq_cnt on.
+  function automatic void build_sequence(output fc_frame frames[$], input int n, input bit class2,
+                                         input int sizes[$], input bit [23:0] s_id, input bit [15:0] ox_id,
+                                         input bit [15:0] rx_id, input bit [7:0] seq_id, input bit [15:0] seq_cnt,
+                                         input bit first_sequence, input bit last_sequence);
+    frames.delete();
+    foreach (sizes[k]) begin
+      bit final_frame;
+      final_frame = k == sizes.size() - 1;
+      frames.push_back(make_frame(class2, k == 0, RCTL_DATA, port_id(n), s_id, TYPE_FCP,
+                                  initiator_f_ctl(first_sequence, last_sequence, final_frame), seq_id,
+                                  seq_cnt + 16'(k), ox_id, rx_id, rng(), sizes[k]));
+    end
+  endfunction
+
+  function automatic void send_frames(int n, fc_frame frames[$]);
+    foreach (frames[k])
+      peers[n].send(frames[k]);
+  endfunction
+
+  // A whole exchange in one sequence, sent in order.
+  function automatic void send_exchange(int n, bit class2, int sizes[$]);
+    fc_frame frames[$];
+    bit [15:0] seq_cnt;
+    seq_cnt = rng_chance(10) ? 16'hFFFF - 16'(rng_range(0, 2)) : 16'(rng_range(0, 1000));
+    build_sequence(frames, n, class2, sizes, fabric_id(n), next_ox[n], 16'hFFFF, 8'(rng()), seq_cnt, 1, 1);
+    next_ox[n]++;
+    send_frames(n, frames);
+  endfunction
+
+  function automatic bit [15:0] take_ox(int n);
+    next_ox[n]++;
+    return next_ox[n] - 1;
+  endfunction
+
+  function automatic int payload(int low, int high);
+    return 4 * rng_range(low / 4, high / 4);
+  endfunction
+
+  function automatic tx_request emulator_frame(int n, int bytes);
+    tx_request request;
+    bit [23:0] f_ctl;
+    request = new();
+    request.port = n;
+    request.sofi = rng_chance(50);
+    request.class2 = rng_chance(20);
+    request.gap_beat = -1;
+    request.gap_cycles = 0;
+    request.flushed = 0;
+    request.stray = 0;
+    f_ctl = 0;
+    f_ctl[FCTL_EXCHANGE_CONTEXT] = 1;
+    f_ctl[FCTL_END_SEQUENCE] = rng_chance(50);
+    request.frame = make_frame(request.class2, request.sofi, RCTL_DATA, fabric_id(n), port_id(n), TYPE_FCP,
+                               f_ctl, 8'(rng()), 16'(rng()), 16'(rng()), 16'(rng_range(0, 63)), rng(), bytes);
+    request.frame.sof = sof_code(request.class2, request.sofi);
+    return request;
+  endfunction
+
+  // END OF A RUN
+
+  task automatic wait_quiet(int limit_ns, string what);
+    real start;
+    start = $realtime;
+    forever begin
+      bit quiet;
+      quiet = source.idle() && !sink.busy() && model.exact_releases_pending() == 0
+              && model.exact_tx_pending() == 0;
+      for (int n = 0; n < PORTS; n++)
+        if (peers[n].active() && !peers[n].idle())
+          quiet = 0;
+      if (quiet)
+        break;
+      if ($realtime - start > limit_ns) begin
+        model.report_pending();
+        if (verbose)
+          dump_counters();
+        for (int n = 0; n < PORTS; n++)
+          if (!peers[n].idle())
+            $display("port %0d peer: %0d frames queued, %0d outstanding, %0d to answer, state %0d", n,
+                     peers[n].queue.size(), peers[n].outstanding, peers[n].buffered, peers[n].state);
+        fail($sformatf("traffic did not settle: %s", what));
+      end
+      link_cycles(32);
+    end
+    link_cycles(64);
+  endtask
+
+  task automatic dump_counters();
+    for (int n = 0; n < PORTS; n++) begin
+      bit [31:0] values[8];
+      bit [15:0] offsets[8];
+      offsets = '{LINK_STATUS, RX_FRAMES, RX_CRC_ERRORS, RX_BAD_FRAMES, RX_REFUSED, TX_FRAMES, TX_UNDERRUNS, TX_FLUSHED};
+      foreach (offsets[i])
+        reg_read(port_reg(n, offsets[i]), values[i]);
+      $display("port %0d: LINK_STATUS %h RX_FRAMES %0d RX_CRC_ERRORS %0d RX_BAD_FRAMES %0d RX_REFUSED %0d TX_FRAMES %0d TX_UNDERRUNS %0d TX_FLUSHED %0d",
+               n, values[0], values[1], values[2], values[3], values[4], values[5], values[6], values[7]);
+      $display("port %0d model: RX_FRAMES %s RX_CRC_ERRORS %s RX_BAD_FRAMES %s RX_REFUSED %s TX_FRAMES %s",
+               n, model.ports[n].rx_frames.text(), model.ports[n].rx_crc_errors.text(),
+               model.ports[n].rx_bad_frames.text(), model.ports[n].rx_refused.text(), model.ports[n].tx_frames.text());
+      reg_read(REG_POOL_USED + 4 * n, values[0]);
+      reg_read(REG_POOL_QUOTA + 4 * n, values[1]);
+      reg_read(REG_POOL_DROPS + 4 * n, values[2]);
+      $display("port %0d pool: POOL_USED %0d POOL_QUOTA %0d POOL_DROPS %0d", n, values[0], values[1], values[2]);
+    end
+    begin
+      bit [31:0] value;
+      reg_read(REG_POOL_FREE, value);
+      $display("POOL_FREE %0d", value);
+    end
+  endtask
+
+  // Failure inside a test step: with +verbose the registers are printed first.
+  task automatic stop(string text);
+    if (verbose)
+      dump_counters();
+    fail(text);
+  endtask
+
+  task automatic check_counter(bit [15:0] address, counter_range expected, string what);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (!expected.holds(value))
+      fail($sformatf("%s reads %0d, expected %s", what, value, expected.text()));
+  endtask
+
+  task automatic check_counters();
+    for (int n = 0; n < PORTS; n++) begin
+      port_model p;
+      p = model.ports[n];
+      check_counter(port_reg(n, RX_FRAMES), p.rx_frames, $sformatf("port %0d RX_FRAMES", n));
+      check_counter(port_reg(n, RX_CRC_ERRORS), p.rx_crc_errors, $sformatf("port %0d RX_CRC_ERRORS", n));
+      check_counter(port_reg(n, RX_BAD_FRAMES), p.rx_bad_frames, $sformatf("port %0d RX_BAD_FRAMES", n));
+      check_counter(port_reg(n, RX_REFUSED), p.rx_refused, $sformatf("port %0d RX_REFUSED", n));
+      check_counter(port_reg(n, TX_FRAMES), p.tx_frames, $sformatf("port %0d TX_FRAMES", n));
+      check_counter(port_reg(n, TX_UNDERRUNS), p.tx_underruns, $sformatf("port %0d TX_UNDERRUNS", n));
+      check_counter(port_reg(n, TX_FLUSHED), p.tx_flushed, $sformatf("port %0d TX_FLUSHED", n));
+      check_counter(REG_POOL_DROPS + 4 * n, p.pool_drops, $sformatf("POOL_DROPS[%0d]", n));
+    end
+    check_counter(REG_EMU_TX_ERRORS, model.emu_tx_errors, "EMU_TX_ERRORS");
+  endtask
+
+  // Links down: every exchange still open ends with a notice, and the pool must be whole again.
+  task automatic teardown();
+    for (int n = 0; n < PORTS; n++)
+      if (model.ports[n].enable) begin
+        reg_write(port_reg(n, LINK_CTRL), 0);
+        model.link_loss(n);
+      end
+    wait_quiet(20000, "notices after the links were disabled");
+    link_cycles(200);
+    for (int n = 0; n < PORTS; n++) begin
+      bit [31:0] value;
+      reg_read(port_reg(n, LINK_STATUS), value);
+      if (value[11:0] != 0)
+        fail($sformatf("port %0d LINK_STATUS %h after disable, expected OFFLINE with no slot", n, value));
+    end
+    reg_expect(REG_POOL_FREE, POOL_GRANULES, "POOL_FREE after all links went down");
+    for (int n = 0; n < PORTS; n++)
+      reg_expect(REG_POOL_USED + 4 * n, 0, $sformatf("POOL_USED[%0d] after all links went down", n));
+  endtask
+
+  task automatic finish_run();
+    wait_quiet(40000, "end of the run");
+    check_counters();
+    teardown();
+    model.settle();
+    model.report_pending();
+    if (model.errors > 0)
+      fail(model.first_error);
+    $display("run %s: %0d sequences and %0d notices released, %0d bytes on emu_rx", test_name,
+             model.sequences_released, model.notices_released, sink.data_bytes);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // RUN: WORKLOAD
+  // Ports 0 and 1 take full 2,112-byte frames, ports 2 to 7 a 1,024-byte receive size.
+  // Quotas leave room for two slots beside the unfinished part of each sequence.
+  bit generating = 0;
+
+  function automatic void workload_sequence(int n);
+    int sizes[$];
+    int shape;
+    shape = rng_range(0, 4);
+    if (n < 2) begin
+      case (shape)
+        0: sizes = '{2112};
+        1: sizes = '{512, 2112};
+        2: sizes = '{256, 256, payload(0, 2112)};
+        3: sizes = '{payload(0, 900), payload(1024, 2112)};
+        default: sizes = '{payload(0, 2112)};
+      endcase
+    end else begin
+      case (shape)
+        0: sizes = '{1024};
+        1: sizes = '{1024, 1024};
+        2: sizes = '{512, 512, 1024};
+        3: sizes = '{256, 256, 256, payload(0, 1024)};
+        default: sizes = '{payload(0, 1024)};
+      endcase
+    end
+    send_exchange(n, n == 1 || n == 5 ? rng_chance(30) : 0, sizes);
+  endfunction
+
+  task automatic run_workload();
+    int quotas[PORTS];
+    real window_ns;
+    real start;
+    longint start_bytes;
+    real gbps;
+    window_ns = 12000;
+    void'($value$plusargs("window_ns=%f", window_ns));
+    sink.ready_percent = 100;
+
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, n < 2 ? 2112 : 1024);
+    quotas = '{100, 100, 52, 52, 52, 52, 52, 52};
+    set_quotas(quotas);
+    links_up('1);
+
+    generating = 1;
+    fork
+      while (generating) begin
+        for (int n = 0; n < PORTS; n++)
+          if (peers[n].queue.size() < 4 && traffic_ports[n])
+            workload_sequence(n);
+        for (int n = 0; n < PORTS; n++)
+          if (source.queued(n) < 2 && rng_chance(5) && traffic_ports[n])
+            source.send(emulator_frame(n, payload(0, 2112)));
+        link_cycles(16);
+      end
+    join_none
+
+    wait_ns(3000);
+    start = $realtime;
+    start_bytes = sink.data_bytes;
+    wait_ns(window_ns);
+    gbps = 8.0 * real'(sink.data_bytes - start_bytes) / ($realtime - start);
+    generating = 0;
+    $display("FIGURE emu_gbps %.2f", gbps);
+    if (gbps < 27.9)
+      $display("emu_rx carried %.2f Gb/s, below the 27.9 Gb/s goal", gbps);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].queue.delete();
+    link_cycles(64);
+    finish_run();
+  endtask
+
+  // RUN: RRDY
+  // Transmitter idle, a 512-byte receive size so that a ready slot always fits the quota,
+  // frames spaced so that the next slot is set aside before the next EOF.
+  task automatic run_rrdy();
+    int worst;
+    int samples;
+    for (int n = 0; n < PORTS; n++) begin
+      configure_port(n, 1, 512);
+      peers[n].measure_rrdy = 1;
+      peers[n].min_gap = 40;
+      peers[n].ready_low_isolated = 1;
+      peers[n].ready_low_percent = 3;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      for (int k = 0; k < 24 && traffic_ports[n]; k++) begin
+        int sizes[$];
+        sizes = '{payload(0, 512)};
+        send_exchange(n, 0, sizes);
+        if (rng_chance(15))
+          peers[n].queue[$].fault = FAULT_CRC;
+      end
+    wait_quiet(60000, "rrdy frames");
+    worst = 0;
+    samples = 0;
+    for (int n = 0; n < PORTS; n++) begin
+      samples += peers[n].rrdy_samples;
+      if (peers[n].rrdy_worst > worst)
+        worst = peers[n].rrdy_worst;
+    end
+    if (samples < $countones(traffic_ports) * 24)
+      fail($sformatf("only %0d R_RDY latencies measured", samples));
+    $display("FIGURE rrdy_cycles %0d", worst);
+    finish_run();
+  endtask
+
+  // WAITS
+  task automatic wait_released(int limit_ns, string what);
+    real start;
+    for (int n = 0; n < PORTS; n++)
+      if (peers[n].active())
+        wait_sent(n, limit_ns);
+    start = $realtime;
+    while (model.exact_releases_pending() > 0 || sink.busy()) begin
+      if ($realtime - start > limit_ns) begin
+        model.report_pending();
+        stop($sformatf("release did not finish: %s", what));
+      end
+      link_cycles(16);
+    end
+  endtask
+
+  task automatic wait_transmitted(int limit_ns, string what);
+    real start;
+    start = $realtime;
+    while (model.exact_tx_pending() > 0 || !source.idle()) begin
+      if ($realtime - start > limit_ns) begin
+        model.report_pending();
+        stop($sformatf("transmission did not finish: %s", what));
+      end
+      link_cycles(16);
+    end
+  endtask
+
+  task automatic wait_sent(int n, int limit_ns);
+    real start;
+    start = $realtime;
+    while (peers[n].queue.size() > 0 || peers[n].current != null) begin
+      if ($realtime - start > limit_ns)
+        stop($sformatf("port %0d peer could not send its frames (%0d queued, %0d outstanding of %0d)", n,
+                       peers[n].queue.size(), peers[n].outstanding, peers[n].credit_limit));
+      link_cycles(8);
+    end
+  endtask
+
+  task automatic wait_accepts(int n, int count, int limit_ns);
+    real start;
+    start = $realtime;
+    while (peers[n].accepts < count) begin
+      if ($realtime - start > limit_ns)
+        stop($sformatf("port %0d sent %0d accepts, expected %0d", n, peers[n].accepts, count));
+      link_cycles(8);
+    end
+  endtask
+
+  task automatic wait_index(int n, bit [23:0] s_id, bit [15:0] ox_id, output int index);
+    real start;
+    wait_sent(n, 20000);
+    start = $realtime;
+    index = model.index_of(n, s_id, ox_id);
+    while (index < 0) begin
+      if (index == -2)
+        stop($sformatf("port %0d has no open exchange S_ID %h OX_ID %h", n, s_id, ox_id));
+      if ($realtime - start > 20000)
+        stop($sformatf("index of port %0d OX_ID %h never seen", n, ox_id));
+      link_cycles(16);
+      index = model.index_of(n, s_id, ox_id);
+    end
+  endtask
+
+  task automatic wait_link_state(int n, int state, int limit_ns);
+    bit [31:0] value;
+    real start;
+    start = $realtime;
+    reg_read(port_reg(n, LINK_STATUS), value);
+    while (value[1:0] != state) begin
+      if ($realtime - start > limit_ns)
+        stop($sformatf("port %0d LINK_STATUS state %0d, expected %0d", n, value[1:0], state));
+      link_cycles(16);
+      reg_read(port_reg(n, LINK_STATUS), value);
+    end
+  endtask
+
+  task automatic expect_slots_held(int n, int held);
+    bit [31:0] value;
+    reg_read(port_reg(n, LINK_STATUS), value);
+    if (value[11:8] != held)
+      fail($sformatf("port %0d holds %0d slots, expected %0d (LINK_STATUS %h)", n, value[11:8], held, value));
+  endtask
+
+  // ELS REQUESTS
+  function automatic fc_frame els_request(int n, bit [7:0] command, bit class2, int peer_credit);
+    fc_frame frame;
+    bit flogi;
+    flogi = command == ELS_FLOGI;
+    frame = make_frame(class2, 1, RCTL_ELS_REQ, flogi ? 24'hFFFFFE : port_id(n), flogi ? 24'h000000 : fabric_id(n),
+                       TYPE_ELS, initiator_f_ctl(1, 0, 1), 8'(rng()), 16'h0000, take_ox(n), 16'hFFFF, 32'h0,
+                       command == ELS_PRLI ? 20 : 116);
+    frame.words[6] = command == ELS_PRLI ? 32'h20100014 : {command, 24'h000000};
+    if (command != ELS_PRLI)
+      frame.words[7] = {16'h2020, 16'(peer_credit)};
+    return frame;
+  endfunction
+
+  // RUN: LOGIN
+  // BB_Credit 2 and full-size slots on every port cannot all be backed by the pool,
+  // so the quotas decide which ports may accept their login.
+  task automatic run_login();
+    int quotas[PORTS];
+    int credits_before;
+    bit [31:0] value;
+    bit error;
+
+    // register port rules
+    ahb_access(0, 16'h0002, 32'h0, 3'b010, value, error);
+    if (!error)
+      fail("unaligned read answered OKAY");
+    ahb_access(0, REG_ID, 32'h0, 3'b000, value, error);
+    if (!error)
+      fail("byte read answered OKAY");
+    ahb_access(1, port_reg(2, BB_CREDIT), 32'h3, 3'b001, value, error);
+    if (!error)
+      fail("halfword write answered OKAY");
+    reg_expect(port_reg(2, BB_CREDIT), 1, "BB_CREDIT after a refused halfword write");
+    reg_write(REG_ID, 32'hFFFFFFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(16'h0010, 32'h5A5A5A5A);
+    reg_expect(16'h0010, 0, "unused top address");
+    reg_write(port_reg(3, 16'h040), 32'h5A5A5A5A);
+    reg_expect(port_reg(3, 16'h040), 0, "unused port address");
+    reg_write(port_reg(1, RX_FRAMES), 32'h77);
+    reg_expect(port_reg(1, RX_FRAMES), 0, "RX_FRAMES after a write");
+    reg_write(port_reg(0, BB_CREDIT), 0);
+    reg_write(port_reg(0, BB_CREDIT), 16);
+    reg_expect(port_reg(0, BB_CREDIT), 1, "BB_CREDIT after out-of-range writes");
+    reg_write(port_reg(0, RDFS), 2114);
+    reg_write(port_reg(0, RDFS), 252);
+    reg_write(port_reg(0, RDFS), 2116);
+    reg_expect(port_reg(0, RDFS), 2112, "RDFS after out-of-range writes");
+    reg_expect(REG_POOL_FREE, POOL_GRANULES, "POOL_FREE after reset");
+    check_counters();
+
+    // templates on five ports, reset rows on the others
+    foreach (quotas[n])
+      if (n < 4 || n == 7)
+        write_templates(n);
+    for (int r = 0; r < 16; r += 5) begin
+      reg_expect(port_reg(7, TEMPLATE + 8 * r), model.ports[7].rows[r][63:32], "TEMPLATE row, first word");
+      reg_expect(port_reg(7, TEMPLATE + 8 * r + 4), model.ports[7].rows[r][31:0], "TEMPLATE row, second word");
+      reg_expect(port_reg(5, TEMPLATE + 8 * r), 0, "TEMPLATE row after reset");
+    end
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 2, 2112);
+    reg_expect(port_reg(6, BB_CREDIT), 2, "BB_CREDIT");
+
+    quotas = '{72, 72, 72, 72, 72, 72, 40, 40};
+    set_quotas(quotas);
+    reg_write(REG_POOL_QUOTA + 4 * 7, 72);
+    reg_expect(REG_POOL_QUOTA + 4 * 7, 40, "POOL_QUOTA[7] after a refused write");
+    links_up('1);
+
+    peers[0].send(els_request(0, ELS_FLOGI, 0, 3));
+    peers[1].send(els_request(1, ELS_PLOGI, 0, 2));
+    peers[2].send(els_request(2, ELS_FLOGI, 1, 2));
+    peers[3].send(els_request(3, ELS_PLOGI, 0, 1));
+    peers[4].send(els_request(4, ELS_FLOGI, 0, 0));
+    peers[5].send(els_request(5, ELS_PLOGI, 1, 4));
+    peers[6].send(els_request(6, ELS_FLOGI, 0, 2));
+    peers[7].send(els_request(7, ELS_FLOGI, 0, 2));
+
+    // a row rewritten while port 3's accept is queued goes out whole, old or new
+    wait_sent(3, 2000);
+    reg_write(port_reg(3, TEMPLATE + 8 * 5), rng());
+    reg_write(port_reg(3, TEMPLATE + 8 * 5 + 4), rng());
+
+    for (int n = 0; n < 6; n++)
+      wait_accepts(n, 1, 10000);
+    link_cycles(1000);
+    for (int n = 0; n < 6; n++) begin
+      expect_slots_held(n, 2);
+      reg_expect(REG_POOL_USED + 4 * n, 68, $sformatf("POOL_USED[%0d] after login", n));
+    end
+    link_cycles(2000);
+    for (int n = 6; n < 8; n++) begin
+      if (peers[n].accepts != 0)
+        fail($sformatf("port %0d accepted its login without room for BB_Credit slots", n));
+      expect_slots_held(n, 1);
+      reg_expect(REG_POOL_USED + 4 * n, 34, $sformatf("POOL_USED[%0d] while the accept waits", n));
+    end
+
+    // port 6 gives its quota to port 7
+    reg_write(port_reg(6, LINK_CTRL), 0);
+    model.link_loss(6);
+    wait_link_state(6, 0, 2000);
+    link_cycles(100);
+    reg_expect(REG_POOL_USED + 4 * 6, 0, "POOL_USED[6] with the link disabled");
+    reg_write(REG_POOL_QUOTA + 4 * 6, 0);
+    reg_write(REG_POOL_QUOTA + 4 * 7, 72);
+    wait_accepts(7, 1, 5000);
+    expect_slots_held(7, 2);
+
+    // process login
+    peers[1].send(els_request(1, ELS_PRLI, 0, 0));
+    peers[4].send(els_request(4, ELS_PRLI, 1, 0));
+    wait_accepts(1, 2, 5000);
+    wait_accepts(4, 2, 5000);
+
+    // port 0's transmit credit is the 3 of its FLOGI request
+    wait_transmitted(5000, "accepts");
+    link_cycles(100);
+    peers[0].hold_rrdy = 1;
+    credits_before = peers[0].frames_received;
+    for (int k = 0; k < 5; k++)
+      source.send(emulator_frame(0, payload(0, 80)));
+    link_cycles(3000);
+    if (peers[0].frames_received - credits_before != 3)
+      fail($sformatf("port 0 sent %0d frames on a transmit credit of 3", peers[0].frames_received - credits_before));
+    reg_read(port_reg(0, LINK_STATUS), value);
+    if (value[19:16] != 0)
+      fail($sformatf("port 0 shows transmit credit %0d with none left", value[19:16]));
+    peers[0].hold_rrdy = 0;
+
+    // full-size frames within BB_Credit 2
+    for (int n = 0; n < PORTS; n++)
+      if (n != 6)
+        for (int k = 0; k < 4; k++)
+          send_exchange(n, rng_chance(30), '{2112});
+    finish_run();
+  endtask
+
+  // RUN: CLASS2
+  task automatic run_class2();
+    fc_frame frames[$];
+    fc_frame first[$];
+    fc_frame second[$];
+    bit [15:0] ox_ids[64];
+    bit [23:0] other_id;
+    int index;
+    tx_request reply;
+
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, 1024);
+    links_up('1);
+    sink.ready_percent = 80;
+
+    // port 0: ACK_1 for every class 2 frame
+    for (int k = 0; k < 6; k++)
+      send_exchange(0, 1, '{payload(0, 512), payload(0, 512), payload(0, 1024)});
+
+    // port 1: 64 open exchanges, each one finished first sequence
+    for (int k = 0; k < 64; k++) begin
+      ox_ids[k] = take_ox(1);
+      build_sequence(frames, 1, 1, '{payload(0, 128)}, fabric_id(1), ox_ids[k], 16'hFFFF, 8'(k), 16'h0, 1, 0);
+      send_frames(1, frames);
+    end
+
+    // port 2: low OX_ID bits that collide, and two initiators on one OX_ID
+    other_id = fabric_id(2) + 24'h10;
+    build_sequence(first, 2, 0, '{128, 128, 128, 128}, fabric_id(2), 16'h0005, 16'hFFFF, 8'h31, 16'h0, 1, 1);
+    build_sequence(second, 2, 0, '{128, 128, 128, 128}, fabric_id(2), 16'h0045, 16'hFFFF, 8'h32, 16'h0, 1, 1);
+    foreach (first[k]) begin
+      peers[2].send(first[k]);
+      peers[2].send(second[k]);
+    end
+    build_sequence(first, 2, 1, '{128, 128, 128}, fabric_id(2), 16'h0033, 16'hFFFF, 8'h41, 16'h0, 1, 1);
+    build_sequence(second, 2, 1, '{128, 128, 128}, other_id, 16'h0033, 16'hFFFF, 8'h41, 16'h0, 1, 1);
+    foreach (first[k]) begin
+      peers[2].send(second[k]);
+      peers[2].send(first[k]);
+    end
+
+    // port 3: refused and damaged frames
+    send_exchange(3, 1, '{256});
+    build_sequence(frames, 3, 1, '{64}, fabric_id(3), take_ox(3), 16'd50, 8'h07, 16'h0, 0, 1);
+    send_frames(3, frames);
+    build_sequence(frames, 3, 0, '{64, 64}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h08, 16'h5, 1, 1);
+    peers[3].send(frames[1]);
+    build_sequence(frames, 3, 1, '{64}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h09, 16'h0, 1, 1);
+    frames[0].fault = FAULT_CRC;
+    send_frames(3, frames);
+    build_sequence(frames, 3, 1, '{64}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h0A, 16'h0, 1, 1);
+    frames[0].words[2][FCTL_EXCHANGE_CONTEXT] = 1;
+    send_frames(3, frames);
+    send_exchange(3, 1, '{256, 256});
+
+    for (int n = 4; n < PORTS; n++)
+      for (int k = 0; k < 4; k++)
+        send_exchange(n, rng_chance(50), '{payload(0, 512), payload(0, 1024)});
+
+    wait_released(40000, "class 2 traffic");
+    wait_transmitted(10000, "ACK_1 frames");
+    if (model.ports[1].open_list.size() != 64)
+      fail($sformatf("model holds %0d open exchanges on port 1", model.ports[1].open_list.size()));
+
+    // the 65th exchange is refused
+    send_exchange(1, 1, '{64});
+    wait_sent(1, 2000);
+    wait_transmitted(5000, "P_RJT");
+
+    // the emulator ends the exchange of index 17, which the next exchange then takes
+    reply = emulator_frame(1, 64);
+    reply.frame.words[2][FCTL_LAST_SEQUENCE] = 1;
+    reply.frame.words[2][FCTL_END_SEQUENCE] = 1;
+    reply.frame.eof = OS_EOFT;
+    reply.frame.words[4] = {ox_ids[17], 16'd17};
+    source.send(reply);
+    wait_transmitted(5000, "reply that ends index 17");
+    link_cycles(64);
+    model.emulator_ended(1, 17);
+    send_exchange(1, 1, '{64});
+    wait_released(10000, "exchange on the freed index");
+    wait_transmitted(5000, "ACK_1 on the freed index");
+    if (model.ports[1].open_list.size() != 64)
+      fail("port 1 exchange count after reuse");
+
+    // a second sequence on index 40
+    build_sequence(frames, 1, 1, '{256, 256}, fabric_id(1), ox_ids[40], 16'd40, 8'h55, 16'h0, 0, 0);
+    send_frames(1, frames);
+    finish_run();
+  endtask
+
+  // RUN: ORDER
+  function automatic void send_order(int n, fc_frame frames[$], int order[$]);
+    foreach (order[k])
+      peers[n].send(frames[order[k]]);
+  endfunction
+
+  task automatic run_order();
+    fc_frame frames[$];
+    bit [15:0] ox_id;
+    int index;
+
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, 1024);
+    links_up('1);
+    sink.ready_percent = 70;
+
+    // port 0: frames ahead of the expected one are parked, up to four
+    build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64}, fabric_id(0), take_ox(0), 16'hFFFF, 8'h01, 16'd100, 1, 1);
+    send_order(0, frames, '{0, 2, 3, 4, 1, 5});
+    ox_id = take_ox(0);
+    build_sequence(frames, 0, 0, '{64}, fabric_id(0), ox_id, 16'hFFFF, 8'h02, 16'h0, 1, 0);
+    send_frames(0, frames);
+    wait_index(0, fabric_id(0), ox_id, index);
+    build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64, 64}, fabric_id(0), ox_id, 16'(index), 8'h03, 16'd7, 0, 1);
+    send_order(0, frames, '{0, 2, 3, 4, 5, 1, 6});
+    send_exchange(0, 0, '{128, 128});
+
+    // port 1: a fifth frame ahead cannot be parked, so its sequence is never released
+    build_sequence(frames, 1, 0, '{64, 64, 64, 64, 64, 64, 64, 64}, fabric_id(1), take_ox(1), 16'hFFFF, 8'h04, 16'h0, 1, 1);
+    send_order(1, frames, '{0, 2, 3, 4, 5, 6, 1, 7});
+    send_exchange(1, 0, '{128, 128});
+
+    // port 2: a sequence without its End_Sequence frame
+    build_sequence(frames, 2, 0, '{256, 256, 256}, fabric_id(2), take_ox(2), 16'hFFFF, 8'h05, 16'h0, 1, 1);
+    frames.pop_back();
+    send_frames(2, frames);
+    send_exchange(2, 0, '{256, 256});
+
+    // port 3: a CRC error inside a sequence
+    build_sequence(frames, 3, 0, '{128, 128, 128, 128}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h06, 16'h0, 1, 1);
+    frames[1].fault = FAULT_CRC;
+    send_frames(3, frames);
+    send_exchange(3, 0, '{128});
+
+    // port 4: the SOFi frame lost, in a first sequence and in a later one
+    build_sequence(frames, 4, 0, '{64, 64, 64, 64}, fabric_id(4), take_ox(4), 16'hFFFF, 8'h07, 16'h0, 1, 1);
+    frames[0].fault = FAULT_CRC;
+    send_frames(4, frames);
+    ox_id = take_ox(4);
+    build_sequence(frames, 4, 0, '{64}, fabric_id(4), ox_id, 16'hFFFF, 8'h08, 16'h0, 1, 0);
+    send_frames(4, frames);
+    wait_index(4, fabric_id(4), ox_id, index);
+    build_sequence(frames, 4, 0, '{64, 64, 64}, fabric_id(4), ox_id, 16'(index), 8'h09, 16'h0, 0, 0);
+    frames[0].fault = FAULT_CRC;
+    send_frames(4, frames);
+    build_sequence(frames, 4, 0, '{64, 64}, fabric_id(4), ox_id, 16'(index), 8'h0A, 16'h0, 0, 1);
+    send_frames(4, frames);
+
+    // port 5: a new SEQ_ID without SOFi
+    build_sequence(frames, 5, 0, '{64, 64, 64, 64}, fabric_id(5), take_ox(5), 16'hFFFF, 8'h0B, 16'h0, 1, 1);
+    frames[1].words[3][31:24] = 8'h0C;
+    send_frames(5, frames);
+    send_exchange(5, 0, '{64, 64});
+
+    // port 6: format faults, each on its own exchange between good ones
+    for (int fault = FAULT_EOFA; fault <= FAULT_LONG + 1; fault++) begin
+      build_sequence(frames, 6, 0, '{fault == FAULT_LONG ? 1100 : 128}, fabric_id(6), take_ox(6), 16'hFFFF,
+                     8'(fault), 16'h0, 1, 1);
+      if (fault == FAULT_SHORT)
+        frames[0].words = '{frames[0].words[0], frames[0].words[1], frames[0].words[2], frames[0].words[3],
+                            frames[0].words[4]};
+      if (fault > FAULT_LONG)
+        frames[0].words[2][FCTL_EXCHANGE_CONTEXT] = 1;
+      else
+        frames[0].fault = fault;
+      send_frames(6, frames);
+      send_exchange(6, 0, '{payload(0, 256)});
+    end
+
+    // port 7: SEQ_CNT wrapping, out of order, and frames of two exchanges back to back
+    build_sequence(frames, 7, 0, '{64, 64, 64, 64}, fabric_id(7), take_ox(7), 16'hFFFF, 8'h0D, 16'hFFFE, 1, 1);
+    send_order(7, frames, '{0, 2, 1, 3});
+    peers[7].empty_percent = 0;
+    begin
+      fc_frame other[$];
+      build_sequence(frames, 7, 0, '{32, 32, 32}, fabric_id(7), take_ox(7), 16'hFFFF, 8'h0E, 16'h10, 1, 1);
+      build_sequence(other, 7, 0, '{32, 32, 32}, fabric_id(7), take_ox(7), 16'hFFFF, 8'h0F, 16'h20, 1, 1);
+      foreach (frames[k]) begin
+        peers[7].send(frames[k]);
+        peers[7].send(other[k]);
+      end
+    end
+    finish_run();
+  endtask
+
+  // RUN: QUOTA
+  // Port 3 takes 256-byte slots of 5 granules; its long sequence needs more than its 64.
+  task automatic run_quota();
+    fc_frame frames[$];
+    int sizes[$];
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, n == 3 ? 256 : 1024);
+    links_up('1);
+    sink.ready_percent = 90;
+
+    for (int n = 0; n < PORTS; n++)
+      if (n != 3)
+        for (int k = 0; k < 6; k++)
+          send_exchange(n, 0, '{payload(0, 1024), payload(0, 1024)});
+    sizes.delete();
+    for (int k = 0; k < 16; k++)
+      sizes.push_back(256);
+    build_sequence(frames, 3, 0, sizes, fabric_id(3), take_ox(3), 16'hFFFF, 8'h21, 16'h0, 1, 1);
+    frames[0].quota_drop = 1;
+    send_frames(3, frames);
+    for (int k = 0; k < 4; k++)
+      send_exchange(3, 0, '{256, 256, 256});
+    for (int n = 0; n < PORTS; n++)
+      if (n != 3)
+        for (int k = 0; k < 6; k++)
+          send_exchange(n, 0, '{payload(0, 1024)});
+    finish_run();
+  endtask
+
+  // RUN: MINFRAMES
+  task automatic run_minframes();
+    int quotas[PORTS];
+    for (int n = 0; n < PORTS; n++) begin
+      configure_port(n, 4, 256);
+      peers[n].empty_percent = 0;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(els_request(n, ELS_FLOGI, 0, 4));
+    for (int n = 0; n < PORTS; n++)
+      wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "accepts");
+    for (int n = 0; n < PORTS; n++)
+      for (int k = 0; k < 24; k++) begin
+        int sizes[$];
+        sizes.delete();
+        repeat (rng_range(1, 4))
+          sizes.push_back(0);
+        send_exchange(n, 0, sizes);
+      end
+    finish_run();
+  endtask
+
+  // RUN: TXPATH
+  task automatic run_txpath();
+    real start;
+    tx_request request;
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, 1024);
+    links_up('1);
+
+    // port 2 has no credit: its FIFO fills with small frames and its flag falls
+    peers[2].hold_rrdy = 1;
+    for (int k = 0; k < 4; k++)
+      source.send(emulator_frame(2, 88));
+    start = $realtime;
+    while (emu_tx_port_ready[2] || source.queued(2) > 1) begin
+      if ($realtime - start > 3000)
+        fail("port 2 ready flag stayed high with its FIFO full");
+      link_cycles(8);
+    end
+
+    // the other ports keep sending meanwhile
+    for (int k = 0; k < 3; k++)
+      for (int n = 0; n < PORTS; n++)
+        if (n != 2)
+          source.send(emulator_frame(n, payload(0, 2112)));
+    start = $realtime;
+    while (model.exact_tx_pending() > model.ports[2].data.size() + model.ports[2].responses.size()) begin
+      if ($realtime - start > 8000)
+        fail("ports stalled behind port 2");
+      link_cycles(16);
+    end
+
+    // port 2's link fails: what it queued is flushed, and so is what comes while it is down
+    source.queue[2].delete();
+    while (source.current != null)
+      link_cycles(4);
+    peers[2].start_nos();
+    model.flush_expected(2);
+    model.link_loss(2);
+    wait_link_state(2, 0, 2000);
+    for (int k = 0; k < 3; k++) begin
+      request = emulator_frame(2, payload(0, 400));
+      request.flushed = 1;
+      source.send(request);
+    end
+    while (source.queued(2) > 0)
+      link_cycles(8);
+    link_cycles(200);
+    check_counter(port_reg(2, TX_FLUSHED), model.ports[2].tx_flushed, "port 2 TX_FLUSHED while down");
+    peers[2].hold_rrdy = 0;
+    peers[2].end_nos();
+    start = $realtime;
+    while (!peers[2].settled()) begin
+      if ($realtime - start > 3000)
+        fail("port 2 link did not come back");
+      link_cycles(8);
+    end
+    for (int k = 0; k < 2; k++)
+      source.send(emulator_frame(2, payload(0, 600)));
+
+    // a gap inside an emulator frame runs port 5's FIFO dry
+    wait_transmitted(10000, "before the underrun");
+    request = emulator_frame(5, 640);
+    request.gap_beat = 10;
+    request.gap_cycles = 60;
+    source.send(request);
+    source.send(emulator_frame(5, 200));
+
+    // a beat without emu_tx_first outside a frame
+    wait_transmitted(10000, "underrun");
+    request = emulator_frame(4, 64);
+    request.stray = 1;
+    source.send(request);
+    while (!source.idle())
+      link_cycles(8);
+    source.send(emulator_frame(4, 100));
+    for (int n = 0; n < PORTS; n++)
+      send_exchange(n, 0, '{payload(0, 1024)});
+    finish_run();
+  endtask
+
+  // RUN: LINKRESET
+  task automatic run_linkreset();
+    int quotas[PORTS];
+    bit [31:0] value;
+    fc_frame frames[$];
+    real start;
+
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, n == 3 ? 2 : 1, 512);
+    quotas = '{64, 64, 64, 18, 64, 64, 64, 64};
+    set_quotas(quotas);
+    links_up('1);
+    peers[3].send(els_request(3, ELS_PLOGI, 0, 1));
+    wait_accepts(3, 1, 5000);
+    wait_transmitted(5000, "accept");
+    expect_slots_held(3, 2);
+
+    // port 3 owes two R_RDYs that its quota cannot back while the emulator holds its frames
+    sink.hold_ready = 1;
+    send_exchange(3, 0, '{512});
+    send_exchange(3, 0, '{512});
+    wait_sent(3, 3000);
+    link_cycles(800);
+    if (peers[3].outstanding != 2)
+      fail($sformatf("port 3 returned R_RDY without a slot (%0d outstanding)", peers[3].outstanding));
+
+    // link reset from the fabric: owed R_RDYs cancelled, LRR only with two slots held
+    peers[3].lrr_seen_cycle = -1;
+    peers[3].start_link_reset();
+    link_cycles(2000);
+    if (peers[3].lrr_seen_cycle >= 0)
+      fail("port 3 answered LRR before it held its BB_Credit slots");
+    reg_read(port_reg(3, LINK_STATUS), value);
+    if (value[1:0] != 2 || value[11:8] != 0)
+      fail($sformatf("port 3 LINK_STATUS %h during the link reset, expected LRR_SEND with no slot", value));
+    sink.hold_ready = 0;
+    start = $realtime;
+    while (!peers[3].active()) begin
+      if ($realtime - start > 5000)
+        fail("port 3 did not finish the link reset once its frames were released");
+      link_cycles(8);
+    end
+    expect_slots_held(3, 2);
+    for (int k = 0; k < 4; k++)
+      send_exchange(3, 0, '{512});
+
+    // a plain link reset on port 0 with R_RDYs owed
+    for (int k = 0; k < 3; k++)
+      send_exchange(0, 0, '{512});
+    wait_sent(0, 3000);
+    peers[0].start_link_reset();
+    start = $realtime;
+    while (!peers[0].active()) begin
+      if ($realtime - start > 3000)
+        fail("port 0 link reset did not finish");
+      link_cycles(8);
+    end
+    send_exchange(0, 0, '{512});
+
+    // link loss on port 5 with five exchanges open, two of them unfinished
+    for (int k = 0; k < 3; k++) begin
+      build_sequence(frames, 5, 0, '{128, 128}, fabric_id(5), take_ox(5), 16'hFFFF, 8'(k), 16'h0, 1, 0);
+      send_frames(5, frames);
+    end
+    for (int k = 0; k < 2; k++) begin
+      build_sequence(frames, 5, 0, '{128, 128, 128}, fabric_id(5), take_ox(5), 16'hFFFF, 8'(k), 16'h0, 1, 1);
+      frames.pop_back();
+      send_frames(5, frames);
+    end
+    wait_sent(5, 3000);
+    wait_released(10000, "port 5 first sequences");
+    link_cycles(200);
+    peers[5].start_nos();
+    model.link_loss(5);
+    wait_released(10000, "notices of port 5");
+    link_cycles(200);
+    reg_expect(REG_POOL_USED + 4 * 5, 0, "POOL_USED[5] after link loss");
+    peers[5].end_nos();
+    start = $realtime;
+    while (!peers[5].active()) begin
+      if ($realtime - start > 3000)
+        fail("port 5 link did not come back");
+      link_cycles(8);
+    end
+    send_exchange(5, 0, '{256, 256});
+
+    // link loss by disable on port 6 with one exchange open
+    build_sequence(frames, 6, 0, '{128}, fabric_id(6), take_ox(6), 16'hFFFF, 8'h33, 16'h0, 1, 0);
+    send_frames(6, frames);
+    wait_sent(6, 3000);
+    wait_released(10000, "port 6 first sequence");
+    reg_write(port_reg(6, LINK_CTRL), 0);
+    model.link_loss(6);
+    wait_released(10000, "notice of port 6");
+    reg_write(port_reg(6, LINK_CTRL), 1);
+    start = $realtime;
+    while (!peers[6].active()) begin
+      if ($realtime - start > 3000)
+        fail("port 6 link did not come back");
+      link_cycles(8);
+    end
+    send_exchange(6, 0, '{256});
+    finish_run();
+  endtask
+
+  // RUNS: DOMAIN RESETS
+  bit reset_traffic = 0;
+
+  task automatic reset_traffic_start();
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, 1024);
+    links_up('1);
+    sink.ready_percent = 70;
+    reset_traffic = 1;
+    fork
+      while (reset_traffic) begin
+        for (int n = 0; n < PORTS; n++)
+          if (peers[n].queue.size() < 3 && traffic_ports[n])
+            send_exchange(n, 0, rng_chance(50) ? '{payload(0, 1024)} : '{512, payload(0, 1024)});
+        for (int n = 0; n < PORTS; n++)
+          if (source.queued(n) < 2 && rng_chance(10) && traffic_ports[n])
+            source.send(emulator_frame(n, payload(0, 1024)));
+        link_cycles(16);
+      end
+    join_none
+  endtask
+
+  task automatic reset_traffic_stop();
+    reset_traffic = 0;
+    link_cycles(32);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].queue.delete();
+    for (int n = 0; n < PORTS; n++)
+      source.queue[n].delete();
+  endtask
+
+  // EOF words are held back around the reset so that every frame is either whole before it or cut.
+  task automatic hold_eofs(bit hold);
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].hold_eof = hold;
+      peers[n].empty_percent = hold ? 0 : 5;
+    end
+    if (hold)
+      link_cycles(64);
+  endtask
+
+  task automatic wait_links_settled(int limit_ns);
+    real start;
+    start = $realtime;
+    for (int n = 0; n < PORTS; n++)
+      while (!peers[n].settled()) begin
+        if ($realtime - start > limit_ns)
+          stop($sformatf("port %0d link did not come back after the reset", n));
+        link_cycles(8);
+      end
+  endtask
+
+  task automatic release_pin(ref logic pin);
+    @(posedge clk_link);
+    #(period_ns / 4.0);
+    pin = 1'b1;
+  endtask
+
+  task automatic run_rst_link();
+    bit [31:0] value;
+    reset_traffic_start();
+    wait_ns(4000);
+
+    hold_eofs(1);
+    reset_checks = 1;
+    disturbed = 1;
+    #(period_ns / 3.0);
+    rst_link_n = 1'b0;
+    for (int n = 0; n < PORTS; n++)
+      model.link_loss(n);
+    link_cycles(100);
+    release_pin(rst_link_n);
+    reg_read(port_reg(0, LINK_CTRL), value);
+    if (value[0] != 1)
+      fail("LINK_CTRL lost its value in the link reset");
+    hold_eofs(0);
+    reset_checks = 0;
+    wait_links_settled(5000);
+    disturbed = 0;
+
+    wait_ns(4000);
+    reset_traffic_stop();
+    finish_run();
+  endtask
+
+  task automatic run_rst_fab();
+    reset_traffic_start();
+    wait_ns(4000);
+
+    hold_eofs(1);
+    reset_checks = 1;
+    disturbed = 1;
+    #(period_ns / 3.0);
+    rst_fab_n = 1'b0;
+    sink.cut();
+    model.fab_reset();
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 1;
+    source.hold = 1;
+    link_cycles(200);
+    release_pin(rst_fab_n);
+
+    // receive and transmit counters start again from zero
+    for (int n = 0; n < PORTS; n++) begin
+      reg_expect(port_reg(n, RX_FRAMES), 0, $sformatf("port %0d RX_FRAMES after the fabric reset", n));
+      reg_expect(port_reg(n, RX_CRC_ERRORS), 0, $sformatf("port %0d RX_CRC_ERRORS after the fabric reset", n));
+      reg_expect(port_reg(n, RX_REFUSED), 0, $sformatf("port %0d RX_REFUSED after the fabric reset", n));
+      reg_expect(REG_POOL_DROPS + 4 * n, 0, $sformatf("POOL_DROPS[%0d] after the fabric reset", n));
+    end
+    hold_eofs(0);
+    reset_checks = 0;
+    wait_links_settled(5000);
+    disturbed = 0;
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+    source.hold = 0;
+
+    wait_ns(4000);
+    reset_traffic_stop();
+    finish_run();
+  endtask
+
+  task automatic run_rst_sys();
+    bit [31:0] value;
+    bit error;
+    reset_traffic_start();
+    wait_ns(4000);
+
+    hold_eofs(1);
+    reset_checks = 1;
+    disturbed = 1;
+    #(period_ns / 3.0);
+    rst_sys_n = 1'b0;
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 1;
+    source.abandon();
+    source.hold = 1;
+    begin
+      bit partial;
+      partial = sink.busy();
+      sink.cut();
+      model.sys_reset();
+      model.release_loss_allowance = partial ? 0 : 1;
+    end
+    link_cycles(200);
+
+    // the first access is posted before the release and taken once the port is out of reset
+    fork
+      ahb_access(0, REG_ID, 32'h0, 3'b010, value, error);
+      begin
+        link_cycles(8);
+        release_pin(rst_sys_n);
+      end
+    join
+    if (error || value != ID_VALUE)
+      fail($sformatf("first access after the system reset read %h", value));
+    source.hold = 0;
+
+    // registers back at their reset values, receive counters kept
+    for (int n = 0; n < PORTS; n++) begin
+      reg_expect(port_reg(n, LINK_CTRL), 0, $sformatf("port %0d LINK_CTRL after the system reset", n));
+      reg_expect(port_reg(n, BB_CREDIT), 1, $sformatf("port %0d BB_CREDIT after the system reset", n));
+      reg_expect(port_reg(n, RDFS), 2112, $sformatf("port %0d RDFS after the system reset", n));
+      reg_expect(REG_POOL_QUOTA + 4 * n, 64, $sformatf("POOL_QUOTA[%0d] after the system reset", n));
+      check_counter(port_reg(n, RX_FRAMES), model.ports[n].rx_frames, $sformatf("port %0d RX_FRAMES kept", n));
+    end
+    reg_expect(port_reg(2, TEMPLATE + 8), 0, "TEMPLATE row after the system reset");
+    reg_expect(REG_EMU_TX_ERRORS, 0, "EMU_TX_ERRORS after the system reset");
+    hold_eofs(0);
+    reset_checks = 0;
+
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, 1024);
+    links_up('1);
+    wait_links_settled(5000);
+    disturbed = 0;
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+    wait_ns(4000);
+    reset_traffic_stop();
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    int watchdog_ns;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("verbose"))
+      verbose = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("ports=%h", traffic_ports));
+    rng_seed(seed);
+    if (!crc_self_test())
+      fail("CRC-32/BZIP2 check value");
+
+    model = new();
+    model.verbose = verbose;
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n] = new(n, model);
+      next_ox[n] = 16'h0100 * 16'(n + 1);
+      void'($value$plusargs("empty=%d", peers[n].empty_percent));
+    end
+    source = new(model);
+    sink = new(model);
+
+    case (test_name)
+      "workload": watchdog_ns = 80000;
+      default:    watchdog_ns = 80000;
+    endcase
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog after %0d ns", watchdog_ns));
+      end
+    join_none
+
+    // full reset, all three pins together
+    agents_on = 1;
+    link_cycles(32);
+    rst_link_n = 1'b1;
+    rst_fab_n = 1'b1;
+    rst_sys_n = 1'b1;
+    link_cycles(32);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].monitor_on = 1;
+    reg_expect(REG_ID, ID_VALUE, "ID");
+
+    case (test_name)
+      "workload":  run_workload();
+      "rrdy":      run_rrdy();
+      "login":     run_login();
+      "class2":    run_class2();
+      "order":     run_order();
+      "quota":     run_quota();
+      "minframes": run_minframes();
+      "txpath":    run_txpath();
+      "rst_link":  run_rst_link();
+      "rst_fab":   run_rst_fab();
+      "rst_sys":   run_rst_sys();
+      "linkreset": run_linkreset();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
