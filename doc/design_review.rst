@@ -17,8 +17,10 @@ Severity is one of:
 * minor: a figure in the plan is wrong with no effect on the design.
 
 Each serious finding is covered by a testbench run (``+test=NAME``), a
-protocol model or a flow run that fails without its fix. A cover marked
-"planned" does not exist yet.
+protocol model or a flow run that fails without its fix. Each cover is
+marked with its state at commit b471ae3: it passes, it fails and is listed
+as open in the testbench's pending list, or it is planned and does not exist
+yet.
 
 First review
 ------------
@@ -44,8 +46,8 @@ First review
        exchanges in their first sequence. A frame that finds no free index
        is refused (P_RJT for class 2) and counted in ``RX_REFUSED``.
      - ``order`` with 0005h and 0045h on one port, one OX_ID from two S_IDs
-       and 65 open exchanges (planned). ``class2`` for the P_RJT of a refused
-       frame (planned).
+       and 65 open exchanges (passes at b471ae3). ``class2`` for the P_RJT of a refused
+       frame (fails, listed as open).
    * - R2
      - At BB_CREDIT 2 on all ports and RDFS 2,112, the fabric holds 16
        credits worth 16 x 34 = 544 granules against a pool of 512. A credited
@@ -57,10 +59,10 @@ First review
        slots, and a quota write that would make the sum exceed 512 ends with
        an ERROR response. The R_RDY bound is stated for a port that has a
        ready slot.
-     - ``model/credit.m`` with BB_CREDIT up to two (planned). ``quota`` with
+     - ``model/credit.m`` with BB_CREDIT up to two (passes). ``quota`` with
        BB_CREDIT 2 and full-size frames on all ports, and a refused quota
-       write (planned). ``login`` for the slots held before the accept
-       (planned).
+       write (fails, listed as open). ``login`` for the slots held before the accept
+       (passes at b471ae3).
    * - R3
      - Quotas of 64 that count only staged data. Each port receives two
        30-granule frames of a three-frame sequence. After the second round
@@ -74,8 +76,8 @@ First review
        sequences it solicits to fit the quota less the credit slots.
      - ``model/credit.m`` (two ports, slot of two granules, pool of six,
        three-frame sequences), whose counterexamples become bench runs
-       (planned). ``quota`` with a sequence larger than its port's quota
-       (planned).
+       (passes). ``quota`` with a sequence larger than its port's quota
+       (fails, listed as open).
    * - R4
      - Ports 2 and 5 reach EOF of in-order frames in one cycle with both
        tails in group 0. Each append reads and rewrites an entry of the same
@@ -89,7 +91,7 @@ First review
        memory has an arbiter with a queue per port. The staging pipeline
        stalls for its link access, with forwarding across the stall. At most
        four writers share a group.
-     - ``model/staging.m`` (planned). ``minframes`` (planned).
+     - ``model/staging.m`` (passes). ``minframes`` (fails, listed as open).
    * - R5
      - At 18 or 20 banks a link entry with the full SEQ_CNT needs
        9 + 4 + 4 + 16 = 33 bits in a 32-bit memory. At 12 or 14 banks a group
@@ -101,8 +103,9 @@ First review
        is four writers per group at every count. Slot size, rows and outline
        are derived again for the chosen count.
      - Elaboration check on ``NUM_BANKS``, which must pass at 12 to 20 even
-       and stop at 10, 15 and 22 (planned). Synthesis and placement at the
-       chosen bank count (planned).
+       and stop at 10, 15 and 22: run once by hand, where synthesis stopped at
+       13 and 22 and the simulator only warned (no committed run). Synthesis
+       and placement at the chosen bank count (run both-levels-16-banks).
    * - R6
      - Port 3's link is down and its TX FIFO is full. Its next beat holds
        ``emu_tx_ready`` low and the other seven ports stop. In a second case
@@ -117,7 +120,7 @@ First review
        ``TX_UNDERRUNS``. A port whose link is down takes beats and discards
        them, counting frames in ``TX_FLUSHED``.
      - ``txpath`` with one link down while the others transmit, and with a
-       gap inside an emulator frame (planned).
+       gap inside an emulator frame (passes at b471ae3).
    * - R7
      - The tester raises ``scan_mode`` with the PLL stopped. If the
        functional-side enable of a glitch-free mux is cleared through a
@@ -201,12 +204,16 @@ Second review
        ``emu_*`` and ``ahb_*`` budgets count from an edge that the outside
        logic does not have.
      - serious
-     - CLK_SYS leaves the block on ``emu_clk`` and ``ahb_hclk``. The
-       ``emu_*`` and ``ahb_*`` pins are timed against these outputs, defined
-       as generated clocks on them.
+     - CLK_SYS leaves the block on ``emu_clk`` and ``ahb_hclk``, defined as
+       generated clocks on those pins, and the emulator and the AHB master
+       must use them. The ``emu_*`` and ``ahb_*`` budgets count from CLK_SYS's
+       mean arrival at the top's registers, and the forwarded clocks leave
+       the same tree, so the difference between a forwarded clock at its pin
+       and that mean is to be held to 30 ps once the tree exists.
      - Top timing in ``func`` at SS and FF with the ``emu_*`` and ``ahb_*``
        delays on the forwarded clocks (planned). All bench runs clock their
-       emulator and AHB models from ``emu_clk`` and ``ahb_hclk`` (planned).
+       emulator and AHB models from ``emu_clk`` and ``ahb_hclk`` (in place
+       at b471ae3).
    * - S2
      - The SOFi frame of a three-frame sequence is dropped for its CRC. The
        other two arrive, the End_Sequence frame completes the sequence, and
@@ -215,7 +222,7 @@ Second review
      - The descriptor carries ``rxd_sofi``, and only a SOFi frame opens a
        sequence. Frames of a sequence without one are dropped, and that
        sequence is never released.
-     - ``order`` with a lost SOFi frame (planned).
+     - ``order`` with a lost SOFi frame (passes at b471ae3).
    * - S3
      - LR arrives while the port owes R_RDYs and holds no slots. The link
        reset gives the fabric its full credit back, the owed R_RDYs still go
@@ -225,8 +232,8 @@ Second review
      - serious
      - Entering LRR_SEND cancels the owed R_RDYs. The port sends LRR only
        once it holds ``credit_target`` slots.
-     - ``linkreset`` with owed R_RDYs and no ready slot (planned).
-       ``model/credit.m`` with LR and LRR among its messages (planned).
+     - ``linkreset`` with owed R_RDYs and no ready slot (passes at b471ae3).
+       ``model/credit.m`` with LR and LRR among its messages (passes).
    * - S4
      - The link drops with exchanges open. Their indexes are freed only by a
        Last_Sequence End_Sequence frame, which never comes, so after a few
@@ -238,6 +245,7 @@ Second review
        drops what it staged for the index and sends one notice per index on
        ``emu_rx_*``. Freeing on LOGO, on a new PLOGI from the same S_ID and
        on ABTS is specified but not built yet.
-     - ``rst_link`` with open exchanges, one notice per index, then 64 new
-       exchanges accepted (planned). LOGO, PLOGI and ABTS freeing has no run
+     - ``linkreset`` with link loss and open exchanges, one notice per index
+       (passes at b471ae3). ``rst_link`` with open exchanges, then new exchanges accepted
+       (fails, listed as open). LOGO, PLOGI and ABTS freeing has no run
        until it is built.
