@@ -66,7 +66,6 @@ package fcsa_agents_pkg;
     longint left_active;
     longint lrr_seen_cycle;
     int accepts;
-    longint last_os_cycle;
     bit [31:0] run_word;
     int run_length;
 
@@ -138,7 +137,6 @@ package fcsa_agents_pkg;
       left_active = -1000;
       lrr_seen_cycle = -1;
       accepts = 0;
-      last_os_cycle = 0;
       run_word = 0;
       run_length = 0;
       login_credit = 0;

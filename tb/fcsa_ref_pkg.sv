@@ -298,8 +298,6 @@ package fcsa_ref_pkg;
 
   // EXCHANGE
   class exchange;
-    static int next_serial = 0;
-    int serial;
     int port;
     bit [23:0] s_id;
     bit [15:0] ox_id;
@@ -316,8 +314,6 @@ package fcsa_ref_pkg;
     fc_frame seq_frames[$];
 
     function new(int port_, bit [23:0] s_id_, bit [15:0] ox_id_);
-      serial = next_serial;
-      next_serial++;
       port = port_;
       s_id = s_id_;
       ox_id = ox_id_;
@@ -455,6 +451,7 @@ package fcsa_ref_pkg;
     int sequences_released;
     int notices_released;
     bit verbose;
+    bit settling;                    // a reset is under way: transmit counters may have counted before it
 
     function new();
       foreach (ports[n])
@@ -466,6 +463,7 @@ package fcsa_ref_pkg;
       sequences_released = 0;
       notices_released = 0;
       verbose = 0;
+      settling = 0;
     endfunction
 
     function void error(string text);
@@ -679,21 +677,18 @@ package fcsa_ref_pkg;
     endfunction
 
     function void append(port_model p, exchange owner, fc_frame frame);
-      bit found;
       owner.seq_frames.push_back(frame);
       owner.next_cnt = owner.next_cnt + 1;
       if (frame.end_sequence()) begin
         complete(p, owner);
         return;
       end
-      found = 0;
       foreach (p.parked[i])
         if (p.parked[i].owner == owner && p.parked[i].frame.seq_cnt() == owner.next_cnt) begin
           fc_frame next;
           next = p.parked[i].frame;
           p.parked.delete(i);
           append(p, owner, next);
-          found = 1;
           break;
         end
     endfunction
@@ -888,7 +883,10 @@ package fcsa_ref_pkg;
       bit [7:0] r_ctl;
       r_ctl = frame.words[0][31:24];
       if (r_ctl == RCTL_ACK1 || r_ctl == RCTL_PRJT || r_ctl == RCTL_LS_ACC) begin
-        ports[port].tx_frames.add();
+        if (settling)
+          ports[port].tx_frames.maybe();
+        else
+          ports[port].tx_frames.add();
         observe_response(port, frame);
       end else begin
         observe_data(port, frame);
@@ -1006,7 +1004,10 @@ package fcsa_ref_pkg;
           end else begin
             if (item.underrun)
               error($sformatf("port %0d sent %s whole across the emulator's gap", port, item.expected.name()));
-            p.tx_frames.add();
+            if (settling)
+              p.tx_frames.maybe();
+            else
+              p.tx_frames.add();
             if (item.may_lose) begin
               p.tx_underruns.unmaybe();
               p.tx_frames.unmaybe();
@@ -1087,6 +1088,8 @@ package fcsa_ref_pkg;
           continue;
         end
         if (!item.notice && release_loss_allowance > 0) begin
+          if (verbose)
+            $display("%.1f ns: %s taken as the sequence lost to the reset", $realtime, item.frames[0].name());
           release_loss_allowance--;
           p.releases.delete(0);
           continue;
@@ -1156,6 +1159,9 @@ package fcsa_ref_pkg;
     function void observe_partial(int port, fc_frame frames[$]);
       port_model p;
       p = ports[port];
+      if (verbose)
+        $display("%.1f ns: sequence of port %0d cut after %0d frames, first %s", $realtime, port, frames.size(),
+                 frames[0].name());
       for (int i = 0; i < p.releases.size(); i++) begin
         release_item item;
         bit prefix;

@@ -250,10 +250,6 @@ module fcsa_tb;
     repeat (count) @(posedge clk_link);
   endtask
 
-  task automatic sys_cycles(int count);
-    repeat (count) @(posedge emu_clk);
-  endtask
-
   task automatic wait_ns(real delay);
     #(delay);
   endtask
@@ -261,7 +257,6 @@ module fcsa_tb;
   // AHB MASTER
   // The bus is driven from its own process so that the pins change with non-blocking
   // assignments; tasks only post a request and wait for its result.
-  bit ahb_allow_waits = 0;
   bit ahb_request = 0;
   bit ahb_done = 0;
   int ahb_phase = 0;
@@ -317,7 +312,7 @@ module fcsa_tb;
     ahb_done = 0;
     read_data = ahb_result;
     error = ahb_error;
-    if (ahb_waits > 3 && !ahb_allow_waits)
+    if (ahb_waits > 3)
       fail($sformatf("AHB transfer to %h took %0d wait states", address, ahb_waits));
     if (error && !ahb_error_first)
       fail($sformatf("AHB ERROR response to %h without its first cycle", address));
@@ -421,7 +416,6 @@ module fcsa_tb;
   endtask
 
   task automatic links_up(bit [PORTS-1:0] ports);
-    longint deadline;
     for (int n = 0; n < PORTS; n++)
       if (ports[n])
         reg_write(port_reg(n, LINK_CTRL), 1);
@@ -641,6 +635,9 @@ module fcsa_tb;
       fail(model.first_error);
     $display("run %s: %0d sequences and %0d notices released, %0d bytes on emu_rx", test_name,
              model.sequences_released, model.notices_released, sink.data_bytes);
+    for (int n = 0; n < PORTS; n++)
+      $display("port %0d: %0d frames in, %0d R_RDY back, %0d frames out, %0d link-ups", n, peers[n].frames_sent,
+               peers[n].rrdy_received, peers[n].frames_received, peers[n].link_ups);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -909,6 +906,10 @@ module fcsa_tb;
     reg_write(REG_POOL_QUOTA + 4 * 7, 72);
     reg_expect(REG_POOL_QUOTA + 4 * 7, 40, "POOL_QUOTA[7] after a refused write");
     links_up('1);
+    reg_write(port_reg(0, BB_CREDIT), 5);
+    reg_write(port_reg(0, RDFS), 1024);
+    reg_expect(port_reg(0, BB_CREDIT), 2, "BB_CREDIT written outside OFFLINE");
+    reg_expect(port_reg(0, RDFS), 2112, "RDFS written outside OFFLINE");
 
     peers[0].send(els_request(0, ELS_FLOGI, 0, 3));
     peers[1].send(els_request(1, ELS_PLOGI, 0, 2));
@@ -986,7 +987,6 @@ module fcsa_tb;
     fc_frame second[$];
     bit [15:0] ox_ids[64];
     bit [23:0] other_id;
-    int index;
     tx_request reply;
 
     for (int n = 0; n < PORTS; n++)
@@ -1196,7 +1196,6 @@ module fcsa_tb;
 
   // RUN: MINFRAMES
   task automatic run_minframes();
-    int quotas[PORTS];
     for (int n = 0; n < PORTS; n++) begin
       configure_port(n, 4, 256);
       peers[n].empty_percent = 0;
@@ -1436,10 +1435,13 @@ module fcsa_tb;
   endtask
 
   // EOF words are held back around the reset so that every frame is either whole before it or cut.
+  // The peers also send a word in every cycle until the hold ends, so that one is on the pins
+  // in the first cycle after the release.
   task automatic hold_eofs(bit hold);
     for (int n = 0; n < PORTS; n++) begin
       peers[n].hold_eof = hold;
       peers[n].empty_percent = hold ? 0 : 5;
+      peers[n].line_words = hold ? peers[n].line_cycles : 7;
     end
     if (hold)
       link_cycles(64);
@@ -1470,6 +1472,7 @@ module fcsa_tb;
     hold_eofs(1);
     reset_checks = 1;
     disturbed = 1;
+    model.settling = 1;
     #(period_ns / 3.0);
     rst_link_n = 1'b0;
     for (int n = 0; n < PORTS; n++)
@@ -1483,6 +1486,7 @@ module fcsa_tb;
     reset_checks = 0;
     wait_links_settled(5000);
     disturbed = 0;
+    model.settling = 0;
 
     wait_ns(4000);
     reset_traffic_stop();
@@ -1496,13 +1500,13 @@ module fcsa_tb;
     hold_eofs(1);
     reset_checks = 1;
     disturbed = 1;
+    model.settling = 1;
     #(period_ns / 3.0);
     rst_fab_n = 1'b0;
     sink.cut();
     model.fab_reset();
     for (int n = 0; n < PORTS; n++)
       peers[n].hold_frames = 1;
-    source.hold = 1;
     link_cycles(200);
     release_pin(rst_fab_n);
 
@@ -1513,13 +1517,23 @@ module fcsa_tb;
       reg_expect(port_reg(n, RX_REFUSED), 0, $sformatf("port %0d RX_REFUSED after the fabric reset", n));
       reg_expect(REG_POOL_DROPS + 4 * n, 0, $sformatf("POOL_DROPS[%0d] after the fabric reset", n));
     end
+
+    // nothing staged survives: a port holds at most its slot and the one set aside
+    for (int n = 0; n < PORTS; n++) begin
+      bit [31:0] value;
+      int slot;
+      slot = slot_granules(model.ports[n].rdfs);
+      reg_read(REG_POOL_USED + 4 * n, value);
+      if (value % slot != 0 || value > 2 * slot)
+        fail($sformatf("POOL_USED[%0d] reads %0d after the fabric reset, more than slots of %0d", n, value, slot));
+    end
     hold_eofs(0);
     reset_checks = 0;
     wait_links_settled(5000);
     disturbed = 0;
+    model.settling = 0;
     for (int n = 0; n < PORTS; n++)
       peers[n].hold_frames = 0;
-    source.hold = 0;
 
     wait_ns(4000);
     reset_traffic_stop();
@@ -1535,6 +1549,7 @@ module fcsa_tb;
     hold_eofs(1);
     reset_checks = 1;
     disturbed = 1;
+    model.settling = 1;
     #(period_ns / 3.0);
     rst_sys_n = 1'b0;
     for (int n = 0; n < PORTS; n++)
@@ -1556,11 +1571,11 @@ module fcsa_tb;
       begin
         link_cycles(8);
         release_pin(rst_sys_n);
+        source.hold = 0;
       end
     join
     if (error || value != ID_VALUE)
       fail($sformatf("first access after the system reset read %h", value));
-    source.hold = 0;
 
     // registers back at their reset values, receive counters kept
     for (int n = 0; n < PORTS; n++) begin
@@ -1569,6 +1584,12 @@ module fcsa_tb;
       reg_expect(port_reg(n, RDFS), 2112, $sformatf("port %0d RDFS after the system reset", n));
       reg_expect(REG_POOL_QUOTA + 4 * n, 64, $sformatf("POOL_QUOTA[%0d] after the system reset", n));
       check_counter(port_reg(n, RX_FRAMES), model.ports[n].rx_frames, $sformatf("port %0d RX_FRAMES kept", n));
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      reg_read(port_reg(n, LINK_STATUS), value);
+      if (value[1:0] != 0)
+        fail($sformatf("port %0d LINK_STATUS %h after the system reset, expected OFFLINE", n, value));
+      check_counter(port_reg(n, TX_FLUSHED), model.ports[n].tx_flushed, $sformatf("port %0d TX_FLUSHED", n));
     end
     reg_expect(port_reg(2, TEMPLATE + 8), 0, "TEMPLATE row after the system reset");
     reg_expect(REG_EMU_TX_ERRORS, 0, "EMU_TX_ERRORS after the system reset");
@@ -1580,6 +1601,7 @@ module fcsa_tb;
     links_up('1);
     wait_links_settled(5000);
     disturbed = 0;
+    model.settling = 0;
     for (int n = 0; n < PORTS; n++)
       peers[n].hold_frames = 0;
     wait_ns(4000);

@@ -22,7 +22,7 @@ total=0
 check() {
   name=$1
   log=$2
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ "$(grep -v "^- " "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     echo "PASS $name"
   else
     echo "FAIL $name: $(grep -m 1 'BENCH FAIL' "$log" || tail -n 1 "$log")"
