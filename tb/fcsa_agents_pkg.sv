@@ -1,6 +1,28 @@
 package fcsa_agents_pkg;
   import fcsa_ref_pkg::*;
 
+  function automatic bit [23:0] fabric_id(int n);
+    return 24'h0A0001 + 24'(n) * 24'h100;
+  endfunction
+
+  function automatic bit [23:0] port_id(int n);
+    return 24'hEF0000 + 24'(n);
+  endfunction
+
+  function automatic int payload(int low, int high);
+    return 4 * rng_range(low / 4, high / 4);
+  endfunction
+
+  function automatic bit [23:0] initiator_f_ctl(bit first_sequence, bit last_sequence, bit end_sequence);
+    bit [23:0] f_ctl;
+    f_ctl = 0;
+    f_ctl[FCTL_FIRST_SEQUENCE] = first_sequence;
+    f_ctl[FCTL_LAST_SEQUENCE] = last_sequence;
+    f_ctl[FCTL_END_SEQUENCE] = end_sequence;
+    f_ctl[FCTL_SEQ_INITIATIVE] = end_sequence;
+    return f_ctl;
+  endfunction
+
   // LINK PEER STATES
   localparam int PEER_OLS    = 0;
   localparam int PEER_LR     = 1;
@@ -839,6 +861,92 @@ package fcsa_agents_pkg;
         in_sequence = 0;
         frames.delete();
       end
+    endfunction
+  endclass
+
+  // TRAFFIC
+  // Frames are built here rather than in the bench module, whose tasks the compiler copies into
+  // every caller.
+  class traffic_builder;
+    link_peer peers[PORTS];
+    bit [15:0] next_ox[PORTS];
+
+    function new(link_peer peers_[PORTS]);
+      peers = peers_;
+      foreach (next_ox[n])
+        next_ox[n] = 16'h0100 * 16'(n + 1);
+    endfunction
+
+    function bit [15:0] take_ox(int n);
+      next_ox[n]++;
+      return next_ox[n] - 1;
+    endfunction
+
+    // One sequence as frames, SEQ_CNT from seq_cnt on.
+    function void build_sequence(output fc_frame frames[$], input int n, input bit class2, input int sizes[$],
+                                 input bit [23:0] s_id, input bit [15:0] ox_id, input bit [15:0] rx_id,
+                                 input bit [7:0] seq_id, input bit [15:0] seq_cnt, input bit first_sequence,
+                                 input bit last_sequence);
+      frames.delete();
+      foreach (sizes[k]) begin
+        bit final_frame;
+        final_frame = k == sizes.size() - 1;
+        frames.push_back(make_frame(class2, k == 0, RCTL_DATA, port_id(n), s_id, TYPE_FCP,
+                                    initiator_f_ctl(first_sequence, last_sequence, final_frame), seq_id,
+                                    seq_cnt + 16'(k), ox_id, rx_id, rng(), sizes[k]));
+      end
+    endfunction
+
+    function void send_frames(int n, fc_frame frames[$]);
+      foreach (frames[k])
+        peers[n].send(frames[k]);
+    endfunction
+
+    function void send_order(int n, fc_frame frames[$], int order[$]);
+      foreach (order[k])
+        peers[n].send(frames[order[k]]);
+    endfunction
+
+    // A whole exchange in one sequence, sent in order.
+    function void send_exchange(int n, bit class2, int sizes[$]);
+      fc_frame frames[$];
+      bit [15:0] seq_cnt;
+      seq_cnt = rng_chance(10) ? 16'hFFFF - 16'(rng_range(0, 2)) : 16'(rng_range(0, 1000));
+      build_sequence(frames, n, class2, sizes, fabric_id(n), take_ox(n), 16'hFFFF, 8'(rng()), seq_cnt, 1, 1);
+      send_frames(n, frames);
+    endfunction
+
+    function fc_frame els_request(int n, bit [7:0] command, bit class2, int peer_credit);
+      fc_frame frame;
+      bit flogi;
+      flogi = command == ELS_FLOGI;
+      frame = make_frame(class2, 1, RCTL_ELS_REQ, flogi ? 24'hFFFFFE : port_id(n), flogi ? 24'h000000 : fabric_id(n),
+                         TYPE_ELS, initiator_f_ctl(1, 0, 1), 8'(rng()), 16'h0000, take_ox(n), 16'hFFFF, 32'h0,
+                         command == ELS_PRLI ? 20 : 116);
+      frame.words[6] = command == ELS_PRLI ? 32'h20100014 : {command, 24'h000000};
+      if (command != ELS_PRLI)
+        frame.words[7] = {16'h2020, 16'(peer_credit)};
+      return frame;
+    endfunction
+
+    // A frame from the emulator, replying in an exchange that the fabric began.
+    function tx_request emulator_frame(int n, int bytes);
+      tx_request request;
+      bit [23:0] f_ctl;
+      request = new();
+      request.port = n;
+      request.sofi = rng_chance(50);
+      request.class2 = rng_chance(20);
+      request.gap_beat = -1;
+      request.gap_cycles = 0;
+      request.flushed = 0;
+      request.stray = 0;
+      f_ctl = 0;
+      f_ctl[FCTL_EXCHANGE_CONTEXT] = 1;
+      f_ctl[FCTL_END_SEQUENCE] = rng_chance(50);
+      request.frame = make_frame(request.class2, request.sofi, RCTL_DATA, fabric_id(n), port_id(n), TYPE_FCP,
+                                 f_ctl, 8'(rng()), 16'(rng()), 16'(rng()), 16'(rng_range(0, 63)), rng(), bytes);
+      return request;
     endfunction
   endclass
 

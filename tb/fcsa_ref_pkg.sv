@@ -964,6 +964,13 @@ package fcsa_ref_pkg;
           break;
         p.responses.delete(0);
       end
+      // resynchronize on a later group, so that a missing answer is named
+      for (int i = 1; i < p.responses.size(); i++)
+        if (p.responses[i].group != p.responses[0].group && response_matches(p.responses[i], frame)) begin
+          error($sformatf("port %0d sent responder %s, but the earlier %s never came", port, frame.name(),
+                          p.responses[0].expected.name()));
+          return;
+        end
       if (p.responses.size() == 0)
         error($sformatf("port %0d sent an unexpected responder %s", port, frame.name()));
       else
@@ -1220,6 +1227,50 @@ package fcsa_ref_pkg;
         link_loss(n);
       end
       release_loss_allowance = 1;
+    endfunction
+
+    // REGISTERS
+    // Mirrors a register write and tells whether an ERROR response is due.
+    function bit register_write(bit [15:0] address, bit [31:0] value);
+      int port;
+      bit [15:0] offset;
+      if (address >= REG_POOL_QUOTA && address < REG_POOL_QUOTA + 32) begin
+        int total;
+        port = (address - REG_POOL_QUOTA) / 4;
+        total = 0;
+        foreach (ports[n])
+          total += n == port ? int'(value[9:0]) : ports[n].quota;
+        if (total > POOL_GRANULES)
+          return 1;
+        ports[port].quota = value[9:0];
+        return 0;
+      end
+      if (address < PORT_BASE || address >= PORT_BASE + PORTS * PORT_STRIDE)
+        return 0;
+      port = (address - PORT_BASE) / PORT_STRIDE;
+      offset = (address - PORT_BASE) % PORT_STRIDE;
+      case (offset)
+        LINK_CTRL:
+          ports[port].enable = value[0];
+        BB_CREDIT:
+          if (!ports[port].enable && value[3:0] >= 1 && value <= 15)
+            ports[port].bb_credit = value[3:0];
+        RDFS:
+          if (!ports[port].enable && value >= 256 && value <= 2112 && value[1:0] == 0)
+            ports[port].rdfs = value[11:0];
+        default:
+          if (offset >= TEMPLATE && offset < TEMPLATE + 128) begin
+            int row;
+            row = (offset - TEMPLATE) / 8;
+            if (offset[2] == 0)
+              ports[port].held_word = value;
+            else begin
+              ports[port].rows[row] = {ports[port].held_word, value};
+              template_committed(port, row);
+            end
+          end
+      endcase
+      return 0;
     endfunction
 
     // QUERIES

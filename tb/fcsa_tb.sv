@@ -163,6 +163,7 @@ module fcsa_tb;
   link_peer peers[PORTS];
   emu_source source;
   emu_sink sink;
+  traffic_builder traffic;
   bit agents_on = 0;
   bit reset_checks = 0;
   int link_reset_cycles = 0;
@@ -231,6 +232,21 @@ module fcsa_tb;
           fail($sformatf("port %0d sends %s during the link reset", n, os_name(pcs_tx_data[n])));
   end
 
+  // Handshake and link outputs are never unknown once the full reset is over (four-state simulators).
+  bit known_checks = 0;
+
+  always @(posedge clk_link)
+    if (known_checks && link_reset_cycles == 0 && fab_reset_cycles == 0 && sys_reset_cycles == 0)
+      for (int n = 0; n < PORTS; n++)
+        if ($isunknown({pcs_tx_data[n], pcs_tx_ctrl[n]}))
+          fail($sformatf("port %0d drives an unknown word on pcs_tx", n));
+
+  always @(posedge emu_clk)
+    if (known_checks && fab_reset_cycles == 0 && sys_reset_cycles == 0
+        && $isunknown({emu_rx_valid, emu_tx_ready, emu_tx_port_ready, ahb_hreadyout, ahb_hresp}))
+      fail($sformatf("unknown handshake output: emu_rx_valid %b emu_tx_ready %b emu_tx_port_ready %b ahb_hreadyout %b",
+                     emu_rx_valid, emu_tx_ready, emu_tx_port_ready, ahb_hreadyout));
+
   always @(posedge emu_clk)
     if (reset_checks) begin
       if (fab_reset_cycles > 32 || sys_reset_cycles > 64) begin
@@ -292,6 +308,10 @@ module fcsa_tb;
         ahb_error = ahb_hresp;
         ahb_done = 1;
         ahb_phase = 0;
+        if (ahb_waits > 3)
+          fail($sformatf("AHB transfer to %h took %0d wait states", ahb_request_address, ahb_waits));
+        if (ahb_error && !ahb_error_first)
+          fail($sformatf("AHB ERROR response to %h without its first cycle", ahb_request_address));
       end else begin
         ahb_waits++;
         ahb_error_first = ahb_hresp;
@@ -312,10 +332,6 @@ module fcsa_tb;
     ahb_done = 0;
     read_data = ahb_result;
     error = ahb_error;
-    if (ahb_waits > 3)
-      fail($sformatf("AHB transfer to %h took %0d wait states", address, ahb_waits));
-    if (error && !ahb_error_first)
-      fail($sformatf("AHB ERROR response to %h without its first cycle", address));
   endtask
 
   task automatic reg_read(input bit [15:0] address, output bit [31:0] value);
@@ -332,55 +348,12 @@ module fcsa_tb;
       fail($sformatf("%s reads %h, expected %h", what, value, expected));
   endtask
 
-  // Mirrors a register write into the model and tells whether an ERROR response is due.
-  function automatic bit mirror_write(bit [15:0] address, bit [31:0] value);
-    int port;
-    bit [15:0] offset;
-    if (address >= REG_POOL_QUOTA && address < REG_POOL_QUOTA + 32) begin
-      int total;
-      port = (address - REG_POOL_QUOTA) / 4;
-      total = 0;
-      foreach (model.ports[n])
-        total += n == port ? int'(value[9:0]) : model.ports[n].quota;
-      if (total > POOL_GRANULES)
-        return 1;
-      model.ports[port].quota = value[9:0];
-      return 0;
-    end
-    if (address < PORT_BASE || address >= PORT_BASE + PORTS * PORT_STRIDE)
-      return 0;
-    port = (address - PORT_BASE) / PORT_STRIDE;
-    offset = (address - PORT_BASE) % PORT_STRIDE;
-    case (offset)
-      LINK_CTRL:
-        model.ports[port].enable = value[0];
-      BB_CREDIT:
-        if (!model.ports[port].enable && value[3:0] >= 1 && value <= 15)
-          model.ports[port].bb_credit = value[3:0];
-      RDFS:
-        if (!model.ports[port].enable && value >= 256 && value <= 2112 && value[1:0] == 0)
-          model.ports[port].rdfs = value[11:0];
-      default:
-        if (offset >= TEMPLATE && offset < TEMPLATE + 128) begin
-          int row;
-          row = (offset - TEMPLATE) / 8;
-          if (offset[2] == 0)
-            model.ports[port].held_word = value;
-          else begin
-            model.ports[port].rows[row] = {model.ports[port].held_word, value};
-            model.template_committed(port, row);
-          end
-        end
-    endcase
-    return 0;
-  endfunction
-
   task automatic reg_write(bit [15:0] address, bit [31:0] value);
     bit [31:0] unused;
     bit error;
     bit expected;
     ahb_access(1, address, value, 3'b010, unused, error);
-    expected = mirror_write(address, value);
+    expected = model.register_write(address, value);
     if (error != expected)
       fail($sformatf("write of %h to %h ended with %s", value, address, error ? "ERROR" : "OKAY"));
   endtask
@@ -442,86 +415,6 @@ module fcsa_tb;
       end
   endtask
 
-  // TRAFFIC
-  bit [15:0] next_ox[PORTS];
-
-  function automatic bit [23:0] fabric_id(int n);
-    return 24'h0A0001 + 24'(n) * 24'h100;
-  endfunction
-
-  function automatic bit [23:0] port_id(int n);
-    return 24'hEF0000 + 24'(n);
-  endfunction
-
-  function automatic bit [23:0] initiator_f_ctl(bit first_sequence, bit last_sequence, bit end_sequence);
-    bit [23:0] f_ctl;
-    f_ctl = 0;
-    f_ctl[FCTL_FIRST_SEQUENCE] = first_sequence;
-    f_ctl[FCTL_LAST_SEQUENCE] = last_sequence;
-    f_ctl[FCTL_END_SEQUENCE] = end_sequence;
-    f_ctl[FCTL_SEQ_INITIATIVE] = end_sequence;
-    return f_ctl;
-  endfunction
-
-  // One sequence as frames, SEQ_CNT from seq_cnt on.
-  function automatic void build_sequence(output fc_frame frames[$], input int n, input bit class2,
-                                         input int sizes[$], input bit [23:0] s_id, input bit [15:0] ox_id,
-                                         input bit [15:0] rx_id, input bit [7:0] seq_id, input bit [15:0] seq_cnt,
-                                         input bit first_sequence, input bit last_sequence);
-    frames.delete();
-    foreach (sizes[k]) begin
-      bit final_frame;
-      final_frame = k == sizes.size() - 1;
-      frames.push_back(make_frame(class2, k == 0, RCTL_DATA, port_id(n), s_id, TYPE_FCP,
-                                  initiator_f_ctl(first_sequence, last_sequence, final_frame), seq_id,
-                                  seq_cnt + 16'(k), ox_id, rx_id, rng(), sizes[k]));
-    end
-  endfunction
-
-  function automatic void send_frames(int n, fc_frame frames[$]);
-    foreach (frames[k])
-      peers[n].send(frames[k]);
-  endfunction
-
-  // A whole exchange in one sequence, sent in order.
-  function automatic void send_exchange(int n, bit class2, int sizes[$]);
-    fc_frame frames[$];
-    bit [15:0] seq_cnt;
-    seq_cnt = rng_chance(10) ? 16'hFFFF - 16'(rng_range(0, 2)) : 16'(rng_range(0, 1000));
-    build_sequence(frames, n, class2, sizes, fabric_id(n), next_ox[n], 16'hFFFF, 8'(rng()), seq_cnt, 1, 1);
-    next_ox[n]++;
-    send_frames(n, frames);
-  endfunction
-
-  function automatic bit [15:0] take_ox(int n);
-    next_ox[n]++;
-    return next_ox[n] - 1;
-  endfunction
-
-  function automatic int payload(int low, int high);
-    return 4 * rng_range(low / 4, high / 4);
-  endfunction
-
-  function automatic tx_request emulator_frame(int n, int bytes);
-    tx_request request;
-    bit [23:0] f_ctl;
-    request = new();
-    request.port = n;
-    request.sofi = rng_chance(50);
-    request.class2 = rng_chance(20);
-    request.gap_beat = -1;
-    request.gap_cycles = 0;
-    request.flushed = 0;
-    request.stray = 0;
-    f_ctl = 0;
-    f_ctl[FCTL_EXCHANGE_CONTEXT] = 1;
-    f_ctl[FCTL_END_SEQUENCE] = rng_chance(50);
-    request.frame = make_frame(request.class2, request.sofi, RCTL_DATA, fabric_id(n), port_id(n), TYPE_FCP,
-                               f_ctl, 8'(rng()), 16'(rng()), 16'(rng()), 16'(rng_range(0, 63)), rng(), bytes);
-    request.frame.sof = sof_code(request.class2, request.sofi);
-    return request;
-  endfunction
-
   // END OF A RUN
 
   task automatic wait_quiet(int limit_ns, string what);
@@ -575,21 +468,46 @@ module fcsa_tb;
     end
   endtask
 
-  // Failure inside a test step: with +verbose the registers are printed first.
+  // Failure inside a test step. With +verbose one process prints the registers first; it is kept
+  // apart because a task that every wait calls is copied into each caller.
+  bit stop_pending = 0;
+  string stop_text;
+
   task automatic stop(string text);
+    stop_text = text;
+    stop_pending = 1;
+    forever
+      link_cycles(1000);
+  endtask
+
+  initial begin
+    wait (stop_pending);
     if (verbose)
       dump_counters();
-    fail(text);
-  endtask
+    fail(stop_text);
+  end
+
+  string counter_misses;
 
   task automatic check_counter(bit [15:0] address, counter_range expected, string what);
     bit [31:0] value;
     reg_read(address, value);
-    if (!expected.holds(value))
-      fail($sformatf("%s reads %0d, expected %s", what, value, expected.text()));
+    if (!expected.holds(value)) begin
+      if (counter_misses.len() > 0)
+        counter_misses = {counter_misses, "; "};
+      counter_misses = {counter_misses, $sformatf("%s reads %0d, expected %s", what, value, expected.text())};
+    end
+  endtask
+
+  task automatic expect_counter(bit [15:0] address, counter_range expected, string what);
+    counter_misses = "";
+    check_counter(address, expected, what);
+    if (counter_misses.len() > 0)
+      fail(counter_misses);
   endtask
 
   task automatic check_counters();
+    counter_misses = "";
     for (int n = 0; n < PORTS; n++) begin
       port_model p;
       p = model.ports[n];
@@ -603,6 +521,8 @@ module fcsa_tb;
       check_counter(REG_POOL_DROPS + 4 * n, p.pool_drops, $sformatf("POOL_DROPS[%0d]", n));
     end
     check_counter(REG_EMU_TX_ERRORS, model.emu_tx_errors, "EMU_TX_ERRORS");
+    if (counter_misses.len() > 0)
+      fail(counter_misses);
   endtask
 
   // Links down: every exchange still open ends with a notice, and the pool must be whole again.
@@ -668,7 +588,7 @@ module fcsa_tb;
         default: sizes = '{payload(0, 1024)};
       endcase
     end
-    send_exchange(n, n == 1 || n == 5 ? rng_chance(30) : 0, sizes);
+    traffic.send_exchange(n, n == 1 || n == 5 ? rng_chance(30) : 0, sizes);
   endfunction
 
   task automatic run_workload();
@@ -695,7 +615,7 @@ module fcsa_tb;
             workload_sequence(n);
         for (int n = 0; n < PORTS; n++)
           if (source.queued(n) < 2 && rng_chance(5) && traffic_ports[n])
-            source.send(emulator_frame(n, payload(0, 2112)));
+            source.send(traffic.emulator_frame(n, payload(0, 2112)));
         link_cycles(16);
       end
     join_none
@@ -712,29 +632,29 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       peers[n].queue.delete();
     link_cycles(64);
-    finish_run();
   endtask
 
   // RUN: RRDY
-  // Transmitter idle, a 512-byte receive size so that a ready slot always fits the quota,
-  // frames spaced so that the next slot is set aside before the next EOF.
+  // Transmitter idle and a 512-byte receive size. Each port sends a frame every microsecond or
+  // so, which keeps the eight together well below what the emulator stream drains, so the pool
+  // stays free and every port has its next slot set aside before its next EOF.
   task automatic run_rrdy();
     int worst;
     int samples;
     for (int n = 0; n < PORTS; n++) begin
       configure_port(n, 1, 512);
       peers[n].measure_rrdy = 1;
-      peers[n].min_gap = 40;
+      peers[n].min_gap = 800;
       peers[n].ready_low_isolated = 1;
       peers[n].ready_low_percent = 3;
       peers[n].rrdy_inside_percent = 0;
     end
     links_up('1);
     for (int n = 0; n < PORTS; n++)
-      for (int k = 0; k < 24 && traffic_ports[n]; k++) begin
+      for (int k = 0; k < 16 && traffic_ports[n]; k++) begin
         int sizes[$];
-        sizes = '{payload(0, 512)};
-        send_exchange(n, 0, sizes);
+        sizes = '{payload(0, 256)};
+        traffic.send_exchange(n, 0, sizes);
         if (rng_chance(15))
           peers[n].queue[$].fault = FAULT_CRC;
       end
@@ -746,10 +666,9 @@ module fcsa_tb;
       if (peers[n].rrdy_worst > worst)
         worst = peers[n].rrdy_worst;
     end
-    if (samples < $countones(traffic_ports) * 24)
+    if (samples < $countones(traffic_ports) * 16)
       fail($sformatf("only %0d R_RDY latencies measured", samples));
     $display("FIGURE rrdy_cycles %0d", worst);
-    finish_run();
   endtask
 
   // WAITS
@@ -836,20 +755,6 @@ module fcsa_tb;
       fail($sformatf("port %0d holds %0d slots, expected %0d (LINK_STATUS %h)", n, value[11:8], held, value));
   endtask
 
-  // ELS REQUESTS
-  function automatic fc_frame els_request(int n, bit [7:0] command, bit class2, int peer_credit);
-    fc_frame frame;
-    bit flogi;
-    flogi = command == ELS_FLOGI;
-    frame = make_frame(class2, 1, RCTL_ELS_REQ, flogi ? 24'hFFFFFE : port_id(n), flogi ? 24'h000000 : fabric_id(n),
-                       TYPE_ELS, initiator_f_ctl(1, 0, 1), 8'(rng()), 16'h0000, take_ox(n), 16'hFFFF, 32'h0,
-                       command == ELS_PRLI ? 20 : 116);
-    frame.words[6] = command == ELS_PRLI ? 32'h20100014 : {command, 24'h000000};
-    if (command != ELS_PRLI)
-      frame.words[7] = {16'h2020, 16'(peer_credit)};
-    return frame;
-  endfunction
-
   // RUN: LOGIN
   // BB_Credit 2 and full-size slots on every port cannot all be backed by the pool,
   // so the quotas decide which ports may accept their login.
@@ -911,14 +816,14 @@ module fcsa_tb;
     reg_expect(port_reg(0, BB_CREDIT), 2, "BB_CREDIT written outside OFFLINE");
     reg_expect(port_reg(0, RDFS), 2112, "RDFS written outside OFFLINE");
 
-    peers[0].send(els_request(0, ELS_FLOGI, 0, 3));
-    peers[1].send(els_request(1, ELS_PLOGI, 0, 2));
-    peers[2].send(els_request(2, ELS_FLOGI, 1, 2));
-    peers[3].send(els_request(3, ELS_PLOGI, 0, 1));
-    peers[4].send(els_request(4, ELS_FLOGI, 0, 0));
-    peers[5].send(els_request(5, ELS_PLOGI, 1, 4));
-    peers[6].send(els_request(6, ELS_FLOGI, 0, 2));
-    peers[7].send(els_request(7, ELS_FLOGI, 0, 2));
+    peers[0].send(traffic.els_request(0, ELS_FLOGI, 0, 3));
+    peers[1].send(traffic.els_request(1, ELS_PLOGI, 0, 2));
+    peers[2].send(traffic.els_request(2, ELS_FLOGI, 1, 2));
+    peers[3].send(traffic.els_request(3, ELS_PLOGI, 0, 1));
+    peers[4].send(traffic.els_request(4, ELS_FLOGI, 0, 0));
+    peers[5].send(traffic.els_request(5, ELS_PLOGI, 1, 4));
+    peers[6].send(traffic.els_request(6, ELS_FLOGI, 0, 2));
+    peers[7].send(traffic.els_request(7, ELS_FLOGI, 0, 2));
 
     // a row rewritten while port 3's accept is queued goes out whole, old or new
     wait_sent(3, 2000);
@@ -952,8 +857,8 @@ module fcsa_tb;
     expect_slots_held(7, 2);
 
     // process login
-    peers[1].send(els_request(1, ELS_PRLI, 0, 0));
-    peers[4].send(els_request(4, ELS_PRLI, 1, 0));
+    peers[1].send(traffic.els_request(1, ELS_PRLI, 0, 0));
+    peers[4].send(traffic.els_request(4, ELS_PRLI, 1, 0));
     wait_accepts(1, 2, 5000);
     wait_accepts(4, 2, 5000);
 
@@ -963,7 +868,7 @@ module fcsa_tb;
     peers[0].hold_rrdy = 1;
     credits_before = peers[0].frames_received;
     for (int k = 0; k < 5; k++)
-      source.send(emulator_frame(0, payload(0, 80)));
+      source.send(traffic.emulator_frame(0, payload(0, 80)));
     link_cycles(3000);
     if (peers[0].frames_received - credits_before != 3)
       fail($sformatf("port 0 sent %0d frames on a transmit credit of 3", peers[0].frames_received - credits_before));
@@ -976,8 +881,7 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       if (n != 6)
         for (int k = 0; k < 4; k++)
-          send_exchange(n, rng_chance(30), '{2112});
-    finish_run();
+          traffic.send_exchange(n, rng_chance(30), '{2112});
   endtask
 
   // RUN: CLASS2
@@ -996,47 +900,47 @@ module fcsa_tb;
 
     // port 0: ACK_1 for every class 2 frame
     for (int k = 0; k < 6; k++)
-      send_exchange(0, 1, '{payload(0, 512), payload(0, 512), payload(0, 1024)});
+      traffic.send_exchange(0, 1, '{payload(0, 512), payload(0, 512), payload(0, 1024)});
 
     // port 1: 64 open exchanges, each one finished first sequence
     for (int k = 0; k < 64; k++) begin
-      ox_ids[k] = take_ox(1);
-      build_sequence(frames, 1, 1, '{payload(0, 128)}, fabric_id(1), ox_ids[k], 16'hFFFF, 8'(k), 16'h0, 1, 0);
-      send_frames(1, frames);
+      ox_ids[k] = traffic.take_ox(1);
+      traffic.build_sequence(frames, 1, 1, '{payload(0, 128)}, fabric_id(1), ox_ids[k], 16'hFFFF, 8'(k), 16'h0, 1, 0);
+      traffic.send_frames(1, frames);
     end
 
     // port 2: low OX_ID bits that collide, and two initiators on one OX_ID
     other_id = fabric_id(2) + 24'h10;
-    build_sequence(first, 2, 0, '{128, 128, 128, 128}, fabric_id(2), 16'h0005, 16'hFFFF, 8'h31, 16'h0, 1, 1);
-    build_sequence(second, 2, 0, '{128, 128, 128, 128}, fabric_id(2), 16'h0045, 16'hFFFF, 8'h32, 16'h0, 1, 1);
+    traffic.build_sequence(first, 2, 0, '{128, 128, 128, 128}, fabric_id(2), 16'h0005, 16'hFFFF, 8'h31, 16'h0, 1, 1);
+    traffic.build_sequence(second, 2, 0, '{128, 128, 128, 128}, fabric_id(2), 16'h0045, 16'hFFFF, 8'h32, 16'h0, 1, 1);
     foreach (first[k]) begin
       peers[2].send(first[k]);
       peers[2].send(second[k]);
     end
-    build_sequence(first, 2, 1, '{128, 128, 128}, fabric_id(2), 16'h0033, 16'hFFFF, 8'h41, 16'h0, 1, 1);
-    build_sequence(second, 2, 1, '{128, 128, 128}, other_id, 16'h0033, 16'hFFFF, 8'h41, 16'h0, 1, 1);
+    traffic.build_sequence(first, 2, 1, '{128, 128, 128}, fabric_id(2), 16'h0033, 16'hFFFF, 8'h41, 16'h0, 1, 1);
+    traffic.build_sequence(second, 2, 1, '{128, 128, 128}, other_id, 16'h0033, 16'hFFFF, 8'h41, 16'h0, 1, 1);
     foreach (first[k]) begin
       peers[2].send(second[k]);
       peers[2].send(first[k]);
     end
 
     // port 3: refused and damaged frames
-    send_exchange(3, 1, '{256});
-    build_sequence(frames, 3, 1, '{64}, fabric_id(3), take_ox(3), 16'd50, 8'h07, 16'h0, 0, 1);
-    send_frames(3, frames);
-    build_sequence(frames, 3, 0, '{64, 64}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h08, 16'h5, 1, 1);
+    traffic.send_exchange(3, 1, '{256});
+    traffic.build_sequence(frames, 3, 1, '{64}, fabric_id(3), traffic.take_ox(3), 16'd50, 8'h07, 16'h0, 0, 1);
+    traffic.send_frames(3, frames);
+    traffic.build_sequence(frames, 3, 0, '{64, 64}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h08, 16'h5, 1, 1);
     peers[3].send(frames[1]);
-    build_sequence(frames, 3, 1, '{64}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h09, 16'h0, 1, 1);
+    traffic.build_sequence(frames, 3, 1, '{64}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h09, 16'h0, 1, 1);
     frames[0].fault = FAULT_CRC;
-    send_frames(3, frames);
-    build_sequence(frames, 3, 1, '{64}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h0A, 16'h0, 1, 1);
+    traffic.send_frames(3, frames);
+    traffic.build_sequence(frames, 3, 1, '{64}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h0A, 16'h0, 1, 1);
     frames[0].words[2][FCTL_EXCHANGE_CONTEXT] = 1;
-    send_frames(3, frames);
-    send_exchange(3, 1, '{256, 256});
+    traffic.send_frames(3, frames);
+    traffic.send_exchange(3, 1, '{256, 256});
 
     for (int n = 4; n < PORTS; n++)
       for (int k = 0; k < 4; k++)
-        send_exchange(n, rng_chance(50), '{payload(0, 512), payload(0, 1024)});
+        traffic.send_exchange(n, rng_chance(50), '{payload(0, 512), payload(0, 1024)});
 
     wait_released(40000, "class 2 traffic");
     wait_transmitted(10000, "ACK_1 frames");
@@ -1044,12 +948,12 @@ module fcsa_tb;
       fail($sformatf("model holds %0d open exchanges on port 1", model.ports[1].open_list.size()));
 
     // the 65th exchange is refused
-    send_exchange(1, 1, '{64});
+    traffic.send_exchange(1, 1, '{64});
     wait_sent(1, 2000);
     wait_transmitted(5000, "P_RJT");
 
     // the emulator ends the exchange of index 17, which the next exchange then takes
-    reply = emulator_frame(1, 64);
+    reply = traffic.emulator_frame(1, 64);
     reply.frame.words[2][FCTL_LAST_SEQUENCE] = 1;
     reply.frame.words[2][FCTL_END_SEQUENCE] = 1;
     reply.frame.eof = OS_EOFT;
@@ -1058,24 +962,18 @@ module fcsa_tb;
     wait_transmitted(5000, "reply that ends index 17");
     link_cycles(64);
     model.emulator_ended(1, 17);
-    send_exchange(1, 1, '{64});
+    traffic.send_exchange(1, 1, '{64});
     wait_released(10000, "exchange on the freed index");
     wait_transmitted(5000, "ACK_1 on the freed index");
     if (model.ports[1].open_list.size() != 64)
       fail("port 1 exchange count after reuse");
 
     // a second sequence on index 40
-    build_sequence(frames, 1, 1, '{256, 256}, fabric_id(1), ox_ids[40], 16'd40, 8'h55, 16'h0, 0, 0);
-    send_frames(1, frames);
-    finish_run();
+    traffic.build_sequence(frames, 1, 1, '{256, 256}, fabric_id(1), ox_ids[40], 16'd40, 8'h55, 16'h0, 0, 0);
+    traffic.send_frames(1, frames);
   endtask
 
   // RUN: ORDER
-  function automatic void send_order(int n, fc_frame frames[$], int order[$]);
-    foreach (order[k])
-      peers[n].send(frames[order[k]]);
-  endfunction
-
   task automatic run_order();
     fc_frame frames[$];
     bit [15:0] ox_id;
@@ -1087,56 +985,56 @@ module fcsa_tb;
     sink.ready_percent = 70;
 
     // port 0: frames ahead of the expected one are parked, up to four
-    build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64}, fabric_id(0), take_ox(0), 16'hFFFF, 8'h01, 16'd100, 1, 1);
-    send_order(0, frames, '{0, 2, 3, 4, 1, 5});
-    ox_id = take_ox(0);
-    build_sequence(frames, 0, 0, '{64}, fabric_id(0), ox_id, 16'hFFFF, 8'h02, 16'h0, 1, 0);
-    send_frames(0, frames);
+    traffic.build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h01, 16'd100, 1, 1);
+    traffic.send_order(0, frames, '{0, 2, 3, 4, 1, 5});
+    ox_id = traffic.take_ox(0);
+    traffic.build_sequence(frames, 0, 0, '{64}, fabric_id(0), ox_id, 16'hFFFF, 8'h02, 16'h0, 1, 0);
+    traffic.send_frames(0, frames);
     wait_index(0, fabric_id(0), ox_id, index);
-    build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64, 64}, fabric_id(0), ox_id, 16'(index), 8'h03, 16'd7, 0, 1);
-    send_order(0, frames, '{0, 2, 3, 4, 5, 1, 6});
-    send_exchange(0, 0, '{128, 128});
+    traffic.build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64, 64}, fabric_id(0), ox_id, 16'(index), 8'h03, 16'd7, 0, 1);
+    traffic.send_order(0, frames, '{0, 2, 3, 4, 5, 1, 6});
+    traffic.send_exchange(0, 0, '{128, 128});
 
     // port 1: a fifth frame ahead cannot be parked, so its sequence is never released
-    build_sequence(frames, 1, 0, '{64, 64, 64, 64, 64, 64, 64, 64}, fabric_id(1), take_ox(1), 16'hFFFF, 8'h04, 16'h0, 1, 1);
-    send_order(1, frames, '{0, 2, 3, 4, 5, 6, 1, 7});
-    send_exchange(1, 0, '{128, 128});
+    traffic.build_sequence(frames, 1, 0, '{64, 64, 64, 64, 64, 64, 64, 64}, fabric_id(1), traffic.take_ox(1), 16'hFFFF, 8'h04, 16'h0, 1, 1);
+    traffic.send_order(1, frames, '{0, 2, 3, 4, 5, 6, 1, 7});
+    traffic.send_exchange(1, 0, '{128, 128});
 
     // port 2: a sequence without its End_Sequence frame
-    build_sequence(frames, 2, 0, '{256, 256, 256}, fabric_id(2), take_ox(2), 16'hFFFF, 8'h05, 16'h0, 1, 1);
+    traffic.build_sequence(frames, 2, 0, '{256, 256, 256}, fabric_id(2), traffic.take_ox(2), 16'hFFFF, 8'h05, 16'h0, 1, 1);
     frames.pop_back();
-    send_frames(2, frames);
-    send_exchange(2, 0, '{256, 256});
+    traffic.send_frames(2, frames);
+    traffic.send_exchange(2, 0, '{256, 256});
 
     // port 3: a CRC error inside a sequence
-    build_sequence(frames, 3, 0, '{128, 128, 128, 128}, fabric_id(3), take_ox(3), 16'hFFFF, 8'h06, 16'h0, 1, 1);
+    traffic.build_sequence(frames, 3, 0, '{128, 128, 128, 128}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h06, 16'h0, 1, 1);
     frames[1].fault = FAULT_CRC;
-    send_frames(3, frames);
-    send_exchange(3, 0, '{128});
+    traffic.send_frames(3, frames);
+    traffic.send_exchange(3, 0, '{128});
 
     // port 4: the SOFi frame lost, in a first sequence and in a later one
-    build_sequence(frames, 4, 0, '{64, 64, 64, 64}, fabric_id(4), take_ox(4), 16'hFFFF, 8'h07, 16'h0, 1, 1);
+    traffic.build_sequence(frames, 4, 0, '{64, 64, 64, 64}, fabric_id(4), traffic.take_ox(4), 16'hFFFF, 8'h07, 16'h0, 1, 1);
     frames[0].fault = FAULT_CRC;
-    send_frames(4, frames);
-    ox_id = take_ox(4);
-    build_sequence(frames, 4, 0, '{64}, fabric_id(4), ox_id, 16'hFFFF, 8'h08, 16'h0, 1, 0);
-    send_frames(4, frames);
+    traffic.send_frames(4, frames);
+    ox_id = traffic.take_ox(4);
+    traffic.build_sequence(frames, 4, 0, '{64}, fabric_id(4), ox_id, 16'hFFFF, 8'h08, 16'h0, 1, 0);
+    traffic.send_frames(4, frames);
     wait_index(4, fabric_id(4), ox_id, index);
-    build_sequence(frames, 4, 0, '{64, 64, 64}, fabric_id(4), ox_id, 16'(index), 8'h09, 16'h0, 0, 0);
+    traffic.build_sequence(frames, 4, 0, '{64, 64, 64}, fabric_id(4), ox_id, 16'(index), 8'h09, 16'h0, 0, 0);
     frames[0].fault = FAULT_CRC;
-    send_frames(4, frames);
-    build_sequence(frames, 4, 0, '{64, 64}, fabric_id(4), ox_id, 16'(index), 8'h0A, 16'h0, 0, 1);
-    send_frames(4, frames);
+    traffic.send_frames(4, frames);
+    traffic.build_sequence(frames, 4, 0, '{64, 64}, fabric_id(4), ox_id, 16'(index), 8'h0A, 16'h0, 0, 1);
+    traffic.send_frames(4, frames);
 
     // port 5: a new SEQ_ID without SOFi
-    build_sequence(frames, 5, 0, '{64, 64, 64, 64}, fabric_id(5), take_ox(5), 16'hFFFF, 8'h0B, 16'h0, 1, 1);
+    traffic.build_sequence(frames, 5, 0, '{64, 64, 64, 64}, fabric_id(5), traffic.take_ox(5), 16'hFFFF, 8'h0B, 16'h0, 1, 1);
     frames[1].words[3][31:24] = 8'h0C;
-    send_frames(5, frames);
-    send_exchange(5, 0, '{64, 64});
+    traffic.send_frames(5, frames);
+    traffic.send_exchange(5, 0, '{64, 64});
 
     // port 6: format faults, each on its own exchange between good ones
     for (int fault = FAULT_EOFA; fault <= FAULT_LONG + 1; fault++) begin
-      build_sequence(frames, 6, 0, '{fault == FAULT_LONG ? 1100 : 128}, fabric_id(6), take_ox(6), 16'hFFFF,
+      traffic.build_sequence(frames, 6, 0, '{fault == FAULT_LONG ? 1100 : 128}, fabric_id(6), traffic.take_ox(6), 16'hFFFF,
                      8'(fault), 16'h0, 1, 1);
       if (fault == FAULT_SHORT)
         frames[0].words = '{frames[0].words[0], frames[0].words[1], frames[0].words[2], frames[0].words[3],
@@ -1145,24 +1043,23 @@ module fcsa_tb;
         frames[0].words[2][FCTL_EXCHANGE_CONTEXT] = 1;
       else
         frames[0].fault = fault;
-      send_frames(6, frames);
-      send_exchange(6, 0, '{payload(0, 256)});
+      traffic.send_frames(6, frames);
+      traffic.send_exchange(6, 0, '{payload(0, 256)});
     end
 
     // port 7: SEQ_CNT wrapping, out of order, and frames of two exchanges back to back
-    build_sequence(frames, 7, 0, '{64, 64, 64, 64}, fabric_id(7), take_ox(7), 16'hFFFF, 8'h0D, 16'hFFFE, 1, 1);
-    send_order(7, frames, '{0, 2, 1, 3});
+    traffic.build_sequence(frames, 7, 0, '{64, 64, 64, 64}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0D, 16'hFFFE, 1, 1);
+    traffic.send_order(7, frames, '{0, 2, 1, 3});
     peers[7].empty_percent = 0;
     begin
       fc_frame other[$];
-      build_sequence(frames, 7, 0, '{32, 32, 32}, fabric_id(7), take_ox(7), 16'hFFFF, 8'h0E, 16'h10, 1, 1);
-      build_sequence(other, 7, 0, '{32, 32, 32}, fabric_id(7), take_ox(7), 16'hFFFF, 8'h0F, 16'h20, 1, 1);
+      traffic.build_sequence(frames, 7, 0, '{32, 32, 32}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0E, 16'h10, 1, 1);
+      traffic.build_sequence(other, 7, 0, '{32, 32, 32}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0F, 16'h20, 1, 1);
       foreach (frames[k]) begin
         peers[7].send(frames[k]);
         peers[7].send(other[k]);
       end
     end
-    finish_run();
   endtask
 
   // RUN: QUOTA
@@ -1178,20 +1075,19 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       if (n != 3)
         for (int k = 0; k < 6; k++)
-          send_exchange(n, 0, '{payload(0, 1024), payload(0, 1024)});
+          traffic.send_exchange(n, 0, '{payload(0, 1024), payload(0, 1024)});
     sizes.delete();
     for (int k = 0; k < 16; k++)
       sizes.push_back(256);
-    build_sequence(frames, 3, 0, sizes, fabric_id(3), take_ox(3), 16'hFFFF, 8'h21, 16'h0, 1, 1);
+    traffic.build_sequence(frames, 3, 0, sizes, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h21, 16'h0, 1, 1);
     frames[0].quota_drop = 1;
-    send_frames(3, frames);
+    traffic.send_frames(3, frames);
     for (int k = 0; k < 4; k++)
-      send_exchange(3, 0, '{256, 256, 256});
+      traffic.send_exchange(3, 0, '{256, 256, 256});
     for (int n = 0; n < PORTS; n++)
       if (n != 3)
         for (int k = 0; k < 6; k++)
-          send_exchange(n, 0, '{payload(0, 1024)});
-    finish_run();
+          traffic.send_exchange(n, 0, '{payload(0, 1024)});
   endtask
 
   // RUN: MINFRAMES
@@ -1203,7 +1099,7 @@ module fcsa_tb;
     end
     links_up('1);
     for (int n = 0; n < PORTS; n++)
-      peers[n].send(els_request(n, ELS_FLOGI, 0, 4));
+      peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 4));
     for (int n = 0; n < PORTS; n++)
       wait_accepts(n, 1, 5000);
     wait_transmitted(5000, "accepts");
@@ -1213,9 +1109,8 @@ module fcsa_tb;
         sizes.delete();
         repeat (rng_range(1, 4))
           sizes.push_back(0);
-        send_exchange(n, 0, sizes);
+        traffic.send_exchange(n, 0, sizes);
       end
-    finish_run();
   endtask
 
   // RUN: TXPATH
@@ -1229,7 +1124,7 @@ module fcsa_tb;
     // port 2 has no credit: its FIFO fills with small frames and its flag falls
     peers[2].hold_rrdy = 1;
     for (int k = 0; k < 4; k++)
-      source.send(emulator_frame(2, 88));
+      source.send(traffic.emulator_frame(2, 88));
     start = $realtime;
     while (emu_tx_port_ready[2] || source.queued(2) > 1) begin
       if ($realtime - start > 3000)
@@ -1241,7 +1136,7 @@ module fcsa_tb;
     for (int k = 0; k < 3; k++)
       for (int n = 0; n < PORTS; n++)
         if (n != 2)
-          source.send(emulator_frame(n, payload(0, 2112)));
+          source.send(traffic.emulator_frame(n, payload(0, 2112)));
     start = $realtime;
     while (model.exact_tx_pending() > model.ports[2].data.size() + model.ports[2].responses.size()) begin
       if ($realtime - start > 8000)
@@ -1258,14 +1153,14 @@ module fcsa_tb;
     model.link_loss(2);
     wait_link_state(2, 0, 2000);
     for (int k = 0; k < 3; k++) begin
-      request = emulator_frame(2, payload(0, 400));
+      request = traffic.emulator_frame(2, payload(0, 400));
       request.flushed = 1;
       source.send(request);
     end
     while (source.queued(2) > 0)
       link_cycles(8);
     link_cycles(200);
-    check_counter(port_reg(2, TX_FLUSHED), model.ports[2].tx_flushed, "port 2 TX_FLUSHED while down");
+    expect_counter(port_reg(2, TX_FLUSHED), model.ports[2].tx_flushed, "port 2 TX_FLUSHED while down");
     peers[2].hold_rrdy = 0;
     peers[2].end_nos();
     start = $realtime;
@@ -1275,27 +1170,26 @@ module fcsa_tb;
       link_cycles(8);
     end
     for (int k = 0; k < 2; k++)
-      source.send(emulator_frame(2, payload(0, 600)));
+      source.send(traffic.emulator_frame(2, payload(0, 600)));
 
     // a gap inside an emulator frame runs port 5's FIFO dry
     wait_transmitted(10000, "before the underrun");
-    request = emulator_frame(5, 640);
+    request = traffic.emulator_frame(5, 640);
     request.gap_beat = 10;
     request.gap_cycles = 60;
     source.send(request);
-    source.send(emulator_frame(5, 200));
+    source.send(traffic.emulator_frame(5, 200));
 
     // a beat without emu_tx_first outside a frame
     wait_transmitted(10000, "underrun");
-    request = emulator_frame(4, 64);
+    request = traffic.emulator_frame(4, 64);
     request.stray = 1;
     source.send(request);
     while (!source.idle())
       link_cycles(8);
-    source.send(emulator_frame(4, 100));
+    source.send(traffic.emulator_frame(4, 100));
     for (int n = 0; n < PORTS; n++)
-      send_exchange(n, 0, '{payload(0, 1024)});
-    finish_run();
+      traffic.send_exchange(n, 0, '{payload(0, 1024)});
   endtask
 
   // RUN: LINKRESET
@@ -1310,15 +1204,15 @@ module fcsa_tb;
     quotas = '{64, 64, 64, 18, 64, 64, 64, 64};
     set_quotas(quotas);
     links_up('1);
-    peers[3].send(els_request(3, ELS_PLOGI, 0, 1));
+    peers[3].send(traffic.els_request(3, ELS_PLOGI, 0, 1));
     wait_accepts(3, 1, 5000);
     wait_transmitted(5000, "accept");
     expect_slots_held(3, 2);
 
     // port 3 owes two R_RDYs that its quota cannot back while the emulator holds its frames
     sink.hold_ready = 1;
-    send_exchange(3, 0, '{512});
-    send_exchange(3, 0, '{512});
+    traffic.send_exchange(3, 0, '{512});
+    traffic.send_exchange(3, 0, '{512});
     wait_sent(3, 3000);
     link_cycles(800);
     if (peers[3].outstanding != 2)
@@ -1342,11 +1236,11 @@ module fcsa_tb;
     end
     expect_slots_held(3, 2);
     for (int k = 0; k < 4; k++)
-      send_exchange(3, 0, '{512});
+      traffic.send_exchange(3, 0, '{512});
 
     // a plain link reset on port 0 with R_RDYs owed
     for (int k = 0; k < 3; k++)
-      send_exchange(0, 0, '{512});
+      traffic.send_exchange(0, 0, '{512});
     wait_sent(0, 3000);
     peers[0].start_link_reset();
     start = $realtime;
@@ -1355,17 +1249,17 @@ module fcsa_tb;
         fail("port 0 link reset did not finish");
       link_cycles(8);
     end
-    send_exchange(0, 0, '{512});
+    traffic.send_exchange(0, 0, '{512});
 
     // link loss on port 5 with five exchanges open, two of them unfinished
     for (int k = 0; k < 3; k++) begin
-      build_sequence(frames, 5, 0, '{128, 128}, fabric_id(5), take_ox(5), 16'hFFFF, 8'(k), 16'h0, 1, 0);
-      send_frames(5, frames);
+      traffic.build_sequence(frames, 5, 0, '{128, 128}, fabric_id(5), traffic.take_ox(5), 16'hFFFF, 8'(k), 16'h0, 1, 0);
+      traffic.send_frames(5, frames);
     end
     for (int k = 0; k < 2; k++) begin
-      build_sequence(frames, 5, 0, '{128, 128, 128}, fabric_id(5), take_ox(5), 16'hFFFF, 8'(k), 16'h0, 1, 1);
+      traffic.build_sequence(frames, 5, 0, '{128, 128, 128}, fabric_id(5), traffic.take_ox(5), 16'hFFFF, 8'(k), 16'h0, 1, 1);
       frames.pop_back();
-      send_frames(5, frames);
+      traffic.send_frames(5, frames);
     end
     wait_sent(5, 3000);
     wait_released(10000, "port 5 first sequences");
@@ -1382,11 +1276,11 @@ module fcsa_tb;
         fail("port 5 link did not come back");
       link_cycles(8);
     end
-    send_exchange(5, 0, '{256, 256});
+    traffic.send_exchange(5, 0, '{256, 256});
 
     // link loss by disable on port 6 with one exchange open
-    build_sequence(frames, 6, 0, '{128}, fabric_id(6), take_ox(6), 16'hFFFF, 8'h33, 16'h0, 1, 0);
-    send_frames(6, frames);
+    traffic.build_sequence(frames, 6, 0, '{128}, fabric_id(6), traffic.take_ox(6), 16'hFFFF, 8'h33, 16'h0, 1, 0);
+    traffic.send_frames(6, frames);
     wait_sent(6, 3000);
     wait_released(10000, "port 6 first sequence");
     reg_write(port_reg(6, LINK_CTRL), 0);
@@ -1399,8 +1293,7 @@ module fcsa_tb;
         fail("port 6 link did not come back");
       link_cycles(8);
     end
-    send_exchange(6, 0, '{256});
-    finish_run();
+    traffic.send_exchange(6, 0, '{256});
   endtask
 
   // RUNS: DOMAIN RESETS
@@ -1416,10 +1309,10 @@ module fcsa_tb;
       while (reset_traffic) begin
         for (int n = 0; n < PORTS; n++)
           if (peers[n].queue.size() < 3 && traffic_ports[n])
-            send_exchange(n, 0, rng_chance(50) ? '{payload(0, 1024)} : '{512, payload(0, 1024)});
+            traffic.send_exchange(n, 0, rng_chance(50) ? '{payload(0, 1024)} : '{512, payload(0, 1024)});
         for (int n = 0; n < PORTS; n++)
           if (source.queued(n) < 2 && rng_chance(10) && traffic_ports[n])
-            source.send(emulator_frame(n, payload(0, 1024)));
+            source.send(traffic.emulator_frame(n, payload(0, 1024)));
         link_cycles(16);
       end
     join_none
@@ -1490,7 +1383,6 @@ module fcsa_tb;
 
     wait_ns(4000);
     reset_traffic_stop();
-    finish_run();
   endtask
 
   task automatic run_rst_fab();
@@ -1537,7 +1429,6 @@ module fcsa_tb;
 
     wait_ns(4000);
     reset_traffic_stop();
-    finish_run();
   endtask
 
   task automatic run_rst_sys();
@@ -1583,13 +1474,13 @@ module fcsa_tb;
       reg_expect(port_reg(n, BB_CREDIT), 1, $sformatf("port %0d BB_CREDIT after the system reset", n));
       reg_expect(port_reg(n, RDFS), 2112, $sformatf("port %0d RDFS after the system reset", n));
       reg_expect(REG_POOL_QUOTA + 4 * n, 64, $sformatf("POOL_QUOTA[%0d] after the system reset", n));
-      check_counter(port_reg(n, RX_FRAMES), model.ports[n].rx_frames, $sformatf("port %0d RX_FRAMES kept", n));
+      expect_counter(port_reg(n, RX_FRAMES), model.ports[n].rx_frames, $sformatf("port %0d RX_FRAMES kept", n));
     end
     for (int n = 0; n < PORTS; n++) begin
       reg_read(port_reg(n, LINK_STATUS), value);
       if (value[1:0] != 0)
         fail($sformatf("port %0d LINK_STATUS %h after the system reset, expected OFFLINE", n, value));
-      check_counter(port_reg(n, TX_FLUSHED), model.ports[n].tx_flushed, $sformatf("port %0d TX_FLUSHED", n));
+      expect_counter(port_reg(n, TX_FLUSHED), model.ports[n].tx_flushed, $sformatf("port %0d TX_FLUSHED", n));
     end
     reg_expect(port_reg(2, TEMPLATE + 8), 0, "TEMPLATE row after the system reset");
     reg_expect(REG_EMU_TX_ERRORS, 0, "EMU_TX_ERRORS after the system reset");
@@ -1606,7 +1497,6 @@ module fcsa_tb;
       peers[n].hold_frames = 0;
     wait_ns(4000);
     reset_traffic_stop();
-    finish_run();
   endtask
 
   // MAIN
@@ -1628,10 +1518,10 @@ module fcsa_tb;
     model.verbose = verbose;
     for (int n = 0; n < PORTS; n++) begin
       peers[n] = new(n, model);
-      next_ox[n] = 16'h0100 * 16'(n + 1);
       void'($value$plusargs("empty=%d", peers[n].empty_percent));
     end
     source = new(model);
+    traffic = new(peers);
     sink = new(model);
 
     case (test_name)
@@ -1654,6 +1544,7 @@ module fcsa_tb;
     link_cycles(32);
     for (int n = 0; n < PORTS; n++)
       peers[n].monitor_on = 1;
+    known_checks = 1;
     reg_expect(REG_ID, ID_VALUE, "ID");
 
     case (test_name)
@@ -1671,6 +1562,7 @@ module fcsa_tb;
       "linkreset": run_linkreset();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
+    finish_run();
   end
 
 endmodule

@@ -31,7 +31,7 @@ check() {
 }
 
 # VERILATOR
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 0 \
   --top-module fcsa_tb -Mdir "$build/obj" -o fcsa_tb -F tb/files.f > "$build/verilate.log" 2>&1
 if [ ! -x "$build/obj/fcsa_tb" ]; then
   echo "FAIL build: see $build/verilate.log"
