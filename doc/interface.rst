@@ -596,7 +596,17 @@ sequence is staged frame by frame, in SEQ_CNT order:
   ports.
 * A descriptor with ``rxd_abort`` drops the index's open sequence and its
   parked frames, and the release stream then carries a notice for the index
-  (see below).
+  (see below). The notice comes after every sequence of its port that
+  completed before the abort descriptor was taken, but it may go ahead of
+  sequences of other ports.
+
+Staging takes descriptors at the rate the ports deliver them, however many
+complete sequences wait for release. A complete sequence stays in the pool,
+counted in its port's ``POOL_USED``, until the re-sequencer has read it. When
+the emulator takes sequences more slowly than the links bring them, the
+ports' quotas therefore fill, the top sets no more slots aside, and the
+R_RDYs stop, so the fabric is held back by its credit rather than by dropped
+frames.
 
 Release to the emulator
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -717,9 +727,10 @@ fab        All receive and transmit state of the ports, the pool, staging and re
 sys        Registers return to their reset values, so every link is disabled and goes to
            OFFLINE. The TX FIFOs and TX steering are cleared, and a frame being written is
            lost. ``emu_rx_valid`` and ``emu_tx_ready`` are low and the AHB port answers with
-           ``ahb_hreadyout`` low. The re-sequencer drops the sequence that it is reading
-           and what its output buffer holds, a notice included, and resumes with the next
-           complete sequence after the reset.
+           ``ahb_hreadyout`` low. The re-sequencer starts to read a sequence or a notice
+           only after the emulator has taken the last beat before it. The reset drops the
+           one that it has started, with what its output buffer holds of it, and the
+           release resumes with the next complete sequence after the reset.
 ========== =================================================================================
 
 After each reset the first transfer may come in the first cycle after release:
@@ -789,6 +800,8 @@ two frames of one exchange back to back              staged in arrival order; SE
                                                      order of release
 descriptors of several ports in one cycle            each port stages independently; release follows
                                                      completion order, ties by lower port number
+emulator slower than the sequences completing        staging goes on; complete sequences wait in the
+                                                     pool until the quota stops the port's R_RDYs
 quota reached with no complete sequence              oldest incomplete sequence of that port dropped
 link loss with exchanges open                        indexes freed; staged incomplete sequences
                                                      dropped; one notice per index on ``emu_rx_*``

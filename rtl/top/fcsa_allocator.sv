@@ -58,7 +58,6 @@ module fcsa_allocator
   logic  [1:0]         group_open;
   logic                group_pick;
   logic  [PORTS-1:0]   eligible;
-  logic  [PORTS-1:0]   eligible_second;
   logic                first_any;
   logic  [2:0]         first_port;
   logic                second_any;
@@ -111,32 +110,63 @@ module fcsa_allocator
   // The first grant takes the chosen group and the next eligible port the other.
   assign eligible = rxq_req & ~rxq_grant & port_ok & (port_cut | {PORTS{|group_open}});
 
-  always_comb begin
-    first_any = 1'b0;
-    first_port = '0;
-    for (int step = PORTS; step >= 1; step--) begin
-      if (eligible[3'(int'(last_port) + step)]) begin
-        first_any = 1'b1;
-        first_port = 3'(int'(last_port) + step);
+  // The ports after the last one granted come first. The two lowest of them
+  // and of the others are found side by side, so that the second pick does
+  // not wait for the first.
+  function automatic logic [PORTS-1:0] lowest(logic [PORTS-1:0] bits);
+    logic [PORTS-1:0] below;
+    below[0] = 1'b0;
+    for (int p = 1; p < PORTS; p++) begin
+      below[p] = below[p-1] || bits[p-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [2:0] number(logic [PORTS-1:0] one_hot);
+    logic [2:0] found;
+    found = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (one_hot[p]) begin
+        found = found | 3'(p);
       end
     end
+    return found;
+  endfunction
+
+  logic [PORTS-1:0] later;
+  logic [PORTS-1:0] later_ports;
+  logic [PORTS-1:0] other_ports;
+  logic [PORTS-1:0] later_first;
+  logic [PORTS-1:0] later_second;
+  logic [PORTS-1:0] other_first;
+  logic [PORTS-1:0] other_second;
+  logic [PORTS-1:0] first_one_hot;
+  logic [PORTS-1:0] second_one_hot;
+
+  assign later = ~((PORTS'(2) << last_port) - 1'b1);
+  assign later_ports = eligible & later;
+  assign other_ports = eligible & ~later;
+  assign later_first = lowest(later_ports);
+  assign later_second = lowest(later_ports & ~later_first);
+  assign other_first = lowest(other_ports);
+  assign other_second = lowest(other_ports & ~other_first);
+
+  always_comb begin
+    if (later_ports != '0) begin
+      first_one_hot = later_first;
+      second_one_hot = later_second != '0 ? later_second : other_first;
+    end else begin
+      first_one_hot = other_first;
+      second_one_hot = other_second;
+    end
+    first_any = eligible != '0;
+    first_port = number(first_one_hot);
+    second_port = number(second_one_hot);
   end
 
   // The second port is granted only if it can take the other group, so that
   // no port is passed over in the round.
-  always_comb begin
-    eligible_second = eligible;
-    eligible_second[first_port] = 1'b0;
-    second_any = 1'b0;
-    second_port = '0;
-    for (int step = PORTS - 1; step >= 1; step--) begin
-      if (first_any && eligible_second[3'(int'(first_port) + step)]) begin
-        second_any = 1'b1;
-        second_port = 3'(int'(first_port) + step);
-      end
-    end
-    second_any = second_any && (port_cut[second_port] || group_open[!group_pick]);
-  end
+  assign second_any = second_one_hot != '0 && (port_cut[second_port] || group_open[!group_pick]);
 
   assign grant_any = {second_any, first_any};
   assign grant_port = {second_port, first_port};

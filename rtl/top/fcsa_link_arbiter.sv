@@ -7,9 +7,11 @@ module fcsa_link_arbiter
   input  logic                                clk,
   input  logic                                rst,
 
-  // READS: release first, then the drop walk
+  // ACCESSES: release first (a chain read or a boundary write), then the drop walk's read
   input  logic                                release_req,
+  input  logic                                release_write,  // with release_req, from registers
   input  logic [7:0]                          release_row,
+  input  logic [LINK_BITS-1:0]                release_wdata,
   input  logic                                walk_req,
   input  logic [7:0]                          walk_row,
   output logic                                walk_ack,
@@ -36,13 +38,16 @@ module fcsa_link_arbiter
   logic [1:0]             read_owner;
 
   // WRITER TURN
+  // An unsigned turn, since a size cast of an int would index below the vector.
   always_comb begin
+    logic [PICK_BITS-1:0] turn;
     write_any = 1'b0;
     write_pick = '0;
     for (int step = WRITERS; step >= 1; step--) begin
-      if (write_req[PICK_BITS'(int'(last_writer) + step)]) begin
+      turn = PICK_BITS'(int'(last_writer) + step);
+      if (write_req[turn]) begin
         write_any = 1'b1;
-        write_pick = PICK_BITS'(int'(last_writer) + step);
+        write_pick = turn;
       end
     end
   end
@@ -65,8 +70,8 @@ module fcsa_link_arbiter
       last_writer <= PICK_BITS'(WRITERS - 1);
     end else begin
       ram_enable <= release_req || walk_req || write_any;
-      ram_write <= !release_req && !walk_req && write_any;
-      read_owner <= {walk_ack, release_req};
+      ram_write <= release_write || !release_req && !walk_req && write_any;
+      read_owner <= {walk_ack, release_req && !release_write};
       if (|write_ack) begin
         last_writer <= write_pick;
       end
@@ -81,7 +86,7 @@ module fcsa_link_arbiter
     end else begin
       ram_addr <= write_row[write_pick];
     end
-    ram_wdata <= write_data[write_pick];
+    ram_wdata <= release_write ? release_wdata : write_data[write_pick];
   end
 
   fcsa_link_ram u_ram (

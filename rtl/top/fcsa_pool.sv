@@ -4,6 +4,7 @@ module fcsa_pool
   import fcsa_top_pkg::*;
 (
   input  logic                              clk,
+  input  logic                              rst,
 
   // BURST DATA FROM THE PORTS
   input  logic [PORTS-1:0]                  rxq_valid,
@@ -38,6 +39,7 @@ module fcsa_pool
   end
 
   // A bank write must take a doubleword that its port sent.
+  // The lanes are unknown until the reset clears them, so the check starts when it ends.
   logic [PORTS-1:0] burst_valid;
 
   always_ff @(posedge clk) begin
@@ -45,10 +47,12 @@ module fcsa_pool
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      for (int b = 0; b < G; b++) begin
-        assert (!write_enable[g][b] || burst_valid[write_port[g][b]] === 1'b1)
-          else $error("pool write to group %0d bank %0d without a doubleword from port %0d", g, b, write_port[g][b]);
+    if (!rst) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int b = 0; b < G; b++) begin
+          assert (!write_enable[g][b] || burst_valid[write_port[g][b]] === 1'b1)
+            else $error("pool write to group %0d bank %0d without a doubleword from port %0d", g, b, write_port[g][b]);
+        end
       end
     end
   end

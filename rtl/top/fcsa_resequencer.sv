@@ -21,7 +21,9 @@ module fcsa_resequencer
 
   // LINK MEMORIES
   output logic [1:0]                       release_link_req,
+  output logic [1:0]                       release_link_write,
   output logic [1:0][7:0]                  release_link_row,
+  output logic [LINK_BITS-1:0]             release_link_wdata,
   input  logic [1:0]                       release_link_valid,
   output logic [1:0]                       walk_link_req,
   output logic [1:0][7:0]                  walk_link_row,
@@ -59,7 +61,11 @@ module fcsa_resequencer
   // Two granules and two beats of room cover the read latency, so long frames leave at full rate.
   localparam int SIZE = 2 * G + 4;
   localparam int POS_BITS = $clog2(SIZE + 1);
-  localparam int WAIT_BITS = $clog2(DEPTH + 2);
+  localparam int WAIT_BITS = USED_BITS;              // a port can hold a complete sequence in each granule
+
+  if (ENTRY_BITS + BOUNDARY_BITS > LINK_BITS) begin : gen_boundary_check
+    $fatal(1, "a link entry with its sequence boundary does not fit the link memory");
+  end
 
   // RELEASE QUEUE
   logic              push;
@@ -69,20 +75,104 @@ module fcsa_resequencer
   release_entry_t    queue_head;
   logic              pop;
 
+  // INTAKE AND GATHERING
+  // Staging must not wait for a full queue, or the ports' RX FIFOs overflow.
+  // A sequence that completes meanwhile is chained behind the gathered ones
+  // through its predecessor's tail link entry, and the chain later takes one
+  // place in the queue. A notice has no granule to chain, so it goes straight
+  // into the queue once no gathered sequence of its own port is ahead of it.
+  logic                   gather_valid;
+  release_entry_t         gather;
+  logic [PORTS-1:0]       gather_ports;
+  logic                   gather_push;
+  logic                   append_pending;     // the boundary is not yet in the link memory
+  logic [8:0]             append_granule;
+  logic [LINK_BITS-1:0]   append_data;
+  logic                   append_go;
+  logic [PORTS-1:0]       intake_ok;
+  logic [2:0]             intake_port;
+  release_entry_t         intake_entry;
+  logic                   intake_any;
+  logic                   notice_in;
+  logic                   start_gather;
+  logic                   append_now;
+  boundary_t              append_boundary;
+  link_entry_t            append_link;
+
   always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (release_entry[p].notice) begin
+        intake_ok[p] = release_req[p] && !queue_full && !(gather_valid && gather_ports[p]);
+      end else begin
+        intake_ok[p] = release_req[p] && !(gather_valid && append_pending);
+      end
+    end
     release_ack = '0;
-    push_entry = release_entry[0];
+    intake_port = '0;
     for (int p = PORTS - 1; p >= 0; p--) begin
-      if (release_req[p]) begin
+      if (intake_ok[p]) begin
         release_ack = '0;
-        release_ack[p] = !queue_full;
-        push_entry = release_entry[p];
-        push_entry.port = 3'(p);
+        release_ack[p] = 1'b1;
+        intake_port = 3'(p);
+      end
+    end
+    intake_entry = release_entry[intake_port];
+    intake_entry.port = intake_port;
+  end
+
+  // The gathered chain goes first into a free place, unless a notice takes it.
+  assign intake_any = |release_ack;
+  assign notice_in = intake_any && intake_entry.notice;
+  assign gather_push = gather_valid && !append_pending && !queue_full && !notice_in;
+  assign start_gather = intake_any && !notice_in && (gather_valid ? gather_push : queue_full);
+  assign append_now = intake_any && !notice_in && gather_valid && !gather_push;
+
+  assign push = gather_push || notice_in || intake_any && !gather_valid && !queue_full;
+  assign push_entry = gather_push ? gather : intake_entry;
+
+  always_comb begin
+    append_boundary.seq_end = 1'b1;
+    append_boundary.port = intake_port;
+    append_boundary.index = intake_entry.index;
+    append_link.frame_end = 1'b1;
+    append_link.rot = gather.tail_rot;
+    append_link.words = gather.tail_words;
+    append_link.next = intake_entry.head;
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      gather_valid <= 1'b0;
+      append_pending <= 1'b0;
+    end else begin
+      if (start_gather) begin
+        gather_valid <= 1'b1;
+      end else if (gather_push) begin
+        gather_valid <= 1'b0;
+      end
+      if (append_now) begin
+        append_pending <= 1'b1;
+      end else if (append_go) begin
+        append_pending <= 1'b0;
       end
     end
   end
 
-  assign push = |release_ack;
+  always_ff @(posedge clk_fab) begin
+    if (start_gather) begin
+      gather <= intake_entry;
+      gather_ports <= PORTS'(1) << intake_port;
+    end else if (append_now) begin
+      gather.tail <= intake_entry.tail;
+      gather.tail_words <= intake_entry.tail_words;
+      gather.tail_rot <= intake_entry.tail_rot;
+      gather_ports[intake_port] <= 1'b1;
+    end
+    if (append_now) begin
+      append_granule <= gather.tail;
+      append_data <= LINK_BITS'({append_boundary, append_link});
+    end
+  end
 
   fcsa_queue #(
     .WIDTH ($bits(release_entry_t)),
@@ -143,6 +233,10 @@ module fcsa_resequencer
   entry_t            tail_entry;
   entry_t            fetched;
   link_entry_t       link_entry;
+  boundary_t         boundary;
+  logic              seq_start_next;      // the chain's next granule is the head of a gathered sequence
+  logic              chain_flush_seq;
+  logic [1:0]        fetch_read;
   logic              fetched_valid;
   logic              take;
   logic              flush;
@@ -155,6 +249,7 @@ module fcsa_resequencer
   assign flush = rst_sys;
   assign flush_start = rst_sys && !flush_seen;
   assign chain_flush = flush_start && !(pend_state != EMPTY && pend.head);
+  assign chain_flush_seq = chain_flush && !seq_start_next;
 
   always_ff @(posedge clk_fab) begin
     flush_seen <= rst_sys;
@@ -174,18 +269,27 @@ module fcsa_resequencer
 
   assign pop = fetch_head;
 
+  // A boundary write goes in a cycle in which no chain read can start, which
+  // registers alone tell, so the link arbiters' grants do not wait for it.
+  assign append_go = append_pending && (pend_state != EMPTY || !chain_active && !queue_valid);
+
   always_comb begin
-    release_link_req = '0;
-    release_link_req[fetch_granule[8]] = fetch && !fetch_tail;
-    release_link_row[0] = fetch_granule[7:0];
-    release_link_row[1] = fetch_granule[7:0];
+    fetch_read = '0;
+    fetch_read[fetch_granule[8]] = fetch && !fetch_tail;
+    for (int g = 0; g < 2; g++) begin
+      release_link_write[g] = append_go && append_granule[8] == 1'(g);
+      release_link_req[g] = fetch_read[g] || release_link_write[g];
+      release_link_row[g] = release_link_write[g] ? append_granule[7:0] : fetch_granule[7:0];
+    end
+    release_link_wdata = append_data;
   end
 
   assign fetched_valid = pend_state == FETCH && release_link_valid[pend.granule[8]];
   assign link_entry = link_entry_t'(link_read_data[pend.granule[8]][ENTRY_BITS-1:0]);
+  assign boundary = boundary_t'(link_read_data[pend.granule[8]][ENTRY_BITS +: BOUNDARY_BITS]);
 
   always_comb begin
-    fetched.seq_end = 1'b0;
+    fetched.seq_end = boundary.seq_end;
     fetched.frame_end = link_entry.frame_end;
     fetched.rot = link_entry.rot;
     fetched.words = link_entry.words;
@@ -216,6 +320,7 @@ module fcsa_resequencer
     end
   end
 
+  // A boundary starts the next sequence, which a flush of the one before leaves alone.
   always_ff @(posedge clk_fab) begin
     if (fetch_head) begin
       chain_port <= queue_head.port;
@@ -224,8 +329,17 @@ module fcsa_resequencer
       chain_tail_words <= queue_head.tail_words;
       chain_tail_rot <= queue_head.tail_rot;
       chain_discard <= 1'b0;
-    end else if (chain_flush) begin
+    end else if (fetched_valid && boundary.seq_end) begin
+      chain_port <= boundary.port;
+      chain_index <= boundary.index;
+      chain_discard <= 1'b0;
+    end else if (chain_flush_seq) begin
       chain_discard <= 1'b1;
+    end
+    if (rst_fab || fetch) begin
+      seq_start_next <= 1'b0;
+    end else if (fetched_valid && boundary.seq_end) begin
+      seq_start_next <= 1'b1;
     end
     if (fetched_valid) begin
       chain_next <= fetched.next;
@@ -247,10 +361,10 @@ module fcsa_resequencer
         pend.granule <= chain_next;
         pend.port <= chain_port;
         pend.index <= chain_index;
-        pend.head <= 1'b0;
+        pend.head <= seq_start_next;
         pend.frame_first <= chain_frame_first;
         pend.notice <= 1'b0;
-        pend.discard <= chain_discard || chain_flush;
+        pend.discard <= chain_discard || chain_flush_seq;
       end
     end else if (chain_flush) begin
       pend.discard <= 1'b1;
@@ -349,9 +463,18 @@ module fcsa_resequencer
   // While the output is flushed, a granule that will be sent waits in pend,
   // because its place in the output buffer is only known once the flush has
   // reset the issue position. Discarded granules go on, so they are freed.
+  // The head of a sequence or a notice also waits until the emulator has
+  // taken every beat before it. A system reset then finds at most one
+  // sequence between the reader and the pins, and that is the one it drops.
+  // The output is idle until the next take, so its registered state may stand for it.
   logic pend_held;
+  logic output_idle;
 
-  assign pend_held = flush && !(pend.discard || chain_flush);
+  always_ff @(posedge clk_fab) begin
+    output_idle <= drain_pos == issue_pos && drain_lap == issue_lap && !emu_rx_valid && !take;
+  end
+
+  assign pend_held = flush && !(pend.discard || chain_flush) || pend.head && !output_idle;
 
   always_comb begin
     pend_dwords = 4'((int'(pend_entry.words) + 1) / 2);
@@ -573,11 +696,23 @@ module fcsa_resequencer
   assign free_granule[1] = walk_free_granule;
   assign free_port[1] = walk_free_port;
 
-  // COMPLETE SEQUENCES OF EACH PORT, queued or being released
+  // COMPLETE SEQUENCES OF EACH PORT, queued, gathered or being released
+  // Both changes are counted a cycle late, so the wide counters stay off the intake and read paths.
   logic [PORTS-1:0][WAIT_BITS-1:0] waiting;
+  logic [PORTS-1:0]                accepted;
   logic                            sequence_done;
 
-  assign sequence_done = freeing && freed.entry.seq_end;
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      accepted <= '0;
+      sequence_done <= 1'b0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        accepted[p] <= release_ack[p] && !release_entry[p].notice;
+      end
+      sequence_done <= freeing && freed.entry.seq_end;
+    end
+  end
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
@@ -585,8 +720,8 @@ module fcsa_resequencer
     end else begin
       for (int p = 0; p < PORTS; p++) begin
         waiting[p] <= waiting[p]
-                      + WAIT_BITS'(push && !push_entry.notice && push_entry.port == 3'(p))
-                      - WAIT_BITS'(sequence_done && freed.item.port == 3'(p));
+                      + WAIT_BITS'(accepted[p])
+                      - WAIT_BITS'(sequence_done && free_port[0] == 3'(p));
       end
     end
   end

@@ -684,6 +684,7 @@ module fcsa_top
 
   fcsa_pool u_pool (
     .clk           (clk_fab),
+    .rst           (rst_fab),
     .rxq_valid     (rxq_valid),
     .rxq_data      (rxq_data),
     .write_enable  (write_enable),
@@ -812,7 +813,9 @@ module fcsa_top
   // LINK MEMORIES
   // Writers 0 to 7 are the write contexts, 8 to 15 the staging pipelines.
   logic [1:0]                        release_link_req;
+  logic [1:0]                        release_link_write;
   logic [1:0][7:0]                   release_link_row;
+  logic [LINK_BITS-1:0]              release_link_wdata;
   logic [1:0]                        walk_link_req;
   logic [1:0][7:0]                   walk_link_row;
   logic [1:0]                        walk_link_ack;
@@ -848,7 +851,9 @@ module fcsa_top
       .clk                (clk_fab),
       .rst                (rst_fab),
       .release_req        (release_link_req[g]),
+      .release_write      (release_link_write[g]),
       .release_row        (release_link_row[g]),
+      .release_wdata      (release_link_wdata),
       .walk_req           (walk_link_req[g]),
       .walk_row           (walk_link_row[g]),
       .walk_ack           (walk_link_ack[g]),
@@ -908,7 +913,9 @@ module fcsa_top
     .complete_waiting   (complete_waiting),
     .walks_pending      (walks_pending),
     .release_link_req   (release_link_req),
+    .release_link_write (release_link_write),
     .release_link_row   (release_link_row),
+    .release_link_wdata (release_link_wdata),
     .release_link_valid (release_link_valid),
     .walk_link_req      (walk_link_req),
     .walk_link_row      (walk_link_row),

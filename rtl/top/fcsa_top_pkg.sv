@@ -20,6 +20,15 @@ package fcsa_top_pkg;
 
   localparam int ENTRY_BITS = $bits(link_entry_t);
 
+  // SEQUENCE BOUNDARY, above the link entry of a tail granule in a gathered release chain
+  typedef struct packed {
+    logic       seq_end;                            // the granule ends its sequence, next is the following head
+    logic [2:0] port;                               // of the following sequence
+    logic [5:0] index;
+  } boundary_t;
+
+  localparam int BOUNDARY_BITS = $bits(boundary_t);
+
   // FRAME RECORD, one per frame written into the pool
   typedef struct packed {
     logic                  cut;                     // frame ran past its slot
