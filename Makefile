@@ -115,8 +115,8 @@ do-place-port:
 # PORT: ABSTRACT FOR THE TOP
 # Each corner's view is written in a session of its own.
 .PHONY: abstract-port do-abstract-port
-abstract-port: place-port
-	@$(STAGE) abstract-port $(PORT)/stamps/abstract "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT)/stamps/place \
+abstract-port: final-port
+	@$(STAGE) abstract-port $(PORT)/stamps/abstract "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT)/stamps/final \
 	  $(PORT_SDC) flow/scripts/port_abstract.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory do-abstract-port
 
@@ -136,6 +136,53 @@ do-abstract-port:
 ir-port: place-port
 	$(call orfs_run,fcsa_port,flow/scripts/port_ir.tcl,ir,FCSA_REPORT_DIR=$(PORT)/reports)
 
+# PORT: CLOCK TREE
+PORT_CTS_INPUTS = $(PORT)/stamps/place flow/fcsa_port/config.mk flow/scripts/pre_cts.tcl \
+  flow/scripts/post_cts.tcl $(PORT_SDC) $(FLOW_COMMON)
+
+.PHONY: cts-port do-cts-port
+cts-port: place-port
+	@$(STAGE) cts-port $(PORT)/stamps/cts "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT_CTS_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-cts-port
+
+do-cts-port:
+	$(call orfs,fcsa_port,do-cts)
+	$(call orfs_run,fcsa_port,flow/scripts/place_report.tcl,4_report,\
+	  FCSA_ODB=4_cts.odb FCSA_SDC=4_cts.sdc FCSA_STEM=cts FCSA_REPORT_DIR=$(PORT)/reports)
+
+# PORT: ROUTING
+PORT_ROUTE_INPUTS = $(PORT)/stamps/cts flow/fcsa_port/config.mk $(FLOW_COMMON)
+
+.PHONY: route-port do-route-port
+route-port: cts-port
+	@$(STAGE) route-port $(PORT)/stamps/route "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT_ROUTE_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-route-port
+
+do-route-port:
+	$(call orfs,fcsa_port,do-5_1_grt)
+	$(call orfs_run,fcsa_port,flow/scripts/place_report.tcl,5_1_report,\
+	  FCSA_ODB=5_1_grt.odb FCSA_SDC=5_1_grt.sdc FCSA_STEM=global_route FCSA_PARASITICS=global_routing \
+	  FCSA_REPORT_DIR=$(PORT)/reports)
+	$(call orfs,fcsa_port,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# PORT: FILL, FINAL REPORT AND GDS
+PORT_FINAL_INPUTS = $(PORT)/stamps/route flow/fcsa_port/config.mk $(FLOW_COMMON)
+
+.PHONY: final-port do-final-port
+final-port: route-port
+	@$(STAGE) final-port $(PORT)/stamps/final "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT_FINAL_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-final-port
+
+do-final-port:
+	$(call orfs,fcsa_port,do-finish do-gds)
+	mkdir -p $(PORT)/final
+	cp $(PORT)/orfs/results/asap7/fcsa_port/base/6_final.def $(PORT)/final/fcsa_port.def
+	cp $(PORT)/orfs/results/asap7/fcsa_port/base/6_final.v $(PORT)/final/fcsa_port.v
+	cp $(PORT)/orfs/results/asap7/fcsa_port/base/6_final.gds $(PORT)/final/fcsa_port.gds
+	$(call orfs_run,fcsa_port,flow/scripts/place_report.tcl,6_summary,\
+	  FCSA_ODB=6_final.odb FCSA_SDC=6_final.sdc FCSA_STEM=final FCSA_PARASITICS=extracted \
+	  FCSA_REPORT_DIR=$(PORT)/reports)
+
 port: place-port image-port check-floorplan-port
 
 # TOP: SYNTHESIS
@@ -153,8 +200,8 @@ do-synth-top:
 
 # TOP: FLOORPLAN, MACROS, SCAN SWAP, GRID
 TOP_FLOOR_INPUTS = $(TOP)/stamps/synth $(PORT)/stamps/abstract $(TOP_SDC) flow/fcsa_top/config.mk \
-  flow/scripts/top_floorplan.tcl flow/scripts/top_macros.tcl flow/scripts/scan_swap.tcl \
-  flow/scripts/top_pdn.tcl $(FLOW_COMMON)
+  flow/scripts/top_floorplan.tcl flow/scripts/top_keepout.tcl flow/scripts/top_macros.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl flow/scripts/top_trunks.tcl $(FLOW_COMMON)
 
 .PHONY: floorplan-top do-floorplan-top
 floorplan-top: synth-top abstract-port
@@ -197,6 +244,54 @@ do-place-top:
 	  FCSA_ODB=3_place.odb FCSA_SDC=3_place.sdc FCSA_STEM=place FCSA_REPORT_DIR=$(TOP)/reports)
 	$(call orfs_run,fcsa_top,flow/scripts/place_checks.tcl,3_checks,\
 	  FCSA_ODB=3_place.odb FCSA_REPORT_DIR=$(TOP)/reports FCSA_LEGAL=1)
+
+# TOP: CLOCK TREE
+TOP_CTS_INPUTS = $(TOP)/stamps/place flow/fcsa_top/config.mk flow/scripts/pre_cts.tcl flow/scripts/top_pre_cts.tcl \
+  flow/scripts/post_cts.tcl $(TOP_SDC) $(FLOW_COMMON)
+
+.PHONY: cts-top do-cts-top
+cts-top: place-top
+	@$(STAGE) cts-top $(TOP)/stamps/cts "$(NUM_CORES) $(TOOL_VERSIONS)" $(TOP_CTS_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-cts-top
+
+do-cts-top:
+	$(call orfs,fcsa_top,do-cts)
+	$(call orfs_run,fcsa_top,flow/scripts/place_report.tcl,4_report,\
+	  FCSA_ODB=4_cts.odb FCSA_SDC=4_cts.sdc FCSA_STEM=cts FCSA_REPORT_DIR=$(TOP)/reports)
+
+# TOP: ROUTING
+TOP_ROUTE_INPUTS = $(TOP)/stamps/cts flow/fcsa_top/config.mk $(FLOW_COMMON)
+
+.PHONY: route-top do-route-top
+route-top: cts-top
+	@$(STAGE) route-top $(TOP)/stamps/route "$(NUM_CORES) $(TOOL_VERSIONS)" $(TOP_ROUTE_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-route-top
+
+do-route-top:
+	$(call orfs,fcsa_top,do-5_1_grt)
+	$(call orfs_run,fcsa_top,flow/scripts/place_report.tcl,5_1_report,\
+	  FCSA_ODB=5_1_grt.odb FCSA_SDC=5_1_grt.sdc FCSA_STEM=global_route FCSA_PARASITICS=global_routing \
+	  FCSA_REPORT_DIR=$(TOP)/reports)
+	$(call orfs,fcsa_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# TOP: FILL, FINAL REPORT AND GDS
+TOP_FINAL_INPUTS = $(TOP)/stamps/route $(PORT)/stamps/final flow/fcsa_top/config.mk \
+  flow/scripts/top_final_report.tcl $(FLOW_COMMON)
+
+.PHONY: final-top do-final-top
+final-top: route-top final-port
+	@$(STAGE) final-top $(TOP)/stamps/final "$(NUM_CORES) $(TOOL_VERSIONS)" $(TOP_FINAL_INPUTS) \
+	  -- $(MAKE) --no-print-directory do-final-top
+
+do-final-top:
+	$(call orfs,fcsa_top,do-finish do-gds)
+	mkdir -p $(TOP)/final
+	cp $(TOP)/orfs/results/asap7/fcsa_top/base/6_final.def $(TOP)/final/fcsa_top.def
+	cp $(TOP)/orfs/results/asap7/fcsa_top/base/6_final.v $(TOP)/final/fcsa_top.v
+	cp $(TOP)/orfs/results/asap7/fcsa_top/base/6_final.gds $(TOP)/final/fcsa_top.gds
+	$(call orfs_run,fcsa_top,flow/scripts/place_report.tcl,6_summary,\
+	  FCSA_ODB=6_final.odb FCSA_SDC=6_final.sdc FCSA_STEM=final FCSA_PARASITICS=extracted \
+	  FCSA_REPORT_DIR=$(TOP)/reports)
 
 top: place-top image-top check-floorplan-top
 
@@ -287,3 +382,16 @@ clean-port:
 	rm -rf $(PORT)
 clean-top:
 	rm -rf $(TOP)
+
+# SIGN-OFF
+# Every level from the committed files to GDS, then the sign-off command on
+# the port and on the top, and the project's own checks. The top's levels
+# check reads the port's run in build/signoff.
+.PHONY: signoff signoff-port signoff-top
+signoff-port: final-port
+	signoff run signoff/fcsa_port.toml
+
+signoff-top: final-top signoff-port
+	signoff run signoff/fcsa_top.toml
+
+signoff: signoff-port signoff-top own-checks

@@ -100,10 +100,11 @@ set_output_delay {*}$system -max 1960 $ahb_outputs
 set_output_delay {*}$system -min 0 $ahb_outputs
 
 # SCAN PORTS
-# With scan_en low the chains carry nothing. The pins are timed like the PCS
-# pins, which leaves each port the CLK_LINK budget that its own constraints
-# give them.
-set_input_delay {*}$link -max 355.6 [get_ports scan_in*]
+# With scan_en low the chains carry nothing, so the pins get 10% of CLK_LINK
+# outside the block. The pins of the south ports lie on the far side of
+# their partitions, and the wire over a port and the port's own scan input
+# setup take most of the period (run top-scan-pin-budget).
+set_input_delay {*}$link -max 88.9 [get_ports scan_in*]
 set_input_delay {*}$link -min 0 [get_ports scan_in*]
-set_output_delay {*}$link -max 355.6 [get_ports scan_out*]
+set_output_delay {*}$link -max 88.9 [get_ports scan_out*]
 set_output_delay {*}$link -min 0 [get_ports scan_out*]

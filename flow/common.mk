@@ -38,3 +38,19 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+
+# CLOCK TREE
+# Timing repair waits for the tree, because the port budgets count from the
+# registers' mean clock arrival (post_cts.tcl reads the constraints again).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FCSA_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(FCSA_ROOT)/flow/scripts/post_cts.tcl
+export FCSA_STAGE_SDC = $(SDC_FILE)
+# Clock buffers are LVT, which shortens the insertion delay that the trunk,
+# the tap generators and the port trees add up to.
+FCSA_CLOCK_BUFFERS = {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+# REPAIR MARGINS
+# Hold inside a block reads a few picoseconds worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 12
+export SETUP_SLACK_MARGIN = 0

@@ -29,3 +29,8 @@ export FCSA_SCAN_FIRST = 0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.68
+
+# CLOCK TREE
+# Registers on the port's pins must sit within 30 ps of their clock's mean
+# arrival, so the tree is held to that skew.
+export CTS_ARGS = -max_skew 30 -repair_clock_nets -buf_list $(FCSA_CLOCK_BUFFERS)

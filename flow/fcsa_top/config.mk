@@ -55,3 +55,19 @@ export FCSA_SCAN_FIRST = 96
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
+
+# CLOCK TRUNKS
+# Repeaters stand at most 130 um apart on the trunk, since every stage adds
+# about 40 ps to the insertion delay. A tap generator's fence
+# holds its 50 cells at about a quarter of its area.
+export POST_PDN_TCL = $(FCSA_ROOT)/flow/scripts/top_trunks.tcl
+export FCSA_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export FCSA_TRUNK_SPACING = 130
+export FCSA_TAP_FENCE = 8 6
+
+# CLOCK TREE
+export CTS_ARGS = -max_skew 30 -repair_clock_nets -buf_list $(FCSA_CLOCK_BUFFERS)
+export PRE_CTS_TCL = $(FCSA_ROOT)/flow/scripts/top_pre_cts.tcl
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(FCSA_BUILD)/fcsa_port/final/fcsa_port.gds
+export PRE_FINAL_REPORT_TCL = $(FCSA_ROOT)/flow/scripts/top_final_report.tcl

@@ -1,7 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(FCSA_ODB) $::env(FCSA_SDC)
 set timing [expr { ![info exists ::env(FCSA_TIMING)] || $::env(FCSA_TIMING) }]
-if { $timing } {
+set parasitics [expr { [info exists ::env(FCSA_PARASITICS)] ? $::env(FCSA_PARASITICS) : "placement" }]
+if { $timing && $parasitics == "extracted" } {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif { $timing && $parasitics == "global_routing" } {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+} elseif { $timing } {
   estimate_parasitics -placement
 }
 
@@ -73,6 +80,9 @@ foreach inst [$block getInsts] {
   set area [expr { double([$master getWidth]) * [$master getHeight] / $dbu / $dbu }]
   if { [$master isBlock] } {
     set macro_area [expr { $macro_area + $area }]
+    continue
+  }
+  if { [$master getType] == "CORE_SPACER" || [string match FILLER* [$master getName]] } {
     continue
   }
   set std_area [expr { $std_area + $area }]

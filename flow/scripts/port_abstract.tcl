@@ -1,13 +1,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(RESULTS_DIR)/6_final.odb
 
 # The constraints leave out their driving cells under writing_views, since
 # write_timing_model would count the clock's driver into every arc.
 set ::writing_views 1
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 # TIMING VIEW AND LEF
 # One corner is loaded per session, so the view of each is its own.

@@ -47,10 +47,17 @@ foreach term [$block getBTerms] {
   }
 }
 
+# The clock pins sit on M4 tracks, since the router allows that layer's
+# wires only on its grid.
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $::env(IO_PLACER_H)]]
+set track_origin [expr { double([lindex [$grid getGridPatternY 0] 0]) / $dbu }]
+set track_pitch [expr { double([lindex [$grid getGridPatternY 0] 2]) / $dbu }]
 set offset -1.0
 foreach clock {clk_link scan_clk} {
+  set y [expr { $middle + $offset }]
+  set y [expr { $track_origin + round(($y - $track_origin) / $track_pitch) * $track_pitch }]
   place_pin -pin_name $clock -layer $::env(IO_PLACER_H) \
-    -location [list [expr { $keepout_width + 0.5 }] [expr { $middle + $offset }]]
+    -location [list [expr { $keepout_width + 0.5 }] $y]
   set offset [expr { $offset + 2.0 }]
 }
 
