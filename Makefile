@@ -300,7 +300,7 @@ top: place-top image-top check-floorplan-top
 # the DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/scripts/image.tcl
 
-.PHONY: image-port image-top
+.PHONY: image-port image-top image-port-final image-top-final
 image-port: place-port
 	FCSA_DEF=$(PORT)/reports/place.def FCSA_IMAGE=$(PORT)/fcsa_port_placed.png \
 	FCSA_LEFS='$(PORT_LEFS)' $(PICTURE)
@@ -309,7 +309,15 @@ image-top: place-top
 	FCSA_DEF=$(TOP)/reports/place.def FCSA_IMAGE=$(TOP)/fcsa_top_placed.png \
 	FCSA_LEFS='$(TOP_LEFS)' $(PICTURE)
 
-images: image-port image-top
+image-port-final: final-port
+	FCSA_DEF=$(PORT)/final/fcsa_port.def FCSA_IMAGE=$(PORT)/fcsa_port_routed.png \
+	FCSA_LEFS='$(PORT_LEFS)' $(PICTURE)
+
+image-top-final: final-top
+	FCSA_DEF=$(TOP)/final/fcsa_top.def FCSA_IMAGE=$(TOP)/fcsa_top_routed.png \
+	FCSA_LEFS='$(TOP_LEFS)' $(PICTURE)
+
+images: image-port image-top image-port-final image-top-final
 
 # FLOORPLAN AND SCAN TARGETS
 # The starting utilization is read from the floorplan, the rest from the

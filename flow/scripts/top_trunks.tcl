@@ -283,7 +283,7 @@ foreach clock {clk_link scan_clk} {
     take $cx $cy [expr { $cx + $cell_width }] [expr { $cy + $cell_height }]
     set input_net [expr { $parent == "" ? $pin_net : $driven($parent) }]
     [$inst findITerm $in_pin] connect $input_net
-    set net [odb::dbNet_create $block u_trunk_${clock}_$name]
+    set net [odb::dbNet_create $block ${clock}_trunk_$name]
     $net setSigType CLOCK
     [$inst findITerm $out_pin] connect $net
     set driven($name) $net
