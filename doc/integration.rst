@@ -142,7 +142,8 @@ Power
 -----
 
 The supply nets are VDD and VSS. The block is fed at bump sites on its M9
-straps, and the chip's bumps must land on those sites. The static IR limit of
+straps, every 80 um along each strap starting 40 um from its end, and the
+chip's bumps must land on those sites. The static IR limit of
 2.5% per rail is taken inside the block (0.5% in a port and 2.0% at top), with
 each SRAM at 2 mW. The drop in the chip's grid above the bumps is not part of
 it.

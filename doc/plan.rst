@@ -564,6 +564,10 @@ The port has M1 rails with M2 followpins and M4 and M5 straps, and its supply
 pins are its M5 straps. The top has M8 and M9 straps, joined down to the port
 pins and to M5 straps over each SRAM, whose supply pins are on M4. The top is
 fed at bump sites on its M9 straps rather than along their whole length.
+The sites lie every 80 um along each strap, starting 40 um from its end, so
+each rail has a site every 40 um across the die and every 80 um up it. The
+sign-off configuration lists them as the supply sources of the top (generated
+by ``flow/scripts/bump_sites.py`` from the routed DEF).
 
 The static IR limit of 2.5% per rail is shared between the levels, since
 their drops add:
