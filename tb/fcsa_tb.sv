@@ -962,7 +962,8 @@ module fcsa_tb;
     wait_transmitted(5000, "reply that ends index 17");
     link_cycles(64);
     model.emulator_ended(1, 17);
-    traffic.send_exchange(1, 1, '{64});
+    traffic.build_sequence(frames, 1, 1, '{64}, fabric_id(1), traffic.take_ox(1), 16'hFFFF, 8'h56, 16'h0, 1, 0);
+    traffic.send_frames(1, frames);
     wait_released(10000, "exchange on the freed index");
     wait_transmitted(5000, "ACK_1 on the freed index");
     if (model.ports[1].open_list.size() != 64)
