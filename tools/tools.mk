@@ -38,3 +38,18 @@ GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
   $(FCSA_ROOT)/tools/hooks/equivalence.sh
 endef
 EQ_WALL_S ?= 1800
+
+# GATE-LEVEL SIMULATION
+# Two-state, from a random start, for the scan shift check. The bench runs
+# for seconds, so its C++ is compiled without optimization.
+# $(call verilate,FILE LIST,BENCH TOP,BUILD DIR) builds BUILD DIR/BENCH TOP
+VERILATOR ?= verilator
+verilate = $(VERILATOR) --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+  -Wno-fatal -Wno-lint -Wno-style -j 4 -MAKEFLAGS OPT_FAST=-O0 \
+  -f $(1) --top-module $(2) -Mdir $(3) -o $(2)
+# $(call verilated_options,SEED)
+verilated_options = +verilator+rand+reset+2 +verilator+seed+$(1)
+
+# Four-state, from X, on RTL or on a netlist with the kit's cell models.
+# $(call simulate_from_x,FILE LIST,BENCH TOP,SEED)
+simulate_from_x = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps -nospecify
