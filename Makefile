@@ -403,3 +403,4 @@ signoff-top: final-top signoff-port
 	signoff run signoff/fcsa_top.toml
 
 signoff: signoff-port signoff-top own-checks
+include checks/checks.mk
