@@ -1537,8 +1537,12 @@ module fcsa_tb;
     join_none
 
     // full reset, all three pins together
+    // The design's own assertions wait until the reset has reached every
+    // register, because gate-level runs start from random state.
+    $assertoff;
     agents_on = 1;
     link_cycles(32);
+    $asserton;
     rst_link_n = 1'b1;
     rst_fab_n = 1'b1;
     rst_sys_n = 1'b1;
