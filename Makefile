@@ -404,3 +404,4 @@ signoff-top: final-top signoff-port
 
 signoff: signoff-port signoff-top own-checks
 include checks/checks.mk
+include flow/handoff.mk

@@ -1,10 +1,10 @@
 Pinerolo-FCSA integration notes
 ===============================
 
-``fcsa_top`` is a hard block of 459 x 306 um in ASAP7, long east-west. It
+``fcsa_top`` is a hard block of 587.6 x 391.8 um in ASAP7, long east-west. It
 contains eight ``fcsa_port`` partitions and 26 SRAMs, routes signals on M1 to
 M7 and carries its power straps on M8 and M9. A 40 x 40 um keep-out at the
-middle of the west edge (x 0 to 40, y 133 to 173) is left empty for the link
+middle of the west edge (x 0 to 40, y 175.9 to 215.9) is left empty for the link
 PLL and its loop filter. Ports 0 to 3 sit along the north edge and ports 4 to
 7 along the south edge, each facing its SerDes quad. The emulator streams and
 the AHB port are on the east edge.
@@ -23,7 +23,7 @@ place                        pins
 north edge, west to east     ``pcs0_*`` to ``pcs3_*``, each over its port, with
                              that port's ``scan_in``/``scan_out`` (12N to 12N+11)
 south edge, west to east     ``pcs4_*`` to ``pcs7_*``, the same way
-east edge, y 72 to 234       ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``,
+east edge                    ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``,
                              ``ahb_hclk``, ``ahb_*``, ``scan_in``/``scan_out``
                              96 to 107
 keep-out east face (x 40)    ``clk_link``, ``scan_clk``
@@ -151,30 +151,70 @@ it.
 Hand-off views
 --------------
 
-``make handoff`` builds these views from a clean checkout.
+``make handoff`` gathers the views of both levels in ``build/handoff``, in a
+folder for each level (``fcsa_top/`` and ``fcsa_port/``) whose files are named
+after it (LEVEL below). Any layout step that is out of date runs first, so
+from a clean checkout it builds the whole design. The target fails when a view
+is missing or empty.
 
-================== ======================= ===================================================
-view               levels                  contents
-================== ======================= ===================================================
-GDS                ``fcsa_top``            full layout, ports and SRAMs merged
-LEF                ``fcsa_top``,           abstracts with pins, obstructions and the keep-out
-                   ``fcsa_port``
-Liberty            ``fcsa_top``,           SS and FF timing from the routed layout
-                   ``fcsa_port``
-netlist            ``fcsa_top``,           routed Verilog
-                   ``fcsa_port``
-SPEF               ``fcsa_top``,           extracted parasitics
-                   ``fcsa_port``
-SDC                ``fcsa_top``            one per mode, ``func`` and ``shift``
-pin orders         ``fcsa_top``,           pins by edge and position, chain lengths
-                   ``fcsa_port``
-crossing report    ``fcsa_top``            every path between CLK_LINK, CLK_FAB and CLK_SYS,
-                                           both directions, SS and FF, with each path's clock
-                                           arrival difference
-================== ======================= ===================================================
+============================ =====================================================
+file                         contents
+============================ =====================================================
+``LEVEL.gds``                routed layout
+``LEVEL.lef``                abstract with pins and obstructions
+``LEVEL_slow.lib``           timing at SS
+``LEVEL_fast.lib``           timing at FF
+``LEVEL_typical.lib``        timing at TT
+``LEVEL.v``                  routed netlist
+``LEVEL.spef``               parasitics extracted from the routed layout
+``LEVEL.pins.txt``           signal pins, then scan chains
+``fcsa_top.func.sdc``        constraints of ``func``
+``fcsa_top.shift.sdc``       constraints of ``shift``
+``fcsa_top.crossings.rpt``   crossing report
+``MANIFEST``                 checksum and commit of every file
+============================ =====================================================
 
-The SRAM views are typical only. Their timing carries a 10% derate, so
-figures that rest on them are estimates.
+The top's GDS contains the eight ports' layout. The SRAMs are left in it as
+empty cells, because the kit's memories come with LEF and Liberty views only.
+Those views are not copied. They are typical only, and the constraints derate
+the SRAMs' timing by 10%, so figures that rest on them are estimates.
+
+Both abstracts block every layer that the level uses over its whole die. At
+the top this includes the keep-out, so the chip must place the PLL over the
+block's outline, at the coordinates given in Placement and pins.
+
+Each Liberty view is written in a session that loads only its own corner,
+because with several corners loaded the fast view takes the slow corner's
+clock-to-output, which hides hold misses at the next level. The views are
+written from each level's flow constraints with the clock tree built, and
+leave out the input driving cells, which the timing model would otherwise add
+into every arc. The top's views read the parasitics extracted from its routed
+layout, and the port's views read those of its own.
+
+The two SDC files are the sign-off constraints as committed. Both source
+``/opt/signoff/sdc.tcl``, which provides ``at_mean_arrival`` for the interface
+budgets, so the chip's timing needs that file, or a procedure of that name
+which returns the clock and reference pin options.
+
+The pin files list every signal pin with its edge, its position along the edge
+and its layer, read from the routed DEF. The position is the centre of the pin
+shape in um from the die's lower left corner, x on the north and south edges
+and y on the east and west edges. ``clk_link`` and ``scan_clk`` stand 0.5 um
+east of the keep-out and are listed on the edge ``keepout-east``. Below the
+pins follows the chain table of the scan stitch, with each chain's clock,
+length, inversion and pins. The top's file lists its own chains 96 to 107, and
+the port's file its chains 0 to 11, which are chains 12N to 12N+11 of port N
+at the top.
+
+The crossing report is made by the timing checks, which ``make handoff`` does
+not run. It is copied from the file that ``CROSSING_REPORT`` names (by default
+``build/timing/crossings.rpt``), and the target stops when that file is
+missing. It must list every path between CLK_LINK, CLK_FAB and CLK_SYS in both
+directions, at SS and FF, with each path's clock arrival difference.
+
+``MANIFEST`` has a line for every file: its SHA-256, the commit of the
+checkout that made the hand-off (with ``-dirty`` when the checkout had
+changes) and its path.
 
 Emulator
 --------

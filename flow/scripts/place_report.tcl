@@ -5,6 +5,8 @@ set parasitics [expr { [info exists ::env(FCSA_PARASITICS)] ? $::env(FCSA_PARASI
 if { $timing && $parasitics == "extracted" } {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(FCSA_REPORT_DIR)/$::env(FCSA_STEM).spef
+  read_spef $::env(FCSA_REPORT_DIR)/$::env(FCSA_STEM).spef
 } elseif { $timing && $parasitics == "global_routing" } {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing

@@ -8,7 +8,10 @@ set ::writing_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The timer sees extracted wires only once they are read back.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FCSA_ABSTRACT_DIR)/fcsa_port_$::env(CORNERS).spef
+read_spef $::env(FCSA_ABSTRACT_DIR)/fcsa_port_$::env(CORNERS).spef
 
 # TIMING VIEW AND LEF
 # One corner is loaded per session, so the view of each is its own.
