@@ -85,3 +85,15 @@ xprop-top-netlist:
 test-xprop:
 	XPROP_CHECK='$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-top' \
 	WORK=$(TOP)/test_xprop tests/cases/xprop/run.sh
+
+# IR DROP SPLIT
+# Reads the drop that each level's whole sign-off run measured.
+IR_PORT_REPORT ?= $(FCSA_BUILD)/signoff/fcsa_port/report.json
+IR_TOP_REPORT ?= $(FCSA_BUILD)/signoff/fcsa_top/report.json
+
+.PHONY: ir-split test-ir-split
+ir-split:
+	python3 checks/ir_split.py --port $(IR_PORT_REPORT) --top $(IR_TOP_REPORT)
+
+test-ir-split:
+	tests/cases/ir_split/run.sh
