@@ -135,7 +135,6 @@ module fcsa_port
   logic       lr_taken;
   logic       lrr_taken;
   logic       rrdy_sent;
-  logic [4:0] holds;
 
   fcsa_port_link_ctrl u_link_ctrl (
     .clk_link      (clk_link),
@@ -155,7 +154,6 @@ module fcsa_port
     .slot_ready    (slot_ready),
     .login_wait    (login_wait),
     .login_toggle  (login_toggle),
-    .holds         (holds),
     .lr_taken      (lr_taken),
     .lrr_taken     (lrr_taken),
     .rrdy_sent     (rrdy_sent),
@@ -218,20 +216,17 @@ module fcsa_port
   logic [4:0]  fifo_free;
   logic        info_room;
   logic [2:0]  answer_room;
-  logic        hold_room;
   logic        fifo_write;
   logic [63:0] fifo_data;
   logic        fifo_last;
   logic        fifo_odd;
   logic        admit;
   logic [1:0]  admit_need;
-  logic        admit_hold;
   logic        checker_idle;
   logic        end_valid;
   logic        end_admitted;
   logic        end_format_bad;
   logic [1:0]  end_need;
-  logic        end_hold;
   logic        end_sof_init;
   logic        end_class2;
   logic [9:0]  end_words;
@@ -258,20 +253,17 @@ module fcsa_port
     .fifo_free      (fifo_free),
     .info_room      (info_room),
     .answer_room    (answer_room),
-    .hold_room      (hold_room),
     .fifo_write     (fifo_write),
     .fifo_data      (fifo_data),
     .fifo_last      (fifo_last),
     .fifo_odd       (fifo_odd),
     .admit          (admit),
     .admit_need     (admit_need),
-    .admit_hold     (admit_hold),
     .idle           (checker_idle),
     .end_valid      (end_valid),
     .end_admitted   (end_admitted),
     .end_format_bad (end_format_bad),
     .end_need       (end_need),
-    .end_hold       (end_hold),
     .end_sof_init   (end_sof_init),
     .end_class2     (end_class2),
     .end_words      (end_words),
@@ -334,18 +326,14 @@ module fcsa_port
     .link_offline      (link_offline_fab),
     .admit             (admit),
     .admit_need        (admit_need),
-    .admit_hold        (admit_hold),
     .info_room         (info_room),
     .answer_room       (answer_room),
-    .hold_room         (hold_room),
-    .holds             (holds),
     .info_count        (info_count),
     .answer_count      (answer_count),
     .end_valid         (end_valid),
     .end_admitted      (end_admitted),
     .end_format_bad    (end_format_bad),
     .end_need          (end_need),
-    .end_hold          (end_hold),
     .end_sof_init      (end_sof_init),
     .end_class2        (end_class2),
     .end_words         (end_words),
