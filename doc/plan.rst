@@ -455,30 +455,36 @@ Clock distribution
 ------------------
 
 ``clk_link`` and ``scan_clk`` enter at the keep-out's east face (x = 40,
-y = 153). Each drives an H-tree trunk along y = 153: from the entry to the
-centre (x = 230), then to x = 114 and x = 346, then to the column taps at
-x = 56, 172, 288 and 404, the centres of the port columns. The fifth tap, for
-the registers of the top, is at the centre.
+y = 195 and 197 on the 587.6 x 391.8 um die). Each drives an H-tree trunk
+along the middle of the die, y = 196, between the two bank rows: from the
+entry to the centre (x = 294), then to x = 146 and x = 442, then to the
+column taps at x = 72, 220, 368 and 516, the middles of the port columns.
+The fifth tap, for the registers of the top, is at the centre.
 
 ================================= ===================================
 segment                           wire (um)
 ================================= ===================================
-entry to centre                   190
-centre to x = 114 or 346          116
-to a column tap                   58
-entry to a column tap             364
-centre tap feed, lengthened       364 (174 added)
-tap to a port's clock pins        81 (to y = 234 or y = 72)
-entry to a port's clock pins      445
+entry to centre                   252, with one repeater
+centre to x = 146 or 442          148, two segments of 74
+to a column tap                   74
+centre tap feed                   3 x 74, folded north and back
+entry to any tap                  474
+tap to a port's clock pins        101 (to y = 297 or y = 94)
 ================================= ===================================
 
-All taps are the same wire length from the entry, so arrivals track across
-corners. The CLK_LINK and SCAN_CLK trunks use the same buffers at the same
-places. From a column tap one branch feeds the north port and one the south
-port. The top's leaves hang on the centre tap and are built to the latency of
-a port's registers (tap, branch, and the port's internal latency from its
-abstract), so registers at top and in ports meet within the hierarchy budget.
-SRAM clock pins are leaves of the register tree.
+All taps are the same wire length and the same six buffers from the entry,
+so arrivals track across corners. The trunks are built by
+``flow/scripts/top_trunks.tcl`` after the grid, from LVT ``BUFx16f`` with a
+repeater at most every 130 um, and the CLK_LINK and SCAN_CLK trunks use the
+same buffers at the same places (each SCAN_CLK buffer beside its CLK_LINK
+twin). Each tap generator is fenced at its tap with the reset pipeline that
+its clocks drive. The tree builder then builds trees only below the fifteen
+tap outputs: from a column tap one branch feeds the north port and one the
+south port, and the top's leaves hang on the centre tap. The top's tree and
+a port's branch with its internal tree both come to about 250 ps behind
+their tap (run top-clock-trunks), so registers at top and in ports meet
+within the hierarchy budget. SRAM clock pins are leaves of the register
+tree.
 
 Insertion budget at the slow corner, for each functional clock:
 

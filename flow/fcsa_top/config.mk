@@ -23,7 +23,10 @@ export FCSA_CORE_MARGIN = 1.08
 export FCSA_KEEPOUT_SIZE = 40 40
 export FCSA_PORT_COLUMN_X = 4
 export FCSA_PORT_CHANNEL = 12
-export FCSA_PORT_EDGE_GAP = 2
+# The port rows stand 5 um from the die edge, which leaves rows outside the
+# ports' halo for the buffers of the PCS and scan pins. At 2 um those
+# buffers went to the nearest channel, up to 65 um from their pins.
+export FCSA_PORT_EDGE_GAP = 5
 export FCSA_BUS_BAND = 27
 export FCSA_BANK_X = 118
 export FCSA_BANK_CHANNEL = 8
