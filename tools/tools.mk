@@ -53,3 +53,8 @@ verilated_options = +verilator+rand+reset+2 +verilator+seed+$(1)
 # Four-state, from X, on RTL or on a netlist with the kit's cell models.
 # $(call simulate_from_x,FILE LIST,BENCH TOP,SEED)
 simulate_from_x = $(POPPY) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/1ps -nospecify
+
+# STATIC TIMING
+# The router's timer runs the flat timing checks' scripts, several times
+# faster than sta on the whole chip.
+TIMING_ROUTER = $(LAYPNR) -exit
