@@ -402,6 +402,11 @@ signoff-port: final-port
 signoff-top: final-top signoff-port
 	signoff run signoff/fcsa_top.toml
 
+# The project's own checks, for what the sign-off command does not measure.
+.PHONY: own-checks
+own-checks: check-floorplan-port check-floorplan-top scan-shift-port scan-shift-top \
+  xprop-top xprop-top-netlist check-timing ir-split
+
 signoff: signoff-port signoff-top own-checks
 include checks/checks.mk
 include flow/handoff.mk

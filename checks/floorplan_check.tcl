@@ -388,7 +388,7 @@ foreach term [$block getBTerms] {
       lappend wrong $name
     }
   } elseif { [string match emu_* $name] || [string match ahb_* $name] ||
-             ([regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] && $index >= 96) } {
+             ([regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] && $index >= 112) } {
     if { ![near $x $die_x2] } {
       lappend wrong $name
     }

@@ -21,11 +21,11 @@ Placement and pins
 place                        pins
 ============================ =====================================================
 north edge, west to east     ``pcs0_*`` to ``pcs3_*``, each over its port, with
-                             that port's ``scan_in``/``scan_out`` (12N to 12N+11)
+                             that port's ``scan_in``/``scan_out`` (14N to 14N+13)
 south edge, west to east     ``pcs4_*`` to ``pcs7_*``, the same way
 east edge                    ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``,
                              ``ahb_hclk``, ``ahb_*``, ``scan_in``/``scan_out``
-                             96 to 107
+                             112 to 123
 keep-out east face (x 40)    ``clk_link``, ``scan_clk``
 west edge, beside keep-out   ``rst_link_n``, ``rst_fab_n``, ``rst_sys_n``,
                              ``scan_mode``, ``scan_en``
@@ -115,10 +115,10 @@ func      0             0           ``clk_link`` and its divided clocks
 shift     1             1           ``scan_clk`` on every register
 ========= ============= =========== ============================================
 
-``scan_mode`` is static during a test. There are 108 chains, 12 per port
-(``scan_in``/``scan_out`` 12N to 12N+11 for port N: 12N to 12N+6 in CLK_FAB,
-12N+7 to 12N+10 in CLK_SYS and 12N+11 in CLK_LINK) and 12 at top (96 to 106
-in CLK_FAB, 107 in CLK_SYS), with no more than 1,000 registers in a chain.
+``scan_mode`` is static during a test. There are 124 chains, 14 per port
+(``scan_in``/``scan_out`` 14N to 14N+13 for port N: 14N to 14N+8 in CLK_FAB,
+14N+9 to 14N+12 in CLK_SYS and 14N+13 in CLK_LINK) and 12 at top (112 to 122
+in CLK_FAB, 123 in CLK_SYS), with no more than 1,000 registers in a chain.
 ASAP7's scan flop has only an inverted output, so a chain of odd length
 inverts. Shift works with ``clk_link``
 stopped, because ``scan_mode`` switches the clocks without waiting for an edge
@@ -202,8 +202,8 @@ shape in um from the die's lower left corner, x on the north and south edges
 and y on the east and west edges. ``clk_link`` and ``scan_clk`` stand 0.5 um
 east of the keep-out and are listed on the edge ``keepout-east``. Below the
 pins follows the chain table of the scan stitch, with each chain's clock,
-length, inversion and pins. The top's file lists its own chains 96 to 107, and
-the port's file its chains 0 to 11, which are chains 12N to 12N+11 of port N
+length, inversion and pins. The top's file lists its own chains 112 to 123, and
+the port's file its chains 0 to 13, which are chains 14N to 14N+13 of port N
 at the top.
 
 The crossing report is made by the timing checks, which ``make handoff`` does

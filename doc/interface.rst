@@ -89,8 +89,8 @@ pin                    dir   width clock     function
 ``scan_clk``           in    1     -         scan shift clock
 ``scan_mode``          in    1     static    selects SCAN_CLK for all registers
 ``scan_en``            in    1     SCAN_CLK  shift enable
-``scan_in``            in    108   SCAN_CLK  chain inputs: 12N..12N+11 port N, 96..107 top
-``scan_out``           out   108   SCAN_CLK  chain outputs, same numbering
+``scan_in``            in    124   SCAN_CLK  chain inputs: 14N..14N+13 port N, 112..123 top
+``scan_out``           out   124   SCAN_CLK  chain outputs, same numbering
 ``rst_link_n``         in    1     async     CLK_LINK domain reset
 ``rst_fab_n``          in    1     async     CLK_FAB domain reset
 ``rst_sys_n``          in    1     async     CLK_SYS domain reset
@@ -152,8 +152,8 @@ pin               dir   width clock     function
 ``rst_fab``       in    1     CLK_FAB   fabric domain reset
 ``rst_sys``       in    1     CLK_SYS   system domain reset
 ``scan_en``       in    1     SCAN_CLK  shift enable
-``scan_in``       in    12    SCAN_CLK  chain inputs
-``scan_out``      out   12    SCAN_CLK  chain outputs
+``scan_in``       in    14    SCAN_CLK  chain inputs
+``scan_out``      out   14    SCAN_CLK  chain outputs
 ``pcs_rx_valid``  in    1     CLK_LINK  as ``pcsN_rx_valid``
 ``pcs_rx_data``   in    32    CLK_LINK  as ``pcsN_rx_data``
 ``pcs_rx_ctrl``   in    4     CLK_LINK  as ``pcsN_rx_ctrl``
@@ -480,10 +480,29 @@ End_Sequence, else EOFn.
 
 The responder queue holds 4 frames. At its SOF a frame reserves room in it
 for the answers that it may need: two frames for class 2 (ACK_1 and LS_ACC)
-and one for class 3. A frame that finds too little room is dropped as bad
-(see Port details), so an admitted class 2 frame always gets its answer.
-The room is released when the frame's outcome is known, also when the frame
-was cut short by an RX FIFO overflow.
+and one for class 3. A frame that finds too little room, or that arrives
+while an earlier answer is waiting, is stored and described as usual. Its
+answers wait until the queue has room, and answers are queued in frame
+order.
+
+The port holds back one R_RDY for each such frame until its answers are
+queued, or until its outcome is known when it needs no answer. This is the
+one exception to the R_RDY rule of Credit and R_RDY. Because the fabric gets
+no credit back for these frames, it never has more frames outstanding than
+the port can answer:
+
+* At most ``BB_CREDIT`` + 1 answers wait, and the port keeps 16. The one over
+  ``BB_CREDIT`` is a short frame whose R_RDY can leave before the hold takes
+  effect, and the next R_RDY is then held back in its place. A frame that
+  would be the 17th to wait is dropped as bad, which a fabric that keeps to
+  its BB_Credit never causes.
+* An R_RDY held back is still owed. A link reset cancels it with the others,
+  but its answers keep waiting, and until they are queued the port holds
+  back as many R_RDYs of the frames that follow.
+* A FLOGI or PLOGI accept counts the R_RDYs held back as slots held, since
+  each takes its slot when it is released.
+
+With nothing held back, R_RDYs follow Credit and R_RDY unchanged.
 
 Transmit
 --------
@@ -758,15 +777,16 @@ event can take more than one course.
   can release its slot. An over-long frame stores whole doublewords up to the
   limit. On an odd last word, ``[31:0]`` of the last doubleword is zero.
 * At its SOF a frame is admitted when the RX FIFO has a free entry and the
-  descriptor queue has room, and it reserves room for the responder frames
-  it may need (two for class 2, one for class 3). A frame that finds no room
-  is dropped as bad, with one zero word stored and no answer.
+  descriptor queue has room. A frame that finds no such room is dropped as
+  bad, with one zero word stored and no answer. Room in the responder queue
+  does not decide admission (see Responder).
 * Exchange indexes are handed out lowest free first. Allocation, tag changes
   and frees happen only for frames whose CRC and format are good.
 * On link loss, the abort descriptors follow every descriptor of a frame
   received before the loss, lowest index first, and an index is reused only
-  after its abort is queued. The responder queue is cleared in OFFLINE. A
-  responder frame cut by a link reset is sent again from its start.
+  after its abort is queued. The responder queue and the answers waiting for
+  it are cleared in OFFLINE. A responder frame cut by a link reset is sent
+  again from its start.
 * Any loss of ACTIVE while a frame is being sent counts in ``TX_UNDERRUNS``.
   ``TX_FLUSHED`` counts frames whose first beat was discarded. An emulator
   frame frees an exchange index only when it ends with a normal EOF. A reset
@@ -819,9 +839,3 @@ and the test plan lists them:
 
 * Freeing an initiator's exchange indexes on LOGO, a new PLOGI from the same
   S_ID, or ABTS, with the same notice as on link loss.
-* A class 2 frame that finds the responder queue full waits for room, with
-  its R_RDY held back until its answers are queued, instead of being dropped
-  as bad. A build with a 16-entry answer store passed the bench and a test of
-  its own, but added 1,888 registers to each port, more than its twelve scan
-  chains of 1,000 can hold, so the port keeps the drop. The test
-  (``tests/unit/run_port_hold.sh``) stays and fails.

@@ -422,15 +422,15 @@ Pins by side:
      - pins
      - count
    * - north
-     - ``pcs0_`` to ``pcs3_`` and ``scan_in``/``scan_out`` 0 to 47, each
+     - ``pcs0_`` to ``pcs3_`` and ``scan_in``/``scan_out`` 0 to 55, each
        port's over its column
      - 360
    * - south
-     - ``pcs4_`` to ``pcs7_`` and ``scan_in``/``scan_out`` 48 to 95
+     - ``pcs4_`` to ``pcs7_`` and ``scan_in``/``scan_out`` 56 to 111
      - 360
    * - east, y 72 to 234
      - ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``, ``ahb_*`` and
-       ``scan_in``/``scan_out`` 96 to 107
+       ``scan_in``/``scan_out`` 112 to 123
      - 404
    * - keep-out east face
      - ``clk_link``, ``scan_clk``
@@ -604,8 +604,11 @@ Scan
 The first synthesis gave each port 10,578 registers (725 in CLK_LINK, 6,520
 in CLK_FAB and 3,333 in CLK_SYS) and the top 11,112 of its own (10,436 in
 CLK_FAB, 676 in CLK_SYS). Eight chains of at most 1,000 registers can't hold a
-port, so each port has twelve chains (seven in CLK_FAB, four in CLK_SYS and
-one in CLK_LINK) and the top has twelve (chains 96 to 107). No chain holds
+port, so each port had twelve chains (seven in CLK_FAB, four in CLK_SYS and
+one in CLK_LINK). The class 2 answer store (interface specification,
+Responder) added 1,888 CLK_FAB registers, 12,466 in all, so each port now has
+fourteen chains (nine in CLK_FAB, four in CLK_SYS and one in CLK_LINK). The
+top has twelve (chains 112 to 123). No chain holds
 more than 1,000 registers, and none needs to cross a domain inside a port. A port's chains run from top pins on
 its own edge and back, so no chain crosses a partition. A chain that must
 cross a clock domain does so through a lockup latch (DLLx1) clocked by the

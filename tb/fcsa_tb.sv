@@ -64,14 +64,14 @@ module fcsa_tb;
   wire  [31:0]  ahb_hrdata;
   wire          ahb_hready = ahb_hreadyout;
 
-  wire  [71:0]  scan_out;
+  wire  [123:0] scan_out;
 
   fcsa_top dut (
     .clk_link          (clk_link),
     .scan_clk          (scan_clk),
     .scan_mode         (1'b0),
     .scan_en           (1'b0),
-    .scan_in           (72'd0),
+    .scan_in           (124'd0),
     .scan_out          (scan_out),
     .rst_link_n        (rst_link_n),
     .rst_fab_n         (rst_fab_n),

@@ -21,9 +21,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # SCAN CHAINS
-# Chains 0 to 6 in CLK_FAB, 7 to 10 in CLK_SYS and 11 in CLK_LINK, with
+# Chains 0 to 8 in CLK_FAB, 9 to 12 in CLK_SYS and 13 in CLK_LINK, with
 # their pins on the south edge.
-export FCSA_SCAN_PLAN = CLK_FAB 7 CLK_SYS 4 CLK_LINK 1
+export FCSA_SCAN_PLAN = CLK_FAB 9 CLK_SYS 4 CLK_LINK 1
 export FCSA_SCAN_EDGE = south
 export FCSA_SCAN_FIRST = 0
 

@@ -50,11 +50,11 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # SCAN CHAINS
-# The top's own chains 96 to 106 in CLK_FAB and 107 in CLK_SYS, with their
+# The top's own chains 112 to 122 in CLK_FAB and 123 in CLK_SYS, with their
 # pins on the east edge.
 export FCSA_SCAN_PLAN = CLK_FAB 11 CLK_SYS 1
 export FCSA_SCAN_EDGE = east
-export FCSA_SCAN_FIRST = 96
+export FCSA_SCAN_FIRST = 112
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

@@ -10,8 +10,8 @@ module fcsa_port
   input  logic         rst_fab,
   input  logic         rst_sys,
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out,
+  input  logic [13:0]  scan_in,
+  output logic [13:0]  scan_out,
 
   input  logic         pcs_rx_valid,
   input  logic [31:0]  pcs_rx_data,
@@ -62,7 +62,7 @@ module fcsa_port
 
   // SCAN
   // The chains are stitched in the layout.
-  assign scan_out = 12'h000;
+  assign scan_out = 14'h0000;
 
   // CLOCK PHASE
   // A toggle in CLK_FAB lets the link side find the CLK_FAB edges.
@@ -135,6 +135,7 @@ module fcsa_port
   logic       lr_taken;
   logic       lrr_taken;
   logic       rrdy_sent;
+  logic [4:0] holds;
 
   fcsa_port_link_ctrl u_link_ctrl (
     .clk_link      (clk_link),
@@ -154,6 +155,7 @@ module fcsa_port
     .slot_ready    (slot_ready),
     .login_wait    (login_wait),
     .login_toggle  (login_toggle),
+    .holds         (holds),
     .lr_taken      (lr_taken),
     .lrr_taken     (lrr_taken),
     .rrdy_sent     (rrdy_sent),
@@ -216,17 +218,20 @@ module fcsa_port
   logic [4:0]  fifo_free;
   logic        info_room;
   logic [2:0]  answer_room;
+  logic        hold_room;
   logic        fifo_write;
   logic [63:0] fifo_data;
   logic        fifo_last;
   logic        fifo_odd;
   logic        admit;
   logic [1:0]  admit_need;
+  logic        admit_hold;
   logic        checker_idle;
   logic        end_valid;
   logic        end_admitted;
   logic        end_format_bad;
   logic [1:0]  end_need;
+  logic        end_hold;
   logic        end_sof_init;
   logic        end_class2;
   logic [9:0]  end_words;
@@ -253,17 +258,20 @@ module fcsa_port
     .fifo_free      (fifo_free),
     .info_room      (info_room),
     .answer_room    (answer_room),
+    .hold_room      (hold_room),
     .fifo_write     (fifo_write),
     .fifo_data      (fifo_data),
     .fifo_last      (fifo_last),
     .fifo_odd       (fifo_odd),
     .admit          (admit),
     .admit_need     (admit_need),
+    .admit_hold     (admit_hold),
     .idle           (checker_idle),
     .end_valid      (end_valid),
     .end_admitted   (end_admitted),
     .end_format_bad (end_format_bad),
     .end_need       (end_need),
+    .end_hold       (end_hold),
     .end_sof_init   (end_sof_init),
     .end_class2     (end_class2),
     .end_words      (end_words),
@@ -326,14 +334,18 @@ module fcsa_port
     .link_offline      (link_offline_fab),
     .admit             (admit),
     .admit_need        (admit_need),
+    .admit_hold        (admit_hold),
     .info_room         (info_room),
     .answer_room       (answer_room),
+    .hold_room         (hold_room),
+    .holds             (holds),
     .info_count        (info_count),
     .answer_count      (answer_count),
     .end_valid         (end_valid),
     .end_admitted      (end_admitted),
     .end_format_bad    (end_format_bad),
     .end_need          (end_need),
+    .end_hold          (end_hold),
     .end_sof_init      (end_sof_init),
     .end_class2        (end_class2),
     .end_words         (end_words),

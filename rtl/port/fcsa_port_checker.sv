@@ -12,6 +12,7 @@ module fcsa_port_checker
   input  logic [4:0]  fifo_free,
   input  logic        info_room,
   input  logic [2:0]  answer_room,      // responder frames free and not reserved
+  input  logic        hold_room,        // an answer may still wait for responder room
 
   output logic        fifo_write,
   output logic [63:0] fifo_data,
@@ -20,6 +21,7 @@ module fcsa_port_checker
 
   output logic        admit,            // pulse: a frame was admitted
   output logic [1:0]  admit_need,       // responder frames reserved for it
+  output logic        admit_hold,       // its answer waits and its R_RDY is held back
 
   output logic        idle,             // no frame open
 
@@ -28,6 +30,7 @@ module fcsa_port_checker
   output logic        end_admitted,
   output logic        end_format_bad,
   output logic [1:0]  end_need,
+  output logic        end_hold,
   output logic        end_sof_init,
   output logic        end_class2,
   output logic [9:0]  end_words,
@@ -54,6 +57,7 @@ module fcsa_port_checker
   logic       storing;
   logic       overflow;
   logic [1:0] reserve;                  // responder frames reserved at admission
+  logic       hold;                     // admitted without responder room
   logic [9:0] words;
   logic [9:0] limit;
 
@@ -62,6 +66,8 @@ module fcsa_port_checker
   logic       now_overflow;
   logic [1:0] now_need;
   logic [1:0] now_reserve;
+  logic       now_hold;
+  logic       fits_answer;
   logic [9:0] now_words;
   logic [9:0] next_words;
   logic       fits;
@@ -76,21 +82,26 @@ module fcsa_port_checker
   // A frame needs one free entry for its last doubleword and a descriptor slot.
   // What it reserves for its answers is kept to the end of the frame and
   // released there, even when the frame overflows the RX FIFO on the way.
+  // A frame that finds no responder room is stored all the same, and its
+  // answers wait in the exchange block.
   assign now_need = entry.sof_class2 ? 2'd2 : 2'd1;
+  assign fits_answer = answer_room >= {1'b0, now_need};
 
   always_comb begin
     if (entry.first) begin
       now_admitted = (fifo_free != 5'd0) && info_room;
-      now_storing = now_admitted && (answer_room >= {1'b0, now_need});
+      now_storing = now_admitted && (fits_answer || hold_room);
       now_overflow = now_admitted && !now_storing;
-      now_reserve = now_storing ? now_need : 2'd0;
+      now_reserve = (now_admitted && fits_answer) ? now_need : 2'd0;
+      now_hold = now_admitted && !fits_answer && hold_room;
       now_words = 10'd0;
     end else begin
       now_admitted = admitted;
       now_storing = storing;
       now_overflow = overflow;
-      now_reserve = reserve;
       now_words = words;
+      now_reserve = reserve;
+      now_hold = hold;
     end
     if (now_words >= 10'd1020) begin
       next_words = now_words;
@@ -106,6 +117,7 @@ module fcsa_port_checker
 
   assign admit = entry_valid && entry.first && now_admitted;
   assign admit_need = now_reserve;
+  assign admit_hold = admit && now_hold;
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
@@ -119,6 +131,7 @@ module fcsa_port_checker
     if (entry_valid) begin
       admitted <= now_admitted;
       reserve <= now_reserve;
+      hold <= now_hold;
       words <= next_words;
       if (!entry.last && now_storing && !store_data) begin
         storing <= 1'b0;
@@ -199,6 +212,7 @@ module fcsa_port_checker
     end
     end_admitted <= now_admitted;
     end_need <= admit_need;
+    end_hold <= now_hold;
     end_words <= next_words;
     end_format_bad <= entry.bad || entry.eof_a || total_short || total_long || now_overflow || !now_storing;
   end

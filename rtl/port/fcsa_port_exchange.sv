@@ -10,8 +10,11 @@ module fcsa_port_exchange
   // admission
   input  logic        admit,
   input  logic [1:0]  admit_need,
+  input  logic        admit_hold,
   output logic        info_room,
   output logic [2:0]  answer_room,
+  output logic        hold_room,
+  output logic [4:0]  holds,            // frames whose R_RDY is held back, read by CLK_LINK
   input  logic [3:0]  info_count,
   input  logic [2:0]  answer_count,
 
@@ -20,6 +23,7 @@ module fcsa_port_exchange
   input  logic        end_admitted,
   input  logic        end_format_bad,
   input  logic [1:0]  end_need,
+  input  logic        end_hold,
   input  logic        end_sof_init,
   input  logic        end_class2,
   input  logic [9:0]  end_words,
@@ -81,6 +85,7 @@ module fcsa_port_exchange
 
   localparam logic [7:0] RCTL_ELS_REQUEST = 8'h22;
   localparam logic [7:0] TYPE_ELS = 8'h01;
+  localparam int WAIT_DEPTH = 16;       // answers of held frames, one per BB_Credit and one spare
 
   // INDEX STATE
   logic [INDEXES-1:0] allocated;
@@ -90,19 +95,25 @@ module fcsa_port_exchange
   logic [15:0]        tag_ox_id [INDEXES];
 
   // RESERVATIONS
+  // While any answer waits, later frames wait behind it, so that answers
+  // stay in frame order. A push on its way into the responder is not in
+  // answer_count yet.
   logic [3:0] inflight;
   logic [2:0] reserved;
   logic [3:0] answer_used;
 
+  // A push on its way into the descriptor queue is not in info_count yet.
   assign info_room = ({1'b0, info_count} + {1'b0, inflight} + {4'd0, info_push}) < 5'd8;
   assign answer_used = {1'b0, answer_count} + {1'b0, reserved} + (answer_push ? {2'd0, answer_frames} : 4'd0);
-  assign answer_room = (answer_used >= 4'd4) ? 3'd0 : 3'(4'd4 - answer_used);
+  assign answer_room = (holds != 5'd0 || answer_used >= 4'd4) ? 3'd0 : 3'(4'd4 - answer_used);
+  assign hold_room = (holds < 5'(WAIT_DEPTH));
 
   // STAGE 2: TAG COMPARE
   logic               e2_valid;
   logic               e2_admitted;
   logic               e2_format_bad;
   logic [1:0]         e2_need;
+  logic               e2_hold;
   logic               e2_sofi;
   logic               e2_class2;
   logic [1:0]         e2_accept;
@@ -140,6 +151,7 @@ module fcsa_port_exchange
     e2_admitted <= end_admitted;
     e2_format_bad <= end_format_bad || hdr_f_ctl[23];
     e2_need <= end_need;
+    e2_hold <= end_hold;
     e2_sofi <= end_sof_init;
     e2_class2 <= end_class2;
     e2_accept <= accept_kind;
@@ -165,6 +177,7 @@ module fcsa_port_exchange
   logic               e3_admitted;
   logic               e3_format_bad;
   logic [1:0]         e3_need;
+  logic               e3_hold;
   logic               e3_sofi;
   logic               e3_class2;
   logic [1:0]         e3_accept;
@@ -233,6 +246,7 @@ module fcsa_port_exchange
     e3_admitted <= e2_admitted;
     e3_format_bad <= e2_format_bad;
     e3_need <= e2_need;
+    e3_hold <= e2_hold;
     e3_sofi <= e2_sofi;
     e3_class2 <= e2_class2;
     e3_accept <= e2_accept;
@@ -315,24 +329,115 @@ module fcsa_port_exchange
     info_drop <= !staged;
   end
 
+  // ANSWERS WAITING FOR RESPONDER ROOM
+  // A held frame's answer waits here in frame order. Each held frame keeps
+  // one R_RDY back until its answer goes to the responder, so the fabric's
+  // BB_Credit bounds the entries.
+  typedef struct packed {
+    logic [1:0]  ack;
+    logic [1:0]  accept;
+    logic        class2;
+    logic [23:0] s_id;
+    logic [23:0] d_id;
+    logic [6:0]  f_ctl;
+    logic [7:0]  seq_id;
+    logic [15:0] seq_cnt;
+    logic [15:0] ox_id;
+    logic [15:0] rx_id;
+  } answer_t;
+
+  answer_t    e3_answer;
+  answer_t    wait_head;
+  answer_t    next_answer;
+  answer_t    wait_store [WAIT_DEPTH];
+  logic [4:0] wait_write;
+  logic [4:0] wait_read;
+  logic [4:0] wait_count;
+  logic [4:0] next_wait_count;
+  logic [4:0] held_inflight;            // held frames not yet through stage 3
+  logic [4:0] next_held_inflight;
+  logic       answer_any;
+  logic       answer_direct;
+  logic       answer_wait;
+  logic [1:0] head_frames;
+  logic       wait_pop;
+
+  assign e3_answer = '{ack: ack, accept: accept ? e3_accept : ACC_NONE, class2: e3_class2, s_id: e3_s_id,
+                       d_id: e3_d_id, f_ctl: e3_f_ctl, seq_id: e3_seq_id, seq_cnt: e3_seq_cnt,
+                       ox_id: e3_ox_id, rx_id: staged ? {10'd0, index} : e3_rx_id};
+  assign answer_any = (ack != ACK_NONE) || accept;
+  assign answer_direct = answer_any && !e3_hold;
+  assign answer_wait = answer_any && e3_hold && !link_offline;
+
+  assign wait_count = wait_write - wait_read;
+  assign wait_head = wait_store[wait_read[3:0]];
+  assign head_frames = {1'b0, wait_head.ack != ACK_NONE} + {1'b0, wait_head.accept != ACC_NONE};
+  assign wait_pop = (wait_count != 5'd0) && !answer_direct && !link_offline
+                    && ((answer_used + {2'd0, head_frames}) <= 4'd4);
+
+  always_ff @(posedge clk_fab) begin
+    if (answer_wait) begin
+      wait_store[wait_write[3:0]] <= e3_answer;
+    end
+  end
+
+  // Answers for a link that went down are dropped, as in the responder.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab || link_offline) begin
+      wait_write <= 5'd0;
+      wait_read <= 5'd0;
+    end else begin
+      if (answer_wait) begin
+        wait_write <= wait_write + 5'd1;
+      end
+      if (wait_pop) begin
+        wait_read <= wait_read + 5'd1;
+      end
+    end
+  end
+
+  // HELD R_RDYS
+  // A held frame is counted from its admission until its answer is pushed,
+  // or until stage 3 when it has no answer.
+  always_comb begin
+    next_held_inflight = held_inflight + {4'd0, admit_hold} - {4'd0, e3_valid && e3_hold};
+    if (link_offline) begin
+      next_wait_count = 5'd0;
+    end else begin
+      next_wait_count = wait_count + {4'd0, answer_wait} - {4'd0, wait_pop};
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      held_inflight <= 5'd0;
+      holds <= 5'd0;
+    end else begin
+      held_inflight <= next_held_inflight;
+      holds <= next_held_inflight + next_wait_count;
+    end
+  end
+
   // RESPONDER REQUEST
+  assign next_answer = answer_direct ? e3_answer : wait_head;
+
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       answer_push <= 1'b0;
     end else begin
-      answer_push <= (ack != ACK_NONE) || accept;
+      answer_push <= answer_direct || wait_pop;
     end
-    answer_ack <= ack;
-    answer_accept <= accept ? e3_accept : ACC_NONE;
-    answer_class2 <= e3_class2;
-    answer_s_id <= e3_s_id;
-    answer_d_id <= e3_d_id;
-    answer_f_ctl <= e3_f_ctl;
-    answer_seq_id <= e3_seq_id;
-    answer_seq_cnt <= e3_seq_cnt;
-    answer_ox_id <= e3_ox_id;
-    answer_rx_id <= staged ? {10'd0, index} : e3_rx_id;
-    answer_frames <= {1'b0, ack != ACK_NONE} + {1'b0, accept};
+    answer_ack <= next_answer.ack;
+    answer_accept <= next_answer.accept;
+    answer_class2 <= next_answer.class2;
+    answer_s_id <= next_answer.s_id;
+    answer_d_id <= next_answer.d_id;
+    answer_f_ctl <= next_answer.f_ctl;
+    answer_seq_id <= next_answer.seq_id;
+    answer_seq_cnt <= next_answer.seq_cnt;
+    answer_ox_id <= next_answer.ox_id;
+    answer_rx_id <= next_answer.rx_id;
+    answer_frames <= {1'b0, next_answer.ack != ACK_NONE} + {1'b0, next_answer.accept != ACC_NONE};
   end
 
   always_ff @(posedge clk_fab) begin
@@ -432,6 +537,9 @@ module fcsa_port_exchange
       assert (!(e3_valid && !crc_valid)) else $error("CRC result out of step");
       assert ((e2_hit & (e2_hit - 1'b1)) == '0) else $error("two tags hit");
       assert (inflight != 4'd0 || reserved == 3'd0) else $error("responder room reserved with no frame in flight");
+      assert (!(answer_wait && wait_count == 5'(WAIT_DEPTH))) else $error("answer store overflow");
+      assert (!(answer_direct && wait_count != 5'd0)) else $error("answer passed a waiting one");
+      assert (!(e3_valid && e3_hold && e3_need != 2'd0)) else $error("held frame with reserved room");
     end
   end
 

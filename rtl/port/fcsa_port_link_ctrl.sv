@@ -22,6 +22,7 @@ module fcsa_port_link_ctrl
   input  logic       slot_ready,       // CLK_FAB input pin
   input  logic       login_wait,       // CLK_FAB level from the responder
   input  logic       login_toggle,     // CLK_FAB toggle: a login accept was started
+  input  logic [4:0] holds,            // CLK_FAB count of R_RDYs held back for answers
 
   input  logic       lr_taken,
   input  logic       lrr_taken,
@@ -45,6 +46,8 @@ module fcsa_port_link_ctrl
   logic login_wait_seen;
   logic login_toggle_seen;
   logic login_toggle_last;
+  logic [4:0] hold_seen;
+  logic       hold_clear;
 
   always_ff @(posedge clk_link) begin
     fab_reset <= rst_fab;
@@ -54,6 +57,8 @@ module fcsa_port_link_ctrl
     login_wait_seen <= login_wait;
     login_toggle_seen <= login_toggle;
     login_toggle_last <= login_toggle_seen;
+    hold_seen <= holds;
+    hold_clear <= (holds == 5'd0);
   end
 
   // The cycle that ends on a CLK_FAB edge.
@@ -135,6 +140,12 @@ module fcsa_port_link_ctrl
   // SLOT TAKES
   logic       wait_low;
   logic [3:0] owed;
+  logic       owed_free;
+  logic       owed_free_now;
+  logic       owed_free_next;
+  logic [3:0] owed_held;
+  logic [4:0] login_count;
+  logic       login_short;
   logic       owed_any;
   logic       slot_free;
   logic       take_want;
@@ -144,13 +155,36 @@ module fcsa_port_link_ctrl
   logic       leave_offline;
   logic       enter_lrr;
 
-  assign owed_any = (owed != 4'd0) || (frame_end && active);
+  // HELD R_RDYS
+  // An owed R_RDY goes out only beyond those held back for answers. The
+  // frame that ends now sends its own at once only while nothing is held.
+  // owed_free and login_short are registered off the path from state to
+  // owed, so they lag by a cycle. That is safe because a take is never
+  // followed by another in the next cycle (wait_low), owed_free counts the
+  // frame that just ended, and login_short is set only while the held count
+  // stands still.
+  assign owed_free_now = {1'b0, owed} > hold_seen;
+  assign owed_free_next = (frame_end && active) ? ({1'b0, owed} >= hold_seen) : owed_free_now;
+  assign owed_held = owed_free_now ? hold_seen[3:0] : owed;
+  assign login_count = {1'b0, held} + {1'b0, owed_held};
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link || leave_offline || enter_lrr) begin
+      owed_free <= 1'b0;
+    end else begin
+      owed_free <= owed_free_next;
+    end
+    login_short <= (login_count < {1'b0, bb_credit}) && (holds == hold_seen);
+  end
+
+  assign owed_any = owed_free || (frame_end && active && hold_clear);
   assign slot_free = slot_ready_seen && !wait_low && (held != 4'hF);
 
+  // R_RDYs held back take their slots later, so the login counts them as held.
   always_comb begin
     take_want = 1'b0;
     case (state)
-      LINK_ACTIVE: take_want = owed_any || (login_wait_seen && held < bb_credit);
+      LINK_ACTIVE: take_want = owed_any || (login_wait_seen && login_short);
       LINK_LR_SEND: take_want = held < credit_target;
       LINK_LRR_SEND: take_want = held < credit_target;
       default: take_want = 1'b0;
@@ -219,7 +253,7 @@ module fcsa_port_link_ctrl
     if (rst_link) begin
       login_ready <= 1'b0;
     end else begin
-      login_ready <= active && (held >= bb_credit);
+      login_ready <= active && (login_count >= {1'b0, bb_credit});
     end
   end
 

@@ -75,7 +75,7 @@ module port_smoke_tb;
   logic [6:0]   reg_addr = 7'h0;
   logic [31:0]  reg_wdata = 32'h0;
   logic [31:0]  reg_rdata;
-  logic [7:0]   scan_out;
+  logic [13:0]  scan_out;
 
   fcsa_port dut (
     .clk_link     (clk_link),
@@ -85,7 +85,7 @@ module port_smoke_tb;
     .rst_fab      (rst_fab),
     .rst_sys      (rst_sys),
     .scan_en      (1'b0),
-    .scan_in      (8'h00),
+    .scan_in      (14'h0000),
     .scan_out     (scan_out),
     .pcs_rx_valid (pcs_rx_valid),
     .pcs_rx_data  (pcs_rx_data),

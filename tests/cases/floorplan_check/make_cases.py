@@ -162,7 +162,7 @@ def top_layout(channel=12000, port5="FS", cell_in_keepout=False, emu_west=False,
         ("scan_clk", "INPUT", "M4", 10500, 46000, "N"),
         ("emu_rx_valid", "OUTPUT", "M4", 0 if emu_west else die_x, 70000 if emu_west else 45000,
          "E" if emu_west else "W"),
-        ("scan_in[96]", "INPUT", "M4", 0 if scan_west else die_x, 72000 if scan_west else 47000,
+        ("scan_in[112]", "INPUT", "M4", 0 if scan_west else die_x, 72000 if scan_west else 47000,
          "E" if scan_west else "W"),
     ]
     lines.append(f"PINS {len(pins) + 2} ;")
