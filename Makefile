@@ -260,7 +260,8 @@ do-cts-top:
 	  FCSA_ODB=4_cts.odb FCSA_SDC=4_cts.sdc FCSA_STEM=cts FCSA_REPORT_DIR=$(TOP)/reports)
 
 # TOP: ROUTING
-TOP_ROUTE_INPUTS = $(TOP)/stamps/cts flow/fcsa_top/config.mk $(FLOW_COMMON)
+TOP_ROUTE_INPUTS = $(TOP)/stamps/cts flow/fcsa_top/config.mk flow/scripts/hold_eco.tcl \
+  constraints/fcsa_top.shift.sdc $(FLOW_COMMON)
 
 .PHONY: route-top do-route-top
 route-top: cts-top
@@ -272,7 +273,12 @@ do-route-top:
 	$(call orfs_run,fcsa_top,flow/scripts/place_report.tcl,5_1_report,\
 	  FCSA_ODB=5_1_grt.odb FCSA_SDC=5_1_grt.sdc FCSA_STEM=global_route FCSA_PARASITICS=global_routing \
 	  FCSA_REPORT_DIR=$(TOP)/reports)
-	$(call orfs,fcsa_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs,fcsa_top,do-5_2_route)
+	$(call orfs_run,fcsa_top,flow/scripts/hold_eco.tcl,5_2_eco_func,\
+	  FCSA_ECO_SDC=$(FCSA_TOP_SDC) FCSA_ECO_HOLD_MARGIN=10)
+	$(call orfs_run,fcsa_top,flow/scripts/hold_eco.tcl,5_2_eco_shift,\
+	  FCSA_ECO_SDC=$(abspath constraints/fcsa_top.shift.sdc) FCSA_ECO_HOLD_MARGIN=5)
+	$(call orfs,fcsa_top,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # TOP: FILL, FINAL REPORT AND GDS
 TOP_FINAL_INPUTS = $(TOP)/stamps/route $(PORT)/stamps/final flow/fcsa_top/config.mk \

@@ -34,7 +34,10 @@ set link [at_mean_arrival CLK_LINK]
 set pcs_inputs [get_ports {pcs_rx_valid pcs_rx_data* pcs_rx_ctrl* pcs_tx_ready}]
 set pcs_outputs [get_ports {pcs_tx_data* pcs_tx_ctrl*}]
 set_input_delay {*}$link -max 355.6 $pcs_inputs
-set_input_delay {*}$link -min 0 $pcs_inputs
+# The top loses its hold margin at these pins to the spread between its
+# reference registers and the port's clock pin, so the port takes data from
+# 40 ps before its mean clock arrival and adds that delay behind its pins.
+set_input_delay {*}$link -min -40 $pcs_inputs
 set_output_delay {*}$link -max 355.6 $pcs_outputs
 set_output_delay {*}$link -min 0 $pcs_outputs
 

@@ -18,9 +18,9 @@ Severity is one of:
 
 Each serious finding is covered by a testbench run (``+test=NAME``), a
 protocol model or a flow run that fails without its fix. Each cover is
-marked with its state at commit b471ae3: it passes, it fails and is listed
-as open in the testbench's pending list, or it is planned and does not exist
-yet.
+marked with its state at commit 3f9d9d9 for the bench and models, and at the
+run named for layout figures: it passes, it fails and is listed as open, or it
+is planned and does not exist yet.
 
 First review
 ------------
@@ -46,8 +46,8 @@ First review
        exchanges in their first sequence. A frame that finds no free index
        is refused (P_RJT for class 2) and counted in ``RX_REFUSED``.
      - ``order`` with 0005h and 0045h on one port, one OX_ID from two S_IDs
-       and 65 open exchanges (passes at b471ae3). ``class2`` for the P_RJT of a refused
-       frame (fails, listed as open).
+       and 65 open exchanges (passes). ``class2`` for the P_RJT of a refused
+       frame (passes).
    * - R2
      - At BB_CREDIT 2 on all ports and RDFS 2,112, the fabric holds 16
        credits worth 16 x 34 = 544 granules against a pool of 512. A credited
@@ -61,8 +61,8 @@ First review
        ready slot.
      - ``model/credit.m`` with BB_CREDIT up to two (passes). ``quota`` with
        BB_CREDIT 2 and full-size frames on all ports, and a refused quota
-       write (fails, listed as open). ``login`` for the slots held before the accept
-       (passes at b471ae3).
+       write (passes). ``login`` for the slots held before the accept
+       (passes).
    * - R3
      - Quotas of 64 that count only staged data. Each port receives two
        30-granule frames of a three-frame sequence. After the second round
@@ -77,7 +77,7 @@ First review
      - ``model/credit.m`` (two ports, slot of two granules, pool of six,
        three-frame sequences), whose counterexamples become bench runs
        (passes). ``quota`` with a sequence larger than its port's quota
-       (fails, listed as open).
+       (passes).
    * - R4
      - Ports 2 and 5 reach EOF of in-order frames in one cycle with both
        tails in group 0. Each append reads and rewrites an entry of the same
@@ -91,7 +91,7 @@ First review
        memory has an arbiter with a queue per port. The staging pipeline
        stalls for its link access, with forwarding across the stall. At most
        four writers share a group.
-     - ``model/staging.m`` (passes). ``minframes`` (fails, listed as open).
+     - ``model/staging.m`` (passes). ``minframes`` (passes).
    * - R5
      - At 18 or 20 banks a link entry with the full SEQ_CNT needs
        9 + 4 + 4 + 16 = 33 bits in a 32-bit memory. At 12 or 14 banks a group
@@ -120,7 +120,7 @@ First review
        ``TX_UNDERRUNS``. A port whose link is down takes beats and discards
        them, counting frames in ``TX_FLUSHED``.
      - ``txpath`` with one link down while the others transmit, and with a
-       gap inside an emulator frame (passes at b471ae3).
+       gap inside an emulator frame (passes).
    * - R7
      - The tester raises ``scan_mode`` with the PLL stopped. If the
        functional-side enable of a glitch-free mux is cleared through a
@@ -212,8 +212,7 @@ Second review
        and that mean is to be held to 30 ps once the tree exists.
      - Top timing in ``func`` at SS and FF with the ``emu_*`` and ``ahb_*``
        delays on the forwarded clocks (planned). All bench runs clock their
-       emulator and AHB models from ``emu_clk`` and ``ahb_hclk`` (in place
-       at b471ae3).
+       emulator and AHB models from ``emu_clk`` and ``ahb_hclk`` (in place).
    * - S2
      - The SOFi frame of a three-frame sequence is dropped for its CRC. The
        other two arrive, the End_Sequence frame completes the sequence, and
@@ -222,7 +221,7 @@ Second review
      - The descriptor carries ``rxd_sofi``, and only a SOFi frame opens a
        sequence. Frames of a sequence without one are dropped, and that
        sequence is never released.
-     - ``order`` with a lost SOFi frame (passes at b471ae3).
+     - ``order`` with a lost SOFi frame (passes).
    * - S3
      - LR arrives while the port owes R_RDYs and holds no slots. The link
        reset gives the fabric its full credit back, the owed R_RDYs still go
@@ -232,7 +231,7 @@ Second review
      - serious
      - Entering LRR_SEND cancels the owed R_RDYs. The port sends LRR only
        once it holds ``credit_target`` slots.
-     - ``linkreset`` with owed R_RDYs and no ready slot (passes at b471ae3).
+     - ``linkreset`` with owed R_RDYs and no ready slot (passes).
        ``model/credit.m`` with LR and LRR among its messages (passes).
    * - S4
      - The link drops with exchanges open. Their indexes are freed only by a
@@ -246,6 +245,5 @@ Second review
        ``emu_rx_*``. Freeing on LOGO, on a new PLOGI from the same S_ID and
        on ABTS is specified but not built yet.
      - ``linkreset`` with link loss and open exchanges, one notice per index
-       (passes at b471ae3). ``rst_link`` with open exchanges, then new exchanges accepted
-       (fails, listed as open). LOGO, PLOGI and ABTS freeing has no run
-       until it is built.
+       (passes). ``rst_link`` with open exchanges, then new exchanges accepted
+       (passes). LOGO, PLOGI and ABTS freeing has no run until it is built.

@@ -73,7 +73,7 @@ proc chain_step { net } {
       set pin [[$iterm getMTerm] getName]
       if { [string match SDFH* $master] && $pin == "SI" } {
         lappend flops $inst
-      } elseif { [regexp {^(BUF|HB|INV)} $master] && $pin == "A" } {
+      } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] && $pin == "A" } {
         set next [[$inst findITerm Y] getNet]
         if { $next != "NULL" } {
           lappend nets $next

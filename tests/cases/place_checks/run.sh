@@ -34,7 +34,7 @@ if [ "$level" = port ]; then
   try flat-scan-enable   "$SDC"                      "$here/flat_scan_enable.tcl" "a net of the scan_en tree drives"
 else
   try macro-overlap      "$SDC"                      "$here/macro_overlap.tcl" "overlap"
-  try chain-two-clocks   "$SDC"                      "$here/chain_two_clocks.tcl" "scan chain 96 holds flops of the clocks"
+  try chain-two-clocks   "$SDC"                      "$here/chain_two_clocks.tcl" "scan chain 112 holds flops of the clocks"
 fi
 
 echo "place check cases: $passed passed, $failed failed"
