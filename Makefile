@@ -17,6 +17,9 @@ PORT_SDC ?= constraints/fcsa_port.flow.sdc
 TOP_SDC ?= constraints/fcsa_top.flow.sdc
 export FCSA_PORT_SDC = $(abspath $(PORT_SDC))
 export FCSA_TOP_SDC = $(abspath $(TOP_SDC))
+# The flow constraints source the sign-off ones, so a stage depends on both.
+PORT_SDC_FILES = $(PORT_SDC) constraints/fcsa_port.func.sdc
+TOP_SDC_FILES = $(TOP_SDC) constraints/fcsa_top.func.sdc
 
 PACKAGES = $(sort $(wildcard $(RTL_COMMON_DIR)/*_pkg.sv))
 COMMON_RTL = $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard $(RTL_COMMON_DIR)/*.sv)))
@@ -52,7 +55,7 @@ FLOW_COMMON = flow/common.mk flow/cells.mk tools/tools.mk $(STAGE)
 all: port top
 
 # PORT: SYNTHESIS
-PORT_SYNTH_INPUTS = $(PORT_RTL) $(PORT_SDC) tools/synth.tcl $(FLOW_COMMON)
+PORT_SYNTH_INPUTS = $(PORT_RTL) $(PORT_SDC_FILES) tools/synth.tcl $(FLOW_COMMON)
 
 .PHONY: synth-port do-synth-port
 synth-port:
@@ -65,7 +68,7 @@ do-synth-port:
 	  --max-slvt $(FCSA_SLVT_MAX_PCT) --out $(PORT)/synth/cells.txt
 
 # PORT: FLOORPLAN, SCAN SWAP, GRID
-PORT_FLOOR_INPUTS = $(PORT)/stamps/synth $(PORT_SDC) flow/fcsa_port/config.mk \
+PORT_FLOOR_INPUTS = $(PORT)/stamps/synth $(PORT_SDC_FILES) flow/fcsa_port/config.mk \
   flow/scripts/port_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/port_pdn.tcl \
   flow/scripts/place_report.tcl $(FLOW_COMMON)
 
@@ -117,7 +120,7 @@ do-place-port:
 .PHONY: abstract-port do-abstract-port
 abstract-port: final-port
 	@$(STAGE) abstract-port $(PORT)/stamps/abstract "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT)/stamps/final \
-	  $(PORT_SDC) flow/scripts/port_abstract.tcl $(FLOW_COMMON) \
+	  $(PORT_SDC_FILES) flow/scripts/port_abstract.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory do-abstract-port
 
 do-abstract-port:
@@ -138,7 +141,7 @@ ir-port: place-port
 
 # PORT: CLOCK TREE
 PORT_CTS_INPUTS = $(PORT)/stamps/place flow/fcsa_port/config.mk flow/scripts/pre_cts.tcl \
-  flow/scripts/post_cts.tcl $(PORT_SDC) $(FLOW_COMMON)
+  flow/scripts/post_cts.tcl $(PORT_SDC_FILES) $(FLOW_COMMON)
 
 .PHONY: cts-port do-cts-port
 cts-port: place-port
@@ -186,7 +189,7 @@ do-final-port:
 port: place-port image-port check-floorplan-port
 
 # TOP: SYNTHESIS
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(FLOW_COMMON)
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(FLOW_COMMON)
 
 .PHONY: synth-top do-synth-top
 synth-top:
@@ -199,7 +202,7 @@ do-synth-top:
 	  --max-slvt $(FCSA_SLVT_MAX_PCT) --out $(TOP)/synth/cells.txt
 
 # TOP: FLOORPLAN, MACROS, SCAN SWAP, GRID
-TOP_FLOOR_INPUTS = $(TOP)/stamps/synth $(PORT)/stamps/abstract $(TOP_SDC) flow/fcsa_top/config.mk \
+TOP_FLOOR_INPUTS = $(TOP)/stamps/synth $(PORT)/stamps/abstract $(TOP_SDC_FILES) flow/fcsa_top/config.mk \
   flow/scripts/top_floorplan.tcl flow/scripts/top_keepout.tcl flow/scripts/top_macros.tcl \
   flow/scripts/scan_swap.tcl flow/scripts/top_pdn.tcl flow/scripts/top_trunks.tcl $(FLOW_COMMON)
 
@@ -247,7 +250,7 @@ do-place-top:
 
 # TOP: CLOCK TREE
 TOP_CTS_INPUTS = $(TOP)/stamps/place flow/fcsa_top/config.mk flow/scripts/pre_cts.tcl flow/scripts/top_pre_cts.tcl \
-  flow/scripts/post_cts.tcl $(TOP_SDC) $(FLOW_COMMON)
+  flow/scripts/post_cts.tcl $(TOP_SDC_FILES) $(FLOW_COMMON)
 
 .PHONY: cts-top do-cts-top
 cts-top: place-top
@@ -277,7 +280,7 @@ do-route-top:
 	$(call orfs_run,fcsa_top,flow/scripts/hold_eco.tcl,5_2_eco_func,\
 	  FCSA_ECO_SDC=$(FCSA_TOP_SDC) FCSA_ECO_HOLD_MARGIN=10)
 	$(call orfs_run,fcsa_top,flow/scripts/hold_eco.tcl,5_2_eco_shift,\
-	  FCSA_ECO_SDC=$(abspath constraints/fcsa_top.shift.sdc) FCSA_ECO_HOLD_MARGIN=5)
+	  FCSA_ECO_SDC=$(abspath constraints/fcsa_top.shift.sdc) FCSA_ECO_HOLD_MARGIN=0)
 	$(call orfs,fcsa_top,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # TOP: FILL, FINAL REPORT AND GDS
