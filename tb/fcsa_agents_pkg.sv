@@ -224,6 +224,15 @@ package fcsa_agents_pkg;
       state = PEER_OLS;
     endfunction
 
+    // Test-driven link failure straight into OLS, which the port must also take as a link loss.
+    function void start_ols();
+      abandon_frame();
+      left_active = cycle;
+      login_credit = 0;
+      port_login_limit = 0;
+      state = PEER_OLS;
+    endfunction
+
     function void start_link_reset();
       abandon_frame();
       left_active = cycle;
@@ -562,6 +571,8 @@ package fcsa_agents_pkg;
         crc = crc ^ 32'h00010000;
       stream_word.push_back(crc);
       stream_ctrl.push_back(CTRL_DATA);
+      if (current.fault == FAULT_NO_EOF)
+        return;
       if (current.fault == FAULT_EOFA)
         stream_word.push_back(b5_forms && rng_chance(50) ? other_form(OS_EOFA) : OS_EOFA);
       else
@@ -572,7 +583,7 @@ package fcsa_agents_pkg;
     function void frame_done();
       eof_cycles.push_back(cycle);
       frames_sent++;
-      gap = 0;
+      gap = current.fault == FAULT_NO_EOF ? min_gap : 0;
       if (current.words.size() >= 7 && current.r_ctl() == RCTL_ELS_REQ
           && current.fc_type() == TYPE_ELS && current.fault == FAULT_NONE
           && (current.words[6][31:24] == ELS_FLOGI || current.words[6][31:24] == ELS_PLOGI)) begin
@@ -595,6 +606,7 @@ package fcsa_agents_pkg;
     int gap_cycles;
     bit flushed;                     // the test knows the port's link is down
     bit stray;                       // one beat without emu_tx_first, outside any frame
+    int stalls;                      // cycles with a beat held by emu_tx_ready low
   endclass
 
   class emu_source;
@@ -668,8 +680,9 @@ package fcsa_agents_pkg;
           model.emu_tx_errors.add();
           busy = 0;
         end else begin
+          // A gap before TX_START_BEATS beats are in comes before the port may start the frame.
           if (beat == 0) begin
-            model.emu_tx_frame(current.port, current.frame, current.gap_beat >= 0, current.flushed,
+            model.emu_tx_frame(current.port, current.frame, current.gap_beat + 1 >= TX_START_BEATS, current.flushed,
                                !link_settled[current.port]);
             frames_taken[current.port]++;
           end
@@ -677,6 +690,7 @@ package fcsa_agents_pkg;
           busy = beat < beats;
         end
       end else if (valid) begin
+        current.stalls++;
         return;
       end
 
@@ -941,6 +955,7 @@ package fcsa_agents_pkg;
       request.gap_cycles = 0;
       request.flushed = 0;
       request.stray = 0;
+      request.stalls = 0;
       f_ctl = 0;
       f_ctl[FCTL_EXCHANGE_CONTEXT] = 1;
       f_ctl[FCTL_END_SEQUENCE] = rng_chance(50);

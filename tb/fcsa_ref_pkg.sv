@@ -30,6 +30,7 @@ package fcsa_ref_pkg;
   localparam bit [7:0] ELS_FLOGI    = 8'h04;
   localparam bit [7:0] ELS_LOGO     = 8'h05;
   localparam bit [7:0] ELS_PRLI     = 8'h20;
+  localparam bit [7:0] ELS_ADISC    = 8'h52;
 
   localparam int FCTL_EXCHANGE_CONTEXT = 23;
   localparam int FCTL_SEQUENCE_CONTEXT = 22;
@@ -46,6 +47,7 @@ package fcsa_ref_pkg;
   localparam int FAULT_OS     = 4;
   localparam int FAULT_SHORT  = 5;
   localparam int FAULT_LONG   = 6;
+  localparam int FAULT_NO_EOF = 8;   // ended by the next SOF; the order run uses 7 for Exchange_Context
 
   // REGISTER MAP
   localparam bit [15:0] REG_ID            = 16'h0000;
@@ -74,6 +76,7 @@ package fcsa_ref_pkg;
   localparam int INDEXES = 64;
   localparam int POOL_GRANULES = 512;
   localparam int PARK_LIMIT = 4;
+  localparam int TX_START_BEATS = 8;
 
   function automatic bit [15:0] port_reg(int port, bit [15:0] offset);
     return PORT_BASE + PORT_STRIDE * port[15:0] + offset;
@@ -487,7 +490,7 @@ package fcsa_ref_pkg;
           p.rx_crc_errors.add();
           return;
         end
-        FAULT_EOFA, FAULT_CODE, FAULT_OS, FAULT_SHORT, FAULT_LONG: begin
+        FAULT_EOFA, FAULT_CODE, FAULT_OS, FAULT_SHORT, FAULT_LONG, FAULT_NO_EOF: begin
           p.rx_bad_frames.add();
           return;
         end

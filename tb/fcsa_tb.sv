@@ -877,6 +877,21 @@ module fcsa_tb;
       fail($sformatf("port 0 shows transmit credit %0d with none left", value[19:16]));
     peers[0].hold_rrdy = 0;
 
+    // R_CTL 22h with another TYPE, or with a command the responder leaves alone, goes to the emulator
+    begin
+      fc_frame frame;
+      frame = traffic.els_request(2, ELS_PLOGI, 0, 1);
+      frame.words[2][31:24] = 8'h21;
+      peers[2].send(frame);
+      frame = traffic.els_request(4, ELS_FLOGI, 1, 1);
+      frame.words[2][31:24] = 8'h21;
+      peers[4].send(frame);
+      frame = traffic.els_request(5, ELS_PRLI, 0, 0);
+      frame.words[2][31:24] = 8'h21;
+      peers[5].send(frame);
+      peers[3].send(traffic.els_request(3, ELS_ADISC, 1, 0));
+    end
+
     // full-size frames within BB_Credit 2
     for (int n = 0; n < PORTS; n++)
       if (n != 6)
@@ -902,11 +917,24 @@ module fcsa_tb;
     for (int k = 0; k < 6; k++)
       traffic.send_exchange(0, 1, '{payload(0, 512), payload(0, 512), payload(0, 1024)});
 
-    // port 1: 64 open exchanges, each one finished first sequence
-    for (int k = 0; k < 64; k++) begin
+    // port 1: 64 open exchanges, each one finished first sequence of two frames
+    // The exchanges of a pair share an OX_ID and their S_IDs differ in one bit, another bit for each
+    // pair, so the second frames must match the whole tag. The peer returns credit inside its frames
+    // to let the ACK_1 frames keep pace, because a full responder queue drops class 2 frames.
+    peers[1].rrdy_inside_percent = 50;
+    for (int k = 0; k < 64; k += 2) begin
+      bit [23:0] s_id;
+      s_id = fabric_id(1) ^ (24'h1 << (k / 2 % 24));
       ox_ids[k] = traffic.take_ox(1);
-      traffic.build_sequence(frames, 1, 1, '{payload(0, 128)}, fabric_id(1), ox_ids[k], 16'hFFFF, 8'(k), 16'h0, 1, 0);
-      traffic.send_frames(1, frames);
+      ox_ids[k + 1] = ox_ids[k];
+      traffic.build_sequence(first, 1, 1, '{payload(0, 128), payload(0, 128)}, fabric_id(1), ox_ids[k], 16'hFFFF,
+                             8'(k), 16'h0, 1, 0);
+      traffic.build_sequence(second, 1, 1, '{payload(0, 128), payload(0, 128)}, s_id, ox_ids[k], 16'hFFFF,
+                             8'(k + 1), 16'h0, 1, 0);
+      foreach (first[f]) begin
+        peers[1].send(first[f]);
+        peers[1].send(second[f]);
+      end
     end
 
     // port 2: low OX_ID bits that collide, and two initiators on one OX_ID
@@ -1061,6 +1089,24 @@ module fcsa_tb;
         peers[7].send(other[k]);
       end
     end
+
+    // port 3: payload words that read as ordered sets are data
+    traffic.build_sequence(frames, 3, 0, '{64, 64}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h10, 16'h0, 1, 1);
+    foreach (frames[f]) begin
+      bit [31:0] codes[$];
+      codes = '{OS_IDLE, OS_RRDY, OS_SOFI3, OS_SOFN2, OS_EOFN, OS_EOFT, OS_EOFA, other_form(OS_EOFN), other_form(OS_RRDY),
+                OS_LR, OS_LR, OS_LR, OS_NOS, OS_NOS, OS_NOS, OS_OLS};
+      foreach (codes[i])
+        frames[f].words[6 + i] = codes[i];
+    end
+    traffic.send_frames(3, frames);
+
+    // ports 2 to 6: two frames parked in reverse, released one after the other when the gap closes
+    for (int n = 2; n <= 6; n++) begin
+      traffic.build_sequence(frames, n, 0, '{64, 64, 64, 64, 64}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
+                             8'h20 + 8'(n), 16'h0, 1, 1);
+      traffic.send_order(n, frames, '{0, 3, 2, 1, 4});
+    end
   endtask
 
   // RUN: QUOTA
@@ -1089,6 +1135,16 @@ module fcsa_tb;
       if (n != 3)
         for (int k = 0; k < 6; k++)
           traffic.send_exchange(n, 0, '{payload(0, 1024)});
+
+    // the other ports also meet their quota, once their earlier sequences have been released
+    for (int n = 0; n < PORTS; n++)
+      if (n != 3) begin
+        traffic.build_sequence(frames, n, 0, '{1024, 1024, 1024, 1024, 1024, 1024}, fabric_id(n), traffic.take_ox(n),
+                               16'hFFFF, 8'h22, 16'h0, 1, 1);
+        frames[0].quota_drop = 1;
+        traffic.send_frames(n, frames);
+        traffic.send_exchange(n, 0, '{payload(0, 1024)});
+      end
   endtask
 
   // RUN: MINFRAMES
@@ -1107,9 +1163,18 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       for (int k = 0; k < 24; k++) begin
         int sizes[$];
+        fc_frame frames[$];
         sizes.delete();
         repeat (rng_range(1, 4))
           sizes.push_back(0);
+
+        // a frame without its EOF, ended by the next frame's SOF
+        if (k % 8 == 3) begin
+          traffic.build_sequence(frames, n, k % 16 == 3, '{payload(0, 128)}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
+                                 8'(k), 16'h0, 1, 1);
+          frames[0].fault = FAULT_NO_EOF;
+          traffic.send_frames(n, frames);
+        end
         traffic.send_exchange(n, 0, sizes);
       end
   endtask
@@ -1121,6 +1186,16 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       configure_port(n, 1, 1024);
     links_up('1);
+
+    // port 7: back-to-back frames on a transmit credit of 8 while its PCS often holds the word
+    peers[7].send(traffic.els_request(7, ELS_FLOGI, 0, 8));
+    wait_accepts(7, 1, 5000);
+    wait_transmitted(5000, "accept");
+    peers[7].ready_low_percent = 30;
+    for (int k = 0; k < 24; k++)
+      source.send(traffic.emulator_frame(7, payload(0, 64)));
+    wait_transmitted(10000, "short frames on port 7");
+    peers[7].ready_low_percent = 5;
 
     // port 2 has no credit: its FIFO fills with small frames and its flag falls
     peers[2].hold_rrdy = 1;
@@ -1162,6 +1237,17 @@ module fcsa_tb;
       link_cycles(8);
     link_cycles(200);
     expect_counter(port_reg(2, TX_FLUSHED), model.ports[2].tx_flushed, "port 2 TX_FLUSHED while down");
+
+    // the link comes back in the middle of a long frame whose first beat was discarded
+    request = traffic.emulator_frame(2, 2112);
+    request.flushed = 1;
+    source.send(request);
+    start = $realtime;
+    while (source.current == null || source.current.port != 2 || source.beat < 8) begin
+      if ($realtime - start > 3000)
+        fail("long frame to port 2 did not start");
+      link_cycles(1);
+    end
     peers[2].hold_rrdy = 0;
     peers[2].end_nos();
     start = $realtime;
@@ -1170,6 +1256,20 @@ module fcsa_tb;
         fail("port 2 link did not come back");
       link_cycles(8);
     end
+    if (source.queued(2) == 0)
+      fail("port 2 link came back only after the long frame");
+
+    // A class 2 login keeps the transmitter busy while the rest of that frame arrives. The rest
+    // is discarded too, so the FIFO stays empty and the emulator is never held back.
+    peers[2].send(traffic.els_request(2, ELS_PLOGI, 1, 4));
+    while (source.queued(2) > 0) begin
+      if (!emu_tx_port_ready[2])
+        fail("port 2 ready flag fell while it discarded the rest of a frame");
+      link_cycles(1);
+    end
+    if (request.stalls != 0)
+      fail($sformatf("port 2 held back a frame that it discards for %0d cycles", request.stalls));
+    wait_accepts(2, 1, 5000);
     for (int k = 0; k < 2; k++)
       source.send(traffic.emulator_frame(2, payload(0, 600)));
 
@@ -1180,6 +1280,14 @@ module fcsa_tb;
     request.gap_cycles = 60;
     source.send(request);
     source.send(traffic.emulator_frame(5, 200));
+
+    // a gap before a port may start the frame leaves the frame whole, on every port
+    for (int n = 0; n < PORTS; n++) begin
+      request = traffic.emulator_frame(n, payload(320, 640));
+      request.gap_beat = rng_range(0, TX_START_BEATS - 2);
+      request.gap_cycles = 60;
+      source.send(request);
+    end
 
     // a beat without emu_tx_first outside a frame
     wait_transmitted(10000, "underrun");
@@ -1196,6 +1304,7 @@ module fcsa_tb;
   // RUN: LINKRESET
   task automatic run_linkreset();
     int quotas[PORTS];
+    int lost_ports[$] = '{1, 2, 4, 6, 7};
     bit [31:0] value;
     fc_frame frames[$];
     real start;
@@ -1295,6 +1404,37 @@ module fcsa_tb;
       link_cycles(8);
     end
     traffic.send_exchange(6, 0, '{256});
+
+    // OLS from the fabric in ACTIVE, twice on each of five ports, one port at a time. Each port has
+    // two exchanges open after their first sequence and then two with a sequence unfinished.
+    for (int round = 0; round < 2; round++)
+      foreach (lost_ports[i]) begin
+        int n;
+        n = lost_ports[i];
+        for (int k = 0; k < 4; k++) begin
+          int sizes[$];
+          sizes = '{64, 64, 64};
+          if (k < 2)
+            sizes = '{128};
+          traffic.build_sequence(frames, n, 0, sizes, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'(k), 16'h0, 1, 0);
+          if (k >= 2)
+            frames.pop_back();
+          traffic.send_frames(n, frames);
+        end
+        wait_sent(n, 3000);
+        wait_released(10000, "first sequences before OLS");
+        link_cycles(rng_range(1, 7));
+        peers[n].start_ols();
+        model.link_loss(n);
+        wait_released(10000, "notices after OLS");
+        start = $realtime;
+        while (!peers[n].settled()) begin
+          if ($realtime - start > 5000)
+            fail($sformatf("port %0d link did not come back after OLS", n));
+          link_cycles(8);
+        end
+      end
+    traffic.send_exchange(4, 0, '{256});
   endtask
 
   // RUNS: DOMAIN RESETS
