@@ -250,7 +250,7 @@ do-place-top:
 
 # TOP: CLOCK TREE
 TOP_CTS_INPUTS = $(TOP)/stamps/place flow/fcsa_top/config.mk flow/scripts/pre_cts.tcl flow/scripts/top_pre_cts.tcl \
-  flow/scripts/post_cts.tcl $(TOP_SDC_FILES) $(FLOW_COMMON)
+  flow/scripts/post_cts.tcl flow/scripts/top_leaf_latency.tcl $(TOP_SDC_FILES) $(FLOW_COMMON)
 
 .PHONY: cts-top do-cts-top
 cts-top: place-top
@@ -419,3 +419,4 @@ own-checks: check-floorplan-port check-floorplan-top scan-shift-port scan-shift-
 signoff: signoff-port signoff-top own-checks
 include checks/checks.mk
 include flow/handoff.mk
+include checks/timing.mk

@@ -71,6 +71,16 @@ export FCSA_TAP_FENCE = 8 6
 # CLOCK TREE
 export CTS_ARGS = -max_skew 30 -repair_clock_nets -buf_list $(FCSA_CLOCK_BUFFERS)
 export PRE_CTS_TCL = $(FCSA_ROOT)/flow/scripts/top_pre_cts.tcl
+
+# The centre tap's CLK_LINK tree, which clocks only the link reset
+# synchronizer, is padded at its root to the latency of the ports' registers:
+# a port's clock pin plus the port's own mean register arrival at the slow
+# corner from its sign-off run (126 ps). Padding the CLK_FAB tree the same
+# way overshot by about 50 ps once routed and made the crossings worse (run
+# top-leaf-latency), so the CLK_FAB and CLK_SYS trees are left as built.
+export FCSA_POST_TREE_TCL = $(FCSA_ROOT)/flow/scripts/top_leaf_latency.tcl
+export FCSA_PORT_LATENCY = link u_port1/clk_link 126
+export FCSA_LEAF_DELAY_CELL = BUFx4_ASAP7_75t_L
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(FCSA_BUILD)/fcsa_port/final/fcsa_port.gds
 export PRE_FINAL_REPORT_TCL = $(FCSA_ROOT)/flow/scripts/top_final_report.tcl

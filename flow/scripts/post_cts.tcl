@@ -5,6 +5,13 @@ set ::clock_tree_built 1
 read_sdc $::env(FCSA_STAGE_SDC)
 estimate_parasitics -placement
 
+# LEVEL'S OWN TREE WORK
+if { [info exists ::env(FCSA_POST_TREE_TCL)] } {
+  source $::env(FCSA_POST_TREE_TCL)
+  read_sdc $::env(FCSA_STAGE_SDC)
+  estimate_parasitics -placement
+}
+
 # REPAIR
 repair_timing_helper
 detailed_placement
