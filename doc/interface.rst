@@ -797,6 +797,10 @@ event can take more than one course.
 * While 4 frames wait for their descriptors, the port requests no burst.
 * ``link_up`` falls only after every slot take that the port made has reached
   the top.
+* The port leaves OFFLINE only once ``link_up`` has fallen, so OFFLINE lasts at
+  least three CLK_FAB cycles. The top keeps ``slot_ready`` low while
+  ``link_up`` is low, so the first slot take after OFFLINE always answers a
+  slot set aside after the loss.
 * An ELS request is recognized only with at least one payload word, and the
   FLOGI or PLOGI credit field only with at least two; a shorter login request
   sets the transmit credit limit to 1. For a class 2 ELS request, ACK_1 is

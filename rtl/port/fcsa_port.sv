@@ -156,6 +156,7 @@ module fcsa_port
     .login_wait    (login_wait),
     .login_toggle  (login_toggle),
     .holds         (holds),
+    .link_down     (!link_up),
     .lr_taken      (lr_taken),
     .lrr_taken     (lrr_taken),
     .rrdy_sent     (rrdy_sent),

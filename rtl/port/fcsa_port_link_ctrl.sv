@@ -23,6 +23,7 @@ module fcsa_port_link_ctrl
   input  logic       login_wait,       // CLK_FAB level from the responder
   input  logic       login_toggle,     // CLK_FAB toggle: a login accept was started
   input  logic [4:0] holds,            // CLK_FAB count of R_RDYs held back for answers
+  input  logic       link_down,        // CLK_FAB level: link_up low on the pin
 
   input  logic       lr_taken,
   input  logic       lrr_taken,
@@ -114,11 +115,21 @@ module fcsa_port_link_ctrl
     end
   end
 
-  // OFFLINE must be seen by CLK_FAB before it is left, so link_up falls at the top.
+  // OFFLINE is left only once link_up has fallen on the pin. The top then
+  // holds slot_ready low until it has dropped the port's slots, so the first
+  // take after OFFLINE always answers a slot that the top set aside after the
+  // loss. Leaving on the first CLK_FAB edge let a take answer the slot_ready
+  // of the handshake before the loss, which the top then did not count.
+  logic link_down_seen;
+
+  always_ff @(posedge clk_link) begin
+    link_down_seen <= link_down;
+  end
+
   always_ff @(posedge clk_link) begin
     if (rst_link || state != LINK_OFFLINE) begin
       offline_sampled <= 1'b0;
-    end else if (fab_edge_next && !fab_reset) begin
+    end else if (fab_edge_next && !fab_reset && link_down_seen) begin
       offline_sampled <= 1'b1;
     end
   end
