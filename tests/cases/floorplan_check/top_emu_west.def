@@ -358,7 +358,7 @@ PINS 8 ;
   + PORT + LAYER M4 ( -12 0 ) ( 12 84 ) + PLACED ( 10500 46000 ) N ;
 - emu_rx_valid + NET emu_rx_valid + DIRECTION OUTPUT + USE SIGNAL
   + PORT + LAYER M4 ( -12 0 ) ( 12 84 ) + PLACED ( 0 70000 ) E ;
-- scan_in[96] + NET scan_in[96] + DIRECTION INPUT + USE SIGNAL
+- scan_in[112] + NET scan_in[112] + DIRECTION INPUT + USE SIGNAL
   + PORT + LAYER M4 ( -12 0 ) ( 12 84 ) + PLACED ( 130000 47000 ) W ;
 - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
   + PORT + LAYER M9 ( -800 -40000 ) ( 800 40000 ) + FIXED ( 60000 45000 ) N ;
@@ -398,6 +398,6 @@ NETS 6 ;
 - clk_link ( PIN clk_link ) ;
 - scan_clk ( PIN scan_clk ) ;
 - emu_rx_valid ( PIN emu_rx_valid ) ;
-- scan_in[96] ( PIN scan_in[96] ) ;
+- scan_in[112] ( PIN scan_in[112] ) ;
 END NETS
 END DESIGN
