@@ -18,7 +18,7 @@ Severity is one of:
 
 Each serious finding is covered by a testbench run (``+test=NAME``), a
 protocol model or a flow run that fails without its fix. Each cover is
-marked with its state at commit 3f9d9d9 for the bench and models, and at the
+marked with its state at commit 50d5068 for the bench and models, and at the
 run named for layout figures: it passes, it fails and is listed as open, or it
 is planned and does not exist yet.
 
@@ -129,7 +129,9 @@ First review
      - serious
      - ``scan_mode`` clears the functional-side enables directly. Only the
        SCAN_CLK side is synchronized.
-     - Scan shift simulation started with ``clk_link`` held low (planned).
+     - Scan shift simulation of the whole top with its ports, started with
+       ``clk_link`` held low (passes, run both-levels-routed: 124 chains,
+       111,123 flops, 0 mismatches).
    * - R8
      - At SS a divider flop's clock-to-output is 69 to 95 ps and a mux about
        75 ps, so a 60 ps clock root is really about 205 ps. With a 200 ps
@@ -139,8 +141,10 @@ First review
      - The dividers move to the taps as clock gates of one type for all
        three clocks, and the entry is one buffer. Planned insertion is
        495 ps.
-     - Insertion delay from the first clock tree at port and top, SS and FF
-       (planned).
+     - Insertion delay from the routed trees at SS and FF, flat (fails, run
+       both-levels-routed: the reset pipeline registers at the column taps
+       reach 600.4 ps of CLK_LINK insertion against 595; the ports' own
+       registers and the divided clocks, 642.2 ps against 714, are within).
    * - R9
      - With the three clocks split at the root, about 525 ps of each clock
        path is not shared. 5% OCV, late at launch and early at capture, adds
@@ -150,7 +154,10 @@ First review
      - One CLK_LINK trunk with the dividers at the taps leaves about 350 ps
        unshared. The split is 35 ps OCV, 25 ps at the port pins, 30 ps inside
        a port and 10 ps reserve.
-     - Crossing report, both directions, SS and FF (planned).
+     - Crossing report, both directions, SS and FF (fails, run
+       both-levels-routed: 54.0 ps inside a port, 120.1 ps between a port's
+       CLK_SYS and the top's CLK_FAB registers at SS, of which about 70 ps is
+       the clock paths' 5% spread).
    * - R10
      - ``slot_ready`` leaves an allocator flop clocked at about 225 ps and
        reaches a port's credit flop clocked at about 410 ps, 185 ps apart.
@@ -161,8 +168,11 @@ First review
        the port abstract. SRAM clock pins are leaves of the register tree.
        Transfers between top and port registers get the crossing split and
        are listed in the crossing report.
-     - Flat timing across the hierarchy (planned). Crossing report
-       (planned).
+     - Flat timing across the hierarchy (hold passes with 6.5 ps; setup
+       fails by 41.6 ps on the PCS inputs, whose reference registers at the
+       top are the late reset pipelines, run both-levels-routed). Crossing
+       report (fails, see R9). The SRAM clock pins arrive with the registers
+       near them (run top-clock-trunks).
    * - R11
      - On a linear spine the east tap is about 158 ps after the west one.
        Padding the west taps with cells balances them at SS, but at FF the
@@ -170,20 +180,22 @@ First review
        with the corner. That uses 23 of the 30 ps allowed between ports.
      - moderate
      - H-tree trunks with the same wire length to each tap.
-     - Spread of clock arrival at the eight ports' pins from the top clock
-       tree, SS and FF (planned).
+     - Spread of clock arrival at the eight ports' pins from the routed top
+       tree, SS and FF (passes, 11.8 to 28.6 ps against the plan's 30).
    * - R12
      - Eight ports within 30 ps plus a port that uses its 80 ps skew limit
        give 110 ps across the hierarchy, against 100.
      - moderate
      - Skew inside a port is planned at 60 ps.
-     - The project's skew script at port and top (planned).
+     - The project's skew check at port and top (passes: 8.4 ps inside a
+       port, 52.0 ps across the levels, run both-levels-routed).
    * - R13
      - The longest port-to-bank wire is about 470 um, not 300.
      - minor
      - The plan gives 473 um. It still fits one CLK_FAB cycle.
-     - Placed timing of the pool write paths at the chosen bank count
-       (planned).
+     - Routed timing of the pool write paths at 16 banks (passes: the top's
+       CLK_FAB setup slack is +123.5 ps after routing, run
+       both-levels-routed).
 
 Second review
 -------------
@@ -211,7 +223,9 @@ Second review
        the same tree, so the difference between a forwarded clock at its pin
        and that mean is to be held to 30 ps once the tree exists.
      - Top timing in ``func`` at SS and FF with the ``emu_*`` and ``ahb_*``
-       delays on the forwarded clocks (planned). All bench runs clock their
+       delays counted from CLK_SYS at the top's registers (passes in the
+       sign-off run). The 30 ps bound between a forwarded clock at its pin
+       and that mean is not measured by any check yet (planned). All bench runs clock their
        emulator and AHB models from ``emu_clk`` and ``ahb_hclk`` (in place).
    * - S2
      - The SOFi frame of a three-frame sequence is dropped for its CRC. The

@@ -383,6 +383,10 @@ measured after first synthesis      ports 8 x 12,550, SRAMs 13,811, top
                                     cells 9,351 um2: die 587.6 x 391.8 um,
                                     54.6% at the start (run
                                     both-levels-16-banks)
+measured at the routed state        ports 8 x 14,618 (146.7 x 99.6 um, with
+                                    the class 2 answer store), SRAMs
+                                    13,811: die 630.8 x 420.4 um, 53.5% at
+                                    the start (run both-levels-routed)
 =================================== ==========================================
 
 The width also fits the port columns: 4 + 4 x 104 + 3 x 12 = 456 um, leaving

@@ -20,12 +20,12 @@ CLK_LINK, 157 ps for CLK_FAB and 156 ps for CLK_SYS from its sign-off run).
 
 ================================== =============== ================= =================
 slow corner, ps                    no padding      CLK_FAB and       CLK_LINK padded
-                                   (e638b65)       CLK_LINK padded   alone
+                                   (e638b65)       CLK_LINK padded   alone (cbe94d1)
 ================================== =============== ================= =================
 buffers added, CLK_FAB / CLK_LINK  0 / 0           2 / 5             0 / 5
-skew across the levels             131.6           54.4              see runs table
-largest crossing difference        117.3           133.3             see runs table
-CLK_LINK_TAP insertion             616.4           616.6             see runs table
+skew across the levels             131.6           54.4              64.6
+largest crossing difference        117.3           133.3             120.8
+CLK_LINK_TAP insertion             616.4           616.6             615.5
 ================================== =============== ================= =================
 
 The estimate put the padded CLK_FAB registers 2.5 ps after the ports'; the
