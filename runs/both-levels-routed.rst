@@ -14,13 +14,13 @@ core area                 14,085 um2         262,838 um2           --
 starting utilization      57.9%              53.5%                 58%, 54%
 cells after synthesis     49,204             59,175                --
 placed cells              52,194             111,539               --
-setup WNS, func SS        +52.9 ps           -52.8 ps (flow)       0
-hold WNS, func FF         +9.7 ps            +13.1 ps (flow)       0
-hold WNS, shift FF        +10.0 ps           not measured          0
+setup WNS, func SS        +52.9 ps           -15.2 ps              0
+hold WNS, func FF         +9.7 ps            +13.0 ps              0
+hold WNS, shift FF        +10.0 ps           +13.0 ps              0
 router markers            0                  0                     0
-power                     11.6 mW            not measured          --
-IR drop                   0.197%             not measured          0.5%, 2.0%
-verdict                   PASS               not finished          PASS
+power                     11.6 mW            not recorded          --
+IR drop                   0.197%             8.22%                 0.5%, 2.0%
+verdict                   PASS               DRC not ended         PASS
 ========================= ================== ===================== ================
 
 The flow's own final reports, at the slow corner with extracted wires, give
@@ -44,6 +44,24 @@ seed 1, on the synthesized and the routed netlist and in the RTL, because a
 take made in the first cycles after a short OFFLINE answered the top's
 ``slot_ready`` from before the loss (fixed in commit 50d5068).
 
+The top's run passes bench, coverage, mutants, gate-level simulation,
+equivalence, crossings, electrical, clocks, constraints, power, corners,
+macros, routing and LVS. It fails:
+
+* size: 58,369 cells against 54,000,
+* slack: setup/func/SS at -15.2 ps on six PCS inputs (the flow's own report
+  gave -52.8 ps),
+* ir: 7.9% on VDD and 8.2% on VSS at a staging context table, against 2.0%,
+* rtl: 73 of 11,780 registers of the allocator do not pair with the RTL,
+  since synthesis joins equal lane registers, while the equivalence check
+  passes; a ``[[retimed]]`` entry now answers it, not yet confirmed by a
+  run.
+
+Its DRC deck and its check of the port's run had not ended when this record
+was written. The run was the third attempt: the first was stopped by the
+machine running out of memory with the own checks beside it, and in the
+second a make with another thread count rebuilt the layouts under it.
+
 The own checks (``make own-checks``) on the same layouts:
 
 ================================= =============================================
@@ -61,5 +79,5 @@ crossings                         port alone 54.0 ps: PASS; flat 120.1 ps,
                                   CLK_SYS port to CLK_FAB top: FAIL
 SLVT share                        1.4% port, 5.2% top: PASS
 floorplan, channels               all items PASS (12.0 um channels)
-IR split                          IRSPLIT
+IR split                          port 0.197%, top 8.22%, sum 8.42%: FAIL
 ================================= =============================================
