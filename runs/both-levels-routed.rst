@@ -54,8 +54,8 @@ macros, routing and LVS. It fails:
 * ir: 7.9% on VDD and 8.2% on VSS at a staging context table, against 2.0%,
 * rtl: 73 of 11,780 registers of the allocator do not pair with the RTL,
   since synthesis joins equal lane registers, while the equivalence check
-  passes; a ``[[retimed]]`` entry now answers it, not yet confirmed by a
-  run.
+  passes. A ``[[retimed]]`` entry for the allocator, tried in a run of this
+  check alone, left 1,528 registers unpaired and was taken back.
 
 Its DRC deck and its check of the port's run had not ended when this record
 was written. The run was the third attempt: the first was stopped by the
