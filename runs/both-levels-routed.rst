@@ -20,7 +20,7 @@ hold WNS, shift FF        +10.0 ps           +13.0 ps              0
 router markers            0                  0                     0
 power                     11.6 mW            not recorded          --
 IR drop                   0.197%             8.22%                 0.5%, 2.0%
-verdict                   PASS               DRC not ended         PASS
+verdict                   PASS               FAIL                  PASS
 ========================= ================== ===================== ================
 
 The flow's own final reports, at the slow corner with extracted wires, give
@@ -57,8 +57,14 @@ macros, routing and LVS. It fails:
   passes. A ``[[retimed]]`` entry for the allocator, tried in a run of this
   check alone, left 1,528 registers unpaired and was taken back.
 
-Its DRC deck and its check of the port's run had not ended when this record
-was written. The run was the third attempt: the first was stopped by the
+* drc: 1,410 M6 wires over the 640 nm width limit and 330 V7 vias short of
+  their M7 enclosure, around the clock trunks near (220, 195),
+* levels: no run of the port's own is found to have judged its GDS, although
+  the port's whole run on the same layout passed.
+
+The run ended in SIGNOFF FAIL after 2 hours (the DRC deck took most of it).
+Its hold slack is +13.0 ps at FF in both modes, and its power 125.1 mW. The
+run was the third attempt: the first was stopped by the
 machine running out of memory with the own checks beside it, and in the
 second a make with another thread count rebuilt the layouts under it.
 
