@@ -37,15 +37,18 @@ module fcsa_allocator
   localparam int G = GROUP_BANKS;
   localparam int LEAD = 2;                          // cycles from install to the first write
 
-  typedef struct packed {
-    logic            busy;
-    logic [1:0]      lead;
-    logic [2:0]      port;
-    logic [7:0]      row;
-    logic [3:0]      left;                          // doublewords still to write
-  } lane_t;
-
-  lane_t [1:0][G-1:0]  lane;
+  // A lane: busy, cycles to its first write, port, row, and doublewords still to write.
+  logic  [1:0][G-1:0]       lane_busy;
+  logic  [1:0][G-1:0][1:0]  lane_lead;
+  logic  [1:0][G-1:0][2:0]  lane_port;
+  logic  [1:0][G-1:0][7:0]  lane_row;
+  logic  [1:0][G-1:0][3:0]  lane_left;
+  logic  [1:0][G-1:0]       next_busy;
+  logic  [1:0][G-1:0][1:0]  next_lead;
+  logic  [1:0][G-1:0][2:0]  next_port;
+  logic  [1:0][G-1:0][7:0]  next_row;
+  logic  [1:0][G-1:0][3:0]  next_left;
+  logic  [1:0][ROT_BITS-1:0] install_lane;        // lane that a burst entering the group takes
   logic  [1:0][2:0]    writers;
   logic  [2:0]         last_port;
 
@@ -200,11 +203,11 @@ module fcsa_allocator
     for (int g = 0; g < 2; g++) begin
       finishing[g] = 3'd0;
       for (int i = 0; i < G; i++) begin
-        write_enable[g][i] = lane[g][i].busy && lane[g][i].lead == '0;
-        write_row[g][i] = lane[g][i].row;
-        write_port[g][i] = lane[g][i].port;
-        lane_open[g][i] = !lane[g][i].busy;
-        if (write_enable[g][i] && lane[g][i].left == 4'd1) begin
+        write_enable[g][i] = lane_busy[g][i] && lane_lead[g][i] == '0;
+        write_row[g][i] = lane_row[g][i];
+        write_port[g][i] = lane_port[g][i];
+        lane_open[g][i] = !lane_busy[g][i];
+        if (write_enable[g][i] && lane_left[g][i] == 4'd1) begin
           finishing[g] = finishing[g] + 3'd1;
           lane_open[g][i] = 1'b1;
         end
@@ -212,40 +215,43 @@ module fcsa_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int g = 0; g < 2; g++) begin
-        for (int i = 0; i < G; i++) begin
-          lane[g][i].busy <= 1'b0;
-        end
-      end
-    end else begin
-      for (int g = 0; g < 2; g++) begin
-        for (int i = 0; i < G; i++) begin
-          lane[g][(i + 1) % G].busy <= lane[g][i].busy && !(write_enable[g][i] && lane[g][i].left == 4'd1);
-        end
-        if (row_take[g]) begin
-          lane[g][lane_after(free_lane[g], 1)].busy <= 1'b1;
+  // Each lane takes the state of the lane behind it, or a new burst.
+  for (genvar g = 0; g < 2; g++) begin : gen_install
+    assign install_lane[g] = lane_after(free_lane[g], 1);
+  end
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      for (int i = 0; i < G; i++) begin
+        next_busy[g][i] = lane_busy[g][(i + G - 1) % G] && !(write_enable[g][(i + G - 1) % G] && lane_left[g][(i + G - 1) % G] == 4'd1);
+        next_port[g][i] = lane_port[g][(i + G - 1) % G];
+        next_row[g][i] = lane_row[g][(i + G - 1) % G];
+        next_lead[g][i] = lane_lead[g][(i + G - 1) % G] - (lane_lead[g][(i + G - 1) % G] != '0 ? 2'd1 : 2'd0);
+        next_left[g][i] = lane_left[g][(i + G - 1) % G] - (write_enable[g][(i + G - 1) % G] ? 4'd1 : 4'd0);
+        if (row_take[g] && install_lane[g] == ROT_BITS'(i)) begin
+          next_busy[g][i] = 1'b1;
+          next_port[g][i] = install_port[g];
+          next_row[g][i] = row_head[g];
+          next_lead[g][i] = 2'(LEAD);
+          next_left[g][i] = 4'((int'(rxq_words[install_port[g]]) + 1) / 2);
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
-      for (int i = 0; i < G; i++) begin
-        lane[g][(i + 1) % G].port <= lane[g][i].port;
-        lane[g][(i + 1) % G].row <= lane[g][i].row;
-        lane[g][(i + 1) % G].lead <= lane[g][i].lead - (lane[g][i].lead != '0 ? 2'd1 : 2'd0);
-        lane[g][(i + 1) % G].left <= lane[g][i].left - (write_enable[g][i] ? 4'd1 : 4'd0);
-      end
-      if (row_take[g]) begin
-        lane[g][lane_after(free_lane[g], 1)].port <= install_port[g];
-        lane[g][lane_after(free_lane[g], 1)].row <= row_head[g];
-        lane[g][lane_after(free_lane[g], 1)].lead <= 2'(LEAD);
-        lane[g][lane_after(free_lane[g], 1)].left <= 4'((int'(rxq_words[install_port[g]]) + 1) / 2);
-      end
+    if (rst) begin
+      lane_busy <= '0;
+    end else begin
+      lane_busy <= next_busy;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_port <= next_port;
+    lane_row <= next_row;
+    lane_lead <= next_lead;
+    lane_left <= next_left;
   end
 
   // WRITER COUNT
