@@ -416,12 +416,14 @@ clean-top:
 # Every level from the committed files to GDS, then the sign-off command on
 # the port and on the top, and the project's own checks. The top's levels
 # check reads the port's run in build/signoff.
+# After a change that moves the recorded figures: make signoff SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-port signoff-top
 signoff-port: final-port
-	signoff run signoff/fcsa_port.toml
+	signoff run signoff/fcsa_port.toml $(SIGNOFF_ARGS)
 
 signoff-top: final-top bump-sites signoff-port
-	signoff run signoff/fcsa_top.toml
+	signoff run signoff/fcsa_top.toml $(SIGNOFF_ARGS)
 
 # BUMP SITES
 # The top's supply sources in its sign-off configuration: a microbump array

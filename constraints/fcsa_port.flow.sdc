@@ -31,3 +31,24 @@ set_max_fanout 32 [current_design]
 # the PCS inputs with 140 ps more input delay than sign-off does (run
 # top-pcs-and-stacks).
 set_input_delay {*}$link -max [expr { 355.6 + 140.0 }] $pcs_inputs
+
+# CROSSINGS INSIDE A PORT AT THE TOP
+# The port's clock pins are reached through separate top branches, so the
+# arrival difference between two clocks at one port's pins is not the one
+# that the port's own run assumes. In flat timing of the whole top a
+# CLK_SYS to CLK_FAB transfer inside port 1 (transmit FIFO slots to its
+# head) missed hold by 2.1 ps at the fast corner, where the port alone had
+# 10.5 ps (run top-pcs-and-stacks). Repair after the tree therefore sees
+# 15 ps more hold uncertainty between the port's clocks than sign-off uses.
+# The tree builder must not see it: it then built the CLK_LINK tree 45 ps
+# later to spare the transfers into it their hold buffers, which took the
+# ports' registers past the insertion limit at the top.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach from {CLK_LINK CLK_FAB CLK_SYS} {
+    foreach to {CLK_LINK CLK_FAB CLK_SYS} {
+      if { $from != $to } {
+        set_clock_uncertainty -hold [expr { 8 + 15 }] -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
+}

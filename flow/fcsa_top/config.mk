@@ -81,6 +81,12 @@ export PRE_CTS_TCL = $(FCSA_ROOT)/flow/scripts/top_pre_cts.tcl
 export FCSA_POST_TREE_TCL = $(FCSA_ROOT)/flow/scripts/top_leaf_latency.tcl
 export FCSA_PORT_LATENCY = link u_port1/clk_link 126
 export FCSA_LEAF_DELAY_CELL = BUFx4_ASAP7_75t_L
+# The reset pipelines' chains stop short of this late arrival (ps, slow
+# corner, the router's estimate after the tree), which reads some 17 to 24 ps
+# above the routed one. Chains padded to the ports' registers alone reached
+# 598.1 ps once routed, against the plan's CLK_LINK insertion of 595 ps (run
+# top-pcs-and-stacks).
+export FCSA_LINK_INSERTION_CAP = 605
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(FCSA_BUILD)/fcsa_port/final/fcsa_port.gds
 export PRE_FINAL_REPORT_TCL = $(FCSA_ROOT)/flow/scripts/top_final_report.tcl

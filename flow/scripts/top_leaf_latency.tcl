@@ -94,11 +94,13 @@ detailed_placement
 # tap's link reset pipeline. These pipelines and the centre tap's reset
 # synchronizer are the top's own CLK_LINK_TAP registers, from whose mean
 # arrival the PCS budgets count, so they belong at the latency of the ports'
-# registers. The tree builder only balances them against the ports' timing
-# views. Here they are taken off the tree, hung on a chain of buffers from
-# the tap's root, and the chain is lengthened until their mean arrival comes
-# within half a buffer's delay of the column's ports' registers: the mean
-# arrival at the ports' clock pins plus the ports' own latency.
+# registers. They come off the net before the tree is built
+# (top_pre_cts.tcl), so that the tree reaches only the ports' clock pins.
+# Here they hang on a chain of buffers from the tap's root, and the chain is
+# lengthened until their mean arrival comes within half a buffer's delay of
+# the column's ports' registers (the mean arrival at the ports' clock pins
+# plus the ports' own latency), or until a further buffer would take them
+# past the insertion cap.
 
 # Registers and port clock pins of the whole tree below a net.
 proc tree_sinks { net } {
@@ -133,6 +135,22 @@ proc tree_sinks { net } {
     }
   }
   return [list $registers $port_pins $buffers]
+}
+
+proc pin_late { pin corner } {
+  set text [sta::with_output_to_variable report [list report_arrival -scene $corner -digits 3 [get_pins $pin]]]
+  if { ![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $report -> early late] } {
+    utl::error FLW 956 "leaf latency: no rising arrival at $pin"
+  }
+  return $late
+}
+
+proc latest_arrival { iterms corner } {
+  set latest -1e9
+  foreach iterm $iterms {
+    set latest [expr { max($latest, [pin_late [iterm_name $iterm] $corner]) }]
+  }
+  return $latest
 }
 
 proc iterm_name { iterm } {
@@ -191,16 +209,25 @@ proc new_buffer { root name } {
 }
 
 set port_latency [lindex $::env(FCSA_PORT_LATENCY) 2]
+# Cap on the late arrival of the pipeline registers at the slow corner, by
+# the router's estimate after the tree: the CLK_LINK insertion limit less a
+# margin for the routed wires.
+set insertion_cap $::env(FCSA_LINK_INSERTION_CAP)
 foreach tap {0 1 2 3} {
   set root_driver [$block findInst u_clocking.u_tap$tap.u_mux_link.u_or]
   set root [[$root_driver findITerm Y] getNet]
-  lassign [tree_sinks $root] registers port_pins buffers
-  if { [llength $registers] == 0 || [llength $port_pins] == 0 } {
-    utl::error FLW 953 "leaf latency: tap $tap has [llength $registers] registers and [llength $port_pins] port clock pins on its CLK_LINK tree"
+  lassign [tree_sinks $root] tree_registers port_pins buffers
+  # The pipeline's registers were taken off the net before the tree was
+  # built (top_pre_cts.tcl).
+  set registers {}
+  foreach name [dict get $::fcsa_link_pipelines $tap] {
+    lappend registers [[$block findInst $name] findITerm CLK]
+  }
+  if { [llength $tree_registers] != 0 || [llength $registers] == 0 || [llength $port_pins] == 0 } {
+    utl::error FLW 953 "leaf latency: tap $tap has [llength $tree_registers] registers and [llength $port_pins] port clock pins on its CLK_LINK tree, and [llength $registers] off it"
   }
   estimate_parasitics -placement
   set target [expr { [mean_arrival $port_pins $corner] + $port_latency }]
-  set before [mean_arrival $registers $corner]
 
   # Off the tree and onto the root.
   set x 0
@@ -209,7 +236,6 @@ foreach tap {0 1 2 3} {
     set box [[$iterm getInst] getBBox]
     set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
     set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
-    $iterm disconnect
     $iterm connect $root
   }
   set location [list [ord::dbu_to_microns [expr { round($x / [llength $registers]) }]] \
@@ -223,6 +249,7 @@ foreach tap {0 1 2 3} {
     -location $location -buffer_name u_tap${tap}_link_pipeline_delay0 -net_name u_tap${tap}_link_pipeline_net0
   $root_driver setDoNotTouch $kept
   set chain_net [[[new_buffer $root u_tap${tap}_link_pipeline_delay0] findITerm Y] getNet]
+  set capped 0
   for { set added 1 } { $added < 12 } { incr added } {
     estimate_parasitics -placement
     set mean [mean_arrival $registers $corner]
@@ -238,13 +265,29 @@ foreach tap {0 1 2 3} {
       -buffer_cell $buffer_cell -location $location \
       -buffer_name u_tap${tap}_link_pipeline_delay$added -net_name u_tap${tap}_link_pipeline_net$added
     $root_driver setDoNotTouch $kept
-    set chain_net [[[new_buffer $root u_tap${tap}_link_pipeline_delay$added] findITerm Y] getNet]
+    set new_inst [new_buffer $root u_tap${tap}_link_pipeline_delay$added]
+    set chain_net [[$new_inst findITerm Y] getNet]
+    # The chain never takes the registers past the cap on CLK_LINK
+    # insertion: a buffer that would is taken out again.
+    estimate_parasitics -placement
+    if { [latest_arrival $registers $corner] > $insertion_cap } {
+      set head_input [$head findITerm A]
+      $head_input disconnect
+      $head_input connect $input_net
+      odb::dbInst_destroy $new_inst
+      odb::dbNet_destroy $chain_net
+      set chain_net [[$head findITerm Y] getNet]
+      set capped 1
+      puts "Leaf latency tap $tap link pipeline: a buffer more would pass the insertion cap of $insertion_cap ps"
+      break
+    }
   }
   estimate_parasitics -placement
   set mean [mean_arrival $registers $corner]
-  puts [format "Leaf latency tap %d link pipeline: %d registers from %.1f to %.1f ps, ports' registers %.1f ps, %d buffers in the chain, %d tree buffers removed" \
-    $tap [llength $registers] $before $mean $target $added $removed]
-  if { $mean < $target - 2 * $tolerance } {
+  set latest [latest_arrival $registers $corner]
+  puts [format "Leaf latency tap %d link pipeline: %d registers at %.1f ps (latest %.1f), ports' registers %.1f ps, %d buffers in the chain, %d tree buffers removed" \
+    $tap [llength $registers] $mean $latest $target $added $removed]
+  if { !$capped && $mean < $target - 2 * $tolerance } {
     utl::error FLW 954 "leaf latency: tap $tap link pipeline ends at $mean ps, short of $target ps"
   }
 }
