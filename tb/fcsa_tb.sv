@@ -1202,15 +1202,32 @@ module fcsa_tb;
       configure_port(n, 1, 1024);
     links_up('1);
 
-    // port 7: back-to-back frames on a transmit credit of 8 while its PCS often holds the word
-    peers[7].send(traffic.els_request(7, ELS_FLOGI, 0, 8));
-    wait_accepts(7, 1, 5000);
-    wait_transmitted(5000, "accept");
-    peers[7].ready_low_percent = 30;
-    for (int k = 0; k < 24; k++)
-      source.send(traffic.emulator_frame(7, payload(0, 64)));
-    wait_transmitted(10000, "short frames on port 7");
-    peers[7].ready_low_percent = 5;
+    // every port but 2: back-to-back frames on a transmit credit of 8 while its PCS often holds
+    // the word, so that a low pcs_tx_ready meets every point of the six fill words between frames
+    // (the peers check that at least six go out between two frames)
+    for (int n = 0; n < PORTS; n++)
+      if (n != 2)
+        peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 8));
+    for (int n = 0; n < PORTS; n++)
+      if (n != 2)
+        wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "accepts");
+    // One port at a time, so that the emulator stream keeps that port's TX FIFO full.
+    for (int n = 0; n < PORTS; n++)
+      if (n != 2) begin
+        peers[n].ready_low_percent = 30;
+        for (int k = 0; k < 24; k++)
+          source.send(traffic.emulator_frame(n, payload(0, 64)));
+        start = $realtime;
+        while (source.queued(n) > 0) begin
+          if ($realtime - start > 5000)
+            fail($sformatf("port %0d did not take its short frames", n));
+          link_cycles(8);
+        end
+      end
+    wait_transmitted(20000, "short frames back to back");
+    for (int n = 0; n < PORTS; n++)
+      peers[n].ready_low_percent = 5;
 
     // port 2 has no credit: its FIFO fills with small frames and its flag falls
     peers[2].hold_rrdy = 1;
@@ -1287,6 +1304,14 @@ module fcsa_tb;
     wait_accepts(2, 1, 5000);
     for (int k = 0; k < 2; k++)
       source.send(traffic.emulator_frame(2, payload(0, 600)));
+
+    // port 2 too, back to back on the transmit credit of 4 of its login, its PCS often holding the word
+    wait_transmitted(10000, "port 2 frames after its login");
+    peers[2].ready_low_percent = 30;
+    for (int k = 0; k < 24; k++)
+      source.send(traffic.emulator_frame(2, payload(0, 64)));
+    wait_transmitted(10000, "short frames back to back on port 2");
+    peers[2].ready_low_percent = 5;
 
     // a gap inside an emulator frame runs port 5's FIFO dry
     wait_transmitted(10000, "before the underrun");
