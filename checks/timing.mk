@@ -68,10 +68,10 @@ PORT_FUNC_SESSIONS = $(TIMING_DIR)/port-func-slow $(TIMING_DIR)/port-func-fast
 # difference, insertion within 595 (CLK_LINK) and 714 (CLK_FAB, CLK_SYS),
 # skew within 80 in a port and 100 across the levels.
 .PHONY: check-timing check-timing-flat check-timing-crossings check-timing-crossings-port \
-  check-timing-skew check-timing-skew-port check-slvt test-timing-checks
+  check-timing-skew check-timing-skew-port check-timing-forwarded check-slvt test-timing-checks
 
 check-timing: check-timing-flat check-timing-crossings check-timing-crossings-port \
-  check-timing-skew check-timing-skew-port check-slvt
+  check-timing-skew check-timing-skew-port check-timing-forwarded check-slvt
 
 check-timing-flat: $(addsuffix /complete,$(FLAT_SESSIONS))
 	@$(TIMING_CHECK) flat $(FLAT_SESSIONS) --blocks $(PORT_INSTANCES) --limit 0 \
@@ -91,6 +91,13 @@ check-timing-skew: $(addsuffix /complete,$(FLAT_FUNC_SESSIONS))
 
 check-timing-skew-port: $(addsuffix /complete,$(PORT_FUNC_SESSIONS))
 	@$(TIMING_CHECK) skew $(PORT_FUNC_SESSIONS) --level fcsa_port --report $(TIMING_DIR)/skew_port.rpt
+
+# FORWARDED CLOCKS
+# emu_clk and ahb_hclk within 30 ps of CLK_SYS's mean arrival at the top's
+# registers, from which the emulator and AHB budgets count.
+check-timing-forwarded: $(addsuffix /complete,$(FLAT_FUNC_SESSIONS))
+	@$(TIMING_CHECK) forwarded $(FLAT_FUNC_SESSIONS) --blocks $(PORT_INSTANCES) --ports emu_clk ahb_hclk \
+	  --limit 30 --report $(TIMING_DIR)/forwarded.rpt
 
 # SLVT SHARE
 check-slvt:

@@ -377,9 +377,53 @@ def skew(args):
     return summary, lines, bool(failures)
 
 
+# FORWARDED CLOCKS
+# A clock that leaves the block on an output must stay within the limit of
+# its master's mean arrival at the level's own registers, from which the
+# budgets of the interfaces that it clocks count.
+def forwarded(args):
+    rows = []
+    failures = []
+    for folder in args.sessions:
+        session = Session(folder)
+        tree = Tree(session)
+        found = {}
+        for pin, kind in tree.kind.items():
+            if kind == "port":
+                found[pin] = tree.arrivals[pin]
+        for name in args.ports:
+            if name not in found:
+                raise Broken(f"{session.name}: no forwarded clock at output {name}")
+            for clock, (early, late) in found[name].items():
+                master = family(clock)
+                if master is None:
+                    raise Broken(f"{session.name}: {clock} at {name} belongs to no functional clock")
+                arrivals = [(tree.arrivals[pin][master][0] + tree.arrivals[pin][master][1]) / 2
+                            for pin in tree.registers
+                            if master in tree.arrivals[pin] and region(pin, args.blocks, args.level) == args.level]
+                if not arrivals:
+                    raise Broken(f"{session.name}: no register of {master} at {args.level}")
+                mean = sum(arrivals) / len(arrivals)
+                difference = (early + late) / 2 - mean
+                rows.append([session.name, name, clock, ps((early + late) / 2), master, str(len(arrivals)),
+                             ps(mean), ps(difference), ps(args.limit)])
+                if abs(difference) > args.limit:
+                    failures.append(f"{name} {exact(difference)} ps from {master} in {session.name}")
+    lines = ["Forwarded clock at its output against its master's mean register arrival (ps)\n",
+             table(["session", "output", "clock", "arrival", "master", "registers", "mean", "difference",
+                    "limit"], rows)]
+    worst = max(abs(float(row[7])) for row in rows)
+    verdict = "FAIL" if failures else "PASS"
+    summary = (f"forwarded clocks: {verdict} {len(rows)} outputs, largest difference {ps(worst)} ps, "
+               f"limit {ps(args.limit)} ps")
+    if failures:
+        summary += " (" + "; ".join(failures[:3]) + ")"
+    return summary, lines, bool(failures)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=("flat", "crossings", "skew"))
+    parser.add_argument("check", choices=("flat", "crossings", "skew", "forwarded"))
     parser.add_argument("sessions", nargs="+")
     parser.add_argument("--report", required=True)
     parser.add_argument("--blocks", nargs="*", default=[])
@@ -393,10 +437,11 @@ def main():
     parser.add_argument("--port-skew-plan", type=float, default=60.0)
     parser.add_argument("--hierarchy-skew", type=float, default=100.0)
     parser.add_argument("--pin-spread-plan", type=float, default=30.0)
+    parser.add_argument("--ports", nargs="*", default=[])
     args = parser.parse_args()
 
     try:
-        summary, lines, failed = {"flat": flat, "crossings": crossings, "skew": skew}[args.check](args)
+        summary, lines, failed = {"flat": flat, "crossings": crossings, "skew": skew, "forwarded": forwarded}[args.check](args)
     except (Broken, OSError, ValueError, KeyError) as problem:
         summary = f"{args.check}: FAIL could not be judged: {problem}"
         lines, failed = [], True

@@ -90,6 +90,16 @@ try insertion-limit "CLK_FAB insertion" \
   $judge skew "$PORT_SESSION" --level fcsa_port --insertion --insertion-link 100 --insertion-divided 100 \
   --report "$TIMING_DIR/insertion_limit.rpt"
 
+# FORWARDED CLOCKS
+# The port has no forwarded clock. A copy of its session gets one on
+# emu_clk, 300 ps after the CLK_SYS registers.
+cp -r "$PORT_SESSION" "$TIMING_DIR/late-forward"
+printf 'port\temu_clk\t-\tCLK_SYS_EMU\t750.000\t800.000\n' >> "$TIMING_DIR/late-forward/tree.tsv"
+try forwarded-missing "no forwarded clock at output emu_clk" \
+  $judge forwarded "$PORT_SESSION" --level fcsa_port --ports emu_clk --limit 30 --report "$TIMING_DIR/forwarded_missing.rpt"
+try forwarded-late "forwarded clocks: FAIL" \
+  $judge forwarded "$TIMING_DIR/late-forward" --level fcsa_port --ports emu_clk --limit 30 --report "$TIMING_DIR/forwarded_late.rpt"
+
 # SLVT SHARE
 try slvt-share "slvt: FAIL fcsa_port" \
   python3 "$root/checks/timing/slvt.py" --limit "$SLVT_LIMIT" --out "$TIMING_DIR/slvt" fcsa_port="$TIMING_DIR/all_slvt.v"
