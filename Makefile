@@ -278,9 +278,9 @@ do-route-top:
 	  FCSA_REPORT_DIR=$(TOP)/reports)
 	$(call orfs,fcsa_top,do-5_2_route)
 	$(call orfs_run,fcsa_top,flow/scripts/hold_eco.tcl,5_2_eco_func,\
-	  FCSA_ECO_SDC=$(FCSA_TOP_SDC) FCSA_ECO_HOLD_MARGIN=10)
+	  FCSA_ECO_SDC=$(FCSA_TOP_SDC) FCSA_ECO_MODE=FUNC)
 	$(call orfs_run,fcsa_top,flow/scripts/hold_eco.tcl,5_2_eco_shift,\
-	  FCSA_ECO_SDC=$(abspath constraints/fcsa_top.shift.sdc) FCSA_ECO_HOLD_MARGIN=0)
+	  FCSA_ECO_SDC=$(abspath constraints/fcsa_top.shift.sdc) FCSA_ECO_MODE=SHIFT)
 	$(call orfs,fcsa_top,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # TOP: FILL, FINAL REPORT AND GDS

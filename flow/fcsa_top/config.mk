@@ -90,3 +90,12 @@ export FCSA_LINK_INSERTION_CAP = 605
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(FCSA_BUILD)/fcsa_port/final/fcsa_port.gds
 export PRE_FINAL_REPORT_TCL = $(FCSA_ROOT)/flow/scripts/top_final_report.tcl
+
+# HOLD ROUNDS ON THE ROUTED TOP
+# Margins in ps for the round in each mode. With none in shift, the round
+# left 0.0 ps by the router's timer and sign-off found -5.6 ps at FF on the
+# emulator inputs, whose shift budgets count from the mean SCAN_CLK arrival
+# while their registers sit on the later CLK_SYS tree (run
+# top-hold-and-insertion).
+export FCSA_ECO_HOLD_MARGIN_FUNC = 10
+export FCSA_ECO_HOLD_MARGIN_SHIFT = 10

@@ -21,7 +21,7 @@ puts [format "Hold ECO: worst hold before %.1f ps" [worst_slack -min]]
 
 # REPAIR
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(FCSA_ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(FCSA_ECO_HOLD_MARGIN_$::env(FCSA_ECO_MODE))
 detailed_placement
 check_placement
 global_route -end_incremental
