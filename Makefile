@@ -382,8 +382,8 @@ ci-equivalence: global-place-port
 
 # TOP EQUIVALENCE
 # The top's synthesized netlist against its RTL, with the ports and SRAMs as
-# black boxes: the own check that stands in for the sign-off register
-# matching on the allocator (signoff/pending).
+# black boxes. It ends undecided; the sign-off register matching covers the
+# comparison.
 # The resets pass synchronizers and the taps' reset pipelines, so they are
 # held for 32 ticks.
 equivalence-top: export EQ_RESETS = rst_link_n=0 rst_fab_n=0 rst_sys_n=0

@@ -130,8 +130,8 @@ First review
      - ``scan_mode`` clears the functional-side enables directly. Only the
        SCAN_CLK side is synchronized.
      - Scan shift simulation of the whole top with its ports, started with
-       ``clk_link`` held low (passes, run top-pcs-and-stacks: 124 chains,
-       111,123 flops, 0 mismatches).
+       ``clk_link`` held low (passes, run top-hold-and-insertion: 124
+       chains, 111,123 flops, 0 mismatches).
    * - R8
      - At SS a divider flop's clock-to-output is 69 to 95 ps and a mux about
        75 ps, so a 60 ps clock root is really about 205 ps. With a 200 ps
@@ -141,10 +141,9 @@ First review
      - The dividers move to the taps as clock gates of one type for all
        three clocks, and the entry is one buffer. Planned insertion is
        495 ps.
-     - Insertion delay from the routed trees at SS and FF, flat (fails, run
-       top-pcs-and-stacks: the reset pipeline registers at the column taps
-       reach 598.1 ps of CLK_LINK insertion against 595; the ports' own
-       registers and the divided clocks, 667.8 ps against 714, are within).
+     - Insertion delay from the routed trees at SS and FF, flat (passes, run
+       top-hold-and-insertion: 592.1 ps of CLK_LINK insertion against 595 at
+       port 5's registers, 669.0 ps against 714 on the divided clocks).
    * - R9
      - With the three clocks split at the root, about 525 ps of each clock
        path is not shared. 5% OCV, late at launch and early at capture, adds
@@ -155,9 +154,9 @@ First review
        unshared. The split is 35 ps OCV, 25 ps at the port pins, 30 ps inside
        a port and 10 ps reserve.
      - Crossing report, both directions, SS and FF (fails, run
-       top-pcs-and-stacks: 72.4 ps inside a port alone, 140.2 ps between the
-       top's and a port's CLK_SYS registers at SS, of which about 70 ps is
-       the clock paths' 5% spread).
+       top-hold-and-insertion: 72.5 ps inside a port alone, 153.8 ps between
+       the top's and a port's CLK_FAB registers at SS, of which 83.7 ps is
+       nominal and the rest the clock paths' 5% spread).
    * - R10
      - ``slot_ready`` leaves an allocator flop clocked at about 225 ps and
        reaches a port's credit flop clocked at about 410 ps, 185 ps apart.
@@ -168,10 +167,9 @@ First review
        the port abstract. SRAM clock pins are leaves of the register tree.
        Transfers between top and port registers get the crossing split and
        are listed in the crossing report.
-     - Flat timing across the hierarchy (setup passes with 56.6 ps; hold
-       fails by 2.1 ps on CLK_SYS to CLK_FAB transfers inside port 1, which
-       has 10.5 ps alone, run top-pcs-and-stacks). Crossing report (fails,
-       see R9). The SRAM clock pins arrive with the registers
+     - Flat timing across the hierarchy (passes, setup +11.1 ps and hold
+       +10.2 ps, run top-hold-and-insertion). Crossing report (fails, see
+       R9). The SRAM clock pins arrive with the registers
        near them (run top-clock-trunks).
    * - R11
      - On a linear spine the east tap is about 158 ps after the west one.
@@ -181,21 +179,22 @@ First review
      - moderate
      - H-tree trunks with the same wire length to each tap.
      - Spread of clock arrival at the eight ports' pins from the routed top
-       tree, SS and FF (passes, 11.8 to 28.6 ps against the plan's 30).
+       tree, SS and FF (8.7 to 38.0 ps, run top-hold-and-insertion; CLK_FAB
+       at SS is over the plan's 30 ps, within the skew limit).
    * - R12
      - Eight ports within 30 ps plus a port that uses its 80 ps skew limit
        give 110 ps across the hierarchy, against 100.
      - moderate
      - Skew inside a port is planned at 60 ps.
-     - The project's skew check at port and top (passes: 11.5 ps inside a
-       port, 69.2 ps across the levels, run top-pcs-and-stacks).
+     - The project's skew check at port and top (passes: 11.6 ps inside a
+       port, 97.2 ps across the levels, run top-hold-and-insertion).
    * - R13
      - The longest port-to-bank wire is about 470 um, not 300.
      - minor
      - The plan gives 473 um. It still fits one CLK_FAB cycle.
      - Routed timing of the pool write paths at 16 banks (passes: the top's
-       CLK_FAB setup slack is +129.6 ps after routing, run
-       top-pcs-and-stacks).
+       CLK_FAB setup slack is +110.2 ps in the flow's final report, run
+       top-hold-and-insertion).
 
 Second review
 -------------
@@ -225,7 +224,9 @@ Second review
      - Top timing in ``func`` at SS and FF with the ``emu_*`` and ``ahb_*``
        delays counted from CLK_SYS at the top's registers (passes in the
        sign-off run). The 30 ps bound between a forwarded clock at its pin
-       and that mean is not measured by any check yet (planned). All bench runs clock their
+       and that mean is measured flat (fails, run top-hold-and-insertion:
+       both outputs 38.4 ps after the mean at SS, 20.7 ps at FF, since their
+       buffers hang on leaves of the tree). All bench runs clock their
        emulator and AHB models from ``emu_clk`` and ``ahb_hclk`` (in place).
    * - S2
      - The SOFi frame of a three-frame sequence is dropped for its CRC. The

@@ -42,8 +42,9 @@ Clocks
 inside the keep-out onto the pin at its east face, with a short wire, because
 all clock budgets of the block start at that pin. The block divides it by 2
 and 4 itself. The planned insertion from ``clk_link`` to the registers is
-495 ps at SS, and the figures of the built tree are in the Liberty views (to
-be measured).
+495 ps at SS. The built tree reaches its deepest CLK_LINK register at
+592.1 ps and its deepest CLK_FAB or CLK_SYS register at 669.0 ps (late
+arrival at SS, run top-hold-and-insertion).
 
 ``scan_clk`` (100 MHz at most) also enters at the keep-out's east face, so the
 chip routes it into the PLL area. It is asynchronous to ``clk_link``.
@@ -68,7 +69,11 @@ pins            clock         outside logic may use        block holds its outpu
 For inputs the outside share covers its clock-to-output and wire to the
 block's pin. For outputs it covers the wire and setup at its flop. The clock
 insertion of the outside logic, measured from ``emu_clk`` or ``ahb_hclk``,
-comes out of its share, and its hold needs the same care. The PCS budgets
+comes out of its share, and its hold needs the same care. The forwarded
+clocks leave their pins 38.4 ps after CLK_SYS's mean arrival at the block's
+registers at SS and 20.7 ps at FF, against the 30 ps that the budgets
+assume, so the outside logic should keep 9 ps of that share in reserve until
+the block's tree is mended. The PCS budgets
 count from the mean CLK_LINK arrival at the block's PCS registers, so the PCS
 clock must be balanced to the latency that the Liberty view gives.
 

@@ -45,4 +45,7 @@ top-ir-grid                 2026-12-21 50d5068,    static IR alone          see 
                                        900ad19
 top-pcs-and-stacks          2026-12-21 b58510a     port, GDS                40.1, 111.0, 122.6              0            10.7   --       0    52,461  8,561
 top-pcs-and-stacks          2026-12-21 9e42a0d     top, GDS                 346.9, 53.5, 129.6, 93.9        0            12.7   --       0    108,756 14,007
+top-hold-and-insertion      2026-12-21 see record  top, routed, own checks  see record                      --           --     --       0    --      --
+top-hold-and-insertion      2026-12-21 17a76fc     port, GDS                29.6, 106.8, 82.3               0            9.8    --       0    52,762  8,575
+top-hold-and-insertion      2026-12-21 17a76fc     top, GDS                 311.4, 52.4, 110.2, 79.1        0            15.2   --       0    107,526 13,935
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======

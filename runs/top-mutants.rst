@@ -55,3 +55,40 @@ The survivors, as far as reading the RTL and traces of the twelve runs show:
 All twelve runs pass on the new bench in Verilator (9.0 s together,
 ``emu_gbps`` 33.14, ``rrdy_cycles`` 6), class2 and linkreset also in the
 simulator, and coverage passes at the top.
+
+Gap counter mutant
+------------------
+
+A run of the mutation check alone on commit fdd5da7 (the allocator's new
+lane registers) drew the same five survivors. Mutant 109 inverts bit 0 of
+the gap counter's next value in ACTIVE, so that after an EOF a frame can
+start behind three fill words, but only where the counter meets a low
+``pcs_tx_ready`` at the right count. txpath now sends 24 short frames back
+to back on every port, one port at a time, with each port's PCS holding the
+word 30% of the cycles (commit 63bd2af). The peers' check of six fill words
+between frames then fails the mutant ("only 3 fill words since the last
+frame"), by hand in a scratch copy on twelve seeds, and in the mutation
+check:
+
+============================ ============== ==============
+bench                        whole draw     control
+============================ ============== ==============
+commit fdd5da7               27/30          18/20
+with the txpath change       27/30          19/20
+============================ ============== ==============
+
+The other four stay, for these reasons, found by reading the RTL and the
+runs' traces:
+
+* 14: ``hdr_bb_credit`` is read only for frames of eight words or more, and
+  in each of those the entry at word 6 overwrites the value that the mutant
+  loads early. No proof was run.
+* 17: the term differs for one CLK_FAB cycle, when a frame's first entry
+  waits in the crossing FIFO with the checker idle while an abort walk is
+  pending. Only a frame that arrives after the link returns, with the walk
+  still running, reaches it, and there the mutant sends one abort notice
+  earlier, an order that the interface specification allows (Port details).
+* 29: the scan-side gate enable of a clock mux acts only in scan mode,
+  where the RTL's chains are stubs. The gate-level scan shift check drives
+  it; the bench does not.
+* 91: the top bit of port 0's CRC error counter needs 2^27 errors.
