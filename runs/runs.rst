@@ -48,4 +48,5 @@ top-pcs-and-stacks          2026-12-21 9e42a0d     top, GDS                 346.
 top-hold-and-insertion      2026-12-21 see record  top, routed, own checks  see record                      --           --     --       0    --      --
 top-hold-and-insertion      2026-12-21 17a76fc     port, GDS                29.6, 106.8, 82.3               0            9.8    --       0    52,762  8,575
 top-hold-and-insertion      2026-12-21 17a76fc     top, GDS                 311.4, 52.4, 110.2, 79.1        0            15.2   --       0    107,526 13,935
+top-hold-and-insertion      2026-12-21 e113836     top, GDS, shift round    311.4, 52.4, 110.2, 79.0        0            15.1   --       0    107,736 13,954
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
