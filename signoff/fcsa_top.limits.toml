@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+cells = 60000
 
 [limits]
 ir_drop_pct = 2.0
@@ -63,3 +63,7 @@ min = 27.9
 [[goal]]
 figure = "bench_rrdy_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 264900
