@@ -120,7 +120,7 @@ do-place-port:
 .PHONY: abstract-port do-abstract-port
 abstract-port: final-port
 	@$(STAGE) abstract-port $(PORT)/stamps/abstract "$(NUM_CORES) $(TOOL_VERSIONS)" $(PORT)/stamps/final \
-	  $(PORT_SDC_FILES) flow/scripts/port_abstract.tcl $(FLOW_COMMON) \
+	  $(PORT_SDC_FILES) flow/scripts/port_abstract.tcl flow/scripts/clock_latency.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory do-abstract-port
 
 do-abstract-port:
@@ -141,6 +141,7 @@ ir-port: place-port
 
 # PORT: CLOCK TREE
 PORT_CTS_INPUTS = $(PORT)/stamps/place flow/fcsa_port/config.mk flow/scripts/pre_cts.tcl \
+  flow/scripts/port_tree_balance.tcl flow/scripts/clock_latency.tcl \
   flow/scripts/post_cts.tcl $(PORT_SDC_FILES) $(FLOW_COMMON)
 
 .PHONY: cts-port do-cts-port
@@ -250,7 +251,7 @@ do-place-top:
 
 # TOP: CLOCK TREE
 TOP_CTS_INPUTS = $(TOP)/stamps/place flow/fcsa_top/config.mk flow/scripts/pre_cts.tcl flow/scripts/top_pre_cts.tcl \
-  flow/scripts/post_cts.tcl flow/scripts/top_leaf_latency.tcl $(TOP_SDC_FILES) $(FLOW_COMMON)
+  flow/scripts/post_cts.tcl flow/scripts/top_leaf_latency.tcl flow/scripts/clock_latency.tcl $(TOP_SDC_FILES) $(FLOW_COMMON)
 
 .PHONY: cts-top do-cts-top
 cts-top: place-top
@@ -263,7 +264,7 @@ do-cts-top:
 	  FCSA_ODB=4_cts.odb FCSA_SDC=4_cts.sdc FCSA_STEM=cts FCSA_REPORT_DIR=$(TOP)/reports)
 
 # TOP: ROUTING
-TOP_ROUTE_INPUTS = $(TOP)/stamps/cts flow/fcsa_top/config.mk flow/scripts/hold_eco.tcl \
+TOP_ROUTE_INPUTS = $(TOP)/stamps/cts flow/fcsa_top/config.mk flow/scripts/hold_eco.tcl flow/scripts/top_route_layers.tcl \
   constraints/fcsa_top.shift.sdc $(FLOW_COMMON)
 
 .PHONY: route-top do-route-top

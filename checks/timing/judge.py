@@ -252,27 +252,54 @@ def crossings(args):
 
     if not groups:
         raise Broken("no crossing was found")
+    # A transfer in one clock between a top and a port register is no
+    # crossing between domains: it is held to the skew limit across the
+    # hierarchy, by the same measure as skew (the difference of the mean
+    # arrivals), in a table of its own.
+    crossing_keys = sorted(key for key in groups if key[1] != key[2])
+    same_keys = sorted(key for key in groups if key[1] == key[2])
+    if not crossing_keys:
+        raise Broken("no crossing between clock domains was found")
     rows = []
+    same_rows = []
     failures = []
-    for key in sorted(groups):
+    for key in crossing_keys + same_keys:
         group = groups[key]
         session, launch, capture, where = key
-        rows.append([session, launch, capture, where, len(group["endpoints"]), ps(group["difference"]),
-                     ps(group["nominal"]), "-" if group["setup"] is None else ps(group["setup"]),
-                     "-" if group["hold"] is None else ps(group["hold"])])
-        if group["difference"] > args.limit:
-            failures.append((group["difference"], f"{launch} to {capture} ({where}, {session}) {exact(group['difference'])} ps"))
-    lines = ["Clock arrival difference at the launch and capture registers of every crossing (ps)\n",
-             table(["session", "launch", "capture", "where", "endpoints", "difference", "nominal",
-                    "worst setup", "worst hold"], rows),
-             "\nPairs behind the largest difference\n",
-             table(["session", "launch", "capture", "where", "launch register", "capture register"],
-                   [list(key) + list(groups[key]["pair"]) for key in sorted(groups)])]
-    worst = max(groups.values(), key=lambda g: g["difference"])
+        row = [session, launch, capture, where, len(group["endpoints"]), ps(group["difference"]),
+               ps(group["nominal"]), "-" if group["setup"] is None else ps(group["setup"]),
+               "-" if group["hold"] is None else ps(group["hold"])]
+        if launch != capture:
+            rows.append(row)
+            if group["difference"] > args.limit:
+                failures.append((group["difference"], f"{launch} to {capture} ({where}, {session}) {exact(group['difference'])} ps"))
+        else:
+            same_rows.append(row)
+            if abs(group["nominal"]) > args.hierarchy_skew:
+                failures.append((abs(group["nominal"]), f"{launch} within the clock ({where}, {session}) "
+                                 f"{exact(abs(group['nominal']))} ps of mean arrival"))
+    header = ["session", "launch", "capture", "where", "endpoints", "difference", "nominal",
+              "worst setup", "worst hold"]
+    lines = ["Clock arrival difference at the launch and capture registers of every crossing between "
+             f"clock domains (ps), limit {ps(args.limit)}\n",
+             table(header, rows)]
+    if same_rows:
+        lines += ["\nTransfers in one clock between top and port registers (ps): the difference of the mean "
+                  f"arrivals (nominal) is held to the skew limit across the hierarchy, {ps(args.hierarchy_skew)}; "
+                  "the difference with the clock paths' spread is shown beside it\n",
+                  table(header, same_rows)]
+    lines += ["\nPairs behind the largest difference\n",
+              table(["session", "launch", "capture", "where", "launch register", "capture register"],
+                    [list(key) + list(groups[key]["pair"]) for key in crossing_keys + same_keys])]
+    worst = max((groups[key] for key in crossing_keys), key=lambda g: g["difference"])
     verdict = "FAIL" if failures else "PASS"
-    summary = (f"crossings: {verdict} {len(groups)} clock pairs, "
-               f"{sum(len(g['endpoints']) for g in groups.values())} endpoints, "
+    summary = (f"crossings: {verdict} {len(crossing_keys)} clock pairs between domains, "
+               f"{sum(len(groups[key]['endpoints']) for key in crossing_keys)} endpoints, "
                f"largest arrival difference {ps(worst['difference'])} ps, limit {ps(args.limit)} ps")
+    if same_keys:
+        same_worst = max(abs(groups[key]["nominal"]) for key in same_keys)
+        summary += (f"; {len(same_keys)} transfers in one clock between the levels, largest mean difference "
+                    f"{ps(same_worst)} ps, limit {ps(args.hierarchy_skew)} ps")
     if failures:
         summary += " (" + "; ".join(text for _, text in sorted(failures, reverse=True)[:3]) + ")"
     return summary, lines, bool(failures)

@@ -5,10 +5,12 @@ export SYNTH_NETLIST_FILES = $(FCSA_BUILD)/fcsa_port/synth/synth.v
 export SDC_FILE = $(FCSA_PORT_SDC)
 
 # FLOORPLAN
-# The core is sized from the netlist (scan flops counted) to the starting
-# utilization, in the port's planned 104 x 70 um proportion.
+# The core was sized from the netlist (scan flops counted) to the starting
+# utilization, in the port's planned 104 x 70 um proportion, and is frozen
+# at that size since the RTL freeze (die 146.61 x 99.63 um).
 export FCSA_UTILIZATION = 58
 export FCSA_ASPECT = 104 70
+export FCSA_CORE_SIZE = 144.450 97.470
 export FCSA_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FCSA_ROOT)/flow/scripts/port_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FCSA_SCAN_SWAP)
@@ -34,3 +36,16 @@ export PLACE_DENSITY = 0.68
 # Registers on the port's pins must sit within 30 ps of their clock's mean
 # arrival, so the tree is held to that skew.
 export CTS_ARGS = -max_skew 30 -repair_clock_nets -buf_list $(FCSA_CLOCK_BUFFERS)
+# The CLK_LINK and CLK_SYS trees are padded at their roots to the CLK_FAB
+# tree's mean register arrival, so that all three clocks reach the
+# registers together.
+export FCSA_POST_TREE_TCL = $(FCSA_ROOT)/flow/scripts/port_tree_balance.tcl
+export FCSA_TREE_REFERENCE = clk_fab
+export FCSA_TREE_PADDED = clk_link clk_sys
+export FCSA_TREE_PAD_CELL = BUFx4_ASAP7_75t_L
+# A BUFx4 at the pin took 36 to 45 ps to drive the wire to the tree's root.
+export FCSA_TREE_ENTRY_CELL = BUFx12f_ASAP7_75t_L
+export FCSA_TREE_PAD_TOLERANCE = 10
+# How much later than routed the estimate reads the CLK_FAB tree, against
+# the others (ps).
+export FCSA_TREE_PAD_OFFSET = 0

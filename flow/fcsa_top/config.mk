@@ -19,6 +19,8 @@ export FCSA_TYPICAL_MACRO_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_
 # where the port columns, the bank rows or the staging column need more.
 export FCSA_UTILIZATION = 54
 export FCSA_ASPECT = 3 2
+# Frozen since the RTL freeze, when the port columns set it.
+export FCSA_DIE_WIDTH = 630.396
 export FCSA_CORE_MARGIN = 1.08
 export FCSA_KEEPOUT_SIZE = 40 40
 export FCSA_PORT_COLUMN_X = 4
@@ -60,33 +62,46 @@ export FCSA_SCAN_FIRST = 112
 export PLACE_DENSITY = 0.62
 
 # CLOCK TRUNKS
-# Repeaters stand at most 130 um apart on the trunk, since every stage adds
-# about 40 ps to the insertion delay. A tap generator's fence
-# holds its 50 cells at about a quarter of its area.
+# Repeaters stand at most 160 um apart on the trunk, which takes five buffers
+# from the entry to a column tap. A tap generator's fence holds its 50 cells
+# at about a quarter of its area.
 export POST_PDN_TCL = $(FCSA_ROOT)/flow/scripts/top_trunks.tcl
-export FCSA_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-export FCSA_TRUNK_SPACING = 130
+export FCSA_TRUNK_CELL = BUFx24_ASAP7_75t_L
+export FCSA_TRUNK_SPACING = 160
 export FCSA_TAP_FENCE = 8 6
+export FCSA_TAP_CELLS = ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_L OR2x2_ASAP7_75t_R OR2x6_ASAP7_75t_L
+export PRE_GLOBAL_ROUTE_TCL = $(FCSA_ROOT)/flow/scripts/top_route_layers.tcl
 
 # CLOCK TREE
+# Column taps reach their ports through one branch buffer a clock
+# (top_pre_cts.tcl); the tree builder works only below the centre tap.
 export CTS_ARGS = -max_skew 30 -repair_clock_nets -buf_list $(FCSA_CLOCK_BUFFERS)
 export PRE_CTS_TCL = $(FCSA_ROOT)/flow/scripts/top_pre_cts.tcl
+# With one cell for all three, CLK_FAB reached the ports' pins 16 ps after
+# the others by the router's estimate.
+export FCSA_BRANCH_CELLS = link BUFx16f_ASAP7_75t_L fab BUFx24_ASAP7_75t_L sys BUFx16f_ASAP7_75t_L
 
-# The centre tap's CLK_LINK tree, which clocks only the link reset
-# synchronizer, is padded at its root to the latency of the ports' registers:
-# a port's clock pin plus the port's own mean register arrival at the slow
-# corner from its sign-off run (126 ps). Padding the CLK_FAB tree the same
-# way overshot by about 50 ps once routed and made the crossings worse (run
-# top-leaf-latency), so the CLK_FAB and CLK_SYS trees are left as built.
+# The centre tap's trees and the column taps' reset pipelines are padded to
+# the latency of the ports' registers: a port's clock pin plus the port's own
+# mean register arrival at the slow corner, from its abstract. The
+# forwarded clocks' buffers move to the CLK_SYS tree net that brings their
+# pins nearest the mean arrival of the top's CLK_SYS registers.
 export FCSA_POST_TREE_TCL = $(FCSA_ROOT)/flow/scripts/top_leaf_latency.tcl
-export FCSA_PORT_LATENCY = link u_port1/clk_link 126
+export FCSA_PORT_LATENCY_FILE = $(FCSA_PORT_VIEWS)/fcsa_port_slow.latency
 export FCSA_LEAF_DELAY_CELL = BUFx4_ASAP7_75t_L
-# The reset pipelines' chains stop short of this late arrival (ps, slow
-# corner, the router's estimate after the tree), which reads some 17 to 24 ps
-# above the routed one. Chains padded to the ports' registers alone reached
-# 598.1 ps once routed, against the plan's CLK_LINK insertion of 595 ps (run
+# Each centre tap tree aims this much later than the ports' registers by the
+# estimate (ps). Routed, the ports' registers came 24 ps, the CLK_FAB tree
+# 16 ps and the CLK_SYS tree 5 ps later than estimated with the extraction
+# rules read (run clock-one-latency).
+export FCSA_LEAF_ESTIMATE_OFFSET = link 19 fab 9 sys 19
+export FCSA_FORWARDED_CLOCKS = u_clocking.u_emu_clk_buf emu_clk u_clocking.u_ahb_hclk_buf ahb_hclk
+# The reset pipelines' chains stop short of these late arrivals (ps, slow
+# corner, the router's estimate after the tree), which read some 17 to 24 ps
+# above the routed ones. Chains padded to the ports' registers alone reached
+# 598.1 ps once routed, against the CLK_LINK insertion limit of 595 ps (run
 # top-pcs-and-stacks).
-export FCSA_LINK_INSERTION_CAP = 605
+export FCSA_LINK_INSERTION_CAP = 595
+export FCSA_DIVIDED_INSERTION_CAP = 690
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(FCSA_BUILD)/fcsa_port/final/fcsa_port.gds
 export PRE_FINAL_REPORT_TCL = $(FCSA_ROOT)/flow/scripts/top_final_report.tcl

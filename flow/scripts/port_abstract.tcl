@@ -21,3 +21,17 @@ write_timing_model -corner $corner -library_name fcsa_port_$corner \
 if { $corner == "slow" } {
   write_abstract_lef -bloat_occupied_layers $::env(FCSA_ABSTRACT_DIR)/fcsa_port.lef
 }
+
+# CLOCK LATENCY
+# The mean arrival from each clock pin to its registers, which the top's
+# leaves are built to, and the latest late arrival.
+source $::env(FCSA_ROOT)/flow/scripts/clock_latency.tcl
+set block [ord::get_db_block]
+set latency [open $::env(FCSA_ABSTRACT_DIR)/fcsa_port_$corner.latency w]
+puts $latency "# clock pin, registers, mean arrival (ps), latest late arrival (ps); corner $corner"
+foreach clock {clk_link clk_fab clk_sys} {
+  lassign [fcsa_tree_sinks [$block findNet $clock]] registers
+  puts $latency [format "%s %d %.1f %.1f" $clock [llength $registers] \
+    [fcsa_mean_arrival $registers $corner] [fcsa_latest_arrival $registers $corner]]
+}
+close $latency

@@ -20,6 +20,11 @@ set core_area [expr { $cell_area / $utilization }]
 set core_height [expr { sqrt($core_area * $shape_y / $shape_x) }]
 set core_width [expr { $core_area / $core_height }]
 
+# The outline is frozen once set, and later netlists are placed in it.
+if { [info exists ::env(FCSA_CORE_SIZE)] && $::env(FCSA_CORE_SIZE) != "" } {
+  lassign $::env(FCSA_CORE_SIZE) core_width core_height
+}
+
 # Snap to whole sites and rows, rounding up so utilization stays at or under
 # the target.
 set site NULL

@@ -68,6 +68,16 @@ dict for {name width} $bounds {
   }
 }
 set die_width [dict get $bounds $bound]
+
+# The outline is frozen once set: a netlist that needs more fails here.
+if { [info exists ::env(FCSA_DIE_WIDTH)] && $::env(FCSA_DIE_WIDTH) != "" } {
+  if { $die_width > $::env(FCSA_DIE_WIDTH) + 0.5 } {
+    utl::error FLW 947 [format "top floorplan: the %s needs a die %.1f um wide, over the frozen %.1f um" \
+      $bound $die_width $::env(FCSA_DIE_WIDTH)]
+  }
+  set die_width $::env(FCSA_DIE_WIDTH)
+  set bound frozen
+}
 set die_height [expr { $die_width * $shape_y / $shape_x }]
 
 # Whole sites and rows inside the margin.

@@ -1,9 +1,7 @@
 # CLOCK TRUNKS AND TAP GENERATORS
-# clk_link and scan_clk each drive an H-tree of equal buffers to the five tap
-# generators, which are fenced at their taps. Every tap hangs three equal
-# segments behind the trunk's centre, so all taps see the same buffers and
-# the same wire length from the entry. The SCAN_CLK trunk takes the places
-# beside the CLK_LINK trunk's buffers.
+# clk_link and scan_clk each drive a trunk of equal buffers to the five tap
+# generators, which are fenced at their taps. The SCAN_CLK trunk takes the
+# places beside the CLK_LINK trunk's buffers.
 # The flow sources this file inside a procedure, and the procedures below
 # share these variables.
 if { [info level] > 0 } {
@@ -178,13 +176,13 @@ for { set column 0 } { $column < 4 } { incr column } {
 set centre [expr { ([lindex $tap_x 0] + [lindex $tap_x 3]) / 2 }]
 set west_node [expr { ([lindex $tap_x 0] + [lindex $tap_x 1]) / 2 }]
 set east_node [expr { ([lindex $tap_x 2] + [lindex $tap_x 3]) / 2 }]
-set segment [expr { ([lindex $tap_x 1] - [lindex $tap_x 0]) / 2 }]
-set half [expr { $segment / 2 }]
 lassign $::env(FCSA_KEEPOUT_SIZE) keepout_width keepout_height
 
 # TREE
-# Nodes: name, parent, wanted x and y. The centre tap's three segments fold
-# north and back, so its wire matches the column taps' three.
+# Nodes: name, parent, wanted x and y. Every column tap is the same five
+# buffers and about 510 um of wire from the entry. The centre tap hangs
+# straight off the centre, so the top's own trees start earlier and are
+# padded to the ports' registers after the tree is built.
 set nodes [list [list entry "" [expr { $keepout_width + 2.0 }] $middle]]
 set run [expr { $centre - $keepout_width - 2.0 }]
 set repeaters [expr { int(ceil($run / $::env(FCSA_TRUNK_SPACING))) - 1 }]
@@ -194,17 +192,13 @@ for { set k 1 } { $k <= $repeaters } { incr k } {
   set parent repeat$k
 }
 lappend nodes [list centre $parent $centre $middle]
-lappend nodes [list west centre [expr { ($centre + $west_node) / 2 }] $middle]
-lappend nodes [list east centre [expr { ($centre + $east_node) / 2 }] $middle]
-lappend nodes [list west_node west $west_node $middle]
-lappend nodes [list east_node east $east_node $middle]
+lappend nodes [list west_node centre $west_node $middle]
+lappend nodes [list east_node centre $east_node $middle]
 lappend nodes [list tap0 west_node [lindex $tap_x 0] $middle]
 lappend nodes [list tap1 west_node [lindex $tap_x 1] $middle]
 lappend nodes [list tap2 east_node [lindex $tap_x 2] $middle]
 lappend nodes [list tap3 east_node [lindex $tap_x 3] $middle]
-lappend nodes [list centre_out centre [expr { $centre + $half }] [expr { $middle + $half }]]
-lappend nodes [list centre_back centre_out $centre [expr { $middle + $segment }]]
-lappend nodes [list tap4 centre_back $centre $middle]
+lappend nodes [list tap4 centre $centre $middle]
 
 # TAP FENCES
 # Each tap generator, with the reset pipeline that its clocks drive, is
@@ -266,6 +260,10 @@ foreach mterm [$trunk_master getMTerms] {
 set cell_width [um [$trunk_master getWidth]]
 set cell_height [um [$trunk_master getHeight]]
 
+# Trunk wires are twice the width and spacing on M6 and M7, where the
+# router is asked to keep them (top_route_layers.tcl).
+create_ndr -name FCSA_TRUNK -width {M1:M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
+
 foreach clock {clk_link scan_clk} {
   set pin_net [$block findNet $clock]
   set sinks {}
@@ -303,9 +301,34 @@ foreach clock {clk_link scan_clk} {
     set name [lindex $node 0]
     [$block findInst u_trunk_${clock}_$name] setDoNotTouch 1
     $driven($name) setDoNotTouch 1
+    assign_ndr -ndr FCSA_TRUNK -net [$driven($name) getName]
   }
   if { [llength [$pin_net getITerms]] != 1 } {
     utl::error FLW 943 "clock trunks: $clock keeps [llength [$pin_net getITerms]] sinks on its pin"
+  }
+}
+
+# TAP GENERATOR CELLS
+# The clock gates and muxes of the RTL are the kit's smallest RVT cells. On
+# the tree's path they are taken to LVT and sized up, which shortens the
+# part of the insertion delay that the clocks of a tap do not share.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![regexp {^u_clocking\.u_tap[0-9]\.} $name] } {
+    continue
+  }
+  set from [[$inst getMaster] getName]
+  foreach {pattern cell} $::env(FCSA_TAP_CELLS) {
+    if { [string match $pattern $from] } {
+      set master [$db findMaster $cell]
+      if { $master == "NULL" } {
+        utl::error FLW 948 "clock trunks: no cell $cell"
+      }
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $master
+      $inst setDoNotTouch $kept
+    }
   }
 }
 
