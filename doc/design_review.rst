@@ -262,3 +262,94 @@ Second review
      - ``linkreset`` with link loss and open exchanges, one notice per index
        (passes). ``rst_link`` with open exchanges, then new exchanges accepted
        (passes). LOGO, PLOGI and ABTS freeing has no run until it is built.
+
+Review of the clock trees
+-------------------------
+
+The first full pass left the clock arrival difference at crossings across
+the levels at 153.8 ps against 100, because the three clocks reached the
+registers of the two levels at different latencies (plan, Revisions after
+the first full pass). The trees were reworked so that all three clocks
+reach the registers of both levels at one latency, and the new clock budget
+(plan, Clock distribution) was reviewed against the requirements alone, as
+an architecture change. The reviewer had no part in the rework.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - A port's PCS output register is clocked 490 ps after ``clk_link``
+       at SS. Counted from the pin, the 355 ps output delay leaves
+       889 - 355 - 26.7 = 507 ps, and clock to output alone reaches 550 ps.
+       The plan gave no minimum input delay.
+     - serious
+     - None in the design. The PCS budgets count from the mean arrival at
+       the ports' CLK_LINK_TAP registers, not from the pin, so the insertion
+       delay is not part of them, and the minimum delays are 0. The plan
+       (Boundary budgets) now says so, and the integration notes give chip
+       integration the latency to time the PCS against.
+     - Top timing in ``func`` at SS and FF with those budgets (sign-off).
+   * - C2
+     - A top CLK_FAB register to a port CLK_LINK register: the nominal
+       budget between top and port left out the port register's distance
+       from its own tree's mean, so the sum is 58 ps against 37 left.
+     - serious
+     - The reset pipelines, which are the top's registers in most such
+       transfers, hang on chains from their own column tap, so their paths
+       part at the tap like those inside a port. The port's registers lie
+       within 6 ps of their tree's mean (11.3 ps of skew in a port, run
+       clock-one-latency). The crossing check measures every case flat.
+     - ``check-timing-crossings`` (flat, both corners).
+   * - C3
+     - Two clocks at the top: each top tree padded to its own clock's
+       port latency puts CLK_FAB and CLK_SYS at the top up to 41 ps apart,
+       71 ps with the registers' spread, against 43 left.
+     - serious
+     - All three top trees aim at one latency, the mean of the ports'
+       registers over the three clocks, and the port's clock pins carry
+       equal loads so that the ports' clocks arrive together. Seen in the
+       first layout of the rework: CLK_FAB to CLK_SYS at the top reached
+       114.5 ps with the trees padded per clock.
+     - ``check-timing-crossings`` (flat, both corners).
+   * - C4
+     - Skew across the hierarchy with the 5% OCV spread added: a top and a
+       port register of one clock part at the centre, 68 + 53 = 121 ps.
+     - none
+     - No fault. Skew is the range of the mean of early and late arrival
+       over a clock's registers, the measure of sign-off's clock check; the
+       OCV spread is judged at each transfer by the crossing check and by
+       flat timing.
+     - ``check-timing-skew``.
+   * - C5
+     - The FF column is a uniform scaling, but padding cells and wire scale
+       differently between corners (0.57 for the tap cells, 0.65 for the
+       trunk), so a top padded at SS arrives about 7 ps early at FF.
+     - moderate
+     - Padding uses LVT buffers like the trunk, and every check is made at
+       both corners. The FF figures are measured, not planned.
+     - The crossing, skew and forwarded-clock checks at FF.
+   * - C6
+     - Leaving shift: ``scan_mode`` closes one side of each clock mux
+       asynchronously, and the functional side opens only after the
+       SCAN_CLK synchronizer has cleared, so a runt pulse or both sides open
+       at once would corrupt state.
+     - moderate
+     - The gates are integrated clock gates, whose enable latch holds while
+       the clock is high, so a closing side ends its pulse whole. The
+       functional side opens only after two SCAN_CLK edges, so SCAN_CLK
+       must run to leave shift, and functional state is undefined across a
+       mode change and needs a reset (integration notes).
+     - Bench run of the mode change with the clocks running.
+   * - C7
+     - Figures that did not follow: wire lengths, the keep-out's position,
+       the pin counts of the routed state, a top tree said to start 80 ps
+       early, and lockup latches said to cover skew inside a port.
+     - minor
+     - Corrected in the plan.
+     - -

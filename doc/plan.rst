@@ -74,10 +74,10 @@ We harden two levels. The names are fixed because the sign-off limits use
 them.
 
 =============== ============== ======================= ========================= ==============
-level           module         instances               cells (estimate)          routing
+level           module         instances               cells (synthesis)         routing
 =============== ============== ======================= ========================= ==============
-port partition  ``fcsa_port``  ``u_port0``-``u_port7`` 26,000 each               M1-M5
-top             ``fcsa_top``   one                     18,000 of its own,        M1-M7, power
+port partition  ``fcsa_port``  ``u_port0``-``u_port7`` 49,000 each               M1-M5
+top             ``fcsa_top``   one                     59,000 of its own,        M1-M7, power
                                                        26 SRAMs                  on M8-M9
 =============== ============== ======================= ========================= ==============
 
@@ -290,10 +290,19 @@ tables take about 21,000 cells, the re-sequencer 8,500, the write crossbar
 7,300 and the allocator 4,300.
 
 The bank count moves the total by 2,500 cells across the accepted range, 0.6%
-of it, so it cannot bring the design near 226,000 cells, and we correct the
-planned size to about 386,000 cells after synthesis (eight ports of 41,000
-and a top of 55,000 of its own). Neither padding nor cutting of function was
-used to move the count.
+of it, so it cannot bring the design near 226,000 cells. Neither padding nor
+cutting of function was used to move the count.
+
+The RTL grew after this first synthesis by the class 2 answer store in the
+port (interface specification, Responder) and by registers kept under their
+RTL names for register matching. At the RTL freeze the counts were 49,190
+cells for the port and 59,283 for the top of its own, 452,803 in all, and the
+sign-off count of the top is 58,406. We therefore correct the planned size to
+about 450,000 cells after synthesis: eight ports of about 49,000 cells and a
+top of about 59,000 of its own. The top's planned size in the sign-off limits
+is 60,000 cells. The outlines were frozen at the RTL freeze (port die
+146.61 x 99.63 um, top die 630.40 x 420.12 um), and later RTL changes are
+placed inside them.
 
 The count nearest the estimate, 12, does not carry the pool's write rate.
 The allocator grants one burst a cycle, and a burst fills one granule of
@@ -389,27 +398,31 @@ measured at the routed state        ports 8 x 14,618 (146.7 x 99.6 um, with
                                     the start (run both-levels-routed)
 =================================== ==========================================
 
-The width also fits the port columns: 4 + 4 x 104 + 3 x 12 = 456 um, leaving
-3 um at the east edge. The height is two port rows of 72 um (70 um ports,
-2 um from the die edge) and a middle band of 162 um.
+In the first plan the width also fitted the port columns (4 + 4 x 104 +
+3 x 12 = 456 um). With the ports at 146.6 x 99.6 um the columns set the
+width, 4 + 4 x 146.6 + 3 x 12 + 4 = 630.4 um, and the height is two port
+rows of 104.6 um (5 um from the die edge) and a middle band of 211 um.
 
 ============================== ============== ============== ================================
 region                         x (um)         y (um)         contents
 ============================== ============== ============== ================================
-north port row                 4, 120, 236,   234-304        ports 0-3, R0, PCS edge north
-                               352 (+104)
-south port row                 same           2-72           ports 4-7, MX, PCS edge south
-PLL keep-out                   0-40           133-173        no cells, routing or straps
-clock and reset entry          40-60          beside 153     entry buffers, reset
+north port row                 4, 163, 321,   315-415        ports 0-3, R0, PCS edge north
+                               480 (+147)
+south port row                 same           5-105          ports 4-7, MX, PCS edge south
+PLL keep-out                   0-40           190-230        no cells, routing or straps
+clock and reset entry          40-60          beside 210     entry buffers, reset
                                                              synchronizers
-bank group 0                   118-316        165-207        8 banks, pins west
-bank group 1                   118-316        99-141         8 banks, pins west
-write bus bands                118-316        207-234,       port write buses on M5-M7
-                                              72-99
-staging                        328-400        72-234         context tables, link memories,
+bank group 0                   126-316        222-264        8 banks, pins west
+bank group 1                   126-316        156-198        8 banks, pins west
+write bus bands                126-316        264-315,       port write buses on M5-M7
+                                              105-156
+staging                        336-400        105-315        context tables, link memories,
                                                              allocator, staging pipelines
-east logic                     400-459        72-234         re-sequencer, TX steering, AHB
+east logic                     400-630        105-315        re-sequencer, TX steering, AHB
 ============================== ============== ============== ================================
+
+The region table gives the routed state of the frozen outline, 630.4 x
+420.1 um (run top-hold-and-insertion).
 
 Each bank has an 8 um channel on its pin (west) side for its crossbar mux.
 The write buses also run over the banks, which block only M1 to M4. The staging
@@ -428,14 +441,14 @@ Pins by side:
    * - north
      - ``pcs0_`` to ``pcs3_`` and ``scan_in``/``scan_out`` 0 to 55, each
        port's over its column
-     - 360
+     - 408
    * - south
      - ``pcs4_`` to ``pcs7_`` and ``scan_in``/``scan_out`` 56 to 111
-     - 360
-   * - east, y 72 to 234
+     - 408
+   * - east
      - ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``, ``ahb_*`` and
        ``scan_in``/``scan_out`` 112 to 123
-     - 404
+     - 412
    * - keep-out east face
      - ``clk_link``, ``scan_clk``
      - 2
@@ -443,8 +456,8 @@ Pins by side:
      - ``rst_link_n``, ``rst_fab_n``, ``rst_sys_n``, ``scan_mode``, ``scan_en``
      - 5
 
-That is 1,131 pins. The east side holds 404 pins in 162 um, a 0.40 um pitch,
-on M4 and M6.
+That is 1,235 pins in the routed state. The east side holds 412 pins along
+its whole height, about one a micron, on M4 and M6.
 
 Longest crossbar wire
 ~~~~~~~~~~~~~~~~~~~~~
@@ -459,95 +472,139 @@ Clock distribution
 ------------------
 
 ``clk_link`` and ``scan_clk`` enter at the keep-out's east face (x = 40,
-y = 195 and 197 on the 587.6 x 391.8 um die). Each drives an H-tree trunk
-along the middle of the die, y = 196, between the two bank rows: from the
-entry to the centre (x = 294), then to x = 146 and x = 442, then to the
-column taps at x = 72, 220, 368 and 516, the middles of the port columns.
-The fifth tap, for the registers of the top, is at the centre.
+y = 210 on the 630.4 x 420.1 um die). Each drives a trunk of LVT ``BUFx24``
+along the middle of the die, between the two bank rows, to five taps: one
+at the middle of each port column (x = 77, 236, 395 and 553) and one at the
+centre (x = 315) for the top's own registers. Each tap generator makes
+CLK_LINK_TAP, CLK_FAB and CLK_SYS from the trunk with a clock gate and a
+glitch-free mux each (see Clocks and modes).
 
-================================= ===================================
-segment                           wire (um)
-================================= ===================================
-entry to centre                   252, with one repeater
-centre to x = 146 or 442          148, two segments of 74
-to a column tap                   74
-centre tap feed                   3 x 74, folded north and back
-entry to any tap                  474
-tap to a port's clock pins        101 (to y = 297 or y = 94)
-================================= ===================================
+================================= =========== ======== ===================
+segment                           wire (um)   buffers  layers
+================================= =========== ======== ===================
+entry to centre                   275         3        M6-M7, double width
+centre to a column node           159         1        M6-M7, double width
+column node to a column tap       79          1        M6-M7, double width
+centre to the centre tap          0           1        -
+column tap to a port's clock pins 108         1        M5-M7
+================================= =========== ======== ===================
 
-All taps are the same wire length and the same six buffers from the entry,
-so arrivals track across corners. The trunks are built by
-``flow/scripts/top_trunks.tcl`` after the grid, from LVT ``BUFx16f`` with a
-repeater at most every 130 um, and the CLK_LINK and SCAN_CLK trunks use the
-same buffers at the same places (each SCAN_CLK buffer beside its CLK_LINK
-twin). Each tap generator is fenced at its tap with the reset pipeline that
-its clocks drive. The tree builder then builds trees only below the fifteen
-tap outputs: from a column tap one branch feeds the north port and one the
-south port, and the top's leaves hang on the centre tap. The top's tree and
-a port's branch with its internal tree both come to about 250 ps behind
-their tap (run top-clock-trunks), so registers at top and in ports meet
-within the hierarchy budget. SRAM clock pins are leaves of the register
-tree.
+Every column tap is the same five buffers and about 510 um of trunk from
+the entry, so the ports' clocks track across corners. The trunks are built
+by ``flow/scripts/top_trunks.tcl`` after the grid, and each SCAN_CLK buffer
+stands beside its CLK_LINK twin. The tap generators' gates and muxes,
+which the RTL instantiates as the kit's smallest RVT cells, are taken to
+LVT ``ICGx2`` and ``OR2x6`` there, because every picosecond behind a tap is
+not shared by the tap's three clocks.
 
-Insertion budget at the slow corner, for each functional clock:
+The clocks then reach the registers of both levels at one latency:
 
-================================================ ==========
-item                                             ps
-================================================ ==========
-entry buffer                                     35
-trunk to a tap (364 um) and branch to a port pin 205
-tap generator (clock gate and glitch-free mux)   105
-inside a port                                    150
-planned insertion                                495
-limit, CLK_LINK                                  595
-limit, CLK_FAB and CLK_SYS                       714
-================================================ ==========
+* A column tap brings each clock to its two ports' clock pins through one
+  ``BUFx16f`` beside the tap. The three clocks' branches are the same cell
+  and the same wire, so they reach a port's pins together. The tree builder
+  does not touch them (``flow/scripts/top_pre_cts.tcl``).
+* Inside a port the CLK_FAB tree, with 8,400 registers, is the deepest. The
+  CLK_LINK and CLK_SYS trees are padded at their roots to its mean register
+  arrival (``flow/scripts/port_tree_balance.tcl``). The port's abstract
+  gives the mean latency from each clock pin to its registers at each
+  corner.
+* The tree builder builds the top's three trees below the centre tap. Its
+  outputs come about 40 ps before a column tap's and 90 ps before a port's
+  pins, and each tree is padded at its
+  root to the mean arrival of the ports' registers of its clock: a port's
+  clock pin plus the port's latency from the abstract. The column taps'
+  reset pipelines hang on chains padded the same way
+  (``flow/scripts/top_leaf_latency.tcl``).
+* The forwarded clocks' buffers take their input from the CLK_SYS tree net
+  at which ``emu_clk`` and ``ahb_hclk`` come nearest the mean arrival of
+  the top's CLK_SYS registers.
 
-The margin is 100 ps for CLK_LINK and 219 ps for the divided clocks.
+Latency budget for each functional clock, late arrival, in ps. The slow
+corner's figures are the planned ones, from the cell and wire delays of the
+first routed state; the fast corner's are about 0.63 of them, as measured
+there.
+
+================================================== ======= =======
+segment                                            SS      FF
+================================================== ======= =======
+entry and trunk to a column tap (5 buffers)        215     140
+tap generator                                      70      40
+branch to a port's clock pins                      50      32
+port tree, three clocks at one latency             155     100
+at a port's registers                              490     312
+limit, CLK_LINK                                    595     595
+limit, CLK_FAB and CLK_SYS                         714     714
+margin for CLK_LINK                                105     283
+entry and trunk to the centre tap (4 buffers)      175     115
+tap generator                                      70      40
+top tree, padded to the ports' registers           245     157
+================================================== ======= =======
 
 Crossings
 ~~~~~~~~~
 
-At a crossing the launch and capture clocks share the entry and the trunk up
-to the tap. What is not shared is the tap generator (105 ps), the branch to
-the port and the port's tree (150 ps), about 350 ps in all. With 5% OCV late
-on one side and early on the other, that adds 0.05 x 350 x 2 = 35 ps. The
-limit on the clock arrival difference at a crossing's launch and capture
-flops is 100 ps, split as follows:
+A crossing's two clocks share the trunk up to the point where their paths
+part, and the clock arrival difference at its launch and capture registers
+is the difference of their mean arrivals (nominal) plus the spread of late
+against early arrival on the paths that are not shared. With 5% derates on
+cells and wires, compounded through the slews, that spread was 15% of a path
+in the first routed state (96 ps on a 614 ps path at SS), so each side adds
+7.5% of its unshared path.
+
+==================================== ============== ========== ======= ======= =========
+crossing                             paths part at  unshared,  spread  spread  nominal
+                                                    a side SS  SS      FF      left, SS
+==================================== ============== ========== ======= ======= =========
+two clocks inside a port             the tap        275        41      26      49
+two clocks at the top                the centre tap 315        47      30      43
+two clocks, top and port             the centre     355        53      34      37
+==================================== ============== ========== ======= ======= =========
+
+The nominal difference left is 100 ps less the spread and a reserve of
+10 ps. It has to hold these, which add at worst:
 
 ===================================================== ======
 item                                                  ps
 ===================================================== ======
-OCV on the unshared path                              35
-between the two clocks at a port's clock pins         25
-between the two clocks' trees inside a port           30
-reserve                                               10
-total                                                 100
+port trees padded to one latency, within              10
+the three clocks at a port's pins, within             5
+top trees and pipelines padded to the ports, within   13
+half the spread of a top tree's registers             15
+worst nominal between top and port (sum)              43
+worst nominal inside a port                           15
 ===================================================== ======
 
+The sum between top and port exceeds the 37 ps left there by 6 ps, which
+takes 6 of the 10 ps reserve. It applies only to the few transfers between
+a top register and a port register in different clocks (the reset pipelines
+and the credit and TX FIFO handshakes). At FF every spread is smaller by a
+third, so the slow corner decides.
+
 Transfers in one clock between top and port registers (``slot_ready``,
-``slot_take``, ``rxq_grant``) are held to the same 100 ps and split, and the
-crossing report lists them with the rest. Their launch and capture trees part
-at the centre of the trunk rather than at a tap, so about 174 um of trunk on
-each side is not shared either. Taking the trunk delay in proportion to its
-wire, that adds about 80 ps a side and 8 ps of OCV, which the 10 ps reserve
-covers. The crossing report gives the real figure (to be measured).
+``slot_take``, ``rxq_grant``) are no crossings between domains. They are
+held to the skew limit across the hierarchy and by flat timing, and the
+crossing report lists them in rows of their own.
 
 Skew
 ~~~~
 
-Within one clock, skew inside a port is planned at 60 ps, and each clock
-reaches the eight ports' pins within 30 ps. Skew across the hierarchy is then
-at most 60 + 30 = 90 ps, within 100 ps. The specification's port limit of
-80 ps is not used in full because 80 + 30 would exceed 100. Scan shift uses
-the same trees.
+Within one clock, skew inside a port is held to 30 ps by the tree builder,
+and each clock reaches the eight ports' pins within 10 ps, since every
+column tap has the same trunk and branch. Skew across the hierarchy is then
+the port's 30 ps, the pins' 10 ps and the top tree's padding and spread, at
+most 30 + 10 + 13 + 15 = 68 ps, within 100 ps. Scan shift uses the same
+trees.
 
 Boundary budgets
 ----------------
 
 Clock uncertainty is 3% of each period for setup (26.7 ps CLK_LINK, 53.3 ps
-CLK_FAB, 106.7 ps CLK_SYS) and 8 ps for hold. Top-level I/O budgets, the
+CLK_FAB, 106.7 ps CLK_SYS) and 8 ps for hold. Every I/O budget counts from
+the mean clock arrival at the registers of its interface once the tree is
+built (the PCS pins from the CLK_LINK_TAP registers, the emulator and AHB
+pins from the top's CLK_SYS registers), so the insertion delay is not part
+of the budget, and the minimum input and output delay is 0. Chip
+integration times the PCS against that latency (integration notes). Top-level I/O budgets, the
 share taken outside the block:
 
 =============== ============ ============================= =================
@@ -619,16 +676,19 @@ port, so each port had twelve chains (seven in CLK_FAB, four in CLK_SYS and
 one in CLK_LINK). The class 2 answer store (interface specification,
 Responder) added 1,888 CLK_FAB registers, 12,466 in all, so each port now has
 fourteen chains (nine in CLK_FAB, four in CLK_SYS and one in CLK_LINK). The
-top has twelve (chains 112 to 123). No chain holds
-more than 1,000 registers, and none needs to cross a domain inside a port. A port's chains run from top pins on
-its own edge and back, so no chain crosses a partition. A chain that must
-cross a clock domain does so through a lockup latch (DLLx1) clocked by the
-launching domain. Clock gates take ``scan_en`` on their test input. The tap
-generators and reset synchronizers are not scanned. Flops are swapped to scan
-flops after the floorplan and stitched by location after the first global
-placement. In ``shift`` the three clock pins of a port come from the same tap
-through separate muxes, so the skew between them is covered by the lockup
-latches and by hold fixing at the fast corner.
+eight chains a port of the first plan were a planning figure for a smaller
+port, and fourteen stand. The top has twelve (chains 112 to 123). No chain
+holds more than 1,000 registers, and none needs to cross a domain inside a
+port. A port's chains run from top pins on its own edge and back, so no chain
+crosses a partition. A chain that must cross a clock domain does so through a
+lockup latch (DLLx1) clocked by the launching domain. Clock gates take
+``scan_en`` on their test input. The tap generators and reset synchronizers
+are not scanned. Flops are swapped to scan flops after the floorplan and
+stitched by location after the first global placement. In ``shift`` the three
+clock pins of a port come from the same tap through separate muxes. No chain
+crosses a domain inside a port, so the skew between them reaches only the
+functional paths between domains, which hold fixing at the fast corner
+covers in ``shift`` as in ``func``.
 
 Verification
 ------------
