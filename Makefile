@@ -303,6 +303,23 @@ do-final-top:
 	  FCSA_ODB=6_final.odb FCSA_SDC=6_final.sdc FCSA_STEM=final FCSA_PARASITICS=extracted \
 	  FCSA_REPORT_DIR=$(TOP)/reports)
 
+# TOP: ABSTRACT
+# Each corner's view is written in a session of its own, as for the port.
+.PHONY: abstract-top do-abstract-top
+abstract-top: final-top abstract-port
+	@$(STAGE) abstract-top $(TOP)/stamps/abstract "$(NUM_CORES) $(TOOL_VERSIONS)" $(TOP)/stamps/final \
+	  $(PORT)/stamps/abstract $(TOP_SDC) flow/scripts/top_abstract.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory do-abstract-top
+
+do-abstract-top:
+	mkdir -p $(TOP)/abstract
+	$(call orfs_run,fcsa_top,flow/scripts/top_abstract.tcl,abstract_slow,\
+	  CORNERS=slow FCSA_ABSTRACT_DIR=$(TOP)/abstract)
+	$(call orfs_run,fcsa_top,flow/scripts/top_abstract.tcl,abstract_fast,\
+	  CORNERS=fast FCSA_ABSTRACT_DIR=$(TOP)/abstract)
+	$(call orfs_run,fcsa_top,flow/scripts/top_abstract.tcl,abstract_typical,\
+	  CORNERS=typical FCSA_ABSTRACT_DIR=$(TOP)/abstract)
+
 top: place-top image-top check-floorplan-top
 
 # PICTURES
@@ -445,5 +462,5 @@ own-checks: check-floorplan-port check-floorplan-top scan-shift-port scan-shift-
 
 signoff: signoff-port signoff-top own-checks
 include checks/checks.mk
-include flow/handoff.mk
 include checks/timing.mk
+include flow/handoff.mk

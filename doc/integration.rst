@@ -161,68 +161,190 @@ Hand-off views
 
 ``make handoff`` gathers the views of both levels in ``build/handoff``, in a
 folder for each level (``fcsa_top/`` and ``fcsa_port/``) whose files are named
-after it (LEVEL below). Any layout step that is out of date runs first, so
-from a clean checkout it builds the whole design. The target fails when a view
-is missing or empty.
+after it (LEVEL below). Any layout stage that is out of date runs first, so
+from a clean checkout it builds the whole design after ``make signoff``. The
+views are checked before they are gathered, and the target fails on a failed
+check and when a file is missing or empty.
 
-============================ =====================================================
-file                         contents
-============================ =====================================================
-``LEVEL.gds``                routed layout
-``LEVEL.lef``                abstract with pins and obstructions
-``LEVEL_slow.lib``           timing at SS
-``LEVEL_fast.lib``           timing at FF
-``LEVEL_typical.lib``        timing at TT
-``LEVEL.v``                  routed netlist
-``LEVEL.spef``               parasitics extracted from the routed layout
-``LEVEL.pins.txt``           signal pins, then scan chains
-``fcsa_top.func.sdc``        constraints of ``func``
-``fcsa_top.shift.sdc``       constraints of ``shift``
-``fcsa_top.crossings.rpt``   crossing report
-``MANIFEST``                 checksum and commit of every file
-============================ =====================================================
+=============================== ============================================ ==========================================
+file                            contents                                     made by
+=============================== ============================================ ==========================================
+``LEVEL.gds``                   routed layout, the top's with the ports      the flow's final stage
+``LEVEL.v``                     routed netlist                               the flow's final stage
+``LEVEL.spef``                  parasitics of the routed level               the flow's extraction
+``LEVEL.lef``                   abstract with pins and obstructions          the abstract stage, in the SS session
+``LEVEL_CORNER.lib``            timing at SS, TT and FF (CORNER ``slow``,    the abstract stage, one session a corner
+                                ``typical``, ``fast``), with clock latency
+``LEVEL.latency.txt``           clock latency at each corner, from the       ``checks/handoff/views.py liberty``
+                                Liberty views
+``LEVEL.MODE.sdc``              constraints of ``func`` and ``shift``,       ``flow/scripts/handoff_sdc.py``
+                                standing alone
+``LEVEL.pins.txt``              signal pins in order along each edge, then   ``flow/scripts/pin_orders.py``
+                                the scan chains
+``fcsa_top.crossings.rpt``      crossing paths, flat, at SS and FF, and      ``checks/timing/crossing_report.py``
+                                the same as TSV (``.tsv``)
+``checks.txt``                  the result line of each hand-off check       ``make handoff``
+``MANIFEST``                    SHA-256, commit and path of every file       ``make handoff``
+=============================== ============================================ ==========================================
 
-The top's GDS contains the eight ports' layout. The SRAMs are left in it as
-empty cells, because the kit's memories come with LEF and Liberty views only.
-Those views are not copied. They are typical only, and the constraints derate
-the SRAMs' timing by 10%, so figures that rest on them are estimates.
+The figures below come from ``make handoff`` on the layout of run
+top-hold-and-insertion.
 
-Both abstracts block every layer that the level uses over its whole die. At
-the top this includes the keep-out, so the chip must place the PLL over the
-block's outline, at the coordinates given in Placement and pins.
+Layout
+~~~~~~
+
+The top's GDS contains the eight ports' layout. The check compares the port
+cell in it with the port's own GDS: every shape of the cell itself, the set of
+library cells below it and its outline must match, and it must be placed eight
+times. The library cells that the port shares with the top hold most shapes
+twice in the top's GDS (213 of 214), because the merge takes them both from
+the kit and from the port's GDS. The geometry is the same. The SRAMs are left
+as empty cells, because the kit's memories come with LEF and Liberty views
+only. Those views are not copied. They are typical only, and the constraints
+derate the SRAMs' timing by 10%, so figures that rest on them are estimates.
+
+Both abstracts block every layer that the level uses over its whole die. The
+port's pins lie on its north and south edges on M5, and its obstructions cover
+the whole block on M1 to M5, which the check confirms for every pin shape and
+layer. At the top the obstructions include the keep-out, so the chip must place
+the PLL over the block's outline, at the coordinates given in Placement and
+pins.
+
+Timing views
+~~~~~~~~~~~~
 
 Each Liberty view is written in a session that loads only its own corner,
 because with several corners loaded the fast view takes the slow corner's
-clock-to-output, which hides hold misses at the next level. The views are
-written from each level's flow constraints with the clock tree built, and
-leave out the input driving cells, which the timing model would otherwise add
-into every arc. The top's views read the parasitics extracted from its routed
-layout, and the port's views read those of its own.
+clock-to-output, which hides hold misses at the next level. The check
+evaluates every clock-to-output table of the three views at three points
+(0, 40 and 80 ps of input slew with 10, 20 and 40 fF of load) and fails unless
+FF < TT < SS at each. The views are written from each level's flow
+constraints with the clock tree built, and leave out the input driving cells,
+which the timing model would otherwise add into every arc. The top's views
+read the parasitics extracted from its routed layout, and the port's views
+read those of its own.
 
-The two SDC files are the sign-off constraints as committed. Both source
-``/opt/signoff/sdc.tcl``, which provides ``at_mean_arrival`` for the interface
-budgets, so the chip's timing needs that file, or a procedure of that name
-which returns the clock and reference pin options.
+The views carry the latency from each clock pin to the level's registers as
+min and max clock tree path arcs. The port's, at 60 ps of slew on the clock
+pin (the sign-off limit of clock pin slew on ASAP7), are:
 
-The pin files list every signal pin with its edge, its position along the edge
-and its layer, read from the routed DEF. The position is the centre of the pin
-shape in um from the die's lower left corner, x on the north and south edges
-and y on the east and west edges. ``clk_link`` and ``scan_clk`` stand 0.5 um
-east of the keep-out and are listed on the edge ``keepout-east``. Below the
-pins follows the chain table of the scan stitch, with each chain's clock,
-length, inversion and pins. The top's file lists its own chains 112 to 123, and
-the port's file its chains 0 to 13, which are chains 14N to 14N+13 of port N
-at the top.
+========== ================ ================ ================
+clock pin  SS (ps)          TT (ps)          FF (ps)
+========== ================ ================ ================
+clk_link   122.3 to 131.6   95.4 to 103.0    79.0 to 85.5
+clk_fab    146.8 to 168.6   112.3 to 131.6   92.4 to 110.4
+clk_sys    143.2 to 159.9   110.1 to 123.1   91.1 to 102.1
+========== ================ ================ ================
 
-The crossing report is made by the timing checks, which ``make handoff`` does
-not run. It is copied from the file that ``CROSSING_REPORT`` names (by default
-``build/timing/crossings.rpt``), and the target stops when that file is
-missing. It must list every path between CLK_LINK, CLK_FAB and CLK_SYS in both
-directions, at SS and FF, with each path's clock arrival difference.
+``LEVEL.latency.txt`` gives the same arcs at 0 and 60 ps for both levels.
+
+Constraints
+~~~~~~~~~~~
+
+The sign-off constraints source the sign-off helper, whose
+``at_mean_arrival`` picks, in each session, the register nearest the mean
+clock arrival, from which the interface budgets count. The hand-off files
+name that register instead, so they read alone. The generator takes each
+register's latency from two timer sessions on the level's routed netlist and
+SPEF, at SS and FF, with the sign-off file loaded (the top with the port's
+Liberty views, as sign-off times it). It picks the register nearest the mean
+at both corners, and writes the file with ``-reference_pin`` on that register,
+the variables and the conditions on ``clock_tree_built`` and
+``writing_views`` resolved, and without ``source``. The header names each
+register with the mean arrival at each corner. The generator stops on a
+``source`` of any other file, a variable that the file does not set, an
+unknown condition and any command that is not SDC.
+
+Because the reference pins lie inside the level's netlist, the files serve
+for timing the level's netlist in the chip, not its Liberty view.
+
+``make check-handoff-sdc`` reads each file again in the timer at SS, on the
+same netlist and SPEF, and fails on any message while the file is read, on an
+error, and on an unconstrained endpoint that the sign-off file does not also
+leave. The worst slack is printed beside that of the sign-off file in the same
+session, for comparison only, because the two may name different registers.
+
+======================= =========================== ================== ==================
+file                    unconstrained endpoints     worst setup (ps)   worst hold (ps)
+                        (hand-off, sign-off)        hand-off, sign-off hand-off, sign-off
+======================= =========================== ================== ==================
+``fcsa_port.func.sdc``  0, 0                        40.7, 40.7         37.5, 37.6
+``fcsa_port.shift.sdc`` 0, 0                        3387.9, 3387.9     45.3, 45.3
+``fcsa_top.func.sdc``   3, 3                        54.2, 54.2         36.1, 36.1
+``fcsa_top.shift.sdc``  34, 34                      190.1, 190.1       36.1, 36.1
+======================= =========================== ================== ==================
+
+The top's three in ``func`` are ``emu_clk``, ``ahb_hclk`` and
+``ahb_htrans[0]``. In ``shift`` the registers on the stopped ``clk_link``
+trunk are added.
+
+Pin orders
+~~~~~~~~~~
+
+The pin files list every signal pin with its edge, its order and position
+along the edge, its layer and its clock in each mode, read from the routed DEF
+and the hand-off constraints. The position is the centre of the pin shape in
+um from the die's lower left corner, x on the north and south edges and y on
+the east and west edges. ``clk_link`` and ``scan_clk`` stand 0.5 um east of the
+keep-out and are listed on the edge ``keepout-east``. The clock is the one
+that the mode's constraints time the pin on, ``source`` on a clock's own pin
+and ``generated`` on a forwarded clock. A pin held by case analysis reads
+``constant``, and a reset with only a bound and no clock reads
+``asynchronous``. Below the pins follows the chain table of the scan stitch,
+with each chain's clock, length, inversion and pins. The top's file lists its
+own chains 112 to 123, and the port's file its chains 0 to 13, which are
+chains 14N to 14N+13 of port N at the top.
+
+Crossing report
+~~~~~~~~~~~~~~~
+
+The crossing report is written from the two flat ``func`` sessions of the
+timing checks, at SS and FF, which ``make handoff`` runs when they are out of
+date. It has a row for every endpoint and pair of clocks with the worst setup
+path into it, its launch and capture registers, the clock arrival difference
+between them (as the timing checks define it, with the nominal difference of
+the means beside it), and the setup and hold slack. The hold slack is that of
+the worst hold path into the same endpoint from the same clock, whose launch
+register is named when it differs. Crossings between clocks are listed in
+every direction found: in a port, at the top, top to port and port to top.
+Transfers in one clock between top and port registers, or from one port
+through the top to a port, have a table of their own. Summaries give the
+number of endpoints, the worst setup and hold path and the largest difference
+for each pair of clocks, direction and corner. Paths from the block's inputs
+or to its outputs, which have no launch or capture register, are only
+counted. The report is also written as a TSV with the same columns.
+
+=================================== ==============================================
+figure                              value
+=================================== ==============================================
+crossing rows, SS and FF            34,592
+same-clock rows, SS and FF          68,628
+worst crossing setup                11.1 ps, CLK_SYS to CLK_LINK_TAP in port 7, SS
+worst crossing hold                 10.2 ps, CLK_FAB to CLK_SYS in port 7, FF
+largest difference of a crossing    136.1 ps, CLK_SYS port 1 to CLK_FAB top, SS
+worst same-clock setup              139.4 ps, CLK_FAB port 4 to top, SS
+worst same-clock hold               32.8 ps, CLK_FAB port 7 to top, FF
+largest difference in one clock     153.8 ps, CLK_FAB port 1 to top, SS
+=================================== ==============================================
+
+The report lists only the worst path into each endpoint for each pair of
+clocks, and its difference is taken at that path's registers. The crossings
+check of the timing checks takes every launching register behind an endpoint,
+so its largest difference can be larger than the report's. Both give 153.8 ps
+in this run, against the limit of 100 ps, which the crossings check fails. No
+path of CLK_LINK itself (the phase counters and the full-reset pipeline on the
+raw trunk) reaches a register of another clock in these sessions. The
+script fails when a session or one of its sections is missing, when a session
+did not finish or logged an error, and on a line that it cannot parse.
+
+Manifest
+~~~~~~~~
 
 ``MANIFEST`` has a line for every file: its SHA-256, the commit of the
 checkout that made the hand-off (with ``-dirty`` when the checkout had
-changes) and its path.
+changes) and its path. ``checks.txt`` holds the result line of the Liberty,
+LEF, GDS and constraint checks. Their failing cases run with
+``make test-handoff-checks`` (``checks/README.rst``).
 
 Emulator
 --------

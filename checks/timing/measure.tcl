@@ -259,6 +259,22 @@ if { [setting TIMING_CLOCK_TREE 0] } {
   write_lines $out/crossings.tsv $rows
   lappend summary "crossing_paths\t[llength $rows]"
 
+  # LEVEL TRANSFERS
+  # Paths in one clock that pass a block's pins, for the hand-off's crossing
+  # report. They are not read by the checks.
+  set rows {}
+  if { [llength $boundary_pins] } {
+    foreach clock $functional {
+      foreach {check delay} {setup max hold min} {
+        set paths [find_timing_paths -path_delay $delay -from $clock -to $clock -through $boundary_pins \
+          -group_path_count $deep -endpoint_path_count 1 -sort_by_slack]
+        set rows [concat $rows [path_rows $paths $check]]
+      }
+    }
+  }
+  write_lines $out/level_transfers.tsv $rows
+  lappend summary "level_transfer_paths\t[llength $rows]"
+
   # Launching registers behind each endpoint of a crossing or of a block's
   # boundary. Only the earliest and the latest launcher of each clock and
   # region is kept, since the arrival difference is worst at one of them.

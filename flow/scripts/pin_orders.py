@@ -197,6 +197,66 @@ def read_chains(path):
     return rows
 
 
+def port_pattern(pattern):
+    """Port names match as in the timer: '*' and '?' are wildcards, brackets are part of a bus name."""
+    return re.compile("".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in pattern) + "$")
+
+
+def port_lists(text, directions):
+    found = []
+    for match in re.finditer(r"\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\]", text):
+        found += match.group(1).strip("{}").split()
+    for command, direction in (("[all_inputs]", "INPUT"), ("[all_outputs]", "OUTPUT")):
+        if command in text:
+            found += [name for name, own in directions.items() if own == direction]
+    return found
+
+
+def read_clocks(path, directions):
+    """The clock of each pin in one mode, from a hand-off constraints file."""
+    names = list(directions)
+    with open(path) as stream:
+        text = stream.read().replace("\\\n", " ")
+    clocks = {}
+    timed = set()
+    unclocked = {}
+
+    def mark(patterns, label, table):
+        for pattern in patterns:
+            matched = [name for name in names if port_pattern(pattern).match(name)]
+            if not matched:
+                raise DefError(f"{path}: {pattern} matches no pin of the DEF")
+            for name in matched:
+                table.setdefault(name, [])
+                if label not in table[name]:
+                    table[name].append(label)
+
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        command = words[0]
+        name = re.search(r"-name\s+(\S+)", line)
+        if command == "create_clock":
+            mark(port_lists(line, directions), f"{name.group(1)} source", clocks)
+        elif command == "create_generated_clock":
+            target = re.sub(r"-source\s+\[[^\]]*\]", "", line)
+            mark(port_lists(target, directions), f"{name.group(1)} generated", clocks)
+        elif command in ("set_input_delay", "set_output_delay"):
+            clock = re.search(r"-clock\s+(\S+)", line)
+            if clock is None:
+                raise DefError(f"{path}: {command} without a clock")
+            mark(port_lists(line, directions), clock.group(1), clocks)
+        elif command == "set_case_analysis":
+            mark(port_lists(line, directions), f"constant {words[1]}", unclocked)
+        elif command in ("set_max_delay", "set_false_path") and "-from" in words:
+            mark(port_lists(line.split("-to")[0], directions), "asynchronous", unclocked)
+    for name in names:
+        if name not in clocks and name in unclocked:
+            clocks[name] = unclocked[name]
+    return {name: ",".join(labels) for name, labels in clocks.items()}
+
+
 def edge_key(edge):
     side = edge.split("-")[-1]
     return (edge.startswith("keepout"), EDGE_ORDER.index(side))
@@ -210,6 +270,8 @@ def main():
     parser = argparse.ArgumentParser(description="Pin order and scan chain table of a level, from its routed DEF.")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--chains", required=True, help="chain table of the scan stitch")
+    parser.add_argument("--constraints", nargs="*", default=[], metavar="MODE=SDC",
+                        help="hand-off constraints of each mode, for the clock of each pin")
     parser.add_argument("--out", required=True, help="table to write")
     args = parser.parse_args()
 
@@ -222,6 +284,10 @@ def main():
             edge, position, layer = locate(pin, die, blockages, units)
             table.append((pin["name"], pin["direction"] or "-", edge, position / units, layer))
         chains = read_chains(args.chains)
+        modes = []
+        for item in args.constraints:
+            mode, _, path = item.partition("=")
+            modes.append((mode, read_clocks(path, {row[0]: row[1] for row in table})))
     except (DefError, OSError, ValueError) as error:
         sys.exit(f"pin_orders: {error}")
     except IndexError:
@@ -234,14 +300,26 @@ def main():
 
     table.sort(key=lambda row: (edge_key(row[2]), row[3], natural_key(row[0])))
     width = max(len(row[0]) for row in table)
+    columns = [max(len("-"), *(len(clocks.get(row[0], "-")) for row in table), len(f"{mode} clock"))
+               for mode, clocks in modes]
     with open(args.out, "w") as out:
         out.write(f"# Signal pins of {os.path.basename(args.def_file)}, die {(die[2] - die[0]) / units:.3f} x "
-                  f"{(die[3] - die[1]) / units:.3f} um.\n")
+                  f"{(die[3] - die[1]) / units:.3f} um, in order along each edge.\n")
         out.write("# Position is the centre of the pin shape in um from the die's lower left corner:"
                   " x on north and south edges, y on east and west.\n")
-        out.write(f"{'pin':<{width}}  {'direction':<9}  {'edge':<13}  {'position':>9}  layer\n")
+        if modes:
+            out.write("# The clock of each mode is the one that its constraints time the pin on.\n")
+        heading = f"{'pin':<{width}}  {'direction':<9}  {'edge':<13}  {'order':>5}  {'position':>9}  {'layer':<5}"
+        for (mode, _), column in zip(modes, columns):
+            heading += f"  {mode + ' clock':<{column}}"
+        out.write(heading.rstrip() + "\n")
+        count = {}
         for name, direction, edge, position, layer in table:
-            out.write(f"{name:<{width}}  {direction:<9}  {edge:<13}  {position:>9.3f}  {layer}\n")
+            count[edge] = count.get(edge, 0) + 1
+            line = f"{name:<{width}}  {direction:<9}  {edge:<13}  {count[edge]:>5}  {position:>9.3f}  {layer:<5}"
+            for (mode, clocks), column in zip(modes, columns):
+                line += f"  {clocks.get(name, '-'):<{column}}"
+            out.write(line.rstrip() + "\n")
         out.write(f"\n# Scan chains of the scan stitch ({os.path.basename(args.chains)}).\n")
         out.write(f"{'chain':<5}  {'clock':<9}  {'length':>6}  {'inverting':<9}  {'scan_in':<13}  scan_out\n")
         for chain, clock, length, inverting, scan_in, scan_out in chains:
