@@ -56,7 +56,13 @@ quote_map() { local out=""; for item in "$@"; do out="$out${out:+, }${item%%=*}:
   echo "verilog_design2_top: '$EQ_TOP'"
   echo "liberty_files: $(quote_list $EQ_LIBS)"
   echo "mode: replace"
-  echo "golden_x: free"
+  # An x of the RTL (a case without a default arm, a read past the end of an
+  # array) lets any value of the netlist pass where EQ_X_DONT_CARE is set.
+  if [ -n "${EQ_X_DONT_CARE:-}" ]; then
+    echo "golden_x: dont_care"
+  else
+    echo "golden_x: free"
+  fi
   echo "coarse_cells: true"
   echo "clock: $(quote_list $EQ_CLOCKS)"
   echo "constants: $(quote_map $EQ_CONSTANTS)"
@@ -69,7 +75,7 @@ quote_map() { local out=""; for item in "$@"; do out="$out${out:+, }${item%%=*}:
   echo "control_rule: off"
   echo "hints: ['in/stages']"
   echo "budget_wall_s: $EQ_WALL_S"
-  echo "threads: $NUM_CORES"
+  echo "threads: ${EQ_THREADS:-$NUM_CORES}"
   echo "report_json: report.json"
   echo "log_file: eqcheck.log"
 } > "$dir/job.yaml"
