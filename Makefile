@@ -400,15 +400,26 @@ ci-equivalence: global-place-port
 
 # TOP EQUIVALENCE
 # The top's synthesized netlist against its RTL, with the ports and SRAMs as
-# black boxes. It ends undecided; the sign-off register matching covers the
-# comparison.
-# The resets pass synchronizers and the taps' reset pipelines, so they are
-# held for 32 ticks.
-equivalence-top: export EQ_RESETS = rst_link_n=0 rst_fab_n=0 rst_sys_n=0
-equivalence-top: export EQ_RESET_CYCLES = 32
+# black boxes, from any power-up and with every input free, scan_mode and
+# scan_en too. An x of the RTL is a don't-care, so the netlist may take any
+# value there. The RTL reads past the release buffer's 10 beats and 20
+# doublewords, which its drain position can pass only before its first flush,
+# and the reference also holds x as the default of some priority selections
+# in the resequencer and the staging blocks. Where the netlist must match
+# every value of these x, the proof ends undecided even from a reset.
+TOP_EQ_NETLIST ?= $(TOP)/synth/synth.v
+TOP_EQ_DIR ?= $(TOP)/equivalence
+
+equivalence-top: export EQ_X_DONT_CARE = 1
 equivalence-top: synth-top
-	$(call equivalence,$(TOP)/equivalence,fcsa_top,$(TOP_RTL),$(TOP)/synth/synth.v,fcsa_port,\
-	  clk_link scan_clk,scan_en=0 scan_mode=0,$(TOP)/synth/stages,$(FCSA_SRAM_LIBS),)
+	$(call equivalence,$(TOP_EQ_DIR),fcsa_top,$(TOP_RTL),$(TOP_EQ_NETLIST),fcsa_port,\
+	  clk_link scan_clk,,$(TOP)/synth/stages,$(FCSA_SRAM_LIBS),)
+
+# Seen to fail on a copy of the netlist with one gate changed.
+.PHONY: test-equivalence-top
+test-equivalence-top: synth-top
+	EQUIVALENCE_CHECK='$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-top' \
+	NETLIST=$(TOP)/synth/synth.v WORK=$(TOP)/test_equivalence tests/cases/equivalence/run.sh
 
 # EARLY SIGN-OFF
 early-port: global-place-port
