@@ -421,6 +421,40 @@ test-equivalence-top: synth-top
 	EQUIVALENCE_CHECK='$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) equivalence-top' \
 	NETLIST=$(TOP)/synth/synth.v WORK=$(TOP)/test_equivalence tests/cases/equivalence/run.sh
 
+# MUTANT PROOFS
+# A mutant of the top's draw that should change no output is applied to a
+# copy of the port's RTL from its patch in tests/mutants, synthesized, and
+# proved against the unchanged RTL after a reset of all three domains.
+MUTANTS = $(FCSA_BUILD)/mutants
+
+mutant-proof-%: export EQ_RESETS = rst_link=1 rst_fab=1 rst_sys=1
+mutant-proof-%: export EQ_RESET_CYCLES = 8
+mutant-proof-%: tests/mutants/%.patch
+	rm -rf $(MUTANTS)/$*
+	mkdir -p $(MUTANTS)/$*
+	tar -cf - $(PORT_RTL) | tar -xf - -C $(MUTANTS)/$*
+	patch -s -d $(MUTANTS)/$* -p1 < $<
+	$(call synthesize,fcsa_port,$(MUTANTS)/$*/synth,$(addprefix $(MUTANTS)/$*/,$(PORT_RTL)),$(PORT_SDC),,)
+	$(call equivalence,$(MUTANTS)/$*/equivalence,fcsa_port,$(PORT_RTL),$(MUTANTS)/$*/synth/synth.v,,\
+	  clk_link clk_fab clk_sys,scan_en=0,$(MUTANTS)/$*/synth/stages,,)
+
+# The port-level proof of mutant 14 ends undecided. The receive front, the
+# gearbox feeding the original and the mutated checker, is proved with
+# SymbiYosys instead, from a start of zeros and a reset, on the term through
+# which the exchange block reads hdr_bb_credit.
+FRONT_14 = $(MUTANTS)/14-front
+
+.PHONY: mutant-front-14
+mutant-front-14: tests/mutants/14.patch tests/mutants/14.sby tests/mutants/14_pair.sv tests/mutants/14_miter.v
+	rm -rf $(FRONT_14)
+	mkdir -p $(FRONT_14)
+	cp $(RTL_COMMON_DIR)/fcsa_pkg.sv $(RTL_PORT_DIR)/fcsa_port_pkg.sv $(RTL_PORT_DIR)/fcsa_port_rx_gearbox.sv \
+	  $(RTL_PORT_DIR)/fcsa_port_checker.sv tests/mutants/14.sby tests/mutants/14_pair.sv tests/mutants/14_miter.v $(FRONT_14)
+	patch -s -o $(FRONT_14)/checker_mutant.sv $(RTL_PORT_DIR)/fcsa_port_checker.sv < tests/mutants/14.patch
+	sed -i 's/^module fcsa_port_checker$$/module fcsa_port_checker_mutant/' $(FRONT_14)/checker_mutant.sv
+	cd $(FRONT_14) && sby -f 14.sby > sby.log 2>&1 || { tail -20 sby.log; exit 1; }
+	grep 'DONE (PASS' $(FRONT_14)/sby.log
+
 # EARLY SIGN-OFF
 early-port: global-place-port
 	signoff run signoff/fcsa_port.toml --early $(PORT)/reports/global_place.def

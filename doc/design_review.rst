@@ -5,7 +5,7 @@ The plan was reviewed before any design work, against the requirements alone.
 The review worked concrete cases through the plan step by step and
 recomputed its budgets, and it kept only faults that it could show with a
 failing case. A second review, of the interface specification against the
-plan, added four cases (S1 to S4). The fixes are now part of the plan and the
+plan, added six cases (S1 to S6). The fixes are now part of the plan and the
 *Pinerolo-FCSA interface specification*.
 
 Severity is one of:
@@ -257,11 +257,53 @@ Second review
      - On link loss (``link_up`` falling) the port frees every allocated
        index and reports each on a descriptor with ``rxd_abort``. The top
        drops what it staged for the index and sends one notice per index on
-       ``emu_rx_*``. Freeing on LOGO, on a new PLOGI from the same S_ID and
-       on ABTS is specified but not built yet.
+       ``emu_rx_*``. A LOGO or PLOGI ends the exchanges of its S_ID and an
+       ABTS the one that it names, with the same descriptors and notices.
      - ``linkreset`` with link loss and open exchanges, one notice per index
        (passes). ``rst_link`` with open exchanges, then new exchanges accepted
-       (passes). LOGO, PLOGI and ABTS freeing has no run until it is built.
+       (passes). ``login``, whose second part (the exchanges scenario) has
+       a LOGO, a PLOGI and three ABTS on two initiators' exchanges, each
+       freed index taken again (passes on the RTL in Verilator, fails with
+       PLOGI taken out of the logout decode).
+   * - S5
+     - Port 3 shows ``emu_tx_port_ready[3]`` high but holds no transmit
+       credit, and the fabric returns no R_RDY for a while. The emulator
+       starts a frame of 134 beats, the TX FIFO fills at 16, the framer waits
+       for credit, and ``emu_tx_ready`` stays low for all eight ports until the
+       R_RDY comes. An ACK_1 or an accept, which go first, can also take the
+       last credit after the emulator sampled the flag.
+     - serious
+     - A port raises its flag only while its transmit credit covers the
+       frames in its TX FIFO, the new frame and a waiting answer. The
+       responder uses only credits beyond those of the FIFO's frames and, for
+       30 CLK_SYS cycles after the flag falls, of one frame started on it. The
+       steering keeps a port's flag low from a frame's first beat until the
+       beat is in the FIFO, so a stale flag cannot start a second frame.
+     - ``txpath``, whose second part (the txcredit scenario) has the last
+       credit taken by an ACK_1, a PRLI accept or a two-beat emulator frame,
+       the emulator's sample moved across the race, and ``emu_tx_ready`` held
+       low at most 16 cycles while another port has room (passes on the RTL
+       in Verilator). With the flag blind to the frames in the TX FIFO,
+       txpath fails in its first part at port 2's flag, and the txcredit
+       scenario alone fails on the stall limit. A first beat that another
+       port holds back for more than 24 cycles can still lose its credit to
+       the responder, and no run reaches that case.
+   * - S6
+     - The exchange context first planned for the context table holds
+       OX_ID, SEQ_ID, the first and the expected SEQ_CNT, head, tail and the
+       tail's pending link entry, 92 bits. The table has one 64-bit word for
+       each index, so that context does not fit, and a second word would
+       need a second table read for each descriptor.
+     - minor
+     - The word holds SEQ_ID, the expected SEQ_CNT, head, tail, the tail's
+       word count and rotation, a broken flag and an opening stamp. OX_ID
+       stays in the port's tag table, the first SEQ_CNT is not needed since
+       frames are appended in SEQ_CNT order, and the tail's next granule goes
+       into the link memory when the next frame is appended. The RTL was
+       built this way, so only the plan was wrong.
+     - The plan's layout (Context word), read from the staging RTL. The
+       runs ``order``, ``quota`` and ``linkreset`` stage, park, break and
+       drop sequences through every field (pass).
 
 Review of the clock trees
 -------------------------

@@ -373,10 +373,12 @@ Transmit stream (``emu_tx_*``):
   ``emu_tx_sofi`` and ``emu_tx_class2`` from the first beat, and EOFt when
   F_CTL has End_Sequence.
 * The emulator starts a frame only for a port whose ``emu_tx_port_ready`` bit
-  is high, with ``emu_tx_port`` on the first beat, and then sends its beats
-  back to back, pausing only while ``emu_tx_ready`` is low. A gap inside a
-  frame can empty the port's FIFO, and the frame then ends on the link with
-  EOFa (``TX_UNDERRUNS``).
+  was high in the cycle before the first beat, with ``emu_tx_port`` on the
+  first beat, and then sends its beats back to back, pausing only while
+  ``emu_tx_ready`` is low. A frame started on an older sample of the flag
+  may have no transmit credit, and then holds the stream for every port
+  until an R_RDY comes. A gap inside a frame can empty the port's FIFO, and
+  the frame then ends on the link with EOFa (``TX_UNDERRUNS``).
 * A frame with Last_Sequence and End_Sequence whose RX_ID is an exchange index
   returns that index to the port's free list.
 * Frames for a port whose link is down are taken and discarded

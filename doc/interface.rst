@@ -333,7 +333,7 @@ A frame is dropped (``rxd_drop`` = 1, counted in ``RX_CRC_ERRORS`` or
   Idle or R_RDY inside it, fewer than 7 words before EOF, or more than
   ``6 + RDFS/4 + 1`` words (``RX_BAD_FRAMES``; words past the limit are not
   stored),
-* it is an ELS request that the responder answers (FLOGI, PLOGI, PRLI), or
+* it is a request that the responder answers (FLOGI, PLOGI, PRLI, ABTS), or
 * it found no exchange index (``RX_REFUSED``).
 
 An R_RDY inside a frame is taken as a credit and is not part of the frame. A
@@ -374,14 +374,62 @@ after a reset. The index is the RX_ID that the emulator uses in its replies.
   with End_Sequence is received for it).
 * An index returns to the free list when a frame with Last_Sequence and
   End_Sequence is received for it, when the emulator sends a frame with
-  Last_Sequence and End_Sequence whose RX_ID is that index, and on link loss
-  (``link_up`` falling), which ends every allocated index.
-* An index ended by link loss is reported to the top on the descriptor
-  interface with ``rxd_abort`` = 1, one descriptor for each index, so the top
-  discards what it has staged for it and tells the emulator.
+  Last_Sequence and End_Sequence whose RX_ID is that index, and when its
+  exchange is ended by link loss, LOGO, PLOGI or ABTS (below).
+* An ended index is reported to the top on the descriptor interface with
+  ``rxd_abort`` = 1, one descriptor for each index, so the top discards what
+  it has staged for it and tells the emulator. The index returns to the free
+  list when its abort descriptor is queued.
 
 A refused class 2 frame is answered with P_RJT. A refused class 3 frame is
 discarded. Both count in ``RX_REFUSED``.
+
+Ending exchanges
+~~~~~~~~~~~~~~~~
+
+Four events end exchanges before their last sequence. An exchange belongs to
+the S_ID of the frame that opened it.
+
+============ ============================ ==============================================
+event        frame                        indexes ended
+============ ============================ ==============================================
+link loss    ``link_up`` falls            every allocated index
+LOGO         R_CTL 22h, TYPE 01h,         every allocated index of the LOGO's S_ID,
+             command 05h                  except the exchange that the LOGO opens
+PLOGI        R_CTL 22h, TYPE 01h,         every allocated index of the PLOGI's S_ID
+             command 03h
+ABTS         R_CTL 81h, TYPE 00h          the one index that the ABTS names, found as
+                                          for any other frame (RX_ID below 64, or
+                                          S_ID and OX_ID in the tag table)
+============ ============================ ==============================================
+
+* Only a frame whose CRC and format are good ends exchanges, and then
+  whatever else becomes of it. A LOGO that is refused for want of an index
+  still ends the exchanges of its S_ID. An ELS request needs at least one
+  payload word to be recognized (see Port details).
+* A LOGO is an ordinary frame and goes to the emulator. When it opens a new
+  exchange (RX_ID FFFFh, SOFi and no tag hit), that exchange stays open for
+  the emulator's answer. A LOGO sent inside an open exchange of its S_ID
+  ends that exchange too.
+* A PLOGI is answered and dropped as in Responder, and an ABTS is answered
+  with BA_ACC. The ABTS frame is dropped and counted nowhere, and it never
+  opens an exchange. Its Parameter field is not read, and the whole
+  exchange ends. An ABTS that names no open exchange gets BA_ACC all the
+  same and ends nothing.
+* FLOGI, PRLI and other ELS requests end no exchange.
+* The ended exchanges are no longer found from the event frame's outcome
+  on. A later frame that names one by its RX_ID, or by S_ID and OX_ID
+  without SOFi, is refused. With RX_ID FFFFh and SOFi it opens a new
+  exchange on another index.
+* The event frame's own descriptor comes first, then one abort descriptor
+  for each ended index, lowest index first, one a cycle in the CLK_FAB
+  cycles where no frame's descriptor is due and the descriptor queue has
+  room. Descriptors of frames received after the event may come between
+  them. After a link loss the aborts wait instead until the receive path is
+  empty (see Port details).
+* An index that the emulator ends (a frame with Last_Sequence and
+  End_Sequence) while its abort waits, or in the cycle of the event, is
+  freed by that frame and gets no abort and no notice.
 
 Pool write bursts
 ~~~~~~~~~~~~~~~~~
@@ -414,9 +462,10 @@ not taken; beyond that it stops requesting bursts.
 Responder
 ---------
 
-The responder answers three ELS requests and acknowledges class 2 frames.
-An ELS request is a frame with R_CTL = 22h and TYPE = 01h; its command is the
-first payload byte. The request's own frame is dropped after parsing.
+The responder answers three ELS requests and ABTS, and acknowledges class 2
+frames. An ELS request is a frame with R_CTL = 22h and TYPE = 01h; its
+command is the first payload byte. An ABTS is a frame with R_CTL = 81h and
+TYPE = 00h. The request's own frame is dropped after parsing.
 
 ======== ======= ===================================================================
 request  code    answer
@@ -424,6 +473,7 @@ request  code    answer
 FLOGI    04h     LS_ACC with the login payload; the port first holds BB_CREDIT slots
 PLOGI    03h     LS_ACC with the login payload; the port first holds BB_CREDIT slots
 PRLI     20h     LS_ACC with the PRLI payload
+ABTS     -       BA_ACC for the whole exchange
 ======== ======= ===================================================================
 
 Other ELS requests are ordinary frames and go to the emulator. A FLOGI or PLOGI
@@ -438,18 +488,19 @@ Header of every frame that the responder sends (R is the request frame):
 ========== ==================================================================
 field      value
 ========== ==================================================================
-R_CTL      23h for LS_ACC, C0h for ACK_1, C3h for P_RJT
+R_CTL      23h for LS_ACC, 84h for BA_ACC, C0h for ACK_1, C3h for P_RJT
 D_ID       S_ID of R
 S_ID       D_ID of R
 TYPE       01h for LS_ACC, 00h otherwise
 F_CTL      R's F_CTL with bits 23 and 22 inverted and bits 16 to 0 cleared;
-           LS_ACC also sets bits 21, 20, 19 (first, last, end of sequence)
-SEQ_ID     R's SEQ_ID (LS_ACC: 00h)
+           LS_ACC also sets bits 21, 20, 19 (first, last, end of sequence),
+           BA_ACC bits 20 and 19
+SEQ_ID     R's SEQ_ID (LS_ACC and BA_ACC: 00h)
 DF_CTL     00h
-SEQ_CNT    R's SEQ_CNT (LS_ACC: 0000h)
+SEQ_CNT    R's SEQ_CNT (LS_ACC and BA_ACC: 0000h)
 OX_ID      R's OX_ID
 RX_ID      the exchange index for ACK_1 of a staged frame; R's RX_ID otherwise
-Parameter  ACK_1: 00000001h. P_RJT: 01290000h. LS_ACC: 00000000h
+Parameter  ACK_1: 00000001h. P_RJT: 01290000h. LS_ACC and BA_ACC: 00000000h
 ========== ==================================================================
 
 Word 2's low byte and word 3's bits [23:16] are DF_CTL; they are 00h.
@@ -465,15 +516,18 @@ over the register port:
 * PRLI accept: word 0 is 02100014h, then rows 14 and 15 (16 bytes), 20 bytes
   in all.
 
+The BA_ACC payload is 12 bytes and uses no template row: 00000000h (no
+SEQ_ID), R's OX_ID and RX_ID, and 0000FFFFh (SEQ_CNT 0000h to FFFFh).
+
 A row is sent whole, either as it was before a write or after it; which one
 is free while a write to that row meets an accept in progress. A row changes
 only when its second word (the odd address) is written; the first word waits
 in a holding register.
 
-A class 2 frame that is staged, or that is an ELS request the responder
+A class 2 frame that is staged, or that is a request the responder
 answers, is acknowledged with ACK_1. A refused class 2 frame gets P_RJT. A
 class 2 frame dropped for any other reason (CRC, format) gets nothing.
-ELS accepts are sent with SOFi3
+LS_ACC and BA_ACC are sent with SOFi3
 and EOFt when the request was class 3, and SOFi2 and EOFt for class 2.
 ACK_1 and P_RJT are sent with SOFn2 and EOFt when the acknowledged frame had
 End_Sequence, else EOFn.
@@ -515,22 +569,37 @@ R_RDY received, and never exceeds the limit. It returns to the limit after a
 link reset.
 
 The framer starts a frame only in ACTIVE, with credit, and with at least six
-fill words sent since the last frame. The responder goes first. A TX FIFO
-frame starts only when its last beat is in the FIFO or at least 8 beats of
-it are. Frames are sent with the SOF that the emulator chose (``emu_tx_sofi``
-and ``emu_tx_class2``), and with EOFt when F_CTL has End_Sequence, else EOFn.
-If the FIFO runs dry inside a frame, the frame ends with EOFa, the rest of
-its beats are discarded as they arrive, and ``TX_UNDERRUNS`` counts it.
+fill words sent since the last frame. The responder goes first, but it uses a
+credit only when one is left beyond those kept for the TX FIFO:
+
+* one for each frame whose first beat is in the TX FIFO,
+* one while ``txq_room`` is high and for 30 CLK_SYS cycles after it falls,
+  for a frame that the emulator may have started on the flag.
+
+An answer that finds only kept credits waits for those frames, or for the 30
+cycles to pass. A frame whose first beat is held more than 24 cycles by
+``emu_tx_ready`` (another port holding the stream) can find its credit taken
+by the responder, and then waits for an R_RDY. So can a kept frame when a
+FLOGI or PLOGI request sets the credit below the number kept.
+
+A TX FIFO frame starts only when its last beat is in the FIFO or at least 8
+beats of it are. Frames are sent with the SOF that the emulator chose
+(``emu_tx_sofi`` and ``emu_tx_class2``), and with EOFt when F_CTL has
+End_Sequence, else EOFn. If the FIFO runs dry inside a frame, the frame ends
+with EOFa, the rest of its beats are discarded as they arrive, and
+``TX_UNDERRUNS`` counts it.
 
 TX FIFO
 ~~~~~~~
 
 16 beats of 128 bits, written in CLK_SYS and read 64 bits at a time in
 CLK_FAB. ``txq_ready`` is high when a beat can be written this cycle.
-``txq_room`` is high when at least 8 beats are free, or the link is not
-ACTIVE. While the link is not ACTIVE, the port takes beats at full rate and
-discards them, counting each discarded frame in ``TX_FLUSHED``, and a frame
-already in the FIFO is discarded too.
+``txq_room`` is high while the link is not ACTIVE. In ACTIVE it is high when
+at least 8 beats are free and the transmit credit is more than the frames
+whose first beat is in the FIFO, plus one if a responder frame waits. It is
+low in the cycle after a first beat is written. While the link is not ACTIVE,
+the port takes beats at full rate and discards them, counting each discarded
+frame in ``TX_FLUSHED``, and a frame already in the FIFO is discarded too.
 
 Frame pool
 ----------
@@ -656,12 +725,24 @@ Transmit steering
 ~~~~~~~~~~~~~~~~~
 
 ``emu_tx_*`` carries whole frames, beats back to back, each frame's port on
-its first beat. ``emu_tx_port_ready[N]`` is port N's ``txq_room``. The
-emulator starts a frame only for a port whose flag is high, and then sends its
-beats without gaps unless ``emu_tx_ready`` is low. ``emu_tx_ready`` is the
-addressed port's ``txq_ready``. A beat with ``emu_tx_first`` low outside a
-frame, or a first beat inside a frame, is discarded and counted in
-``EMU_TX_ERRORS``.
+its first beat. ``emu_tx_ready`` is the addressed port's ``txq_ready``, so a
+port that cannot empty its TX FIFO holds the stream for all eight ports.
+``emu_tx_port_ready[N]`` is port N's ``txq_room`` of the cycle before, and is
+low from the first beat of a frame for port N until that beat is in the
+port's TX FIFO. The emulator starts a frame only for a port whose flag was
+high in the cycle before the first beat, and then sends its beats without
+gaps unless ``emu_tx_ready`` is low.
+
+A port raises its flag only with a transmit credit for the new frame, and
+keeps that credit for the frame (see Transmit), so a frame started on a high
+flag does not wait for an R_RDY. While the addressed port has ``pcs_tx_ready``
+high and no responder frame queued, ``emu_tx_ready`` is low for at most 16
+cycles at a time. Such a port frees a FIFO entry at least every 19 CLK_LINK
+cycles (six fill words or up to 15 owed R_RDYs between two frames, then one
+beat), and the entry reaches ``emu_tx_ready`` within three cycles of emu_clk.
+
+A beat with ``emu_tx_first`` low outside a frame, or a first beat inside a
+frame, is discarded and counted in ``EMU_TX_ERRORS``.
 
 Registers
 ---------
@@ -821,7 +902,10 @@ slot taken while the allocator sets the next aside   take counted first; ``slot_
                                                      one cycle; new slot checked with the take included
 R_RDY and a frame start due on one word              R_RDY first, frame on the next word
 R_RDY due inside a transmitted frame                 sent after that frame's EOF
-responder frame and TX FIFO frame both ready         responder first
+responder frame and TX FIFO frame both ready         responder first, unless only credits kept for
+                                                     the TX FIFO are left (see Transmit)
+an answer due while the emulator may start a frame   flag falls; the answer waits 30 cycles of
+on the last credit                                   CLK_SYS, and a frame started meanwhile goes first
 AHB write to a template row during an accept         each row sent whole, old or new; which is free
 two frames of one exchange back to back              staged in arrival order; SEQ_CNT decides the
                                                      order of release
@@ -832,14 +916,14 @@ emulator slower than the sequences completing        staging goes on; complete s
 quota reached with no complete sequence              oldest incomplete sequence of that port dropped
 link loss with exchanges open                        indexes freed; staged incomplete sequences
                                                      dropped; one notice per index on ``emu_rx_*``
+LOGO, PLOGI or ABTS with exchanges open              as link loss for the indexes that it ends;
+                                                     its own descriptor before their aborts
+new exchange while the aborts of an event are        takes the lowest free index; an ended index
+queued                                               is free once its abort is queued
+a frame's descriptor and an abort due in one cycle   the frame's descriptor first
+frame for an exchange that an event ended            refused; with RX_ID FFFFh and SOFi, a new
+                                                     exchange on another index
+emulator frame ending an index whose abort waits,    the emulator's frame frees the index; no
+or in the cycle of the event                         abort and no notice for it
 a domain reset during a transfer                     see Resets
 ==================================================== ==================================================
-
-Not built in this version
--------------------------
-
-These rules are part of the specification; the RTL does not yet follow them,
-and the test plan lists them:
-
-* Freeing an initiator's exchange indexes on LOGO, a new PLOGI from the same
-  S_ID, or ABTS, with the same notice as on link loss.

@@ -47,6 +47,9 @@ Transmit:
 * The framer sends responder frames first (login and PRLI accepts, ACK_1,
   P_RJT), then TX FIFO frames, adding SOF, CRC, EOF and fill words. A 1:2
   gearbox feeds the PCS one word per CLK_LINK cycle.
+* A port's ready flag offers a frame start only with a transmit credit for
+  it, and the responder leaves that credit to the frame, so a frame on the
+  stream does not wait for an R_RDY while the other ports wait behind it.
 
 Registers are reached over the AHB-Lite slave at top, which drives a register
 bus in CLK_SYS to the eight ports.
@@ -228,6 +231,58 @@ that, so the R_RDY bound at the full RDFS needs a larger quota for the port,
 and eight such ports (8 x 68 = 544) do not fit the pool. At RDFS 2,024 or
 below the slot is 32 granules and eight ports at BB_CREDIT 1 fit.
 
+Context word
+------------
+
+Staging keeps one 64-bit word per exchange index in its port's context
+table, a 64 x 64 register file. It is read for each descriptor and by the
+quota scan, and written back when the frame is staged. The context first
+planned held OX_ID, SEQ_ID, the first and the expected SEQ_CNT, head, tail
+and the tail's pending link entry. That is 16 + 8 + 16 + 16 + 9 + 9 + 18 =
+92 bits, which does not fit the word. The RTL keeps only what the staging
+step needs from the table and moves the rest to registers, the port or the
+link memory:
+
+======= ============== ===== ================================================
+bits    field          width content
+======= ============== ===== ================================================
+7:0     ``seq_id``     8     SEQ_ID of the open sequence
+23:8    ``expected``   16    next SEQ_CNT to append
+32:24   ``head``       9     first granule of the sequence
+41:33   ``tail``       9     last granule of the last frame appended
+46:42   ``tail_words`` 5     words in the tail granule
+49:47   ``tail_rot``   3     bank rotation of the tail granule
+50      ``broken``     1     a frame was lost, so the sequence is dropped when
+                             it completes
+63:51   ``stamp``      13    order of opening, for the quota drop
+======= ============== ===== ================================================
+
+``tail_rot`` is ceil(log2(``NUM_BANKS`` / 2)) bits wide and ``stamp`` takes
+what is left, 12 bits at 18 and 20 banks. The fields of the first plan that
+are not in the word, and the staging state kept beside it:
+
+=============================== ==============================================
+field                           where it is kept
+=============================== ==============================================
+OX_ID                           the port's tag table, (S_ID, OX_ID) for each
+                                index in its first sequence, in registers of
+                                the exchange block; the top sees the index
+first SEQ_CNT                   not kept: frames are appended in SEQ_CNT
+                                order, so the link order is the release order
+pending link entry: word count  the word (``tail_words``, ``tail_rot``)
+and rotation
+pending link entry: next        the link memory, written at the tail granule
+granule and frame end           when the next frame is appended; the tail of
+                                a complete sequence travels in its release
+                                queue entry instead
+open sequence flag              a register for each index, which the quota
+                                scan and the read forwarding need without a
+                                table read
+parked frames                   four register entries for each port (index,
+                                SEQ_CNT, End_Sequence, head, tail, word count
+                                and rotation)
+=============================== ==============================================
+
 Bank count
 ----------
 
@@ -251,9 +306,10 @@ banks      group  granule  pool   slot at     writer   row     row end   SRAM   
 * Writer phases are the group's banks less the one kept for release. The cap
   of four writers per group holds at all counts.
 * A link entry holds the next granule (9 bits), the word count (5 bits), the
-  rotation (3 or 4 bits) and a frame's SEQ_CNT less the sequence's first
-  (9 bits). That is at most 27 bits, within the 32-bit link memory at all
-  counts.
+  rotation (3 or 4 bits) and a frame-end flag. The re-sequencer adds a
+  sequence boundary above it in a gathered release chain (end flag, port and
+  index, 10 bits). That is at most 29 bits, within the 32-bit link memory at
+  all counts.
 * A row is half the banks, each 16.72 um wide with an 8 um channel on its pin
   side, starting at x = 118. At 18 and 20 banks the row runs past x = 328
   into the staging area, so the rows, staging area and outline are placed
@@ -716,20 +772,57 @@ run            checks
 ============== ================================================================
 workload       all eight ports loaded, prints ``FIGURE emu_gbps``
 rrdy           transmitter idle, slot ready, prints ``FIGURE rrdy_cycles``
-login          FLOGI, PLOGI and PRLI accepts, slots held before the accept
+login          FLOGI, PLOGI and PRLI accepts, slots held before the accept,
+               then the exchanges scenario below
 class2         ACK_1, P_RJT for refused frames, responder queue full
 order          out-of-order and parked frames, lost SOFi, exchange index
                collisions, 65 open exchanges
 quota          quota refused over 512, BB_CREDIT 2 at full size on all ports,
                sequence larger than its quota
 minframes      minimum frames on all eight ports
-txpath         one link down while others transmit, a gap inside a frame
+txpath         one link down while others transmit, a gap inside a frame,
+               then the txcredit scenario below
 rst_link       ``rst_link_n`` alone in mid-traffic with open exchanges, one
                notice per index, first access after release
 rst_fab        ``rst_fab_n`` alone in mid-traffic, first access after release
 rst_sys        ``rst_sys_n`` alone in mid-traffic, first access after release
 linkreset      LR and LRR with owed R_RDYs and without ready slots
+modechange     func to shift and back with ``clk_link`` and ``scan_clk``
+               running, once in each CLK_LINK phase of CLK_SYS: no tap output
+               has a phase shorter than half a CLK_LINK period, the first
+               SCAN_CLK pulse, the divider phase after shift, traffic after
+               the full reset
+crcwrap        ``RX_CRC_ERRORS`` of port 0 preset below bit 27 and bit 31 and
+               counted through its wrap to zero
 ============== ================================================================
+
+Two scenarios run as the second part of another run:
+
+============== ================================================================
+scenario       checks
+============== ================================================================
+exchanges      LOGO, PLOGI and ABTS on one port with two initiators' exchanges
+               open: one notice per ended index, BA_ACC, a new exchange on the
+               link right after each event, frames of ended exchanges refused,
+               every freed index taken again
+txcredit       a port without transmit credit behind its flag, an ACK_1 or
+               accept that takes the last credit as the emulator samples the
+               flag, ``emu_tx_ready`` low at most 16 cycles while another port
+               has room, prints ``FIGURE stream_stall_cycles``
+============== ================================================================
+
+The first part ends as a run does, with its counters checked and every link
+taken down. All three reset pins then fall together, and the reference model
+and agents start again from their state after reset. Both scenarios can also
+be chosen alone with ``+test=exchanges`` and ``+test=txcredit``.
+
+The sign-off bench takes twelve runs at most, and lists the twelve from
+workload to linkreset. No run of it may reach inside the design, since the
+mutation check runs it on a flattened copy.
+``tb/run.sh`` therefore runs modechange and crcwrap on its own build, which
+adds ``tb/fcsa_tb_probes.sv``: probes of the fifteen tap outputs and the
+counter preset. Without the probes, modechange checks only ``emu_clk`` and
+``ahb_hclk``, and crcwrap fails at its first preset.
 
 The project's scripts cover a scan shift simulation through every chain (also
 started with ``clk_link`` held low), a short four-state simulation in which no

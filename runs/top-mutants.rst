@@ -92,3 +92,177 @@ runs' traces:
   where the RTL's chains are stubs. The gate-level scan shift check drives
   it; the bench does not.
 * 91: the top bit of port 0's CRC error counter needs 2^27 errors.
+
+Tests for the four survivors
+----------------------------
+
+A run of the mutation check alone on commit 19000d9 (``--only
+lock,design,bench,mutants`` after ``make synth-top``) drew the same four
+survivors, with 27 of 30 and 19 of 20 caught. Its notes name them exactly::
+
+  survivor 14 (all): rtl/port/fcsa_port_checker.sv:179: the case match for '2'd0: begin'
+    stuck at 0, in the logic of u_port2.u_checker.hdr_bb_credit
+  survivor 17 (all): rtl/port/fcsa_port.sv:366: u_port4.gearbox_empty stuck at 1 in
+    'checker_idle && gearbox_empty', in the logic of u_port4.u_exchange.receive_idle
+  survivor 29 (all): rtl/common/fcsa_clock_mux.sv:44: u_clocking.u_tap3.u_mux_fab.scan_enable
+    stuck at 0 at pin ENA of u_clocking.u_tap3.u_mux_fab.u_gate_scan
+  survivor 91 (control): rtl/port/fcsa_port_exchange.sv:518: u_port0.u_exchange.rx_crc_errors[27]
+    stuck at 0 in 'end else if (e3_valid) begin', in the logic of u_port0.u_exchange.rx_crc_errors
+
+So mutant 14 loads ``hdr_bb_credit`` also at the frame's first doubleword,
+and mutant 91 clears bit 27 of port 0's CRC error counter in every cycle in
+which no frame's outcome arrives.
+
+Two rules of the sign-off bench decide where new tests can go. The design
+check allows twelve runs, and the bench has twelve. It also refuses a bench
+that reaches inside the design. A scratch copy with two more runs and one
+reference to ``dut.u_clocking`` failed with::
+
+  fail bench/runs: 14 runs (at most 12)
+  fail bench/inside: 1 places where the bench reaches inside the design: tb/fcsa_tb.sv:161 dut.u_clocking
+
+The mutation check runs the bench on a flattened copy of the RTL whose
+internal nets are renamed, so a probe inside the design could not work there
+either. Mutants 29 and 91 show only inside the design: tap 3's CLK_FAB
+reaches no pin, and no pin can preset a counter. The two new runs therefore
+stay out of ``design.json`` and run in ``tb/run.sh``, whose build adds
+``tb/fcsa_tb_probes.sv``:
+
+* modechange goes from func to shift and back with ``clk_link`` and
+  ``scan_clk`` running, four times. ``scan_mode`` rises a quarter period into
+  each of the four CLK_LINK phases of CLK_SYS, and falls so that the
+  functional side opens in the same phase. At the pins it checks that
+  neither phase of ``emu_clk`` and ``ahb_hclk`` is shorter than half a
+  CLK_LINK period, that the first SCAN_CLK pulse comes at the third rising
+  edge of ``scan_clk``, that nothing rises before the functional side opens,
+  and that CLK_SYS comes back on its divider phase from before shift. The
+  probes hold all fifteen tap outputs to the same pulse width and check
+  that each follows ``scan_clk`` while ``scan_en`` is high. A full reset
+  follows each round, and traffic on all eight ports passes after the last.
+* crcwrap presets ``RX_CRC_ERRORS`` of port 0 from the probes (a force for
+  one CLK_FAB cycle with no frame under way) to 07FFFFFEh, 7FFFFFFFh and
+  FFFFFFFEh, sends frames with a bad CRC, and reads the counter twice, 200
+  cycles apart: 08000000h, 80000000h, FFFFFFFFh, then 0 and 2, since the
+  interface specification has counters wrap (Registers). Good frames and an
+  EOFa frame then leave it alone. Without the probes it fails at its first
+  preset.
+
+All fourteen runs pass on the RTL in Verilator, run as ``tb/run.sh`` runs
+them with the build held to four jobs: 10.2 s together on a loaded machine,
+``emu_gbps`` 33.14, ``rrdy_cycles`` 6, modechange 0.23 s and crcwrap 0.17 s.
+Each mutant and some variants of it were applied by hand in a scratch copy
+of the RTL, the clock mux changes to one instance and the counter changes to
+every port:
+
+================================================== ============ ===============================================
+change in the scratch copy                         run          result
+================================================== ============ ===============================================
+91: bit 27 of the counter cleared while it holds   crcwrap      "RX_CRC_ERRORS carried into bit 27 reads
+                                                                00000000, expected 08000000"
+the counter saturates at FFFFFFFFh                 crcwrap      "RX_CRC_ERRORS after it wrapped reads ffffffff,
+                                                                expected 00000000"
+29: scan-side enable of tap 3's CLK_FAB mux at 0   modechange   "CLK_FAB of tap 3 low in a SCAN_CLK high phase
+                                                                during shift" (probes)
+the same at tap 4's CLK_SYS mux                    modechange   "no SCAN_CLK pulse at the third rising edge of
+                                                                scan_clk after scan_mode rose in phase 0"
+tap 4's CLK_SYS mux without its synchronizer       modechange   "a forwarded clock rose at rising edge 1 of
+                                                                scan_clk after scan_mode rose in phase 0"
+tap 4's CLK_SYS mux as a plain mux                 modechange   the same
+tap 4's CLK_SYS scan side shut by the              modechange   "a forwarded clock rose before the functional
+synchronizer alone                                              side opened in phase 0"
+tap 4's divider phase cleared in shift             modechange   "emu_clk came back out of its divider phase,
+                                                                141.000 CLK_LINK periods after the reference"
+functional gate of tap 4's CLK_SYS mux as an AND   modechange   "emu_clk high for 0.222 ns"
+the same at tap 3's CLK_FAB mux                    modechange   "CLK_FAB of tap 3 high for 0.222 ns" (probes)
+================================================== ============ ===============================================
+
+Mutant 14
+~~~~~~~~~
+
+``hdr_bb_credit`` is read only through the exchange block's credit term,
+and only for a frame of eight words or more. Such a frame always has an entry
+at words 6 and 7: every entry inside a frame carries two words, and a last
+entry that starts at word 6 carries two for the frame to reach eight. That
+entry loads the value, so the early load is always overwritten before it is
+read.
+
+The mutant is applied from ``tests/mutants/14.patch``. The port-level run
+(``make mutant-proof-14``: the mutated port synthesized and proved against
+the unchanged RTL after eight ticks of reset in all three domains) ended
+undecided when its 30 minutes ran out, which is no pass::
+
+  Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted)
+  equivalence: no answer within the budget, which is no pass
+
+The receive front was then proved alone with SymbiYosys (``make
+mutant-front-14``). The gearbox feeds the original and the mutated checker
+with one entry stream, CLK_FAB is CLK_LINK divided by two as in the port,
+``rst_fab`` is held for three CLK_FAB cycles and then free but changes only
+at CLK_FAB edges, and every other input is free. From a start of zeros, as
+the mutation check's own proofs start, PDR proved in 143 s that both
+checkers raise ``end_valid`` together and that, when they do, the end word
+counts and the credit terms ``(end_words >= 8 && hdr_bb_credit != 0) ?
+hdr_bb_credit : 1`` are equal. The exchange block keeps that term in stage 2
+and passes it unchanged to the framer, which loads it only with
+``login_limit_valid``, three CLK_FAB cycles after ``end_valid``. Nothing else
+in the port reads ``hdr_bb_credit``, so no output of the port can change.
+The same proof with the load moved from words 6 and 7 to the first
+doubleword fails at step 45. From independent power-up states of the two
+checkers, PDR did not end within 25 minutes, and a bounded run found no
+difference in 65 steps.
+
+Mutant 17
+~~~~~~~~~
+
+The term differs in one CLK_FAB cycle: the first entry of a new frame waits
+in the crossing FIFO, the checker is idle, and an abort walk is still
+pending after a link loss, with the link back in ACTIVE and the walk held
+back, for example by a full descriptor queue. The mutant then queues one abort ahead of that
+frame's descriptor and frees the index one frame earlier. At the outputs
+this shows as the notice for that index ahead of the new frame's sequence,
+as another index for the new exchange (both take the lowest free one, but
+the free sets differ by the index just walked), or, when every index was
+open at the loss, as the new frame staged where the RTL refuses it (P_RJT
+for class 2, ``RX_REFUSED``). The interface specification allows each
+outcome both ways: an abort only has to follow the descriptors of frames
+received before the loss, and an index is reused only after its abort is
+queued. As we read the specification, no check of what it fixes can fail
+this mutant, and since outputs change, no equivalence proof can exist. It
+stays a survivor.
+
+After this change
+~~~~~~~~~~~~~~~~~
+
+A second run of the mutation check alone, on this change's bench (the scan
+pins driven from variables, the new runs not listed), drew the same
+mutants with the same four survivors:
+
+================= ============================== ==============================================
+mutant            before                         after
+================= ============================== ==============================================
+14                survived                       proved at the receive front from zeros;
+                                                 still a survivor in the draw
+17                survived                       survived: changes only what the specification
+                                                 leaves free
+29                survived                       caught by modechange with the probes; survives
+                                                 the sign-off bench, which cannot see tap 3
+91                survived                       caught by crcwrap with the preset; survives
+                                                 the sign-off bench, which cannot preset
+whole / control   27/30, 19/20                   27/30, 19/20 (sign-off bench of this change)
+================= ============================== ==============================================
+
+Not done or not checked:
+
+* The new runs are not in ``design.json``, so they count for neither
+  coverage nor mutants in sign-off. The sign-off figures stay where they
+  were.
+* In the simulator only modechange and crcwrap were run (seed 1, both
+  pass). The twelve older runs were run in Verilator and by the sign-off
+  bench, not in the simulator.
+* Mutant 14 is proved at the receive front from a start of zeros. The
+  proof of the whole port and the one from independent power-up states did
+  not end, which is no pass.
+* Mutant 17 was not applied by hand and has no run; its reasons come from
+  reading the RTL and the specification.
+* The signal probes and the preset follow the RTL's hierarchy and names, so
+  the two runs cannot run on a netlist.

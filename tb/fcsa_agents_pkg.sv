@@ -943,6 +943,12 @@ package fcsa_agents_pkg;
       return frame;
     endfunction
 
+    // ABTS from an initiator, naming its exchange by OX_ID and RX_ID.
+    function fc_frame abts_request(int n, bit class2, bit [23:0] s_id, bit [15:0] ox_id, bit [15:0] rx_id);
+      return make_frame(class2, 1, RCTL_ABTS, port_id(n), s_id, TYPE_BLS, initiator_f_ctl(0, 0, 1), 8'(rng()),
+                        16'h0000, ox_id, rx_id, 32'h0, 0);
+    endfunction
+
     // A frame from the emulator, replying in an exchange that the fabric began.
     function tx_request emulator_frame(int n, int bytes);
       tx_request request;

@@ -24,8 +24,11 @@ package fcsa_ref_pkg;
   localparam bit [7:0] RCTL_PRJT    = 8'hC3;
   localparam bit [7:0] RCTL_DATA    = 8'h01;
   localparam bit [7:0] RCTL_COMMAND = 8'h06;
+  localparam bit [7:0] RCTL_ABTS    = 8'h81;
+  localparam bit [7:0] RCTL_BA_ACC  = 8'h84;
   localparam bit [7:0] TYPE_ELS     = 8'h01;
   localparam bit [7:0] TYPE_FCP     = 8'h08;
+  localparam bit [7:0] TYPE_BLS     = 8'h00;
   localparam bit [7:0] ELS_PLOGI    = 8'h03;
   localparam bit [7:0] ELS_FLOGI    = 8'h04;
   localparam bit [7:0] ELS_LOGO     = 8'h05;
@@ -336,6 +339,7 @@ package fcsa_ref_pkg;
   // EXPECTED ITEMS
   class release_item;
     bit notice;
+    bit loose;                       // notice of a LOGO, PLOGI or ABTS: later sequences may pass it
     int port;
     exchange owner;
     fc_frame frames[$];
@@ -384,6 +388,8 @@ package fcsa_ref_pkg;
     // staging and release
     parked_frame parked[$];
     release_item releases[$];
+    bit [63:0] ended_by_event;       // indexes whose notice came from a LOGO, PLOGI or ABTS
+    bit [63:0] used_again;           // of those, indexes released again for a later exchange
 
     // transmit
     response_item responses[$];
@@ -410,6 +416,8 @@ package fcsa_ref_pkg;
       tx_flushed = new("TX_FLUSHED");
       pool_drops = new("POOL_DROPS");
       response_group = 0;
+      ended_by_event = 0;
+      used_again = 0;
       registers_reset();
       indexes_reset();
     endfunction
@@ -481,6 +489,7 @@ package fcsa_ref_pkg;
     function void rx_frame(int port, fc_frame frame);
       port_model p;
       exchange owner;
+      bit fresh;
       p = ports[port];
       if (verbose)
         $display("%.1f ns: port %0d received %s, fault %0d", $realtime, port, frame.name(), frame.fault);
@@ -502,16 +511,27 @@ package fcsa_ref_pkg;
         return;
       end
 
-      if (answered_els(frame)) begin
-        respond_els(p, frame);
+      if (is_abts(frame)) begin
+        respond_abts(p, frame);
         return;
       end
 
+      if (answered_els(frame)) begin
+        respond_els(p, frame);
+        if (els_command(frame) == ELS_PLOGI)
+          logout(p, frame.s_id(), null);
+        return;
+      end
+
+      // a LOGO keeps the exchange that it opens itself, but not one that it was sent in
+      fresh = frame.rx_id() == 16'hFFFF && !p.tags.exists({frame.s_id(), frame.ox_id()});
       owner = lookup(p, frame);
       if (owner == null) begin
         p.rx_refused.add();
         if (frame.is_class2())
           push_response(p, responder_frame(frame, RCTL_PRJT), null, 0);
+        if (els_command(frame) == ELS_LOGO)
+          logout(p, frame.s_id(), null);
         return;
       end
 
@@ -524,6 +544,81 @@ package fcsa_ref_pkg;
       stage(p, owner, frame);
       if (frame.end_sequence() && frame.last_sequence())
         free_index(p, owner);
+      if (els_command(frame) == ELS_LOGO)
+        logout(p, frame.s_id(), fresh ? owner : null);
+    endfunction
+
+    // The ELS command of a request that carries one, else 0.
+    function bit [7:0] els_command(fc_frame frame);
+      if (frame.r_ctl() != RCTL_ELS_REQ || frame.fc_type() != TYPE_ELS || frame.words.size() < 7)
+        return 8'h00;
+      return frame.words[6][31:24];
+    endfunction
+
+    function bit is_abts(fc_frame frame);
+      return frame.r_ctl() == RCTL_ABTS && frame.fc_type() == TYPE_BLS;
+    endfunction
+
+    // The exchange that a frame names without opening one, or null.
+    function exchange named_exchange(port_model p, fc_frame frame);
+      if (frame.rx_id() == 16'hFFFF) begin
+        if (p.tags.exists({frame.s_id(), frame.ox_id()}))
+          return p.tags[{frame.s_id(), frame.ox_id()}];
+        return null;
+      end
+      if (frame.rx_id() < INDEXES) begin
+        if (p.by_index[frame.rx_id()] != null)
+          return p.by_index[frame.rx_id()];
+        foreach (p.open_list[i])
+          if (p.open_list[i].index < 0 && p.open_list[i].candidates[frame.rx_id()])
+            error($sformatf("port %0d: the bench sent RX_ID %0d while an exchange's index is still unknown",
+                            p.number, frame.rx_id()));
+      end
+      return null;
+    endfunction
+
+    // An exchange ended by a LOGO, a PLOGI or an ABTS: its index is freed with a notice, which
+    // sequences that complete later may pass.
+    function void end_exchange(port_model p, exchange owner);
+      release_item item;
+      if (owner.seq_open)
+        p.pool_drops.maybe();
+      owner.seq_open = 0;
+      drop_parked(p, owner);
+      free_index(p, owner);
+      item = new();
+      item.notice = 1;
+      item.loose = 1;
+      item.port = p.number;
+      item.owner = owner;
+      item.may_lose = 0;
+      p.releases.push_back(item);
+    endfunction
+
+    // LOGO and PLOGI end every exchange of their S_ID but the one that the LOGO itself opened.
+    function void logout(port_model p, bit [23:0] s_id, exchange keep);
+      exchange ended[$];
+      foreach (p.open_list[i])
+        if (p.open_list[i].s_id == s_id && p.open_list[i] != keep)
+          ended.push_back(p.open_list[i]);
+      foreach (ended[i])
+        end_exchange(p, ended[i]);
+    endfunction
+
+    // ABTS: BA_ACC, after ACK_1 for class 2, and the named exchange ends.
+    function void respond_abts(port_model p, fc_frame request);
+      exchange owner;
+      fc_frame accept;
+      if (request.is_class2())
+        push_response(p, responder_frame(request, RCTL_ACK1), null, 0);
+      accept = responder_frame(request, RCTL_BA_ACC);
+      accept.words.push_back(32'h00000000);
+      accept.words.push_back({request.ox_id(), request.rx_id()});
+      accept.words.push_back(32'h0000FFFF);
+      push_response(p, accept, null, request.is_class2());
+      owner = named_exchange(p, request);
+      if (owner != null)
+        end_exchange(p, owner);
     endfunction
 
     // A frame cut short by the link: dropped, and its counter is not stated.
@@ -767,23 +862,27 @@ package fcsa_ref_pkg;
       fc_frame frame;
       bit [23:0] f_ctl;
       bit ls_acc;
+      bit ba_acc;
       ls_acc = r_ctl == RCTL_LS_ACC;
+      ba_acc = r_ctl == RCTL_BA_ACC;
       f_ctl = request.f_ctl() ^ 24'hC00000;
       f_ctl[16:0] = 0;
       if (ls_acc)
         f_ctl = f_ctl | 24'h380000;
+      if (ba_acc)
+        f_ctl = f_ctl | 24'h180000;
       frame = new();
       frame.words.push_back({r_ctl, request.s_id()});
       frame.words.push_back({8'h00, request.d_id()});
       frame.words.push_back({ls_acc ? TYPE_ELS : 8'h00, f_ctl});
-      frame.words.push_back(ls_acc ? 32'h0 : {request.seq_id(), 8'h00, request.seq_cnt()});
+      frame.words.push_back(ls_acc || ba_acc ? 32'h0 : {request.seq_id(), 8'h00, request.seq_cnt()});
       frame.words.push_back({request.ox_id(), request.rx_id()});
       case (r_ctl)
         RCTL_ACK1: frame.words.push_back(32'h00000001);
         RCTL_PRJT: frame.words.push_back(32'h01290000);
         default:   frame.words.push_back(32'h00000000);
       endcase
-      if (ls_acc) begin
+      if (ls_acc || ba_acc) begin
         frame.sof = request.is_class2() ? OS_SOFI2 : OS_SOFI3;
         frame.eof = OS_EOFT;
       end else begin
@@ -885,7 +984,7 @@ package fcsa_ref_pkg;
     function void observe_tx(int port, fc_frame frame);
       bit [7:0] r_ctl;
       r_ctl = frame.words[0][31:24];
-      if (r_ctl == RCTL_ACK1 || r_ctl == RCTL_PRJT || r_ctl == RCTL_LS_ACC) begin
+      if (r_ctl == RCTL_ACK1 || r_ctl == RCTL_PRJT || r_ctl == RCTL_LS_ACC || r_ctl == RCTL_BA_ACC) begin
         if (settling)
           ports[port].tx_frames.maybe();
         else
@@ -1044,14 +1143,19 @@ package fcsa_ref_pkg;
       port_model p;
       p = ports[port];
       p.tx_frames.maybe();
-      if (frame.words.size() > 0 && frame.words[0][31:24] inside {RCTL_ACK1, RCTL_PRJT, RCTL_LS_ACC})
+      if (frame.words.size() > 0 && frame.words[0][31:24] inside {RCTL_ACK1, RCTL_PRJT, RCTL_LS_ACC, RCTL_BA_ACC})
         return;
+      // a cut between the CRC and the EOF leaves the CRC as the last word
       while (p.data.size() > 0) begin
         bit prefix;
-        prefix = frame.words.size() <= p.data[0].expected.words.size();
+        fc_frame expected;
+        expected = p.data[0].expected;
+        prefix = frame.words.size() <= expected.words.size() + 1;
         foreach (frame.words[i])
-          if (prefix && frame.words[i] != p.data[0].expected.words[i])
+          if (prefix && i < expected.words.size() && frame.words[i] != expected.words[i])
             prefix = 0;
+        if (prefix && frame.words.size() > expected.words.size() && frame.words[$] != expected.crc())
+          prefix = 0;
         if (prefix && p.data[0].may_lose) begin
           p.tx_flushed.unmaybe();
           p.data.delete(0);
@@ -1084,6 +1188,15 @@ package fcsa_ref_pkg;
       if (verbose)
         $display("%.1f ns: released port %0d index %0d, %0d frames, first %s", $realtime, port, index,
                  frames.size(), frames[0].name());
+      if (p.ended_by_event[index])
+        p.used_again[index] = 1;
+      for (int i = 0; i < p.releases.size() && p.releases[i].notice && p.releases[i].loose; i++)
+        if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)) begin
+          void'(bind_index(p.releases[i + 1].owner, index, 1));
+          p.releases.delete(i + 1);
+          sequences_released++;
+          return;
+        end
       while (p.releases.size() > 0) begin
         release_item item;
         item = p.releases[0];
@@ -1150,6 +1263,10 @@ package fcsa_ref_pkg;
         end
         if (index_would_bind(item.owner, index)) begin
           void'(bind_index(item.owner, index, 1));
+          if (item.loose) begin
+            p.ended_by_event[index] = 1;
+            p.used_again[index] = 0;
+          end
           for (int j = i - 1; j >= 0; j--)
             if (!p.releases[j].notice)
               p.releases.delete(j);

@@ -15,6 +15,10 @@ module fcsa_tb;
 
   always #5 scan_clk = ~scan_clk;
 
+  // SCAN PINS
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+
   // RESETS
   logic rst_link_n = 1'b0;
   logic rst_fab_n = 1'b0;
@@ -69,8 +73,8 @@ module fcsa_tb;
   fcsa_top dut (
     .clk_link          (clk_link),
     .scan_clk          (scan_clk),
-    .scan_mode         (1'b0),
-    .scan_en           (1'b0),
+    .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .scan_in           (124'd0),
     .scan_out          (scan_out),
     .rst_link_n        (rst_link_n),
@@ -172,6 +176,8 @@ module fcsa_tb;
   int sys_reset_cycles = 0;
   bit disturbed = 0;                 // a reset is under way: frames to the ports may be flushed
   string test_name = "workload";
+  string scenario = "workload";      // the part of a folded run under way
+  int seed = 1;
   bit verbose = 0;
   int max_errors = 1;
   bit [PORTS-1:0] traffic_ports = '1;   // ports that the workload, rrdy and reset runs load
@@ -184,7 +190,8 @@ module fcsa_tb;
   endfunction
 
   function automatic void fail(string text);
-    $display("BENCH FAIL at %.1f ns: %s (test %s)", $realtime, text, test_name);
+    $display("BENCH FAIL at %.1f ns: %s (test %s)", $realtime, text,
+             scenario == test_name ? test_name : {test_name, ", part ", scenario});
     $finish;
   endfunction
 
@@ -545,7 +552,7 @@ module fcsa_tb;
       reg_expect(REG_POOL_USED + 4 * n, 0, $sformatf("POOL_USED[%0d] after all links went down", n));
   endtask
 
-  task automatic finish_run();
+  task automatic end_scenario();
     wait_quiet(40000, "end of the run");
     check_counters();
     teardown();
@@ -553,13 +560,64 @@ module fcsa_tb;
     model.report_pending();
     if (model.errors > 0)
       fail(model.first_error);
-    $display("run %s: %0d sequences and %0d notices released, %0d bytes on emu_rx", test_name,
+    $display("run %s: %0d sequences and %0d notices released, %0d bytes on emu_rx", scenario,
              model.sequences_released, model.notices_released, sink.data_bytes);
     for (int n = 0; n < PORTS; n++)
       $display("port %0d: %0d frames in, %0d R_RDY back, %0d frames out, %0d link-ups", n, peers[n].frames_sent,
                peers[n].rrdy_received, peers[n].frames_received, peers[n].link_ups);
+  endtask
+
+  task automatic finish_run();
+    end_scenario();
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // AGENTS AND FULL RESET
+  function automatic void build_agents();
+    model = new();
+    model.verbose = verbose;
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n] = new(n, model);
+      void'($value$plusargs("empty=%d", peers[n].empty_percent));
+    end
+    source = new(model);
+    traffic = new(peers);
+    sink = new(model);
+  endfunction
+
+  // The design's own assertions wait until the reset has reached every
+  // register, because gate-level runs start from random state.
+  task automatic full_reset();
+    $assertoff;
+    agents_on = 1;
+    link_cycles(32);
+    $asserton;
+    rst_link_n = 1'b1;
+    rst_fab_n = 1'b1;
+    rst_sys_n = 1'b1;
+    link_cycles(32);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].monitor_on = 1;
+    known_checks = 1;
+    reg_expect(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  // Second part of a run. The first part is closed as a run would be, then all three reset pins
+  // fall together and the model and agents start again from their state after reset, with the
+  // random numbers back at the seed.
+  task automatic next_scenario(string name);
+    end_scenario();
+    agents_on = 0;
+    known_checks = 0;
+    rst_link_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_sys_n = 1'b0;
+    link_cycles(4);
+    scenario = name;
+    rng_seed(seed);
+    build_agents();
+    full_reset();
   endtask
 
   // RUN: WORKLOAD
@@ -1229,14 +1287,14 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       peers[n].ready_low_percent = 5;
 
-    // port 2 has no credit: its FIFO fills with small frames and its flag falls
+    // port 2's one credit goes to the first of its small frames: its flag falls and the rest wait
     peers[2].hold_rrdy = 1;
     for (int k = 0; k < 4; k++)
       source.send(traffic.emulator_frame(2, 88));
     start = $realtime;
-    while (emu_tx_port_ready[2] || source.queued(2) > 1) begin
+    while (emu_tx_port_ready[2] || source.queued(2) > 3 || model.ports[2].data.size() > 0) begin
       if ($realtime - start > 3000)
-        fail("port 2 ready flag stayed high with its FIFO full");
+        fail("port 2 ready flag stayed high with its credit spent");
       link_cycles(8);
     end
 
@@ -1292,10 +1350,11 @@ module fcsa_tb;
       fail("port 2 link came back only after the long frame");
 
     // A class 2 login keeps the transmitter busy while the rest of that frame arrives. The rest
-    // is discarded too, so the FIFO stays empty and the emulator is never held back.
+    // is discarded too, so the FIFO stays empty and the emulator is never held back. The flag may
+    // fall only while an answer waits for the one credit.
     peers[2].send(traffic.els_request(2, ELS_PLOGI, 1, 4));
     while (source.queued(2) > 0) begin
-      if (!emu_tx_port_ready[2])
+      if (!emu_tx_port_ready[2] && model.ports[2].responses.size() == 0)
         fail("port 2 ready flag fell while it discarded the rest of a frame");
       link_cycles(1);
     end
@@ -1339,6 +1398,188 @@ module fcsa_tb;
     source.send(traffic.emulator_frame(4, 100));
     for (int n = 0; n < PORTS; n++)
       traffic.send_exchange(n, 0, '{payload(0, 1024)});
+  endtask
+
+  // RUN: TXCREDIT
+  // Port 3 is left without transmit credit while its flag is high: its R_RDYs are held and the last
+  // credit goes to an ACK_1, a PRLI accept or a short emulator frame. The emulator's sample of the
+  // flag is moved across the EOF of the frame that is answered, so that it falls before, inside and
+  // after the race. The emulator then has a full-size frame for port 3 and frames for the other ports.
+  bit stream_watch = 0;
+  int stream_limit = 16;             // emu_clk cycles of emu_tx_ready low while another port has room
+  int stream_run = 0;
+  int stream_worst = 0;
+  bit [2:0] stream_port = 0;
+
+  always @(posedge emu_clk)
+    if (stream_watch) begin
+      bit [2:0] target;
+      target = emu_tx_first ? emu_tx_port : stream_port;
+      if (emu_tx_valid && emu_tx_ready && emu_tx_first)
+        stream_port <= emu_tx_port;
+      if (emu_tx_valid && !emu_tx_ready && (emu_tx_port_ready & ~(8'b1 << target)) != 0) begin
+        stream_run++;
+        if (stream_run > stream_worst)
+          stream_worst = stream_run;
+        if (stream_run > stream_limit)
+          fail($sformatf("emu_tx_ready low for %0d cycles on a beat for port %0d while ports %b had room",
+                         stream_run, target, emu_tx_port_ready & ~(8'b1 << target)));
+      end else begin
+        stream_run = 0;
+      end
+    end
+
+  int race_hits[3];
+
+  task automatic credit_trial(int kind, int delay);
+    tx_request request;
+    bit [31:0] value;
+    int sent_before;
+    int answers_before;
+    bit picked;
+    bit answer_gone;
+    real start;
+
+    // port 3 back to one credit, then its R_RDYs are held
+    peers[3].hold_rrdy = 0;
+    wait_transmitted(10000, "port 3 before the trial");
+    start = $realtime;
+    reg_read(port_reg(3, LINK_STATUS), value);
+    while (value[19:16] != 1) begin
+      if ($realtime - start > 2000)
+        fail($sformatf("port 3 transmit credit %0d before the trial, expected 1", value[19:16]));
+      link_cycles(16);
+      reg_read(port_reg(3, LINK_STATUS), value);
+    end
+    peers[3].hold_rrdy = 1;
+    source.hold = 1;
+    link_cycles(8);
+
+    // what takes the last credit: an answer, or a two-beat frame just ahead of the long one
+    sent_before = peers[3].frames_sent;
+    answers_before = model.ports[3].responses.size();
+    if (kind == 2)
+      source.send(traffic.emulator_frame(3, 0));
+    request = traffic.emulator_frame(3, 2112);
+    source.send(request);
+    if (kind == 0)
+      traffic.send_exchange(3, 1, '{payload(0, 64)});
+    if (kind == 1)
+      peers[3].send(traffic.els_request(3, ELS_PRLI, 0, 0));
+    start = $realtime;
+    while (kind < 2 && peers[3].frames_sent == sent_before) begin
+      if ($realtime - start > 2000)
+        fail("port 3 peer did not send its frame");
+      link_cycles(1);
+    end
+    link_cycles(delay);
+    source.hold = 0;
+
+    // the emulator takes port 3's frame only on a high flag
+    picked = 0;
+    answer_gone = 0;
+    for (int k = 0; k < 200 && !picked; k++) begin
+      @(posedge emu_clk);
+      if (model.ports[3].responses.size() == answers_before)
+        answer_gone = 1;
+      if (source.current == request)
+        picked = 1;
+    end
+    if (picked && (kind == 2 || !answer_gone))
+      race_hits[kind]++;
+
+    // the other ports are not held behind port 3
+    for (int n = 0; n < PORTS; n++)
+      if (n != 3)
+        source.send(traffic.emulator_frame(n, payload(200, 800)));
+    start = $realtime;
+    forever begin
+      int waiting;
+      waiting = model.exact_tx_pending() - model.ports[3].data.size() - model.ports[3].responses.size();
+      for (int n = 0; n < PORTS; n++)
+        if (n != 3)
+          waiting += source.queued(n);
+      if (waiting == 0)
+        break;
+      if ($realtime - start > 6000)
+        fail($sformatf("frames of the other ports held behind port 3 (%0d waiting)", waiting));
+      link_cycles(16);
+    end
+    link_cycles(400);
+
+    // the credit returns, and port 3's frame goes whole
+    peers[3].hold_rrdy = 0;
+    wait_transmitted(10000, "port 3 frame after its credit returned");
+    if (verbose)
+      $display("%.1f ns: trial %0d delay %0d: picked %0d with the answer %s, longest stall %0d", $realtime,
+               kind, delay, picked, answer_gone ? "sent" : "waiting", stream_worst);
+  endtask
+
+  task automatic run_txcredit();
+    bit [31:0] value;
+    real start;
+    for (int n = 0; n < PORTS; n++) begin
+      configure_port(n, 1, 1024);
+      peers[n].ready_low_percent = 0;
+    end
+    write_templates(3);
+    links_up('1);
+    sink.ready_percent = 100;
+    stream_watch = 1;
+
+    // port 0, on 8 credits, takes full-size frames back to back while the others have room
+    peers[0].send(traffic.els_request(0, ELS_FLOGI, 0, 8));
+    wait_accepts(0, 1, 5000);
+    wait_transmitted(5000, "accept on port 0");
+    for (int k = 0; k < 24; k++)
+      source.send(traffic.emulator_frame(0, payload(0, 2112)));
+    wait_transmitted(40000, "frames back to back on port 0");
+
+    // credit gone well before the emulator looks, then the race at every few cycles after the EOF
+    for (int kind = 0; kind < 2; kind++) begin
+      credit_trial(kind, 400);
+      for (int delay = 0; delay <= 48; delay += 4)
+        credit_trial(kind, delay);
+    end
+    // a short frame takes the last credit and the long one follows at once
+    for (int k = 0; k < 6; k++)
+      credit_trial(2, 0);
+    $display("txcredit: long frames taken while the answer still waited: %0d behind ACK_1, %0d behind LS_ACC",
+             race_hits[0], race_hits[1]);
+    $display("txcredit: long frames taken before the credit of a short frame came back: %0d", race_hits[2]);
+    $display("FIGURE stream_stall_cycles %0d", stream_worst);
+    if (race_hits[0] < 2 || race_hits[1] < 2)
+      fail("the emulator never sampled a high flag while an answer waited for the last credit");
+    stream_watch = 0;
+
+    // port 0's link fails with whole frames queued behind its held PCS, which the FIFO discards
+    peers[0].ready_low_percent = 100;
+    for (int k = 0; k < 4; k++)
+      source.send(traffic.emulator_frame(0, payload(0, 8)));
+    start = $realtime;
+    while (!source.idle()) begin
+      if ($realtime - start > 3000)
+        fail("port 0 did not take its frames behind a held PCS");
+      link_cycles(8);
+    end
+    link_cycles(64);
+    model.link_loss(0);
+    peers[0].ready_low_percent = 0;
+    peers[0].start_nos();
+    wait_link_state(0, 0, 2000);
+    peers[0].end_nos();
+    start = $realtime;
+    while (!peers[0].settled()) begin
+      if ($realtime - start > 3000)
+        fail("port 0 link did not come back");
+      link_cycles(8);
+    end
+    reg_read(port_reg(0, TX_FLUSHED), value);
+    if (value == 0)
+      fail("port 0 discarded none of the frames queued when its link failed");
+
+    for (int n = 0; n < PORTS; n++)
+      peers[n].ready_low_percent = 5;
   endtask
 
   // RUN: LINKRESET
@@ -1508,6 +1749,147 @@ module fcsa_tb;
                          slot_granules(model.ports[n].rdfs)));
       end
     traffic.send_exchange(4, 0, '{256});
+  endtask
+
+  // RUN: EXCHANGES
+  // Two initiators open exchanges on port 0, then a LOGO, a PLOGI and three ABTS end some of them.
+  // Each event frame is followed on the link by a new exchange, after the six fill words, so that
+  // its allocation meets the abort walk, and then by a frame for an exchange that the event ended.
+  int exchange_notices;
+
+  task automatic expect_notices(int count, string what);
+    wait_released(20000, what);
+    if (model.notices_released - exchange_notices != count)
+      fail($sformatf("%s: %0d notices on emu_rx, expected %0d", what, model.notices_released - exchange_notices,
+                     count));
+    exchange_notices = model.notices_released;
+  endtask
+
+  // A first sequence of one frame, or of two with the second kept back; the exchange stays open.
+  function automatic fc_frame open_exchange(bit [23:0] s_id, bit [15:0] ox_id, bit class2, bit unfinished,
+                                            int bytes);
+    fc_frame frames[$];
+    traffic.build_sequence(frames, 0, class2, unfinished ? '{bytes, bytes} : '{bytes}, s_id, ox_id, 16'hFFFF,
+                           8'(rng()), 16'h0, 1, 0);
+    peers[0].send(frames[0]);
+    return unfinished ? frames[1] : null;
+  endfunction
+
+  task automatic run_exchanges();
+    int quotas[PORTS];
+    bit [23:0] first_id;
+    bit [23:0] second_id;
+    bit [23:0] third_id;
+    fc_frame kept_first;
+    fc_frame kept_second;
+    fc_frame kept_third;
+    fc_frame frame;
+    bit [15:0] ox_id;
+    bit [15:0] logo_ox;
+    bit [15:0] abts_ox;
+    int index;
+    int opened;
+    tx_request reply;
+    bit [63:0] unused;
+
+    first_id = fabric_id(0);
+    second_id = fabric_id(0) + 24'h10;
+    third_id = fabric_id(0) + 24'h20;
+    configure_port(0, 4, 1024);
+    quotas = '{100, 64, 64, 64, 64, 64, 64, 28};
+    set_quotas(quotas);
+    links_up(8'h01);
+    peers[0].empty_percent = 0;
+    peers[0].rrdy_inside_percent = 50;
+    sink.ready_percent = 80;
+    peers[0].send(traffic.els_request(0, ELS_FLOGI, 0, 4));
+    wait_accepts(0, 1, 5000);
+    wait_transmitted(5000, "FLOGI accept");
+
+    // 16 exchanges from each initiator on shared OX_IDs, the last one's first sequence unfinished
+    for (int k = 0; k < 16; k++) begin
+      ox_id = traffic.take_ox(0);
+      kept_first = open_exchange(first_id, ox_id, k % 5 == 2, k == 15, payload(0, 256));
+      kept_second = open_exchange(second_id, ox_id, k % 5 == 3, k == 15, payload(0, 256));
+    end
+    wait_released(20000, "first sequences");
+    exchange_notices = model.notices_released;
+    if (model.ports[0].open_list.size() != 32)
+      fail($sformatf("model holds %0d open exchanges before the events, expected 32",
+                     model.ports[0].open_list.size()));
+
+    // LOGO from the first initiator: 16 notices, the LOGO's own exchange stays open
+    frame = traffic.els_request(0, ELS_LOGO, 0, 0);
+    frame.words[1] = {8'h00, first_id};
+    logo_ox = frame.ox_id();
+    peers[0].send(frame);
+    void'(open_exchange(third_id, traffic.take_ox(0), 0, 0, 0));
+    peers[0].send(kept_first);
+    expect_notices(16, "LOGO");
+
+    // the emulator answers the LOGO on the LOGO's own index
+    wait_index(0, first_id, logo_ox, index);
+    reply = traffic.emulator_frame(0, 64);
+    reply.frame.words[2][FCTL_LAST_SEQUENCE] = 1;
+    reply.frame.words[2][FCTL_END_SEQUENCE] = 1;
+    reply.frame.eof = OS_EOFT;
+    reply.frame.words[4] = {logo_ox, 16'(index)};
+    source.send(reply);
+    wait_transmitted(5000, "reply to the LOGO");
+    link_cycles(64);
+    model.emulator_ended(0, index);
+
+    // PLOGI from the second initiator, class 2: ACK_1 and LS_ACC, and 16 notices
+    frame = traffic.els_request(0, ELS_PLOGI, 1, 4);
+    frame.words[1] = {8'h00, second_id};
+    peers[0].send(frame);
+    void'(open_exchange(first_id, traffic.take_ox(0), 0, 0, 0));
+    kept_second.sof = OS_SOFN2;
+    peers[0].send(kept_second);
+    expect_notices(16, "PLOGI");
+    wait_accepts(0, 2, 5000);
+
+    // ABTS by RX_ID for an exchange that is past its first sequence
+    ox_id = traffic.take_ox(0);
+    void'(open_exchange(third_id, ox_id, 0, 0, 64));
+    wait_index(0, third_id, ox_id, index);
+    wait_released(10000, "exchange before the first ABTS");
+    peers[0].send(traffic.abts_request(0, 1, third_id, ox_id, 16'(index)));
+    void'(open_exchange(second_id, traffic.take_ox(0), 0, 0, 0));
+    expect_notices(1, "ABTS by RX_ID");
+
+    // ABTS by OX_ID for an exchange in its unfinished first sequence, then that sequence's last frame
+    abts_ox = traffic.take_ox(0);
+    kept_third = open_exchange(third_id, abts_ox, 0, 1, 128);
+    wait_sent(0, 5000);
+    peers[0].send(traffic.abts_request(0, 0, third_id, abts_ox, 16'hFFFF));
+    void'(open_exchange(first_id, traffic.take_ox(0), 1, 0, 0));
+    peers[0].send(kept_third);
+    expect_notices(1, "ABTS by OX_ID");
+
+    // ABTS that names no exchange: BA_ACC alone
+    peers[0].send(traffic.abts_request(0, 0, third_id, traffic.take_ox(0), 16'hFFFF));
+    void'(open_exchange(second_id, traffic.take_ox(0), 0, 0, 0));
+    expect_notices(0, "ABTS for no exchange");
+    wait_transmitted(5000, "answers to the events");
+
+    // Every index that an event freed is taken again, lowest free first.
+    opened = 0;
+    while (model.ports[0].ended_by_event & ~model.ports[0].used_again) begin
+      if (opened == 40)
+        fail($sformatf("indexes %h freed by the events were not used again after 40 new exchanges",
+                       model.ports[0].ended_by_event & ~model.ports[0].used_again));
+      void'(open_exchange(third_id, traffic.take_ox(0), rng_chance(20), 0, payload(0, 128)));
+      opened++;
+      if (opened % 8 == 0)
+        wait_released(10000, "exchanges on freed indexes");
+    end
+    wait_released(10000, "exchanges on freed indexes");
+    unused = model.ports[0].ended_by_event & ~model.ports[0].used_again;
+    if (unused != 0)
+      fail($sformatf("indexes %h freed by the events were not used again", unused));
+    $display("run exchanges: %0d indexes freed by events, all used again by %0d new exchanges",
+             $countones(model.ports[0].ended_by_event), opened);
   endtask
 
   // RUNS: DOMAIN RESETS
@@ -1713,33 +2095,252 @@ module fcsa_tb;
     reset_traffic_stop();
   endtask
 
+  // RUN: MODECHANGE
+  // func to shift and back with clk_link and scan_clk running, once for each CLK_LINK phase of
+  // CLK_SYS, each round followed by a full reset. emu_clk and ahb_hclk are the tap outputs that
+  // reach the pins: neither phase of them may be shorter than half a CLK_LINK period, and the
+  // divider phase must survive shift. tb/fcsa_tb_probes.sv checks the other tap outputs.
+  bit pulse_checks = 0;
+  real link_period = 0.0;
+  real sys_reference = 0.0;            // a CLK_SYS rising edge in func
+  int emu_clk_rises = 0;
+  int ahb_hclk_rises = 0;
+  real emu_clk_edge = 0.0;
+  real ahb_hclk_edge = 0.0;
+
+  always @(emu_clk) begin
+    if (pulse_checks && $realtime - emu_clk_edge < link_period / 2.0 - 0.001)
+      fail($sformatf("emu_clk %s for %.3f ns", emu_clk ? "low" : "high", $realtime - emu_clk_edge));
+    emu_clk_edge = $realtime;
+    if (emu_clk)
+      emu_clk_rises++;
+  end
+
+  always @(ahb_hclk) begin
+    if (pulse_checks && $realtime - ahb_hclk_edge < link_period / 2.0 - 0.001)
+      fail($sformatf("ahb_hclk %s for %.3f ns", ahb_hclk ? "low" : "high", $realtime - ahb_hclk_edge));
+    ahb_hclk_edge = $realtime;
+    if (ahb_hclk)
+      ahb_hclk_rises++;
+  end
+
+  // CLK_LINK phase of a time within CLK_SYS, 0 at a CLK_SYS rising edge
+  function automatic int sys_phase(real when);
+    real periods;
+    periods = (when - sys_reference) / link_period;
+    return int'($floor(periods + 0.01)) % 4;
+  endfunction
+
+  function automatic bit on_sys_edge(real when);
+    real periods;
+    periods = (when - sys_reference) / link_period;
+    return periods - $floor(periods + 0.01) < 0.01 && int'($floor(periods + 0.01)) % 4 == 0;
+  endfunction
+
+  // scan_mode rises a quarter period into the CLK_LINK high phase of the given phase
+  task automatic enter_shift(int phase);
+    int emu_rises;
+    int hclk_rises;
+    @(posedge emu_clk);
+    sys_reference = $realtime;
+    repeat (phase) @(posedge clk_link);
+    #(link_period / 4.0);
+    emu_rises = emu_clk_rises;
+    hclk_rises = ahb_hclk_rises;
+    scan_mode = 1'b1;
+
+    // the first SCAN_CLK pulse at the third rising edge of scan_clk
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge scan_clk);
+      #0.01;
+      if (edge_count < 3 && (emu_clk_rises != emu_rises || ahb_hclk_rises != hclk_rises))
+        fail($sformatf("a forwarded clock rose at rising edge %0d of scan_clk after scan_mode rose in phase %0d",
+                       edge_count, phase));
+    end
+    if (emu_clk_rises != emu_rises + 1 || ahb_hclk_rises != hclk_rises + 1 || !emu_clk || !ahb_hclk)
+      fail($sformatf("no SCAN_CLK pulse at the third rising edge of scan_clk after scan_mode rose in phase %0d", phase));
+
+    @(negedge scan_clk);
+    scan_en = 1'b1;
+    repeat (4) begin
+      @(posedge scan_clk);
+      #0.01;
+      if (!emu_clk || !ahb_hclk)
+        fail("forwarded clock low in a SCAN_CLK high phase");
+      @(negedge scan_clk);
+      #0.01;
+      if (emu_clk || ahb_hclk)
+        fail("forwarded clock high in a SCAN_CLK low phase");
+    end
+  endtask
+
+  // scan_mode falls 1.3 ns into a SCAN_CLK high phase, chosen so that the functional side
+  // opens (two rising edges of scan_clk later) in the given phase
+  task automatic leave_shift(int phase);
+    int emu_rises;
+    int hclk_rises;
+    real opened;
+    scan_en = 1'b0;
+    do
+      @(posedge scan_clk);
+    while (sys_phase($realtime + 20.0) != phase);
+    #1.3;
+    scan_mode = 1'b0;
+    #0.01;
+    emu_rises = emu_clk_rises;
+    hclk_rises = ahb_hclk_rises;
+    repeat (2) @(posedge scan_clk);
+    #0.01;
+    opened = $realtime;
+    if (emu_clk_rises != emu_rises || ahb_hclk_rises != hclk_rises)
+      fail($sformatf("a forwarded clock rose before the functional side opened in phase %0d", phase));
+
+    // functional pulses again, on the divider phase from before shift
+    @(posedge emu_clk);
+    if ($realtime - opened > 4.0 * link_period + 0.01)
+      fail($sformatf("emu_clk came back %.3f ns after the functional side opened in phase %0d", $realtime - opened, phase));
+    if (!on_sys_edge($realtime))
+      fail($sformatf("emu_clk came back out of its divider phase, %.3f CLK_LINK periods after the reference",
+                     ($realtime - sys_reference) / link_period));
+    repeat (8) begin
+      @(posedge emu_clk);
+      if (!on_sys_edge($realtime))
+        fail("emu_clk off its divider phase after shift");
+    end
+  endtask
+
+  task automatic full_reset_pins();
+    rst_link_n = 1'b0;
+    rst_fab_n = 1'b0;
+    rst_sys_n = 1'b0;
+    link_cycles(64);
+    rst_link_n = 1'b1;
+    rst_fab_n = 1'b1;
+    rst_sys_n = 1'b1;
+    link_cycles(32);
+  endtask
+
+  task automatic run_modechange();
+    real rise;
+    @(posedge clk_link);
+    rise = $realtime;
+    @(posedge clk_link);
+    link_period = $realtime - rise;
+    pulse_checks = 1;
+
+    // The agents stand still through shift, whose functional state is undefined.
+    for (int phase = 0; phase < 4; phase++) begin
+      agents_on = 0;
+      known_checks = 0;
+      enter_shift(phase);
+      leave_shift(phase);
+      full_reset_pins();
+    end
+    agents_on = 1;
+    known_checks = 1;
+    reg_expect(REG_ID, ID_VALUE, "ID after shift and a full reset");
+
+    // traffic on every port
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 1, 1024);
+    links_up('1);
+    for (int n = 0; n < PORTS; n++) begin
+      traffic.send_exchange(n, n % 2, '{payload(0, 1024), payload(0, 1024)});
+      source.send(traffic.emulator_frame(n, payload(0, 1024)));
+    end
+  endtask
+
+  // RUN: CRCWRAP
+  // RX_CRC_ERRORS of port 0 is preset near its top bits, since 2^27 errors take far longer
+  // than a run. The preset comes from tb/fcsa_tb_probes.sv, which only tb/run.sh compiles.
+  bit [31:0] crc_preset_value;
+  bit crc_preset_request = 0;
+  bit crc_preset_done = 0;
+
+  task automatic set_crc_errors(bit [31:0] value);
+    real start;
+    crc_preset_value = value;
+    crc_preset_done = 0;
+    crc_preset_request = 1;
+    start = $realtime;
+    while (!crc_preset_done) begin
+      if ($realtime - start > 200)
+        fail("RX_CRC_ERRORS preset not applied (tb/fcsa_tb_probes.sv missing from the build)");
+      link_cycles(4);
+    end
+    crc_preset_request = 0;
+    reg_expect(port_reg(0, RX_CRC_ERRORS), value, "RX_CRC_ERRORS after its preset");
+  endtask
+
+  task automatic send_crc_errors(int count);
+    repeat (count) begin
+      traffic.send_exchange(0, 0, '{payload(0, 128)});
+      peers[0].queue[$].fault = FAULT_CRC;
+    end
+    wait_sent(0, 5000);
+    link_cycles(100);
+  endtask
+
+  // Read twice, 200 cycles apart, so that a bit lost while the counter holds shows too.
+  task automatic expect_crc_errors(bit [31:0] value, string what);
+    reg_expect(port_reg(0, RX_CRC_ERRORS), value, what);
+    link_cycles(200);
+    reg_expect(port_reg(0, RX_CRC_ERRORS), value, {what, ", 200 cycles later"});
+  endtask
+
+  task automatic run_crcwrap();
+    configure_port(0, 1, 1024);
+    links_up(8'b1);
+    send_crc_errors(1);
+    expect_crc_errors(1, "RX_CRC_ERRORS after one CRC error");
+
+    // carry into bit 27 and into the top bit
+    set_crc_errors(32'h07FF_FFFE);
+    send_crc_errors(2);
+    expect_crc_errors(32'h0800_0000, "RX_CRC_ERRORS carried into bit 27");
+    set_crc_errors(32'h7FFF_FFFF);
+    send_crc_errors(1);
+    expect_crc_errors(32'h8000_0000, "RX_CRC_ERRORS carried into bit 31");
+
+    // the counter wraps to zero, and does not saturate
+    set_crc_errors(32'hFFFF_FFFE);
+    send_crc_errors(1);
+    expect_crc_errors(32'hFFFF_FFFF, "RX_CRC_ERRORS at its largest value");
+    send_crc_errors(1);
+    expect_crc_errors(32'h0000_0000, "RX_CRC_ERRORS after it wrapped");
+    send_crc_errors(2);
+    expect_crc_errors(32'h0000_0002, "RX_CRC_ERRORS counting on after the wrap");
+
+    // The model counts the frames and knows nothing of the presets.
+    model.ports[0].rx_crc_errors.clear();
+    model.ports[0].rx_crc_errors.add(2);
+
+    // good frames and bad formats leave it alone
+    traffic.send_exchange(0, 0, '{payload(0, 512), payload(0, 512)});
+    traffic.send_exchange(0, 0, '{64});
+    peers[0].queue[$].fault = FAULT_EOFA;
+    wait_sent(0, 5000);
+  endtask
+
   // MAIN
   initial begin
-    int seed;
     int watchdog_ns;
-    seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     if ($test$plusargs("verbose"))
       verbose = 1;
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("ports=%h", traffic_ports));
+    scenario = test_name;
     rng_seed(seed);
     if (!crc_self_test())
       fail("CRC-32/BZIP2 check value");
-
-    model = new();
-    model.verbose = verbose;
-    for (int n = 0; n < PORTS; n++) begin
-      peers[n] = new(n, model);
-      void'($value$plusargs("empty=%d", peers[n].empty_percent));
-    end
-    source = new(model);
-    traffic = new(peers);
-    sink = new(model);
+    build_agents();
 
     case (test_name)
       "workload": watchdog_ns = 80000;
+      "txpath":   watchdog_ns = 200000;
+      "txcredit": watchdog_ns = 200000;
       default:    watchdog_ns = 80000;
     endcase
     fork
@@ -1750,34 +2351,33 @@ module fcsa_tb;
     join_none
 
     // full reset, all three pins together
-    // The design's own assertions wait until the reset has reached every
-    // register, because gate-level runs start from random state.
-    $assertoff;
-    agents_on = 1;
-    link_cycles(32);
-    $asserton;
-    rst_link_n = 1'b1;
-    rst_fab_n = 1'b1;
-    rst_sys_n = 1'b1;
-    link_cycles(32);
-    for (int n = 0; n < PORTS; n++)
-      peers[n].monitor_on = 1;
-    known_checks = 1;
-    reg_expect(REG_ID, ID_VALUE, "ID");
+    full_reset();
 
     case (test_name)
       "workload":  run_workload();
       "rrdy":      run_rrdy();
-      "login":     run_login();
+      "login": begin
+        run_login();
+        next_scenario("exchanges");
+        run_exchanges();
+      end
       "class2":    run_class2();
       "order":     run_order();
       "quota":     run_quota();
       "minframes": run_minframes();
-      "txpath":    run_txpath();
+      "txpath": begin
+        run_txpath();
+        next_scenario("txcredit");
+        run_txcredit();
+      end
       "rst_link":  run_rst_link();
       "rst_fab":   run_rst_fab();
       "rst_sys":   run_rst_sys();
       "linkreset": run_linkreset();
+      "exchanges": run_exchanges();
+      "txcredit":  run_txcredit();
+      "modechange": run_modechange();
+      "crcwrap":   run_crcwrap();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -48,3 +48,4 @@
 fcsa_ref_pkg.sv
 fcsa_agents_pkg.sv
 fcsa_tb.sv
+fcsa_tb_probes.sv

@@ -4,6 +4,7 @@
 #
 #   tb/run.sh                 all runs
 #   tb/run.sh workload rrdy   some runs
+#   tb/run.sh exchanges       the second part of login alone (txcredit: of txpath)
 #
 # SIM is a command that takes "-F FILELIST --top TOP --seed N +ARG...", set by the
 # tool settings of the project. BUILD_DIR defaults to build/tb.
@@ -12,7 +13,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/tb}
 period=0.888889
-runs=${*:-workload rrdy login class2 order quota minframes txpath rst_link rst_fab rst_sys linkreset}
+runs=${*:-workload rrdy login class2 order quota minframes txpath rst_link rst_fab rst_sys linkreset modechange crcwrap}
 mkdir -p "$build"
 cd "$root" || exit 1
 

@@ -491,6 +491,8 @@ module fcsa_port
   logic         fifo_head_sofi;
   logic         fifo_head_class2;
   logic         fifo_start_ok;
+  logic         answer_spare;
+  logic [3:0]   credit_status;
   logic [31:0]  tx_flushed;
 
   fcsa_port_tx_fifo u_tx_fifo (
@@ -509,6 +511,9 @@ module fcsa_port
     .txq_sofi    (txq_sofi),
     .txq_class2  (txq_class2),
     .tx_flushed  (tx_flushed),
+    .credit      (credit_status),
+    .answer_wait (answer_ready),
+    .spare       (answer_spare),
     .framer_idle (framer_idle),
     .pop         (fifo_pop),
     .available   (fifo_available),
@@ -527,7 +532,6 @@ module fcsa_port
   logic [33:0] write_word0;
   logic [33:0] write_word1;
   logic        framer_open;
-  logic [3:0]  credit_status;
   logic [31:0] tx_frames;
   logic [31:0] tx_underruns;
 
@@ -540,6 +544,7 @@ module fcsa_port
     .login_limit       (login_limit),
     .credit_status     (credit_status),
     .answer_ready      (answer_ready),
+    .answer_spare      (answer_spare),
     .answer_sof        (answer_sof),
     .answer_eof        (answer_eof),
     .answer_start      (answer_start),

@@ -1,4 +1,4 @@
-// Exchange index: free list, tag table, frame outcome and abort descriptors on link loss.
+// Exchange index: free list, tag table, frame outcome and abort descriptors on link loss, LOGO, PLOGI and ABTS.
 module fcsa_port_exchange
   import fcsa_pkg::*;
   import fcsa_port_pkg::*;
@@ -84,7 +84,9 @@ module fcsa_port_exchange
 );
 
   localparam logic [7:0] RCTL_ELS_REQUEST = 8'h22;
+  localparam logic [7:0] RCTL_ABTS = 8'h81;
   localparam logic [7:0] TYPE_ELS = 8'h01;
+  localparam logic [7:0] TYPE_BLS = 8'h00;
   localparam int WAIT_DEPTH = 16;       // answers of held frames, one per BB_Credit and one spare
 
   // INDEX STATE
@@ -119,6 +121,8 @@ module fcsa_port_exchange
   logic [1:0]         e2_accept;
   logic [15:0]        e2_credit;
   logic [INDEXES-1:0] e2_hit;
+  logic [INDEXES-1:0] e2_same_s_id;
+  logic               e2_logout;
   logic               e2_rx_open;
   logic               e2_rx_index_ok;
   logic [23:0]        e2_d_id;
@@ -129,9 +133,14 @@ module fcsa_port_exchange
   logic [15:0]        e2_ox_id;
   logic [15:0]        e2_rx_id;
   logic               is_els;
+  logic               is_abts;
+  logic               is_logout;
   logic [1:0]         accept_kind;
+  logic [INDEXES-1:0] same_s_id;
 
   assign is_els = (hdr_r_ctl == RCTL_ELS_REQUEST) && (hdr_type == TYPE_ELS) && (end_words >= 10'd7);
+  assign is_abts = (hdr_r_ctl == RCTL_ABTS) && (hdr_type == TYPE_BLS);
+  assign is_logout = is_els && (hdr_command == ELS_LOGO || hdr_command == ELS_PLOGI);
 
   always_comb begin
     accept_kind = ACC_NONE;
@@ -139,6 +148,16 @@ module fcsa_port_exchange
       accept_kind = ACC_LOGIN;
     end else if (is_els && hdr_command == ELS_PRLI) begin
       accept_kind = ACC_PRLI;
+    end else if (is_abts) begin
+      accept_kind = ACC_ABTS;
+    end
+  end
+
+  // The tag table keeps an index's S_ID for the whole exchange, so one
+  // compare serves both the tag hit and a logout.
+  always_comb begin
+    for (int i = 0; i < INDEXES; i++) begin
+      same_s_id[i] = (tag_s_id[i] == hdr_s_id);
     end
   end
 
@@ -155,6 +174,7 @@ module fcsa_port_exchange
     e2_sofi <= end_sof_init;
     e2_class2 <= end_class2;
     e2_accept <= accept_kind;
+    e2_logout <= is_logout;
     e2_credit <= (end_words >= 10'd8 && hdr_bb_credit != 16'h0) ? hdr_bb_credit : 16'h1;
     e2_rx_open <= (hdr_rx_id == 16'hFFFF);
     e2_rx_index_ok <= (hdr_rx_id[15:6] == 10'd0) && allocated[hdr_rx_id[5:0]] && !ending[hdr_rx_id[5:0]];
@@ -165,8 +185,9 @@ module fcsa_port_exchange
     e2_seq_cnt <= hdr_seq_cnt;
     e2_ox_id <= hdr_ox_id;
     e2_rx_id <= hdr_rx_id;
+    e2_same_s_id <= same_s_id;
     for (int i = 0; i < INDEXES; i++) begin
-      e2_hit[i] <= tag_valid[i] && (tag_s_id[i] == hdr_s_id) && (tag_ox_id[i] == hdr_ox_id);
+      e2_hit[i] <= tag_valid[i] && same_s_id[i] && (tag_ox_id[i] == hdr_ox_id);
     end
   end
 
@@ -186,6 +207,8 @@ module fcsa_port_exchange
   logic               e3_new;
   logic [5:0]         e3_index;
   logic [INDEXES-1:0] e3_select;
+  logic [INDEXES-1:0] e3_same_s_id;
+  logic               e3_logout;
   logic [23:0]        e3_d_id;
   logic [23:0]        e3_s_id;
   logic [6:0]         e3_f_ctl;
@@ -250,6 +273,8 @@ module fcsa_port_exchange
     e3_sofi <= e2_sofi;
     e3_class2 <= e2_class2;
     e3_accept <= e2_accept;
+    e3_logout <= e2_logout;
+    e3_same_s_id <= e2_same_s_id;
     e3_credit <= e2_credit;
     e3_found <= candidate_found;
     e3_new <= candidate_new;
@@ -271,6 +296,8 @@ module fcsa_port_exchange
   logic       allocate;
   logic       staged;
   logic       refused;
+  logic       logout;
+  logic       abort_named;
   logic [5:0] index;
   logic       end_seq;
   logic       last_seq;
@@ -286,6 +313,8 @@ module fcsa_port_exchange
 
   assign staged = lookup && e3_found;
   assign refused = lookup && !e3_found;
+  assign logout = good && e3_logout;
+  assign abort_named = accept && (e3_accept == ACC_ABTS) && e3_found && !e3_new;
 
   always_comb begin
     ack = ACK_NONE;
@@ -297,9 +326,13 @@ module fcsa_port_exchange
   end
 
   // DESCRIPTOR INFORMATION
-  // The abort walk runs only with the receive path empty, so that every
-  // frame received before the link loss is described first.
+  // After a link loss the abort walk runs only with the receive path empty,
+  // so that every frame received before the loss is described first. After
+  // a LOGO, PLOGI or ABTS it needs only a cycle without a frame in stage 3,
+  // which keeps it going under full-rate traffic.
   logic       walk;
+  logic       walk_allowed;
+  logic       loss_walk;
   logic [5:0] walk_index;
 
   always_comb begin
@@ -311,7 +344,8 @@ module fcsa_port_exchange
     end
   end
 
-  assign walk = (ending != '0) && receive_idle && !end_valid && !e2_valid && !e3_valid && info_room;
+  assign walk_allowed = !loss_walk || (receive_idle && !end_valid && !e2_valid);
+  assign walk = (ending != '0) && walk_allowed && !e3_valid && info_room;
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
@@ -464,36 +498,52 @@ module fcsa_port_exchange
   logic [INDEXES-1:0] set_allocated;
   logic [INDEXES-1:0] clear_allocated;
   logic [INDEXES-1:0] clear_tag;
+  logic [INDEXES-1:0] tx_select;
+  logic [INDEXES-1:0] walk_select;
+  logic [INDEXES-1:0] event_end;
+
+  always_comb begin
+    tx_select = '0;
+    if (tx_free) begin
+      tx_select[tx_free_index] = 1'b1;
+    end
+    walk_select = '0;
+    if (walk) begin
+      walk_select[walk_index] = 1'b1;
+    end
+  end
+
+  // A LOGO that opens its own exchange is not ended by itself, since its
+  // index is not yet allocated here.
+  assign event_end = ((e3_same_s_id & {INDEXES{logout}}) | (e3_select & {INDEXES{abort_named}})) & allocated;
 
   always_comb begin
     set_allocated = e3_select & {INDEXES{allocate && !(end_seq && last_seq)}};
-    clear_tag = e3_select & {INDEXES{staged && end_seq}};
-    clear_allocated = e3_select & {INDEXES{staged && end_seq && last_seq}};
-    if (tx_free) begin
-      clear_allocated[tx_free_index] = 1'b1;
-      clear_tag[tx_free_index] = 1'b1;
-    end
-    if (walk) begin
-      clear_allocated[walk_index] = 1'b1;
-    end
+    clear_tag = (e3_select & {INDEXES{staged && end_seq}}) | tx_select | event_end;
+    clear_allocated = (e3_select & {INDEXES{staged && end_seq && last_seq}}) | tx_select | walk_select;
   end
 
   // A new allocation wins over a transmit free of the same index in one
   // cycle. A one-frame exchange is never entered, since its own frame ends it.
+  // An index that the emulator ends while its abort waits is freed at once
+  // and gets no abort, so that the walk never frees it again after reuse.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       allocated <= '0;
       tag_valid <= '0;
       ending <= '0;
+      loss_walk <= 1'b0;
     end else begin
       allocated <= (allocated & ~clear_allocated) | set_allocated;
       if (link_offline) begin
         tag_valid <= '0;
         ending <= allocated & ~clear_allocated;
+        loss_walk <= 1'b1;
       end else begin
         tag_valid <= (tag_valid & ~clear_tag) | (set_allocated & {INDEXES{!end_seq}});
-        if (walk) begin
-          ending[walk_index] <= 1'b0;
+        ending <= (ending | event_end) & ~walk_select & ~tx_select;
+        if (ending == '0) begin
+          loss_walk <= 1'b0;
         end
       end
     end

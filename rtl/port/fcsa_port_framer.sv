@@ -14,6 +14,7 @@ module fcsa_port_framer
 
   // responder
   input  logic         answer_ready,
+  input  logic         answer_spare,    // CLK_SYS level: credit left for the responder
   input  logic [31:0]  answer_sof,
   input  logic [31:0]  answer_eof,
   output logic         answer_start,
@@ -144,6 +145,7 @@ module fcsa_port_framer
   assign answer_index = index;
 
   // SEQUENCING
+  logic        answer_go;
   logic        start_answer;
   logic        start_fifo;
   logic        body;
@@ -156,8 +158,9 @@ module fcsa_port_framer
   assign idle = (frame_state == FRAME_IDLE);
   assign open = !idle;
   assign cut = !idle && !active;
-  assign start_answer = idle && active && room && (credit != 16'd0) && answer_ready;
-  assign start_fifo = idle && active && room && (credit != 16'd0) && !answer_ready && fifo_start_ok;
+  assign answer_go = answer_ready && answer_spare;
+  assign start_answer = idle && active && room && (credit != 16'd0) && answer_go;
+  assign start_fifo = idle && active && room && (credit != 16'd0) && !answer_go && fifo_start_ok;
   assign body = (frame_state == FRAME_BODY) && active && room && data_present;
   assign underrun = (frame_state == FRAME_BODY) && active && room && !data_present;
   assign finish = (frame_state == FRAME_CRC || frame_state == FRAME_EOF) && active && room;

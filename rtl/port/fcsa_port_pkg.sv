@@ -33,10 +33,12 @@ package fcsa_port_pkg;
   localparam logic [1:0] ACC_NONE  = 2'd0;
   localparam logic [1:0] ACC_LOGIN = 2'd1;
   localparam logic [1:0] ACC_PRLI  = 2'd2;
+  localparam logic [1:0] ACC_ABTS  = 2'd3;    // BA_ACC
 
   // ELS CODES
   localparam logic [7:0] ELS_PLOGI = 8'h03;
   localparam logic [7:0] ELS_FLOGI = 8'h04;
+  localparam logic [7:0] ELS_LOGO  = 8'h05;
   localparam logic [7:0] ELS_PRLI  = 8'h20;
 
   // Bit 31 of the word goes first, most significant bit of the remainder out.

@@ -1,4 +1,4 @@
-// Responder: queue of ACK_1, P_RJT and LS_ACC answers and the doublewords of each.
+// Responder: queue of ACK_1, P_RJT, LS_ACC and BA_ACC answers and the doublewords of each.
 module fcsa_port_responder
   import fcsa_pkg::*;
   import fcsa_port_pkg::*;
@@ -149,6 +149,14 @@ module fcsa_port_responder
       seq_cnt = head.seq_cnt;
       parameter_word = (head.ack == ACK_ACK1) ? 32'h00000001 : 32'h01290000;
       last_index = 5'd2;
+    end else if (head.accept == ACC_ABTS) begin
+      r_ctl = 8'h84;
+      type_field = 8'h00;
+      f_ctl[20:19] = 2'b11;
+      seq_id = 8'h00;
+      seq_cnt = 16'h0000;
+      parameter_word = 32'h00000000;
+      last_index = 5'd4;
     end else begin
       r_ctl = 8'h23;
       type_field = 8'h01;
@@ -163,6 +171,8 @@ module fcsa_port_responder
   // PAYLOAD
   // Each row is read whole in one cycle; its second word is kept for the
   // next doubleword, so a row written meanwhile is sent old or new, not mixed.
+  // The BA_ACC payload takes the place of a row: no SEQ_ID, the exchange's
+  // OX_ID and RX_ID, and SEQ_CNT 0000h to FFFFh for the whole exchange.
   logic [3:0]  row_base;
   logic [4:0]  payload_index;
   logic [3:0]  row_index;
@@ -174,13 +184,23 @@ module fcsa_port_responder
   assign row_base = (head.accept == ACC_LOGIN) ? 4'd0 : 4'd14;
   assign payload_index = fetch_index - 5'd3;
   assign row_index = row_base + payload_index[3:0];
-  assign first_word = (head.accept == ACC_LOGIN) ? 32'h02000000 : 32'h02100014;
+
+  always_comb begin
+    case (head.accept)
+      ACC_LOGIN: first_word = 32'h02000000;
+      ACC_PRLI: first_word = 32'h02100014;
+      default: first_word = 32'h00000000;
+    endcase
+  end
 
   always_comb begin
     row = template_rows[row_index];
     if (row_index == 4'd0) begin
       row[47:32] = {12'h0, bb_credit};
       row[11:0] = rdfs;
+    end
+    if (head.accept == ACC_ABTS) begin
+      row = {head.ox_id, head.rx_id, 32'h0000FFFF};
     end
   end
 

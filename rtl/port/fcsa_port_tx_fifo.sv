@@ -19,6 +19,10 @@ module fcsa_port_tx_fifo
   input  logic         txq_class2,
   output logic [31:0]  tx_flushed,
 
+  input  logic [3:0]   credit,          // CLK_FAB: transmit credit, held at 15 above
+  input  logic         answer_wait,     // CLK_FAB: a responder frame waits
+  output logic         spare,           // a credit beyond those kept for the FIFO
+
   input  logic         framer_idle,
   input  logic         pop,
   output logic [4:0]   available,
@@ -33,6 +37,7 @@ module fcsa_port_tx_fifo
 
   localparam int DEPTH = 16;
   localparam int START_BEATS = 8;
+  localparam int KEEP_CYCLES = 30;
 
   typedef struct packed {
     logic [127:0] data;
@@ -61,6 +66,14 @@ module fcsa_port_tx_fifo
   logic [4:0]  free_next;
   logic [2:0]  flush_count;
   logic [2:0]  flush_seen;
+  logic        first_store;
+  logic [3:0]  first_count;
+  logic [3:0]  first_taken;
+  logic [3:0]  frames;
+  logic        offer;
+  logic        room_next;
+  logic [4:0]  keep_count;
+  logic [4:0]  keep_next;
 
   assign active_next = (link_state == LINK_ACTIVE);
   assign take = txq_valid && txq_ready;
@@ -68,9 +81,33 @@ module fcsa_port_tx_fifo
   assign store = take && !discard;
   assign write_next = write_pointer + {4'd0, store};
   assign free_next = 5'(DEPTH) - (write_next - read_pointer);
+  assign first_store = store && txq_first;
 
   always_ff @(posedge clk_sys) begin
     active <= active_next;
+  end
+
+  // TRANSMIT CREDIT KEPT
+  // The responder may only use a credit beyond those kept for the frames in
+  // the FIFO and, until KEEP_CYCLES after the flag falls, for a frame started
+  // on it, whose first beat can arrive late when another port holds the
+  // stream. The frame count takes a first beat a cycle after its store, so
+  // the flag is held low in that cycle.
+  assign frames = first_count - first_taken;
+  assign offer = {1'b0, credit} > {1'b0, frames} + {4'd0, answer_wait};
+  assign room_next = !fab_reset_hold && (!active_next || free_next >= 5'(DEPTH / 2) && offer && !first_store);
+  assign keep_next = room_next ? 5'(KEEP_CYCLES + 1) : keep_count - {4'd0, keep_count != 5'd0};
+
+  always_ff @(posedge clk_sys) begin
+    if (rst_sys) begin
+      first_count <= 4'd0;
+      keep_count <= 5'd0;
+      spare <= 1'b0;
+    end else begin
+      first_count <= first_count + {3'd0, first_store};
+      keep_count <= keep_next;
+      spare <= {1'b0, credit} > {1'b0, frames} + {4'd0, room_next || keep_next != 5'd0};
+    end
   end
 
   always_ff @(posedge clk_sys) begin
@@ -82,7 +119,7 @@ module fcsa_port_tx_fifo
     end else begin
       write_pointer <= write_next;
       txq_ready <= !fab_reset_hold && (!active_next || free_next != 5'd0);
-      txq_room <= !fab_reset_hold && (!active_next || free_next >= 5'(DEPTH / 2));
+      txq_room <= room_next;
       if (take) begin
         discard_rest <= discard && !txq_last;
       end
@@ -151,6 +188,16 @@ module fcsa_port_tx_fifo
     read_pointer <= read_next;
     write_seen <= sys_reset ? 5'd0 : write_pointer;
     head <= slots[read_next[3:0]];
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (sys_reset) begin
+      first_taken <= 4'd0;
+    end else if (rst_fab) begin
+      first_taken <= first_count;
+    end else if ((pop || flush) && head.first) begin
+      first_taken <= first_taken + 4'd1;
+    end
   end
 
   always_ff @(posedge clk_fab) begin

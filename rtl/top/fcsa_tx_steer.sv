@@ -126,11 +126,30 @@ module fcsa_tx_steer
   assign txq_class2 = out_beat.class2;
 
   // PORT FLAGS
+  // A port's flag stays low from the first beat of a frame for it until the
+  // beat is in the port's FIFO, where the port's own flag takes it into
+  // account. Otherwise a stale flag lets a second frame start on credit
+  // meant for one.
+  logic [PORTS-1:0] start_held;
+
+  always_comb begin
+    start_held = '0;
+    if (emu_tx_valid && emu_tx_first) begin
+      start_held[emu_tx_port] = 1'b1;
+    end
+    if (skid_beat.first) begin
+      start_held = start_held | skid_valid;
+    end
+    if (out_beat.first) begin
+      start_held = start_held | txq_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || hold) begin
       emu_tx_port_ready <= '0;
     end else begin
-      emu_tx_port_ready <= txq_room;
+      emu_tx_port_ready <= txq_room & ~start_held;
     end
   end
 
