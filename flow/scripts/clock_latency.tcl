@@ -129,3 +129,23 @@ proc ::fcsa_move_input { iterm net } {
     }
   }
 }
+
+# Takes a buffer out again: its loads go back onto its input net.
+proc ::fcsa_remove_buffer { buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    fcsa_move_input $iterm $input
+  }
+  $output setDoNotTouch 0
+  odb::dbNet_destroy $output
+  return $input
+}

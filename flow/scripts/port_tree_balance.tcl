@@ -59,16 +59,7 @@ foreach clock $::env(FCSA_TREE_PADDED) {
     # A pad that leaves the mean farther from the aim than before comes out
     # again.
     if { $previous != "" && abs($mean - $target) > abs($previous - $target) } {
-      set output [[$buffer findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if { ![$iterm isOutputSignal] } {
-          $iterm disconnect
-          $iterm connect $net
-        }
-      }
-      $buffer setDoNotTouch 0
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
+      fcsa_remove_buffer $buffer
       puts "Tree balance: $clock, the last pad taken out again"
       break
     }

@@ -82,17 +82,7 @@ foreach clock {link fab sys} {
     # A buffer that leaves the mean farther from the aim than before comes
     # out again.
     if { $previous != "" && abs($mean - $target) > abs($previous - $target) } {
-      set input [[$buffer findITerm A] getNet]
-      set output [[$buffer findITerm Y] getNet]
-      foreach iterm [$output getITerms] {
-        if { ![$iterm isOutputSignal] } {
-          $iterm disconnect
-          $iterm connect $input
-        }
-      }
-      $buffer setDoNotTouch 0
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $output
+      fcsa_remove_buffer $buffer
       estimate_parasitics -placement
       set mean [fcsa_mean_arrival $registers $corner]
       puts [format "Leaf latency tap 4 %s: the last buffer taken out again, registers at %.1f ps" $clock $mean]
