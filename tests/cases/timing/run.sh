@@ -90,6 +90,28 @@ try insertion-limit "CLK_FAB insertion" \
   $judge skew "$PORT_SESSION" --level fcsa_port --insertion --insertion-link 100 --insertion-divided 100 \
   --report "$TIMING_DIR/insertion_limit.rpt"
 
+# A transfer in one clock between the levels: a copy of the session in which
+# one CLK_SYS register stands in a block and takes data from another CLK_SYS
+# register, judged against a skew limit of 0 ps.
+cp -r "$PORT_SESSION" "$TIMING_DIR/one-clock"
+python3 - "$TIMING_DIR/one-clock" <<'SCRIPT'
+import sys
+from pathlib import Path
+folder = Path(sys.argv[1])
+lines = (folder / "tree.tsv").read_text().splitlines()
+registers = [l.split("\t")[1] for l in lines if l.startswith("register\t") and "\tCLK_SYS\t" in l]
+launch, capture = registers[0], registers[-1]
+twin = [l for l in lines if l.split("\t")[1] == capture][0]
+lines.append(twin.replace(f"\t{capture}\t", f"\tu_blk/{capture}\t", 1))
+(folder / "tree.tsv").write_text("\n".join(lines) + "\n")
+end = capture.rsplit("/", 1)[0] + "/D"
+with open(folder / "launchers.tsv", "a") as rows:
+    rows.write(f"u_blk/{end}\tu_blk/{capture}\tCLK_SYS\tCLK_SYS\t{launch}\n")
+SCRIPT
+try crossing-one-clock "CLK_SYS within the clock" \
+  $judge crossings "$TIMING_DIR/one-clock" --level fcsa_port --blocks u_blk --limit 100 --hierarchy-skew 0 \
+  --report "$TIMING_DIR/crossings_one_clock.rpt"
+
 # FORWARDED CLOCKS
 # The port has no forwarded clock. A copy of its session gets one on
 # emu_clk, 300 ps after the CLK_SYS registers.
