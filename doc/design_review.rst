@@ -18,9 +18,10 @@ Severity is one of:
 
 Each serious finding is covered by a testbench run (``+test=NAME``), a
 protocol model or a flow run that fails without its fix. Each cover is
-marked with its state at commit 50d5068 for the bench and models, and at the
-run named for layout figures: it passes, it fails and is listed as open, or it
-is planned and does not exist yet.
+marked with its state at commit 26a8315 for the bench, at commit 50d5068 for
+the models, which were not run again, and at the run named for layout
+figures: it passes, it fails and is listed as open, or it is planned and does
+not exist yet.
 
 First review
 ------------
@@ -387,7 +388,11 @@ an architecture change. The reviewer had no part in the rework.
        functional side opens only after two SCAN_CLK edges, so SCAN_CLK
        must run to leave shift, and functional state is undefined across a
        mode change and needs a reset (integration notes).
-     - Bench run of the mode change with the clocks running.
+     - ``modechange`` in ``tb/run.sh``: func to shift and back with both
+       clocks running, once in each CLK_LINK phase of CLK_SYS, no tap output
+       with a phase shorter than half a CLK_LINK period, traffic after the
+       full reset (passes). It probes inside the design, so it is not one of
+       the sign-off bench's runs.
    * - C7
      - Figures that did not follow: wire lengths, the keep-out's position,
        the pin counts of the routed state, a top tree said to start 80 ps

@@ -1,13 +1,13 @@
 Pinerolo-FCSA integration notes
 ===============================
 
-``fcsa_top`` is a hard block of 587.6 x 391.8 um in ASAP7, long east-west. It
-contains eight ``fcsa_port`` partitions and 26 SRAMs, routes signals on M1 to
-M7 and carries its power straps on M8 and M9. A 40 x 40 um keep-out at the
-middle of the west edge (x 0 to 40, y 175.9 to 215.9) is left empty for the link
-PLL and its loop filter. Ports 0 to 3 sit along the north edge and ports 4 to
-7 along the south edge, each facing its SerDes quad. The emulator streams and
-the AHB port are on the east edge.
+``fcsa_top`` is a hard block of 630.4 x 420.1 um in ASAP7, long east-west. It
+contains eight ``fcsa_port`` partitions of 146.6 x 99.6 um and 26 SRAMs,
+routes signals on M1 to M7 and carries its power straps on M8 and M9. A
+40 x 40 um keep-out at the middle of the west edge (x 0 to 40, y 190.1 to
+230.1) is left empty for the link PLL and its loop filter. Ports 0 to 3 sit
+along the north edge and ports 4 to 7 along the south edge, each facing its
+SerDes quad. The emulator streams and the AHB port are on the east edge.
 
 Pins, registers and behaviour are defined in the *Pinerolo-FCSA interface
 specification*, and the floorplan and budgets in the *Pinerolo-FCSA plan*.
@@ -39,21 +39,44 @@ Clocks
 ------
 
 ``clk_link`` is the 1.125 GHz output of the link PLL. It must be driven from
-inside the keep-out onto the pin at its east face, with a short wire, because
-all clock budgets of the block start at that pin. The block divides it by 2
-and 4 itself. The planned insertion from ``clk_link`` to the registers is
-495 ps at SS. The built tree reaches its deepest CLK_LINK register at
-592.1 ps and its deepest CLK_FAB or CLK_SYS register at 669.0 ps (late
-arrival at SS, run top-hold-and-insertion).
+inside the keep-out onto the pin at its east face (x 40.5, y 209.1), with a
+short wire, because all clock budgets of the block start at that pin. The
+pin's load is the input of one ``BUFx24``, and the block is timed with a
+``BUFx4`` driving every input, so the PLL's output must be at least that
+strong. The block divides the clock by 2 and 4 itself, at five taps: one
+at the middle of each port column and one at the centre for the top's own
+logic. A trunk of five buffers reaches every column tap alike, each tap
+brings its three clocks to its two ports' pins through one buffer each, and
+the top's own trees are padded to the latency of the ports' registers, so
+that all three clocks reach the registers of both levels at one latency
+(plan, Clock distribution).
 
-``scan_clk`` (100 MHz at most) also enters at the keep-out's east face, so the
-chip routes it into the PLL area. It is asynchronous to ``clk_link``.
+================================= =============== ===============
+latency from ``clk_link``, ps     SS              FF
+================================= =============== ===============
+mean at the ports' registers      540.3   356.1
+mean at the top's registers       536.8    328.9
+deepest CLK_LINK register (late)  590.1    389.5
+deepest CLK_FAB or CLK_SYS        614.3     394.2
+register (late)
+================================= =============== ===============
+
+The limits are 595 ps for CLK_LINK and 714 ps for the divided clocks. The
+figures come from the flat timing of the release run (run release-1.0).
+
+``scan_clk`` (100 MHz at most) also enters at the keep-out's east face
+(y 211.1), so the chip routes it into the PLL area. It is asynchronous to
+``clk_link``, and its trunk's buffers stand beside those of ``clk_link``.
 
 CLK_SYS (281.25 MHz) leaves the block on two outputs. ``emu_clk`` is for the
 emulator cable block and ``ahb_hclk`` for the AHB master. The logic on the
 other side of ``emu_*`` and ``ahb_*`` must launch and capture on these
 clocks. A CLK_SYS made outside the block from ``clk_link`` will not work,
 because its divider starts at any of four phases against the one inside.
+Both outputs leave the CLK_SYS tree through a buffer each and reach their
+pins within 21.7 ps of CLK_SYS's mean arrival at the top's registers (limit
+30 ps, release run), so the outside logic may count its budgets from the
+forwarded clock at the pin.
 
 The budgets of the outside logic at the block's pins, counted from the
 forwarded clock at its own pin, are:
@@ -69,13 +92,10 @@ pins            clock         outside logic may use        block holds its outpu
 For inputs the outside share covers its clock-to-output and wire to the
 block's pin. For outputs it covers the wire and setup at its flop. The clock
 insertion of the outside logic, measured from ``emu_clk`` or ``ahb_hclk``,
-comes out of its share, and its hold needs the same care. The forwarded
-clocks leave their pins 38.4 ps after CLK_SYS's mean arrival at the block's
-registers at SS and 20.7 ps at FF, against the 30 ps that the budgets
-assume, so the outside logic should keep 9 ps of that share in reserve until
-the block's tree is mended. The PCS budgets
+comes out of its share, and its hold needs the same care. The PCS budgets
 count from the mean CLK_LINK arrival at the block's PCS registers, so the PCS
-clock must be balanced to the latency that the Liberty view gives.
+clock must be balanced to the latency that the port's Liberty view gives
+(the mean at the ports' registers in the table above).
 
 In ``shift`` the forwarded clocks carry SCAN_CLK, because the clock switch
 sits ahead of them. The emulator and AHB master should be quiet during scan.
@@ -123,15 +143,24 @@ shift     1             1           ``scan_clk`` on every register
 ``scan_mode`` is static during a test. There are 124 chains, 14 per port
 (``scan_in``/``scan_out`` 14N to 14N+13 for port N: 14N to 14N+8 in CLK_FAB,
 14N+9 to 14N+12 in CLK_SYS and 14N+13 in CLK_LINK) and 12 at top (112 to 122
-in CLK_FAB, 123 in CLK_SYS), with no more than 1,000 registers in a chain.
-ASAP7's scan flop has only an inverted output, so a chain of odd length
-inverts. Shift works with ``clk_link``
-stopped, because ``scan_mode`` switches the clocks without waiting for an edge
-of the functional clock. The SCAN_CLK side of the switch is enabled after two
-``scan_clk`` edges, so the tester must give two edges before shifting. The
-block is timed in ``func`` and ``shift``. A capture cycle (``scan_mode`` 1,
-``scan_en`` 0) runs on ``scan_clk`` too, and is not a separately timed mode.
-Chain lengths are listed with the pin orders (to be measured).
+in CLK_FAB, 123 in CLK_SYS). Each chain stays in one clock domain, so it has
+no lockup latch, and no chain crosses a partition: a port's chains enter and
+leave on the top's pins over that port. The longest chain holds
+975 registers (limit 1,000). The pin order files list every chain
+with its clock, length, inversion and pins. ASAP7's scan flop has only an
+inverted output, so a chain of odd length inverts.
+
+To enter shift, hold ``scan_en`` and ``scan_mode`` high and give two
+``scan_clk`` edges: ``scan_mode`` closes the functional side of each clock
+switch at once, without an edge of ``clk_link``, so shift works with
+``clk_link`` stopped, and the SCAN_CLK side opens after two ``scan_clk``
+edges. To leave shift, lower ``scan_mode`` with ``scan_clk`` still running:
+the functional side opens only after two more ``scan_clk`` edges. Each side's
+gate is an integrated clock gate, so a closing side ends its pulse whole.
+Functional state is undefined across a mode change, so a full reset must
+follow before traffic. A capture cycle (``scan_mode`` 1, ``scan_en`` 0) runs
+on ``scan_clk`` too and is not a separately timed mode. The block is timed in
+``func`` and ``shift``.
 
 PCS groups
 ----------
@@ -146,15 +175,25 @@ cycles, since the link clock runs faster than the line.
 Power
 -----
 
-The supply nets are VDD and VSS. The block is fed by a microbump array of
-40 um pitch on its M9 straps: a bump every 40 um along each strap, starting
-20 um from its end, each with a pad that covers 16 um of the strap. The M9
-straps of each supply stand 40 um apart, so the chip's bumps must land on
-that array. The sign-off configuration lists each pad as five supply points
-(``make bump-sites``). The static IR limit of
-2.5% per rail is taken inside the block (0.5% in a port and 2.0% at top), with
+The supply nets are VDD and VSS. The block carries its grid up to M9 and is
+fed by a microbump array of 40 um pitch on its M9 straps: a bump every 40 um
+along each strap, starting 20 um from its end, each with a pad that covers
+16 um of the strap. The M8 straps stand 5 um apart and feed the ports' M5
+straps where they cross. The M9 straps of each supply stand 40 um apart, so
+the chip's bumps must land on that array. The sign-off configuration lists
+each pad as five supply points (``make bump-sites``).
+
+The static IR limit of 2.5% per rail is taken inside the block and shared
+between the levels: 0.5% in a port and 2.0% at top. The release run reads
+0.19% in the port and 1.66% at the top, 1.85% of the 2.5%, with
 each SRAM at 2 mW. The drop in the chip's grid above the bumps is not part of
 it.
+
+The SRAMs have typical timing views only, which the constraints derate by
+10%, and their 2 mW is an estimate, so every figure that rests on them
+(their paths, the top's power and IR drop) is an estimate. The top is timed
+with the port's abstract, not its netlist; flat timing of both netlists is
+the project's own check.
 
 Hand-off views
 --------------
@@ -187,8 +226,8 @@ file                            contents                                     mad
 ``MANIFEST``                    SHA-256, commit and path of every file       ``make handoff``
 =============================== ============================================ ==========================================
 
-The figures below come from ``make handoff`` on the layout of run
-top-hold-and-insertion.
+The figures below come from ``make handoff`` on the layouts of run
+release-1.0 (commit 26a8315).
 
 Layout
 ~~~~~~
@@ -231,9 +270,9 @@ pin (the sign-off limit of clock pin slew on ASAP7), are:
 ========== ================ ================ ================
 clock pin  SS (ps)          TT (ps)          FF (ps)
 ========== ================ ================ ================
-clk_link   122.3 to 131.6   95.4 to 103.0    79.0 to 85.5
-clk_fab    146.8 to 168.6   112.3 to 131.6   92.4 to 110.4
-clk_sys    143.2 to 159.9   110.1 to 123.1   91.1 to 102.1
+clk_link   180.4 to 191.4   137.2 to 146.2   111.4 to 119.4
+clk_fab    169.8 to 189.1   127.8 to 146.5   102.9 to 121.5
+clk_sys    167.5 to 184.4   126.5 to 140.4   103.0 to 115.5
 ========== ================ ================ ================
 
 ``LEVEL.latency.txt`` gives the same arcs at 0 and 60 ps for both levels.
@@ -268,14 +307,14 @@ session, for comparison only, because the two may name different registers.
 file                    unconstrained endpoints     worst setup (ps)   worst hold (ps)
                         (hand-off, sign-off)        hand-off, sign-off hand-off, sign-off
 ======================= =========================== ================== ==================
-``fcsa_port.func.sdc``  0, 0                        40.7, 40.7         37.5, 37.6
-``fcsa_port.shift.sdc`` 0, 0                        3387.9, 3387.9     45.3, 45.3
-``fcsa_top.func.sdc``   3, 3                        54.2, 54.2         36.1, 36.1
-``fcsa_top.shift.sdc``  34, 34                      190.1, 190.1       36.1, 36.1
+``fcsa_port.func.sdc``  0, 0                        54.1, 54.1         34.1, 34.2
+``fcsa_port.shift.sdc`` 0, 0                        3200.3, 3200.2     26.3, 26.2
+``fcsa_top.func.sdc``   4, 4                        27.0, 27.0         38.8, 38.8
+``fcsa_top.shift.sdc``  35, 35                      174.7, 174.7       38.8, 38.8
 ======================= =========================== ================== ==================
 
-The top's three in ``func`` are ``emu_clk``, ``ahb_hclk`` and
-``ahb_htrans[0]``. In ``shift`` the registers on the stopped ``clk_link``
+The top's unconstrained endpoints in ``func`` include ``emu_clk``, ``ahb_hclk``
+and ``ahb_htrans[0]``, the same in both files. In ``shift`` the registers on the stopped ``clk_link``
 trunk are added.
 
 Pin orders
@@ -314,24 +353,27 @@ for each pair of clocks, direction and corner. Paths from the block's inputs
 or to its outputs, which have no launch or capture register, are only
 counted. The report is also written as a TSV with the same columns.
 
-=================================== ==============================================
+=================================== ================================================
 figure                              value
-=================================== ==============================================
-crossing rows, SS and FF            34,592
-same-clock rows, SS and FF          68,628
-worst crossing setup                11.1 ps, CLK_SYS to CLK_LINK_TAP in port 7, SS
-worst crossing hold                 10.2 ps, CLK_FAB to CLK_SYS in port 7, FF
-largest difference of a crossing    136.1 ps, CLK_SYS port 1 to CLK_FAB top, SS
-worst same-clock setup              139.4 ps, CLK_FAB port 4 to top, SS
-worst same-clock hold               32.8 ps, CLK_FAB port 7 to top, FF
-largest difference in one clock     153.8 ps, CLK_FAB port 1 to top, SS
-=================================== ==============================================
+=================================== ================================================
+crossing rows, SS and FF            34,880
+same-clock rows, SS and FF          68,868
+worst crossing setup                27.6 ps, CLK_SYS port 4 to CLK_FAB top, SS
+worst crossing hold                 24.0 ps, CLK_SYS to CLK_FAB in port 4, FF
+largest difference of a crossing    93.4 ps, CLK_FAB to CLK_SYS at the top, SS
+worst same-clock setup              67.0 ps, CLK_FAB port 7 to top, SS
+worst same-clock hold               39.7 ps, CLK_FAB port 1 to top, FF
+largest difference in one clock     101.4 ps with the spread, 39.9 ps of mean
+                                    arrival, CLK_SYS top to port 0, SS
+=================================== ================================================
 
 The report lists only the worst path into each endpoint for each pair of
 clocks, and its difference is taken at that path's registers. The crossings
 check of the timing checks takes every launching register behind an endpoint,
-so its largest difference can be larger than the report's. Both give 153.8 ps
-in this run, against the limit of 100 ps, which the crossings check fails. No
+so its largest difference can be larger than the report's. Both give 93.4 ps
+between domains in this run, against the limit of 100 ps. A transfer in one
+clock between the levels is held to the skew limit on the difference of the
+means (39.9 ps here), not on the difference with the spread. No
 path of CLK_LINK itself (the phase counters and the full-reset pipeline on the
 raw trunk) reaches a register of another clock in these sessions. The
 script fails when a session or one of its sections is missing, when a session

@@ -66,6 +66,10 @@ corrected by the estimate's error
 extraction rules in the estimates  -19.5   +10.6 96.2      51.1     588.8     80.6   10.2
 pads beside the port trees' roots, +32.0   +10.4 86.0      37.2     583.4     83.6   13.2
 aims corrected again
+the same on the RTL of the second  +27.6   +10.3 93.4      40.0     590.1     81.6   21.7
+review (commit 26a8315)
+CLK_LINK in the port never padded  +63.9   +10.8 113.4     49.2     566.9     75.5   15.4
+past CLK_FAB (trial)
 ================================== ======= ===== ========= ======== ========= ====== =========
 
 The third and fourth rows show how far the estimate after the tree can be
@@ -82,9 +86,15 @@ top's CLK_FAB at 526 ps and its CLK_SYS at 545 ps. The largest crossing is
 86.0 ps, and the largest mean difference of a transfer in one clock between
 the levels 51.6 ps. CLK_LINK insertion is 583.4 ps, 11.6 ps under the limit.
 
-Not yet done here
------------------
+On the RTL of the second review the port's CLK_LINK took a second pad,
+7 ps past CLK_FAB, and CLK_LINK insertion rose to 590.1 ps. Stopping it short
+of CLK_FAB gave 28 ps of margin there, but lowered the aim of the top's
+trees, which then came 22 ps apart (CLK_FAB at 515.5 ps, CLK_SYS at 537.5 ps
+with its registers spread from 508 to 571 ps), and the crossing from the
+top's CLK_FAB to its CLK_SYS reached 113.4 ps. That trial was not kept, and
+the release run (run release-1.0) reproduced the row before it.
 
-These layouts are on the RTL before the changes of the second review, and
-the whole sign-off was not run on them. The aims carry corrections for the
-estimate's error taken from these runs, which a changed netlist can move.
+The aims carry corrections for the estimate's error taken from these runs,
+which a changed netlist can move. The top's CLK_SYS tree is the weak point:
+its registers spread over 50 to 63 ps once routed, against about 5 ps by
+the estimate with which it is built.

@@ -52,4 +52,7 @@ top-hold-and-insertion      2026-12-21 17a76fc     top, GDS                 311.
 top-hold-and-insertion      2026-12-21 e113836     top, GDS, shift round    311.4, 52.4, 110.2, 79.0        0            15.1   --       0    107,736 13,954
 clock-one-latency           2026-12-21 e5e3110     port and top, GDS, own   see record                      --           --     --       0    --      --
                                                    checks
+release-1.0                 2026-12-21 26a8315     port, GDS, sign-off      34.8, 127.6, 92.6               0            10.3   --       0    53,557  8,673
+release-1.0                 2026-12-21 26a8315     top, GDS, sign-off, own  401.4, 36.9, 27.0, 172.5        0            13.4   --       0    108,320 13,947
+                                                   checks
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======

@@ -1,30 +1,32 @@
 name,figure,value
-fcsa_port,bench_emu_gbps,33.14
+fcsa_port,bench_emu_gbps,33.15
 fcsa_port,bench_rrdy_cycles,6
-fcsa_port,cell_area_um2,8527.89
+fcsa_port,bench_stream_stall_cycles,0
+fcsa_port,cell_area_um2,8625.22
 fcsa_port,core_area_um2,14079.5
 fcsa_port,die_area_um2,14606.8
 fcsa_port,excepted_endpoints,0
 fcsa_port,exceptions,2
-fcsa_port,hold_slack_ns,0.009195
+fcsa_port,hold_slack_ns,0.008929
 fcsa_port,period_ns,0.888889
-fcsa_port,power_mw,11.5385
-fcsa_port,setup_slack_ns,0.048893
-fcsa_port,synth_cells,49190
-fcsa_port,timed_endpoints,50268
-fcsa_port,wire_length_um,276860
-fcsa_top,bench_emu_gbps,33.14
+fcsa_port,power_mw,11.4258
+fcsa_port,setup_slack_ns,0.055728
+fcsa_port,synth_cells,50033
+fcsa_port,timed_endpoints,50848
+fcsa_port,wire_length_um,281292
+fcsa_top,bench_emu_gbps,33.15
 fcsa_top,bench_rrdy_cycles,6
-fcsa_top,cell_area_um2,13230
+fcsa_top,bench_stream_stall_cycles,0
+fcsa_top,cell_area_um2,13222.8
 fcsa_top,core_area_um2,262578
 fcsa_top,die_area_um2,264842
 fcsa_top,excepted_endpoints,178
 fcsa_top,exceptions,11
-fcsa_top,hold_slack_ns,0.014665
+fcsa_top,hold_slack_ns,0.013072
 fcsa_top,max_delays_ns,0.8889
 fcsa_top,period_ns,0.888889
-fcsa_top,power_mw,217.01
-fcsa_top,setup_slack_ns,0.073882
-fcsa_top,synth_cells,59283
+fcsa_top,power_mw,215.889
+fcsa_top,setup_slack_ns,0.041125
+fcsa_top,synth_cells,58898
 fcsa_top,timed_endpoints,54621
-fcsa_top,wire_length_um,1.2611e+06
+fcsa_top,wire_length_um,1.30675e+06

@@ -266,3 +266,18 @@ Not done or not checked:
   reading the RTL and the specification.
 * The signal probes and the preset follow the RTL's hierarchy and names, so
   the two runs cannot run on a netlist.
+
+Release run
+-----------
+
+The top's whole sign-off run of run release-1.0 (commit 26a8315, with the
+second review's RTL changes) drew 30 mutants again and caught 27 of 30 and
+19 of 20. The RTL changes moved the numbering: the stuck case match of
+``hdr_bb_credit`` in port 2's checker is mutant 15 in this draw (14 above,
+the one that ``make mutant-front-14`` proves at the receive front). The
+other survivors are the same: 17 (``gearbox_empty`` in port 4), 29 (the
+scan-side enable of tap 3's CLK_FAB mux) and 91 (bit 27 of port 0's CRC
+error counter). The port's own run caught 30 of 30 and 19 of 20, with
+survivor 108 in control logic: ``loss_walk`` stuck at 0 in the condition
+of the abort walk, which then runs after a link loss without waiting for
+an empty receive path. No run has yet been built for it.
