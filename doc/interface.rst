@@ -877,7 +877,10 @@ event can take more than one course.
 * A template read returns the committed row, not the holding register.
 * While 4 frames wait for their descriptors, the port requests no burst.
 * ``link_up`` falls only after every slot take that the port made has reached
-  the top.
+  the top, and only once the receive path and the RX FIFO are empty. The top
+  keeps a slot after the loss only for a frame whose first burst it has
+  granted, so a cut frame still waiting in the RX FIFO would otherwise use the
+  first slot taken after the link comes back.
 * The port leaves OFFLINE only once ``link_up`` has fallen, so OFFLINE lasts at
   least three CLK_FAB cycles. The top keeps ``slot_ready`` low while
   ``link_up`` is low, so the first slot take after OFFLINE always answers a

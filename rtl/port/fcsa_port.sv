@@ -173,8 +173,13 @@ module fcsa_port
   // Each change of the link-side take flag is one slot_take pulse. link_up
   // goes through one more register, so a take made just before the link
   // went OFFLINE reaches the top before link_up falls.
+  // link_up also stays high until the receive path and the RX FIFO are empty.
+  // The top keeps a slot only for a frame whose first burst it has granted,
+  // so a cut frame still in the FIFO would otherwise take the first slot
+  // after the link comes back.
   logic take_last;
   logic link_up_early;
+  logic receive_drained;
 
   always_ff @(posedge clk_fab) begin
     take_last <= take_toggle;
@@ -184,7 +189,7 @@ module fcsa_port
       link_up <= 1'b0;
     end else begin
       slot_take <= take_toggle ^ take_last;
-      link_up_early <= (link_state != LINK_OFFLINE);
+      link_up_early <= (link_state != LINK_OFFLINE) || !receive_drained;
       link_up <= link_up_early;
     end
   end
@@ -396,6 +401,8 @@ module fcsa_port
   );
 
   // RX FIFO AND DESCRIPTORS
+  assign receive_drained = checker_idle && gearbox_empty && !entry_valid && (fifo_free == 5'd16);
+
   fcsa_port_rx_fifo u_rx_fifo (
     .clk_fab       (clk_fab),
     .rst_fab       (rst_fab),
