@@ -33,8 +33,9 @@ the RTL too: a frame that a link loss cuts while it waits in a port's RX FIFO
 gives up its slot before its first burst, its bursts then take the first
 slot after the link returns, and later sequences of that port are lost
 without a notice. The fix, ``link_up`` held until the port's receive path is
-empty, passes every bench run from random start states at RTL, and needs
-both layouts and the whole sign-off again. The top's ``levels`` check failed
+empty, came after the release run in commit 6e386a0. It passes every bench
+run from random start states at RTL and on the port's synthesized netlist,
+and needs both layouts and the whole sign-off again. The top's ``levels`` check failed
 with the port's run, and its ``size`` check only on a pending row that is
 now removed. Every other check of the sign-off command and every own check
 passes:

@@ -77,8 +77,12 @@ own slot before the top returns the others. With it, ``rst_link`` passes at
 all twelve seeds from a random start, and all fourteen runs pass at seeds 1
 to 6 (84 of 84). A peer that sends beyond its credit and then loses its link
 could leave the RX FIFO undrained and the port in OFFLINE under that rule,
-which no run reaches. The fix needs its gate-level, equivalence and mutation
-checks and both layouts again, and is the next change.
+which no run reaches. The fix is commit 6e386a0. There the sign-off
+command's bench and coverage pass at both levels, and its gate-level runs on
+the port's synthesized netlist pass all twelve runs from every start state
+(run of ``lock,design,bench,coverage,gatesim``, whose routed part had no
+layout). Its equivalence and mutation checks and both layouts have not been
+run.
 
 Own checks
 ----------
