@@ -881,6 +881,9 @@ event can take more than one course.
   keeps a slot after the loss only for a frame whose first burst it has
   granted, so a cut frame still waiting in the RX FIFO would otherwise use the
   first slot taken after the link comes back.
+* After a link loss the port keeps its exchange tags until the receive path
+  is empty. A frame whose EOF came before OFFLINE is therefore staged in its
+  own exchange, and its sequence is released ahead of the loss's notices.
 * The port leaves OFFLINE only once ``link_up`` has fallen, so OFFLINE lasts at
   least three CLK_FAB cycles. The top keeps ``slot_ready`` low while
   ``link_up`` is low, so the first slot take after OFFLINE always answers a

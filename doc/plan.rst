@@ -786,7 +786,11 @@ rst_link       ``rst_link_n`` alone in mid-traffic with open exchanges, one
                notice per index, first access after release
 rst_fab        ``rst_fab_n`` alone in mid-traffic, first access after release
 rst_sys        ``rst_sys_n`` alone in mid-traffic, first access after release
-linkreset      LR and LRR with owed R_RDYs and without ready slots
+linkreset      LR and LRR with owed R_RDYs and without ready slots, link loss
+               with open exchanges, and a loss just behind an EOF on port 0
+               (OLS after 0 to 3 fill words, a disable swept over 24 cycles):
+               a staged frame's sequence comes before the notices, and
+               a whole frame is never refused
 modechange     func to shift and back with ``clk_link`` and ``scan_clk``
                running, once in each CLK_LINK phase of CLK_SYS: no tap output
                has a phase shorter than half a CLK_LINK period, the first

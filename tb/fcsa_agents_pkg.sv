@@ -78,6 +78,7 @@ package fcsa_agents_pkg;
     bit hold_frames;
     bit hold_rrdy;
     bit hold_eof;
+    int ols_gap;                     // words between the next EOF and OLS, -1 for none
     bit measure_rrdy;
     bit monitor_on;
 
@@ -108,6 +109,7 @@ package fcsa_agents_pkg;
     int position;
     int gap;
     longint eof_cycles[$];
+    int ols_countdown;
 
     // receive side
     bit in_frame;
@@ -151,6 +153,8 @@ package fcsa_agents_pkg;
       hold_frames = 0;
       hold_rrdy = 0;
       hold_eof = 0;
+      ols_gap = -1;
+      ols_countdown = -1;
       measure_rrdy = 0;
       monitor_on = 0;
       state = PEER_OLS;
@@ -478,6 +482,10 @@ package fcsa_agents_pkg;
     function void drive_word();
       bit [31:0] word;
       bit [3:0] ctrl;
+      if (ols_countdown == 0)
+        start_ols();
+      if (ols_countdown >= 0)
+        ols_countdown--;
       rx_valid = 1;
       rx_ctrl = CTRL_OS;
       case (state)
@@ -581,6 +589,10 @@ package fcsa_agents_pkg;
     endfunction
 
     function void frame_done();
+      if (ols_gap >= 0) begin
+        ols_countdown = ols_gap;
+        ols_gap = -1;
+      end
       eof_cycles.push_back(cycle);
       frames_sent++;
       gap = current.fault == FAULT_NO_EOF ? min_gap : 0;

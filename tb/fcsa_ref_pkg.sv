@@ -165,6 +165,7 @@ package fcsa_ref_pkg;
     bit [31:0] words[$];
     int fault;
     bit quota_drop;                  // the test expects the top to drop its sequence for quota
+    bit at_loss;                     // its EOF meets a disable: staged or cut, the test reads which
 
     function new();
       serial = next_serial;
@@ -173,6 +174,7 @@ package fcsa_ref_pkg;
       eof = OS_EOFN;
       fault = FAULT_NONE;
       quota_drop = 0;
+      at_loss = 0;
     endfunction
 
     function bit [7:0]  r_ctl();     return words[0][31:24]; endfunction
@@ -535,7 +537,12 @@ package fcsa_ref_pkg;
         return;
       end
 
-      p.rx_frames.add();
+      if (frame.at_loss) begin
+        rx_cut(port);
+        p.rx_frames.maybe();
+        p.rx_refused.maybe();
+      end else
+        p.rx_frames.add();
       if (frame.is_class2())
         push_response(p, responder_frame(frame, RCTL_ACK1), owner, 0);
       if (frame.end_sequence() && p.tags.exists({owner.s_id, owner.ox_id})
@@ -807,7 +814,7 @@ package fcsa_ref_pkg;
         item.port = p.number;
         item.owner = owner;
         item.frames = owner.seq_frames;
-        item.may_lose = 0;
+        item.may_lose = owner.seq_frames[$].at_loss;
         p.releases.push_back(item);
       end
     endfunction

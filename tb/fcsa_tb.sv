@@ -1582,6 +1582,122 @@ module fcsa_tb;
       peers[n].ready_low_percent = 5;
   endtask
 
+  // LINK LOSS BEHIND AN EOF
+  // The last frame of an unfinished first sequence is sent with the link lost just behind its EOF:
+  // OLS after gap fill words, or a LINK_CTRL write that starts gap cycles before the EOF is let go.
+  // Its descriptor comes before every abort, so once staged its sequence is released ahead of the
+  // notices. Near a disable the frame may be cut instead, but a whole frame is never refused, since
+  // its exchange ends only when link_up falls.
+  int behind_staged = 0;
+  int behind_refused = 0;
+  int behind_cut = 0;
+
+  task automatic loss_behind_eof(bit by_disable, int gap);
+    fc_frame frames[$];
+    fc_frame last_frame;
+    bit [31:0] staged_before;
+    bit [31:0] refused_before;
+    bit [31:0] staged;
+    bit [31:0] refused;
+    bit [31:0] value;
+    int released;
+    int sent;
+    real start;
+
+    traffic.build_sequence(frames, 0, 0, '{64, 64}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h40, 16'h0, 1, 0);
+    last_frame = frames.pop_back();
+    last_frame.at_loss = by_disable;
+    traffic.send_frames(0, frames);
+    for (int k = 0; k < 2; k++) begin
+      traffic.build_sequence(frames, 0, 0, '{64}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'(k), 16'h0, 1, 0);
+      traffic.send_frames(0, frames);
+    end
+    wait_sent(0, 3000);
+    wait_released(10000, "port 0 sequences before the loss");
+    reg_read(port_reg(0, RX_FRAMES), staged_before);
+    reg_read(port_reg(0, RX_REFUSED), refused_before);
+    released = model.sequences_released;
+    sent = peers[0].frames_sent;
+
+    // loss
+    if (by_disable) begin
+      peers[0].hold_eof = 1;
+      peers[0].send(last_frame);
+      start = $realtime;
+      while (peers[0].current != last_frame || peers[0].position != peers[0].stream_word.size() - 1) begin
+        if ($realtime - start > 3000)
+          fail("port 0 peer did not reach the EOF of its frame");
+        link_cycles(1);
+      end
+      link_cycles(8);
+      @(posedge ahb_hclk);
+      fork
+        begin
+          link_cycles(gap);
+          peers[0].hold_eof = 0;
+        end
+        reg_write(port_reg(0, LINK_CTRL), 0);
+      join
+
+      // The peer ends the frame, or drops it once it sees the port's OLS.
+      start = $realtime;
+      while (peers[0].current != null) begin
+        if ($realtime - start > 1000)
+          fail("port 0 peer kept its frame after the disable");
+        link_cycles(1);
+      end
+    end else begin
+      peers[0].ols_gap = gap;
+      peers[0].send(last_frame);
+      start = $realtime;
+      while (peers[0].active()) begin
+        if ($realtime - start > 3000)
+          fail("port 0 peer did not start OLS behind its frame");
+        link_cycles(1);
+      end
+    end
+    model.link_loss(0);
+    wait_released(10000, "notices of port 0 after a loss behind an EOF");
+
+    // outcome of the frame
+    reg_read(port_reg(0, RX_FRAMES), value);
+    staged = value - staged_before;
+    reg_read(port_reg(0, RX_REFUSED), value);
+    refused = value - refused_before;
+    if (staged + refused > 1 || peers[0].frames_sent == sent && staged + refused != 0 || refused != 0)
+      fail($sformatf("port 0 counted %0d staged and %0d refused for one frame at the %s (gap %0d)", staged,
+                     refused, by_disable ? "disable" : "OLS", gap));
+    if (staged != model.sequences_released - released)
+      fail($sformatf("port 0 staged %0d frame at the %s (gap %0d) and released %0d sequences before the notices",
+                     staged, by_disable ? "disable" : "OLS", gap, model.sequences_released - released));
+    if (by_disable && peers[0].frames_sent != sent) begin
+      model.ports[0].rx_frames.unmaybe();
+      model.ports[0].rx_refused.unmaybe();
+      model.ports[0].rx_frames.add(staged);
+      model.ports[0].rx_refused.add(refused);
+    end
+    if (by_disable) begin
+      behind_staged += staged;
+      behind_refused += refused;
+      behind_cut += 1 - staged - refused;
+    end
+
+    // link back
+    if (by_disable)
+      reg_write(port_reg(0, LINK_CTRL), 1);
+    start = $realtime;
+    while (!peers[0].settled()) begin
+      if ($realtime - start > 5000)
+        fail("port 0 link did not come back after a loss behind an EOF");
+      link_cycles(8);
+    end
+    link_cycles(100);
+    reg_read(REG_POOL_USED, value);
+    if (value % slot_granules(model.ports[0].rdfs) != 0)
+      fail($sformatf("POOL_USED[0] reads %0d after a loss behind an EOF, not whole slots of %0d", value,
+                     slot_granules(model.ports[0].rdfs)));
+  endtask
+
   // RUN: LINKRESET
   task automatic run_linkreset();
     int quotas[PORTS];
@@ -1748,6 +1864,19 @@ module fcsa_tb;
           fail($sformatf("POOL_USED[%0d] reads %0d after the notices, not whole slots of %0d", n, value,
                          slot_granules(model.ports[n].rdfs)));
       end
+    // port 0: link loss just behind an EOF, by OLS and by a disable
+    peers[0].empty_percent = 0;
+    peers[0].line_words = peers[0].line_cycles;
+    peers[0].rrdy_inside_percent = 0;
+    for (int gap = 0; gap < 4; gap++)
+      loss_behind_eof(0, gap);
+    for (int gap = 0; gap < 24; gap++)
+      loss_behind_eof(1, gap);
+    $display("run linkreset: frames behind a disable on port 0: %0d staged, %0d refused, %0d cut", behind_staged,
+             behind_refused, behind_cut);
+    peers[0].empty_percent = 5;
+    peers[0].line_words = 7;
+    peers[0].rrdy_inside_percent = 2;
     traffic.send_exchange(4, 0, '{256});
   endtask
 

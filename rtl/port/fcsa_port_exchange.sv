@@ -345,6 +345,12 @@ module fcsa_port_exchange
   end
 
   assign walk_allowed = !loss_walk || (receive_idle && !end_valid && !e2_valid);
+
+  // The tags are cleared on a link loss only once the receive path is empty,
+  // so that a frame whose EOF came before OFFLINE still finds its exchange.
+  logic       loss_clear;
+
+  assign loss_clear = link_offline && receive_idle && !end_valid && !e2_valid && !e3_valid;
   assign walk = (ending != '0) && walk_allowed && !e3_valid && info_room;
 
   always_ff @(posedge clk_fab) begin
@@ -535,7 +541,7 @@ module fcsa_port_exchange
       loss_walk <= 1'b0;
     end else begin
       allocated <= (allocated & ~clear_allocated) | set_allocated;
-      if (link_offline) begin
+      if (loss_clear) begin
         tag_valid <= '0;
         ending <= allocated & ~clear_allocated;
         loss_walk <= 1'b1;
