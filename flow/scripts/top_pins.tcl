@@ -16,7 +16,7 @@ set west {}
 set placed 0
 foreach term [$block getBTerms] {
   set name [$term getName]
-  if { [$term getSigType] in {POWER GROUND} || $name in {clk_link scan_clk} } {
+  if { [$term getSigType] in {POWER GROUND} || $name in {clk_link scan_clk emu_clk ahb_hclk} } {
     continue
   }
   if { [string match emu_* $name] || [string match ahb_* $name] } {
@@ -58,6 +58,19 @@ foreach clock {clk_link scan_clk} {
   set y [expr { $track_origin + round(($y - $track_origin) / $track_pitch) * $track_pitch }]
   place_pin -pin_name $clock -layer $::env(IO_PLACER_H) \
     -location [list [expr { $keepout_width + 0.5 }] $y]
+  set offset [expr { $offset + 2.0 }]
+}
+
+# The forwarded clocks leave at the middle of the east edge, nearest the
+# CLK_SYS tree. Left to the pin placer, emu_clk once landed at a corner, and
+# the 400 um of tree net to its buffer broke the clock slew limit.
+set die_right [expr { double([$die xMax]) / $dbu }]
+set offset -1.0
+foreach clock {emu_clk ahb_hclk} {
+  set y [expr { $middle + $offset }]
+  set y [expr { $track_origin + round(($y - $track_origin) / $track_pitch) * $track_pitch }]
+  place_pin -pin_name $clock -layer $::env(IO_PLACER_H) -location [list $die_right $y] \
+    -force_to_die_boundary
   set offset [expr { $offset + 2.0 }]
 }
 
