@@ -54,15 +54,15 @@ that all three clocks reach the registers of both levels at one latency
 ================================= =============== ===============
 latency from ``clk_link``, ps     SS              FF
 ================================= =============== ===============
-mean at the ports' registers      540.3   356.1
-mean at the top's registers       536.8    328.9
-deepest CLK_LINK register (late)  590.1    389.5
-deepest CLK_FAB or CLK_SYS        614.3     394.2
+mean at the ports' registers      524.5           345.4
+mean at the top's registers       527.5           325.9
+deepest CLK_LINK register (late)  563.1           369.6
+deepest CLK_FAB or CLK_SYS        586.8           378.9
 register (late)
 ================================= =============== ===============
 
 The limits are 595 ps for CLK_LINK and 714 ps for the divided clocks. The
-figures come from the flat timing of the release run (run release-1.0).
+figures come from the flat timing of the release run (run release-1.1).
 
 ``scan_clk`` (100 MHz at most) also enters at the keep-out's east face
 (y 211.1), so the chip routes it into the PLL area. It is asynchronous to
@@ -73,10 +73,11 @@ emulator cable block and ``ahb_hclk`` for the AHB master. The logic on the
 other side of ``emu_*`` and ``ahb_*`` must launch and capture on these
 clocks. A CLK_SYS made outside the block from ``clk_link`` will not work,
 because its divider starts at any of four phases against the one inside.
-Both outputs leave the CLK_SYS tree through a buffer each and reach their
-pins within 21.7 ps of CLK_SYS's mean arrival at the top's registers (limit
-30 ps, release run), so the outside logic may count its budgets from the
-forwarded clock at the pin.
+Both pins sit at the middle of the east edge on M4 (``emu_clk`` at y 209.1,
+``ahb_hclk`` at y 211.1), beside the CLK_SYS tree. Both outputs leave the
+tree through a buffer each and reach their pins within 26.0 ps of CLK_SYS's
+mean arrival at the top's registers (limit 30 ps, release run), so the
+outside logic may count its budgets from the forwarded clock at the pin.
 
 The budgets of the outside logic at the block's pins, counted from the
 forwarded clock at its own pin, are:
@@ -185,7 +186,7 @@ each pad as five supply points (``make bump-sites``).
 
 The static IR limit of 2.5% per rail is taken inside the block and shared
 between the levels: 0.5% in a port and 2.0% at top. The release run reads
-0.19% in the port and 1.66% at the top, 1.85% of the 2.5%, with
+0.33% in the port and 1.66% at the top, 1.99% of the 2.5%, with
 each SRAM at 2 mW. The drop in the chip's grid above the bumps is not part of
 it.
 
@@ -227,7 +228,7 @@ file                            contents                                     mad
 =============================== ============================================ ==========================================
 
 The figures below come from ``make handoff`` on the layouts of run
-release-1.0 (commit 26a8315).
+release-1.1 (commit 793129c).
 
 Layout
 ~~~~~~
@@ -236,7 +237,7 @@ The top's GDS contains the eight ports' layout. The check compares the port
 cell in it with the port's own GDS: every shape of the cell itself, the set of
 library cells below it and its outline must match, and it must be placed eight
 times. The library cells that the port shares with the top hold most shapes
-twice in the top's GDS (213 of 214), because the merge takes them both from
+twice in the top's GDS (227 of 228), because the merge takes them both from
 the kit and from the port's GDS. The geometry is the same. The SRAMs are left
 as empty cells, because the kit's memories come with LEF and Liberty views
 only. Those views are not copied. They are typical only, and the constraints
@@ -270,9 +271,9 @@ pin (the sign-off limit of clock pin slew on ASAP7), are:
 ========== ================ ================ ================
 clock pin  SS (ps)          TT (ps)          FF (ps)
 ========== ================ ================ ================
-clk_link   180.4 to 191.4   137.2 to 146.2   111.4 to 119.4
-clk_fab    169.8 to 189.1   127.8 to 146.5   102.9 to 121.5
-clk_sys    167.5 to 184.4   126.5 to 140.4   103.0 to 115.5
+clk_link   166.0 to 177.8   126.7 to 135.8   102.7 to 110.8
+clk_fab    165.7 to 184.3   126.1 to 141.3   103.6 to 117.3
+clk_sys    167.3 to 184.8   127.0 to 140.9   103.2 to 115.6
 ========== ================ ================ ================
 
 ``LEVEL.latency.txt`` gives the same arcs at 0 and 60 ps for both levels.
@@ -307,10 +308,10 @@ session, for comparison only, because the two may name different registers.
 file                    unconstrained endpoints     worst setup (ps)   worst hold (ps)
                         (hand-off, sign-off)        hand-off, sign-off hand-off, sign-off
 ======================= =========================== ================== ==================
-``fcsa_port.func.sdc``  0, 0                        54.1, 54.1         34.1, 34.2
-``fcsa_port.shift.sdc`` 0, 0                        3200.3, 3200.2     26.3, 26.2
-``fcsa_top.func.sdc``   4, 4                        27.0, 27.0         38.8, 38.8
-``fcsa_top.shift.sdc``  35, 35                      174.7, 174.7       38.8, 38.8
+``fcsa_port.func.sdc``  0, 0                        55.1, 54.9         39.9, 39.7
+``fcsa_port.shift.sdc`` 0, 0                        3506.7, 3507.2     40.1, 40.6
+``fcsa_top.func.sdc``   4, 4                        65.3, 64.1         34.3, 34.3
+``fcsa_top.shift.sdc``  35, 35                      234.1, 234.1       34.3, 34.3
 ======================= =========================== ================== ==================
 
 The top's unconstrained endpoints in ``func`` include ``emu_clk``, ``ahb_hclk``
@@ -356,24 +357,25 @@ counted. The report is also written as a TSV with the same columns.
 =================================== ================================================
 figure                              value
 =================================== ================================================
-crossing rows, SS and FF            34,880
+crossing rows, SS and FF            35,920
 same-clock rows, SS and FF          68,868
-worst crossing setup                27.6 ps, CLK_SYS port 4 to CLK_FAB top, SS
-worst crossing hold                 24.0 ps, CLK_SYS to CLK_FAB in port 4, FF
-largest difference of a crossing    93.4 ps, CLK_FAB to CLK_SYS at the top, SS
-worst same-clock setup              67.0 ps, CLK_FAB port 7 to top, SS
-worst same-clock hold               39.7 ps, CLK_FAB port 1 to top, FF
-largest difference in one clock     101.4 ps with the spread, 39.9 ps of mean
+worst crossing setup                99.0 ps, CLK_SYS port 7 to CLK_FAB top, SS
+worst crossing hold                 19.3 ps, CLK_SYS to CLK_FAB in port 4, FF
+largest difference of a crossing    75.9 ps, CLK_SYS port 7 to CLK_FAB top, SS
+worst same-clock setup              177.8 ps, CLK_FAB port 7 to top, SS
+worst same-clock hold               29.0 ps, CLK_FAB port 5 to top, FF
+largest difference in one clock     89.2 ps with the spread, 30.4 ps of mean
                                     arrival, CLK_SYS top to port 0, SS
 =================================== ================================================
 
 The report lists only the worst path into each endpoint for each pair of
 clocks, and its difference is taken at that path's registers. The crossings
 check of the timing checks takes every launching register behind an endpoint,
-so its largest difference can be larger than the report's. Both give 93.4 ps
-between domains in this run, against the limit of 100 ps. A transfer in one
+so its largest difference can be larger than the report's: 79.6 ps against
+the report's 75.9 ps between domains in this run, both port to top, against
+the limit of 100 ps. A transfer in one
 clock between the levels is held to the skew limit on the difference of the
-means (39.9 ps here), not on the difference with the spread. No
+means (30.4 ps here), not on the difference with the spread. No
 path of CLK_LINK itself (the phase counters and the full-reset pipeline on the
 raw trunk) reaches a register of another clock in these sessions. The
 script fails when a session or one of its sections is missing, when a session

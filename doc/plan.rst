@@ -573,7 +573,8 @@ The clocks then reach the registers of both levels at one latency:
   (``flow/scripts/top_leaf_latency.tcl``).
 * The forwarded clocks' buffers take their input from the CLK_SYS tree net
   at which ``emu_clk`` and ``ahb_hclk`` come nearest the mean arrival of
-  the top's CLK_SYS registers.
+  the top's CLK_SYS registers. Both pins are fixed at the middle of the east
+  edge, beside the tree, so that the tree net to each buffer stays short.
 
 Latency budget for each functional clock, late arrival, in ps. The slow
 corner's figures are the planned ones, from the cell and wire delays of the

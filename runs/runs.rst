@@ -55,4 +55,12 @@ clock-one-latency           2026-12-21 e5e3110     port and top, GDS, own   see 
 release-1.0                 2026-12-21 26a8315     port, GDS, sign-off      34.8, 127.6, 92.6               0            10.3   --       0    53,557  8,673
 release-1.0                 2026-12-21 26a8315     top, GDS, sign-off, own  401.4, 36.9, 27.0, 172.5        0            13.4   --       0    108,320 13,947
                                                    checks
+rst-link-fix                2026-12-21 53156dc     port, GDS, sign-off      17.4, 114.7, 98.0               0            11.2   --       0    53,077  8,625
+rst-link-fix                2026-12-21 53156dc     top, GDS, sign-off, own  182.4, 21.9, 122.8, 151.9       0            12.9   --       0    107,651 13,833
+                                                   checks
+tags-after-loss             2026-12-21 0ea1f9b     port, GDS, sign-off      27.9, 124.7, 87.8               0            10.7   --       0    53,257  8,631
+tags-after-loss             2026-12-21 0ea1f9b     top, GDS, sign-off       238.7, 62.2, 126.6, 129.7       0            12.7   --       0    107,886 13,988
+release-1.1                 2026-12-22 793129c     port, GDS, sign-off      27.9, 124.7, 87.8               0            10.7   --       0    53,257  8,631
+release-1.1                 2026-12-22 793129c     top, GDS, sign-off, own  392.5, 66.7, 98.7, 229.6        0            12.8   --       0    106,855 13,731
+                                                   checks
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======

@@ -281,3 +281,71 @@ error counter). The port's own run caught 30 of 30 and 19 of 20, with
 survivor 108 in control logic: ``loss_walk`` stuck at 0 in the condition
 of the abort walk, which then runs after a link loss without waiting for
 an empty receive path. No run has yet been built for it.
+
+Port mutant 108
+---------------
+
+The port's own draw leaves survivor 108 in control logic in run
+rst-link-fix (commit 53156dc)::
+
+  survivor 108 (control): rtl/port/fcsa_port_exchange.sv:347: u_exchange.loss_walk
+    stuck at 0 in '!loss_walk', in the logic of u_exchange.walk_allowed
+
+With it the abort walk after a link loss no longer waits for an empty
+receive path. ``linkreset`` now ends with a loss just behind an EOF on port
+0: OLS after 0 to 3 fill words, and a ``LINK_CTRL`` disable whose write
+starts 0 to 23 link cycles before the peer lets the frame's EOF go. The
+frame is the last of an unfinished first sequence. The case checks that at
+most one of ``RX_FRAMES`` and ``RX_REFUSED`` moves, that a staged frame's
+sequence is released ahead of the loss's notices, that no whole frame is
+refused, and that ``POOL_USED`` holds whole slots once the link is back.
+On the RTL of commit 53156dc:
+
+============================= =============================================================
+RTL                           linkreset
+============================= =============================================================
+commit 53156dc                fails at gap 9: "port 0 counted 0 staged and 1 refused for
+                              one frame at the disable"
+commit 53156dc, mutant 108    fails at gap 7: "port 0 staged 1 frame at the disable (gap 7)
+                              and released 0 sequences before the notices"
+commit 0ea1f9b                passes: 11 staged, 0 refused, 13 cut
+commit 0ea1f9b, mutant 108    passes
+============================= =============================================================
+
+At gaps 9 and 10 the EOF came one or two link cycles before OFFLINE, so the
+frame was whole and good, but its exchange lookup came after the exchange
+block had cleared its tags on seeing OFFLINE. It was refused and its
+sequence lost, against the interface specification, where exchanges end
+only when ``link_up`` falls. Commit 0ea1f9b keeps the tags until the receive
+path is empty. With the mutant on the old RTL, gaps 7 and 8 put the frame's
+end stage on the first cycle of OFFLINE, the walk aborted its index while
+the frame was in stage 2, and the frame was staged after its own abort.
+
+On the fixed RTL every frame received before the loss is described before
+the tags are cleared and the walk starts, so the walk can meet a busy
+receive path only when the link is back in ACTIVE before the walk ends, for
+example behind a full descriptor queue. That is the window of top mutant 17,
+and the outcomes differ the same way: an abort queued one frame earlier, and
+with it the free set that a new exchange picks its lowest index from. The
+interface specification allows both. Mutant 108 therefore survives the
+release run's draw (run release-1.1), found by reading the RTL and not
+proved. All fourteen runs pass on the fixed RTL, and the twelve counted runs
+pass from six random start states each (72 of 72, Verilator with random
+initial values).
+
+Not covered by the case: a loss by ``rst_link_n`` just behind an EOF, and a
+frame at the loss that opens a new exchange. The disable sweep was run in
+Verilator only, and its window on the old RTL was two offsets of 24, so
+another simulator's scheduling could move it.
+
+Release 1.1
+-----------
+
+The release run (run release-1.1, commit 793129c) drew the same mutants at
+the top, with the same four survivors (15, 17, 29 and 91, the last now at
+line 574 of the exchange block), caught 27 of 30 and 19 of 20. The port's
+draw caught 30 of 30 and 19 of 20 with survivor 108, and the mutation
+check proved two more of its control mutants equivalent. Its survivor
+proofs run in this version of the sign-off command; in the runs of release
+1.0 none was proved, since the proofs read a file that the command did not
+write.
