@@ -13,24 +13,24 @@ changes that were not committed.
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
 run                         date       commit      stage reached            WNS per clock                   TNS          hold   overflow DRC  cells   area
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
-top-gp-half-period-scan-en  2026-12-20 trial      global placement, place  -19.6, -438.7, -576.4, -565.0   -1,841,010   -10.1  0.0999   --   84,826  12,026
+top-gp-half-period-scan-en  2026-12-20 trial       global placement, place  -19.6, -438.7, -576.4, -565.0   -1,841,010   -10.1  0.0999   --   84,826  12,026
                                                    checks failed
-top-synth-scan-clk          2026-12-20 trial      synthesis                CLK_SYS estimate -2,191 before, --           --     --       --   53,082  18,118
+top-synth-scan-clk          2026-12-20 trial       synthesis                CLK_SYS estimate -2,191 before, --           --     --       --   53,082  18,118
                                                                             met at 889 after
-port-scan-stitch            2026-12-20 trial      detailed placement       105.6, 66.0, 38.2               0            0.6    0.0997   --   44,480  7,280
-top-stitch-1                2026-12-20 trial      global placement, place  290.1, -102.2, -149.0, -166.7   -42,079      -5.4   0.0986   --   66,741  9,922
+port-scan-stitch            2026-12-20 trial       detailed placement       105.6, 66.0, 38.2               0            0.6    0.0997   --   44,480  7,280
+top-stitch-1                2026-12-20 trial       global placement, place  290.1, -102.2, -149.0, -166.7   -42,079      -5.4   0.0986   --   66,741  9,922
                                                    checks failed
-top-stitch-2                2026-12-20 trial      detailed placement       411.9, 20.8, -203.5, -43.7      -307         -4.9   0.0999   --   66,902  9,942
-top-electrical-only         2026-12-20 trial      detailed placement,      291.9, -608.1, -638.4, -659.4   -93,289      -5.7   0.0995   --   62,984  9,558
+top-stitch-2                2026-12-20 trial       detailed placement       411.9, 20.8, -203.5, -43.7      -307         -4.9   0.0999   --   66,902  9,942
+top-electrical-only         2026-12-20 trial       detailed placement,      291.9, -608.1, -638.4, -659.4   -93,289      -5.7   0.0995   --   62,984  9,558
                                                    scratch
-port-ir-grid                2026-12-20 trial      static IR on the placed  drop 2.51% at a 20 um feed,     --           --     --       --   --      --
+port-ir-grid                2026-12-20 trial       static IR on the placed  drop 2.51% at a 20 um feed,     --           --     --       --   --      --
                                                    port                     0.44% at 10 um
-top-final-placement         2026-12-20 trial      detailed placement       241.6, -132.1, -171.5, -199.3   -3,369       -4.0   0.0984   --   67,163  9,963
-top-max-fanout              2026-12-20 trial      detailed placement,      280.7, 10.7, -7.9, -35.6        -49          -4.4   0.0988   --   67,834  9,991
+top-final-placement         2026-12-20 trial       detailed placement       241.6, -132.1, -171.5, -199.3   -3,369       -4.0   0.0984   --   67,163  9,963
+top-max-fanout              2026-12-20 trial       detailed placement,      280.7, 10.7, -7.9, -35.6        -49          -4.4   0.0988   --   67,834  9,991
                                                    scratch
-top-fanout-final            2026-12-20 trial      detailed placement       341.9, -183.5, -239.9, -286.8   -154,184     -4.6   0.0999   --   66,407  9,903
-top-scan-en-two-periods     2026-12-20 trial      port, detailed placement 120.4, 75.5, 29.3               0            0.7    0.0999   --   44,892  7,294
-top-scan-en-two-periods     2026-12-20 trial      detailed placement       657.9, 82.7, 78.3, 27.3         0            -4.3   0.0994   --   65,928  9,903
+top-fanout-final            2026-12-20 trial       detailed placement       341.9, -183.5, -239.9, -286.8   -154,184     -4.6   0.0999   --   66,407  9,903
+top-scan-en-two-periods     2026-12-20 trial       port, detailed placement 120.4, 75.5, 29.3               0            0.7    0.0999   --   44,892  7,294
+top-scan-en-two-periods     2026-12-20 trial       detailed placement       657.9, 82.7, 78.3, 27.3         0            -4.3   0.0994   --   65,928  9,903
 both-levels-16-banks        2026-12-20 b9f226c     port, detailed placement 99.1, 88.6, 19.1                0            0.6    --       --   44,134  7,273
 both-levels-16-banks        2026-12-20 b9f226c     detailed placement       633.2, 40.8, 133.4, 27.4        0            -7.3   --       --   86,997  12,109
 top-clock-trunks            2026-12-20 793fbe0     port and top, clock      see record                      --           --     --       --   --      --
