@@ -391,6 +391,34 @@ test-place-checks-top: place-top
 counts: synth-port synth-top
 	$(CELL_REPORT) --total $(PORT)/synth/cells.txt $(TOP)/synth/cells.txt --copies 8
 
+# CELLS BY PURPOSE
+# A session holds one database, so each stage is counted in its own. The
+# table and the nets with the most repair buffers go to reports/cells.rst.
+CELL_STAGES = synthesis=1_synth floorplan=2_floorplan global_placement=3_3_place_gp placement=3_place \
+  clock_tree=4_cts global_route=5_1_grt detailed_route=5_2_route final=6_final
+CELL_NET_ROWS = 10
+cell_labels = $(foreach stage,$(CELL_STAGES),$(firstword $(subst =, ,$(stage))))
+
+# $(call cell_purpose,LEVEL,DIR)
+define cell_purpose
+rm -rf $(2)/reports/cells $(2)/reports/cells.rst && mkdir -p $(2)/reports/cells
+for stage in $(CELL_STAGES); do \
+  label=$${stage%%=*}; \
+  $(call orfs_run,$(1),flow/scripts/cell_purpose.tcl,cells_$$label,\
+    FCSA_ODB=$${stage#*=}.odb FCSA_CELL_OUT=$(2)/reports/cells/$$label.tsv \
+    FCSA_NET_OUT=$(2)/reports/cells/$${label}_nets.tsv) > /dev/null || exit 1; \
+done
+python3 flow/scripts/cell_table.py $(foreach label,$(cell_labels),--stage $(label)=$(2)/reports/cells/$(label).tsv) \
+  --nets $(2)/reports/cells/final_nets.tsv --net-rows $(CELL_NET_ROWS) --out $(2)/reports/cells.rst
+endef
+
+.PHONY: cells-port cells-top
+cells-port: final-port
+	$(call cell_purpose,fcsa_port,$(PORT))
+
+cells-top: final-top
+	$(call cell_purpose,fcsa_top,$(TOP))
+
 # CI
 ci-flow: global-place-port check-floorplan-port test-floorplan-check test-place-checks-port
 

@@ -310,13 +310,17 @@ file                    unconstrained endpoints     worst setup (ps)   worst hol
 ======================= =========================== ================== ==================
 ``fcsa_port.func.sdc``  0, 0                        55.1, 54.9         39.9, 39.7
 ``fcsa_port.shift.sdc`` 0, 0                        3506.7, 3507.2     40.1, 40.6
-``fcsa_top.func.sdc``   4, 4                        65.3, 64.1         34.3, 34.3
-``fcsa_top.shift.sdc``  35, 35                      234.1, 234.1       34.3, 34.3
+``fcsa_top.func.sdc``   3, 3                        65.3, 64.1         34.3, 34.3
+``fcsa_top.shift.sdc``  34, 34                      234.1, 234.1       34.3, 34.3
 ======================= =========================== ================== ==================
 
-The top's unconstrained endpoints in ``func`` include ``emu_clk``, ``ahb_hclk``
-and ``ahb_htrans[0]``, the same in both files. In ``shift`` the registers on the stopped ``clk_link``
-trunk are added.
+The check's report counts the lines of the timer's list, which opens with a
+line that gives the number, so it reads 4 and 35 for the top. The top's
+unconstrained endpoints are the same in both files, and each is listed with
+its reason in the timing constraints notes (Unconstrained endpoints). They
+are the two forwarded clock outputs and ``ahb_htrans[0]``, which has no
+load, and in ``shift`` also the 31 register inputs and gate enables on the
+stopped ``clk_link`` trunk.
 
 Pin orders
 ~~~~~~~~~~

@@ -524,6 +524,169 @@ x 456 to 118 and y 234 to 99, so 338 + 135 = 473 um of wire. The path starts
 at a port output register, so the top gets most of the CLK_FAB cycle for it
 (see Boundary budgets). Its placed timing is to be measured.
 
+Cells of the top by purpose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top has 58,898 standard cells after synthesis and 106,855 in its routed
+netlist. We counted every instance of each stage's database of the release
+build (run release-1.1) by its master and by the name that its step gave
+it, with ``flow/scripts/cell_purpose.tcl``. ``make cells-top`` runs it on
+each stage and writes the tables below to ``reports/cells.rst``. Repair
+names each buffer by what it mends:
+
+======================================= =========================================
+name                                    step
+======================================= =========================================
+``rebuffer``                            timing repair, and the timing-driven
+                                        global placement, which keeps the
+                                        buffers of its own repair
+``load_slew``, ``max_length``, ``wire`` slew, load and wire length repair
+``hold``                                hold repair, also in the two hold rounds
+                                        on the routed top
+``input``, ``output``                   buffers on the top's pins
+``remap``                               logic rebuilt by setup repair
+======================================= =========================================
+
+Clock tree buffers are those that drive a clock net, with the trunk, branch
+and delay cells of the flow's own scripts. Logic is the rest of the
+synthesized and RTL cells. The rows of cells count the 26 SRAMs and 8
+partitions too, so 58,932 at synthesis and 106,889 at the end hold the
+58,898 and 106,855 standard cells.
+
+=============================== ========= ========= ================ ========= ========== ============ ============== ======
+purpose                         synthesis floorplan global placement placement clock tree global route detailed route final
+=============================== ========= ========= ================ ========= ========== ============ ============== ======
+logic                               46501     46501            46501     46501      46293        46290          46290  46290
+synthesis buffers                     835       814                0         0          0            0              0      0
+flops                               11515     11515            11515     11515      11515        11515          11515  11515
+clock gates                            45        45               45        45         45           45             45     45
+tie cells                               2       601              601       601        601          601            601    601
+SRAMs                                  26        26               26        26         26           26             26     26
+partitions                              8         8                8         8          8            8              8      8
+clock tree buffers                      0        20               20        20        492          494            494    494
+repair: rebuffer                        0       229            31981     31981      29861        29686          29686  29686
+repair: load_slew                       0         0                0       441        305        12218          12218  12218
+repair: max_length                      0         0                0       803        509         2539           2539   2539
+repair: hold                            0         0                0         0        870         1494           2286   2286
+repair: wire                            0         0                0         0          0          120            120    120
+repair: input                           0         0              510       510        492          492            492    492
+repair: output                          0         0              370       370        369          369            369    369
+repair: remap                           0         0                0         0        199          200            200    200
+tap and end cells                       0     24843            24843     24843      24843        24843          24843  24843
+decap                                   0         0                0         0          0            0              0 371230
+fill                                    0         0                0         0          0            0              0  58692
+buffers (tree and repair)             835      1063            32881     34125      32898        47412          48204  48204
+cells without tap, end and fill     58932     59759            91577     92821      91585       106097         106889 106889
+all instances                       58932     84602           116420    117664     116428       130940         131732 561654
+=============================== ========= ========= ================ ========= ========== ============ ============== ======
+
+* Global placement takes out the buffers of synthesis and of the
+  floorplan's repair, buffers the pins, and keeps 31,981 buffers of its
+  timing-driven repair, which grew the placed cell area by 34%.
+* The clock tree adds 472 tree buffers. The timing repair behind it takes
+  out 2,120 of the placement's buffers, adds 870 hold buffers and rebuilds
+  199 cells.
+* The repair after global route adds 11,913 ``load_slew``, 2,030
+  ``max_length``, 120 ``wire`` and 624 hold buffers, and the hold rounds
+  on the routed top add 792 more.
+* In the routed top, buffers are 48,204 of the 106,889 cells (45%), and
+  only 494 of them are in the clock tree.
+
+A buffer tree is a net followed from the cell or pin that drives it through
+every repair buffer to its sinks. The trees of the routed top fall into
+these classes (each in the first that fits):
+
+======================= ===== ======= ======== ========= ========== ==== ===== ====== ====
+buffer trees            trees buffers rebuffer load_slew max_length hold input output wire
+======================= ===== ======= ======== ========= ========== ==== ===== ====== ====
+with a top-level pin     1230    6316     3773       976        174  502   492    369   30
+into several partitions   188    9660     4454      3980       1226    0     0      0    0
+into one partition         39     338      229       104          5    0     0      0    0
+fanout over 32            470    2648     2449       198          1    0     0      0    0
+into SRAMs               1766    3804     2318       654         23  809     0      0    0
+HPWL 200 um or more       724    9640     6465      2768        360    6     0      0   41
+HPWL under 200 um        8805   15304     9998      3538        750  969     0      0   49
+all                     13222   47710    29686     12218       2539 2286   492    369  120
+======================= ===== ======= ======== ========= ========== ==== ===== ====== ====
+
+These nets take the most buffers:
+
+======================= ================= ====== ========= =========== ======= ======== ========= ========== ====
+net                     driver            sinks  HPWL (um) routed (um) buffers rebuffer load_slew max_length hold
+======================= ================= ====== ========= =========== ======= ======== ========= ========== ====
+``scan_en``             pin               11,410       789      17,851   1,405    1,284        56         10   55
+CLK_FAB reset, inverted ``fab_stages[4]``  1,917       331       2,810     157      152         5          0    0
+CLK_FAB reset           ``fab_stages[4]``    773       317       1,864      80       72         8          0    0
+``reg_wdata[13]``       ``reg_wdata[13]``     10       751       1,591      65       30        25         10    0
+``reg_wdata[11]``       ``reg_wdata[11]``     10       740       1,527      64       31        29          4    0
+``reg_wdata[22]``       ``reg_wdata[22]``     10       769       1,514      64       33        25          6    0
+``txq_data[55]``        ``out_beat[63]``       9       732       1,507      63       32        22          9    0
+``txq_data[63]``        ``out_beat[71]``       9       717       1,499      63       31        22         10    0
+``txq_data[25]``        ``out_beat[33]``       9       723       1,557      63       32        25          6    0
+``txq_data[62]``        ``out_beat[70]``       9       721       1,529      63       31        20         12    0
+======================= ================= ====== ========= =========== ======= ======== ========= ========== ====
+
+* ``scan_en`` reaches 11,402 SE pins and the eight ports' ``scan_en`` pins
+  through a tree up to 35 buffers deep. Its path of least slack has 33
+  buffers and 261 ps of slack on the flow's bound of 1,777.8 ps at SS,
+  and its worst hold slack is 50.8 ps at FF. A tree within the fanout limit
+  of 32 needs about 360 buffers at its leaves, and the port's own
+  ``scan_en`` takes 463 buffers for 12,612 pins, about 27 pins a buffer
+  against 8 at the top. Nearly all of the top's tree (1,394 buffers) was
+  built by the timing repair of global placement. It looks like a fault of
+  that repair under the flow's loose bound rather than a need of the net.
+* The top's own CLK_FAB reset (``u_clocking.g_pipeline[4].fab_stages[4]``,
+  in both polarities) reaches 2,690 register pins through 237 buffers,
+  about 11 pins a buffer. The port's ``rst_fab`` reaches 427 through 26.
+* 176 nets carry the same bit from the top to all eight ports:
+  ``txq_data`` (128), ``reg_wdata`` (32), ``reg_addr`` (7), ``txq_bytes``
+  (4), ``txq_first``, ``txq_last``, ``txq_sofi``, ``txq_class2`` and
+  ``reg_write``. They take 9,573 buffers, 46 to 65 a net, about one every
+  26 um of their 253 mm of routed wire. Their drivers
+  (``u_tx_steer.out_beat`` and ``u_regs``) sit in the east logic at x 371
+  to 576 um, and each net runs to pins between x 8 and 530 um in both port
+  rows. Global placement left 4,860 buffers on them and the repair
+  after global route nearly doubled that. On ``txq_data[55]`` the path to
+  port 4 runs through 36 buffers with slews of 17 to 53 ps and 1,431 ps of
+  setup slack at SS, and on ``reg_wdata[13]`` through 38 buffers with
+  1,199 ps. Neither the slew limit of 320 ps nor these paths ask for that
+  many buffers. The repair after global route also buffers nets into and
+  over blocks for sharper edges than the libraries' limits ask (see
+  Tools, Notes on the tools).
+
+The slacks and slews above were read with ``report_checks`` in the
+router's timer on the final database, with the flow's constraints and the
+extracted SPEF of the same run. We have not yet run a layout without the
+placement's or the route repair's extra buffers, so how many of the 48,000
+the top needs is open.
+
+The same count for one port partition (``make cells-port``):
+
+=============================== ========= ========= ================ ========= ========== ============ ============== ======
+purpose                         synthesis floorplan global placement placement clock tree global route detailed route final
+=============================== ========= ========= ================ ========= ========== ============ ============== ======
+logic                               36383     36383            36213     36213      36181        36181          36181  36181
+synthesis buffers                    1071      1071                0         0          0            0              0      0
+flops                               12612     12612            12612     12612      12612        12612          12612  12612
+tie cells                               1        14               14        14         14           14             14     14
+clock tree buffers                      0         0                0         0        267          267            267    267
+repair: rebuffer                        0         0             3359      3359       2952         2952           2952   2952
+repair: load_slew                       0         0                0         3          2            2              2      2
+repair: hold                            0         0                0         0        484          792            792    792
+repair: input                           0         0              237       237        237          237            237    237
+repair: output                          0         0              200       200        200          200            200    200
+tap and end cells                       0      1629             1629      1629       1629         1629           1629   1629
+decap                                   0         0                0         0          0            0              0  28447
+fill                                    0         0                0         0          0            0              0  27585
+buffers (tree and repair)            1071      1071             3796      3799       4142         4450           4450   4450
+cells without tap, end and fill     50067     50080            52635     52638      52949        53257          53257  53257
+all instances                       50067     51709            54264     54267      54578        54886          54886 110918
+=============================== ========= ========= ================ ========= ========== ============ ============== ======
+
+The port has no block and no long net, and its repair added 4,183 buffers,
+most of them placement's (``rebuffer``, 1,999 of them inverters) and hold
+buffers.
+
 Clock distribution
 ------------------
 
