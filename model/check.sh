@@ -13,7 +13,7 @@ for setting in "$@"; do
   sed -i "s/^  $const: [0-9]*;/  $const: $value;/" "$src"
 done
 
-rumur --deadlock-detection stuttering --output "$build/$name.c" "$src" || exit 1
+rumur --threads "${THREADS:-8}" --deadlock-detection stuttering --output "$build/$name.c" "$src" || exit 1
 ${CC:-gcc} -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread || exit 1
 start=$(date +%s)
 timeout "${TIME_LIMIT:-300}" "$build/$name" > "$build/$name.log" 2>&1
@@ -22,7 +22,7 @@ seconds=$(( $(date +%s) - start ))
 
 states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$build/$name.log" | tail -n 1)
 error=$(sed -n '/error trace for the error:/{n;n;p;}' "$build/$name.log" | sed 's/^[[:space:]]*//')
-[ -n "$error" ] || error=$(grep -m 1 'not hit\|liveness' "$build/$name.log" | sed 's/^[[:space:]]*//')
+[ -n "$error" ] || error=$(grep -m 1 'not hit\|violated' "$build/$name.log" | sed 's/^[[:space:]]*//')
 
 if [ $status -eq 124 ]; then
   echo "$name: FAIL time limit after $seconds s"; exit 1
