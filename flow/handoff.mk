@@ -71,8 +71,11 @@ check-handoff-sdc: $(foreach name,$(HANDOFF_SDC),$(HANDOFF_WORK)/sdc/$(name).che
 	done; exit $$status
 
 # PORT VIEWS AND MERGED GDS
+# The layouts that the views come from; the ECO names its own.
+HANDOFF_LAYOUTS ?= final-top abstract-port abstract-top
+
 .PHONY: check-handoff-views
-check-handoff-views: abstract-port abstract-top final-top
+check-handoff-views: $(HANDOFF_LAYOUTS)
 	@mkdir -p $(HANDOFF_WORK)
 	@$(HANDOFF_CHECK) liberty --cell fcsa_port $(foreach corner,$(HANDOFF_CORNERS),--$(corner) $(PORT)/abstract/fcsa_port_$(corner).lib) \
 	  --latency $(HANDOFF_WORK)/fcsa_port.latency.txt --report $(HANDOFF_WORK)/liberty_port.rpt
@@ -118,7 +121,7 @@ HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS), \
   fcsa_top/fcsa_top.crossings.rpt fcsa_top/fcsa_top.crossings.tsv checks.txt
 
 .PHONY: handoff
-handoff: final-top abstract-port abstract-top check-handoff-views check-handoff-sdc \
+handoff: $(HANDOFF_LAYOUTS) check-handoff-views check-handoff-sdc \
   $(HANDOFF_WORK)/fcsa_top.crossings.rpt $(HANDOFF_LEVELS:%=$(HANDOFF_WORK)/%.pins.txt)
 	rm -rf $(HANDOFF)
 	$(call handoff_level,fcsa_top,$(TOP))
