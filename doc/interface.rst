@@ -178,7 +178,9 @@ pin               dir   width clock     function
 ``rxd_abort``     out   1     CLK_FAB   the exchange is ended, and no frame goes with this descriptor
 ``slot_ready``    in    1     CLK_FAB   a slot is set aside for this port
 ``slot_take``     out   1     CLK_FAB   pulse: the port takes that slot
-``link_up``       out   1     CLK_FAB   the link is active and its slots are in use
+``link_up``       out   1     CLK_FAB   the port's slots are in use: high from leaving
+                                        OFFLINE until the receive path has drained after
+                                        a link loss (see Link state)
 ``slot_size``     out   6     CLK_SYS   granules in one slot, from RDFS
 ``txq_valid``     in    1     CLK_SYS   beat present
 ``txq_ready``     out   1     CLK_SYS   port takes the beat
@@ -264,7 +266,9 @@ holds that many slots, so every credit that the fabric holds after a link
 reset is backed by pool space. Frames are received and transmitted only in
 ACTIVE. The state is read in ``LINK_STATUS``.
 
-``link_up`` is high in every state but OFFLINE. When it falls, the top returns
+``link_up`` rises when the port leaves OFFLINE. It falls in OFFLINE, once the
+receive path and the RX FIFO are empty (see Port details), so it stays high
+for a while after the link is lost. When it falls, the top returns
 every slot of the port to the pool, the port sets ``held`` and the owed R_RDY
 count to zero, and the port ends all its open exchanges (see Exchange index).
 
@@ -568,6 +572,14 @@ PLOGI request, goes down by one for each frame sent and up by one for each
 R_RDY received, and never exceeds the limit. It returns to the limit after a
 link reset.
 
+(ECO 1) A FLOGI or PLOGI request sets the limit and moves the credit to the
+new limit less the frames outstanding (frames sent and not yet answered by an
+R_RDY), since those still fill the fabric's buffers. Where more frames are
+outstanding than the new limit, the credit is 0 and the excess is a debt: the
+next R_RDYs pay it off before the credit grows again. The debt returns to 0
+after a link reset and in OFFLINE. The port therefore never has more frames
+outstanding than the fabric's BB_Credit of the latest login.
+
 The framer starts a frame only in ACTIVE, with credit, and with at least six
 fill words sent since the last frame. The responder goes first, but it uses a
 credit only when one is left beyond those kept for the TX FIFO:
@@ -577,10 +589,15 @@ credit only when one is left beyond those kept for the TX FIFO:
   for a frame that the emulator may have started on the flag.
 
 An answer that finds only kept credits waits for those frames, or for the 30
-cycles to pass. A frame whose first beat is held more than 24 cycles by
-``emu_tx_ready`` (another port holding the stream) can find its credit taken
-by the responder, and then waits for an R_RDY. So can a kept frame when a
-FLOGI or PLOGI request sets the credit below the number kept.
+cycles to pass. (ECO 1) A frame started on a high flag finds its credit kept:
+the transmit steering holds no first beat behind another port's frame (see
+Transmit steering), so the first beat is in the TX FIFO well inside the 30
+cycles, and the frame is on the link within 32 cycles of CLK_SYS of its first
+beat being taken, with no R_RDY needed. The one exception is a FLOGI or PLOGI
+request that sets the limit below the frames outstanding and kept: the newest
+kept frames then wait for the R_RDYs of the frames ahead of them, as the
+fabric's new BB_Credit requires, and the answer to the login waits behind
+them.
 
 A TX FIFO frame starts only when its last beat is in the FIFO or at least 8
 beats of it are. Frames are sent with the SOF that the emulator chose
@@ -729,7 +746,11 @@ its first beat. ``emu_tx_ready`` is the addressed port's ``txq_ready``, so a
 port that cannot empty its TX FIFO holds the stream for all eight ports.
 ``emu_tx_port_ready[N]`` is port N's ``txq_room`` of the cycle before, and is
 low from the first beat of a frame for port N until that beat is in the
-port's TX FIFO. The emulator starts a frame only for a port whose flag was
+port's TX FIFO. (ECO 1) It is also low while the stream is inside a frame for
+another port whose ``txq_room`` is low, and while a beat for another port
+waits in the steering, so that no frame is started for port N whose first
+beat would queue behind beats that another port cannot take. A port with
+room takes the few beats still to come at once. The emulator starts a frame only for a port whose flag was
 high in the cycle before the first beat, and then sends its beats without
 gaps unless ``emu_tx_ready`` is low.
 
@@ -876,11 +897,28 @@ event can take more than one course.
   sent. ``LINK_STATUS`` fields saturate at 15.
 * A template read returns the committed row, not the holding register.
 * While 4 frames wait for their descriptors, the port requests no burst.
-* ``link_up`` falls only after every slot take that the port made has reached
-  the top, and only once the receive path and the RX FIFO are empty. The top
-  keeps a slot after the loss only for a frame whose first burst it has
-  granted, so a cut frame still waiting in the RX FIFO would otherwise use the
-  first slot taken after the link comes back.
+* ``link_up`` falls only after every slot take that the port made in ACTIVE,
+  LR_SEND or LRR_SEND has reached the top, and only once the receive path and
+  the RX FIFO are empty. The top keeps a slot after the loss only for a frame
+  whose first burst it has granted, so a cut frame still waiting in the RX
+  FIFO would otherwise use the first slot taken after the link comes back.
+* (ECO 1) A fabric that sends past its credit can leave frames in the RX
+  FIFO with no slot behind them when the link is lost. In OFFLINE, until
+  ``link_up`` falls, the port takes every slot that the top sets aside,
+  sends no R_RDY for it and does not count it in ``held``. These frames are
+  written, staged and counted in ``RX_FRAMES`` like any frame received
+  before the loss, and their sequences are released ahead of the loss's
+  notices. The top returns these slots with the others when ``link_up``
+  falls. ``link_up`` falls within 24 + 6 x F CLK_FAB cycles of the later of
+  the port entering OFFLINE and the top being able to set a slot aside for
+  the port, where F is the number of frames in the receive path (at most 8).
+  This holds while the quota has room for a new slot each time the port
+  takes one and no other port requests bursts. Each burst may wait for up to
+  8 grants to other ports beyond that. While the quota keeps the top from
+  setting a slot aside, ``link_up`` stays high and the quota drop applies as
+  in ACTIVE. A reset of CLK_LINK alone takes no slot while it lasts, and a
+  slot set aside meanwhile stays ready and is taken after it. A
+  ``slot_take`` that reaches the top with ``link_up`` low changes nothing.
 * After a link loss the port keeps its exchange tags until the receive path
   is empty. A frame whose EOF came before OFFLINE is therefore staged in its
   own exchange, and its sequence is released ahead of the loss's notices.
@@ -912,6 +950,12 @@ responder frame and TX FIFO frame both ready         responder first, unless onl
                                                      the TX FIFO are left (see Transmit)
 an answer due while the emulator may start a frame   flag falls; the answer waits 30 cycles of
 on the last credit                                   CLK_SYS, and a frame started meanwhile goes first
+(ECO 1) a first beat for one port behind the last    not possible: the other ports' flags are low
+beats of a frame for a port without room             while such a frame or beat waits
+(ECO 1) FLOGI or PLOGI request with more frames      credit 0 and a debt of the excess; the newest
+outstanding than the new limit                       frames wait for R_RDYs, the accept after them
+(ECO 1) link loss with frames past the credit in     slots taken without R_RDY until ``link_up``
+the RX FIFO                                          falls; the frames are staged and released
 AHB write to a template row during an accept         each row sent whole, old or new; which is free
 two frames of one exchange back to back              staged in arrival order; SEQ_CNT decides the
                                                      order of release
