@@ -400,3 +400,80 @@ an architecture change. The reviewer had no part in the rework.
      - minor
      - Corrected in the plan.
      - -
+
+Review of ECO 1
+---------------
+
+ECO 1 changes three protocol rules of the interface specification: the
+login rule with a debt (Transmit), the steering's flags held low while
+another port's beat waits (Transmit steering), and the drain of frames past
+the credit in OFFLINE (Link state, Port details). A reviewer who had no part
+in the change read the requirements and those sections before and after the
+change, and tried to break the new rules with concrete cases: credit at 0, 1
+and the login limit, a loss in each link state, and each domain's reset
+alone. Covers are marked with their state on the patched sources of ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``rst_link_n`` falls while the port drains frames past the credit in
+       OFFLINE. In the first draft of the change the reset set
+       ``wait_low``, and a slot that the top set aside during the reset
+       stays ready, so ``slot_ready`` was never seen low again, no slot was
+       taken and ``link_up`` never fell.
+     - serious
+     - The reset sets ``wait_low`` only once ``link_up`` is low, and no
+       slot is taken while ``rst_link_n`` is low.
+     - ``linkreset`` case ``beyond_rst_link`` (fails on release 1.1, passes
+       on ECO 1).
+   * - E2
+     - LR received while frames past the credit still wait in the RX FIFO.
+       LRR_SEND takes slots until ``held`` reaches the credit, and gives the
+       fabric its whole BB_Credit, but the frames already waiting take slots
+       as they are written, so the fabric is given credit for buffers that
+       are not there.
+     - serious
+     - Not fixed in ECO 1. The fault predates the change and needs a
+       fabric that sends past its credit and then a link reset. A fix would
+       count the frames that end with ``held`` at 0, let the next takes
+       repay them, and keep LR_SEND and LRR_SEND taking while that count is
+       above 0. Listed as open in the release note.
+     - No run.
+   * - E3
+     - The Link state section said that ``link_up`` falls when the port
+       enters OFFLINE, which the drain now delays.
+     - minor
+     - The section now says that ``link_up`` falls after the drain, with
+       its bound.
+     - -
+   * - E4
+     - Smaller points: the bound of 24 + 6 x F CLK_FAB cycles is loose for
+       F of 5 or more whole frames; a ``slot_take`` with ``link_up`` low was
+       not specified (it is ignored, now stated); the pin table's wording of
+       ``link_up``; the bench sends only 3 frames past the credit.
+     - minor
+     - Specification text corrected. The bound and the bench's frame count
+       stay as they are.
+     - ``linkreset`` cases ``beyond_*`` (bound checked with 3 frames).
+   * - E5
+     - Cases tried with no fault found: a loss by OLS, by NOS and by a
+       LINK_CTRL disable during the drain; credit 0, 1 and 15 at the loss;
+       ``rst_sys_n`` and ``rst_fab_n`` alone during the drain; a frame cut
+       by the loss; a quota that drops a sequence during the drain; a held
+       first beat of 25, 60 and 140 cycles; a login that sets the limit
+       below the frames kept and below the frames sent.
+     - none
+     - -
+     - ``linkreset`` cases ``beyond_ols``, ``beyond_nos``,
+       ``beyond_disable``, ``beyond_credit1``, ``beyond_credit15``;
+       ``txcredit`` cases ``held25_*``, ``held60_*``, ``held140_*``,
+       ``login_below_kept``, ``login_below_sent``. The resets of the other
+       domains, the cut frame and the quota drop during the drain were
+       worked through on paper and have no run.

@@ -997,3 +997,89 @@ started with ``clk_link`` held low), a short four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy, the
 crossing report, and the skew script at both levels. How each review finding
 is covered is listed in the design review record.
+
+ECO 1
+-----
+
+Release 1.1 left two weaknesses that no run reached. Both were written as
+bench cases from the specification first, and both fail on the release's
+RTL, so they are fixed as a functional ECO on the release's routed
+databases. The release's RTL, bench, constraints and flow stay as they are,
+and ``make`` still rebuilds release 1.1 exactly.
+
+============================ ========= ==========================================
+fault                        level     change
+============================ ========= ==========================================
+a fabric sends past its      port      ``link_ctrl`` takes every slot that the
+credit, then the link is               top sets aside while in OFFLINE until
+lost: the frames past the              ``link_up`` falls, with no R_RDY, and
+credit hold the RX FIFO, so            stops taking while ``rst_link_n`` is
+``link_up`` never falls and            low (registers ``take_toggle`` and
+the port stays in OFFLINE              ``wait_low``)
+a first beat held on the     top       ``emu_tx_port_ready[N]`` is also low while
+stream behind another port             the stream is inside a frame for a port
+loses its kept credit to the           without room, or a beat for another port
+responder and waits for an             waits in the steering (the eight flag
+R_RDY                                  registers)
+a FLOGI or PLOGI that lowers port      the credit moves to the new limit less
+the limit leaves the port              the frames outstanding, and the excess
+more frames outstanding than           is a debt that the next R_RDYs pay
+the fabric's new BB_Credit             (``credit`` and 16 new ``debt``
+                                       registers)
+============================ ========= ==========================================
+
+No fix needs a new pin. The port's 16 debt registers are the only new
+registers. They are scan flops on the clock and scan enable of the credit
+registers beside them, each put into the chain just ahead of its neighbour,
+so the port's chains grow by 16 flops and keep their count. The top adds no
+register.
+
+Method
+~~~~~~
+
+The RTL and bench changes stand as two patches in ``eco/``, applied to a copy
+of the sources (``make eco-source``). The new cases run one at a time on the
+release's RTL (``make eco-reason``), each held to its outcome there, and all
+of them pass on the patched copy. The patched copy is synthesized with the
+release's script. A file per level names the registers whose input cones
+change, and ``eco/patch.py`` compares those cones with the release's
+synthesis and writes the edits: a cone is copied from the patched netlist
+into the routed database, reusing any release net whose cone has the same
+structure, and the register's input moves to the copy. Registers keep their
+names. New logic that reads an input port reads the output of that port's
+buffer, so every input port keeps its single load.
+
+The edits run on each level's routed database (``eco/layout.tcl``, stages
+``make eco-port`` and ``make eco-top``). Cells left without a load are swept
+out. New cells are placed beside their loads and legalized with every cell of
+the release locked, the touched nets lose their wires and are routed again,
+and the repair of slew, capacitance, setup and hold runs with every other net
+and cell marked dont_touch. The result is extracted and written as DEF,
+netlist and GDS. The port's LEF and timing views are written from it, one
+corner a session, and the top reads them and merges the changed port's GDS.
+
+Goals
+~~~~~
+
+The sign-off configurations of ECO 1 take the same locked limits as the
+release, a frozen table that starts from the release's routed DEF of each
+level, and goals on the frozen figures. The goals are bounds derived from the
+change, not from a run:
+
+============== ======================================= =========================
+figure         port                                    top
+============== ======================================= =========================
+cells added    1,100: 730 cells of the patched         200: 80 cells of the
+               cones (714 gates and 16 debt flops),    eight flag cones, and as
+               and half as many again for the repair   many again for repair
+cells removed  200: the release's cones of the 34      400: the release's cones
+               changed register inputs                 of the eight flags
+cells moved    400: neighbours of the new cells that   300: as for the port
+               legalization shifts within their rows
+nets rerouted  2,500: at most four nets for each       2,000: as for the port
+               added, removed or moved cell
+============== ======================================= =========================
+
+The port's frozen table also lets its clock tree gain the 16 debt
+registers. Everything else in each level's pins, pin order, outline and
+clock tree is kept.
