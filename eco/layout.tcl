@@ -69,12 +69,113 @@ proc eco_pin_net { inst_name pin } {
   return [$iterm getNet]
 }
 
+# The changed registers' centre, where new logic will be placed.
+proc eco_anchor { args } {
+  set x 0
+  set y 0
+  foreach name $args {
+    set box [[eco_find_inst $name] getBBox]
+    set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+    set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+  }
+  set ::eco_anchor_xy [list [expr { $x / [llength $args] }] [expr { $y / [llength $args] }]]
+}
+
+proc eco_buffer_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc eco_driver_distance { net } {
+  lassign $::eco_anchor_xy anchor_x anchor_y
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      return [expr { abs(([$box xMin] + [$box xMax]) / 2.0 - $anchor_x) \
+                   + abs(([$box yMin] + [$box yMax]) / 2.0 - $anchor_y) }]
+    }
+  }
+  return 1e18
+}
+
+# Of nets that carry one value, the one whose driver is nearest to the
+# changed registers.
+proc eco_near_net { args } {
+  set best [eco_find_net [lindex $args 0]]
+  if { [llength $args] == 1 || ![info exists ::eco_anchor_xy] } {
+    return $best
+  }
+  set best_distance [eco_driver_distance $best]
+  foreach name [lrange $args 1 end] {
+    set net [eco_find_net $name]
+    set distance [eco_driver_distance $net]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# An input port of the release feeds one port buffer and nothing else (the
+# port_buffers rule), and repair has grown a buffer tree behind it. New logic
+# reads the net of that tree whose driver is nearest to the changed
+# registers, so that the port keeps its single load and no new wire runs
+# from the die edge.
 proc eco_port_net { name } {
   set bterm [[ord::get_db_block] findBTerm $name]
   if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
     utl::error FLW 977 "eco: port $name has no net"
   }
-  return [$bterm getNet]
+  set net [$bterm getNet]
+  if { [$bterm getIoType] != "INPUT" } {
+    return $net
+  }
+  set sinks [$net getITerms]
+  if { [llength $sinks] != 1 } {
+    utl::error FLW 981 "eco: input port $name has [llength $sinks] loads, not one port buffer"
+  }
+  set buffer [[lindex $sinks 0] getInst]
+  if { ![string match "BUF*" [[$buffer getMaster] getName]] } {
+    utl::error FLW 982 "eco: input port $name feeds [[$buffer getMaster] getName], not a buffer"
+  }
+  set best [eco_buffer_output $buffer]
+  if { $best == "NULL" } {
+    utl::error FLW 983 "eco: the port buffer of $name drives no net"
+  }
+  if { ![info exists ::eco_anchor_xy] } {
+    return $best
+  }
+  lassign $::eco_anchor_xy anchor_x anchor_y
+  set best_distance 1e18
+  set queue [list $buffer]
+  while { [llength $queue] > 0 } {
+    set driver [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set tree_net [eco_buffer_output $driver]
+    if { $tree_net == "NULL" } {
+      continue
+    }
+    set box [$driver getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2.0 - $anchor_x) \
+                       + abs(([$box yMin] + [$box yMax]) / 2.0 - $anchor_y) }]
+    if { $distance < $best_distance } {
+      set best $tree_net
+      set best_distance $distance
+    }
+    foreach iterm [$tree_net getITerms] {
+      set load [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match "BUF*" [[$load getMaster] getName]] } {
+        lappend queue $load
+      }
+    }
+  }
+  puts "ECO: port $name read from net [$best getName], [format %.1f [expr { $best_distance / [[ord::get_db_tech] getDbUnitsPerMicron] }]] um from the changed registers"
+  return $best
 }
 
 # A new cell: its output on a new net, its inputs on the nets given.
@@ -339,6 +440,9 @@ if { [llength $::eco_nets] > 0 } {
   set_dont_touch [get_nets $untouched]
   set_dont_touch [get_cells $start_insts]
   global_route -start_incremental
+  # Slew, capacitance and fanout first: new logic may read a net far from
+  # its driver (a port buffer at the die edge, for example).
+  repair_design
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   eco_legalize $status

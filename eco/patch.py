@@ -5,8 +5,8 @@ The release's synthesized netlist and the patched RTL's are compared
 register by register: a register, or an output port, whose input cone
 differs in structure or in the registers and ports at its leaves has
 changed. Its cone is copied from the patched netlist into the routed
-database, where a net of the release whose cone has the same structure is
-reused, and its input is moved to the copy. Registers keep their names, so
+database, where a net of the routed database whose cone has the same
+structure is reused, and its input is moved to the copy. Registers keep their names, so
 the leaves are found by register and pin in the routed database."""
 
 import argparse
@@ -140,19 +140,21 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--map", help="also write each patched net and the net that carries it")
     arguments = parser.parse_args()
+    sys.setrecursionlimit(100000)
 
     release = Netlist(arguments.release)
     patched = Netlist(arguments.patched)
     routed = Netlist(arguments.routed)
 
-    # A net of the release that the routed netlist still has, with the same
-    # cone: repair renames nets, and moves a name across an inverter it adds.
+    # Nets of the routed database by their cones. Repair renames nets, moves a
+    # name across an inverter that it adds, and grows buffer trees, so every
+    # net of a tree carries its root's cone; the layout script takes the one
+    # nearest the changed registers.
     reuse = {}
-    for net in release.driver:
-        if net in routed.driver or net in routed.inputs:
-            signature = release.signature(net)
-            if routed.signature(net) == signature:
-                reuse.setdefault(signature, net)
+    for net in routed.driver:
+        signature = routed.signature(net)
+        if not signature.startswith(("loop:", "open:", "const:", "in:", "tie:")):
+            reuse.setdefault(signature, []).append(net)
 
     # THE CHANGE
     # Each line names a register by its RTL name, or an output port.
@@ -249,9 +251,11 @@ def main():
                 if pin != "QN":
                     sys.exit(f"patch: new register {register} is read on {pin}")
                 return ("net", new_outputs[register])
+            if signature in reuse:
+                return ("near", *reuse[signature])
             return ("pin", register, pin)
         if signature in reuse:
-            return ("net", reuse[signature])
+            return ("near", *reuse[signature])
         if signature in made:
             return ("net", made[signature])
         cell, pin = patched.driver[net]
@@ -272,7 +276,7 @@ def main():
         with open(arguments.map, "w") as out:
             for net, signature in sorted(patched.memo.items()):
                 if signature in reuse:
-                    out.write(f"{net} reuse {reuse[signature]}\n")
+                    out.write(f"{net} reuse {' '.join(reuse[signature])}\n")
                 elif signature in made:
                     out.write(f"{net} made {made[signature]}\n")
 
@@ -280,6 +284,8 @@ def main():
         kind = source[0]
         if kind == "net":
             return f"[eco_find_net {tcl(clean(source[1]))}]"
+        if kind == "near":
+            return "[eco_near_net " + " ".join(tcl(clean(net)) for net in source[1:]) + "]"
         if kind == "port":
             return f"[eco_port_net {tcl(clean(source[1]))}]"
         if source[1] not in routed.base:
@@ -289,6 +295,9 @@ def main():
     with open(arguments.out, "w") as out:
         out.write(f"# Written by eco/patch.py from {arguments.change} and the patched netlist.\n")
         out.write(f"# {len(changed)} register inputs and ports changed, {len(lines)} cells added\n")
+        anchors = sorted({routed.base[end[1]] for end, _ in moves if end[0] == "pin" and end[1] in routed.base})
+        if anchors:
+            out.write("eco_anchor " + " ".join(tcl(name) for name in anchors) + "\n")
         for value, net in sorted(ties.items()):
             out.write(f"eco_net {net}\n")
             master = "TIEHIx1_ASAP7_75t_R H" if value == "1" else "TIELOx1_ASAP7_75t_R L"
@@ -311,7 +320,7 @@ def main():
                 out.write(f"eco_move_port {tcl(end[1])} {reference(source)}\n")
     print(f"patch: {len(new_registers)} new registers")
     print(f"patch: {len(changed)} register inputs and ports changed, {len(lines)} cells added, "
-          f"{len(ties)} ties, {len(reuse)} release nets reusable")
+          f"{len(ties)} ties, {sum(map(len, reuse.values()))} routed nets reusable")
     print(f"patch: {len(others)} other register inputs and ports differ in structure from the release")
 
 
