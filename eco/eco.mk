@@ -47,8 +47,13 @@ ECO_REASON_CASES = $(ECO_BEYOND:%=linkreset:%:held+in+OFFLINE) \
 .PHONY: eco-reason
 eco-reason:
 	sh eco/source.sh $(ECO_REASON)/source $(ECO_BENCH_PATCH)
-	cd $(ECO_REASON)/source && BUILD_DIR=$(ECO_REASON)/tb sh tb/run.sh crcwrap > $(ECO_REASON)/build.log 2>&1
-	python3 eco/reason.py --binary $(ECO_REASON)/tb/obj/fcsa_tb --logs $(ECO_REASON)/logs $(ECO_REASON_CASES)
+	rm -rf $(ECO_REASON)/tb && mkdir -p $(ECO_REASON)/tb
+	@# The cases run for seconds, so the bench is built without optimization:
+	@# a minute to build instead of ten.
+	cd $(ECO_REASON)/source && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --build-jobs $(NUM_CORES) -CFLAGS -O0 --top-module fcsa_tb -Mdir $(ECO_REASON)/tb/obj -o fcsa_tb \
+	  -F tb/files.f > $(ECO_REASON)/verilate.log 2>&1 || { tail -20 $(ECO_REASON)/verilate.log; exit 1; }
+	python3 eco/reason.py --binary $(ECO_REASON)/tb/obj/fcsa_tb --logs $(ECO_REASON)/logs --jobs 7 $(ECO_REASON_CASES)
 
 # PORT: NETLIST CHANGE, PLACEMENT AND ROUTING
 # The change names the registers whose input cones the ECO replaces, and
