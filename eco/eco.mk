@@ -177,3 +177,18 @@ signoff-eco: signoff-port-eco signoff-top-eco own-checks-eco
 
 # make signoff signs off release 1.1 and then ECO 1 on its databases.
 signoff: signoff-eco
+
+# PICTURES
+# The changed layouts, with the cells that the ECO added marked in magenta.
+ECO_PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit eco/image.tcl
+
+.PHONY: eco-images
+eco-images: eco-top
+	FCSA_DEF=$(ECO_PORT)/final/fcsa_port.def FCSA_IMAGE=$(ECO)/fcsa_port_eco1.png FCSA_RESOLUTION=0.1 \
+	  FCSA_LEFS='$(PORT_LEFS)' $(ECO_PICTURE)
+	$(PYTHON_EXE) eco/mark.py --release $(PORT)/final/fcsa_port.def --changed $(ECO_PORT)/final/fcsa_port.def \
+	  --image $(ECO)/fcsa_port_eco1.png --resolution 0.1
+	FCSA_DEF=$(ECO_TOP)/final/fcsa_top.def FCSA_IMAGE=$(ECO)/fcsa_top_eco1.png FCSA_RESOLUTION=0.4 \
+	  FCSA_LEFS='$(subst $(PORT)/abstract,$(ECO_PORT)/abstract,$(TOP_LEFS))' $(ECO_PICTURE)
+	$(PYTHON_EXE) eco/mark.py --release $(TOP)/final/fcsa_top.def --changed $(ECO_TOP)/final/fcsa_top.def \
+	  --image $(ECO)/fcsa_top_eco1.png --resolution 0.4
