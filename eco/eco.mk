@@ -145,8 +145,8 @@ do-eco-abstract-top:
 # The own checks run the release's rules on the ECO's results.
 ECO_CHECK_VARS = PORT=$(ECO_PORT) TOP=$(ECO_TOP) TIMING_DIR=$(ECO)/timing \
   RTL_COMMON_DIR=$(ECO_SOURCE)/rtl/common RTL_PORT_DIR=$(ECO_SOURCE)/rtl/port RTL_TOP_DIR=$(ECO_SOURCE)/rtl/top \
-  IR_PORT_REPORT=$(FCSA_BUILD)/signoff/fcsa_port_eco1/report.json \
-  IR_TOP_REPORT=$(FCSA_BUILD)/signoff/fcsa_top_eco1/report.json
+  IR_PORT_REPORT=$(FCSA_BUILD)/signoff/fcsa_port-eco1/report.json \
+  IR_TOP_REPORT=$(FCSA_BUILD)/signoff/fcsa_top-eco1/report.json
 
 .PHONY: signoff-eco signoff-port-eco signoff-top-eco own-checks-eco
 signoff-port-eco: eco-port
