@@ -8,7 +8,9 @@ slack at the fast corner, all in ps. Overflow is that of global placement.
 Cells exclude tap and filler cells, area is standard-cell area in um2.
 Routed runs give the flow's own final report with extracted wires, and DRC
 is the router's marker count. A run marked trial was made on a tree with
-changes that were not committed.
+changes that were not committed. The rows of ECO 1 give the sign-off's worst
+setup slack over all clocks and leave out the area, since the ECO's stage
+writes no per-clock report.
 
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
 run                         date       commit      stage reached            WNS per clock                   TNS          hold   overflow DRC  cells   area
@@ -63,4 +65,7 @@ tags-after-loss             2026-12-21 0ea1f9b     top, GDS, sign-off       238.
 release-1.1                 2026-12-22 793129c     port, GDS, sign-off      27.9, 124.7, 87.8               0            10.7   --       0    53,257  8,631
 release-1.1                 2026-12-22 793129c     top, GDS, sign-off, own  392.5, 66.7, 98.7, 229.6        0            12.8   --       0    106,855 13,731
                                                    checks
+release-1.2                 2026-12-22 d285cbd     port ECO 1, sign-off     sign-off worst +56.9            0            9.4    --       0    54,074  --
+release-1.2                 2026-12-22 d285cbd     top ECO 1, sign-off,     sign-off worst +82.0            0            12.5   --       0    106,977 --
+                                                   own checks
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======

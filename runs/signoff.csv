@@ -14,6 +14,21 @@ fcsa_port,setup_slack_ns,0.059367
 fcsa_port,synth_cells,50067
 fcsa_port,timed_endpoints,50848
 fcsa_port,wire_length_um,277135
+fcsa_port-eco1,bench_emu_gbps,33.27
+fcsa_port-eco1,bench_rrdy_cycles,6
+fcsa_port-eco1,bench_stream_stall_cycles,0
+fcsa_port-eco1,cell_area_um2,8672.5
+fcsa_port-eco1,core_area_um2,14079.5
+fcsa_port-eco1,die_area_um2,14606.8
+fcsa_port-eco1,excepted_endpoints,0
+fcsa_port-eco1,exceptions,2
+fcsa_port-eco1,hold_slack_ns,0.009432
+fcsa_port-eco1,period_ns,0.888889
+fcsa_port-eco1,power_mw,11.5072
+fcsa_port-eco1,setup_slack_ns,0.056853
+fcsa_port-eco1,synth_cells,50605
+fcsa_port-eco1,timed_endpoints,50912
+fcsa_port-eco1,wire_length_um,283834
 fcsa_top,bench_emu_gbps,33.15
 fcsa_top,bench_rrdy_cycles,6
 fcsa_top,bench_stream_stall_cycles,0
@@ -30,3 +45,19 @@ fcsa_top,setup_slack_ns,0.081209
 fcsa_top,synth_cells,58898
 fcsa_top,timed_endpoints,54621
 fcsa_top,wire_length_um,1.30758e+06
+fcsa_top-eco1,bench_emu_gbps,33.27
+fcsa_top-eco1,bench_rrdy_cycles,6
+fcsa_top-eco1,bench_stream_stall_cycles,0
+fcsa_top-eco1,cell_area_um2,13016.1
+fcsa_top-eco1,core_area_um2,262578
+fcsa_top-eco1,die_area_um2,264842
+fcsa_top-eco1,excepted_endpoints,178
+fcsa_top-eco1,exceptions,11
+fcsa_top-eco1,hold_slack_ns,0.012538
+fcsa_top-eco1,max_delays_ns,0.8889
+fcsa_top-eco1,period_ns,0.888889
+fcsa_top-eco1,power_mw,216.215
+fcsa_top-eco1,setup_slack_ns,0.081952
+fcsa_top-eco1,synth_cells,59274
+fcsa_top-eco1,timed_endpoints,54621
+fcsa_top-eco1,wire_length_um,1.31024e+06
