@@ -537,4 +537,3 @@ signoff: signoff-port signoff-top own-checks
 include checks/checks.mk
 include checks/timing.mk
 include flow/handoff.mk
-include eco/eco.mk

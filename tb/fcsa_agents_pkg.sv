@@ -79,6 +79,7 @@ package fcsa_agents_pkg;
     bit hold_rrdy;
     bit hold_eof;
     int ols_gap;                     // words between the next EOF and OLS, -1 for none
+    int beyond_credit;               // frames it may send past its credit
     bit measure_rrdy;
     bit monitor_on;
 
@@ -155,6 +156,7 @@ package fcsa_agents_pkg;
       hold_eof = 0;
       ols_gap = -1;
       ols_countdown = -1;
+      beyond_credit = 0;
       measure_rrdy = 0;
       monitor_on = 0;
       state = PEER_OLS;
@@ -534,7 +536,7 @@ package fcsa_agents_pkg;
         gap++;
         return;
       end
-      if (queue.size() > 0 && !hold_frames && outstanding < credit_limit && gap >= min_gap) begin
+      if (queue.size() > 0 && !hold_frames && outstanding < credit_limit + beyond_credit && gap >= min_gap) begin
         start_frame();
         rx_data = stream_word[0];
         rx_ctrl = stream_ctrl[0];

@@ -72,11 +72,21 @@ module fcsa_port_framer
   assign offline = (state_seen == LINK_OFFLINE);
 
   // TRANSMIT CREDIT
+  // A login sets the credit to the new limit less the frames not yet answered
+  // by an R_RDY, since those still fill buffers of the fabric. Frames beyond
+  // the new limit are counted as debt, which the next R_RDYs pay off before
+  // the credit grows again.
   logic [2:0]  rrdy_sample;
   logic [2:0]  rrdy_last;
+  logic [2:0]  rrdy_new;
+  logic [2:0]  rrdy_paid;
   logic [15:0] credit;
   logic [15:0] limit;
+  logic [15:0] debt;
+  logic [15:0] debt_left;
   logic [16:0] credit_sum;
+  logic [15:0] credit_capped;
+  logic [16:0] outstanding;
   logic        sent;
 
   always_ff @(posedge clk_fab) begin
@@ -84,21 +94,33 @@ module fcsa_port_framer
     rrdy_last <= rrdy_sample;
   end
 
-  assign credit_sum = {1'b0, credit} + {14'd0, rrdy_sample - rrdy_last} - {16'd0, sent};
+  assign rrdy_new = rrdy_sample - rrdy_last;
+  assign rrdy_paid = (debt >= {13'd0, rrdy_new}) ? rrdy_new : debt[2:0];
+  assign debt_left = debt - {13'd0, rrdy_paid};
+  assign credit_sum = {1'b0, credit} + {14'd0, rrdy_new - rrdy_paid} - {16'd0, sent};
+  assign credit_capped = (credit_sum > {1'b0, limit}) ? limit : credit_sum[15:0];
+  assign outstanding = {1'b0, limit} - {1'b0, credit_capped} + {1'b0, debt_left};
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab || offline) begin
       limit <= 16'd1;
       credit <= 16'd1;
+      debt <= 16'd0;
     end else if (login_limit_valid) begin
       limit <= login_limit;
-      credit <= login_limit;
+      if ({1'b0, login_limit} >= outstanding) begin
+        credit <= login_limit - outstanding[15:0];
+        debt <= 16'd0;
+      end else begin
+        credit <= 16'd0;
+        debt <= outstanding[15:0] - login_limit;
+      end
     end else if (!active) begin
       credit <= limit;
-    end else if (credit_sum > {1'b0, limit}) begin
-      credit <= limit;
+      debt <= 16'd0;
     end else begin
-      credit <= credit_sum[15:0];
+      credit <= credit_capped;
+      debt <= debt_left;
     end
     credit_status <= (credit > 16'd15) ? 4'd15 : credit[3:0];
   end

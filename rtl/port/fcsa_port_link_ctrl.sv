@@ -192,25 +192,30 @@ module fcsa_port_link_ctrl
   assign slot_free = slot_ready_seen && !wait_low && (held != 4'hF);
 
   // R_RDYs held back take their slots later, so the login counts them as held.
+  // In OFFLINE every ready slot is taken until link_up falls, because a frame
+  // sent past the credit may still wait in the RX FIFO for one. The top
+  // returns them all when link_up falls, and held stays zero.
   always_comb begin
     take_want = 1'b0;
     case (state)
       LINK_ACTIVE: take_want = owed_any || (login_wait_seen && login_short);
       LINK_LR_SEND: take_want = held < credit_target;
       LINK_LRR_SEND: take_want = held < credit_target;
-      default: take_want = 1'b0;
+      default: take_want = !link_down_seen;
     endcase
   end
 
-  assign take = slot_free && take_want && state_next == state;
+  assign take = slot_free && take_want && state_next == state && !rst_link;
   assign take_rrdy = take && active && owed_any;
   assign frame_used = frame_end && (held != 4'd0);
   assign leave_offline = (state_next == LINK_OFFLINE);
   assign enter_lrr = (state_next == LINK_LRR_SEND) && (state != LINK_LRR_SEND);
 
-  // After a take, slot_ready is ignored until it has been seen low.
+  // After a take, slot_ready is ignored until it has been seen low. A link
+  // reset forces that wait only once link_up is low, because in OFFLINE a
+  // slot set aside during the reset stays ready and must still be taken.
   always_ff @(posedge clk_link) begin
-    if (rst_link || leave_offline) begin
+    if ((rst_link || leave_offline) && link_down_seen) begin
       wait_low <= 1'b1;
     end else if (take) begin
       wait_low <= 1'b1;

@@ -130,7 +130,19 @@ module fcsa_tx_steer
   // beat is in the port's FIFO, where the port's own flag takes it into
   // account. Otherwise a stale flag lets a second frame start on credit
   // meant for one.
+  // The flags of the other ports are also low while the stream is inside a
+  // frame for a port without room, and while a beat for another port waits
+  // here. A first beat queued behind the last beats of such a frame could
+  // wait for as long as that port's PCS holds its word, and a port keeps the
+  // credit of a frame started on its flag for only 30 cycles after the flag
+  // falls. A port with room takes the few beats still to come at once.
   logic [PORTS-1:0] start_held;
+  logic [PORTS-1:0] beat_waiting;
+  logic [PORTS-1:0] other_busy;
+  logic             frame_room;
+
+  assign beat_waiting = skid_valid | (txq_valid & ~txq_ready);
+  assign frame_room = txq_room[frame_port];
 
   always_comb begin
     start_held = '0;
@@ -143,13 +155,16 @@ module fcsa_tx_steer
     if (out_beat.first) begin
       start_held = start_held | txq_valid;
     end
+    for (int n = 0; n < PORTS; n++) begin
+      other_busy[n] = (in_frame && !frame_room && frame_port != 3'(n)) || |(beat_waiting & ~(PORTS'(1) << n));
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst || hold) begin
       emu_tx_port_ready <= '0;
     end else begin
-      emu_tx_port_ready <= txq_room & ~start_held;
+      emu_tx_port_ready <= txq_room & ~start_held & ~other_busy;
     end
   end
 
