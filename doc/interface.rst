@@ -205,7 +205,8 @@ The PCS delivers one word per CLK_LINK cycle with ``pcs_rx_valid`` high, and
 holds ``pcs_rx_valid`` low in empty cycles. The block sustains the 32GFC rate
 of 27.9 Gb/s, at most 78% of cycles with a word averaged over any frame; a
 longer run of words at the full 36 Gb/s can overflow the RX FIFO, and the
-frame that finds no room is dropped as bad. A word with ``pcs_rx_ctrl`` equal
+frame that finds no room is dropped as bad. Received frames need no fill
+words between them. A word with ``pcs_rx_ctrl`` equal
 to ``1000`` and ``[31:24]`` equal to BCh (K28.5) is an ordered set. A word
 with ``pcs_rx_ctrl`` equal to ``0000`` is data. Any other control pattern is a
 code violation.
@@ -341,7 +342,8 @@ A frame is dropped (``rxd_drop`` = 1, counted in ``RX_CRC_ERRORS`` or
 * it found no exchange index (``RX_REFUSED``).
 
 An R_RDY inside a frame is taken as a credit and is not part of the frame. A
-frame cut short by the link leaving ACTIVE ends there and is dropped.
+frame cut short by the link leaving ACTIVE ends there and is dropped and
+counted in ``RX_BAD_FRAMES``.
 
 Header fields used (words of the 24-byte header):
 
@@ -500,6 +502,7 @@ F_CTL      R's F_CTL with bits 23 and 22 inverted and bits 16 to 0 cleared;
            LS_ACC also sets bits 21, 20, 19 (first, last, end of sequence),
            BA_ACC bits 20 and 19
 SEQ_ID     R's SEQ_ID (LS_ACC and BA_ACC: 00h)
+CS_CTL     00h (word 1 ``[31:24]``)
 DF_CTL     00h
 SEQ_CNT    R's SEQ_CNT (LS_ACC and BA_ACC: 0000h)
 OX_ID      R's OX_ID
@@ -809,7 +812,8 @@ RX_FRAMES       010h     RO   0              frames staged
 RX_CRC_ERRORS   014h     RO   0              frames dropped for their CRC
 RX_BAD_FRAMES   018h     RO   0              frames dropped for their format
 RX_REFUSED      01Ch     RO   0              frames refused for want of an exchange index
-TX_FRAMES       020h     RO   0              frames sent, responder frames included
+TX_FRAMES       020h     RO   0              frames sent with EOFn or EOFt, responder frames
+                                             included
 TX_UNDERRUNS    024h     RO   0              frames ended with EOFa
 TX_FLUSHED      028h     RO   0              frames discarded while the link was down
 TEMPLATE[r]     080h+8r  RW   0              row r, [63:32] at the even word, [31:0] at the
@@ -818,9 +822,11 @@ TEMPLATE[r]     080h+8r  RW   0              row r, [63:32] at the even word, [3
 
 BB_CREDIT and RDFS take a write only while the link is OFFLINE; a write at
 another time, or of a value outside the range, is ignored with an OKAY
-response. Counters of the
-receive and transmit paths belong to CLK_FAB; ``TX_FLUSHED`` belongs to
-CLK_SYS.
+response. Only the field is read, so the range applies to the value of
+``[3:0]`` or ``[11:0]`` and the bits above it are ignored (a write of 31 to
+BB_CREDIT writes 15). Counters of the receive and transmit paths and
+``POOL_DROPS`` belong to CLK_FAB; ``TX_FLUSHED`` and ``EMU_TX_ERRORS`` belong
+to CLK_SYS.
 
 Resets
 ------
@@ -844,10 +850,10 @@ link       Each port's link state goes to OFFLINE (OLS on ``pcsN_tx_*``), with `
            ``TX_UNDERRUNS``. ``LINK_CTRL`` keeps its value, so the link restarts by itself.
 fab        All receive and transmit state of the ports, the pool, staging and release are
            cleared: every granule is free, every context and exchange index is free, the
-           RX and TX FIFOs are empty, and the RX counters are zero. ``slot_ready`` is low,
-           the ports' link state machines go to OFFLINE and ``emu_tx_port_ready``,
-           ``emu_tx_ready`` and ``emu_rx_valid`` are low. A sequence partly sent on
-           ``emu_rx_*`` is not finished. TX steering keeps its state.
+           RX and TX FIFOs are empty, and the RX and TX counters and ``POOL_DROPS`` are
+           zero. ``slot_ready`` is low, the ports' link state machines go to OFFLINE and
+           ``emu_tx_port_ready``, ``emu_tx_ready`` and ``emu_rx_valid`` are low. A sequence
+           partly sent on ``emu_rx_*`` is not finished. TX steering keeps its state.
 sys        Registers return to their reset values, so every link is disabled and goes to
            OFFLINE. The TX FIFOs and TX steering are cleared, and a frame being written is
            lost. ``emu_rx_valid`` and ``emu_tx_ready`` are low and the AHB port answers with
