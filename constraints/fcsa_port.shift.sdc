@@ -12,8 +12,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # MODE
-# Shift mode: every scan register takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a SCAN_CLK input like the other data pins, so its paths to the
+# scan registers and clock gates are timed, and so are the registers' D inputs
+# that it selects when it falls.
 
 # DRIVERS AND LOADS
 if {![info exists ::writing_views] || !$::writing_views} {
@@ -25,7 +26,7 @@ set_load 10 [all_outputs]
 # Every pin, scan or functional, gets half a SCAN_CLK period outside.
 set scan [at_mean_arrival SCAN_CLK]
 
-set data_inputs [get_ports {scan_in* rst_link rst_fab rst_sys pcs_rx_valid pcs_rx_data* pcs_rx_ctrl*
+set data_inputs [get_ports {scan_en scan_in* rst_link rst_fab rst_sys pcs_rx_valid pcs_rx_data* pcs_rx_ctrl*
   pcs_tx_ready rxq_grant rxd_ready slot_ready txq_valid txq_data* txq_first txq_last txq_bytes*
   txq_sofi txq_class2 reg_sel reg_write reg_addr* reg_wdata*}]
 set data_outputs [all_outputs]

@@ -27,9 +27,10 @@ set_timing_derate -cell_delay -early 0.90 $srams
 set_timing_derate -cell_delay -late 1.10 $srams
 
 # MODE
-# Shift mode: the muxes pass SCAN_CLK, every scan register takes its scan input.
+# Shift mode: the muxes pass SCAN_CLK. scan_en is a SCAN_CLK input like the
+# other data pins, so its paths to the scan registers and clock gates are
+# timed, and so are the registers' D inputs that it selects when it falls.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The clock generators and reset pipelines on the raw trunk are not scanned,
 # and scan_mode shuts the functional side of every mux, so shift is timed with
@@ -52,7 +53,7 @@ set_false_path -hold -from [get_ports rst_*_n]
 # leaves each port the half period that its own constraints assume.
 set scan [at_mean_arrival SCAN_CLK]
 
-set data_inputs [get_ports {scan_in* pcs?_rx_valid pcs?_rx_data* pcs?_rx_ctrl* pcs?_tx_ready
+set data_inputs [get_ports {scan_en scan_in* pcs?_rx_valid pcs?_rx_data* pcs?_rx_ctrl* pcs?_tx_ready
   emu_rx_ready emu_tx_valid emu_tx_data* emu_tx_first emu_tx_last emu_tx_bytes* emu_tx_port[*]
   emu_tx_sofi emu_tx_class2 ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set data_outputs [get_ports {scan_out* pcs?_tx_data* pcs?_tx_ctrl* emu_rx_valid emu_rx_data* emu_rx_first
