@@ -43,7 +43,11 @@ rising edge of CLK_SYS is also a rising edge of CLK_FAB. Each divided clock is
 high for half a CLK_LINK period. Only rising edges are used.
 
 The phase of the dividers is set only by a full reset (all three reset pins
-low together). A reset of one domain alone never moves it.
+low together). A reset of one domain alone never moves it. In a full reset the
+divided clocks keep their rate for at least 16 CLK_LINK cycles and then stay
+low. They restart at every tap on the fifth or sixth rising edge of CLK_LINK
+after the release, with CLK_FAB and CLK_SYS rising together, so no divided
+period is ever shorter than its rated period.
 
 CLK_SYS leaves the block on two outputs, ``emu_clk`` for the emulator and
 ``ahb_hclk`` for the AHB master. The emulator streams and the AHB port are
@@ -826,11 +830,12 @@ Resets
 ------
 
 A full reset is all three reset pins low together. It also restarts the clock
-dividers. Each reset pin alone resets its own domain in every port and in the
-top, and is released on one edge of its clock everywhere. A reset passes a
-synchronizer and a distribution pipeline, so its effects show at the pins
-within 8 cycles of its own clock after the pin falls, and the domain leaves
-reset within 8 cycles after the pin rises. A reset pin must stay low for at
+dividers, and it must last at least 32 CLK_LINK cycles. Each reset pin alone
+resets its own domain in every port and in the top, and is released on one
+edge of its clock everywhere. A reset passes a synchronizer and a
+distribution pipeline, so its effects show at the pins within 8 cycles of its
+own clock after the pin falls, and the domain leaves reset within 8 cycles
+after the pin rises. A reset pin must stay low for at
 least 16 cycles of its clock. While a domain is in
 reset, every interface that it serves refuses transfers.
 

@@ -27,10 +27,11 @@ module fcsa_clock_tap (
     end
   end
 
-  // A phase held at 0 enables every pulse, so registers on the divided
-  // clocks see their synchronous resets at the CLK_LINK rate.
-  assign fab_enable = ~phase[0];
-  assign sys_enable = (phase == 2'd0);
+  // The divided gates stay shut while the phase is held. They open on the
+  // edge after the release, with the phase at 0, so that edge is a whole
+  // divided period after any edge before it.
+  assign fab_enable = ~phase[0] & ~full_reset;
+  assign sys_enable = (phase == 2'd0) & ~full_reset;
 
   // DIVIDING GATES
   fcsa_clock_gate u_gate_link (

@@ -20,18 +20,24 @@ module fcsa_clocking (
   localparam int TAPS = 5;
   localparam int CENTRE = 4;
 
-  // After a full reset, a domain reset must be released behind the first
+  // After a full reset, the link reset must be released behind the first
   // divided edge. Two of the extra stages carry it past that edge, and the
-  // third covers the two synchronizers resolving one edge apart.
+  // third covers the two synchronizers resolving one edge apart. The divided
+  // clocks give no edge between the release and that edge, so the fab and
+  // sys pipelines need no extra stages.
   localparam int FULL_STAGES = 2;
-  localparam int DOMAIN_STAGES = FULL_STAGES + 3;
+  localparam int LINK_STAGES = FULL_STAGES + 3;
+  localparam int DIVIDED_STAGES = FULL_STAGES;
+  localparam int SETTLE_STAGES = 16;
 
-  logic            full_reset_n;
-  logic            full_reset;
-  logic            link_reset;
-  logic            fab_reset;
-  logic            sys_reset;
-  logic [TAPS-1:0] tap_full_reset;
+  logic                     full_reset_n;
+  logic                     full_reset;
+  logic [SETTLE_STAGES-1:0] settle_stages;
+  logic                     full_reset_settled;
+  logic                     link_reset;
+  logic                     fab_reset;
+  logic                     sys_reset;
+  logic [TAPS-1:0]          tap_full_reset;
 
   // FULL RESET
   assign full_reset_n = rst_link_n | rst_fab_n | rst_sys_n;
@@ -41,6 +47,17 @@ module fcsa_clocking (
     .reset_n (full_reset_n),
     .reset   (full_reset)
   );
+
+  // The taps stop the divided clocks only once a full reset has lasted
+  // SETTLE_STAGES cycles, by which time the domain resets have passed their
+  // pipelines and reached the registers at the divided rate. The release
+  // goes straight through. The stop waits for every stage, so the random
+  // stages of a power-up can only bring it forward, never break it up.
+  always_ff @(posedge clk_link) begin
+    settle_stages <= {settle_stages[SETTLE_STAGES-2:0], full_reset};
+  end
+
+  assign full_reset_settled = full_reset & (&settle_stages);
 
   // TAPS
   fcsa_clock_tap u_tap0 (
@@ -125,39 +142,39 @@ module fcsa_clocking (
   // RESET PIPELINES
   // The pipelines of the five taps hold equal registers. Synthesis must keep
   // them apart, because each is placed along the route to its own tap.
-  // During a full reset the divided clocks pass every CLK_LINK pulse, so the
-  // first stages of a domain pipeline move at the CLK_LINK rate. Each stage
-  // must therefore reach the next within one CLK_LINK period, although its
-  // path is timed at the divided period.
+  // The divided clocks stop for the rest of a full reset and restart without
+  // a short period, so every stage moves only at its divided period.
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_pipeline
-    logic [FULL_STAGES-1:0]   full_stages;
-    logic [DOMAIN_STAGES-1:0] link_stages;
-    logic [DOMAIN_STAGES-1:0] fab_stages;
-    logic [DOMAIN_STAGES-1:0] sys_stages;
+    logic [FULL_STAGES-1:0]    full_stages;
+    logic [LINK_STAGES-1:0]    link_stages;
+    logic [DIVIDED_STAGES-1:0] fab_stages;
+    logic [DIVIDED_STAGES-1:0] sys_stages;
 
     always_ff @(posedge clk_link) begin
-      full_stages <= {full_stages[FULL_STAGES-2:0], full_reset};
+      full_stages <= {full_stages[FULL_STAGES-2:0], full_reset_settled};
     end
 
     always_ff @(posedge tap_clk_link[tap]) begin
-      link_stages <= {link_stages[DOMAIN_STAGES-2:0], link_reset};
+      link_stages <= {link_stages[LINK_STAGES-2:0], link_reset};
     end
 
     always_ff @(posedge tap_clk_fab[tap]) begin
-      fab_stages <= {fab_stages[DOMAIN_STAGES-2:0], fab_reset};
+      fab_stages <= {fab_stages[DIVIDED_STAGES-2:0], fab_reset};
     end
 
     always_ff @(posedge tap_clk_sys[tap]) begin
-      sys_stages <= {sys_stages[DOMAIN_STAGES-2:0], sys_reset};
+      sys_stages <= {sys_stages[DIVIDED_STAGES-2:0], sys_reset};
     end
 
     assign tap_full_reset[tap] = full_stages[FULL_STAGES-1];
-    assign tap_rst_link[tap] = link_stages[DOMAIN_STAGES-1];
-    assign tap_rst_fab[tap] = fab_stages[DOMAIN_STAGES-1];
-    assign tap_rst_sys[tap] = sys_stages[DOMAIN_STAGES-1];
+    assign tap_rst_link[tap] = link_stages[LINK_STAGES-1];
+    assign tap_rst_fab[tap] = fab_stages[DIVIDED_STAGES-1];
+    assign tap_rst_sys[tap] = sys_stages[DIVIDED_STAGES-1];
   end
 
   // FORWARDED CLOCKS
+  // emu_clk and ahb_hclk follow CLK_SYS of the centre tap, so they stop and
+  // restart with it in a full reset.
   BUFx4_ASAP7_75t_R u_emu_clk_buf (
     .A (tap_clk_sys[CENTRE]),
     .Y (emu_clk)

@@ -1,4 +1,4 @@
-// Directed unit test of the clock taps, the reset pipelines and the quota refusal.
+// Directed unit test of the clock taps, the reset pipelines, the forwarded clocks and the quota refusal.
 module clocking_tb;
 
   import fcsa_pkg::*;
@@ -172,18 +172,29 @@ module clocking_tb;
   // DIVIDER PATTERN AND RESET RELEASE
   // Sampled just after each trunk edge. Every tap must show the same clocks,
   // CLK_FAB every second and CLK_SYS every fourth CLK_LINK edge, in a phase
-  // that only a full reset may set. Every tap releases a domain reset on one
-  // edge, and only once the dividers run.
+  // that only a full reset may set. In a full reset the divided clocks stop
+  // within 20 CLK_LINK edges, and they restart together on the fifth edge
+  // after the release. The pins rise in the time step of an edge, and the
+  // synchronizer takes them on it, so that edge counts as the first. emu_clk
+  // and ahb_hclk follow the centre tap. Every tap releases a domain reset on
+  // one edge, only once the dividers run, and within 8 cycles of its clock
+  // after its pin.
   logic functional_checks = 1'b0;
   logic rearm = 1'b0;
   logic pattern_valid = 1'b0;
-  logic previous_both = 1'b0;
+  logic divided_stopped = 1'b0;
+  int   release_edge = 0;
   int   link_edges = 0;
   int   sys_reference = 0;
   int   phase;
   logic [2:0] previous_resets = 3'b000;
   logic [2:0] resets;
   string      domains [3] = '{"sys", "fab", "link"};
+  time        pin_release [3] = '{0, 0, 0};
+
+  always @(posedge rst_sys_n) pin_release[0] = $time;
+  always @(posedge rst_fab_n) pin_release[1] = $time;
+  always @(posedge rst_link_n) pin_release[2] = $time;
 
   always @(posedge clk_link) begin
     #1;
@@ -201,13 +212,25 @@ module clocking_tb;
       if ((tap_clk_sys & ~tap_clk_fab) != 5'b00000) begin
         fail("CLK_SYS edge without a CLK_FAB edge");
       end
-      if (rearm && !tap_clk_fab[0]) begin
-        if (!previous_both) begin
+      if (divided_stopped && (tap_clk_fab != 5'b00000 || tap_clk_sys != 5'b00000)) begin
+        fail("divided clock pulsed after a full reset stopped it");
+      end
+      if (rearm && tap_clk_fab[0]) begin
+        if (!tap_clk_sys[0]) begin
           fail("first divided edge after a full reset is not common to CLK_FAB and CLK_SYS");
+        end
+        if (link_edges - release_edge != 5) begin
+          fail($sformatf("dividers restarted on CLK_LINK edge %0d after the release", link_edges - release_edge));
         end
         rearm = 1'b0;
         pattern_valid = 1'b1;
-        sys_reference = link_edges - 1;
+        sys_reference = link_edges;
+      end
+      if (rearm && (tap_clk_fab != 5'b00000 || tap_clk_sys != 5'b00000)) begin
+        fail("divided clock pulsed between the release and the restart");
+      end
+      if ({emu_clk, ahb_hclk} != {2{tap_clk_sys[4]}}) begin
+        fail("forwarded clocks differ from CLK_SYS of the centre tap");
       end
       if (pattern_valid) begin
         phase = (link_edges - sys_reference) % 4;
@@ -218,7 +241,6 @@ module clocking_tb;
           fail($sformatf("CLK_SYS out of phase (phase %0d)", phase));
         end
       end
-      previous_both = tap_clk_fab[0] & tap_clk_sys[0];
 
       if (tap_rst_link != 5'b00000 && tap_rst_link != 5'b11111) begin
         fail("link reset differs between taps");
@@ -233,6 +255,10 @@ module clocking_tb;
       for (int domain = 0; domain < 3; domain++) begin
         if (previous_resets[domain] && !resets[domain] && !pattern_valid) begin
           fail($sformatf("%s reset released before the dividers started", domains[domain]));
+        end
+        if (previous_resets[domain] && !resets[domain]
+            && $time - pin_release[domain] > 8 * 2 * LINK_HALF * (1 << (2 - domain))) begin
+          fail($sformatf("%s reset released %0t ps after its pin", domains[domain], $time - pin_release[domain]));
         end
       end
       previous_resets = resets;
@@ -293,6 +319,60 @@ module clocking_tb;
       scan_pulses[clock] = 0;
     end
   endtask
+
+  // FORWARDED CLOCKS
+  // From the first full reset on, emu_clk and ahb_hclk have no period shorter
+  // than CLK_SYS, and no rising edge once a full reset has stopped them.
+  logic forwarded_checks = 1'b0;
+  logic [1:0] forwarded;
+
+  assign forwarded = {ahb_hclk, emu_clk};
+
+  for (genvar clock = 0; clock < 2; clock++) begin : g_forwarded
+    time rise_time = 0;
+    logic started = 1'b0;
+
+    always @(posedge forwarded[clock]) begin
+      if (forwarded_checks && started && $time - rise_time < 8 * LINK_HALF) begin
+        fail($sformatf("forwarded clock %0d period %0t ps", clock, $time - rise_time));
+      end
+      if (forwarded_checks && divided_stopped) begin
+        fail($sformatf("forwarded clock %0d rose during a full reset", clock));
+      end
+      started = forwarded_checks;
+      rise_time = $time;
+    end
+  end
+
+  // PIPELINE TIMING
+  // The fab and sys synchronizer outputs and pipeline stages change only on an
+  // edge a whole divided period after the previous edge of their clock.
+  for (genvar tap = 0; tap < TAPS; tap++) begin : g_pipeline_timing
+    time fab_edge = 0;
+    time sys_edge = 0;
+    logic [2:0] fab_before;
+    logic [2:0] sys_before;
+
+    always @(posedge tap_clk_fab[tap]) begin
+      fab_before = {dut.g_pipeline[tap].fab_stages, dut.fab_reset};
+      #1;
+      if (functional_checks && {dut.g_pipeline[tap].fab_stages, dut.fab_reset} != fab_before
+          && $time - 1 - fab_edge < 4 * LINK_HALF) begin
+        fail($sformatf("tap %0d fab reset moved %0t ps after the previous CLK_FAB edge", tap, $time - 1 - fab_edge));
+      end
+      fab_edge = $time - 1;
+    end
+
+    always @(posedge tap_clk_sys[tap]) begin
+      sys_before = {dut.g_pipeline[tap].sys_stages, dut.sys_reset};
+      #1;
+      if (functional_checks && {dut.g_pipeline[tap].sys_stages, dut.sys_reset} != sys_before
+          && $time - 1 - sys_edge < 8 * LINK_HALF) begin
+        fail($sformatf("tap %0d sys reset moved %0t ps after the previous CLK_SYS edge", tap, $time - 1 - sys_edge));
+      end
+      sys_edge = $time - 1;
+    end
+  end
 
   // AHB MASTER
   // Inputs are driven and outputs read 1 ps after each AHB clock edge.
@@ -375,8 +455,13 @@ module clocking_tb;
     rst_link_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_sys_n = 1'b0;
-    wait_link(cycles);
+    wait_link(20);
+    #2;
+    divided_stopped = 1'b1;
+    wait_link(cycles - 20);
+    divided_stopped = 1'b0;
     rearm = 1'b1;
+    release_edge = link_edges;
     rst_link_n = 1'b1;
     rst_fab_n = 1'b1;
     rst_sys_n = 1'b1;
@@ -434,6 +519,7 @@ module clocking_tb;
     // asynchronous clear only on an edge.
     begin_test("full reset alignment");
     #100;
+    forwarded_checks = 1'b1;
     full_reset(40);
     wait_link(4);
     functional_checks = 1'b1;
