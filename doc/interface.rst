@@ -665,10 +665,16 @@ When port N cannot have a slot set aside because of its quota (its link is
 up and ``slot_ready`` has been low for a cycle), none of its sequences is
 complete and waiting for release, none of its drops is still freeing
 granules, and all this has held for 255 CLK_FAB cycles, the top drops its
-oldest incomplete sequence (the one whose first
-frame was staged first), frees its granules and counts it in
-``POOL_DROPS[N]``. ``POOL_DROPS`` also counts sequences replaced by a new
-SOFi and broken sequences when they complete, but not aborted ones.
+oldest incomplete sequence (the one whose first frame was staged first),
+frees its granules and counts it in ``POOL_DROPS[N]``. While the port holds a
+slot or a frame is being written, the fabric may still send a frame that
+completes the sequence, so the drop then comes only after 4,095 CLK_FAB
+cycles. A port whose staged granules stay within its quota less
+``BB_CREDIT`` slots therefore loses no sequence to the quota while the fabric
+sends each frame within 4,095 CLK_FAB cycles of its credit. The bound stays
+because slots held during a link reset back no credit until the LRR is sent.
+``POOL_DROPS`` also counts sequences replaced by a new SOFi and broken
+sequences when they complete, but not aborted ones.
 
 ``POOL_USED[N]`` is the port's staged granules plus ``slot_size`` for each
 slot held or set aside, less the granules already written of the frame in

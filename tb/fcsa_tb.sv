@@ -1187,6 +1187,17 @@ module fcsa_tb;
                              8'h20 + 8'(n), 16'h0, 1, 1);
       traffic.send_order(n, frames, '{0, 3, 2, 1, 4});
     end
+
+    if (selected("granule_tails"))
+      granule_tails(1);
+  endtask
+
+  // ORDER: FRAME ENDS ON EVERY DOUBLEWORD OF A GRANULE
+  // Frames of 6 to 40 words, one exchange each, end on both halves of every doubleword of a
+  // granule and fill one or two whole granules at every bank count from 12 to 20.
+  task automatic granule_tails(int n);
+    for (int bytes = 0; bytes <= 136; bytes += 4)
+      traffic.send_exchange(n, 0, '{bytes});
   endtask
 
   // RUN: QUOTA
@@ -1225,6 +1236,32 @@ module fcsa_tb;
         traffic.send_frames(n, frames);
         traffic.send_exchange(n, 0, '{payload(0, 1024)});
       end
+
+    if (selected("held_slot")) begin
+      next_scenario("held_slot");
+      quota_held_slot();
+    end
+  endtask
+
+  // QUOTA: A SEQUENCE BEHIND A HELD SLOT
+  // After the first frame port 0 holds the fabric's slot but gets no ready one, and the second
+  // frame is longer on the wire than the 255 cycles of a quota drop. The 64 granules fit in the
+  // quota of 100 less one 34-granule slot, so the sequence must be released.
+  task automatic quota_held_slot();
+    int quotas[PORTS];
+    fc_frame frames[$];
+    configure_port(0, 1, 2112);
+    quotas = '{100, 58, 58, 58, 58, 58, 58, 58};
+    set_quotas(quotas);
+    peers[0].line_words = 31;
+    peers[0].line_cycles = 40;
+    peers[0].empty_percent = 0;
+    peers[0].rrdy_inside_percent = 0;
+    links_up(8'h01);
+
+    traffic.build_sequence(frames, 0, 0, '{2112, 1896}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h31, 16'h0, 1, 1);
+    traffic.send_frames(0, frames);
+    wait_released(5000, "a 64-granule sequence on a quota of 100 and 34-granule slots");
   endtask
 
   // RUN: MINFRAMES

@@ -44,6 +44,7 @@ module fcsa_port_rx_fifo
   localparam int DEPTH = 16;
   localparam int INFO_DEPTH = 8;
   localparam int WAITING_LIMIT = 4;     // frames burst out but not described
+  localparam int OFFSET_BITS = $clog2(GRANULE_DW);   // doubleword of a granule, and loads left
 
   // STORAGE
   logic [63:0] slots [DEPTH];
@@ -78,13 +79,13 @@ module fcsa_port_rx_fifo
   // pointer after that load, so that it rises with the burst's last
   // doubleword. A registered grant then keeps a granule every seven cycles.
   logic       found_end;
-  logic [2:0] end_offset;
+  logic [OFFSET_BITS-1:0] end_offset;
   logic       end_odd;
   logic       burst_ready;
   logic [4:0] burst_words;
   logic [2:0] waiting;
   logic       waiting_full;
-  logic [2:0] load_left;
+  logic [OFFSET_BITS-1:0] load_left;
   logic       burst_end;
   logic       load;
   logic       last_load;
@@ -92,25 +93,25 @@ module fcsa_port_rx_fifo
   logic [4:0] scan_count;
   logic [3:0] offset_pointer;
 
-  assign last_load = (load_left == 3'd1);
+  assign last_load = (load_left == OFFSET_BITS'(1));
   assign scan_pointer = read_pointer[3:0] + {3'd0, last_load};
   assign scan_count = count - {4'd0, last_load};
 
   always_comb begin
     found_end = 1'b0;
-    end_offset = 3'd0;
+    end_offset = '0;
     end_odd = 1'b0;
     for (int i = GRANULE_DW - 1; i >= 0; i--) begin
       offset_pointer = scan_pointer + 4'(i);
       if (5'(i) < scan_count && slot_last[offset_pointer]) begin
         found_end = 1'b1;
-        end_offset = 3'(i);
+        end_offset = OFFSET_BITS'(i);
         end_odd = slot_odd[offset_pointer];
       end
     end
     burst_ready = found_end || (scan_count >= 5'(GRANULE_DW));
     if (found_end) begin
-      burst_words = {1'b0, end_offset, 1'b0} + 5'd2 - {4'd0, end_odd};
+      burst_words = 5'({end_offset, 1'b0}) + 5'd2 - {4'd0, end_odd};
     end else begin
       burst_words = 5'(2 * GRANULE_DW);
     end
@@ -121,14 +122,14 @@ module fcsa_port_rx_fifo
 
   // The grant goes straight into the read pointer; this is the one
   // combinational path from an input pin to a register.
-  assign load = (rxq_req && rxq_grant) || (load_left != 3'd0);
+  assign load = (rxq_req && rxq_grant) || (load_left != '0);
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       rxq_req <= 1'b0;
       rxq_valid <= 1'b0;
       read_pointer <= 5'd0;
-      load_left <= 3'd0;
+      load_left <= '0;
     end else begin
       rxq_valid <= load;
       if (load) begin
@@ -136,11 +137,11 @@ module fcsa_port_rx_fifo
       end
       if (rxq_req && rxq_grant) begin
         rxq_req <= 1'b0;
-        load_left <= 3'((rxq_words - 5'd1) >> 1);
-      end else if (load_left != 3'd0) begin
-        load_left <= load_left - 3'd1;
+        load_left <= OFFSET_BITS'((rxq_words - 5'd1) >> 1);
+      end else if (load_left != '0) begin
+        load_left <= load_left - OFFSET_BITS'(1);
       end
-      if (!rxq_req && (load_left == 3'd0 || last_load) && burst_ready && !waiting_full) begin
+      if (!rxq_req && (load_left == '0 || last_load) && burst_ready && !waiting_full) begin
         rxq_req <= 1'b1;
         rxq_words <= burst_words;
         rxq_end <= found_end;
@@ -183,7 +184,7 @@ module fcsa_port_rx_fifo
 
   assign info_count = info_write - info_read;
   assign head = info[info_read[2:0]];
-  assign frame_done = rxq_valid && (load_left == 3'd0) && burst_end;
+  assign frame_done = rxq_valid && (load_left == '0) && burst_end;
   assign head_ready = (info_count != 4'd0) && (head.notice || waiting != 3'd0);
   assign pop = head_ready && (!rxd_valid || rxd_ready);
 

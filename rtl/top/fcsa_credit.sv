@@ -42,7 +42,8 @@ module fcsa_credit
   logic [PORTS-1:0]                 ready_gap;      // slot_ready was low in the last cycle
   logic [PORTS-1:0]                 blocked;
 
-  localparam int DROP_HOLD_BITS = 8;               // 255 CLK_FAB cycles
+  localparam int DROP_HOLD_BITS = 12;              // 4,095 CLK_FAB cycles
+  localparam int DROP_HOLD_FREE = 255;
 
   for (genvar p = 0; p < PORTS; p++) begin : gen_port
     logic                   granted;
@@ -111,12 +112,19 @@ module fcsa_credit
     // A drop waits for the walks of earlier drops, whose granules still count.
     // The quota is also blocked for a few cycles at every frame boundary, until
     // the frame's last burst releases the rest of its slot, so the condition
-    // must hold for 255 cycles before the oldest sequence is dropped.
+    // must hold for 255 cycles before the oldest sequence is dropped. While
+    // the port holds a slot or a frame is being written, the fabric may still
+    // send a frame that completes the sequence, and a full frame at the line
+    // rate takes longer than that, so the drop then waits 4,095 cycles. The
+    // bound stays, because slots held during a link reset carry no credit
+    // until the LRR, which may itself wait for a slot.
     logic                       drop_cause;
+    logic                       drop_due;
     logic [DROP_HOLD_BITS-1:0]  drop_wait;
 
     assign drop_cause = link_up[p] && !slot_ready[p] && ready_gap[p] && blocked[p] &&
                         !complete_waiting[p] && !walks_pending[p];
+    assign drop_due = frame_slot[p] ? drop_wait == '1 : drop_wait >= DROP_HOLD_BITS'(DROP_HOLD_FREE);
 
     always_ff @(posedge clk) begin
       if (rst || !drop_cause || quota_drop[p]) begin
@@ -131,7 +139,7 @@ module fcsa_credit
         quota_drop[p] <= 1'b0;
       end else if (quota_drop_done[p]) begin
         quota_drop[p] <= 1'b0;
-      end else if (drop_cause && drop_wait == '1) begin
+      end else if (drop_cause && drop_due) begin
         quota_drop[p] <= 1'b1;
       end
     end
