@@ -123,7 +123,14 @@ of each other at all corners.
 
 The phase counters restart only under a full reset, released at all five
 taps on one CLK_LINK edge through reset pipelines of equal depth. A reset of
-one domain alone never moves the phase.
+one domain alone never moves the phase. During a full reset the divided
+clocks first run on at their rate for 16 CLK_LINK cycles, long enough for the
+domain resets to pass their synchronizers and pipelines and reach the
+registers, and then stop low. They restart at phase 0 once the release
+reaches the taps, so neither the registers nor ``emu_clk`` and ``ahb_hclk``
+ever see a divided period shorter than the rated one. Because of that, the
+CLK_FAB and CLK_SYS reset pipelines need only two stages, and a full reset
+must last at least 32 CLK_LINK cycles.
 
 Every crossing between CLK_LINK, CLK_FAB and CLK_SYS is a direct register
 transfer timed at its real ratio. The 10-cycle R_RDY bound leaves no room for

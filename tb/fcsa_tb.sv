@@ -1278,6 +1278,10 @@ module fcsa_tb;
       next_scenario("held_slot");
       quota_held_slot();
     end
+    if (selected("lr_blocked")) begin
+      next_scenario("lr_blocked");
+      quota_lr_blocked();
+    end
   endtask
 
   // QUOTA: A SEQUENCE BEHIND A HELD SLOT
@@ -1299,6 +1303,45 @@ module fcsa_tb;
     traffic.build_sequence(frames, 0, 0, '{2112, 1896}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h31, 16'h0, 1, 1);
     traffic.send_frames(0, frames);
     wait_released(5000, "a 64-granule sequence on a quota of 100 and 34-granule slots");
+  endtask
+
+  // QUOTA: A LINK RESET WITH THE QUOTA BLOCKED
+  // Port 0 holds its two slots after its login, and the first frame of a sequence larger than
+  // the quota blocks every new slot. The fabric then resets the link. Slots held in a link reset
+  // back no credit until the LRR, which waits for a slot, so the quota drop must still come
+  // after its longer wait and the link must return to ACTIVE.
+  localparam real LR_BLOCKED_NS = 12000.0;   // 4,095 CLK_FAB cycles and the LR exchange
+
+  task automatic quota_lr_blocked();
+    int quotas[PORTS];
+    fc_frame frames[$];
+    bit [31:0] value;
+    real start;
+    configure_port(0, 2, 2112);
+    quotas = '{100, 58, 58, 58, 58, 58, 58, 58};
+    set_quotas(quotas);
+    links_up(8'h01);
+    peers[0].send(traffic.els_request(0, ELS_PLOGI, 0, 1));
+    wait_accepts(0, 1, 5000);
+    wait_transmitted(5000, "accept");
+    expect_slots_held(0, 2);
+
+    traffic.build_sequence(frames, 0, 0, '{2112, 2112, 2112}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h31, 16'h0, 1, 1);
+    frames[0].quota_drop = 1;
+    peers[0].send(frames[0]);
+    wait_sent(0, 3000);
+    link_cycles(400);
+
+    peers[0].start_link_reset();
+    start = $realtime;
+    reg_read(port_reg(0, LINK_STATUS), value);
+    while (value[1:0] != 2'd3) begin
+      if ($realtime - start > LR_BLOCKED_NS)
+        fail($sformatf("port 0 in link state %0d %.0f ns after an LR with its quota blocked", value[1:0],
+                       $realtime - start));
+      link_cycles(100);
+      reg_read(port_reg(0, LINK_STATUS), value);
+    end
   endtask
 
   // RUN: MINFRAMES
