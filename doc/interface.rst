@@ -704,12 +704,16 @@ sequence is staged frame by frame, in SEQ_CNT order:
   ports.
 * A descriptor with ``rxd_abort`` drops the index's open sequence and its
   parked frames, and the release stream then carries a notice for the index
-  (see below). The notice comes after every sequence of its port that
-  completed before the abort descriptor was taken, but it may go ahead of
-  sequences of other ports.
+  (see below). Notices and complete sequences are released in the order in
+  which staging handed them over, so the notice comes after every sequence
+  that completed before the abort descriptor was taken, and ahead of every
+  later sequence of its port.
 
 Staging takes descriptors at the rate the ports deliver them, however many
-complete sequences wait for release. A complete sequence stays in the pool,
+complete sequences wait for release. Up to 64 notices, one for every index
+of a port, can wait for release as well. A notice that finds 64 waiting holds
+its port's staging until the emulator has taken one. A complete sequence
+stays in the pool,
 counted in its port's ``POOL_USED``, until the re-sequencer has read it. When
 the emulator takes sequences more slowly than the links bring them, the
 ports' quotas therefore fill, the top sets no more slots aside, and the

@@ -346,6 +346,7 @@ package fcsa_ref_pkg;
     exchange owner;
     fc_frame frames[$];
     bit may_lose;
+    real completed;                  // when the peer sent the EOF that completed the sequence
   endclass
 
   class parked_frame;
@@ -465,6 +466,8 @@ package fcsa_ref_pkg;
     int notices_released;
     bit verbose;
     bit settling;                    // a reset is under way: transmit counters may have counted before it
+    real order_tolerance_ns;         // a sequence may pass one of another port that completed this much earlier
+    real order_worst_ns;
 
     function new();
       foreach (ports[n])
@@ -477,6 +480,12 @@ package fcsa_ref_pkg;
       notices_released = 0;
       verbose = 0;
       settling = 0;
+      // The top takes sequences in the order in which staging completes them. From a peer's EOF
+      // to that point a port can lag another by a CLK_FAB cycle of alignment (1.8 ns), its last
+      // burst waiting 8 grants (14.2 ns) and one earlier descriptor still in staging, two cycles
+      // and seven older release requests (16.0 ns): 32 ns, which 40 ns covers.
+      order_tolerance_ns = 40.0;
+      order_worst_ns = 0.0;
     endfunction
 
     function void error(string text);
@@ -815,6 +824,7 @@ package fcsa_ref_pkg;
         item.owner = owner;
         item.frames = owner.seq_frames;
         item.may_lose = owner.seq_frames[$].at_loss;
+        item.completed = $realtime;
         p.releases.push_back(item);
       end
     endfunction
@@ -1199,6 +1209,7 @@ package fcsa_ref_pkg;
         p.used_again[index] = 1;
       for (int i = 0; i < p.releases.size() && p.releases[i].notice && p.releases[i].loose; i++)
         if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)) begin
+          check_release_order(port, p.releases[i + 1]);
           void'(bind_index(p.releases[i + 1].owner, index, 1));
           p.releases.delete(i + 1);
           sequences_released++;
@@ -1208,6 +1219,7 @@ package fcsa_ref_pkg;
         release_item item;
         item = p.releases[0];
         if (sequence_matches(item, frames)) begin
+          check_release_order(port, item);
           void'(bind_index(item.owner, index, 1));
           p.releases.delete(0);
           sequences_released++;
@@ -1239,6 +1251,7 @@ package fcsa_ref_pkg;
               error($sformatf("port %0d released %s, but the earlier sequence of %s starting with %s is missing",
                               port, frames[0].name(), skipped.owner.name(), skipped.frames[0].name()));
           end
+          check_release_order(port, p.releases[0]);
           void'(bind_index(p.releases[0].owner, index, 1));
           void'(p.releases.pop_front());
           sequences_released++;
@@ -1254,6 +1267,29 @@ package fcsa_ref_pkg;
         error($sformatf("sequence on port %0d index %0d (first %s, %0d frames), expected first %s, %0d frames",
                         port, index, frames[0].name(), frames.size(), p.releases[0].frames[0].name(),
                         p.releases[0].frames.size()));
+    endfunction
+
+    // Release follows completion over all ports. The oldest sequence that each other port still
+    // owes must not have completed more than the tolerance before this one. A reset of the
+    // release side may lose a sequence that the model cannot name, so the check waits for settle().
+    function void check_release_order(int port, release_item item);
+      if (release_loss_allowance > 0)
+        return;
+      foreach (ports[n])
+        if (n != port)
+          foreach (ports[n].releases[i]) begin
+            release_item other;
+            other = ports[n].releases[i];
+            if (other.notice || other.may_lose)
+              continue;
+            if (item.completed - other.completed > order_worst_ns)
+              order_worst_ns = item.completed - other.completed;
+            if (item.completed - other.completed > order_tolerance_ns)
+              error($sformatf("release out of completion order: port %0d released %s, completed %.1f ns after %s of port %0d, which still waits",
+                              port, item.frames[0].name(), item.completed - other.completed,
+                              other.frames[0].name(), n));
+            break;
+          end
     endfunction
 
     function void observe_notice(int port, int index);

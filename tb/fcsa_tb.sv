@@ -567,8 +567,8 @@ module fcsa_tb;
     model.report_pending();
     if (model.errors > 0)
       fail(model.first_error);
-    $display("run %s: %0d sequences and %0d notices released, %0d bytes on emu_rx", scenario,
-             model.sequences_released, model.notices_released, sink.data_bytes);
+    $display("run %s: %0d sequences and %0d notices released, %0d bytes on emu_rx, release order within %.1f ns",
+             scenario, model.sequences_released, model.notices_released, sink.data_bytes, model.order_worst_ns);
     for (int n = 0; n < PORTS; n++)
       $display("port %0d: %0d frames in, %0d R_RDY back, %0d frames out, %0d link-ups", n, peers[n].frames_sent,
                peers[n].rrdy_received, peers[n].frames_received, peers[n].link_ups);
@@ -1187,6 +1187,60 @@ module fcsa_tb;
                              8'h20 + 8'(n), 16'h0, 1, 1);
       traffic.send_order(n, frames, '{0, 3, 2, 1, 4});
     end
+  endtask
+
+  // RUN: ORDER, NOTICES AND PORTS
+  // Notices of a LOGO wait behind 24 complete sequences of their port while the emulator is
+  // held. Staging must go on, so every frame sent on the credit that the port returns is staged.
+  // The frames follow once the LOGO's aborts are staged, because staging takes one descriptor
+  // in two cycles and 24 aborts at once already hold the port's bursts.
+  function automatic void short_sequence(int n, bit last_sequence);
+    fc_frame frames[$];
+    traffic.build_sequence(frames, n, 0, '{4 * rng_range(0, 8)}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
+                           8'(rng()), 16'(rng_range(0, 1000)), 1, last_sequence);
+    traffic.send_frames(n, frames);
+  endfunction
+
+  task automatic order_notice_wait();
+    int quotas[PORTS];
+    configure_port(0, 6, 2112);
+    quotas = '{500, 1, 1, 1, 1, 1, 1, 1};
+    set_quotas(quotas);
+    links_up(8'h01);
+    peers[0].send(traffic.els_request(0, ELS_FLOGI, 0, 4));
+    wait_accepts(0, 1, 5000);
+    wait_transmitted(5000, "FLOGI accept");
+
+    sink.hold_ready = 1;
+    repeat (24)
+      short_sequence(0, 0);
+    wait_sent(0, 20000);
+    link_cycles(200);
+    peers[0].send(traffic.els_request(0, ELS_LOGO, 0, 0));
+    wait_sent(0, 5000);
+    link_cycles(200);
+    repeat (20)
+      short_sequence(0, 0);
+    for (int waited = 0; peers[0].queue.size() > 0 || peers[0].current != null; waited += 8) begin
+      if (waited > 6000)
+        fail($sformatf("port 0 held with notices waiting: %0d of 20 frames not sent", peers[0].queue.size()));
+      link_cycles(8);
+    end
+    link_cycles(400);
+    expect_counter(port_reg(0, RX_BAD_FRAMES), model.ports[0].rx_bad_frames,
+                   "port 0 RX_BAD_FRAMES with notices waiting");
+    sink.hold_ready = 0;
+  endtask
+
+  // Eight ports at the line rate with registers at their reset values, one short frame a
+  // sequence, so the intake meets requests of every port in most cycles.
+  task automatic order_ports();
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].empty_percent = 0;
+    for (int k = 0; k < 40; k++)
+      for (int n = 0; n < PORTS; n++)
+        traffic.send_exchange(n, 0, '{4 * rng_range(0, 1)});
   endtask
 
   // RUN: QUOTA
@@ -2948,7 +3002,17 @@ module fcsa_tb;
         run_exchanges();
       end
       "class2":    run_class2();
-      "order":     run_order();
+      "order": begin
+        run_order();
+        if (selected("notice_wait")) begin
+          next_scenario("notice_wait");
+          order_notice_wait();
+        end
+        if (selected("ports_order")) begin
+          next_scenario("ports_order");
+          order_ports();
+        end
+      end
       "quota":     run_quota();
       "minframes": run_minframes();
       "txpath": begin

@@ -9,7 +9,7 @@ module fcsa_resequencer
   input  logic                             rst_sys,
   input  logic                             fab_reset_hold,   // fabric reset as seen from CLK_SYS
 
-  // FROM STAGING, lowest port first
+  // FROM STAGING, oldest request first
   input  logic [PORTS-1:0]                 release_req,
   input  release_entry_t [PORTS-1:0]       release_entry,
   output logic [PORTS-1:0]                 release_ack,
@@ -57,7 +57,8 @@ module fcsa_resequencer
 );
 
   localparam int G = GROUP_BANKS;
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 8;
+  localparam int NOTICE_DEPTH = 64;
   // Two granules and two beats of room cover the read latency, so long frames leave at full rate.
   localparam int SIZE = 2 * G + 4;
   localparam int POS_BITS = $clog2(SIZE + 1);
@@ -67,23 +68,84 @@ module fcsa_resequencer
     $fatal(1, "a link entry with its sequence boundary does not fit the link memory");
   end
 
-  // RELEASE QUEUE
+  // RELEASE QUEUE AND NOTICES
+  // Sequences and notices wait apart, each in the order of intake. A flag on
+  // each entry tells whether the item taken just before it was of the other
+  // kind, so the reader can rebuild the order of intake from the two.
+  typedef struct packed {
+    logic                  after_notice;
+    logic [2:0]            port;
+    logic [5:0]            index;
+    logic [8:0]            head;
+    logic [8:0]            tail;
+    logic [WORDS_BITS-1:0] tail_words;
+    logic [ROT_BITS-1:0]   tail_rot;
+  } queued_t;
+
+  typedef struct packed {
+    logic       after_sequence;
+    logic [2:0] port;
+    logic [5:0] index;
+  } notice_t;
+
   logic              push;
-  release_entry_t    push_entry;
+  queued_t           push_entry;
   logic              queue_valid;
   logic              queue_full;
-  release_entry_t    queue_head;
+  queued_t           queue_head;
   logic              pop;
+  logic              notice_valid;
+  logic              notice_full;
+  notice_t           notice_head;
+  notice_t           notice_entry;
+  logic              notice_take;
+  logic              notice_last;        // the item taken last was a notice
+
+  // INTAKE ORDER
+  // Requests are taken oldest first, ties to the lower port. A port holds its
+  // request until it is taken, so one bit for each pair of ports is enough.
+  localparam int PAIRS = PORTS * (PORTS - 1) / 2;
+
+  function automatic int pair(int low, int high);
+    return low * (2 * PORTS - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  logic [PAIRS-1:0]  low_first;          // the lower port of the pair raised its request first
+  logic [PAIRS-1:0]  low_first_now;
+  logic [PORTS-1:0]  raised;             // request seen in an earlier cycle
+  logic [PORTS-1:0]  fresh;
+
+  always_comb begin
+    fresh = release_req & ~raised;
+    for (int low = 0; low < PORTS; low++) begin
+      for (int high = low + 1; high < PORTS; high++) begin
+        if (fresh[high]) begin
+          low_first_now[pair(low, high)] = fresh[low] || raised[low];
+        end else if (fresh[low]) begin
+          low_first_now[pair(low, high)] = !raised[high];
+        end else begin
+          low_first_now[pair(low, high)] = low_first[pair(low, high)];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      raised <= '0;
+    end else begin
+      raised <= release_req & ~release_ack;
+    end
+    low_first <= low_first_now;
+  end
 
   // INTAKE AND GATHERING
   // Staging must not wait for a full queue, or the ports' RX FIFOs overflow.
   // A sequence that completes meanwhile is chained behind the gathered ones
   // through its predecessor's tail link entry, and the chain later takes one
-  // place in the queue. A notice has no granule to chain, so it goes straight
-  // into the queue once no gathered sequence of its own port is ahead of it.
+  // place in the queue. Notices have their own queue.
   logic                   gather_valid;
-  release_entry_t         gather;
-  logic [PORTS-1:0]       gather_ports;
+  queued_t                gather;
   logic                   gather_push;
   logic                   append_pending;     // the boundary is not yet in the link memory
   logic [8:0]             append_granule;
@@ -92,8 +154,10 @@ module fcsa_resequencer
   logic [PORTS-1:0]       intake_ok;
   logic [2:0]             intake_port;
   release_entry_t         intake_entry;
+  queued_t                intake_queued;
   logic                   intake_any;
   logic                   notice_in;
+  logic                   sequence_in;
   logic                   start_gather;
   logic                   append_now;
   boundary_t              append_boundary;
@@ -102,36 +166,53 @@ module fcsa_resequencer
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       if (release_entry[p].notice) begin
-        intake_ok[p] = release_req[p] && !queue_full && !(gather_valid && gather_ports[p]);
+        intake_ok[p] = release_req[p] && !notice_full;
       end else begin
         intake_ok[p] = release_req[p] && !(gather_valid && append_pending);
       end
     end
-    release_ack = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      release_ack[p] = intake_ok[p];
+      for (int q = 0; q < PORTS; q++) begin
+        if (q < p && intake_ok[q] && low_first_now[pair(q, p)] ||
+            q > p && intake_ok[q] && !low_first_now[pair(p, q)]) begin
+          release_ack[p] = 1'b0;
+        end
+      end
+    end
     intake_port = '0;
-    for (int p = PORTS - 1; p >= 0; p--) begin
-      if (intake_ok[p]) begin
-        release_ack = '0;
-        release_ack[p] = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (release_ack[p]) begin
         intake_port = 3'(p);
       end
     end
     intake_entry = release_entry[intake_port];
-    intake_entry.port = intake_port;
+    intake_queued.after_notice = notice_last;
+    intake_queued.port = intake_port;
+    intake_queued.index = intake_entry.index;
+    intake_queued.head = intake_entry.head;
+    intake_queued.tail = intake_entry.tail;
+    intake_queued.tail_words = intake_entry.tail_words;
+    intake_queued.tail_rot = intake_entry.tail_rot;
+    notice_entry.after_sequence = !notice_last;
+    notice_entry.port = intake_port;
+    notice_entry.index = intake_entry.index;
   end
 
-  // The gathered chain goes first into a free place, unless a notice takes it.
+  // The gathered chain goes first into a free place.
   assign intake_any = |release_ack;
   assign notice_in = intake_any && intake_entry.notice;
-  assign gather_push = gather_valid && !append_pending && !queue_full && !notice_in;
-  assign start_gather = intake_any && !notice_in && (gather_valid ? gather_push : queue_full);
-  assign append_now = intake_any && !notice_in && gather_valid && !gather_push;
+  assign sequence_in = intake_any && !intake_entry.notice;
+  assign gather_push = gather_valid && !append_pending && !queue_full;
+  assign start_gather = sequence_in && (gather_valid ? gather_push : queue_full);
+  assign append_now = sequence_in && gather_valid && !gather_push;
 
-  assign push = gather_push || notice_in || intake_any && !gather_valid && !queue_full;
-  assign push_entry = gather_push ? gather : intake_entry;
+  assign push = gather_push || sequence_in && !gather_valid && !queue_full;
+  assign push_entry = gather_push ? gather : intake_queued;
 
   always_comb begin
     append_boundary.seq_end = 1'b1;
+    append_boundary.after_notice = notice_last;
     append_boundary.port = intake_port;
     append_boundary.index = intake_entry.index;
     append_link.frame_end = 1'b1;
@@ -144,6 +225,7 @@ module fcsa_resequencer
     if (rst_fab) begin
       gather_valid <= 1'b0;
       append_pending <= 1'b0;
+      notice_last <= 1'b0;
     end else begin
       if (start_gather) begin
         gather_valid <= 1'b1;
@@ -155,18 +237,19 @@ module fcsa_resequencer
       end else if (append_go) begin
         append_pending <= 1'b0;
       end
+      if (intake_any) begin
+        notice_last <= notice_in;
+      end
     end
   end
 
   always_ff @(posedge clk_fab) begin
     if (start_gather) begin
-      gather <= intake_entry;
-      gather_ports <= PORTS'(1) << intake_port;
+      gather <= intake_queued;
     end else if (append_now) begin
       gather.tail <= intake_entry.tail;
       gather.tail_words <= intake_entry.tail_words;
       gather.tail_rot <= intake_entry.tail_rot;
-      gather_ports[intake_port] <= 1'b1;
     end
     if (append_now) begin
       append_granule <= gather.tail;
@@ -175,7 +258,7 @@ module fcsa_resequencer
   end
 
   fcsa_queue #(
-    .WIDTH ($bits(release_entry_t)),
+    .WIDTH ($bits(queued_t)),
     .DEPTH (DEPTH)
   ) u_queue (
     .clk       (clk_fab),
@@ -186,6 +269,20 @@ module fcsa_resequencer
     .head      (queue_head),
     .valid     (queue_valid),
     .full      (queue_full)
+  );
+
+  fcsa_queue #(
+    .WIDTH ($bits(notice_t)),
+    .DEPTH (NOTICE_DEPTH)
+  ) u_notices (
+    .clk       (clk_fab),
+    .rst       (rst_fab),
+    .push      (notice_in),
+    .push_data (notice_entry),
+    .pop       (notice_take),
+    .head      (notice_head),
+    .valid     (notice_valid),
+    .full      (notice_full)
   );
 
   // PREFETCH: the chain gives the next granule to fetch, pend holds it until the reader takes it
@@ -255,9 +352,40 @@ module fcsa_resequencer
     flush_seen <= rst_sys;
   end
 
+  // NEXT ITEM
+  // Between two sequences the reader picks the item that was taken first.
+  // Within a run of one kind the next entry carries no flag; an entry that
+  // follows the other kind waits until that kind's run is out.
+  logic              chain_after_notice;  // notices were taken before the chain's next sequence
+  logic              notice_run;          // the reader took a notice last
+  logic              chain_inside;        // the chain's next granule is inside a sequence
+  logic              sequence_waiting;
+  logic              sequence_flagged;
+  logic              take_notice;
+  logic              take_sequence;
+
   always_comb begin
-    fetch_head = pend_state == EMPTY && !chain_active && queue_valid;
-    fetch = pend_state == EMPTY && (chain_active || queue_valid && !queue_head.notice);
+    chain_inside = chain_active && !seq_start_next;
+    sequence_waiting = chain_active || queue_valid || gather_valid;
+    if (chain_active) begin
+      sequence_flagged = chain_after_notice;
+    end else if (queue_valid) begin
+      sequence_flagged = queue_head.after_notice;
+    end else begin
+      sequence_flagged = gather.after_notice;
+    end
+    if (notice_run) begin
+      take_notice = notice_valid && (!notice_head.after_sequence || !sequence_waiting);
+    end else begin
+      take_notice = notice_valid && (!sequence_waiting || sequence_flagged);
+    end
+    take_sequence = (chain_active || queue_valid) && !take_notice;
+    notice_take = pend_state == EMPTY && !chain_inside && take_notice;
+  end
+
+  always_comb begin
+    fetch_head = pend_state == EMPTY && !chain_active && take_sequence;
+    fetch = pend_state == EMPTY && (chain_inside || take_sequence);
     fetch_granule = chain_active ? chain_next : queue_head.head;
     fetch_tail = chain_active ? chain_next == chain_tail : queue_head.head == queue_head.tail;
     tail_entry.seq_end = 1'b1;
@@ -300,14 +428,20 @@ module fcsa_resequencer
     if (rst_fab) begin
       pend_state <= EMPTY;
       chain_active <= 1'b0;
+      notice_run <= 1'b0;
     end else begin
       if (fetch && fetch_tail) begin
         chain_active <= 1'b0;
       end else if (fetch_head) begin
-        chain_active <= !queue_head.notice;
+        chain_active <= 1'b1;
+      end
+      if (notice_take) begin
+        notice_run <= 1'b1;
+      end else if (fetch && !chain_inside) begin
+        notice_run <= 1'b0;
       end
       if (pend_state == EMPTY) begin
-        if (fetch_head && queue_head.notice || fetch && fetch_tail) begin
+        if (notice_take || fetch && fetch_tail) begin
           pend_state <= READY;
         end else if (fetch) begin
           pend_state <= FETCH;
@@ -341,6 +475,9 @@ module fcsa_resequencer
     end else if (fetched_valid && boundary.seq_end) begin
       seq_start_next <= 1'b1;
     end
+    if (fetched_valid && boundary.seq_end) begin
+      chain_after_notice <= boundary.after_notice;
+    end
     if (fetched_valid) begin
       chain_next <= fetched.next;
       chain_frame_first <= fetched.frame_end;
@@ -349,13 +486,21 @@ module fcsa_resequencer
       pend_entry <= tail_entry;
     end
     if (pend_state == EMPTY) begin
-      if (fetch_head) begin
+      if (notice_take) begin
+        pend.granule <= '0;
+        pend.port <= notice_head.port;
+        pend.index <= notice_head.index;
+        pend.head <= 1'b1;
+        pend.frame_first <= 1'b1;
+        pend.notice <= 1'b1;
+        pend.discard <= 1'b0;
+      end else if (fetch_head) begin
         pend.granule <= queue_head.head;
         pend.port <= queue_head.port;
         pend.index <= queue_head.index;
         pend.head <= 1'b1;
         pend.frame_first <= 1'b1;
-        pend.notice <= queue_head.notice;
+        pend.notice <= 1'b0;
         pend.discard <= 1'b0;
       end else begin
         pend.granule <= chain_next;

@@ -23,6 +23,7 @@ package fcsa_top_pkg;
   // SEQUENCE BOUNDARY, above the link entry of a tail granule in a gathered release chain
   typedef struct packed {
     logic       seq_end;                            // the granule ends its sequence, next is the following head
+    logic       after_notice;                       // notices were taken between the two sequences
     logic [2:0] port;                               // of the following sequence
     logic [5:0] index;
   } boundary_t;
