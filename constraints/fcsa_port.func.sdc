@@ -45,13 +45,14 @@ set_input_delay {*}$link -max 444.4 [get_ports rst_link]
 set_input_delay {*}$link -min 0 [get_ports rst_link]
 
 # FABRIC INTERFACES (CLK_FAB)
-# Pool write, descriptor and slot handshake. Every input but rxq_grant comes
-# from a register at the top and gets half a CLK_LINK period, which also covers
-# the link-side registers that take slot_ready and rst_fab. rxq_grant drives
-# the RX FIFO read pointer through logic and gets half of CLK_FAB.
+# Pool write, descriptor, sequence completion and slot handshake. Every input
+# but rxq_grant comes from a register at the top and gets half a CLK_LINK
+# period, which also covers the link-side registers that take slot_ready and
+# rst_fab. rxq_grant drives the RX FIFO read pointer through logic and gets
+# half of CLK_FAB.
 set fabric [at_mean_arrival CLK_FAB]
 
-set fabric_inputs [get_ports {rxd_ready slot_ready rst_fab}]
+set fabric_inputs [get_ports {rxd_ready seq_done seq_done_index* slot_ready rst_fab}]
 set fabric_outputs [get_ports {rxq_req rxq_words* rxq_end rxq_valid rxq_data* rxd_valid rxd_index*
   rxd_seq_id* rxd_seq_cnt* rxd_sofi rxd_end_seq rxd_last_seq rxd_drop rxd_abort slot_take link_up}]
 set_input_delay {*}$fabric -max 444.4 $fabric_inputs

@@ -142,61 +142,63 @@ their own clock by the top. Every output leaves a register. The one
 combinational path from an input to a register inside is ``rxq_grant`` to the
 RX FIFO read pointer.
 
-================= ===== ===== ========= ==================================================
-pin               dir   width clock     function
-================= ===== ===== ========= ==================================================
-``clk_link``      in    1     -         CLK_LINK (SCAN_CLK in shift)
-``clk_fab``       in    1     -         CLK_FAB (SCAN_CLK in shift)
-``clk_sys``       in    1     -         CLK_SYS (SCAN_CLK in shift)
-``rst_link``      in    1     CLK_LINK  link domain reset
-``rst_fab``       in    1     CLK_FAB   fabric domain reset
-``rst_sys``       in    1     CLK_SYS   system domain reset
-``scan_en``       in    1     SCAN_CLK  shift enable
-``scan_in``       in    14    SCAN_CLK  chain inputs
-``scan_out``      out   14    SCAN_CLK  chain outputs
-``pcs_rx_valid``  in    1     CLK_LINK  as ``pcsN_rx_valid``
-``pcs_rx_data``   in    32    CLK_LINK  as ``pcsN_rx_data``
-``pcs_rx_ctrl``   in    4     CLK_LINK  as ``pcsN_rx_ctrl``
-``pcs_tx_data``   out   32    CLK_LINK  as ``pcsN_tx_data``
-``pcs_tx_ctrl``   out   4     CLK_LINK  as ``pcsN_tx_ctrl``
-``pcs_tx_ready``  in    1     CLK_LINK  as ``pcsN_tx_ready``
-``rxq_req``       out   1     CLK_FAB   a burst is waiting in the RX FIFO
-``rxq_words``     out   5     CLK_FAB   words in that burst, 1 to 16
-``rxq_end``       out   1     CLK_FAB   the burst ends its frame
-``rxq_grant``     in    1     CLK_FAB   pulse: the burst may start
-``rxq_valid``     out   1     CLK_FAB   doubleword on ``rxq_data``
-``rxq_data``      out   64    CLK_FAB   burst data
-``rxd_valid``     out   1     CLK_FAB   frame descriptor present
-``rxd_ready``     in    1     CLK_FAB   top takes the descriptor
-``rxd_index``     out   6     CLK_FAB   exchange index
-``rxd_seq_id``    out   8     CLK_FAB   SEQ_ID
-``rxd_seq_cnt``   out   16    CLK_FAB   SEQ_CNT
-``rxd_sofi``      out   1     CLK_FAB   frame began with SOFi2 or SOFi3
-``rxd_end_seq``   out   1     CLK_FAB   F_CTL End_Sequence
-``rxd_last_seq``  out   1     CLK_FAB   F_CTL Last_Sequence
-``rxd_drop``      out   1     CLK_FAB   the frame is not staged (its granules are freed)
-``rxd_abort``     out   1     CLK_FAB   the exchange is ended, and no frame goes with this descriptor
-``slot_ready``    in    1     CLK_FAB   a slot is set aside for this port
-``slot_take``     out   1     CLK_FAB   pulse: the port takes that slot
-``link_up``       out   1     CLK_FAB   the port's slots are in use: high from leaving
-                                        OFFLINE until the receive path has drained after
-                                        a link loss (see Link state)
-``slot_size``     out   6     CLK_SYS   granules in one slot, from RDFS
-``txq_valid``     in    1     CLK_SYS   beat present
-``txq_ready``     out   1     CLK_SYS   port takes the beat
-``txq_room``      out   1     CLK_SYS   a frame may start (ready flag)
-``txq_data``      in    128   CLK_SYS   frame beat
-``txq_first``     in    1     CLK_SYS   first beat
-``txq_last``      in    1     CLK_SYS   last beat
-``txq_bytes``     in    4     CLK_SYS   bytes valid on the last beat (0 means 16)
-``txq_sofi``      in    1     CLK_SYS   on the first beat: SOFi
-``txq_class2``    in    1     CLK_SYS   on the first beat: class 2
-``reg_sel``       in    1     CLK_SYS   pulse: register access
-``reg_write``     in    1     CLK_SYS   write, with ``reg_sel``
-``reg_addr``      in    7     CLK_SYS   word address in the port's window
-``reg_wdata``     in    32    CLK_SYS   write data
-``reg_rdata``     out   32    CLK_SYS   read data, valid the cycle after ``reg_sel``
-================= ===== ===== ========= ==================================================
+================== ===== ===== ========= ==================================================
+pin                dir   width clock     function
+================== ===== ===== ========= ==================================================
+``clk_link``       in    1     -         CLK_LINK (SCAN_CLK in shift)
+``clk_fab``        in    1     -         CLK_FAB (SCAN_CLK in shift)
+``clk_sys``        in    1     -         CLK_SYS (SCAN_CLK in shift)
+``rst_link``       in    1     CLK_LINK  link domain reset
+``rst_fab``        in    1     CLK_FAB   fabric domain reset
+``rst_sys``        in    1     CLK_SYS   system domain reset
+``scan_en``        in    1     SCAN_CLK  shift enable
+``scan_in``        in    14    SCAN_CLK  chain inputs
+``scan_out``       out   14    SCAN_CLK  chain outputs
+``pcs_rx_valid``   in    1     CLK_LINK  as ``pcsN_rx_valid``
+``pcs_rx_data``    in    32    CLK_LINK  as ``pcsN_rx_data``
+``pcs_rx_ctrl``    in    4     CLK_LINK  as ``pcsN_rx_ctrl``
+``pcs_tx_data``    out   32    CLK_LINK  as ``pcsN_tx_data``
+``pcs_tx_ctrl``    out   4     CLK_LINK  as ``pcsN_tx_ctrl``
+``pcs_tx_ready``   in    1     CLK_LINK  as ``pcsN_tx_ready``
+``rxq_req``        out   1     CLK_FAB   a burst is waiting in the RX FIFO
+``rxq_words``      out   5     CLK_FAB   words in that burst, 1 to 16
+``rxq_end``        out   1     CLK_FAB   the burst ends its frame
+``rxq_grant``      in    1     CLK_FAB   pulse: the burst may start
+``rxq_valid``      out   1     CLK_FAB   doubleword on ``rxq_data``
+``rxq_data``       out   64    CLK_FAB   burst data
+``rxd_valid``      out   1     CLK_FAB   frame descriptor present
+``rxd_ready``      in    1     CLK_FAB   top takes the descriptor
+``rxd_index``      out   6     CLK_FAB   exchange index
+``rxd_seq_id``     out   8     CLK_FAB   SEQ_ID
+``rxd_seq_cnt``    out   16    CLK_FAB   SEQ_CNT
+``rxd_sofi``       out   1     CLK_FAB   frame began with SOFi2 or SOFi3
+``rxd_end_seq``    out   1     CLK_FAB   F_CTL End_Sequence
+``rxd_last_seq``   out   1     CLK_FAB   F_CTL Last_Sequence
+``rxd_drop``       out   1     CLK_FAB   the frame is not staged (its granules are freed)
+``rxd_abort``      out   1     CLK_FAB   the exchange is ended, and no frame goes with this descriptor
+``seq_done``       in    1     CLK_FAB   pulse: the top has staged a sequence of this port whole
+``seq_done_index`` in    6     CLK_FAB   that sequence's exchange index
+``slot_ready``     in    1     CLK_FAB   a slot is set aside for this port
+``slot_take``      out   1     CLK_FAB   pulse: the port takes that slot
+``link_up``        out   1     CLK_FAB   the port's slots are in use: high from leaving
+                                         OFFLINE until the receive path has drained after
+                                         a link loss (see Link state)
+``slot_size``      out   6     CLK_SYS   granules in one slot, from RDFS
+``txq_valid``      in    1     CLK_SYS   beat present
+``txq_ready``      out   1     CLK_SYS   port takes the beat
+``txq_room``       out   1     CLK_SYS   a frame may start (ready flag)
+``txq_data``       in    128   CLK_SYS   frame beat
+``txq_first``      in    1     CLK_SYS   first beat
+``txq_last``       in    1     CLK_SYS   last beat
+``txq_bytes``      in    4     CLK_SYS   bytes valid on the last beat (0 means 16)
+``txq_sofi``       in    1     CLK_SYS   on the first beat: SOFi
+``txq_class2``     in    1     CLK_SYS   on the first beat: class 2
+``reg_sel``        in    1     CLK_SYS   pulse: register access
+``reg_write``      in    1     CLK_SYS   write, with ``reg_sel``
+``reg_addr``       in    7     CLK_SYS   word address in the port's window
+``reg_wdata``      in    32    CLK_SYS   write data
+``reg_rdata``      out   32    CLK_SYS   read data, valid the cycle after ``reg_sel``
+================== ===== ===== ========= ==================================================
 
 Link words
 ----------
@@ -374,10 +376,15 @@ after a reset. The index is the RX_ID that the emulator uses in its replies.
   the tag table. A miss without SOFi, or with the free list empty, is refused.
 * A frame with RX_ID below 64 whose index is allocated uses it. Any other
   RX_ID is refused.
-* The tag entry is removed when the exchange's first sequence ends (a frame
-  with End_Sequence is received for it).
-* An index returns to the free list when a frame with Last_Sequence and
-  End_Sequence is received for it, when the emulator sends a frame with
+* A sequence ends when the top has staged it whole, which it reports on
+  ``seq_done`` with the index, and not when its End_Sequence frame is
+  received, since the fabric may deliver the frames of a sequence out of
+  order. A sequence that the top never completes (it lost a frame, or the
+  quota dropped it) therefore keeps its exchange until a later sequence of
+  the index ends or an event below ends the exchange.
+* The tag entry is removed when the exchange's first sequence ends.
+* An index returns to the free list when a sequence whose End_Sequence frame
+  has Last_Sequence ends, when the emulator sends a frame with
   Last_Sequence and End_Sequence whose RX_ID is that index, and when its
   exchange is ended by link loss, LOGO, PLOGI or ABTS (below).
 * An ended index is reported to the top on the descriptor interface with
@@ -889,10 +896,16 @@ event can take more than one course.
   after its abort is queued. The responder queue and the answers waiting for
   it are cleared in OFFLINE. A responder frame cut by a link reset is sent
   again from its start.
-* Any loss of ACTIVE while a frame is being sent counts in ``TX_UNDERRUNS``.
-  ``TX_FLUSHED`` counts frames whose first beat was discarded. An emulator
-  frame frees an exchange index only when it ends with a normal EOF. A reset
-  of CLK_SYS alone empties the whole TX FIFO.
+* A frame counts in ``TX_FRAMES`` when its EOF enters ``pcs_tx_data``. An
+  EOF that waits only for ``pcs_tx_ready`` when the link leaves ACTIVE still
+  goes out. A frame that the loss of ACTIVE cuts off before its EOF counts
+  in ``TX_UNDERRUNS`` once the framer has issued its SOF, even if the SOF is
+  not yet on ``pcs_tx_data``, and in ``TX_FLUSHED`` while its first beat is
+  still in the TX FIFO, which then discards it. Between domain resets, every
+  frame taken from the emulator therefore counts once in ``TX_FRAMES``,
+  ``TX_UNDERRUNS`` or ``TX_FLUSHED``. An emulator frame frees an exchange
+  index only when its EOF enters ``pcs_tx_data`` and is a normal EOF. A
+  reset of CLK_SYS alone empties the whole TX FIFO.
 * ``credit_target`` becomes ``BB_CREDIT`` when the login accept's SOF is
   sent. ``LINK_STATUS`` fields saturate at 15.
 * A template read returns the committed row, not the holding register.

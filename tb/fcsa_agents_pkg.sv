@@ -352,7 +352,7 @@ package fcsa_agents_pkg;
 
     function void primitive_word(bit [31:0] word);
       if (in_frame) begin
-        if (run_length == 1 && word != OS_OLS && word != OS_NOS)
+        if (run_length == 1 && word != OS_OLS && word != OS_NOS && state == PEER_ACTIVE)
           error($sformatf("%s inside a transmitted frame", os_name(word)));
         cut_incoming();
       end

@@ -320,6 +320,7 @@ package fcsa_ref_pkg;
     bit [7:0] seq_id;
     bit [15:0] next_cnt;
     fc_frame seq_frames[$];
+    bit closing;                     // the open sequence has Last_Sequence on its End_Sequence frame
 
     function new(int port_, bit [23:0] s_id_, bit [15:0] ox_id_);
       port = port_;
@@ -331,6 +332,7 @@ package fcsa_ref_pkg;
       seq_open = 0;
       seq_poisoned = 0;
       seq_quota_drop = 0;
+      closing = 0;
     endfunction
 
     function string name();
@@ -386,6 +388,7 @@ package fcsa_ref_pkg;
     exchange open_list[$];
     exchange tags[bit [39:0]];
     bit lowest_first;
+    exchange closed[$];              // ended by their last sequence, whose release is not yet seen
 
     // staging and release
     parked_frame parked[$];
@@ -441,6 +444,7 @@ package fcsa_ref_pkg;
       open_list.delete();
       tags.delete();
       parked.delete();
+      closed.delete();
       lowest_first = 1;
     endfunction
 
@@ -545,12 +549,11 @@ package fcsa_ref_pkg;
         p.rx_frames.add();
       if (frame.is_class2())
         push_response(p, responder_frame(frame, RCTL_ACK1), owner, 0);
-      if (frame.end_sequence() && p.tags.exists({owner.s_id, owner.ox_id})
-          && p.tags[{owner.s_id, owner.ox_id}] == owner)
-        p.tags.delete({owner.s_id, owner.ox_id});
-      stage(p, owner, frame);
       if (frame.end_sequence() && frame.last_sequence())
-        free_index(p, owner);
+        owner.closing = 1;
+      else if (frame.is_sofi())
+        owner.closing = 0;
+      stage(p, owner, frame);
       if (els_command(frame) == ELS_LOGO)
         logout(p, frame.s_id(), fresh ? owner : null);
     endfunction
@@ -610,6 +613,12 @@ package fcsa_ref_pkg;
           ended.push_back(p.open_list[i]);
       foreach (ended[i])
         end_exchange(p, ended[i]);
+      ended.delete();
+      foreach (p.closed[i])
+        if (p.closed[i].s_id == s_id && p.closed[i] != keep)
+          ended.push_back(p.closed[i]);
+      foreach (ended[i])
+        closed_notice(p, ended[i], 1);
     endfunction
 
     // ABTS: BA_ACC, after ACK_1 for class 2, and the named exchange ends.
@@ -626,6 +635,11 @@ package fcsa_ref_pkg;
       owner = named_exchange(p, request);
       if (owner != null)
         end_exchange(p, owner);
+      else begin
+        owner = closed_exchange(p, request);
+        if (owner != null)
+          closed_notice(p, owner, 1);
+      end
     endfunction
 
     // A frame cut short by the link: dropped, and its counter is not stated.
@@ -817,6 +831,51 @@ package fcsa_ref_pkg;
         item.may_lose = owner.seq_frames[$].at_loss;
         p.releases.push_back(item);
       end
+      sequence_done(p, owner);
+    endfunction
+
+    // A released sequence removes its exchange's tag, and frees the index when it ends the exchange.
+    // The port does both some cycles later, when the top has taken the sequence, so until its release
+    // is seen an event may still end the exchange with a notice.
+    function void sequence_done(port_model p, exchange owner);
+      if (p.tags.exists({owner.s_id, owner.ox_id}) && p.tags[{owner.s_id, owner.ox_id}] == owner)
+        p.tags.delete({owner.s_id, owner.ox_id});
+      if (!owner.closing || !owner.open)
+        return;
+      free_index(p, owner);
+      p.closed.push_back(owner);
+    endfunction
+
+    function void release_seen(port_model p, exchange owner);
+      foreach (p.closed[i])
+        if (p.closed[i] == owner) begin
+          p.closed.delete(i);
+          return;
+        end
+    endfunction
+
+    // The notice that an event may give an exchange freed by its last sequence before the port took
+    // the release.
+    function void closed_notice(port_model p, exchange owner, bit loose);
+      release_item item;
+      release_seen(p, owner);
+      item = new();
+      item.notice = 1;
+      item.loose = loose;
+      item.port = p.number;
+      item.owner = owner;
+      item.may_lose = 1;
+      p.releases.push_back(item);
+    endfunction
+
+    function exchange closed_exchange(port_model p, fc_frame frame);
+      foreach (p.closed[i]) begin
+        if (frame.rx_id() == 16'hFFFF && p.closed[i].s_id == frame.s_id() && p.closed[i].ox_id == frame.ox_id())
+          return p.closed[i];
+        if (frame.rx_id() < INDEXES && p.closed[i].index == int'(frame.rx_id()))
+          return p.closed[i];
+      end
+      return null;
     endfunction
 
     function void drop_parked(port_model p, exchange owner);
@@ -844,6 +903,8 @@ package fcsa_ref_pkg;
         item.may_lose = 0;
         p.releases.push_back(item);
       end
+      while (p.closed.size() > 0)
+        closed_notice(p, p.closed[0], 0);
       p.indexes_reset();
       p.lowest_first = 0;
       p.credit_target = 1;
@@ -1200,6 +1261,7 @@ package fcsa_ref_pkg;
       for (int i = 0; i < p.releases.size() && p.releases[i].notice && p.releases[i].loose; i++)
         if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)) begin
           void'(bind_index(p.releases[i + 1].owner, index, 1));
+          release_seen(p, p.releases[i + 1].owner);
           p.releases.delete(i + 1);
           sequences_released++;
           return;
@@ -1209,6 +1271,7 @@ package fcsa_ref_pkg;
         item = p.releases[0];
         if (sequence_matches(item, frames)) begin
           void'(bind_index(item.owner, index, 1));
+          release_seen(p, item.owner);
           p.releases.delete(0);
           sequences_released++;
           return;
@@ -1240,6 +1303,7 @@ package fcsa_ref_pkg;
                               port, frames[0].name(), skipped.owner.name(), skipped.frames[0].name()));
           end
           void'(bind_index(p.releases[0].owner, index, 1));
+          release_seen(p, p.releases[0].owner);
           void'(p.releases.pop_front());
           sequences_released++;
           return;

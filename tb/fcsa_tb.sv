@@ -1093,6 +1093,12 @@ module fcsa_tb;
     links_up('1);
     sink.ready_percent = 70;
 
+    // port 0: End_Sequence frames ahead of an earlier frame of their sequence
+    if (selected("early_end_first"))
+      early_end_first(0);
+    if (selected("early_end_last"))
+      early_end_last(0);
+
     // port 0: frames ahead of the expected one are parked, up to four
     traffic.build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h01, 16'd100, 1, 1);
     traffic.send_order(0, frames, '{0, 2, 3, 4, 1, 5});
@@ -1187,6 +1193,54 @@ module fcsa_tb;
                              8'h20 + 8'(n), 16'h0, 1, 1);
       traffic.send_order(n, frames, '{0, 3, 2, 1, 4});
     end
+  endtask
+
+  // ORDER: END_SEQUENCE FRAME AHEAD OF AN EARLIER FRAME
+  // The frame behind the End_Sequence frame is found by its tag in a first
+  // sequence and by its index in a later one, so both must stay until the
+  // sequence has all its frames.
+  task automatic early_end_first(int n);
+    fc_frame frames[$];
+
+    traffic.build_sequence(frames, n, 0, '{16, 16, 16}, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'h30, 16'h0, 1, 0);
+    traffic.send_order(n, frames, '{0, 2, 1});
+    wait_released(10000, "first sequence whose End_Sequence frame came early");
+  endtask
+
+  task automatic early_end_last(int n);
+    fc_frame frames[$];
+    bit [15:0] ox_id;
+    bit [63:0] bound;
+    int index;
+    int lowest;
+    int reused;
+
+    ox_id = traffic.take_ox(n);
+    traffic.build_sequence(frames, n, 0, '{16, 16}, fabric_id(n), ox_id, 16'hFFFF, 8'h31, 16'h0, 1, 0);
+    traffic.send_frames(n, frames);
+    wait_index(n, fabric_id(n), ox_id, index);
+    wait_released(10000, "first sequence ahead of the early End_Sequence frame");
+
+    traffic.build_sequence(frames, n, 0, '{16, 16, 16}, fabric_id(n), ox_id, 16'(index), 8'h32, 16'h0, 0, 1);
+    traffic.send_order(n, frames, '{0, 2, 1});
+    wait_released(10000, "last sequence whose End_Sequence frame came early");
+
+    // the exchange is over, so the next one takes the lowest free index
+    foreach (model.ports[n].open_list[i])
+      if (model.ports[n].open_list[i].index < 0)
+        fail($sformatf("port %0d has an exchange whose index is not known", n));
+    bound = model.ports[n].bound_mask();
+    lowest = -1;
+    for (int i = INDEXES - 1; i >= 0; i--)
+      if (!bound[i])
+        lowest = i;
+    ox_id = traffic.take_ox(n);
+    traffic.build_sequence(frames, n, 0, '{16}, fabric_id(n), ox_id, 16'hFFFF, 8'h33, 16'h0, 1, 0);
+    traffic.send_frames(n, frames);
+    wait_index(n, fabric_id(n), ox_id, reused);
+    if (reused != lowest)
+      fail($sformatf("port %0d gave index %0d to a new exchange after index %0d ended, expected %0d", n, reused,
+                     index, lowest));
   endtask
 
   // RUN: QUOTA
@@ -2334,6 +2388,141 @@ module fcsa_tb;
     peers[0].ready_low_percent = 5;
     reg_write(REG_POOL_QUOTA, 64);
     traffic.send_exchange(4, 0, '{256});
+
+    // port 2: frames cut by a link reset behind their last data word and behind their CRC
+    if (selected("cut_after_data"))
+      foreach (cut_holds[i])
+        cut_after_data(2, cut_holds[i]);
+    if (selected("cut_answer"))
+      cut_answer(2);
+  endtask
+
+  // LINK RESET: FRAMES CUT BEHIND THEIR LAST DATA WORD
+  // The fabric starts LR as the frame's SOF is on the pins, and the PCS
+  // then holds the frame for a few cycles, which moves the cut earlier in
+  // it. Holds of 1 and 0 cycles cut the emulator frame right behind its last
+  // data word and one word away from it, in an order set by the CLK_FAB
+  // phase of the SOF.
+  int cut_holds[$] = '{1, 0};
+
+  task automatic wait_tx_sof(int n, string what);
+    real start;
+    start = $realtime;
+    do begin
+      link_cycles(1);
+      if ($realtime - start > 5000)
+        fail($sformatf("port %0d never sent %s", n, what));
+    end while (!(pcs_tx_ctrl[n] == CTRL_OS && pcs_tx_data[n] inside {OS_SOFI2, OS_SOFN2, OS_SOFI3, OS_SOFN3}));
+  endtask
+
+  task automatic link_reset_at_sof(int n, int hold);
+    real start;
+    peers[n].start_link_reset();
+    peers[n].ready_low_percent = 100;
+    link_cycles(hold);
+    peers[n].ready_low_percent = 0;
+    start = $realtime;
+    while (!peers[n].settled()) begin
+      if ($realtime - start > 5000)
+        fail($sformatf("port %0d did not finish the link reset", n));
+      link_cycles(8);
+    end
+  endtask
+
+  task automatic cut_after_data(int n, int hold);
+    fc_frame frames[$];
+    tx_request reply;
+    bit [15:0] ox_id;
+    bit [31:0] sent_before;
+    bit [31:0] cut_before;
+    bit [31:0] sent;
+    bit [31:0] cut;
+    int received;
+    int index;
+    int reused;
+    bit whole;
+
+    peers[n].empty_percent = 0;
+    peers[n].ready_low_percent = 0;
+    ox_id = traffic.take_ox(n);
+    traffic.build_sequence(frames, n, 0, '{16}, fabric_id(n), ox_id, 16'hFFFF, 8'h40, 16'h0, 1, 0);
+    traffic.send_frames(n, frames);
+    wait_index(n, fabric_id(n), ox_id, index);
+    wait_released(10000, "exchange that the cut frame ends");
+    wait_transmitted(5000, "frames ahead of the cut frame");
+    reg_read(port_reg(n, TX_FRAMES), sent_before);
+    reg_read(port_reg(n, TX_UNDERRUNS), cut_before);
+    received = peers[n].frames_received;
+
+    reply = traffic.emulator_frame(n, 8);
+    reply.frame.words[2][FCTL_LAST_SEQUENCE] = 1;
+    reply.frame.words[2][FCTL_END_SEQUENCE] = 1;
+    reply.frame.eof = OS_EOFT;
+    reply.frame.words[4] = {ox_id, 16'(index)};
+    source.send(reply);
+    wait_tx_sof(n, "the frame that ends its exchange");
+    model.data_at_risk(model.ports[n]);
+    link_reset_at_sof(n, hold);
+
+    reg_read(port_reg(n, TX_FRAMES), sent);
+    reg_read(port_reg(n, TX_UNDERRUNS), cut);
+    whole = peers[n].frames_received != received;
+    $display("run linkreset: LR at the SOF, %0d cycles held: %0d of %0d words and %s, TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
+             hold, peers[n].incoming.words.size(), reply.frame.words.size() + 1, whole ? "the EOF" : "no EOF",
+             sent - sent_before, cut - cut_before);
+    if (whole && (sent != sent_before + 1 || cut != cut_before))
+      fail($sformatf("port %0d frame whole on the link, LR at its SOF, %0d cycles held: TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
+                     n, hold, sent - sent_before, cut - cut_before));
+    if (!whole && (sent != sent_before || cut != cut_before + 1))
+      fail($sformatf("port %0d frame cut on the link, LR at its SOF, %0d cycles held: TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
+                     n, hold, sent - sent_before, cut - cut_before));
+    if (whole)
+      model.emulator_ended(n, index);
+
+    // a new exchange takes the index only if the frame got out whole
+    ox_id = traffic.take_ox(n);
+    traffic.build_sequence(frames, n, 0, '{16}, fabric_id(n), ox_id, 16'hFFFF, 8'h41, 16'h0, 1, 0);
+    traffic.send_frames(n, frames);
+    wait_index(n, fabric_id(n), ox_id, reused);
+    if (!whole && reused == index)
+      fail($sformatf("port %0d gave index %0d to a new exchange after a frame cut on the link had named it", n, index));
+    peers[n].empty_percent = 5;
+    peers[n].ready_low_percent = 5;
+  endtask
+
+  // An ACK_1 cut behind its last data word counts in TX_UNDERRUNS and is
+  // sent again whole after the link reset. It has two data words fewer than
+  // the emulator frame above, so the PCS holds it two cycles longer.
+  task automatic cut_answer(int n);
+    fc_frame frames[$];
+    bit [31:0] sent_before;
+    bit [31:0] cut_before;
+    bit [31:0] sent;
+    bit [31:0] cut;
+    int received;
+
+    peers[n].empty_percent = 0;
+    peers[n].ready_low_percent = 0;
+    wait_released(10000, "frames ahead of the cut ACK_1");
+    wait_transmitted(5000, "frames ahead of the cut ACK_1");
+    reg_read(port_reg(n, TX_FRAMES), sent_before);
+    reg_read(port_reg(n, TX_UNDERRUNS), cut_before);
+    received = peers[n].frames_received;
+    traffic.build_sequence(frames, n, 1, '{16}, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'h42, 16'h0, 1, 1);
+    traffic.send_frames(n, frames);
+    wait_tx_sof(n, "the ACK_1");
+    link_reset_at_sof(n, 3);
+    $display("run linkreset: ACK_1 with LR at the SOF, 3 cycles held: %0d words before the cut",
+             peers[n].incoming.words.size());
+    wait_transmitted(5000, "ACK_1 cut on the link");
+    reg_read(port_reg(n, TX_FRAMES), sent);
+    reg_read(port_reg(n, TX_UNDERRUNS), cut);
+    if (peers[n].frames_received != received + 1 || sent != sent_before + 1 || cut != cut_before + 1)
+      fail($sformatf("port %0d ACK_1 cut on the link: %0d frames whole at the peer, TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
+                     n, peers[n].frames_received - received, sent - sent_before, cut - cut_before));
+    model.ports[n].tx_underruns.add();
+    peers[n].empty_percent = 5;
+    peers[n].ready_low_percent = 5;
   endtask
 
   // RUN: EXCHANGES

@@ -37,6 +37,8 @@ module fcsa_port
   output logic         rxd_last_seq,
   output logic         rxd_drop,
   output logic         rxd_abort,
+  input  logic         seq_done,
+  input  logic [5:0]   seq_done_index,
 
   input  logic         slot_ready,
   output logic         slot_take,
@@ -371,6 +373,8 @@ module fcsa_port
     .receive_idle      (checker_idle && gearbox_empty && !entry_valid),
     .tx_free           (tx_free),
     .tx_free_index     (tx_free_index),
+    .seq_done          (seq_done),
+    .seq_done_index    (seq_done_index),
     .info_push         (info_push),
     .info_abort        (info_abort),
     .info_index        (info_index),
@@ -539,6 +543,8 @@ module fcsa_port
   logic [33:0] write_word0;
   logic [33:0] write_word1;
   logic        framer_open;
+  logic        eof_sent;
+  logic        eof_waiting;
   logic [31:0] tx_frames;
   logic [31:0] tx_underruns;
 
@@ -576,6 +582,8 @@ module fcsa_port
     .write_word0       (write_word0),
     .write_word1       (write_word1),
     .open              (framer_open),
+    .eof_sent          (eof_sent),
+    .eof_waiting       (eof_waiting),
     .tx_free           (tx_free),
     .tx_free_index     (tx_free_index),
     .tx_frames         (tx_frames),
@@ -619,6 +627,8 @@ module fcsa_port
     .framer_open   (framer_open),
     .pop           (tx_pop),
     .flush         (tx_flush),
+    .eof_sent      (eof_sent),
+    .eof_waiting   (eof_waiting),
     .lr_taken      (lr_taken),
     .lrr_taken     (lrr_taken),
     .pcs_tx_data   (pcs_tx_data),

@@ -48,6 +48,10 @@ module fcsa_port_exchange
   input  logic        tx_free,
   input  logic [5:0]  tx_free_index,
 
+  // sequence released whole by the top
+  input  logic        seq_done,
+  input  logic [5:0]  seq_done_index,
+
   // descriptor information, in frame order
   output logic        info_push,
   output logic        info_abort,
@@ -93,6 +97,7 @@ module fcsa_port_exchange
   logic [INDEXES-1:0] allocated;
   logic [INDEXES-1:0] ending;
   logic [INDEXES-1:0] tag_valid;
+  logic [INDEXES-1:0] closing;          // the open sequence ends the exchange
   logic [23:0]        tag_s_id  [INDEXES];
   logic [15:0]        tag_ox_id [INDEXES];
 
@@ -507,6 +512,19 @@ module fcsa_port_exchange
   logic [INDEXES-1:0] tx_select;
   logic [INDEXES-1:0] walk_select;
   logic [INDEXES-1:0] event_end;
+  logic [INDEXES-1:0] done_select;
+  logic [INDEXES-1:0] done_end;
+  logic               done;
+  logic [5:0]         done_index;
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      done <= 1'b0;
+    end else begin
+      done <= seq_done;
+    end
+    done_index <= seq_done_index;
+  end
 
   always_comb begin
     tx_select = '0;
@@ -517,6 +535,27 @@ module fcsa_port_exchange
     if (walk) begin
       walk_select[walk_index] = 1'b1;
     end
+    done_select = '0;
+    if (done) begin
+      done_select[done_index] = 1'b1;
+    end
+  end
+
+  // SEQUENCE END
+  // Frames of a sequence can arrive out of order, so its tag and index stay
+  // until the top has staged it whole and says so on seq_done. The index is
+  // freed then if the sequence ends the exchange.
+  logic               ends_exchange;
+
+  assign ends_exchange = end_seq && last_seq;
+  assign done_end = done_select & closing & allocated;
+
+  always_ff @(posedge clk_fab) begin
+    for (int i = 0; i < INDEXES; i++) begin
+      if (staged && e3_select[i] && (ends_exchange || e3_sofi)) begin
+        closing[i] <= ends_exchange;
+      end
+    end
   end
 
   // A LOGO that opens its own exchange is not ended by itself, since its
@@ -524,15 +563,15 @@ module fcsa_port_exchange
   assign event_end = ((e3_same_s_id & {INDEXES{logout}}) | (e3_select & {INDEXES{abort_named}})) & allocated;
 
   always_comb begin
-    set_allocated = e3_select & {INDEXES{allocate && !(end_seq && last_seq)}};
-    clear_tag = (e3_select & {INDEXES{staged && end_seq}}) | tx_select | event_end;
-    clear_allocated = (e3_select & {INDEXES{staged && end_seq && last_seq}}) | tx_select | walk_select;
+    set_allocated = e3_select & {INDEXES{allocate}};
+    clear_tag = done_select | tx_select | event_end;
+    clear_allocated = done_end | tx_select | walk_select;
   end
 
-  // A new allocation wins over a transmit free of the same index in one
-  // cycle. A one-frame exchange is never entered, since its own frame ends it.
-  // An index that the emulator ends while its abort waits is freed at once
-  // and gets no abort, so that the walk never frees it again after reuse.
+  // A new allocation wins over a free of the same index in one cycle. An
+  // index that the emulator or a released sequence ends while its abort
+  // waits is freed at once and gets no abort, so that the walk never frees
+  // it again after reuse.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       allocated <= '0;
@@ -546,8 +585,8 @@ module fcsa_port_exchange
         ending <= allocated & ~clear_allocated;
         loss_walk <= 1'b1;
       end else begin
-        tag_valid <= (tag_valid & ~clear_tag) | (set_allocated & {INDEXES{!end_seq}});
-        ending <= (ending | event_end) & ~walk_select & ~tx_select;
+        tag_valid <= (tag_valid & ~clear_tag) | set_allocated;
+        ending <= (ending | event_end) & ~walk_select & ~tx_select & ~done_end;
         if (ending == '0) begin
           loss_walk <= 1'b0;
         end

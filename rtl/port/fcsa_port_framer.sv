@@ -43,6 +43,8 @@ module fcsa_port_framer
   output logic [33:0]  write_word0,     // kind and word, first on the link
   output logic [33:0]  write_word1,
   output logic         open,            // read by CLK_LINK
+  input  logic         eof_sent,        // CLK_LINK pulse of two cycles: an EOF entered the PCS output
+  input  logic         eof_waiting,     // CLK_LINK level: an EOF waits in the selector register
 
   // index ended by an emulator frame
   output logic         tx_free,
@@ -174,6 +176,7 @@ module fcsa_port_framer
   logic        underrun;
   logic        finish;
   logic        cut;
+  logic        answer_waiting;
   logic [31:0] fifo_sof;
   logic [31:0] crc_odd;
 
@@ -181,7 +184,7 @@ module fcsa_port_framer
   assign open = !idle;
   assign cut = !idle && !active;
   assign answer_go = answer_ready && answer_spare;
-  assign start_answer = idle && active && room && (credit != 16'd0) && answer_go;
+  assign start_answer = idle && active && room && (credit != 16'd0) && answer_go && !answer_waiting;
   assign start_fifo = idle && active && room && (credit != 16'd0) && !answer_go && fifo_start_ok;
   assign body = (frame_state == FRAME_BODY) && active && room && data_present;
   assign underrun = (frame_state == FRAME_BODY) && active && room && !data_present;
@@ -276,18 +279,68 @@ module fcsa_port_framer
     end
   end
 
+  // FRAME ON THE LINK
+  // A finished frame is sent only once its EOF is on the pins, some CLK_LINK
+  // cycles behind the framer, and a link that leaves ACTIVE meanwhile cuts
+  // it. Only one frame waits for this, since the next frame cannot finish
+  // until its own SOF has left the gearbox, six fill words after this EOF.
+  // The link side's reports are sampled on the edge that samples the link
+  // state, so a lost frame is judged on one consistent view.
+  logic       eof_seen;
+  logic       eof_waiting_seen;
+  logic       waiting;
+  logic       waiting_fifo;
+  logic       waiting_offline;          // the responder has dropped its queue since
+  logic       waiting_free;
+  logic [5:0] waiting_index;
+  logic       landed;
+  logic       lost;
+
+  always_ff @(posedge clk_fab) begin
+    eof_seen <= eof_sent;
+    eof_waiting_seen <= eof_waiting;
+  end
+
+  assign landed = waiting && eof_seen;
+  assign lost = waiting && !eof_seen && !eof_waiting_seen && !active;
+  assign answer_waiting = waiting && !waiting_fifo;
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      waiting <= 1'b0;
+    end else if (finish) begin
+      waiting <= 1'b1;
+    end else if (landed || lost) begin
+      waiting <= 1'b0;
+    end
+    if (finish) begin
+      waiting_offline <= 1'b0;
+    end else if (offline) begin
+      waiting_offline <= 1'b1;
+    end
+    if (finish) begin
+      waiting_fifo <= from_fifo;
+      waiting_free <= from_fifo && fifo_end_seq && fifo_last_seq && (fifo_rx_id[15:6] == 10'd0);
+      waiting_index <= fifo_rx_id[5:0];
+    end
+  end
+
+  // A responder frame stays queued until it is on the link, so that one
+  // cut by a link reset is sent again from its start. An EOF that the PCS
+  // holds back can still leave after the link went OFFLINE, when the queue
+  // is already empty, and must then not pop it.
   assign answer_start = start_answer;
   assign answer_fetch = body && !from_fifo;
-  assign answer_done = finish && !from_fifo;
+  assign answer_done = landed && !waiting_fifo && !waiting_offline && !offline;
 
   // An emulator frame that ends its exchange frees the index it names.
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       tx_free <= 1'b0;
     end else begin
-      tx_free <= finish && from_fifo && fifo_end_seq && fifo_last_seq && (fifo_rx_id[15:6] == 10'd0);
+      tx_free <= landed && waiting_free;
     end
-    tx_free_index <= fifo_rx_id[5:0];
+    tx_free_index <= waiting_index;
   end
 
   // COUNTERS
@@ -296,12 +349,17 @@ module fcsa_port_framer
       tx_frames <= 32'd0;
       tx_underruns <= 32'd0;
     end else begin
-      if (finish) begin
+      if (landed) begin
         tx_frames <= tx_frames + 32'd1;
       end
-      if (underrun || cut) begin
-        tx_underruns <= tx_underruns + 32'd1;
-      end
+      tx_underruns <= tx_underruns + {31'd0, underrun || cut} + {31'd0, lost};
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab) begin
+      assert (!(finish && waiting && !landed && !lost)) else $error("frame finished behind one not yet on the link");
     end
   end
 

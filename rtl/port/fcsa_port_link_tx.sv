@@ -18,6 +18,8 @@ module fcsa_port_link_tx
   input  logic        framer_open,      // CLK_FAB level
   output logic        pop,
   output logic        flush,
+  output logic        eof_sent,         // two cycles long, read by CLK_FAB
+  output logic        eof_waiting,      // read by CLK_FAB
 
   output logic        lr_taken,
   output logic        lrr_taken,
@@ -38,6 +40,7 @@ module fcsa_port_link_tx
   logic [31:0] next_word;
   logic        next_ordered;
   logic        next_fill;
+  logic        next_end;
   logic        in_frame;
   logic [2:0]  gap;
   logic        active;
@@ -107,6 +110,7 @@ module fcsa_port_link_tx
       next_word <= OS_OLS;
       next_ordered <= 1'b1;
       next_fill <= 1'b0;
+      next_end <= 1'b0;
       in_frame <= 1'b0;
       gap <= 3'd0;
     end else begin
@@ -114,6 +118,7 @@ module fcsa_port_link_tx
         next_word <= select_word;
         next_ordered <= select_ordered;
         next_fill <= select_fill;
+        next_end <= select_end;
       end
       if (!active) begin
         in_frame <= 1'b0;
@@ -140,6 +145,23 @@ module fcsa_port_link_tx
     end else if (advance) begin
       pcs_tx_data <= next_word;
       pcs_tx_ctrl <= next_ordered ? CTRL_OS : 4'b0000;
+    end
+  end
+
+  // FRAME END REPORT
+  // The EOF is reported as it enters the output register. The pulse lasts
+  // two cycles, so that exactly one CLK_FAB edge samples it.
+  logic eof_sent_last;
+
+  assign eof_waiting = next_end;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      eof_sent <= 1'b0;
+      eof_sent_last <= 1'b0;
+    end else begin
+      eof_sent <= (advance && next_end) || (eof_sent && !eof_sent_last);
+      eof_sent_last <= eof_sent;
     end
   end
 

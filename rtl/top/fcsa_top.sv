@@ -179,6 +179,8 @@ module fcsa_top
   logic [PORTS-1:0]                 rxd_last_seq;
   logic [PORTS-1:0]                 rxd_drop;
   logic [PORTS-1:0]                 rxd_abort;
+  logic [PORTS-1:0]                 seq_done;
+  logic [PORTS-1:0][5:0]            seq_done_index;
   logic [PORTS-1:0]                 slot_ready;
   logic [PORTS-1:0]                 slot_take;
   logic [PORTS-1:0]                 link_up;
@@ -245,6 +247,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[0]),
     .rxd_drop     (rxd_drop[0]),
     .rxd_abort    (rxd_abort[0]),
+    .seq_done     (seq_done[0]),
+    .seq_done_index (seq_done_index[0]),
     .slot_ready   (slot_ready[0]),
     .slot_take    (slot_take[0]),
     .link_up      (link_up[0]),
@@ -297,6 +301,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[1]),
     .rxd_drop     (rxd_drop[1]),
     .rxd_abort    (rxd_abort[1]),
+    .seq_done     (seq_done[1]),
+    .seq_done_index (seq_done_index[1]),
     .slot_ready   (slot_ready[1]),
     .slot_take    (slot_take[1]),
     .link_up      (link_up[1]),
@@ -349,6 +355,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[2]),
     .rxd_drop     (rxd_drop[2]),
     .rxd_abort    (rxd_abort[2]),
+    .seq_done     (seq_done[2]),
+    .seq_done_index (seq_done_index[2]),
     .slot_ready   (slot_ready[2]),
     .slot_take    (slot_take[2]),
     .link_up      (link_up[2]),
@@ -401,6 +409,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[3]),
     .rxd_drop     (rxd_drop[3]),
     .rxd_abort    (rxd_abort[3]),
+    .seq_done     (seq_done[3]),
+    .seq_done_index (seq_done_index[3]),
     .slot_ready   (slot_ready[3]),
     .slot_take    (slot_take[3]),
     .link_up      (link_up[3]),
@@ -453,6 +463,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[4]),
     .rxd_drop     (rxd_drop[4]),
     .rxd_abort    (rxd_abort[4]),
+    .seq_done     (seq_done[4]),
+    .seq_done_index (seq_done_index[4]),
     .slot_ready   (slot_ready[4]),
     .slot_take    (slot_take[4]),
     .link_up      (link_up[4]),
@@ -505,6 +517,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[5]),
     .rxd_drop     (rxd_drop[5]),
     .rxd_abort    (rxd_abort[5]),
+    .seq_done     (seq_done[5]),
+    .seq_done_index (seq_done_index[5]),
     .slot_ready   (slot_ready[5]),
     .slot_take    (slot_take[5]),
     .link_up      (link_up[5]),
@@ -557,6 +571,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[6]),
     .rxd_drop     (rxd_drop[6]),
     .rxd_abort    (rxd_abort[6]),
+    .seq_done     (seq_done[6]),
+    .seq_done_index (seq_done_index[6]),
     .slot_ready   (slot_ready[6]),
     .slot_take    (slot_take[6]),
     .link_up      (link_up[6]),
@@ -609,6 +625,8 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[7]),
     .rxd_drop     (rxd_drop[7]),
     .rxd_abort    (rxd_abort[7]),
+    .seq_done     (seq_done[7]),
+    .seq_done_index (seq_done_index[7]),
     .slot_ready   (slot_ready[7]),
     .slot_take    (slot_take[7]),
     .link_up      (link_up[7]),
@@ -941,6 +959,20 @@ module fcsa_top
     .emu_rx_seq_end     (emu_rx_seq_end),
     .emu_rx_drop        (emu_rx_drop)
   );
+
+  // SEQUENCE COMPLETION
+  // A sequence is complete when the re-sequencer takes it from staging. The
+  // port then removes its tag and may free its index.
+  always_ff @(posedge clk_fab) begin
+    for (int p = 0; p < PORTS; p++) begin
+      if (rst_fab) begin
+        seq_done[p] <= 1'b0;
+      end else begin
+        seq_done[p] <= release_req[p] && release_ack[p] && !release_entry[p].notice;
+      end
+      seq_done_index[p] <= release_entry[p].index;
+    end
+  end
 
   // TRANSMIT STEERING
   logic [31:0] emu_tx_errors;
