@@ -537,3 +537,4 @@ signoff: signoff-port signoff-top own-checks
 include checks/checks.mk
 include checks/timing.mk
 include flow/handoff.mk
+include tests/reason/reason.mk

@@ -586,7 +586,7 @@ PLOGI request, goes down by one for each frame sent and up by one for each
 R_RDY received, and never exceeds the limit. It returns to the limit after a
 link reset.
 
-(ECO 1) A FLOGI or PLOGI request sets the limit and moves the credit to the
+A FLOGI or PLOGI request sets the limit and moves the credit to the
 new limit less the frames outstanding (frames sent and not yet answered by an
 R_RDY), since those still fill the fabric's buffers. Where more frames are
 outstanding than the new limit, the credit is 0 and the excess is a debt: the
@@ -603,7 +603,7 @@ credit only when one is left beyond those kept for the TX FIFO:
   for a frame that the emulator may have started on the flag.
 
 An answer that finds only kept credits waits for those frames, or for the 30
-cycles to pass. (ECO 1) A frame started on a high flag finds its credit kept:
+cycles to pass. A frame started on a high flag finds its credit kept:
 the transmit steering holds no first beat behind another port's frame (see
 Transmit steering), so the first beat is in the TX FIFO well inside the 30
 cycles, and the frame is on the link within 32 cycles of CLK_SYS of its first
@@ -770,7 +770,7 @@ its first beat. ``emu_tx_ready`` is the addressed port's ``txq_ready``, so a
 port that cannot empty its TX FIFO holds the stream for all eight ports.
 ``emu_tx_port_ready[N]`` is port N's ``txq_room`` of the cycle before, and is
 low from the first beat of a frame for port N until that beat is in the
-port's TX FIFO. (ECO 1) It is also low while the stream is inside a frame for
+port's TX FIFO. It is also low while the stream is inside a frame for
 another port whose ``txq_room`` is low, and while a beat for another port
 waits in the steering, so that no frame is started for port N whose first
 beat would queue behind beats that another port cannot take. A port with
@@ -936,7 +936,7 @@ event can take more than one course.
   the RX FIFO are empty. The top keeps a slot after the loss only for a frame
   whose first burst it has granted, so a cut frame still waiting in the RX
   FIFO would otherwise use the first slot taken after the link comes back.
-* (ECO 1) A fabric that sends past its credit can leave frames in the RX
+* A fabric that sends past its credit can leave frames in the RX
   FIFO with no slot behind them when the link is lost. In OFFLINE, until
   ``link_up`` falls, the port takes every slot that the top sets aside,
   sends no R_RDY for it and does not count it in ``held``. These frames are
@@ -984,11 +984,11 @@ responder frame and TX FIFO frame both ready         responder first, unless onl
                                                      the TX FIFO are left (see Transmit)
 an answer due while the emulator may start a frame   flag falls; the answer waits 30 cycles of
 on the last credit                                   CLK_SYS, and a frame started meanwhile goes first
-(ECO 1) a first beat for one port behind the last    not possible: the other ports' flags are low
+a first beat for one port behind the last            not possible: the other ports' flags are low
 beats of a frame for a port without room             while such a frame or beat waits
-(ECO 1) FLOGI or PLOGI request with more frames      credit 0 and a debt of the excess; the newest
+FLOGI or PLOGI request with more frames              credit 0 and a debt of the excess; the newest
 outstanding than the new limit                       frames wait for R_RDYs, the accept after them
-(ECO 1) link loss with frames past the credit in     slots taken without R_RDY until ``link_up``
+link loss with frames past the credit in             slots taken without R_RDY until ``link_up``
 the RX FIFO                                          falls; the frames are staged and released
 AHB write to a template row during an accept         each row sent whole, old or new; which is free
 two frames of one exchange back to back              staged in arrival order; SEQ_CNT decides the
