@@ -730,10 +730,9 @@ sequence is staged frame by frame, in SEQ_CNT order:
   later sequence of its port.
 
 Staging takes descriptors at the rate the ports deliver them, however many
-complete sequences wait for release. Up to 64 notices, one for every index
-of a port, can wait for release as well. A notice that finds 64 waiting holds
-its port's staging until the emulator has taken one. A complete sequence
-stays in the pool,
+complete sequences wait for release. Up to 32 notices can wait for release
+as well. A notice that finds 32 waiting holds its port's staging until the
+emulator has taken one. A complete sequence stays in the pool,
 counted in its port's ``POOL_USED``, until the re-sequencer has read it. When
 the emulator takes sequences more slowly than the links bring them, the
 ports' quotas therefore fill, the top sets no more slots aside, and the

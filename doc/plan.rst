@@ -35,9 +35,20 @@ Receive, at top:
 * The staging pipeline of the port reads the exchange's context, appends the
   frame's granules to the sequence through the link list, or parks the frame
   when it arrives ahead of its SEQ_CNT, and writes the context back.
-* A sequence is complete when its End_Sequence frame is appended. The
-  re-sequencer takes complete sequences in completion order, walks each in
-  SEQ_CNT order and sends it on ``emu_rx_*`` at 128 bits per CLK_SYS cycle.
+* A sequence is complete when its End_Sequence frame and every frame before
+  it are appended. The re-sequencer takes the complete sequences of all ports
+  oldest first (an age bit for each pair of ports, ties to the lower port),
+  walks each in SEQ_CNT order and sends it on ``emu_rx_*`` at 128 bits per
+  CLK_SYS cycle. It reports each one it takes back to its port
+  (``seq_done``), which only then removes the exchange's tag or frees its
+  index, since the fabric may deliver a sequence's frames out of order.
+* Notices of ended exchanges wait in a queue of their own, 32 places, beside
+  the release queue of sequences. A flag on each entry of either queue marks
+  where the other kind was taken in between, so the reader rebuilds the
+  order of intake, and a notice never waits for a place in the release
+  queue, which a slow emulator can keep full. It still waits while 32
+  notices wait: the top's CLK_FAB scan chains, 11 of at most 1,000 flops,
+  leave room for no more.
 
 Transmit:
 
@@ -222,7 +233,12 @@ them.
 A port's use of the pool is its staged granules plus ``slot_size`` for each
 slot it holds or has set aside. The top sets a slot aside only while the use
 plus ``slot_size`` stays within the port's ``POOL_QUOTA``, and a port at its
-quota with no complete sequence drops its oldest incomplete one. The register
+quota with no complete sequence drops its oldest incomplete one, after 255
+CLK_FAB cycles, or after 4,095 while the port still holds a slot or writes a
+frame: the fabric may then still send the frame that completes the sequence,
+and a full frame at the line rate takes about 315 cycles. The longer wait
+stays bounded because slots held in a link reset back no credit until the
+LRR, which may itself wait for a slot. The register
 block refuses quota settings that add up to more than 512. With that sum,
 each port's quota is space that no other port can take, so a port that cannot
 get a slot is held back only by its staged data, and its drop rule
@@ -1010,9 +1026,11 @@ ECO 1
 
 Release 1.1 left two weaknesses that no run reached. Both were written as
 bench cases from the specification first, and both fail on the release's
-RTL, so they are fixed as a functional ECO on the release's routed
-databases. The release's RTL, bench, constraints and flow stay as they are,
-and ``make`` still rebuilds release 1.1 exactly.
+RTL, so they were fixed as a functional ECO on the release's routed
+databases (release 1.2). Release 1.3 takes the ECO's changes into its RTL
+and bench and lays both levels out anew, so the ECO's patches and scripts in
+``eco/`` run only at commit fd870a5, the last of release 1.2. The section
+below describes that ECO as it was made.
 
 ============================ ========= ==========================================
 fault                        level     change

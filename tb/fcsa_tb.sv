@@ -276,6 +276,11 @@ module fcsa_tb;
     return case_name == "" || case_name == name;
   endfunction
 
+  // The traffic of a run outside its selectable cases runs only when no case is named.
+  function automatic bit main_part();
+    return case_name == "";
+  endfunction
+
   task automatic link_cycles(int count);
     repeat (count) @(posedge clk_link);
   endtask
@@ -1136,99 +1141,101 @@ module fcsa_tb;
     if (selected("early_end_last"))
       early_end_last(0);
 
-    // port 0: frames ahead of the expected one are parked, up to four
-    traffic.build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h01, 16'd100, 1, 1);
-    traffic.send_order(0, frames, '{0, 2, 3, 4, 1, 5});
-    ox_id = traffic.take_ox(0);
-    traffic.build_sequence(frames, 0, 0, '{64}, fabric_id(0), ox_id, 16'hFFFF, 8'h02, 16'h0, 1, 0);
-    traffic.send_frames(0, frames);
-    wait_index(0, fabric_id(0), ox_id, index);
-    traffic.build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64, 64}, fabric_id(0), ox_id, 16'(index), 8'h03, 16'd7, 0, 1);
-    traffic.send_order(0, frames, '{0, 2, 3, 4, 5, 1, 6});
-    traffic.send_exchange(0, 0, '{128, 128});
+    if (main_part()) begin
+      // port 0: frames ahead of the expected one are parked, up to four
+      traffic.build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h01, 16'd100, 1, 1);
+      traffic.send_order(0, frames, '{0, 2, 3, 4, 1, 5});
+      ox_id = traffic.take_ox(0);
+      traffic.build_sequence(frames, 0, 0, '{64}, fabric_id(0), ox_id, 16'hFFFF, 8'h02, 16'h0, 1, 0);
+      traffic.send_frames(0, frames);
+      wait_index(0, fabric_id(0), ox_id, index);
+      traffic.build_sequence(frames, 0, 0, '{64, 64, 64, 64, 64, 64, 64}, fabric_id(0), ox_id, 16'(index), 8'h03, 16'd7, 0, 1);
+      traffic.send_order(0, frames, '{0, 2, 3, 4, 5, 1, 6});
+      traffic.send_exchange(0, 0, '{128, 128});
 
-    // port 1: a fifth frame ahead cannot be parked, so its sequence is never released
-    traffic.build_sequence(frames, 1, 0, '{64, 64, 64, 64, 64, 64, 64, 64}, fabric_id(1), traffic.take_ox(1), 16'hFFFF, 8'h04, 16'h0, 1, 1);
-    traffic.send_order(1, frames, '{0, 2, 3, 4, 5, 6, 1, 7});
-    traffic.send_exchange(1, 0, '{128, 128});
+      // port 1: a fifth frame ahead cannot be parked, so its sequence is never released
+      traffic.build_sequence(frames, 1, 0, '{64, 64, 64, 64, 64, 64, 64, 64}, fabric_id(1), traffic.take_ox(1), 16'hFFFF, 8'h04, 16'h0, 1, 1);
+      traffic.send_order(1, frames, '{0, 2, 3, 4, 5, 6, 1, 7});
+      traffic.send_exchange(1, 0, '{128, 128});
 
-    // port 2: a sequence without its End_Sequence frame
-    traffic.build_sequence(frames, 2, 0, '{256, 256, 256}, fabric_id(2), traffic.take_ox(2), 16'hFFFF, 8'h05, 16'h0, 1, 1);
-    frames.pop_back();
-    traffic.send_frames(2, frames);
-    traffic.send_exchange(2, 0, '{256, 256});
+      // port 2: a sequence without its End_Sequence frame
+      traffic.build_sequence(frames, 2, 0, '{256, 256, 256}, fabric_id(2), traffic.take_ox(2), 16'hFFFF, 8'h05, 16'h0, 1, 1);
+      frames.pop_back();
+      traffic.send_frames(2, frames);
+      traffic.send_exchange(2, 0, '{256, 256});
 
-    // port 3: a CRC error inside a sequence
-    traffic.build_sequence(frames, 3, 0, '{128, 128, 128, 128}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h06, 16'h0, 1, 1);
-    frames[1].fault = FAULT_CRC;
-    traffic.send_frames(3, frames);
-    traffic.send_exchange(3, 0, '{128});
+      // port 3: a CRC error inside a sequence
+      traffic.build_sequence(frames, 3, 0, '{128, 128, 128, 128}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h06, 16'h0, 1, 1);
+      frames[1].fault = FAULT_CRC;
+      traffic.send_frames(3, frames);
+      traffic.send_exchange(3, 0, '{128});
 
-    // port 4: the SOFi frame lost, in a first sequence and in a later one
-    traffic.build_sequence(frames, 4, 0, '{64, 64, 64, 64}, fabric_id(4), traffic.take_ox(4), 16'hFFFF, 8'h07, 16'h0, 1, 1);
-    frames[0].fault = FAULT_CRC;
-    traffic.send_frames(4, frames);
-    ox_id = traffic.take_ox(4);
-    traffic.build_sequence(frames, 4, 0, '{64}, fabric_id(4), ox_id, 16'hFFFF, 8'h08, 16'h0, 1, 0);
-    traffic.send_frames(4, frames);
-    wait_index(4, fabric_id(4), ox_id, index);
-    traffic.build_sequence(frames, 4, 0, '{64, 64, 64}, fabric_id(4), ox_id, 16'(index), 8'h09, 16'h0, 0, 0);
-    frames[0].fault = FAULT_CRC;
-    traffic.send_frames(4, frames);
-    traffic.build_sequence(frames, 4, 0, '{64, 64}, fabric_id(4), ox_id, 16'(index), 8'h0A, 16'h0, 0, 1);
-    traffic.send_frames(4, frames);
+      // port 4: the SOFi frame lost, in a first sequence and in a later one
+      traffic.build_sequence(frames, 4, 0, '{64, 64, 64, 64}, fabric_id(4), traffic.take_ox(4), 16'hFFFF, 8'h07, 16'h0, 1, 1);
+      frames[0].fault = FAULT_CRC;
+      traffic.send_frames(4, frames);
+      ox_id = traffic.take_ox(4);
+      traffic.build_sequence(frames, 4, 0, '{64}, fabric_id(4), ox_id, 16'hFFFF, 8'h08, 16'h0, 1, 0);
+      traffic.send_frames(4, frames);
+      wait_index(4, fabric_id(4), ox_id, index);
+      traffic.build_sequence(frames, 4, 0, '{64, 64, 64}, fabric_id(4), ox_id, 16'(index), 8'h09, 16'h0, 0, 0);
+      frames[0].fault = FAULT_CRC;
+      traffic.send_frames(4, frames);
+      traffic.build_sequence(frames, 4, 0, '{64, 64}, fabric_id(4), ox_id, 16'(index), 8'h0A, 16'h0, 0, 1);
+      traffic.send_frames(4, frames);
 
-    // port 5: a new SEQ_ID without SOFi
-    traffic.build_sequence(frames, 5, 0, '{64, 64, 64, 64}, fabric_id(5), traffic.take_ox(5), 16'hFFFF, 8'h0B, 16'h0, 1, 1);
-    frames[1].words[3][31:24] = 8'h0C;
-    traffic.send_frames(5, frames);
-    traffic.send_exchange(5, 0, '{64, 64});
+      // port 5: a new SEQ_ID without SOFi
+      traffic.build_sequence(frames, 5, 0, '{64, 64, 64, 64}, fabric_id(5), traffic.take_ox(5), 16'hFFFF, 8'h0B, 16'h0, 1, 1);
+      frames[1].words[3][31:24] = 8'h0C;
+      traffic.send_frames(5, frames);
+      traffic.send_exchange(5, 0, '{64, 64});
 
-    // port 6: format faults, each on its own exchange between good ones
-    for (int fault = FAULT_EOFA; fault <= FAULT_LONG + 1; fault++) begin
-      traffic.build_sequence(frames, 6, 0, '{fault == FAULT_LONG ? 1100 : 128}, fabric_id(6), traffic.take_ox(6), 16'hFFFF,
-                     8'(fault), 16'h0, 1, 1);
-      if (fault == FAULT_SHORT)
-        frames[0].words = '{frames[0].words[0], frames[0].words[1], frames[0].words[2], frames[0].words[3],
-                            frames[0].words[4]};
-      if (fault > FAULT_LONG)
-        frames[0].words[2][FCTL_EXCHANGE_CONTEXT] = 1;
-      else
-        frames[0].fault = fault;
-      traffic.send_frames(6, frames);
-      traffic.send_exchange(6, 0, '{payload(0, 256)});
-    end
-
-    // port 7: SEQ_CNT wrapping, out of order, and frames of two exchanges back to back
-    traffic.build_sequence(frames, 7, 0, '{64, 64, 64, 64}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0D, 16'hFFFE, 1, 1);
-    traffic.send_order(7, frames, '{0, 2, 1, 3});
-    peers[7].empty_percent = 0;
-    begin
-      fc_frame other[$];
-      traffic.build_sequence(frames, 7, 0, '{32, 32, 32}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0E, 16'h10, 1, 1);
-      traffic.build_sequence(other, 7, 0, '{32, 32, 32}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0F, 16'h20, 1, 1);
-      foreach (frames[k]) begin
-        peers[7].send(frames[k]);
-        peers[7].send(other[k]);
+      // port 6: format faults, each on its own exchange between good ones
+      for (int fault = FAULT_EOFA; fault <= FAULT_LONG + 1; fault++) begin
+        traffic.build_sequence(frames, 6, 0, '{fault == FAULT_LONG ? 1100 : 128}, fabric_id(6), traffic.take_ox(6), 16'hFFFF,
+                       8'(fault), 16'h0, 1, 1);
+        if (fault == FAULT_SHORT)
+          frames[0].words = '{frames[0].words[0], frames[0].words[1], frames[0].words[2], frames[0].words[3],
+                              frames[0].words[4]};
+        if (fault > FAULT_LONG)
+          frames[0].words[2][FCTL_EXCHANGE_CONTEXT] = 1;
+        else
+          frames[0].fault = fault;
+        traffic.send_frames(6, frames);
+        traffic.send_exchange(6, 0, '{payload(0, 256)});
       end
-    end
 
-    // port 3: payload words that read as ordered sets are data
-    traffic.build_sequence(frames, 3, 0, '{64, 64}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h10, 16'h0, 1, 1);
-    foreach (frames[f]) begin
-      bit [31:0] codes[$];
-      codes = '{OS_IDLE, OS_RRDY, OS_SOFI3, OS_SOFN2, OS_EOFN, OS_EOFT, OS_EOFA, other_form(OS_EOFN), other_form(OS_RRDY),
-                OS_LR, OS_LR, OS_LR, OS_NOS, OS_NOS, OS_NOS, OS_OLS};
-      foreach (codes[i])
-        frames[f].words[6 + i] = codes[i];
-    end
-    traffic.send_frames(3, frames);
+      // port 7: SEQ_CNT wrapping, out of order, and frames of two exchanges back to back
+      traffic.build_sequence(frames, 7, 0, '{64, 64, 64, 64}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0D, 16'hFFFE, 1, 1);
+      traffic.send_order(7, frames, '{0, 2, 1, 3});
+      peers[7].empty_percent = 0;
+      begin
+        fc_frame other[$];
+        traffic.build_sequence(frames, 7, 0, '{32, 32, 32}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0E, 16'h10, 1, 1);
+        traffic.build_sequence(other, 7, 0, '{32, 32, 32}, fabric_id(7), traffic.take_ox(7), 16'hFFFF, 8'h0F, 16'h20, 1, 1);
+        foreach (frames[k]) begin
+          peers[7].send(frames[k]);
+          peers[7].send(other[k]);
+        end
+      end
 
-    // ports 2 to 6: two frames parked in reverse, released one after the other when the gap closes
-    for (int n = 2; n <= 6; n++) begin
-      traffic.build_sequence(frames, n, 0, '{64, 64, 64, 64, 64}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
-                             8'h20 + 8'(n), 16'h0, 1, 1);
-      traffic.send_order(n, frames, '{0, 3, 2, 1, 4});
+      // port 3: payload words that read as ordered sets are data
+      traffic.build_sequence(frames, 3, 0, '{64, 64}, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h10, 16'h0, 1, 1);
+      foreach (frames[f]) begin
+        bit [31:0] codes[$];
+        codes = '{OS_IDLE, OS_RRDY, OS_SOFI3, OS_SOFN2, OS_EOFN, OS_EOFT, OS_EOFA, other_form(OS_EOFN), other_form(OS_RRDY),
+                  OS_LR, OS_LR, OS_LR, OS_NOS, OS_NOS, OS_NOS, OS_OLS};
+        foreach (codes[i])
+          frames[f].words[6 + i] = codes[i];
+      end
+      traffic.send_frames(3, frames);
+
+      // ports 2 to 6: two frames parked in reverse, released one after the other when the gap closes
+      for (int n = 2; n <= 6; n++) begin
+        traffic.build_sequence(frames, n, 0, '{64, 64, 64, 64, 64}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
+                               8'h20 + 8'(n), 16'h0, 1, 1);
+        traffic.send_order(n, frames, '{0, 3, 2, 1, 4});
+      end
     end
 
     if (selected("granule_tails"))
@@ -1355,32 +1362,34 @@ module fcsa_tb;
     links_up('1);
     sink.ready_percent = 90;
 
-    for (int n = 0; n < PORTS; n++)
-      if (n != 3)
-        for (int k = 0; k < 6; k++)
-          traffic.send_exchange(n, 0, '{payload(0, 1024), payload(0, 1024)});
-    sizes.delete();
-    for (int k = 0; k < 16; k++)
-      sizes.push_back(256);
-    traffic.build_sequence(frames, 3, 0, sizes, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h21, 16'h0, 1, 1);
-    frames[0].quota_drop = 1;
-    traffic.send_frames(3, frames);
-    for (int k = 0; k < 4; k++)
-      traffic.send_exchange(3, 0, '{256, 256, 256});
-    for (int n = 0; n < PORTS; n++)
-      if (n != 3)
-        for (int k = 0; k < 6; k++)
-          traffic.send_exchange(n, 0, '{payload(0, 1024)});
+    if (main_part()) begin
+      for (int n = 0; n < PORTS; n++)
+        if (n != 3)
+          for (int k = 0; k < 6; k++)
+            traffic.send_exchange(n, 0, '{payload(0, 1024), payload(0, 1024)});
+      sizes.delete();
+      for (int k = 0; k < 16; k++)
+        sizes.push_back(256);
+      traffic.build_sequence(frames, 3, 0, sizes, fabric_id(3), traffic.take_ox(3), 16'hFFFF, 8'h21, 16'h0, 1, 1);
+      frames[0].quota_drop = 1;
+      traffic.send_frames(3, frames);
+      for (int k = 0; k < 4; k++)
+        traffic.send_exchange(3, 0, '{256, 256, 256});
+      for (int n = 0; n < PORTS; n++)
+        if (n != 3)
+          for (int k = 0; k < 6; k++)
+            traffic.send_exchange(n, 0, '{payload(0, 1024)});
 
-    // the other ports also meet their quota, once their earlier sequences have been released
-    for (int n = 0; n < PORTS; n++)
-      if (n != 3) begin
-        traffic.build_sequence(frames, n, 0, '{1024, 1024, 1024, 1024, 1024, 1024}, fabric_id(n), traffic.take_ox(n),
-                               16'hFFFF, 8'h22, 16'h0, 1, 1);
-        frames[0].quota_drop = 1;
-        traffic.send_frames(n, frames);
-        traffic.send_exchange(n, 0, '{payload(0, 1024)});
-      end
+      // the other ports also meet their quota, once their earlier sequences have been released
+      for (int n = 0; n < PORTS; n++)
+        if (n != 3) begin
+          traffic.build_sequence(frames, n, 0, '{1024, 1024, 1024, 1024, 1024, 1024}, fabric_id(n), traffic.take_ox(n),
+                                 16'hFFFF, 8'h22, 16'h0, 1, 1);
+          frames[0].quota_drop = 1;
+          traffic.send_frames(n, frames);
+          traffic.send_exchange(n, 0, '{payload(0, 1024)});
+        end
+    end
 
     if (selected("held_slot")) begin
       next_scenario("held_slot");

@@ -58,7 +58,7 @@ module fcsa_resequencer
 
   localparam int G = GROUP_BANKS;
   localparam int DEPTH = 8;
-  localparam int NOTICE_DEPTH = 64;
+  localparam int NOTICE_DEPTH = 32;
   // Two granules and two beats of room cover the read latency, so long frames leave at full rate.
   localparam int SIZE = 2 * G + 4;
   localparam int POS_BITS = $clog2(SIZE + 1);

@@ -8,7 +8,7 @@ REASON_PATCH = tests/reason/release-1.2.patch
 REASON_CASES_16 = \
   order:early_end_first:SEQ_ID+30+SEQ_CNT+0,+40+bytes)+never+came \
   order:early_end_last:SEQ_ID+32+SEQ_CNT+0,+40+bytes)+never+came \
-  quota:held_slot:release+did+not+finish:+a+64-granule+sequence \
+  quota:held_slot:SEQ_ID+31+SEQ_CNT+0,+2136+bytes)+never+came \
   linkreset:cut_after_data:frame+cut+on+the+link,+LR+at+its+SOF,+1+cycles+held:+TX_FRAMES \
   linkreset:cut_answer:never+sent+responder+frame \
   order:reset_clocks:inside+a+full+reset \
