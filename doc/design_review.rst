@@ -477,3 +477,103 @@ alone. Covers are marked with their state on the patched sources of ECO 1.
        ``login_below_kept``, ``login_below_sent``. The resets of the other
        domains, the cut frame and the quota drop during the drain were
        worked through on paper and have no run.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 changes the dividers in a full reset, the re-sequencer's intake
+and notices, the end of an exchange (at the top's ``seq_done``) and the
+quota drop's wait (plan: Data flow, Clocks and modes, Pool and granules). A
+reviewer who had no part in the changes read the requirements and the plan
+and worked concrete cases through them. The first version of the dividers
+stopped the divided clocks 16 CLK_LINK cycles into a full reset; R1 and R4
+were found in it and led to the dividers that release 1.3 has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - With the divided clocks stopped in a full reset, a reset controller
+       clocked by ``ahb_hclk`` that holds the pins for 8 of its cycles never
+       counts past 4, so it never releases them, and the interconnect stalls
+       for every reset.
+     - serious
+     - Fixed: the dividers run through a full reset and are realigned at
+       its release one cycle past the CLK_SYS phase, so the next divided
+       edges come a whole period later.
+     - Bench case ``reset_clocks`` in every run; ``tests/unit``
+       clocking bench.
+   * - R2
+     - The quota drop's 4,095-cycle wait while a slot is held ran from the
+       slot running out, so a fabric that leaves more than 7.28 us before
+       a sequence's last frame, or sends more than 11 full frames back to
+       back with the quota blocked, loses the sequence.
+     - serious
+     - Partly fixed: the wait starts again at the end of each frame of the
+       port. A gap of more than 4,095 CLK_FAB cycles between two frames
+       still drops the sequence, as Slots and quota states. The top cannot
+       tell slots that back credit from slots held in a link reset, which
+       a wait without bound would need.
+     - ``quota`` cases ``held_slot`` and ``lr_blocked``. No run has a gap
+       of more than 4,095 cycles.
+   * - R3
+     - A sequence that the top drops (a lost frame, the quota drop) gives
+       no ``seq_done``, so its exchange keeps its index; 64 such exchanges
+       on one port leave no index for new ones.
+     - serious
+     - Not fixed. ABTS, LOGO, PLOGI and a link loss still end the exchange
+       and free the index (the port's own walk, not ``seq_done``), so the
+       index comes back once the originator aborts the exchange, as its
+       error recovery does. Without that, the index stays in use. Listed as
+       open in the release note.
+     - No run.
+   * - R4
+     - With the stopped dividers, a full reset shorter than the 16-cycle
+       run-on restarted the counters while the clocks ran, giving a period
+       of 2 CLK_LINK cycles.
+     - moderate
+     - Fixed by R1's change: the realignment never shortens a period,
+       however long the reset.
+     - Bench case ``reset_clocks``; ``tests/unit`` clocking bench.
+   * - R5
+     - Keeping the tag until the re-sequencer takes the sequence leaves a
+       window in which a new exchange with the same OX_ID hits the old tag.
+     - minor
+     - No change. The intake takes a complete sequence without waiting for
+       a place in the release queue (a full queue chains it), so the window
+       is the wait behind at most seven older offers and a register, tens
+       of CLK_FAB cycles, while the originator reuses an OX_ID only after
+       the exchange's reply.
+     - No run.
+   * - R6
+     - The 13-bit opening stamp of the quota drop wraps after 4,096
+       openings (about 70 us of minimum frames), so a sequence left open
+       longer compares as younger.
+     - moderate
+     - Not fixed in release 1.3; the stamp is unchanged since release 1.0.
+       Listed as open in the release note.
+     - No run.
+   * - R7
+     - One age bit for each pair of ports cannot order several waiting
+       sequences of one port against another port's.
+     - minor
+     - No change: each port's staging offers one sequence or notice at a
+       time and waits until it is taken, so the bits order the ports'
+       offers exactly. The plan now says so.
+     - ``order`` case ``ports_order``; the model's order check in every
+       run.
+   * - R8
+     - The plan gave about 315 CLK_FAB cycles for a full frame at the line
+       rate; at 77.5% of cycles with a word it is about 346, 350 with fill
+       words. The cell table names ``fab_stages[4]``, which release 1.3 no
+       longer has.
+     - minor
+     - The frame figure is corrected. The cell table is that of release
+       1.1's build, as its heading says.
+     - -

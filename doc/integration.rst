@@ -119,12 +119,11 @@ the clock dividers, and it must be applied at power-up with ``clk_link``
 running. A reset of one domain alone leaves the dividers, and so the phase of
 ``emu_clk`` and ``ahb_hclk``, as they were.
 
-A full reset must last at least 32 ``clk_link`` cycles. ``emu_clk`` and
-``ahb_hclk`` keep running at 281.25 MHz for its first 16 ``clk_link`` cycles or
-more, then stay low until the dividers restart, five or six ``clk_link`` cycles
-after the release. No period of either clock is shorter than four ``clk_link``
-periods, before, during or after a full reset. Logic on those clocks should be
-held in reset across a full reset and released on them once they run again.
+``emu_clk`` and ``ahb_hclk`` keep running at 281.25 MHz through a full reset.
+When its release reaches the dividers, about four ``clk_link`` cycles after the
+pins rise, their phase is set anew, which can make one period longer (up to
+seven ``clk_link`` periods) but never shorter than four. Logic on those clocks
+can therefore be held in reset across a full reset and released on them.
 
 While a domain is in reset, every interface that it serves refuses transfers
 (``emu_rx_valid``, ``emu_tx_ready`` and ``emu_tx_port_ready`` low, or

@@ -43,11 +43,12 @@ rising edge of CLK_SYS is also a rising edge of CLK_FAB. Each divided clock is
 high for half a CLK_LINK period. Only rising edges are used.
 
 The phase of the dividers is set only by a full reset (all three reset pins
-low together). A reset of one domain alone never moves it. In a full reset the
-divided clocks keep their rate for at least 16 CLK_LINK cycles and then stay
-low. They restart at every tap on the fifth or sixth rising edge of CLK_LINK
-after the release, with CLK_FAB and CLK_SYS rising together, so no divided
-period is ever shorter than its rated period.
+low together). A reset of one domain alone never moves it. The divided clocks
+keep their rate through a full reset. As the release reaches the taps, every
+divider is set to one CLK_LINK cycle past the phase of a CLK_SYS edge, so the
+next CLK_FAB edge comes two CLK_LINK cycles later and the next CLK_SYS edge
+four, and no divided period is ever shorter than its rated period. After
+power-up the phase is unknown until the first full reset's release.
 
 CLK_SYS leaves the block on two outputs, ``emu_clk`` for the emulator and
 ``ahb_hclk`` for the AHB master. The emulator streams and the AHB port are
@@ -683,9 +684,10 @@ oldest incomplete sequence (the one whose first frame was staged first),
 frees its granules and counts it in ``POOL_DROPS[N]``. While the port holds a
 slot or a frame is being written, the fabric may still send a frame that
 completes the sequence, so the drop then comes only after 4,095 CLK_FAB
-cycles. A port whose staged granules stay within its quota less
-``BB_CREDIT`` slots therefore loses no sequence to the quota while the fabric
-sends each frame within 4,095 CLK_FAB cycles of its credit. The bound stays
+cycles, counted again from the end of each frame of the port. A port whose
+staged granules stay within its quota less ``BB_CREDIT`` slots therefore
+loses no sequence to the quota while the fabric leaves less than 4,095
+CLK_FAB cycles (7.28 us) between two frames. The bound stays
 because slots held during a link reset back no credit until the LRR is sent.
 ``POOL_DROPS`` also counts sequences replaced by a new SOFi and broken
 sequences when they complete, but not aborted ones.
@@ -852,7 +854,7 @@ Resets
 ------
 
 A full reset is all three reset pins low together. It also restarts the clock
-dividers, and it must last at least 32 CLK_LINK cycles. Each reset pin alone
+dividers. Each reset pin alone
 resets its own domain in every port and in the top, and is released on one
 edge of its clock everywhere. A reset passes a synchronizer and a
 distribution pipeline, so its effects show at the pins within 8 cycles of its

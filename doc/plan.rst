@@ -36,8 +36,10 @@ Receive, at top:
   frame's granules to the sequence through the link list, or parks the frame
   when it arrives ahead of its SEQ_CNT, and writes the context back.
 * A sequence is complete when its End_Sequence frame and every frame before
-  it are appended. The re-sequencer takes the complete sequences of all ports
-  oldest first (an age bit for each pair of ports, ties to the lower port),
+  it are appended. Each port's staging offers one complete sequence or
+  notice at a time and waits until it is taken, and the re-sequencer takes
+  the ports' offers oldest first (an age bit for each pair of ports, ties to
+  the lower port),
   walks each in SEQ_CNT order and sends it on ``emu_rx_*`` at 128 bits per
   CLK_SYS cycle. It reports each one it takes back to its port
   (``seq_done``), which only then removes the exchange's tag or frees its
@@ -134,14 +136,16 @@ of each other at all corners.
 
 The phase counters restart only under a full reset, released at all five
 taps on one CLK_LINK edge through reset pipelines of equal depth. A reset of
-one domain alone never moves the phase. During a full reset the divided
-clocks first run on at their rate for 16 CLK_LINK cycles, long enough for the
-domain resets to pass their synchronizers and pipelines and reach the
-registers, and then stop low. They restart at phase 0 once the release
-reaches the taps, so neither the registers nor ``emu_clk`` and ``ahb_hclk``
-ever see a divided period shorter than the rated one. Because of that, the
-CLK_FAB and CLK_SYS reset pipelines need only two stages, and a full reset
-must last at least 32 CLK_LINK cycles.
+one domain alone never moves the phase. The phase counters run through a
+full reset, so the divided clocks keep their rate and the domain resets reach
+the registers as in any other reset. When the release reaches the taps, every
+counter is set one cycle past the CLK_SYS phase, so the next CLK_FAB edge is
+two CLK_LINK periods away and the next CLK_SYS edge four: neither the
+registers nor ``emu_clk`` and ``ahb_hclk`` ever see a divided period shorter
+than the rated one. The CLK_FAB and CLK_SYS synchronizers stay asserted until
+then, so their pipelines need only two stages, and each domain still leaves
+reset within 8 cycles of its clock. From an all-X start, the counters are
+unknown until that release.
 
 Every crossing between CLK_LINK, CLK_FAB and CLK_SYS is a direct register
 transfer timed at its real ratio. The 10-cycle R_RDY bound leaves no room for
@@ -234,9 +238,10 @@ A port's use of the pool is its staged granules plus ``slot_size`` for each
 slot it holds or has set aside. The top sets a slot aside only while the use
 plus ``slot_size`` stays within the port's ``POOL_QUOTA``, and a port at its
 quota with no complete sequence drops its oldest incomplete one, after 255
-CLK_FAB cycles, or after 4,095 while the port still holds a slot or writes a
-frame: the fabric may then still send the frame that completes the sequence,
-and a full frame at the line rate takes about 315 cycles. The longer wait
+CLK_FAB cycles, or after 4,095 from the end of its last frame while the port
+still holds a slot or writes a frame: the fabric may then still send the frame
+that completes the sequence, and a full frame at the 32GFC rate takes about
+350 cycles. The longer wait
 stays bounded because slots held in a link reset back no credit until the
 LRR, which may itself wait for a slot. The register
 block refuses quota settings that add up to more than 512. With that sum,

@@ -55,6 +55,11 @@ input_ns = [0.0, 0.4444]
 output_ns = [0.0, 1.3333]
 
 [[timing.port]]
+name = "seq_done*"
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+
+[[timing.port]]
 name = "slot_*"
 modes = ["func"]
 input_ns = [0.0, 0.4444]

@@ -291,23 +291,18 @@ module fcsa_tb;
 
   // FORWARDED CLOCKS ACROSS A FULL RESET
   // From the first rising edge on, no period of emu_clk or ahb_hclk may be shorter than four
-  // CLK_LINK periods, except one that ends within 16 CLK_LINK periods after a full reset ends.
-  // None may end inside a full reset. Case reset_clocks, in every run.
+  // CLK_LINK periods, inside a full reset, at its release or anywhere else. Case reset_clocks,
+  // in every run.
   bit pins_low = 1'b1;                 // the reset pins start low
-  real full_reset_end = -1.0;
 
-  always @(rst_link_n or rst_fab_n or rst_sys_n) begin
-    if (pins_low && (rst_link_n || rst_fab_n || rst_sys_n))
-      full_reset_end = $realtime;
+  always @(rst_link_n or rst_fab_n or rst_sys_n)
     pins_low = !rst_link_n && !rst_fab_n && !rst_sys_n;
-  end
 
   wire [1:0] forwarded_clocks = {ahb_hclk, emu_clk};
 
   for (genvar clock = 0; clock < 2; clock++) begin : g_forwarded
     string name = clock == 0 ? "emu_clk" : "ahb_hclk";
     real last_rise = -1.0;
-    real short_release = -1.0;         // the release that has had its short period
 
     always @(posedge forwarded_clocks[clock]) begin
       real period;
@@ -315,12 +310,8 @@ module fcsa_tb;
       if (last_rise >= 0.0 && period < 4.0 * period_ns - 0.01 && selected("reset_clocks")) begin
         if (pins_low)
           fail($sformatf("%s period of %.3f ns inside a full reset", name, period));
-        else if (full_reset_end < 0.0 || $realtime - full_reset_end > 16.0 * period_ns)
-          fail($sformatf("%s period of %.3f ns away from the release of a full reset", name, period));
-        else if (short_release == full_reset_end)
-          fail($sformatf("%s period of %.3f ns, the second short one after the release of a full reset",
-                         name, period));
-        short_release = full_reset_end;
+        else
+          fail($sformatf("%s period of %.3f ns outside a full reset", name, period));
       end
       last_rise = $realtime;
     end

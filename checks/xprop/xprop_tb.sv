@@ -5,6 +5,7 @@ module xprop_tb;
   localparam real LINK_HALF = 0.444444;   // CLK_LINK at 888.889 ps
   localparam int RESET_CYCLES = 128;      // CLK_LINK cycles, 32 of CLK_SYS
   localparam int RUN_CYCLES = 1600;       // CLK_LINK cycles after release, 400 of CLK_SYS
+  localparam int SETTLE_CYCLES = 32;      // 8 of CLK_SYS, within which every domain leaves reset
   localparam int PORTS = 8;
 
   // WATCHED OUTPUTS
@@ -232,8 +233,13 @@ module xprop_tb;
     repeat (RESET_CYCLES) @(posedge clk_link);
     @(negedge clk_link);
     reset_n = 1'b1;
+
+    // The dividers' phase is unknown from an all-X start until the release
+    // realigns them, and each domain leaves reset within 8 cycles of its
+    // clock after its pin rises, so the watch starts there.
+    repeat (SETTLE_CYCLES) @(posedge clk_link);
     checking = 1'b1;
-    repeat (RUN_CYCLES) @(posedge clk_link);
+    repeat (RUN_CYCLES - SETTLE_CYCLES) @(posedge clk_link);
     checking = 1'b0;
 
     // REPORT
@@ -253,8 +259,9 @@ module xprop_tb;
     $display("XPROP INFO at the end: ahb_hrdata %h, emu_rx_valid %b, emu_rx_data %h, scan_out %h",
              ahb_hrdata, emu_rx_valid, emu_rx_data, scan_out);
     $display("XPROP INFO %0d rising edges of emu_clk after the reset", emu_clk_edges);
-    if (emu_clk_edges < RUN_CYCLES / 4 - 2) begin
-      $display("XPROP STOPPED emu_clk gave %0d rising edges in %0d CLK_SYS cycles", emu_clk_edges, RUN_CYCLES / 4);
+    if (emu_clk_edges < (RUN_CYCLES - SETTLE_CYCLES) / 4 - 2) begin
+      $display("XPROP STOPPED emu_clk gave %0d rising edges in %0d CLK_SYS cycles", emu_clk_edges,
+               (RUN_CYCLES - SETTLE_CYCLES) / 4);
       failed++;
     end
     $display("XPROP RESULT watched=%0d cycles=%0d unknown=%0d", WATCHED, RUN_CYCLES / 4, failed);

@@ -4,7 +4,7 @@ module fcsa_clock_tap (
   input  logic scan_clk,
   input  logic scan_mode,
   input  logic scan_en,
-  input  logic full_reset,                 // synchronous to clk_link
+  input  logic realign,                    // one cycle, as a full reset's release reaches the tap
   input  logic full_reset_async_n,         // straight from the reset pins
   output logic clk_link_out,
   output logic clk_fab_out,
@@ -19,19 +19,20 @@ module fcsa_clock_tap (
   logic       sys_gated;
 
   // PHASE COUNTER
+  // The counter runs through a full reset, so the divided clocks keep their
+  // rate. The release sets it to 1 at every tap on one edge: the next CLK_FAB
+  // edge is then two CLK_LINK periods away and the next CLK_SYS edge four,
+  // so no period is ever shorter than its rating.
   always_ff @(posedge clk_link) begin
-    if (full_reset) begin
-      phase <= 2'd0;
+    if (realign) begin
+      phase <= 2'd1;
     end else begin
       phase <= phase + 2'd1;
     end
   end
 
-  // The divided gates stay shut while the phase is held. They open on the
-  // edge after the release, with the phase at 0, so that edge is a whole
-  // divided period after any edge before it.
-  assign fab_enable = ~phase[0] & ~full_reset;
-  assign sys_enable = (phase == 2'd0) & ~full_reset;
+  assign fab_enable = ~phase[0];
+  assign sys_enable = (phase == 2'd0);
 
   // DIVIDING GATES
   fcsa_clock_gate u_gate_link (

@@ -22,22 +22,22 @@ module fcsa_clocking (
 
   // After a full reset, the link reset must be released behind the first
   // divided edge. Two of the extra stages carry it past that edge, and the
-  // third covers the two synchronizers resolving one edge apart. The divided
-  // clocks give no edge between the release and that edge, so the fab and
-  // sys pipelines need no extra stages.
+  // third covers the two synchronizers resolving one edge apart. The fab and
+  // sys synchronizers are held until the taps realign, so their pipelines
+  // need no extra stages.
   localparam int FULL_STAGES = 2;
   localparam int LINK_STAGES = FULL_STAGES + 3;
   localparam int DIVIDED_STAGES = FULL_STAGES;
-  localparam int SETTLE_STAGES = 16;
 
-  logic                     full_reset_n;
-  logic                     full_reset;
-  logic [SETTLE_STAGES-1:0] settle_stages;
-  logic                     full_reset_settled;
-  logic                     link_reset;
-  logic                     fab_reset;
-  logic                     sys_reset;
-  logic [TAPS-1:0]          tap_full_reset;
+  logic            full_reset_n;
+  logic            full_reset;
+  logic            link_reset;
+  logic            fab_reset;
+  logic            sys_reset;
+  logic            fab_reset_n;
+  logic            sys_reset_n;
+  logic [TAPS-1:0] tap_full_reset;
+  logic [TAPS-1:0] tap_realign;
 
   // FULL RESET
   assign full_reset_n = rst_link_n | rst_fab_n | rst_sys_n;
@@ -48,24 +48,13 @@ module fcsa_clocking (
     .reset   (full_reset)
   );
 
-  // The taps stop the divided clocks only once a full reset has lasted
-  // SETTLE_STAGES cycles, by which time the domain resets have passed their
-  // pipelines and reached the registers at the divided rate. The release
-  // goes straight through. The stop waits for every stage, so the random
-  // stages of a power-up can only bring it forward, never break it up.
-  always_ff @(posedge clk_link) begin
-    settle_stages <= {settle_stages[SETTLE_STAGES-2:0], full_reset};
-  end
-
-  assign full_reset_settled = full_reset & (&settle_stages);
-
   // TAPS
   fcsa_clock_tap u_tap0 (
     .clk_link           (clk_link),
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .full_reset         (tap_full_reset[0]),
+    .realign            (tap_realign[0]),
     .full_reset_async_n (full_reset_n),
     .clk_link_out       (tap_clk_link[0]),
     .clk_fab_out        (tap_clk_fab[0]),
@@ -77,7 +66,7 @@ module fcsa_clocking (
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .full_reset         (tap_full_reset[1]),
+    .realign            (tap_realign[1]),
     .full_reset_async_n (full_reset_n),
     .clk_link_out       (tap_clk_link[1]),
     .clk_fab_out        (tap_clk_fab[1]),
@@ -89,7 +78,7 @@ module fcsa_clocking (
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .full_reset         (tap_full_reset[2]),
+    .realign            (tap_realign[2]),
     .full_reset_async_n (full_reset_n),
     .clk_link_out       (tap_clk_link[2]),
     .clk_fab_out        (tap_clk_fab[2]),
@@ -101,7 +90,7 @@ module fcsa_clocking (
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .full_reset         (tap_full_reset[3]),
+    .realign            (tap_realign[3]),
     .full_reset_async_n (full_reset_n),
     .clk_link_out       (tap_clk_link[3]),
     .clk_fab_out        (tap_clk_fab[3]),
@@ -113,7 +102,7 @@ module fcsa_clocking (
     .scan_clk           (scan_clk),
     .scan_mode          (scan_mode),
     .scan_en            (scan_en),
-    .full_reset         (tap_full_reset[4]),
+    .realign            (tap_realign[4]),
     .full_reset_async_n (full_reset_n),
     .clk_link_out       (tap_clk_link[4]),
     .clk_fab_out        (tap_clk_fab[4]),
@@ -127,23 +116,29 @@ module fcsa_clocking (
     .reset   (link_reset)
   );
 
+  // The divided synchronizers are held until the taps realign, so that they
+  // release only on edges of the realigned clocks. After power-up the
+  // dividers' phase is unknown until then.
+  assign fab_reset_n = rst_fab_n & ~tap_full_reset[CENTRE];
+  assign sys_reset_n = rst_sys_n & ~tap_full_reset[CENTRE];
+
   fcsa_reset_sync u_fab_reset_sync (
     .clk     (tap_clk_fab[CENTRE]),
-    .reset_n (rst_fab_n),
+    .reset_n (fab_reset_n),
     .reset   (fab_reset)
   );
 
   fcsa_reset_sync u_sys_reset_sync (
     .clk     (tap_clk_sys[CENTRE]),
-    .reset_n (rst_sys_n),
+    .reset_n (sys_reset_n),
     .reset   (sys_reset)
   );
 
   // RESET PIPELINES
   // The pipelines of the five taps hold equal registers. Synthesis must keep
   // them apart, because each is placed along the route to its own tap.
-  // The divided clocks stop for the rest of a full reset and restart without
-  // a short period, so every stage moves only at its divided period.
+  // The divided clocks keep their rate through a full reset and realign
+  // without a short period, so every stage moves only at its divided period.
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_pipeline
     logic [FULL_STAGES-1:0]    full_stages;
     logic [LINK_STAGES-1:0]    link_stages;
@@ -151,7 +146,7 @@ module fcsa_clocking (
     logic [DIVIDED_STAGES-1:0] sys_stages;
 
     always_ff @(posedge clk_link) begin
-      full_stages <= {full_stages[FULL_STAGES-2:0], full_reset_settled};
+      full_stages <= {full_stages[FULL_STAGES-2:0], full_reset};
     end
 
     always_ff @(posedge tap_clk_link[tap]) begin
@@ -167,14 +162,13 @@ module fcsa_clocking (
     end
 
     assign tap_full_reset[tap] = full_stages[FULL_STAGES-1];
+    assign tap_realign[tap] = full_stages[FULL_STAGES-1] & ~full_stages[FULL_STAGES-2];
     assign tap_rst_link[tap] = link_stages[LINK_STAGES-1];
     assign tap_rst_fab[tap] = fab_stages[DIVIDED_STAGES-1];
     assign tap_rst_sys[tap] = sys_stages[DIVIDED_STAGES-1];
   end
 
   // FORWARDED CLOCKS
-  // emu_clk and ahb_hclk follow CLK_SYS of the centre tap, so they stop and
-  // restart with it in a full reset.
   BUFx4_ASAP7_75t_R u_emu_clk_buf (
     .A (tap_clk_sys[CENTRE]),
     .Y (emu_clk)

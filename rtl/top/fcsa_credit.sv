@@ -115,9 +115,9 @@ module fcsa_credit
     // must hold for 255 cycles before the oldest sequence is dropped. While
     // the port holds a slot or a frame is being written, the fabric may still
     // send a frame that completes the sequence, and a full frame at the line
-    // rate takes longer than that, so the drop then waits 4,095 cycles. The
-    // bound stays, because slots held during a link reset carry no credit
-    // until the LRR, which may itself wait for a slot.
+    // rate takes longer than that, so the drop then waits 4,095 cycles from
+    // the last frame's end. The bound stays, because slots held during a link
+    // reset carry no credit until the LRR, which may itself wait for a slot.
     logic                       drop_cause;
     logic                       drop_due;
     logic [DROP_HOLD_BITS-1:0]  drop_wait;
@@ -127,7 +127,7 @@ module fcsa_credit
     assign drop_due = frame_slot[p] ? drop_wait == '1 : drop_wait >= DROP_HOLD_BITS'(DROP_HOLD_FREE);
 
     always_ff @(posedge clk) begin
-      if (rst || !drop_cause || quota_drop[p]) begin
+      if (rst || !drop_cause || quota_drop[p] || frame_end) begin
         drop_wait <= '0;
       end else if (drop_wait != '1) begin
         drop_wait <= drop_wait + 1'b1;

@@ -172,9 +172,9 @@ module clocking_tb;
   // DIVIDER PATTERN AND RESET RELEASE
   // Sampled just after each trunk edge. Every tap must show the same clocks,
   // CLK_FAB every second and CLK_SYS every fourth CLK_LINK edge, in a phase
-  // that only a full reset may set. In a full reset the divided clocks stop
-  // within 20 CLK_LINK edges, and they restart together on the fifth edge
-  // after the release. The pins rise in the time step of an edge, and the
+  // that only a full reset may set. The divided clocks run through a full
+  // reset, and the realigned dividers give their first CLK_FAB edge on the
+  // sixth edge after the release. The pins rise in the time step of an edge, and the
   // synchronizer takes them on it, so that edge counts as the first. emu_clk
   // and ahb_hclk follow the centre tap. Every tap releases a domain reset on
   // one edge, only once the dividers run, and within 8 cycles of its clock
@@ -182,7 +182,6 @@ module clocking_tb;
   logic functional_checks = 1'b0;
   logic rearm = 1'b0;
   logic pattern_valid = 1'b0;
-  logic divided_stopped = 1'b0;
   int   release_edge = 0;
   int   link_edges = 0;
   int   sys_reference = 0;
@@ -212,28 +211,23 @@ module clocking_tb;
       if ((tap_clk_sys & ~tap_clk_fab) != 5'b00000) begin
         fail("CLK_SYS edge without a CLK_FAB edge");
       end
-      if (divided_stopped && (tap_clk_fab != 5'b00000 || tap_clk_sys != 5'b00000)) begin
-        fail("divided clock pulsed after a full reset stopped it");
-      end
-      if (rearm && tap_clk_fab[0]) begin
-        if (!tap_clk_sys[0]) begin
-          fail("first divided edge after a full reset is not common to CLK_FAB and CLK_SYS");
+      if (rearm && link_edges - release_edge > 4 && tap_clk_fab[0]) begin
+        if (tap_clk_sys[0]) begin
+          fail("first divided edge after the realignment is a CLK_SYS edge");
         end
-        if (link_edges - release_edge != 5) begin
-          fail($sformatf("dividers restarted on CLK_LINK edge %0d after the release", link_edges - release_edge));
+        if (link_edges - release_edge != 6) begin
+          fail($sformatf("first CLK_FAB edge of the realigned dividers on CLK_LINK edge %0d after the release",
+                         link_edges - release_edge));
         end
         rearm = 1'b0;
         pattern_valid = 1'b1;
-        sys_reference = link_edges;
-      end
-      if (rearm && (tap_clk_fab != 5'b00000 || tap_clk_sys != 5'b00000)) begin
-        fail("divided clock pulsed between the release and the restart");
+        sys_reference = link_edges + 2;
       end
       if ({emu_clk, ahb_hclk} != {2{tap_clk_sys[4]}}) begin
         fail("forwarded clocks differ from CLK_SYS of the centre tap");
       end
       if (pattern_valid) begin
-        phase = (link_edges - sys_reference) % 4;
+        phase = (link_edges - sys_reference + 4) % 4;
         if (tap_clk_fab[0] != (phase % 2 == 0)) begin
           fail($sformatf("CLK_FAB out of phase (phase %0d)", phase));
         end
@@ -322,7 +316,7 @@ module clocking_tb;
 
   // FORWARDED CLOCKS
   // From the first full reset on, emu_clk and ahb_hclk have no period shorter
-  // than CLK_SYS, and no rising edge once a full reset has stopped them.
+  // than CLK_SYS.
   logic forwarded_checks = 1'b0;
   logic [1:0] forwarded;
 
@@ -335,9 +329,6 @@ module clocking_tb;
     always @(posedge forwarded[clock]) begin
       if (forwarded_checks && started && $time - rise_time < 8 * LINK_HALF) begin
         fail($sformatf("forwarded clock %0d period %0t ps", clock, $time - rise_time));
-      end
-      if (forwarded_checks && divided_stopped) begin
-        fail($sformatf("forwarded clock %0d rose during a full reset", clock));
       end
       started = forwarded_checks;
       rise_time = $time;
@@ -455,11 +446,7 @@ module clocking_tb;
     rst_link_n = 1'b0;
     rst_fab_n = 1'b0;
     rst_sys_n = 1'b0;
-    wait_link(20);
-    #2;
-    divided_stopped = 1'b1;
-    wait_link(cycles - 20);
-    divided_stopped = 1'b0;
+    wait_link(cycles);
     rearm = 1'b1;
     release_edge = link_edges;
     rst_link_n = 1'b1;

@@ -32,7 +32,7 @@ try() {
 
 # Each register below loses the assignment in its reset branch.
 try clock-phase rtl/common/fcsa_clock_tap.sv \
-  '/if (full_reset) begin/,/end else/{/phase <= 2.d0;/d}' "XPROP UNKNOWN emu_clk"
+  '/if (realign) begin/,/end else/{/phase <= 2.d1;/d}' "XPROP UNKNOWN emu_clk"
 
 # Known misses, kept so that they show: the RTL's else branch settles hresp
 # while its reset is still unknown, and LINK_CTRL.enable at 0 sends the link
