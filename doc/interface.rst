@@ -390,10 +390,12 @@ after a reset. The index is the RX_ID that the emulator uses in its replies.
   quota dropped it) therefore keeps its exchange until a later sequence of
   the index ends or an event below ends the exchange.
 * The tag entry is removed when the exchange's first sequence ends.
-* An index returns to the free list when a sequence whose End_Sequence frame
-  has Last_Sequence ends, when the emulator sends a frame with
-  Last_Sequence and End_Sequence whose RX_ID is that index, and when its
-  exchange is ended by link loss, LOGO, PLOGI or ABTS (below).
+* An index returns to the free list when a sequence of it ends after the
+  port has received the frame with Last_Sequence and End_Sequence of the
+  index's latest sequence (the one begun by its latest SOFi frame). It also
+  returns when the emulator sends a frame with Last_Sequence and
+  End_Sequence whose RX_ID is that index, and when its exchange is ended by
+  link loss, LOGO, PLOGI or ABTS (below).
 * An ended index is reported to the top on the descriptor interface with
   ``rxd_abort`` = 1, one descriptor for each index, so the top discards what
   it has staged for it and tells the emulator. The index returns to the free
@@ -446,8 +448,8 @@ ABTS         R_CTL 81h, TYPE 00h          the one index that the ABTS names, fou
   them. After a link loss the aborts wait instead until the receive path is
   empty (see Port details).
 * An index that the emulator ends (a frame with Last_Sequence and
-  End_Sequence) while its abort waits, or in the cycle of the event, is
-  freed by that frame and gets no abort and no notice.
+  End_Sequence) or whose last sequence ends while its abort waits, or in
+  the cycle of the event, is freed then and gets no abort and no notice.
 
 Pool write bursts
 ~~~~~~~~~~~~~~~~~

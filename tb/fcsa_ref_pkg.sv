@@ -1359,7 +1359,10 @@ package fcsa_ref_pkg;
     function void observe_notice(int port, int index);
       port_model p;
       p = ports[port];
-      // notices of one link loss may come in any order, after the sequences completed before it
+      // notices of one link loss may come in any order, after the sequences completed before it;
+      // a notice that is due is matched ahead of an optional one (an exchange that had ended
+      // before the loss but whose release had not been seen)
+      for (int pass = 0; pass < 2; pass++)
       for (int i = 0; i < p.releases.size(); i++) begin
         release_item item;
         item = p.releases[i];
@@ -1368,6 +1371,8 @@ package fcsa_ref_pkg;
             continue;
           break;
         end
+        if (pass == 0 && item.may_lose)
+          continue;
         if (index_would_bind(item.owner, index)) begin
           void'(bind_index(item.owner, index, 1));
           if (item.loose) begin

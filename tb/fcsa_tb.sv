@@ -2918,7 +2918,9 @@ module fcsa_tb;
       fail("LINK_CTRL lost its value in the link reset");
     hold_eofs(0);
     reset_checks = 0;
-    wait_links_settled(5000);
+    // LRR waits for its slots, which can wait for the pool to drain at the sink's rate: a full
+    // pool of 32 KB at 16 bytes per emu_clk cycle and 70% ready takes about 10.4 us.
+    wait_links_settled(15000);
     disturbed = 0;
     model.settling = 0;
 
