@@ -36,6 +36,8 @@ module fcsa_clocking (
   logic            sys_reset;
   logic            fab_reset_n;
   logic            sys_reset_n;
+  logic            tap_full_sync;
+  logic [2:0]      tap_full_stages;
   logic [TAPS-1:0] tap_full_reset;
   logic [TAPS-1:0] tap_realign;
 
@@ -118,9 +120,25 @@ module fcsa_clocking (
 
   // The divided synchronizers are held until the taps realign, so that they
   // release only on edges of the realigned clocks. After power-up the
-  // dividers' phase is unknown until then.
-  assign fab_reset_n = rst_fab_n & ~tap_full_reset[CENTRE];
-  assign sys_reset_n = rst_sys_n & ~tap_full_reset[CENTRE];
+  // dividers' phase is unknown until then. The hold is a full reset taken on
+  // the centre tap's CLK_LINK, one edge past the realignment, so it reaches
+  // the synchronizers from a register of their own tap tree.
+  fcsa_reset_sync u_tap_full_reset_sync (
+    .clk     (tap_clk_link[CENTRE]),
+    .reset_n (full_reset_n),
+    .reset   (tap_full_sync)
+  );
+
+  always_ff @(posedge tap_clk_link[CENTRE] or negedge full_reset_n) begin
+    if (!full_reset_n) begin
+      tap_full_stages <= '1;
+    end else begin
+      tap_full_stages <= {tap_full_stages[1:0], tap_full_sync};
+    end
+  end
+
+  assign fab_reset_n = rst_fab_n & ~tap_full_stages[2];
+  assign sys_reset_n = rst_sys_n & ~tap_full_stages[2];
 
   fcsa_reset_sync u_fab_reset_sync (
     .clk     (tap_clk_fab[CENTRE]),
