@@ -230,17 +230,13 @@ file                            contents                                     mad
 =============================== ============================================ ==========================================
 
 The figures below come from ``make handoff`` on the layouts of run
-release-1.1 (commit 793129c).
+release-1.1 (commit 793129c); the hand-off of release 1.3 was not run.
 
-Release 1.2 (ECO 1) hands over the same files for its changed levels:
-``make handoff-eco`` writes them in ``build/eco/handoff`` with the same
-checks. Pins, pin orders, outlines and the supply of both levels are those
-of release 1.1, so the floorplan and the chip's routing to the block stay
-as they are. The port's Liberty views change with its logic, and its
-clock tree gains the 16 debt registers beside the credit registers: the flat
-CLK_LINK_TAP insertion is 563.9 ps at SS against 563.1 ps in release 1.1
-(run release-1.2). The chip takes the ECO's GDS, netlists, SPEF and views
-together, never mixed with release 1.1's.
+Release 1.3 keeps the top's pins, pin order, outline and supply, so the
+floorplan and the chip's routing to the block stay as they were. Both levels
+were laid out anew, so every view changes with them, and the port gains two
+inputs from the top (``seq_done``, ``seq_done_index``), which only the top
+connects.
 
 Layout
 ~~~~~~

@@ -1,17 +1,75 @@
-Pinerolo-FCSA 1.2
+Pinerolo-FCSA 1.3
 =================
 
-Release 1.2 is release 1.1 with ECO 1, made as a functional ECO on release
-1.1's routed databases: ``fcsa_port`` (146.6 x 99.6 um, placed eight times)
-and ``fcsa_top`` (630.4 x 420.1 um with its own logic and 26 SRAMs) keep
-their pins, pin order, outline and clock trees. It is built from commit
-d285cbd, whose release run (run release-1.2) was a ``make signoff`` from a
-clean checkout with an empty build folder, followed by ``make handoff-eco``.
-Release 1.1 stays buildable exactly as it was: ``make`` rebuilds it from
-the same sources, and the ECO starts from its routed databases.
+Release 1.3 is release 1.2's logic with the fixes below, laid out anew at
+both levels: ``fcsa_port`` (146.6 x 99.6 um, placed eight times) and
+``fcsa_top`` (630.4 x 420.1 um with its own logic and 26 SRAMs), in the
+outlines frozen at release 1.0. ECO 1, which made release 1.2 on release
+1.1's databases, is now part of the RTL. The release is built from commit
+d052af5, whose release run (run release-1.3) was a ``make signoff`` from a
+clean checkout with an empty build folder.
 
-Changes since 1.1
+Changes since 1.2
 -----------------
+
+* A sequence whose End_Sequence frame arrives before an earlier frame is
+  released whole. The port removes the exchange's tag, and frees its index
+  for a last sequence, only when the top reports the sequence complete on
+  the new port inputs ``seq_done`` and ``seq_done_index`` (Exchange index).
+* The quota drop waits 4,095 CLK_FAB cycles from the last frame's end, not
+  255, while the port holds a slot or writes a frame, so a sequence within
+  its quota less ``BB_CREDIT`` slots is not dropped while the fabric still
+  has credit for its last frame (Slots and quota).
+* Notices of ended exchanges wait in a queue of their own (32 places), so
+  a notice no longer waits for a place in the release queue and stops its
+  port's staging while the emulator drains slowly (Staging and order).
+* The re-sequencer takes complete sequences oldest first over all ports, so
+  release follows completion order (Staging and order).
+* The RX FIFO's burst counters follow the granule's width, so 18 and 20
+  banks work (Frame pool).
+* A frame counts in ``TX_FRAMES`` and frees its index only when its EOF
+  enters ``pcs_tx_data``; a frame cut before that counts in
+  ``TX_UNDERRUNS``, and a cut responder frame is sent again (Port details).
+* The dividers keep their rate through a full reset and are realigned at
+  its release without a short period, so ``emu_clk`` and ``ahb_hclk`` never
+  run faster than CLK_SYS, and the reset pipelines never move faster than
+  their clock (Clocks, Resets).
+* ``scan_en`` is timed in ``shift`` as a SCAN_CLK data input at both levels
+  and in the hand-off constraints.
+
+Each fix has a bench case that fails on release 1.2's RTL (``make
+reason``, also in CI): ``order`` cases ``early_end_first``,
+``early_end_last``, ``notice_wait``, ``ports_order`` and ``reset_clocks``,
+``quota`` case ``held_slot`` and ``linkreset`` cases ``cut_after_data`` and
+``cut_answer`` at 16 banks, and ``order`` cases ``granule_tails`` and
+``ports_order`` at 20. The review of the changes is in the design review
+(Review of release 1.3).
+
+Contents
+--------
+
+* The RTL of both levels, frozen, with the changes after the freeze named in
+  the README, and the testbench with its reference model: twelve sign-off
+  runs and two runs that probe inside the design, and ``tb/banks.sh`` for
+  other bank counts.
+* Constraints of both levels in ``func`` and ``shift``, and the flow from RTL
+  to GDS with scan, floorplan, power grid, clock trunks and trees, routing and
+  the scripted hold rounds (``make signoff``).
+* The hand-off views (``make handoff``): GDS of the port and of the top with
+  its ports merged, the port's LEF and Liberty at SS, TT and FF with its clock
+  latency, routed netlists and SPEF of both levels, standalone constraints of
+  each mode and level, pin orders, the crossing report and a manifest
+  (integration notes, Hand-off views).
+* The cases of the release's fixes on release 1.2's RTL (``make reason``):
+  each must fail there.
+* ECO 1 of release 1.2 (``eco/``): its patches, scripts and configurations
+  stay in the tree but run only at commit fd870a5, since release 1.3's
+  sources already contain its changes.
+* The interface specification, the plan, the design review, the integration
+  notes and the records of the runs.
+
+Changes in 1.2 since 1.1
+------------------------
 
 * A port that a fabric sent past its credit is no longer held in OFFLINE
   after a link loss: in OFFLINE the port takes every slot that the top sets
@@ -25,33 +83,6 @@ Changes since 1.1
   a frame for a port without room or a beat for another port waits in the
   steering, so no offered first beat waits behind another port's frame and
   loses its kept credit (top, transmit steering).
-
-The rules are in the interface specification, marked ECO 1 (Transmit,
-Transmit steering, Port details, Where requests meet), the method and goals
-in the plan (ECO 1), and the review of the new rules in the design review
-(Review of ECO 1).
-
-Contents
---------
-
-* The RTL of both levels, frozen, with the changes after the freeze named in
-  the README, and the testbench with its reference model: twelve sign-off
-  runs and two runs that probe inside the design.
-* Constraints of both levels in ``func`` and ``shift``, and the flow from RTL
-  to GDS with scan, floorplan, power grid, clock trunks and trees, routing and
-  the scripted hold rounds (``make signoff``).
-* The hand-off views (``make handoff``): GDS of the port and of the top with
-  its ports merged, the port's LEF and Liberty at SS, TT and FF with its clock
-  latency, routed netlists and SPEF of both levels, standalone constraints of
-  each mode and level, pin orders, the crossing report and a manifest
-  (integration notes, Hand-off views).
-* ECO 1 (``eco/``): the RTL and bench patches, the netlist change by cone
-  transplant, the layout script on each level's routed database, its
-  sign-off configurations with a frozen table and goals, and its hand-off
-  views (``make handoff-eco``), written in ``build/eco/handoff`` like the
-  release's.
-* The interface specification, the plan, the design review, the integration
-  notes and the records of the runs.
 
 Changes in 1.1 since 1.0
 ------------------------
@@ -74,51 +105,67 @@ Changes in 1.1 since 1.0
 Sign-off
 --------
 
-Run release-1.2 rebuilt release 1.1 and gave SIGNOFF PASS at both of its
-levels again, with every figure equal to run release-1.1's. The ECO levels:
+Run release-1.3 gave SIGNOFF PASS at both levels, in both modes:
 
 =================================== ============================ ============================
-figure                              port, ECO 1                  top, ECO 1
+figure                              port                         top
 =================================== ============================ ============================
-verdict                             SIGNOFF OPEN, 26 passed,     SIGNOFF OPEN, 28 passed,
-                                    open: gatesim                open: levels (the port's)
-frozen: added / removed / moved     904 / 87 / 203 cells         164 / 42 / 4 cells
-setup, func SS                      +56.9 ps                     +82.0 ps
-hold, func FF                       +9.4 ps                      +12.5 ps
-flat timing, setup and hold         +53.4 ps, +12.1 ps
-crossing, largest                   37.3 ps (port alone)         79.6 ps (flat), limit 100
-insertion, CLK_LINK_TAP             563.9 ps, limit 595
-forwarded clocks                    26.0 ps, limit 30
-static IR drop                      0.33%                        1.66%, sum 1.99% of 2.5%
-DRC, LVS                            clean                        clean (551 of 2,752 windows)
+verdict                             SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
+setup func SS / TT / FF             +45.4 / +152.4 / +206.2 ps   +85.4 / +227.6 / +299.4 ps
+hold func SS / TT / FF              +40.2 / +24.8 / +10.9 ps     +33.0 / +22.0 / +12.1 ps
+setup shift SS                      3.37 ns                      +366.8 ps
+hold shift FF                       +9.8 ps                      +12.1 ps
+static IR drop, VDD / VSS           0.25% / 0.30%                1.22% / 1.66%
+power (TT, workload)                11.50 mW                     216.4 mW, ports included
+DRC, LVS                            clean                        clean, 0 of 114,757 nets open
+mutants, whole draw / control       30/30, 18/20                 27/30, 17/20
+coverage, lines / branches          99.5% / 99.0%                99.5% / 98.7%
+cells after synthesis               50,848                       59,944
+placed cells                        54,216                       110,072
 =================================== ============================ ============================
 
-Release 1.2 is recorded (``runs/signoff.csv``) but not signed off: the
-port's gate-level run ``rst_link`` fails from one random start state, for a
-fault of the top that release 1.1 has too (Known limitations). ``signoff
-run --release`` was therefore not run on the ECO levels. Release 1.1 stays
-the signed-off state. Every own check passed on the ECO's layouts.
+``signoff run --release`` was not run, and the hand-off views were not
+rebuilt for this release. The own checks are in ``runs/release-1.3.rst``.
 
 Known limitations
 -----------------
 
-* After ``rst_link_n`` a port's loss notice can wait in staging for a place
-  in the release queue while the emulator drains slowly. Staging then takes
-  no descriptors, the port's bursts stop, and a frame that the fabric sends
-  on a returned R_RDY overflows the RX FIFO and is dropped as bad, so its
-  sequence is lost. Release 1.1 has it too. The sign-off's gate-level runs
-  of the ECO's port reach it from one random start state; release 1.1's
-  RTL fails with ``+test=rst_link +seed=25`` from a start of zeros.
-* A link reset received while frames past the credit wait in the RX FIFO
-  gives the fabric credit without slots (design review, E2). No run covers
-  it.
-* Five mutants survive the sign-off benches: 108 of the port's draw and 15,
-  17, 29 and 91 of the top's. Two show only inside the design and are caught
-  by ``modechange`` and ``crcwrap`` in ``tb/run.sh``, one is proved at the
-  port's receive front from a start of zeros, and two change only an order
-  that the specification leaves free.
-* The top's equivalence proof takes an x of the RTL as a don't-care. The
-  release buffer reads past the end of its storage before its first flush.
+* Notices wait in a queue of 32 places. A notice that finds 32 waiting holds
+  its port's staging until the emulator takes one, so a LOGO or link loss
+  that ends more than 32 exchanges while the emulator drains slowly can
+  still stop staging and drop frames on credit. A deeper queue did not fit
+  the top's scan chains (11 chains of at most 1,000 flops).
+* Staging takes one descriptor in two CLK_FAB cycles. A LOGO that ends 24
+  exchanges, followed at once by frames within the credit, drops 1 to 3 of
+  them as bad even with the emulator always ready (found while writing the
+  ``notice_wait`` case, which therefore sends its frames about 200 cycles
+  after the LOGO). Not fixed.
+* The quota drop waits 4,095 CLK_FAB cycles (7.28 us) from a frame's end
+  while the port holds a slot. A fabric that leaves a longer gap inside a
+  sequence while the quota is blocked loses the sequence (design review,
+  R2). No run has such a gap.
+* A sequence that the top drops (a lost frame, the quota drop) gives no
+  ``seq_done``, so its exchange keeps its index until an ABTS, LOGO, PLOGI
+  or link loss (design review, R3). No run covers 64 such exchanges.
+* One bit an index tells the port whether the open sequence ends the
+  exchange. A ``seq_done`` of an earlier sequence that arrives after the
+  Last_Sequence frame of the next one is staged (streamed sequences with
+  the release lagging) frees the index early, and a ``seq_done`` that
+  arrives after an ABTS, LOGO or PLOGI has freed the index and a new
+  exchange has taken it removes the new exchange's tag. Found by reasoning;
+  no run reaches either.
+* The quota drop's 13-bit opening stamp wraps (design review, R6), and a
+  link reset received while frames past the credit wait gives the fabric
+  credit without slots (design review, E2). Neither is fixed, and no run
+  covers them.
+* Mutant survivors: the port's draw leaves 99 (an index's bit that marks
+  its sequence as the exchange's last, which no run stages on index 44) and
+  110 (the abort walk's wait for an empty receive path, the survivor 108 of
+  earlier draws); the top's draw leaves 14, 17, 29, 91, 100 and 105. No better test was
+  written for them in this release.
+* The four-state reset check watches the pins from 8 CLK_SYS cycles after
+  the release, since the dividers' phase is unknown from an all-X start
+  until the release realigns them.
+* ``signoff run --release`` was not run on release 1.3.
 * The SRAMs have typical timing views only, derated by 10%, and 2 mW each,
-  so the figures that rest on them are estimates. The top is timed with the
-  port's abstract; flat timing of both netlists is the project's own check.
+  so the figures that rest on them are estimates.

@@ -68,4 +68,13 @@ release-1.1                 2026-12-22 793129c     top, GDS, sign-off, own  392.
 release-1.2                 2026-12-22 d285cbd     port ECO 1, sign-off     sign-off worst +56.9            0            9.4    --       0    54,074  --
 release-1.2                 2026-12-22 d285cbd     top ECO 1, sign-off,     sign-off worst +82.0            0            12.5   --       0    106,977 --
                                                    own checks
+trial-new-run               2026-12-23 452448a     port and top, GDS,       sign-off worst +35.3 (port),    0            6.7    --       0    53,859  8,698
+                                                   sign-off (top stopped)   +37.3 (top, slack only)
+release-1.3-first           2026-12-23 1684f55     port and top, GDS, port  42.2, 89.3, 80.8 (flow, port)   0            11.2   --       --   54,216  8,753
+                                                   sign-off stopped
+release-1.3                 2026-12-23 cad6f7a     port and top, GDS, port  sign-off +45.4 (port)           0            9.8    --       0    54,216  8,706
+                                                   sign-off, own checks
+release-1.3                 2026-12-23 d052af5     port, sign-off           sign-off +45.4                  0            9.8    --       0    54,216  8,706
+release-1.3                 2026-12-23 d052af5     top, GDS, sign-off, own  sign-off +85.4                  0            12.1   --       0    110,072 13,267
+                                                   checks
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======

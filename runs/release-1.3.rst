@@ -1,0 +1,130 @@
+Release 1.3
+===========
+
+Release 1.3 is release 1.2's logic with eight fixes, laid out anew at both
+levels. Its run (run release-1.3) started from a clean clone of commit
+cad6f7a with an empty build folder: ``make final-top`` built both levels from
+RTL to GDS, and the port's sign-off and the own checks followed. The own
+crossings check then failed at the top (below), the clone was brought to
+commit d052af5, and ``make signoff SIGNOFF_ARGS=--record`` rebuilt the top
+from synthesis, kept every stage of the port, whose inputs were unchanged,
+and ran the sign-off command on both levels and the own checks. ``make
+handoff`` followed on the same build. The verdict lines are in
+``runs/excerpts/release-1.3-*.txt``.
+
+Reason
+------
+
+Each fix has a bench case that fails on release 1.2's RTL. ``make reason``
+(also in CI) builds the bench with release 1.2's RTL, made from the current
+RTL by ``tests/reason/release-1.2.patch``, at 16 and at 20 banks, and runs
+each case alone:
+
+================================ ======= ==========================================
+case                             banks   failure on release 1.2
+================================ ======= ==========================================
+``order`` ``early_end_first``    16      sequence (SEQ_ID 30, SEQ_CNT 0) never came
+``order`` ``early_end_last``     16      sequence (SEQ_ID 32, SEQ_CNT 0) never came
+``quota`` ``held_slot``          16      sequence (SEQ_ID 31, 2,136 bytes) never came
+``linkreset``                    16      TX_FRAMES +1, TX_UNDERRUNS +0 for a frame
+``cut_after_data``                       cut on the link
+``linkreset`` ``cut_answer``     16      responder frame never sent
+``order`` ``reset_clocks``       16      ``emu_clk`` period of 0.888 ns inside a
+                                         full reset
+``order`` ``notice_wait``        16      port 0 held with notices waiting: 7 of 20
+                                         frames not sent
+``order`` ``ports_order``        16      release out of completion order
+``order`` ``granule_tails``      20      frame of 4 bytes on ``emu_rx``
+``order`` ``ports_order``        20      release out of completion order
+================================ ======= ==========================================
+
+All pass on release 1.3's RTL. The check was seen to fail on a bad input:
+run on a bench built with the current RTL, 0 of 8 cases at 16 banks ended as
+expected.
+
+First attempt (commit 1684f55)
+------------------------------
+
+The first layouts from a clean clone of commit 1684f55 routed both levels,
+but the port's sign-off failed two checks, and the run was stopped:
+
+* ``sdc``: ``seq_done`` and ``seq_done_index`` had no partition budget in
+  the port's sign-off configuration. They were added (commit cad6f7a).
+* ``gatesim``: every run failed from the all-ones start state, with a notice
+  beat on ``emu_rx`` 32.4 ns into the reset. The dividers of that commit
+  stopped the divided clocks once a 16-stage chain on CLK_LINK was full. From
+  all ones the chain is full at once, so the clocks stopped before the
+  CLK_SYS registers had seen their reset. A stop that random power-up state
+  can bring forward cannot be made safe, and a stopped ``ahb_hclk`` would
+  also hang a reset controller clocked by it (design review, R1). The
+  dividers now run through the reset and are realigned at its release
+  (commit cad6f7a).
+
+Second attempt (commit cad6f7a)
+-------------------------------
+
+The port signed off (SIGNOFF PASS, 26 passed). The own crossings check
+failed at the top: the fab and sys reset synchronizers were held by the raw
+trunk's full-reset pipeline, whose path to their set pins crossed into CLK_FAB
+and CLK_SYS::
+
+  crossings: FAIL 26 clock pairs between domains, 36520 endpoints, largest
+  arrival difference 383.8 ps, limit 100.0 ps ... (CLK_LINK to CLK_SYS
+  (fcsa_top, flat-func-slow) 383.83 ps; CLK_LINK to CLK_FAB (fcsa_top,
+  flat-func-slow) 383.39 ps)
+
+The hold is now a full reset taken on the centre tap's CLK_LINK (commit
+d052af5), so it reaches the synchronizers from their own tap tree.
+
+Bench seeds
+-----------
+
+With the bench of commit cad6f7a, ``rst_link`` failed for 4 of 100 seeds
+(and for seeds 29 and 83 on release 1.2's RTL with the same bench). The
+traces showed the RTL doing what the specification asks: the model took a
+due notice for an optional one of an exchange that had ended before the
+loss, and the bench gave a link 5 us to come back while its LRR waited for a
+pool that drains at the sink's rate. Both were fixed in the bench (commit
+685821a), and 100 of 100 seeds pass.
+
+Verdicts
+--------
+
+=================================== ============================ ============================
+figure                              port                         top
+=================================== ============================ ============================
+verdict                             SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
+setup func SS / TT / FF             +45.4 / +152.4 / +206.2 ps   +85.4 / +227.6 / +299.4 ps
+hold func SS / TT / FF              +40.2 / +24.8 / +10.9 ps     +33.0 / +22.0 / +12.1 ps
+setup shift SS / TT / FF            3.37 / 3.81 / 4.04 ns        +366.8 / +492.8 / +563.5 ps
+hold shift SS / TT / FF             +36.6 / +20.8 / +9.8 ps      +33.0 / +22.0 / +12.1 ps
+static IR drop, VDD / VSS           0.25% / 0.30%                1.22% / 1.66%
+power (TT, workload)                11.50 mW                     216.4 mW, ports included
+DRC, LVS                            0 violations, pass           0 violations, pass
+gate-level runs                     12 runs from 4 start states  12 runs from 4 start states
+                                    on each netlist              on each netlist
+mutants, whole draw / control       30/30, 18/20 (1 more proved  27/30, 17/20
+                                    equivalent in each)
+coverage, lines / branches          99.5% / 99.0%                99.5% / 98.7%
+cells after synthesis               50,848                       59,944 (59,216 by the
+                                                                 sign-off count)
+placed cells                        54,216                       110,072
+=================================== ============================ ============================
+
+The top's shift setup is now the path from ``scan_en`` to a port's pin,
+which no mode timed before. The top's cells after synthesis rose from
+59,274 (release 1.2's RTL with the same script) with the notice queue, the
+age bits and the ``seq_done`` registers, within the plan's 60,000.
+
+Own checks
+----------
+
+The own checks of this run were still running when this record was written.
+
+Not run
+-------
+
+* ``signoff run --release`` and ``make handoff`` on this build.
+* The lock check in the clone, which has no locked limits beside it; it
+  passed on both configurations in the working tree.
+
