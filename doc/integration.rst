@@ -62,7 +62,9 @@ register (late)
 ================================= =============== ===============
 
 The limits are 595 ps for CLK_LINK and 714 ps for the divided clocks. The
-figures come from the flat timing of the release run (run release-1.1).
+figures come from the flat timing of run release-1.1; in run release-1.3
+the largest insertion is 589.5 ps, within plan, and the forwarded clocks
+reach their pins within 10.8 ps.
 
 ``scan_clk`` (100 MHz at most) also enters at the keep-out's east face
 (y 211.1), so the chip routes it into the PLL area. It is asynchronous to

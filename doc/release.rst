@@ -125,7 +125,9 @@ placed cells                        54,216                       110,072
 =================================== ============================ ============================
 
 ``signoff run --release`` was not run, and the hand-off views were not
-rebuilt for this release. The own checks are in ``runs/release-1.3.rst``.
+rebuilt for this release. Every own check passed on the same build
+(``runs/release-1.3.rst``): flat timing +53.8 / +12.2 ps, the largest
+crossing 71.7 ps, forwarded clocks 10.8 ps, IR split 1.96% of 2.5%.
 
 Known limitations
 -----------------
