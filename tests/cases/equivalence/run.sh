@@ -32,10 +32,12 @@ try() {
   fi
 }
 
-# The NOR that drives ahb_hreadyout becomes a NAND, which raises hreadyout
-# while a transfer waits for its register access.
-try hreadyout-nand \
-  're.sub(r"NOR2x1(_ASAP7_75t_\w+\s+\S+\s+\(\s*\.Y\(ahb_hreadyout\))", r"NAND2x1\1", text, count=1)' \
+# The two-input gate that drives ahb_hreadyout takes the opposite function
+# (AND and OR, NAND and NOR trade places), which raises or lowers hreadyout
+# against its register access. A gate of another kind leaves the netlist
+# unchanged, and the case then fails as not applied.
+try hreadyout-swap \
+  're.sub(r"\b(AND2|OR2|NAND2|NOR2)x\w+?(_ASAP7_75t_\w+\s+\S+\s+\(\s*\.Y\(ahb_hreadyout\))", lambda m: {"AND2": "OR2x2", "OR2": "AND2x2", "NAND2": "NOR2x1", "NOR2": "NAND2x1"}[m.group(1)] + m.group(2), text, count=1)' \
   "differs from its RTL"
 
 echo "equivalence cases: $passed passed, $failed failed"
