@@ -236,9 +236,9 @@ release-1.1 (commit 793129c); the hand-off of release 1.3 was not run.
 
 Release 1.3 keeps the top's pins, pin order, outline and supply, so the
 floorplan and the chip's routing to the block stay as they were. Both levels
-were laid out anew, so every view changes with them, and the port gains two
-inputs from the top (``seq_done``, ``seq_done_index``), which only the top
-connects.
+were laid out anew, so every view changes with them, and the port gains three
+inputs from the top (``seq_done``, ``seq_done_index``, ``seq_done_last``),
+which only the top connects.
 
 Layout
 ~~~~~~

@@ -183,6 +183,7 @@ pin                dir   width clock     function
 ``rxd_abort``      out   1     CLK_FAB   the exchange is ended, and no frame goes with this descriptor
 ``seq_done``       in    1     CLK_FAB   pulse: the top has staged a sequence of this port whole
 ``seq_done_index`` in    6     CLK_FAB   that sequence's exchange index
+``seq_done_last``  in    1     CLK_FAB   that sequence's End_Sequence frame has Last_Sequence
 ``slot_ready``     in    1     CLK_FAB   a slot is set aside for this port
 ``slot_take``      out   1     CLK_FAB   pulse: the port takes that slot
 ``link_up``        out   1     CLK_FAB   the port's slots are in use: high from leaving
@@ -387,12 +388,13 @@ after a reset. The index is the RX_ID that the emulator uses in its replies.
   ``seq_done`` with the index, and not when its End_Sequence frame is
   received, since the fabric may deliver the frames of a sequence out of
   order. A sequence that the top never completes (it lost a frame, or the
-  quota dropped it) therefore keeps its exchange until a later sequence of
-  the index ends or an event below ends the exchange.
+  quota dropped it) therefore keeps its exchange until a later sequence with
+  Last_Sequence ends or an event below ends the exchange.
 * The tag entry is removed when the exchange's first sequence ends.
-* An index returns to the free list when a sequence of it ends after the
-  port has received the frame with Last_Sequence and End_Sequence of the
-  index's latest sequence (the one begun by its latest SOFi frame). It also
+* An index returns to the free list when a sequence whose End_Sequence
+  frame has Last_Sequence ends (``seq_done_last``), if the port has received
+  that frame for the index's latest sequence (the one begun by its latest
+  SOFi frame). An earlier sequence that ends after it frees nothing. It also
   returns when the emulator sends a frame with Last_Sequence and
   End_Sequence whose RX_ID is that index, and when its exchange is ended by
   link loss, LOGO, PLOGI or ABTS (below).

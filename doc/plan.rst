@@ -42,7 +42,8 @@ Receive, at top:
   the lower port),
   walks each in SEQ_CNT order and sends it on ``emu_rx_*`` at 128 bits per
   CLK_SYS cycle. It reports each one it takes back to its port
-  (``seq_done``), which only then removes the exchange's tag or frees its
+  (``seq_done``, with ``seq_done_last`` when its End_Sequence frame has
+  Last_Sequence), which only then removes the exchange's tag or frees its
   index, since the fabric may deliver a sequence's frames out of order.
 * Notices of ended exchanges wait in a queue of their own, 32 places, beside
   the release queue of sequences. A flag on each entry of either queue marks

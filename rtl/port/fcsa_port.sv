@@ -39,6 +39,7 @@ module fcsa_port
   output logic         rxd_abort,
   input  logic         seq_done,
   input  logic [5:0]   seq_done_index,
+  input  logic         seq_done_last,
 
   input  logic         slot_ready,
   output logic         slot_take,
@@ -375,6 +376,7 @@ module fcsa_port
     .tx_free_index     (tx_free_index),
     .seq_done          (seq_done),
     .seq_done_index    (seq_done_index),
+    .seq_done_last     (seq_done_last),
     .info_push         (info_push),
     .info_abort        (info_abort),
     .info_index        (info_index),

@@ -51,6 +51,7 @@ module fcsa_port_exchange
   // sequence released whole by the top
   input  logic        seq_done,
   input  logic [5:0]  seq_done_index,
+  input  logic        seq_done_last,    // that sequence's End_Sequence frame has Last_Sequence
 
   // descriptor information, in frame order
   output logic        info_push,
@@ -516,6 +517,7 @@ module fcsa_port_exchange
   logic [INDEXES-1:0] done_end;
   logic               done;
   logic [5:0]         done_index;
+  logic               done_last;
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
@@ -524,6 +526,7 @@ module fcsa_port_exchange
       done <= seq_done;
     end
     done_index <= seq_done_index;
+    done_last <= seq_done_last;
   end
 
   always_comb begin
@@ -544,11 +547,13 @@ module fcsa_port_exchange
   // SEQUENCE END
   // Frames of a sequence can arrive out of order, so its tag and index stay
   // until the top has staged it whole and says so on seq_done. The index is
-  // freed then if the sequence ends the exchange.
+  // freed then if that sequence itself ends the exchange (seq_done_last) and
+  // is still the index's latest, so that an earlier sequence staged after the
+  // last one's End_Sequence frame came frees nothing.
   logic               ends_exchange;
 
   assign ends_exchange = end_seq && last_seq;
-  assign done_end = done_select & closing & allocated;
+  assign done_end = done_select & closing & allocated & {INDEXES{done_last}};
 
   always_ff @(posedge clk_fab) begin
     for (int i = 0; i < INDEXES; i++) begin

@@ -14,6 +14,7 @@ module fcsa_staging
   input  logic [15:0]            rxd_seq_cnt,
   input  logic                   rxd_sofi,
   input  logic                   rxd_end_seq,
+  input  logic                   rxd_last_seq,
   input  logic                   rxd_drop,
   input  logic                   rxd_abort,
   input  logic                   record_valid,
@@ -30,6 +31,7 @@ module fcsa_staging
   // RELEASE QUEUE AND FREE WALKS
   output logic                   release_req,
   output release_entry_t         release_entry,
+  output logic                   release_last,     // the sequence's End_Sequence frame has Last_Sequence
   input  logic                   release_ack,
   output logic                   walk_req,
   output walk_entry_t            walk_entry,
@@ -63,6 +65,7 @@ module fcsa_staging
     logic [15:0]           seq_cnt;
     logic                  sofi;
     logic                  end_seq;
+    logic                  last_seq;
     logic                  drop;
     logic [ROT_BITS-1:0]   tail_rot;
     logic [WORDS_BITS-1:0] tail_words;
@@ -76,6 +79,7 @@ module fcsa_staging
     logic [5:0]            index;
     logic [15:0]           seq_cnt;
     logic                  end_seq;
+    logic                  last_seq;
     logic [ROT_BITS-1:0]   tail_rot;
     logic [WORDS_BITS-1:0] tail_words;
     logic [8:0]            tail;
@@ -175,6 +179,7 @@ module fcsa_staging
       load_item.index = park[parked_pick].index;
       load_item.seq_cnt = park[parked_pick].seq_cnt;
       load_item.end_seq = park[parked_pick].end_seq;
+      load_item.last_seq = park[parked_pick].last_seq;
       load_item.head = park[parked_pick].head;
       load_item.tail = park[parked_pick].tail;
       load_item.tail_words = park[parked_pick].tail_words;
@@ -186,6 +191,7 @@ module fcsa_staging
       load_item.seq_cnt = rxd_seq_cnt;
       load_item.sofi = rxd_sofi;
       load_item.end_seq = rxd_end_seq;
+      load_item.last_seq = rxd_last_seq;
       load_item.drop = rxd_drop || record.cut;
       load_item.head = record.head;
       load_item.tail = record.tail;
@@ -433,6 +439,7 @@ module fcsa_staging
     release_entry.tail = new_context.tail;
     release_entry.tail_words = new_context.tail_words;
     release_entry.tail_rot = new_context.tail_rot;
+    release_last = item.last_seq;
 
   end
 
@@ -518,6 +525,7 @@ module fcsa_staging
         park[free_pick].index <= item.index;
         park[free_pick].seq_cnt <= item.seq_cnt;
         park[free_pick].end_seq <= item.end_seq;
+        park[free_pick].last_seq <= item.last_seq;
         park[free_pick].head <= item.head;
         park[free_pick].tail <= item.tail;
         park[free_pick].tail_words <= item.tail_words;

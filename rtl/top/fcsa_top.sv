@@ -181,6 +181,7 @@ module fcsa_top
   logic [PORTS-1:0]                 rxd_abort;
   logic [PORTS-1:0]                 seq_done;
   logic [PORTS-1:0][5:0]            seq_done_index;
+  logic [PORTS-1:0]                  seq_done_last;
   logic [PORTS-1:0]                 slot_ready;
   logic [PORTS-1:0]                 slot_take;
   logic [PORTS-1:0]                 link_up;
@@ -249,6 +250,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[0]),
     .seq_done     (seq_done[0]),
     .seq_done_index (seq_done_index[0]),
+    .seq_done_last  (seq_done_last[0]),
     .slot_ready   (slot_ready[0]),
     .slot_take    (slot_take[0]),
     .link_up      (link_up[0]),
@@ -303,6 +305,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[1]),
     .seq_done     (seq_done[1]),
     .seq_done_index (seq_done_index[1]),
+    .seq_done_last  (seq_done_last[1]),
     .slot_ready   (slot_ready[1]),
     .slot_take    (slot_take[1]),
     .link_up      (link_up[1]),
@@ -357,6 +360,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[2]),
     .seq_done     (seq_done[2]),
     .seq_done_index (seq_done_index[2]),
+    .seq_done_last  (seq_done_last[2]),
     .slot_ready   (slot_ready[2]),
     .slot_take    (slot_take[2]),
     .link_up      (link_up[2]),
@@ -411,6 +415,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[3]),
     .seq_done     (seq_done[3]),
     .seq_done_index (seq_done_index[3]),
+    .seq_done_last  (seq_done_last[3]),
     .slot_ready   (slot_ready[3]),
     .slot_take    (slot_take[3]),
     .link_up      (link_up[3]),
@@ -465,6 +470,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[4]),
     .seq_done     (seq_done[4]),
     .seq_done_index (seq_done_index[4]),
+    .seq_done_last  (seq_done_last[4]),
     .slot_ready   (slot_ready[4]),
     .slot_take    (slot_take[4]),
     .link_up      (link_up[4]),
@@ -519,6 +525,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[5]),
     .seq_done     (seq_done[5]),
     .seq_done_index (seq_done_index[5]),
+    .seq_done_last  (seq_done_last[5]),
     .slot_ready   (slot_ready[5]),
     .slot_take    (slot_take[5]),
     .link_up      (link_up[5]),
@@ -573,6 +580,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[6]),
     .seq_done     (seq_done[6]),
     .seq_done_index (seq_done_index[6]),
+    .seq_done_last  (seq_done_last[6]),
     .slot_ready   (slot_ready[6]),
     .slot_take    (slot_take[6]),
     .link_up      (link_up[6]),
@@ -627,6 +635,7 @@ module fcsa_top
     .rxd_abort    (rxd_abort[7]),
     .seq_done     (seq_done[7]),
     .seq_done_index (seq_done_index[7]),
+    .seq_done_last  (seq_done_last[7]),
     .slot_ready   (slot_ready[7]),
     .slot_take    (slot_take[7]),
     .link_up      (link_up[7]),
@@ -769,6 +778,7 @@ module fcsa_top
   logic [PORTS-1:0]                  stage_link_ack;
   logic [PORTS-1:0]                  release_req;
   release_entry_t [PORTS-1:0]        release_entry;
+  logic [PORTS-1:0]                  release_last;
   logic [PORTS-1:0]                  release_ack;
   logic [PORTS-1:0]                  walk_req;
   walk_entry_t [PORTS-1:0]           walk_entry;
@@ -791,6 +801,7 @@ module fcsa_top
       .rxd_seq_cnt     (rxd_seq_cnt[p]),
       .rxd_sofi        (rxd_sofi[p]),
       .rxd_end_seq     (rxd_end_seq[p]),
+      .rxd_last_seq    (rxd_last_seq[p]),
       .rxd_drop        (rxd_drop[p]),
       .rxd_abort       (rxd_abort[p]),
       .record_valid    (record_valid[p]),
@@ -803,6 +814,7 @@ module fcsa_top
       .link_ack        (stage_link_ack[p]),
       .release_req     (release_req[p]),
       .release_entry   (release_entry[p]),
+      .release_last    (release_last[p]),
       .release_ack     (release_ack[p]),
       .walk_req        (walk_req[p]),
       .walk_entry      (walk_entry[p]),
@@ -962,7 +974,8 @@ module fcsa_top
 
   // SEQUENCE COMPLETION
   // A sequence is complete when the re-sequencer takes it from staging. The
-  // port then removes its tag and may free its index.
+  // port then removes its tag, and frees its index if the sequence ends the
+  // exchange (its End_Sequence frame has Last_Sequence).
   always_ff @(posedge clk_fab) begin
     for (int p = 0; p < PORTS; p++) begin
       if (rst_fab) begin
@@ -971,6 +984,7 @@ module fcsa_top
         seq_done[p] <= release_req[p] && release_ack[p] && !release_entry[p].notice;
       end
       seq_done_index[p] <= release_entry[p].index;
+      seq_done_last[p] <= release_last[p];
     end
   end
 
