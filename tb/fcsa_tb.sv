@@ -1295,6 +1295,99 @@ module fcsa_tb;
         traffic.send_exchange(n, 0, '{4 * rng_range(0, 1)});
   endtask
 
+  // ORDER: EVERY INDEX ENDED BY ITS OWN LAST SEQUENCE
+  // Every port fills its 64 indexes with first sequences, then gives each exchange, in index
+  // order, a sequence that does not end it and then a last sequence whose End_Sequence frame
+  // comes ahead of the frame before it. With the release behind, the top may take the second
+  // sequence only after the last one's End_Sequence frame has come. Whether a sequence ends its
+  // exchange follows from that sequence and its own index's frames alone: each index stays
+  // through its second sequence, is freed by its last, and the 64 exchanges opened after that
+  // all get an index. In the first round each index's second sequence comes just ahead of its
+  // last; in the second the next index's second sequence comes between the last sequence's
+  // End_Sequence frame and the frame before it.
+  task automatic order_index_sweep();
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, 4, 1024);
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      index_sweep_open(n);
+    wait_released(40000, "first sequences on all 64 indexes of every port");
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < PORTS; n++)
+        index_sweep_end(n, round == 1);
+      wait_released(40000, $sformatf("second and last sequences on every index, round %0d", round));
+      for (int n = 0; n < PORTS; n++)
+        if (model.ports[n].open_list.size() != 0)
+          fail($sformatf("model holds %0d open exchanges on port %0d after every last sequence",
+                         model.ports[n].open_list.size(), n));
+      for (int n = 0; n < PORTS; n++)
+        index_sweep_open(n);
+      wait_released(40000, $sformatf("64 new exchanges on every port, round %0d", round));
+    end
+    for (int n = 0; n < PORTS; n++)
+      expect_counter(port_reg(n, RX_REFUSED), model.ports[n].rx_refused,
+                     $sformatf("port %0d RX_REFUSED after the index sweep", n));
+  endtask
+
+  function automatic void index_sweep_open(int n);
+    fc_frame frames[$];
+    for (int k = 0; k < INDEXES; k++) begin
+      traffic.build_sequence(frames, n, 0, '{4 * rng_range(0, 4)}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
+                             8'(rng()), 16'(rng_range(0, 1000)), 1, 0);
+      traffic.send_frames(n, frames);
+    end
+  endfunction
+
+  function automatic void index_sweep_end(int n, bit interleave);
+    fc_frame frames[$];
+    fc_frame seconds[INDEXES];
+    fc_frame lasts[INDEXES][3];
+    exchange owner[INDEXES];
+    port_model p;
+    p = model.ports[n];
+    if (p.open_list.size() != INDEXES) begin
+      fail($sformatf("model holds %0d open exchanges on port %0d, expected %0d", p.open_list.size(), n, INDEXES));
+      return;
+    end
+    foreach (p.open_list[i]) begin
+      if (p.open_list[i].index < 0) begin
+        fail($sformatf("port %0d has an exchange whose index is not known", n));
+        return;
+      end
+      owner[p.open_list[i].index] = p.open_list[i];
+    end
+    for (int i = 0; i < INDEXES; i++) begin
+      if (owner[i] == null) begin
+        fail($sformatf("port %0d index %0d holds no exchange", n, i));
+        return;
+      end
+      traffic.build_sequence(frames, n, 0, '{4 * rng_range(0, 4)}, fabric_id(n), owner[i].ox_id, 16'(i), 8'h40,
+                             16'(rng_range(0, 1000)), 0, 0);
+      seconds[i] = frames[0];
+      traffic.build_sequence(frames, n, 0, '{16, 16, 16}, fabric_id(n), owner[i].ox_id, 16'(i), 8'h41,
+                             16'(rng_range(0, 1000)), 0, 1);
+      foreach (lasts[i][k])
+        lasts[i][k] = frames[k];
+    end
+    if (interleave) begin
+      peers[n].send(seconds[0]);
+      for (int i = 0; i < INDEXES; i++) begin
+        peers[n].send(lasts[i][0]);
+        peers[n].send(lasts[i][2]);
+        if (i + 1 < INDEXES)
+          peers[n].send(seconds[i + 1]);
+        peers[n].send(lasts[i][1]);
+      end
+    end else begin
+      for (int i = 0; i < INDEXES; i++) begin
+        peers[n].send(seconds[i]);
+        peers[n].send(lasts[i][0]);
+        peers[n].send(lasts[i][2]);
+        peers[n].send(lasts[i][1]);
+      end
+    end
+  endfunction
+
   // ORDER: END_SEQUENCE FRAME AHEAD OF AN EARLIER FRAME
   // The frame behind the End_Sequence frame is found by its tag in a first
   // sequence and by its index in a later one, so both must stay until the
@@ -3289,6 +3382,7 @@ module fcsa_tb;
       "workload": watchdog_ns = 80000;
       "txpath":   watchdog_ns = 200000;
       "txcredit": watchdog_ns = 200000;
+      "order":    watchdog_ns = 240000;
       default:    watchdog_ns = 80000;
     endcase
     fork
@@ -3319,6 +3413,10 @@ module fcsa_tb;
         if (selected("ports_order")) begin
           next_scenario("ports_order");
           order_ports();
+        end
+        if (selected("index_sweep")) begin
+          next_scenario("index_sweep");
+          order_index_sweep();
         end
       end
       "quota":     run_quota();
