@@ -2659,6 +2659,12 @@ module fcsa_tb;
         cut_after_data(2, cut_holds[i]);
     if (selected("cut_answer"))
       cut_answer(2);
+
+    // port 3: the PCS holds the EOF as the link leaves ACTIVE
+    if (selected("eof_held"))
+      foreach (eof_delays[i])
+        foreach (eof_triggers[k])
+          cut_after_data(3, 0, eof_delays[i], eof_triggers[k]);
   endtask
 
   // LINK RESET: FRAMES CUT BEHIND THEIR LAST DATA WORD
@@ -2668,6 +2674,36 @@ module fcsa_tb;
   // data word and one word away from it, in an order set by the CLK_FAB
   // phase of the SOF.
   int cut_holds[$] = '{1, 0};
+
+  // LINK RESET: AN EOF HELD BY THE PCS AS THE LINK LEAVES ACTIVE
+  // The fabric starts LR 1 to 3 cycles after the frame's SOF, and the PCS
+  // holds pcs_tx_ready low for 32 cycles from the frame's seventh or eighth
+  // word on, so that the link leaves ACTIVE while the EOF waits behind the
+  // held word or in it. An EOF that reaches the pins still counts the frame
+  // in TX_FRAMES; one that does not counts it in TX_UNDERRUNS.
+  int eof_delays[$] = '{1, 2, 3};
+  int eof_triggers[$] = '{7, 8};
+
+  task automatic link_reset_at_eof(int n, int delay, int trigger);
+    real start;
+    link_cycles(delay);
+    peers[n].start_link_reset();
+    start = $realtime;
+    while (peers[n].in_frame && peers[n].incoming.words.size() < trigger) begin
+      if ($realtime - start > 500)
+        break;
+      link_cycles(1);
+    end
+    peers[n].ready_low_percent = 100;
+    link_cycles(32);
+    peers[n].ready_low_percent = 0;
+    start = $realtime;
+    while (!peers[n].settled()) begin
+      if ($realtime - start > 5000)
+        fail($sformatf("port %0d did not finish the link reset", n));
+      link_cycles(8);
+    end
+  endtask
 
   task automatic wait_tx_sof(int n, string what);
     real start;
@@ -2693,7 +2729,7 @@ module fcsa_tb;
     end
   endtask
 
-  task automatic cut_after_data(int n, int hold);
+  task automatic cut_after_data(int n, int hold, int eof_delay = -1, int eof_trigger = 0);
     fc_frame frames[$];
     tx_request reply;
     bit [15:0] ox_id;
@@ -2705,6 +2741,7 @@ module fcsa_tb;
     int index;
     int reused;
     bit whole;
+    string how;
 
     peers[n].empty_percent = 0;
     peers[n].ready_low_percent = 0;
@@ -2726,20 +2763,25 @@ module fcsa_tb;
     source.send(reply);
     wait_tx_sof(n, "the frame that ends its exchange");
     model.data_at_risk(model.ports[n]);
-    link_reset_at_sof(n, hold);
+    if (eof_delay < 0)
+      link_reset_at_sof(n, hold);
+    else
+      link_reset_at_eof(n, eof_delay, eof_trigger);
 
     reg_read(port_reg(n, TX_FRAMES), sent);
     reg_read(port_reg(n, TX_UNDERRUNS), cut);
     whole = peers[n].frames_received != received;
-    $display("run linkreset: LR at the SOF, %0d cycles held: %0d of %0d words and %s, TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
-             hold, peers[n].incoming.words.size(), reply.frame.words.size() + 1, whole ? "the EOF" : "no EOF",
+    how = eof_delay < 0 ? $sformatf("LR at its SOF, %0d cycles held", hold)
+                        : $sformatf("LR %0d cycles after its SOF, held from word %0d", eof_delay, eof_trigger);
+    $display("run linkreset: %s: %0d of %0d words and %s, TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
+             how, peers[n].incoming.words.size(), reply.frame.words.size() + 1, whole ? "the EOF" : "no EOF",
              sent - sent_before, cut - cut_before);
     if (whole && (sent != sent_before + 1 || cut != cut_before))
-      fail($sformatf("port %0d frame whole on the link, LR at its SOF, %0d cycles held: TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
-                     n, hold, sent - sent_before, cut - cut_before));
+      fail($sformatf("port %0d frame whole on the link, %s: TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
+                     n, how, sent - sent_before, cut - cut_before));
     if (!whole && (sent != sent_before || cut != cut_before + 1))
-      fail($sformatf("port %0d frame cut on the link, LR at its SOF, %0d cycles held: TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
-                     n, hold, sent - sent_before, cut - cut_before));
+      fail($sformatf("port %0d frame cut on the link, %s: TX_FRAMES +%0d, TX_UNDERRUNS +%0d",
+                     n, how, sent - sent_before, cut - cut_before));
     if (whole)
       model.emulator_ended(n, index);
 
@@ -3383,6 +3425,7 @@ module fcsa_tb;
       "txpath":   watchdog_ns = 200000;
       "txcredit": watchdog_ns = 200000;
       "order":    watchdog_ns = 240000;
+      "linkreset": watchdog_ns = 120000;
       default:    watchdog_ns = 80000;
     endcase
     fork
