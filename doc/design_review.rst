@@ -487,7 +487,8 @@ quota drop's wait (plan: Data flow, Clocks and modes, Pool and granules). A
 reviewer who had no part in the changes read the requirements and the plan
 and worked concrete cases through them. The first version of the dividers
 stopped the divided clocks 16 CLK_LINK cycles into a full reset; R1 and R4
-were found in it and led to the dividers that release 1.3 has.
+were found in it and led to the dividers that release 1.3 has. R9 came
+later, from a bench case.
 
 .. list-table::
    :header-rows: 1
@@ -577,3 +578,15 @@ were found in it and led to the dividers that release 1.3 has.
      - The frame figure is corrected. The cell table is that of release
        1.1's build, as its heading says.
      - -
+   * - R9
+     - With the release behind, the ``seq_done`` of an exchange's second
+       sequence can come after the End_Sequence frame (with
+       Last_Sequence) of its last sequence but before a frame that the
+       fabric delivered behind it. The port freed the index at that
+       ``seq_done``, refused the late frame, and the last sequence was
+       lost. Found after this review by the bench, not by the reviewer.
+     - serious
+     - Fixed: ``seq_done_last`` tells the port whether the staged sequence
+       itself has Last_Sequence, and only such a sequence frees the index.
+     - ``order`` case ``index_sweep``, which fails on the RTL of commit
+       6c9874a.

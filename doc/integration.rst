@@ -54,17 +54,17 @@ that all three clocks reach the registers of both levels at one latency
 ================================= =============== ===============
 latency from ``clk_link``, ps     SS              FF
 ================================= =============== ===============
-mean at the ports' registers      524.5           345.4
-mean at the top's registers       527.5           325.9
-deepest CLK_LINK register (late)  563.1           369.6
-deepest CLK_FAB or CLK_SYS        586.8           378.9
+at the ports' clock pins          353.7 to 365.6  239.2 to 248.1
+deepest CLK_LINK register (late)  568.5           378.4
+deepest CLK_FAB or CLK_SYS        594.1           386.8
 register (late)
 ================================= =============== ===============
 
 The limits are 595 ps for CLK_LINK and 714 ps for the divided clocks. The
-figures come from the flat timing of run release-1.1; in run release-1.3
-the largest insertion is 589.5 ps, within plan, and the forwarded clocks
-reach their pins within 10.8 ps.
+figures come from the flat timing of run release-1.3-final (the skew check of
+the timing checks). From a port's clock pins its Liberty view adds the
+latency given under Timing views, and transfers in one clock between the
+levels differ by at most 44.2 ps of mean arrival.
 
 ``scan_clk`` (100 MHz at most) also enters at the keep-out's east face
 (y 211.1), so the chip routes it into the PLL area. It is asynchronous to
@@ -77,8 +77,8 @@ clocks. A CLK_SYS made outside the block from ``clk_link`` will not work,
 because its divider starts at any of four phases against the one inside.
 Both pins sit at the middle of the east edge on M4 (``emu_clk`` at y 209.1,
 ``ahb_hclk`` at y 211.1), beside the CLK_SYS tree. Both outputs leave the
-tree through a buffer each and reach their pins within 26.0 ps of CLK_SYS's
-mean arrival at the top's registers (limit 30 ps, release run), so the
+tree through a buffer each and reach their pins within 26.5 ps of CLK_SYS's
+mean arrival at the top's registers (limit 30 ps, run release-1.3-final), so the
 outside logic may count its budgets from the forwarded clock at the pin.
 
 The budgets of the outside logic at the block's pins, counted from the
@@ -232,7 +232,7 @@ file                            contents                                     mad
 =============================== ============================================ ==========================================
 
 The figures below come from ``make handoff`` on the layouts of run
-release-1.1 (commit 793129c); the hand-off of release 1.3 was not run.
+release-1.3-final (commit d8f1684).
 
 Release 1.3 keeps the top's pins, pin order, outline and supply, so the
 floorplan and the chip's routing to the block stay as they were. Both levels
@@ -247,7 +247,7 @@ The top's GDS contains the eight ports' layout. The check compares the port
 cell in it with the port's own GDS: every shape of the cell itself, the set of
 library cells below it and its outline must match, and it must be placed eight
 times. The library cells that the port shares with the top hold most shapes
-twice in the top's GDS (227 of 228), because the merge takes them both from
+twice in the top's GDS (215 of 216), because the merge takes them both from
 the kit and from the port's GDS. The geometry is the same. The SRAMs are left
 as empty cells, because the kit's memories come with LEF and Liberty views
 only. Those views are not copied. They are typical only, and the constraints
@@ -281,9 +281,9 @@ pin (the sign-off limit of clock pin slew on ASAP7), are:
 ========== ================ ================ ================
 clock pin  SS (ps)          TT (ps)          FF (ps)
 ========== ================ ================ ================
-clk_link   166.0 to 177.8   126.7 to 135.8   102.7 to 110.8
-clk_fab    165.7 to 184.3   126.1 to 141.3   103.6 to 117.3
-clk_sys    167.3 to 184.8   127.0 to 140.9   103.2 to 115.6
+clk_link   159.6 to 173.1   123.0 to 133.8   101.9 to 111.9
+clk_fab    166.5 to 185.2   125.8 to 141.9   102.4 to 116.9
+clk_sys    167.2 to 184.6   127.4 to 141.9   104.4 to 117.2
 ========== ================ ================ ================
 
 ``LEVEL.latency.txt`` gives the same arcs at 0 and 60 ps for both levels.
@@ -318,19 +318,19 @@ session, for comparison only, because the two may name different registers.
 file                    unconstrained endpoints     worst setup (ps)   worst hold (ps)
                         (hand-off, sign-off)        hand-off, sign-off hand-off, sign-off
 ======================= =========================== ================== ==================
-``fcsa_port.func.sdc``  0, 0                        55.1, 54.9         39.9, 39.7
-``fcsa_port.shift.sdc`` 0, 0                        3506.7, 3507.2     40.1, 40.6
-``fcsa_top.func.sdc``   3, 3                        65.3, 64.1         34.3, 34.3
-``fcsa_top.shift.sdc``  34, 34                      234.1, 234.1       34.3, 34.3
+``fcsa_port.func.sdc``  0, 0                        33.8, 33.5         40.5, 40.3
+``fcsa_port.shift.sdc`` 0, 0                        3288.1, 3288.1     40.1, 40.0
+``fcsa_top.func.sdc``   3, 3                        18.9, 16.5         36.9, 36.9
+``fcsa_top.shift.sdc``  49, 49                      249.1, 249.1       36.9, 36.9
 ======================= =========================== ================== ==================
 
 The check's report counts the lines of the timer's list, which opens with a
-line that gives the number, so it reads 4 and 35 for the top. The top's
+line that gives the number, so it reads 4 and 50 for the top. The top's
 unconstrained endpoints are the same in both files, and each is listed with
 its reason in the timing constraints notes (Unconstrained endpoints). They
 are the two forwarded clock outputs and ``ahb_htrans[0]``, which has no
 load, and in ``shift`` also the 31 register inputs and gate enables on the
-stopped ``clk_link`` trunk.
+stopped ``clk_link`` trunk and the test enables of its 15 tap gates.
 
 Pin orders
 ~~~~~~~~~~
@@ -371,25 +371,25 @@ counted. The report is also written as a TSV with the same columns.
 =================================== ================================================
 figure                              value
 =================================== ================================================
-crossing rows, SS and FF            35,920
-same-clock rows, SS and FF          68,868
-worst crossing setup                99.0 ps, CLK_SYS port 7 to CLK_FAB top, SS
-worst crossing hold                 19.3 ps, CLK_SYS to CLK_FAB in port 4, FF
-largest difference of a crossing    75.9 ps, CLK_SYS port 7 to CLK_FAB top, SS
-worst same-clock setup              177.8 ps, CLK_FAB port 7 to top, SS
-worst same-clock hold               29.0 ps, CLK_FAB port 5 to top, FF
-largest difference in one clock     89.2 ps with the spread, 30.4 ps of mean
-                                    arrival, CLK_SYS top to port 0, SS
+crossing rows, SS and FF            36,296
+same-clock rows, SS and FF          69,380
+worst crossing setup                60.5 ps, CLK_FAB to CLK_LINK in a port, SS
+worst crossing hold                 21.4 ps, CLK_LINK to CLK_FAB in a port, FF
+largest difference of a crossing    82.9 ps, CLK_SYS port to CLK_FAB top, SS
+worst same-clock setup              138.9 ps, CLK_FAB port to top, SS
+worst same-clock hold               36.0 ps, CLK_FAB port to top, FF
+largest difference in one clock     90.8 ps with the spread, 30.8 ps of mean
+                                    arrival, CLK_SYS top to port, SS
 =================================== ================================================
 
 The report lists only the worst path into each endpoint for each pair of
 clocks, and its difference is taken at that path's registers. The crossings
 check of the timing checks takes every launching register behind an endpoint,
-so its largest difference can be larger than the report's: 79.6 ps against
-the report's 75.9 ps between domains in this run, both port to top, against
-the limit of 100 ps. A transfer in one
-clock between the levels is held to the skew limit on the difference of the
-means (30.4 ps here), not on the difference with the spread. No
+so its largest difference can be larger than the report's; in this run both
+give 82.9 ps between domains, port to top, against the limit of 100 ps. A
+transfer in one clock between the levels is held to the skew limit on the
+difference of the means (at most 44.2 ps in the check, CLK_FAB port to top
+at FF), not on the difference with the spread. No
 path of CLK_LINK itself (the phase counters and the full-reset pipeline on the
 raw trunk) reaches a register of another clock in these sessions. The
 script fails when a session or one of its sections is missing, when a session

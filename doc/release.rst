@@ -6,16 +6,21 @@ both levels: ``fcsa_port`` (146.6 x 99.6 um, placed eight times) and
 ``fcsa_top`` (630.4 x 420.1 um with its own logic and 26 SRAMs), in the
 outlines frozen at release 1.0. ECO 1, which made release 1.2 on release
 1.1's databases, is now part of the RTL. The release is built from commit
-d052af5, whose release run (run release-1.3) was a ``make signoff`` from a
-clean checkout with an empty build folder.
+9ef4496: its logic and constraints are those of commit d8f1684, from whose
+clean checkout the release run (run release-1.3-final) laid out both levels
+with an empty build folder, and the sign-off ran on the bench of commit
+b81b6de; the last bench case (commit 9ef4496) was run again through the
+sign-off command's function and gate-level checks.
 
 Changes since 1.2
 -----------------
 
 * A sequence whose End_Sequence frame arrives before an earlier frame is
-  released whole. The port removes the exchange's tag, and frees its index
-  for a last sequence, only when the top reports the sequence complete on
-  the new port inputs ``seq_done`` and ``seq_done_index`` (Exchange index).
+  released whole. The port removes the exchange's tag only when the top
+  reports the sequence complete on the new port inputs ``seq_done`` and
+  ``seq_done_index``, and frees the index only when the sequence so
+  reported has Last_Sequence (``seq_done_last``), so an earlier sequence
+  completed late frees nothing (Exchange index).
 * The quota drop waits 4,095 CLK_FAB cycles from the last frame's end, not
   255, while the port holds a slot or writes a frame, so a sequence within
   its quota less ``BB_CREDIT`` slots is not dropped while the fabric still
@@ -42,8 +47,11 @@ reason``, also in CI): ``order`` cases ``early_end_first``,
 ``early_end_last``, ``notice_wait``, ``ports_order`` and ``reset_clocks``,
 ``quota`` case ``held_slot`` and ``linkreset`` cases ``cut_after_data`` and
 ``cut_answer`` at 16 banks, and ``order`` cases ``granule_tails`` and
-``ports_order`` at 20. The review of the changes is in the design review
-(Review of release 1.3).
+``ports_order`` at 20. The ``order`` case ``index_sweep`` fails on the
+first form of the exchange's end (commit 6c9874a), which freed the index at
+any sequence's ``seq_done`` once the last sequence's End_Sequence frame had
+come; on release 1.2's RTL it stops earlier, at the release order. The
+review of the changes is in the design review (Review of release 1.3).
 
 Contents
 --------
@@ -105,29 +113,32 @@ Changes in 1.1 since 1.0
 Sign-off
 --------
 
-Run release-1.3 gave SIGNOFF PASS at both levels, in both modes:
+Run release-1.3-final gave SIGNOFF PASS at both levels, in both modes:
 
 =================================== ============================ ============================
 figure                              port                         top
 =================================== ============================ ============================
 verdict                             SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
-setup func SS / TT / FF             +45.4 / +152.4 / +206.2 ps   +85.4 / +227.6 / +299.4 ps
-hold func SS / TT / FF              +40.2 / +24.8 / +10.9 ps     +33.0 / +22.0 / +12.1 ps
-setup shift SS                      3.37 ns                      +366.8 ps
-hold shift FF                       +9.8 ps                      +12.1 ps
-static IR drop, VDD / VSS           0.25% / 0.30%                1.22% / 1.66%
-power (TT, workload)                11.50 mW                     216.4 mW, ports included
-DRC, LVS                            clean                        clean, 0 of 114,757 nets open
-mutants, whole draw / control       30/30, 18/20                 27/30, 17/20
+setup func SS / TT / FF             +34.1 / +142.6 / +198.4 ps   +32.9 / +197.5 / +277.7 ps
+hold func SS / TT / FF              +40.5 / +22.1 / +11.6 ps     +36.4 / +23.7 / +15.4 ps
+setup shift SS                      3.31 ns                      +255.2 ps
+hold shift FF                       +11.3 ps                     +15.4 ps
+static IR drop, VDD / VSS           0.31% / 0.31%                1.22% / 1.66%
+power (TT, workload)                11.55 mW                     216.6 mW, ports included
+DRC, LVS                            clean                        clean, 0 of 113,846 nets open
+mutants, whole draw / control       30/30, 19/20                 27/30, 19/20 (commit 9ef4496;
+                                                                 18/20 at commit b81b6de)
 coverage, lines / branches          99.5% / 99.0%                99.5% / 98.7%
-cells after synthesis               50,848                       59,944
-placed cells                        54,216                       110,072
+cells after synthesis               51,253                       59,891
+placed cells                        54,888                       109,149
 =================================== ============================ ============================
 
-``signoff run --release`` was not run, and the hand-off views were not
-rebuilt for this release. Every own check passed on the same build
-(``runs/release-1.3.rst``): flat timing +53.8 / +12.2 ps, the largest
-crossing 71.7 ps, forwarded clocks 10.8 ps, IR split 1.96% of 2.5%.
+Every own check passed on the same build (``runs/release-1.3.rst``): flat
+timing +10.0 / +12.0 ps, the largest crossing 82.9 ps, forwarded clocks
+26.5 ps, IR split 1.97% of 2.5%. ``make handoff`` ran on it and every
+hand-off check passed. ``signoff run --release`` was not run on these
+layouts; it passed at both levels on the layouts of commit 6c9874a, the
+first form of the exchange's end (run release-1.3-repeat).
 
 Known limitations
 -----------------
@@ -149,22 +160,19 @@ Known limitations
 * A sequence that the top drops (a lost frame, the quota drop) gives no
   ``seq_done``, so its exchange keeps its index until an ABTS, LOGO, PLOGI
   or link loss (design review, R3). No run covers 64 such exchanges.
-* One bit an index tells the port whether the open sequence ends the
-  exchange. A ``seq_done`` of an earlier sequence that arrives after the
-  Last_Sequence frame of the next one is staged (streamed sequences with
-  the release lagging) frees the index early, and a ``seq_done`` that
-  arrives after an ABTS, LOGO or PLOGI has freed the index and a new
-  exchange has taken it removes the new exchange's tag. Found by reasoning;
-  no run reaches either.
+* A ``seq_done`` that arrives after an ABTS, LOGO or PLOGI has freed its
+  index and a new exchange has taken the index removes the new exchange's
+  tag, so a later frame of the new exchange's first sequence is refused.
+  Found by reasoning; no run reaches it.
 * The quota drop's 13-bit opening stamp wraps (design review, R6), and a
   link reset received while frames past the credit wait gives the fabric
   credit without slots (design review, E2). Neither is fixed, and no run
   covers them.
-* Mutant survivors: the port's draw leaves 99 (an index's bit that marks
-  its sequence as the exchange's last, which no run stages on index 44) and
-  110 (the abort walk's wait for an empty receive path, the survivor 108 of
-  earlier draws); the top's draw leaves 14, 17, 29, 91, 100 and 105. No better test was
-  written for them in this release.
+* Mutant survivors: the port's draw leaves 110 (the abort walk's wait for
+  an empty receive path, the survivor 108 of earlier draws), and the top's
+  draw 14, 17, 29 and 91 as before. The ``order`` case ``index_sweep`` and
+  the ``linkreset`` case ``eof_held`` catch the survivors 99, 100 and 105
+  of the first draws of release 1.3.
 * The four-state reset check watches the pins from 8 CLK_SYS cycles after
   the release, since the dividers' phase is unknown from an all-X start
   until the release realigns them.

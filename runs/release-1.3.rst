@@ -2,15 +2,22 @@ Release 1.3
 ===========
 
 Release 1.3 is release 1.2's logic with eight fixes, laid out anew at both
-levels. Its run (run release-1.3) started from a clean clone of commit
+levels. Its final run (run release-1.3-final, below) laid out both levels
+from a clean clone of commit d8f1684 with an empty build folder, and signed
+them off on the bench of commit b81b6de. It follows run release-1.3
+(commit d052af5), which signed off the first form of the fixes, and its
+repeat on a new machine (run release-1.3-repeat, commit 6c9874a); a new
+bench case, ``index_sweep``, then found the first fix incomplete. The
+verdict lines are in ``runs/excerpts/release-1.3-*.txt`` (the final run's
+in ``release-1.3-final-*.txt``).
+
+Run release-1.3 started from a clean clone of commit
 cad6f7a with an empty build folder: ``make final-top`` built both levels from
 RTL to GDS, and the port's sign-off and the own checks followed. The own
 crossings check then failed at the top (below), the clone was brought to
 commit d052af5, and ``make signoff SIGNOFF_ARGS=--record`` rebuilt the top
 from synthesis, kept every stage of the port, whose inputs were unchanged,
-and ran the sign-off command on both levels and the own checks. ``make
-handoff`` followed on the same build. The verdict lines are in
-``runs/excerpts/release-1.3-*.txt``.
+and ran the sign-off command on both levels and the own checks.
 
 Reason
 ------
@@ -87,8 +94,8 @@ loss, and the bench gave a link 5 us to come back while its LRR waited for a
 pool that drains at the sink's rate. Both were fixed in the bench (commit
 685821a), and 100 of 100 seeds pass.
 
-Verdicts
---------
+Verdicts of run release-1.3 (commit d052af5)
+--------------------------------------------
 
 =================================== ============================ ============================
 figure                              port                         top
@@ -116,8 +123,8 @@ which no mode timed before. The top's cells after synthesis rose from
 59,274 (release 1.2's RTL with the same script) with the notice queue, the
 age bits and the ``seq_done`` registers, within the plan's 60,000.
 
-Own checks
-----------
+Own checks of run release-1.3
+-----------------------------
 
 All passed, in the same ``make signoff`` at commit d052af5.
 
@@ -140,10 +147,115 @@ floorplan and channels              PASS
 IR split                            PASS, port 0.302%, top 1.655%, 1.957% of 2.5%
 =================================== ==================================================
 
+Repeat on a new machine (run release-1.3-repeat, commit 6c9874a)
+-----------------------------------------------------------------
+
+The build machine was replaced. From a clean clone of commit 6c9874a with an
+empty build folder, ``make final-port`` and ``make final-top`` laid out both
+levels again, and ``signoff run --release`` ran on each: SIGNOFF PASS, port
+27 passed and top 29 passed, with the record check passing (every main
+figure within 2% of ``runs/signoff.csv``; the figures printed equal those of
+run release-1.3). The own checks passed with the same figures, and ``make
+handoff`` passed every check (``runs/excerpts/release-1.3-repeat-*.txt``).
+The layouts of commit d052af5 and 6c9874a have the same inputs.
+
+Index sweep (commit 6c9874a)
+----------------------------
+
+The ``order`` case ``index_sweep`` fills the 64 indexes of every port and
+gives each exchange a second sequence and a last sequence whose End_Sequence
+frame comes ahead of the frame before it. On the RTL of commit 6c9874a it
+failed in its first round (port 4, index 1)::
+
+  BENCH FAIL at 45006.9 ns: port 4 released frame #4118 (... RX_ID 0002
+  SEQ_ID 40 ...), but the earlier sequence of exchange S_ID 0a0401 OX_ID 0501
+  on port 4 (index 1) starting with frame #3044 (... SEQ_ID 41 SEQ_CNT 280,
+  40 bytes) is missing
+
+The second sequence's ``seq_done`` came after the last sequence's
+End_Sequence frame, which carries Last_Sequence, and freed the index; the
+last sequence's middle frame, delivered behind it, was refused. Ports 0, 3,
+6 and 7 lost sequences the same way. Commit d8f1684 sends ``seq_done_last``
+with ``seq_done``, and only a sequence with Last_Sequence frees its index.
+The case passes on that RTL. It also catches the port draw's survivor 99
+and the top draw's survivor 105 of run release-1.3, each tried on a copy
+of the RTL with the mutation made in every port.
+
+Final run (run release-1.3-final)
+---------------------------------
+
+A clean clone of commit d8f1684 with an empty build folder: ``make
+final-port`` and ``make final-top bump-sites`` laid out both levels (the
+bump sites came out unchanged). The clone was then brought to commit
+b81b6de, which changes the bench only, and ``make signoff-port
+SIGNOFF_ARGS=--record``, ``signoff run signoff/fcsa_top.toml --record``,
+``make own-checks`` and ``make handoff`` ran on the same build.
+
+=================================== ============================ ============================
+figure                              port                         top
+=================================== ============================ ============================
+verdict                             SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
+setup func SS / TT / FF             +34.1 / +142.6 / +198.4 ps   +32.9 / +197.5 / +277.7 ps
+hold func SS / TT / FF              +40.5 / +22.1 / +11.6 ps     +36.4 / +23.7 / +15.4 ps
+setup shift SS / TT / FF            3.31 / 3.75 / 3.99 ns        +255.2 / +446.4 / +556.8 ps
+hold shift SS / TT / FF             +40.5 / +23.5 / +11.3 ps     +36.4 / +23.7 / +15.4 ps
+static IR drop, VDD / VSS           0.31% / 0.31%                1.22% / 1.66%
+power (TT, workload)                11.55 mW                     216.6 mW, ports included
+DRC, LVS                            0 violations, pass           0 violations, pass (0 of
+                                                                 113,846 nets open)
+gate-level runs                     12 runs from 4 start states  12 runs from 4 start states
+                                    on each netlist              on each netlist
+mutants, whole draw / control       30/30, 19/20 (1 more proved  27/30, 18/20
+                                    equivalent in each)
+coverage, lines / branches          99.5% / 99.0%                99.5% / 98.7%
+cells after synthesis               51,253                       59,891 (59,130 by the
+                                                                 sign-off count)
+placed cells                        54,888                       109,149
+=================================== ============================ ============================
+
+Setup fell against run release-1.3 (port +45.4 to +34.1 ps, top +85.4 to
++32.9 ps, flat +53.8 to +10.0 ps), with new layouts of nearly the same
+logic; no path was worked on.
+
+Own checks, all passed:
+
+=================================== ==================================================
+check                               result
+=================================== ==================================================
+flat timing                         PASS, setup +10.0 ps, hold +12.0 ps
+crossings, flat                     PASS, 82.9 ps between domains; one clock between
+                                    the levels 44.2 ps of mean
+crossings, port alone               PASS, 41.5 ps
+skew and insertion                  PASS, 79.7 ps across the levels, 9.6 ps in a port,
+                                    largest insertion 594.1 ps (CLK_SYS, limit 714),
+                                    CLK_LINK at the taps 568.5 ps (limit 595), 0 over
+                                    plan
+forwarded clocks                    PASS, 26.5 ps
+scan shift                          PASS, 14 chains of the port (12,715 flops) and 124
+                                    of the top (113,327), 0 mismatches
+four-state reset                    PASS on RTL and netlist, 0 unknown
+SLVT share                          PASS, 1.9% port, 4.3% top
+floorplan and channels              PASS
+IR split                            PASS, port 0.313%, top 1.659%, 1.971% of 2.5%
+=================================== ==================================================
+
+``make handoff`` passed every check: Liberty FF < TT < SS on 2,400 and
+7,212 comparisons, the port's LEF with 448 pins, the top's GDS with 8
+placements of the port, and the four constraint files read clean
+(``runs/excerpts/release-1.3-final-handoff.txt``).
+
+The ``linkreset`` case ``eof_held`` (commit 9ef4496) came after the
+sign-off. With it, ``signoff run --only design,bench,coverage,mutants``
+passed at both levels (port mutants 30/30 and 19/20, survivor 110; top
+27/30 and 19/20, survivors 14, 17, 29 and 91, so 100 is now caught), and
+``--only gatesim`` on the same layouts passed at both levels
+(``runs/excerpts/release-1.3-final-function.txt``). CI's checks passed on a
+clean clone of commit c9e806c (11 passed, 0 failed).
+
 Not run
 -------
 
-* ``signoff run --release`` and ``make handoff`` on this build.
-* The lock check in the clone, which has no locked limits beside it; it
+* ``signoff run --release`` on the final layouts (it ran on those of run
+  release-1.3-repeat).
+* The lock check in the clones, which have no locked limits beside them; it
   passed on both configurations in the working tree.
-

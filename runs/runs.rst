@@ -77,4 +77,10 @@ release-1.3                 2026-12-23 cad6f7a     port and top, GDS, port  sign
 release-1.3                 2026-12-23 d052af5     port, sign-off           sign-off +45.4                  0            9.8    --       0    54,216  8,706
 release-1.3                 2026-12-23 d052af5     top, GDS, sign-off, own  sign-off +85.4                  0            12.1   --       0    110,072 13,267
                                                    checks
+release-1.3-repeat          2026-12-23 6c9874a     port and top, GDS,       sign-off +45.4 (port),          0            9.8    --       0    54,216  8,706
+                                                   sign-off --release, own  +85.4 (top)                                  12.1                  110,072 13,267
+                                                   checks, hand-off
+release-1.3-final           2026-12-23 d8f1684     port, GDS, sign-off      sign-off +34.1                  0            11.3   --       0    54,888  8,751
+release-1.3-final           2026-12-23 d8f1684     top, GDS, sign-off, own  sign-off +32.9                  0            15.4   --       0    109,149 13,190
+                                                   checks, hand-off
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
