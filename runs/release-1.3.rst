@@ -249,8 +249,9 @@ sign-off. With it, ``signoff run --only design,bench,coverage,mutants``
 passed at both levels (port mutants 30/30 and 19/20, survivor 110; top
 27/30 and 19/20, survivors 14, 17, 29 and 91, so 100 is now caught), and
 ``--only gatesim`` on the same layouts passed at both levels
-(``runs/excerpts/release-1.3-final-function.txt``). CI's checks passed on a
-clean clone of commit c9e806c (11 passed, 0 failed).
+(``runs/excerpts/release-1.3-final-function.txt``). CI's checks
+(``.ci/run``) passed on a clean clone of commit 9ef4496 with an empty HOME:
+11 passed, 0 failed, in 13.6 minutes.
 
 Not run
 -------
