@@ -27,7 +27,7 @@ set_load 10 [all_outputs]
 set scan [at_mean_arrival SCAN_CLK]
 
 set data_inputs [get_ports {scan_en scan_in* rst_link rst_fab rst_sys pcs_rx_valid pcs_rx_data* pcs_rx_ctrl*
-  pcs_tx_ready rxq_grant rxd_ready seq_done seq_done_index* seq_done_last slot_ready txq_valid txq_data* txq_first
+  pcs_tx_ready rxq_grant rxd_ready seq_done seq_done_index* seq_done_last notice_done slot_ready txq_valid txq_data* txq_first
   txq_last txq_bytes* txq_sofi txq_class2 reg_sel reg_write reg_addr* reg_wdata*}]
 set data_outputs [all_outputs]
 set_input_delay {*}$scan -max 5000 $data_inputs

@@ -10,6 +10,10 @@ package fcsa_pkg;
   localparam int BANK_ROWS = 256;
   localparam int GRANULE_BITS = 9;
 
+  // RX FIFO, two granules rounded up to a power of two
+  localparam int RX_FIFO_DEPTH = 2 ** $clog2(2 * GRANULE_DW);
+  localparam int RX_FIFO_BITS = $clog2(RX_FIFO_DEPTH) + 1;    // pointers and counts
+
   // PORTS AND EXCHANGES
   localparam int PORTS = 8;
   localparam int INDEXES = 64;

@@ -40,10 +40,12 @@ module fcsa_port
   input  logic         seq_done,
   input  logic [5:0]   seq_done_index,
   input  logic         seq_done_last,
+  input  logic         notice_done,
 
   input  logic         slot_ready,
   output logic         slot_take,
   output logic         link_up,
+  output logic         link_active,
   output logic [5:0]   slot_size,
 
   input  logic         txq_valid,
@@ -190,10 +192,12 @@ module fcsa_port
       slot_take <= 1'b0;
       link_up_early <= 1'b0;
       link_up <= 1'b0;
+      link_active <= 1'b0;
     end else begin
       slot_take <= take_toggle ^ take_last;
       link_up_early <= (link_state != LINK_OFFLINE) || !receive_drained;
       link_up <= link_up_early;
+      link_active <= (link_state == LINK_ACTIVE);
     end
   end
 
@@ -224,7 +228,7 @@ module fcsa_port
   );
 
   // FRAME CHECKER
-  logic [4:0]  fifo_free;
+  logic [RX_FIFO_BITS-1:0] fifo_free;
   logic        info_room;
   logic [2:0]  answer_room;
   logic        hold_room;
@@ -377,6 +381,7 @@ module fcsa_port
     .seq_done          (seq_done),
     .seq_done_index    (seq_done_index),
     .seq_done_last     (seq_done_last),
+    .notice_done       (notice_done),
     .info_push         (info_push),
     .info_abort        (info_abort),
     .info_index        (info_index),
@@ -407,7 +412,7 @@ module fcsa_port
   );
 
   // RX FIFO AND DESCRIPTORS
-  assign receive_drained = checker_idle && gearbox_empty && !entry_valid && (fifo_free == 5'd16);
+  assign receive_drained = checker_idle && gearbox_empty && !entry_valid && (fifo_free == RX_FIFO_BITS'(RX_FIFO_DEPTH));
 
   fcsa_port_rx_fifo u_rx_fifo (
     .clk_fab       (clk_fab),

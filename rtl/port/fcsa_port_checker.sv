@@ -1,5 +1,6 @@
 // Frame checker: frame admission, length checks, header capture, CRC and RX FIFO writes.
 module fcsa_port_checker
+  import fcsa_pkg::*;
   import fcsa_port_pkg::*;
 (
   input  logic        clk_fab,
@@ -9,7 +10,7 @@ module fcsa_port_checker
   input  rx_entry_t   entry,
   input  logic [11:0] rdfs,             // CLK_SYS level, changes only in OFFLINE
 
-  input  logic [4:0]  fifo_free,
+  input  logic [RX_FIFO_BITS-1:0] fifo_free,
   input  logic        info_room,
   input  logic [2:0]  answer_room,      // responder frames free and not reserved
   input  logic        hold_room,        // an answer may still wait for responder room
@@ -89,7 +90,7 @@ module fcsa_port_checker
 
   always_comb begin
     if (entry.first) begin
-      now_admitted = (fifo_free != 5'd0) && info_room;
+      now_admitted = (fifo_free != '0) && info_room;
       now_storing = now_admitted && (fits_answer || hold_room);
       now_overflow = now_admitted && !now_storing;
       now_reserve = (now_admitted && fits_answer) ? now_need : 2'd0;
@@ -109,7 +110,7 @@ module fcsa_port_checker
       next_words = now_words + {8'd0, entry.words};
     end
     fits = next_words <= limit;
-    store_data = now_storing && fits && (fifo_free >= 5'd2);
+    store_data = now_storing && fits && (fifo_free >= RX_FIFO_BITS'(2));
     store_end = now_storing && fits;
     total_short = !entry.has_crc || (next_words < 10'd6);
     total_long = !fits;
@@ -283,7 +284,7 @@ module fcsa_port_checker
     if (!rst_fab && entry_valid) begin
       assert (entry.first || open) else $error("entry outside a frame");
       assert (!(entry.first && open)) else $error("frame start inside a frame");
-      assert (!(fifo_write && fifo_free == 5'd0)) else $error("RX FIFO overflow");
+      assert (!(fifo_write && fifo_free == '0)) else $error("RX FIFO overflow");
     end
   end
 

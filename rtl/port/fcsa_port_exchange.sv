@@ -53,6 +53,9 @@ module fcsa_port_exchange
   input  logic [5:0]  seq_done_index,
   input  logic        seq_done_last,    // that sequence's End_Sequence frame has Last_Sequence
 
+  // notice of an ended index released by the top
+  input  logic        notice_done,
+
   // descriptor information, in frame order
   output logic        info_push,
   output logic        info_abort,
@@ -93,6 +96,8 @@ module fcsa_port_exchange
   localparam logic [7:0] TYPE_ELS = 8'h01;
   localparam logic [7:0] TYPE_BLS = 8'h00;
   localparam int WAIT_DEPTH = 16;       // answers of held frames, one per BB_Credit and one spare
+  localparam int WALK_LIMIT = 4;        // descriptors queued or on their way, at most, before an abort
+  localparam int NOTICE_CREDITS = 4;    // this port's share of the top's 32 notice places
 
   // INDEX STATE
   logic [INDEXES-1:0] allocated;
@@ -111,7 +116,10 @@ module fcsa_port_exchange
   logic [3:0] answer_used;
 
   // A push on its way into the descriptor queue is not in info_count yet.
-  assign info_room = ({1'b0, info_count} + {1'b0, inflight} + {4'd0, info_push}) < 5'd8;
+  logic [4:0] info_used;
+
+  assign info_used = {1'b0, info_count} + {1'b0, inflight} + {4'd0, info_push};
+  assign info_room = info_used < 5'd8;
   assign answer_used = {1'b0, answer_count} + {1'b0, reserved} + (answer_push ? {2'd0, answer_frames} : 4'd0);
   assign answer_room = (holds != 5'd0 || answer_used >= 4'd4) ? 3'd0 : 3'(4'd4 - answer_used);
   assign hold_room = (holds < 5'(WAIT_DEPTH));
@@ -350,14 +358,32 @@ module fcsa_port_exchange
     end
   end
 
-  assign walk_allowed = !loss_walk || (receive_idle && !end_valid && !e2_valid);
+  // An abort leaves half of the descriptor queue to frames, so that a walk
+  // under full-rate traffic never refuses room to a frame on credit. It also
+  // waits for one of this port's notice places in the top, so that staging
+  // never waits for notice room; the index stays allocated meanwhile.
+  logic [2:0] notices_out;
+  logic       notice_released;
+
+  assign walk_allowed = (!loss_walk || (receive_idle && !end_valid && !e2_valid)) &&
+                        info_used < 5'(WALK_LIMIT) && notices_out < 3'(NOTICE_CREDITS);
 
   // The tags are cleared on a link loss only once the receive path is empty,
   // so that a frame whose EOF came before OFFLINE still finds its exchange.
   logic       loss_clear;
 
   assign loss_clear = link_offline && receive_idle && !end_valid && !e2_valid && !e3_valid;
-  assign walk = (ending != '0) && walk_allowed && !e3_valid && info_room;
+  assign walk = (ending != '0) && walk_allowed && !e3_valid;
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      notice_released <= 1'b0;
+      notices_out <= 3'd0;
+    end else begin
+      notice_released <= notice_done;
+      notices_out <= notices_out + 3'(walk) - 3'(notice_released);
+    end
+  end
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
@@ -640,6 +666,7 @@ module fcsa_port_exchange
       assert (!(answer_wait && wait_count == 5'(WAIT_DEPTH))) else $error("answer store overflow");
       assert (!(answer_direct && wait_count != 5'd0)) else $error("answer passed a waiting one");
       assert (!(e3_valid && e3_hold && e3_need != 2'd0)) else $error("held frame with reserved room");
+      assert (!(notice_released && notices_out == 3'd0)) else $error("notice released with none out");
     end
   end
 

@@ -9,7 +9,7 @@ module fcsa_port_rx_fifo
   input  logic [63:0] write_data,
   input  logic        write_last,
   input  logic        write_odd,
-  output logic [4:0]  free,
+  output logic [RX_FIFO_BITS-1:0] free,
 
   input  logic        info_push,
   input  logic        info_abort,
@@ -41,7 +41,8 @@ module fcsa_port_rx_fifo
   output logic        rxd_abort
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = RX_FIFO_DEPTH;
+  localparam int BITS = RX_FIFO_BITS;
   localparam int INFO_DEPTH = 8;
   localparam int WAITING_LIMIT = 4;     // frames burst out but not described
   localparam int OFFSET_BITS = $clog2(GRANULE_DW);   // doubleword of a granule, and loads left
@@ -50,26 +51,26 @@ module fcsa_port_rx_fifo
   logic [63:0] slots [DEPTH];
   logic        slot_last [DEPTH];
   logic        slot_odd [DEPTH];
-  logic [4:0]  write_pointer;
-  logic [4:0]  read_pointer;
-  logic [4:0]  count;
+  logic [BITS-1:0] write_pointer;
+  logic [BITS-1:0] read_pointer;
+  logic [BITS-1:0] count;
 
   assign count = write_pointer - read_pointer;
-  assign free = 5'(DEPTH) - count;
+  assign free = BITS'(DEPTH) - count;
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
-      write_pointer <= 5'd0;
+      write_pointer <= '0;
     end else if (write) begin
-      write_pointer <= write_pointer + 5'd1;
+      write_pointer <= write_pointer + 1'b1;
     end
   end
 
   always_ff @(posedge clk_fab) begin
     if (write) begin
-      slots[write_pointer[3:0]] <= write_data;
-      slot_last[write_pointer[3:0]] <= write_last;
-      slot_odd[write_pointer[3:0]] <= write_odd;
+      slots[write_pointer[BITS-2:0]] <= write_data;
+      slot_last[write_pointer[BITS-2:0]] <= write_last;
+      slot_odd[write_pointer[BITS-2:0]] <= write_odd;
     end
   end
 
@@ -89,27 +90,27 @@ module fcsa_port_rx_fifo
   logic       burst_end;
   logic       load;
   logic       last_load;
-  logic [3:0] scan_pointer;
-  logic [4:0] scan_count;
-  logic [3:0] offset_pointer;
+  logic [BITS-2:0] scan_pointer;
+  logic [BITS-1:0] scan_count;
+  logic [BITS-2:0] offset_pointer;
 
   assign last_load = (load_left == OFFSET_BITS'(1));
-  assign scan_pointer = read_pointer[3:0] + {3'd0, last_load};
-  assign scan_count = count - {4'd0, last_load};
+  assign scan_pointer = read_pointer[BITS-2:0] + (BITS-1)'(last_load);
+  assign scan_count = count - BITS'(last_load);
 
   always_comb begin
     found_end = 1'b0;
     end_offset = '0;
     end_odd = 1'b0;
     for (int i = GRANULE_DW - 1; i >= 0; i--) begin
-      offset_pointer = scan_pointer + 4'(i);
-      if (5'(i) < scan_count && slot_last[offset_pointer]) begin
+      offset_pointer = scan_pointer + (BITS-1)'(i);
+      if (BITS'(i) < scan_count && slot_last[offset_pointer]) begin
         found_end = 1'b1;
         end_offset = OFFSET_BITS'(i);
         end_odd = slot_odd[offset_pointer];
       end
     end
-    burst_ready = found_end || (scan_count >= 5'(GRANULE_DW));
+    burst_ready = found_end || (scan_count >= BITS'(GRANULE_DW));
     if (found_end) begin
       burst_words = 5'({end_offset, 1'b0}) + 5'd2 - {4'd0, end_odd};
     end else begin
@@ -128,12 +129,12 @@ module fcsa_port_rx_fifo
     if (rst_fab) begin
       rxq_req <= 1'b0;
       rxq_valid <= 1'b0;
-      read_pointer <= 5'd0;
+      read_pointer <= '0;
       load_left <= '0;
     end else begin
       rxq_valid <= load;
       if (load) begin
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       if (rxq_req && rxq_grant) begin
         rxq_req <= 1'b0;
@@ -159,7 +160,7 @@ module fcsa_port_rx_fifo
   // The data register follows the read pointer in every cycle, so the grant
   // only has to reach the pointer.
   always_ff @(posedge clk_fab) begin
-    rxq_data <= slots[read_pointer[3:0]];
+    rxq_data <= slots[read_pointer[BITS-2:0]];
   end
 
   // DESCRIPTOR INFORMATION QUEUE
@@ -234,9 +235,9 @@ module fcsa_port_rx_fifo
   // CHECKS
   always_ff @(posedge clk_fab) begin
     if (!rst_fab) begin
-      assert (!(write && count == 5'(DEPTH))) else $error("RX FIFO written while full");
+      assert (!(write && count == BITS'(DEPTH))) else $error("RX FIFO written while full");
       assert (!(info_push && info_count == 4'(INFO_DEPTH))) else $error("descriptor queue overflow");
-      assert (!(load && count == 5'd0)) else $error("RX FIFO read while empty");
+      assert (!(load && count == '0)) else $error("RX FIFO read while empty");
     end
   end
 

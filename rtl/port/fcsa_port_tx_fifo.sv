@@ -169,8 +169,27 @@ module fcsa_port_tx_fifo
   logic [4:0] read_next;
   logic [4:0] write_seen;
 
+  // A frame can be stored in part when the link leaves ACTIVE, and the write
+  // side then discards its rest. Everything written before the link came
+  // back is flushed, even after the link is ACTIVE again, so that no frame
+  // starts from such a part.
+  logic [4:0] flush_to;
+  logic       flush_owed;
+
   assign available = write_seen - read_pointer;
-  assign flush = !active_fab && framer_idle && (available != 5'd0);
+  assign flush = framer_idle && (available != 5'd0) && (!active_fab || flush_owed && read_pointer != flush_to);
+
+  always_ff @(posedge clk_fab) begin
+    if (sys_reset || rst_fab) begin
+      flush_owed <= 1'b0;
+      flush_to <= 5'd0;
+    end else if (!active_fab) begin
+      flush_owed <= 1'b1;
+      flush_to <= write_seen;
+    end else if (read_next == flush_to) begin
+      flush_owed <= 1'b0;
+    end
+  end
 
   always_comb begin
     if (sys_reset) begin
@@ -217,7 +236,7 @@ module fcsa_port_tx_fifo
     end
   end
 
-  assign start_ok = (available != 5'd0) && head.first && (found_last || available >= 5'(START_BEATS));
+  assign start_ok = (available != 5'd0) && head.first && !flush_owed && (found_last || available >= 5'(START_BEATS));
   assign head_data = head.data;
   assign head_first = head.first;
   assign head_last = head.last;

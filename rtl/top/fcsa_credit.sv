@@ -8,6 +8,7 @@ module fcsa_credit
 
   // PORT HANDSHAKE
   input  logic [PORTS-1:0]                    link_up,
+  input  logic [PORTS-1:0]                    link_active,      // every slot held backs a credit of the fabric
   input  logic [PORTS-1:0]                    slot_take,
   input  logic [PORTS-1:0][5:0]               slot_size,        // CLK_SYS, static while slots are held
   output logic [PORTS-1:0]                    slot_ready,
@@ -112,19 +113,19 @@ module fcsa_credit
     // A drop waits for the walks of earlier drops, whose granules still count.
     // The quota is also blocked for a few cycles at every frame boundary, until
     // the frame's last burst releases the rest of its slot, so the condition
-    // must hold for 255 cycles before the oldest sequence is dropped. While
-    // the port holds a slot or a frame is being written, the fabric may still
-    // send a frame that completes the sequence, and a full frame at the line
-    // rate takes longer than that, so the drop then waits 4,095 cycles from
-    // the last frame's end. The bound stays, because slots held during a link
-    // reset carry no credit until the LRR, which may itself wait for a slot.
+    // must hold for 255 cycles before the oldest sequence is dropped. In
+    // ACTIVE a held slot backs a credit of the fabric, which may still send a
+    // frame that completes the sequence, so there is no drop while the port
+    // holds a slot or a frame is being written. Outside ACTIVE held slots back
+    // no credit until the LRR, which may itself wait for a slot, so the drop
+    // then comes 4,095 cycles after the last frame's end.
     logic                       drop_cause;
     logic                       drop_due;
     logic [DROP_HOLD_BITS-1:0]  drop_wait;
 
     assign drop_cause = link_up[p] && !slot_ready[p] && ready_gap[p] && blocked[p] &&
                         !complete_waiting[p] && !walks_pending[p];
-    assign drop_due = frame_slot[p] ? drop_wait == '1 : drop_wait >= DROP_HOLD_BITS'(DROP_HOLD_FREE);
+    assign drop_due = frame_slot[p] ? !link_active[p] && drop_wait == '1 : drop_wait >= DROP_HOLD_BITS'(DROP_HOLD_FREE);
 
     always_ff @(posedge clk) begin
       if (rst || !drop_cause || quota_drop[p] || frame_end) begin

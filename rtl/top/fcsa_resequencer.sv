@@ -18,6 +18,7 @@ module fcsa_resequencer
   output logic [PORTS-1:0]                 walk_ack,
   output logic [PORTS-1:0]                 complete_waiting,
   output logic [PORTS-1:0]                 walks_pending,
+  output logic [PORTS-1:0]                 notice_done,      // pulse: a notice of the port was taken
 
   // LINK MEMORIES
   output logic [1:0]                       release_link_req,
@@ -143,7 +144,9 @@ module fcsa_resequencer
   // Staging must not wait for a full queue, or the ports' RX FIFOs overflow.
   // A sequence that completes meanwhile is chained behind the gathered ones
   // through its predecessor's tail link entry, and the chain later takes one
-  // place in the queue. Notices have their own queue.
+  // place in the queue. Notices have their own queue, which never fills,
+  // because each port walks its aborts only while fewer than 4 of its
+  // notices are out, and learns of each one taken on notice_done.
   logic                   gather_valid;
   queued_t                gather;
   logic                   gather_push;
@@ -166,7 +169,7 @@ module fcsa_resequencer
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       if (release_entry[p].notice) begin
-        intake_ok[p] = release_req[p] && !notice_full;
+        intake_ok[p] = release_req[p];
       end else begin
         intake_ok[p] = release_req[p] && !(gather_valid && append_pending);
       end
@@ -894,5 +897,23 @@ module fcsa_resequencer
   );
 
   assign walk_link_row[1] = walk_link_row[0];
+
+  // NOTICE PLACES
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      notice_done <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        notice_done[p] <= notice_take && notice_head.port == 3'(p);
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk_fab) begin
+    if (!rst_fab) begin
+      assert (!(notice_in && notice_full)) else $error("notice queue overflow");
+    end
+  end
 
 endmodule
