@@ -363,7 +363,6 @@ module fcsa_port_exchange
   // waits for one of this port's notice places in the top, so that staging
   // never waits for notice room; the index stays allocated meanwhile.
   logic [2:0] notices_out;
-  logic       notice_released;
 
   assign walk_allowed = (!loss_walk || (receive_idle && !end_valid && !e2_valid)) &&
                         info_used < 5'(WALK_LIMIT) && notices_out < 3'(NOTICE_CREDITS);
@@ -377,11 +376,9 @@ module fcsa_port_exchange
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
-      notice_released <= 1'b0;
       notices_out <= 3'd0;
     end else begin
-      notice_released <= notice_done;
-      notices_out <= notices_out + 3'(walk) - 3'(notice_released);
+      notices_out <= notices_out + 3'(walk) - 3'(notice_done);
     end
   end
 
@@ -666,7 +663,7 @@ module fcsa_port_exchange
       assert (!(answer_wait && wait_count == 5'(WAIT_DEPTH))) else $error("answer store overflow");
       assert (!(answer_direct && wait_count != 5'd0)) else $error("answer passed a waiting one");
       assert (!(e3_valid && e3_hold && e3_need != 2'd0)) else $error("held frame with reserved room");
-      assert (!(notice_released && notices_out == 3'd0)) else $error("notice released with none out");
+      assert (!(notice_done && notices_out == 3'd0)) else $error("notice released with none out");
     end
   end
 
