@@ -33,7 +33,11 @@ read_rtl -top $::env(SYNTH_TOP) {*}[env_list SYNTH_SOURCES]
 # The constraints source the sign-off helper from its own folder.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+set effort medium
+if { [info exists ::env(SYNTH_EFFORT)] && $::env(SYNTH_EFFORT) != "" } {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out/stages
 
 # RESULTS
 write_netlist $out/synth.v

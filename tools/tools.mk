@@ -8,6 +8,9 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 TOOL_VERSIONS := $(shell $(GATESYN) --version 2>&1 | head -1) $(shell $(LAYPNR) --version 2>&1 | head -1)
 
 # SYNTHESIS
+# The port's outline is frozen, so it is built at high effort, which keeps
+# the better of a medium and a high build.
+PORT_SYNTH_EFFORT = high
 # $(call synthesize,TOP,OUT,SOURCES,SDC,BLACKBOXES,MACRO_LIBS)
 define synthesize
 mkdir -p $(2)
@@ -15,7 +18,7 @@ SYNTH_TOP='$(1)' SYNTH_OUT='$(abspath $(2))' SYNTH_SOURCES='$(abspath $(3))' \
 SYNTH_SDC='$(abspath $(4))' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' SYNTH_BLACKBOXES='$(5)' SYNTH_MACRO_LIBS='$(6)' \
 SYNTH_LIBS='$(FCSA_SLOW_STD_LIBS)' SYNTH_LEFS='$(FCSA_TECH_LEF) $(FCSA_CELL_LEFS)' \
 SYNTH_DONT_USE='$(FCSA_DONT_USE)' SYNTH_TIE_HIGH='$(FCSA_TIE_HIGH)' SYNTH_TIE_LOW='$(FCSA_TIE_LOW)' \
-SYNTH_LEAK_PRICE='$(FCSA_LEAK_PRICE)' NUM_CORES='$(NUM_CORES)' \
+SYNTH_LEAK_PRICE='$(FCSA_LEAK_PRICE)' SYNTH_EFFORT='$(7)' NUM_CORES='$(NUM_CORES)' \
   $(GATESYN) $(FCSA_ROOT)/tools/synth.tcl > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
 grep -E 'FLOW-040|FLOW-044|FLOW-046' $(2)/synth.log || true
 endef
