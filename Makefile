@@ -63,7 +63,7 @@ synth-port:
 	  -- $(MAKE) --no-print-directory do-synth-port
 
 do-synth-port:
-	$(call synthesize,fcsa_port,$(PORT)/synth,$(PORT_RTL),$(PORT_SDC),,)
+	$(call synthesize,fcsa_port,$(PORT)/synth,$(PORT_RTL),$(PORT_SDC),,,$(PORT_SYNTH_EFFORT))
 	$(CELL_REPORT) --netlist $(PORT)/synth/synth.v --top fcsa_port \
 	  --max-slvt $(FCSA_SLVT_MAX_PCT) --out $(PORT)/synth/cells.txt
 
