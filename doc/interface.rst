@@ -166,7 +166,7 @@ pin                dir   width clock     function
 ``pcs_tx_ctrl``    out   4     CLK_LINK  as ``pcsN_tx_ctrl``
 ``pcs_tx_ready``   in    1     CLK_LINK  as ``pcsN_tx_ready``
 ``rxq_req``        out   1     CLK_FAB   a burst is waiting in the RX FIFO
-``rxq_words``      out   5     CLK_FAB   words in that burst, 1 to 16
+``rxq_words``      out   5     CLK_FAB   words in that burst, 1 to ``NUM_BANKS``
 ``rxq_end``        out   1     CLK_FAB   the burst ends its frame
 ``rxq_grant``      in    1     CLK_FAB   pulse: the burst may start
 ``rxq_valid``      out   1     CLK_FAB   doubleword on ``rxq_data``
@@ -184,11 +184,13 @@ pin                dir   width clock     function
 ``seq_done``       in    1     CLK_FAB   pulse: the top has staged a sequence of this port whole
 ``seq_done_index`` in    6     CLK_FAB   that sequence's exchange index
 ``seq_done_last``  in    1     CLK_FAB   that sequence's End_Sequence frame has Last_Sequence
+``notice_done``    in    1     CLK_FAB   pulse: the top has taken a notice of this port
 ``slot_ready``     in    1     CLK_FAB   a slot is set aside for this port
 ``slot_take``      out   1     CLK_FAB   pulse: the port takes that slot
 ``link_up``        out   1     CLK_FAB   the port's slots are in use: high from leaving
                                          OFFLINE until the receive path has drained after
                                          a link loss (see Link state)
+``link_active``    out   1     CLK_FAB   the link is ACTIVE, so every slot held backs a credit
 ``slot_size``      out   6     CLK_SYS   granules in one slot, from RDFS
 ``txq_valid``      in    1     CLK_SYS   beat present
 ``txq_ready``      out   1     CLK_SYS   port takes the beat
@@ -445,8 +447,11 @@ ABTS         R_CTL 81h, TYPE 00h          the one index that the ABTS names, fou
   exchange on another index.
 * The event frame's own descriptor comes first, then one abort descriptor
   for each ended index, lowest index first, one a cycle in the CLK_FAB
-  cycles where no frame's descriptor is due and the descriptor queue has
-  room. Descriptors of frames received after the event may come between
+  cycles where no frame's descriptor is due, fewer than 4 descriptors are
+  queued or on their way, and fewer than 4 of the port's notices are out
+  (see Staging and order). A walk therefore leaves half of the descriptor
+  queue to frames, and an ended index stays allocated until its abort is
+  queued. Descriptors of frames received after the event may come between
   them. After a link loss the aborts wait instead until the receive path is
   empty (see Port details).
 * An index that the emulator ends (a frame with Last_Sequence and
@@ -457,9 +462,12 @@ Pool write bursts
 ~~~~~~~~~~~~~~~~~
 
 The checker writes the frame (header and payload, as doublewords) into the RX
-FIFO, 16 doublewords deep. The port requests a burst when the FIFO holds a
-granule of one frame (``NUM_BANKS`` words, 16 at 16 banks), or the rest of a
-frame whose end has been seen. A burst carries at most one granule and never
+FIFO, which holds two granules rounded up to a power of two: 16 doublewords
+at 12 to 16 banks and 32 at 18 and 20. The port requests a burst when the
+FIFO holds a granule of one frame (``NUM_BANKS`` words, 16 at 16 banks), or
+the rest of a frame whose end has been seen. The frame keeps arriving while
+the request waits for its grant, so the FIFO keeps at least a granule of room
+above the one requested. A burst carries at most one granule and never
 mixes two frames.
 
 * ``rxq_req`` is high with ``rxq_words`` and ``rxq_end`` stable until
@@ -636,6 +644,9 @@ whose first beat is in the FIFO, plus one if a responder frame waits. It is
 low in the cycle after a first beat is written. While the link is not ACTIVE,
 the port takes beats at full rate and discards them, counting each discarded
 frame in ``TX_FLUSHED``, and a frame already in the FIFO is discarded too.
+Every beat written before the link is ACTIVE again is discarded, even after
+it is, and no frame starts until they are gone, so a frame that was stored
+in part when the link left ACTIVE is discarded whole.
 
 Frame pool
 ----------
@@ -687,12 +698,17 @@ granules, and all this has held for 255 CLK_FAB cycles, the top drops its
 oldest incomplete sequence (the one whose first frame was staged first),
 frees its granules and counts it in ``POOL_DROPS[N]``. While the port holds a
 slot or a frame is being written, the fabric may still send a frame that
-completes the sequence, so the drop then comes only after 4,095 CLK_FAB
-cycles, counted again from the end of each frame of the port. A port whose
-staged granules stay within its quota less ``BB_CREDIT`` slots therefore
-loses no sequence to the quota while the fabric leaves less than 4,095
-CLK_FAB cycles (7.28 us) between two frames. The bound stays
-because slots held during a link reset back no credit until the LRR is sent.
+completes the sequence:
+
+* In ACTIVE (``link_active`` high) every slot that the port holds backs a
+  credit of the fabric, so the top drops nothing while the port holds a slot
+  or a frame is being written, however long the fabric waits between frames.
+* Outside ACTIVE held slots back no credit until the LRR is sent, and the
+  LRR may itself wait for a slot, so the drop then comes after 4,095 CLK_FAB
+  cycles, counted again from the end of each frame of the port.
+
+A port whose staged granules stay within its quota less ``BB_CREDIT`` slots
+therefore loses no sequence to the quota in ACTIVE.
 ``POOL_DROPS`` also counts sequences replaced by a new SOFi and broken
 sequences when they complete, but not aborted ones.
 
@@ -736,9 +752,12 @@ sequence is staged frame by frame, in SEQ_CNT order:
   later sequence of its port.
 
 Staging takes descriptors at the rate the ports deliver them, however many
-complete sequences wait for release. Up to 32 notices can wait for release
-as well. A notice that finds 32 waiting holds its port's staging until the
-emulator has taken one. A complete sequence stays in the pool,
+complete sequences or notices wait for release. Notices wait in a queue of 32
+places, 4 for each port. A port queues an abort descriptor only while fewer
+than 4 of its notices are out, and the top pulses ``notice_done`` when the
+re-sequencer takes one of them, so the queue never fills. While the emulator
+takes nothing, a port frees at most 4 ended indexes, and the others stay
+allocated until their notices can follow. A complete sequence stays in the pool,
 counted in its port's ``POOL_USED``, until the re-sequencer has read it. When
 the emulator takes sequences more slowly than the links bring them, the
 ports' quotas therefore fill, the top sets no more slots aside, and the
@@ -955,7 +974,7 @@ event can take more than one course.
   takes one and no other port requests bursts. Each burst may wait for up to
   8 grants to other ports beyond that. While the quota keeps the top from
   setting a slot aside, ``link_up`` stays high and the quota drop applies as
-  in ACTIVE. A reset of CLK_LINK alone takes no slot while it lasts, and a
+  outside ACTIVE (see Slots and quota). A reset of CLK_LINK alone takes no slot while it lasts, and a
   slot set aside meanwhile stays ready and is taken after it. A
   ``slot_take`` that reaches the top with ``link_up`` low changes nothing.
 * After a link loss the port keeps its exchange tags until the receive path
@@ -1003,6 +1022,7 @@ descriptors of several ports in one cycle            each port stages independen
 emulator slower than the sequences completing        staging goes on; complete sequences wait in the
                                                      pool until the quota stops the port's R_RDYs
 quota reached with no complete sequence              oldest incomplete sequence of that port dropped
+                                                     (in ACTIVE only when it holds no slot)
 link loss with exchanges open                        indexes freed; staged incomplete sequences
                                                      dropped; one notice per index on ``emu_rx_*``
 LOGO, PLOGI or ABTS with exchanges open              as link loss for the indexes that it ends;
@@ -1010,6 +1030,8 @@ LOGO, PLOGI or ABTS with exchanges open              as link loss for the indexe
 new exchange while the aborts of an event are        takes the lowest free index; an ended index
 queued                                               is free once its abort is queued
 a frame's descriptor and an abort due in one cycle   the frame's descriptor first
+aborts due while 4 of the port's notices are out    the aborts wait in the port with their indexes
+                                                     allocated; frames are described and staged
 frame for an exchange that an event ended            refused; with RX_ID FFFFh and SOFi, a new
                                                      exchange on another index
 emulator frame ending an index whose abort waits,    the emulator's frame frees the index; no

@@ -25,7 +25,8 @@ Receive, in one port:
   counter and the R_RDY request sit next to the decoder in CLK_LINK.
 * A 2:1 gearbox packs frame words into doublewords for the frame checker in
   CLK_FAB, which checks the CRC, parses the header, assigns the exchange index
-  and writes the frame into the RX FIFO (16 doublewords).
+  and writes the frame into the RX FIFO (two granules rounded up to a power
+  of two, 16 doublewords at 16 banks).
 * The port asks the top for a pool burst of up to one granule. Once granted,
   the burst goes over the write crossbar into one bank group. After the
   frame's last burst the port offers a descriptor.
@@ -49,9 +50,14 @@ Receive, at top:
   the release queue of sequences. A flag on each entry of either queue marks
   where the other kind was taken in between, so the reader rebuilds the
   order of intake, and a notice never waits for a place in the release
-  queue, which a slow emulator can keep full. It still waits while 32
-  notices wait: the top's CLK_FAB scan chains, 11 of at most 1,000 flops,
-  leave room for no more.
+  queue, which a slow emulator can keep full. One event can end 64
+  exchanges of a port, and all eight ports can have events at once, but the
+  top's CLK_FAB scan chains, 11 of at most 1,000 flops, leave room for no
+  more than 32 places. Each port therefore holds 4 of them: its abort walk
+  queues an abort only while fewer than 4 of its notices are out, and the
+  top returns each one that the re-sequencer takes on ``notice_done``. The
+  queue never fills, staging never waits for it, and an ended index stays
+  allocated in its port until its abort is queued.
 
 Transmit:
 
@@ -238,13 +244,14 @@ them.
 A port's use of the pool is its staged granules plus ``slot_size`` for each
 slot it holds or has set aside. The top sets a slot aside only while the use
 plus ``slot_size`` stays within the port's ``POOL_QUOTA``, and a port at its
-quota with no complete sequence drops its oldest incomplete one, after 255
-CLK_FAB cycles, or after 4,095 from the end of its last frame while the port
-still holds a slot or writes a frame: the fabric may then still send the frame
-that completes the sequence, and a full frame at the 32GFC rate takes about
-350 cycles. The longer wait
-stays bounded because slots held in a link reset back no credit until the
-LRR, which may itself wait for a slot. The register
+quota with no complete sequence drops its oldest incomplete one after 255
+CLK_FAB cycles. While the port holds a slot or writes a frame, the fabric may
+still send the frame that completes the sequence. In ACTIVE each held slot
+backs a credit of the fabric, which Fibre Channel lets it use after any gap,
+so the port reports ``link_active`` and the top then drops nothing. Outside
+ACTIVE slots held in a link reset back no credit until the LRR, which may
+itself wait for a slot, so there the drop comes 4,095 cycles after the last
+frame's end (a full frame at the 32GFC rate takes about 350 cycles). The register
 block refuses quota settings that add up to more than 512. With that sum,
 each port's quota is space that no other port can take, so a port that cannot
 get a slot is held back only by its staged data, and its drop rule
