@@ -1479,6 +1479,10 @@ module fcsa_tb;
       next_scenario("held_slot");
       quota_held_slot();
     end
+    if (selected("long_gap")) begin
+      next_scenario("long_gap");
+      quota_long_gap();
+    end
     if (selected("lr_blocked")) begin
       next_scenario("lr_blocked");
       quota_lr_blocked();
@@ -1504,6 +1508,50 @@ module fcsa_tb;
     traffic.build_sequence(frames, 0, 0, '{2112, 1896}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h31, 16'h0, 1, 1);
     traffic.send_frames(0, frames);
     wait_released(5000, "a 64-granule sequence on a quota of 100 and 34-granule slots");
+  endtask
+
+  // QUOTA: A LONG GAP INSIDE A SEQUENCE
+  // The sequence of held_slot, with the fabric logged in with BB_Credit 8 and 12,000 fill words
+  // (about 13.8 us) between the two frames, which Fibre Channel allows up to E_D_TOV. Port 0
+  // holds the slot behind the fabric's credit through the gap, and the 64 granules stay within
+  // the quota of 100 less that slot, so no drop may come however long the second frame takes.
+  localparam int LONG_GAP_WORDS = 12000;
+
+  task automatic quota_long_gap();
+    int quotas[PORTS];
+    fc_frame frames[$];
+    bit [31:0] drops;
+    real first_end;
+    configure_port(0, 1, 2112);
+    quotas = '{100, 58, 58, 58, 58, 58, 58, 58};
+    set_quotas(quotas);
+    peers[0].line_words = 31;
+    peers[0].line_cycles = 40;
+    peers[0].empty_percent = 0;
+    peers[0].rrdy_inside_percent = 0;
+    links_up(8'h01);
+    peers[0].send(traffic.els_request(0, ELS_FLOGI, 0, 8));
+    wait_accepts(0, 1, 5000);
+    wait_transmitted(5000, "FLOGI accept");
+
+    traffic.build_sequence(frames, 0, 0, '{2112, 1896}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h32, 16'h0, 1, 1);
+    peers[0].send(frames[0]);
+    wait_sent(0, 3000);
+    first_end = $realtime;
+    peers[0].min_gap = LONG_GAP_WORDS;
+    peers[0].send(frames[1]);
+    while (peers[0].current == null) begin
+      if ($realtime - first_end > 20000)
+        stop("port 0 peer never sent the second frame of the sequence");
+      link_cycles(8);
+    end
+    peers[0].min_gap = 6;
+    $display("run quota: long_gap: second frame started %.0f ns after the first frame's EOF", $realtime - first_end);
+    reg_read(REG_POOL_DROPS, drops);
+    if (drops != 0)
+      fail($sformatf("POOL_DROPS[0] reads %0d as the second frame starts %0d fill words after the first: the top dropped a 64-granule sequence within the quota of 100 less one 34-granule slot",
+                     drops, LONG_GAP_WORDS));
+    wait_released(5000, "a 64-granule sequence with a long gap, on a quota of 100 and 34-granule slots");
   endtask
 
   // QUOTA: A LINK RESET WITH THE QUOTA BLOCKED
