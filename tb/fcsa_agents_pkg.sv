@@ -71,6 +71,9 @@ package fcsa_agents_pkg;
     int empty_percent;
     int ready_low_percent;
     bit ready_low_isolated;
+    int ready_share;                 // cycles of ready_cycles with pcs_tx_ready high, spread evenly
+    int ready_cycles;                // 0: pcs_tx_ready low at random, ready_low_percent of cycles
+    int ready_tokens;
     bit b5_forms;
     int rrdy_inside_percent;
     int min_gap;
@@ -135,6 +138,8 @@ package fcsa_agents_pkg;
     int rrdy_samples;
     int frames_sent;
     int frames_received;
+    int frames_aborted;
+    int frames_cut;
     int frames_since_up;
     int rrdy_received;
 
@@ -147,6 +152,9 @@ package fcsa_agents_pkg;
       empty_percent = 5;
       ready_low_percent = 5;
       ready_low_isolated = 0;
+      ready_share = 0;
+      ready_cycles = 0;
+      ready_tokens = 0;
       b5_forms = 1;
       rrdy_inside_percent = 2;
       min_gap = 6;
@@ -193,6 +201,8 @@ package fcsa_agents_pkg;
       rrdy_samples = 0;
       frames_sent = 0;
       frames_received = 0;
+      frames_aborted = 0;
+      frames_cut = 0;
       frames_since_up = 0;
       rrdy_received = 0;
     endfunction
@@ -297,7 +307,14 @@ package fcsa_agents_pkg;
     endfunction
 
     function void drive_ready();
-      if (ready_low_isolated)
+      if (ready_cycles > 0) begin
+        ready_tokens += ready_share;
+        tx_ready = ready_tokens >= ready_cycles;
+        if (tx_ready)
+          ready_tokens -= ready_cycles;
+        if (ready_low_percent > 0 && rng_chance(ready_low_percent))
+          tx_ready = 0;
+      end else if (ready_low_isolated)
         tx_ready = !tx_ready ? 1 : !rng_chance(ready_low_percent);
       else
         tx_ready = !rng_chance(ready_low_percent);
@@ -345,6 +362,7 @@ package fcsa_agents_pkg;
 
     function void cut_incoming();
       if (in_frame) begin
+        frames_cut++;
         model.observe_cut(number, incoming);
         in_frame = 0;
       end
@@ -428,6 +446,8 @@ package fcsa_agents_pkg;
       fill_count = 0;
       fill_checked = 1;
       frames_received++;
+      if (eof == OS_EOFA)
+        frames_aborted++;
       rrdy_due.push_back(cycle + rng_range(1, rrdy_delay_max));
       incoming.eof = eof;
       if (incoming.words.size() < 7) begin

@@ -1174,9 +1174,44 @@ package fcsa_ref_pkg;
       return 1;
     endfunction
 
+    // A frame on the link that starts as one expected frame and holds the header of another:
+    // the port joined two emulator frames. Empty when the frame is not of that kind.
+    function string joined_frames(data_item items[$], fc_frame frame);
+      foreach (items[k])
+        for (int w = 1; w + 6 <= frame.words.size(); w++) begin
+          bit header;
+          header = 1;
+          for (int i = 0; i < 6; i++)
+            if (frame.words[w + i] != items[k].expected.words[i])
+              header = 0;
+          if (!header)
+            continue;
+          foreach (items[j]) begin
+            bit start;
+            start = j != k;
+            for (int i = 0; i < 6 && start; i++)
+              if (frame.words[i] != items[j].expected.words[i])
+                start = 0;
+            if (start)
+              return $sformatf("%0d words of %s, then %s from its header", w, items[j].expected.name(),
+                               items[k].expected.name());
+          end
+          return $sformatf("%0d words of no expected frame, then %s from its header", w, items[k].expected.name());
+        end
+      return "";
+    endfunction
+
     function void observe_data(int port, fc_frame frame);
       port_model p;
+      string joined;
       p = ports[port];
+      joined = joined_frames(p.data, frame);
+      if (joined != "") begin
+        error($sformatf("port %0d sent one frame of %0d words %s that holds two emulator frames: %s",
+                        port, frame.words.size(), frame.eof == OS_EOFA ? "ended by EOFa" : "with a good CRC", joined));
+        p.data.delete();
+        return;
+      end
       while (p.data.size() > 0) begin
         data_item item;
         item = p.data[0];

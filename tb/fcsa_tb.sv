@@ -2713,6 +2713,15 @@ module fcsa_tb;
       foreach (eof_delays[i])
         foreach (eof_triggers[k])
           cut_after_data(3, 0, eof_delays[i], eof_triggers[k]);
+
+    // port 7: a short link reset while emulator frames stream back to back
+    if (selected("split_frames")) begin
+      split_frames_setup(7);
+      foreach (split_delays[i])
+        foreach (split_holds[k])
+          split_frames(7, split_delays[i], split_holds[k]);
+      split_frames_done(7);
+    end
   endtask
 
   // LINK RESET: FRAMES CUT BEHIND THEIR LAST DATA WORD
@@ -2842,6 +2851,133 @@ module fcsa_tb;
       fail($sformatf("port %0d gave index %0d to a new exchange after a frame cut on the link had named it", n, index));
     peers[n].empty_percent = 5;
     peers[n].ready_low_percent = 5;
+  endtask
+
+  // LINK RESET: EMULATOR FRAMES ACROSS A SHORT LINK RESET
+  // The emulator sends three class 3 frames back to back, each on a high flag: A of 29
+  // payload words, B of 164 and C of 21. The fabric starts LR 0 to 3 cycles after A's SOF is
+  // on the pins, and the PCS, which takes words in 31 of 40 cycles, holds the first LRR for 0,
+  // 3 or 6 more cycles, so the TX FIFO sees the link out of ACTIVE for about 4 to 8 CLK_FAB
+  // cycles with B stored in part. Every frame on the link must be a prefix of exactly one
+  // emulator frame (the model rejects any other), none may be cut once the link is back, C
+  // must go out whole as its own frame, and the three frames count once each: TX_FRAMES for
+  // those whole on the link, TX_UNDERRUNS for those cut on it and TX_FLUSHED for the rest.
+  int split_delays[$] = '{1, 0, 2, 3};
+  int split_holds[$] = '{0, 3, 6};
+  int split_words[3] = '{29, 164, 21};
+
+  // BB_CREDIT 4 is written with the link down, and the fabric logs in with BB_Credit 8.
+  task automatic split_frames_setup(int n);
+    real start;
+    wait_released(10000, $sformatf("port %0d traffic ahead of its BB_CREDIT change", n));
+    wait_transmitted(5000, $sformatf("port %0d frames ahead of its BB_CREDIT change", n));
+    reg_write(port_reg(n, LINK_CTRL), 0);
+    model.link_loss(n);
+    wait_released(10000, $sformatf("notices of port %0d before its BB_CREDIT change", n));
+    configure_port(n, 4, 512);
+    reg_write(port_reg(n, LINK_CTRL), 1);
+    start = $realtime;
+    while (!peers[n].settled()) begin
+      if ($realtime - start > 5000)
+        fail($sformatf("port %0d link did not come back with BB_CREDIT 4", n));
+      link_cycles(8);
+    end
+    peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 8));
+    wait_accepts(n, peers[n].accepts + 1, 5000);
+    wait_transmitted(5000, $sformatf("FLOGI accept on port %0d", n));
+    expect_slots_held(n, 4);
+    peers[n].empty_percent = 0;
+    peers[n].ready_low_percent = 0;
+    peers[n].ready_share = 31;
+    peers[n].ready_cycles = 40;
+    source.idle_percent = 0;
+  endtask
+
+  task automatic split_frames_done(int n);
+    peers[n].ready_cycles = 0;
+    peers[n].empty_percent = 5;
+    peers[n].ready_low_percent = 5;
+    source.idle_percent = 10;
+  endtask
+
+  function automatic tx_request split_frame(int n, int payload_words);
+    tx_request request;
+    request = traffic.emulator_frame(n, 4 * payload_words);
+    request.sofi = 1;
+    request.class2 = 0;
+    request.frame.sof = OS_SOFI3;
+    request.frame.eof = OS_EOFN;
+    request.frame.words[2][FCTL_END_SEQUENCE] = 0;
+    request.frame.words[2][FCTL_LAST_SEQUENCE] = 0;
+    return request;
+  endfunction
+
+  task automatic split_frames(int n, int delay, int hold);
+    tx_request requests[3];
+    bit [15:0] counters[3] = '{TX_FRAMES, TX_UNDERRUNS, TX_FLUSHED};
+    bit [31:0] counts_before[3];
+    bit [31:0] counts_after[3];
+    int counted[3];
+    int received;
+    int aborted;
+    int cuts;
+    int returned_cut;
+    int whole;
+    int cut;
+    string how;
+    real start;
+
+    wait_transmitted(5000, "frames ahead of the link reset");
+    foreach (counters[i])
+      reg_read(port_reg(n, counters[i]), counts_before[i]);
+    received = peers[n].frames_received;
+    aborted = peers[n].frames_aborted;
+    cuts = peers[n].frames_cut;
+
+    foreach (requests[i]) begin
+      requests[i] = split_frame(n, split_words[i]);
+      source.send(requests[i]);
+    end
+    wait_tx_sof(n, "frame A");
+    link_cycles(delay);
+    peers[n].start_link_reset();
+    model.data_at_risk(model.ports[n]);
+    start = $realtime;
+    while (!(pcs_tx_ctrl[n] == CTRL_OS && pcs_tx_data[n] == OS_LRR)) begin
+      if ($realtime - start > 2000)
+        fail($sformatf("port %0d never answered LR with LRR", n));
+      link_cycles(1);
+    end
+    peers[n].ready_low_percent = 100;
+    link_cycles(hold);
+    peers[n].ready_low_percent = 0;
+    start = $realtime;
+    while (!peers[n].settled()) begin
+      if ($realtime - start > 5000)
+        fail($sformatf("port %0d did not finish the link reset", n));
+      link_cycles(8);
+    end
+    returned_cut = peers[n].frames_cut + peers[n].frames_aborted;
+    wait_transmitted(5000, "frames B and C after a short link reset");
+    link_cycles(64);
+
+    foreach (counters[i]) begin
+      reg_read(port_reg(n, counters[i]), counts_after[i]);
+      counted[i] = counts_after[i] - counts_before[i];
+    end
+    whole = peers[n].frames_received - received - (peers[n].frames_aborted - aborted);
+    cut = peers[n].frames_cut - cuts + peers[n].frames_aborted - aborted;
+    how = $sformatf("LR %0d cycles after A's SOF, LRR held %0d cycles", delay, hold);
+    $display("run linkreset: split_frames, %s: %0d whole and %0d cut on the link, TX_FRAMES +%0d, TX_UNDERRUNS +%0d, TX_FLUSHED +%0d",
+             how, whole, cut, counted[0], counted[1], counted[2]);
+    if (peers[n].frames_cut + peers[n].frames_aborted != returned_cut)
+      fail($sformatf("port %0d cut a frame on the link after the link reset had ended, %s", n, how));
+    if (peers[n].incoming == null || peers[n].incoming.words != requests[2].frame.words
+        || peers[n].incoming.eof != OS_EOFN)
+      fail($sformatf("port %0d did not send frame C whole as its own frame after the link reset, %s", n, how));
+    if (counted[0] != whole || counted[1] != cut || counted[2] != 3 - whole - cut)
+      fail($sformatf("port %0d counted 3 emulator frames as TX_FRAMES +%0d, TX_UNDERRUNS +%0d, TX_FLUSHED +%0d with %0d whole and %0d cut on the link, %s",
+                     n, counted[0], counted[1], counted[2], whole, cut, how));
   endtask
 
   // An ACK_1 cut behind its last data word counts in TX_UNDERRUNS and is
