@@ -344,6 +344,7 @@ package fcsa_ref_pkg;
   class release_item;
     bit notice;
     bit loose;                       // notice of a LOGO, PLOGI or ABTS: later sequences may pass it
+    real walk_over;                  // loose notice: sequences completed from then on may not pass it
     int port;
     exchange owner;
     fc_frame frames[$];
@@ -1262,14 +1263,19 @@ package fcsa_ref_pkg;
 
     function void observe_release(int port, int index, fc_frame frames[$]);
       port_model p;
+      real earliest;
       p = ports[port];
       if (verbose)
         $display("%.1f ns: released port %0d index %0d, %0d frames, first %s", $realtime, port, index,
                  frames.size(), frames[0].name());
       if (p.ended_by_event[index])
         p.used_again[index] = 1;
-      for (int i = 0; i < p.releases.size() && p.releases[i].notice && p.releases[i].loose; i++)
-        if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)) begin
+      earliest = 0.0;
+      for (int i = 0; i < p.releases.size() && p.releases[i].notice && p.releases[i].loose; i++) begin
+        if (p.releases[i].walk_over > 0.0 && (earliest == 0.0 || p.releases[i].walk_over < earliest))
+          earliest = p.releases[i].walk_over;
+        if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)
+            && (earliest == 0.0 || p.releases[i + 1].completed < earliest)) begin
           check_release_order(port, p.releases[i + 1]);
           void'(bind_index(p.releases[i + 1].owner, index, 1));
           release_seen(p, p.releases[i + 1].owner);
@@ -1277,6 +1283,7 @@ package fcsa_ref_pkg;
           sequences_released++;
           return;
         end
+      end
       while (p.releases.size() > 0) begin
         release_item item;
         item = p.releases[0];
@@ -1301,23 +1308,31 @@ package fcsa_ref_pkg;
         end
         break;
       end
-      // resynchronize on a later sequence, so that each lost one is reported once
+      // resynchronize on a later sequence, so that each lost one is reported once; loose notices that
+      // the sequence may pass stay where they were
       for (int i = 1; i < p.releases.size(); i++)
         if (sequence_matches(p.releases[i], frames)) begin
+          release_item found;
+          release_item passed[$];
+          found = p.releases[i];
           repeat (i) begin
             release_item skipped;
             skipped = p.releases.pop_front();
-            if (skipped.notice)
+            if (skipped.notice && skipped.loose && (skipped.walk_over == 0.0 || found.completed < skipped.walk_over))
+              passed.push_back(skipped);
+            else if (skipped.notice)
               error($sformatf("port %0d released %s before the notice for %s", port, frames[0].name(),
                               skipped.owner.name()));
             else
               error($sformatf("port %0d released %s, but the earlier sequence of %s starting with %s is missing",
                               port, frames[0].name(), skipped.owner.name(), skipped.frames[0].name()));
           end
-          check_release_order(port, p.releases[0]);
-          void'(bind_index(p.releases[0].owner, index, 1));
-          release_seen(p, p.releases[0].owner);
+          check_release_order(port, found);
+          void'(bind_index(found.owner, index, 1));
+          release_seen(p, found.owner);
           void'(p.releases.pop_front());
+          for (int k = passed.size() - 1; k >= 0; k--)
+            p.releases.push_front(passed[k]);
           sequences_released++;
           return;
         end
@@ -1331,6 +1346,15 @@ package fcsa_ref_pkg;
         error($sformatf("sequence on port %0d index %0d (first %s, %0d frames), expected first %s, %0d frames",
                         port, index, frames[0].name(), frames.size(), p.releases[0].frames[0].name(),
                         p.releases[0].frames.size()));
+    endfunction
+
+    // The abort walks of the port's events so far are over, so their notices now go ahead of every
+    // sequence that completes.
+    function void walks_over(int port);
+      foreach (ports[port].releases[i])
+        if (ports[port].releases[i].notice && ports[port].releases[i].loose
+            && ports[port].releases[i].walk_over == 0.0)
+          ports[port].releases[i].walk_over = $realtime;
     endfunction
 
     // Release follows completion over all ports. The oldest sequence that each other port still

@@ -1295,6 +1295,192 @@ module fcsa_tb;
         traffic.send_exchange(n, 0, '{4 * rng_range(0, 1)});
   endtask
 
+  // ORDER: NOTICES AND ABORT WALKS AFTER A LOGO
+  // The model holds a walk's notices ahead of later sequences once 3 us have passed after the
+  // LOGO, over three CLK_FAB cycles for each of the 512 notices of eight ports.
+  localparam real WALK_NS = 3000.0;
+  int kept_max_errors;
+
+  function automatic string count_of(int count, string noun);
+    if (count == 1)
+      return $sformatf("1 %s", noun);
+    return $sformatf("%0d %ss", count, noun);
+  endfunction
+
+  function automatic void originator_sequences(int n, bit [23:0] s_id, int count, bit last_sequence);
+    fc_frame frames[$];
+    repeat (count) begin
+      traffic.build_sequence(frames, n, 0, '{4 * rng_range(0, 8)}, s_id, traffic.take_ox(n), 16'hFFFF, 8'(rng()),
+                             16'(rng_range(0, 1000)), 1, last_sequence);
+      traffic.send_frames(n, frames);
+    end
+  endfunction
+
+  task automatic login_ports(bit [PORTS-1:0] ports, int bb_credit, int rdfs);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        configure_port(n, bb_credit, rdfs);
+    links_up(ports);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 4));
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "FLOGI accepts");
+  endtask
+
+  task automatic logo_walks(bit [PORTS-1:0] ports);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        peers[n].send(traffic.els_request(n, ELS_LOGO, 0, 0));
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        wait_sent(n, 5000);
+    wait_ns(WALK_NS);
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n])
+        model.walks_over(n);
+  endtask
+
+  // Model errors are gathered from here to expect_staged, which reports them with the counters.
+  task automatic watch_losses();
+    kept_max_errors = max_errors;
+    max_errors = model.errors + 100000;
+  endtask
+
+  // Every frame sent within credit must be staged, with RX_BAD_FRAMES and RX_FRAMES as the model
+  // counts them. The emulator is let go before a miss is reported, so that the failure also names
+  // the first sequence that never came. The release counts as over once it has stood still for 4 us.
+  task automatic expect_staged(bit [PORTS-1:0] ports, string what);
+    int missed_ports;
+    int first_missed;
+    int dropped;
+    int refused;
+    int unstaged;
+    int held;
+    int progress;
+    real start;
+    real moved;
+    string text;
+
+    start = $realtime;
+    for (int n = 0; n < PORTS; n++)
+      while (ports[n] && (peers[n].queue.size() > 0 || peers[n].current != null) && $realtime - start < 10000)
+        link_cycles(8);
+    link_cycles(400);
+
+    missed_ports = 0;
+    first_missed = -1;
+    dropped = 0;
+    refused = 0;
+    unstaged = 0;
+    held = 0;
+    for (int n = 0; n < PORTS; n++)
+      if (ports[n]) begin
+        bit [31:0] bad;
+        bit [31:0] no_index;
+        bit [31:0] staged;
+        port_model p;
+        p = model.ports[n];
+        reg_read(port_reg(n, RX_BAD_FRAMES), bad);
+        reg_read(port_reg(n, RX_REFUSED), no_index);
+        reg_read(port_reg(n, RX_FRAMES), staged);
+        held += peers[n].queue.size();
+        if (p.rx_bad_frames.holds(bad) && p.rx_refused.holds(no_index) && p.rx_frames.holds(staged))
+          continue;
+        $display("port %0d: RX_BAD_FRAMES reads %0d, expected %s; RX_REFUSED reads %0d, expected %s; RX_FRAMES reads %0d, expected %s; %0d frames held back",
+                 n, bad, p.rx_bad_frames.text(), no_index, p.rx_refused.text(), staged, p.rx_frames.text(),
+                 peers[n].queue.size());
+        missed_ports++;
+        if (first_missed < 0)
+          first_missed = n;
+        if (bad > p.rx_bad_frames.high)
+          dropped += bad - p.rx_bad_frames.high;
+        if (no_index > p.rx_refused.high)
+          refused += no_index - p.rx_refused.high;
+        if (staged < p.rx_frames.low)
+          unstaged += p.rx_frames.low - staged;
+      end
+
+    // RELEASE
+    sink.hold_ready = 0;
+    start = $realtime;
+    moved = $realtime;
+    progress = sink.sequences + sink.notices;
+    while ((model.exact_releases_pending() > 0 || sink.busy()) && $realtime - moved < 4000
+           && $realtime - start < 40000) begin
+      link_cycles(64);
+      if (sink.sequences + sink.notices != progress) begin
+        progress = sink.sequences + sink.notices;
+        moved = $realtime;
+      end
+    end
+    if (model.exact_releases_pending() > 0)
+      model.report_pending();
+    if (missed_ports == 0 && model.errors == 0) begin
+      max_errors = kept_max_errors;
+      return;
+    end
+
+    text = what;
+    if (missed_ports > 0) begin
+      text = {text, ": ", missed_ports == 1 ? $sformatf("port %0d", first_missed) : $sformatf("%0d ports", missed_ports)};
+      if (dropped > 0)
+        text = {text, $sformatf(" dropped %s as bad,", count_of(dropped, "frame"))};
+      if (refused > 0)
+        text = {text, $sformatf(" refused %s for want of an exchange index,", count_of(refused, "frame"))};
+      text = {text, $sformatf(" staged %0d fewer than the model", unstaged)};
+    end
+    if (held > 0)
+      text = {text, $sformatf(", %s held back for want of credit", count_of(held, "frame"))};
+    if (model.errors > 0)
+      text = {text, $sformatf("; %s, the first: %s", count_of(model.errors, "release error"), model.first_error)};
+    fail(text);
+  endtask
+
+  // Originator A's 40 first sequences wait for the held emulator when A's LOGO ends their exchanges,
+  // so 40 notices wait, more than the 32 places that the notice queue has. After the walk,
+  // originator B sends 20 first sequences on the credit that the port returns. Every frame must be
+  // staged, and once the emulator is let go every sequence and notice released, B's after the notices.
+  task automatic order_notice_flood();
+    int quotas[PORTS];
+    quotas = '{500, 1, 1, 1, 1, 1, 1, 1};
+    set_quotas(quotas);
+    login_ports(8'h01, 6, 2112);
+
+    sink.hold_ready = 1;
+    originator_sequences(0, fabric_id(0), 40, 0);
+    wait_sent(0, 20000);
+    link_cycles(200);
+    logo_walks(8'h01);
+    watch_losses();
+    originator_sequences(0, fabric_id(0) + 24'h10, 20, 0);
+    expect_staged(8'h01, "frames sent within credit with 40 notices waiting for the emulator");
+  endtask
+
+  // Each port has 64 exchanges whose first sequences were released, so a LOGO on every port finds
+  // no free index, is refused, and ends all 64: 512 notices wait while the emulator is held. New
+  // originators then send 16 first sequences on every port. Quotas of 64 hold four 5-granule slots
+  // (RDFS 256), the ready one and the 16 sequences. The peers leave half their cycles empty: at the
+  // full line rate, one-frame sequences on eight ports reach the release faster than it takes them
+  // in while sequences wait for the emulator, and frames are then lost whatever the notices do.
+  task automatic order_notice_flood_all();
+    login_ports('1, 4, 256);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].empty_percent = 50;
+    for (int n = 0; n < PORTS; n++)
+      originator_sequences(n, fabric_id(n), INDEXES, 0);
+    wait_released(40000, "first sequences on all 64 indexes of every port");
+
+    sink.hold_ready = 1;
+    logo_walks('1);
+    watch_losses();
+    for (int n = 0; n < PORTS; n++)
+      originator_sequences(n, fabric_id(n) + 24'h10, 16, 0);
+    expect_staged('1, "frames sent within credit with 512 notices waiting for the emulator");
+  endtask
+
   // ORDER: EVERY INDEX ENDED BY ITS OWN LAST SEQUENCE
   // Every port fills its 64 indexes with first sequences, then gives each exchange, in index
   // order, a sequence that does not end it and then a last sequence whose End_Sequence frame
@@ -3424,7 +3610,7 @@ module fcsa_tb;
       "workload": watchdog_ns = 80000;
       "txpath":   watchdog_ns = 200000;
       "txcredit": watchdog_ns = 200000;
-      "order":    watchdog_ns = 240000;
+      "order":    watchdog_ns = 320000;
       "linkreset": watchdog_ns = 120000;
       default:    watchdog_ns = 80000;
     endcase
@@ -3452,6 +3638,14 @@ module fcsa_tb;
         if (selected("notice_wait")) begin
           next_scenario("notice_wait");
           order_notice_wait();
+        end
+        if (selected("notice_flood")) begin
+          next_scenario("notice_flood");
+          order_notice_flood();
+        end
+        if (selected("notice_flood_all")) begin
+          next_scenario("notice_flood_all");
+          order_notice_flood_all();
         end
         if (selected("ports_order")) begin
           next_scenario("ports_order");
