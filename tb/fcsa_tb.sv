@@ -1481,6 +1481,34 @@ module fcsa_tb;
     expect_staged('1, "frames sent within credit with 512 notices waiting for the emulator");
   endtask
 
+  // Originator A's LOGO ends 24 exchanges, and six fill words after its EOF originator B sends 24
+  // one-frame exchanges back to back at the line rate, 31 words in 40 cycles. A second round ends
+  // all 64 indexes (the LOGO itself is refused for want of one). The walk must leave room for the
+  // descriptors of B's frames, so every frame is staged.
+  task automatic order_abort_burst();
+    int quotas[PORTS];
+    quotas = '{500, 1, 1, 1, 1, 1, 1, 1};
+    set_quotas(quotas);
+    peers[0].line_words = 31;
+    peers[0].line_cycles = 40;
+    peers[0].empty_percent = 0;
+    peers[0].rrdy_inside_percent = 0;
+    login_ports(8'h01, 6, 2112);
+    abort_burst_round(24);
+    abort_burst_round(INDEXES - model.ports[0].open_list.size());
+  endtask
+
+  task automatic abort_burst_round(int opened);
+    int ended;
+    originator_sequences(0, fabric_id(0), opened, 0);
+    wait_released(20000, "first sequences ahead of the LOGO");
+    ended = model.ports[0].open_list.size();
+    watch_losses();
+    peers[0].send(traffic.els_request(0, ELS_LOGO, 0, 0));
+    originator_sequences(0, fabric_id(0) + 24'h10, 24, 1);
+    expect_staged(8'h01, $sformatf("frames sent within credit during the abort walk of %0d exchanges", ended));
+  endtask
+
   // ORDER: EVERY INDEX ENDED BY ITS OWN LAST SEQUENCE
   // Every port fills its 64 indexes with first sequences, then gives each exchange, in index
   // order, a sequence that does not end it and then a last sequence whose End_Sequence frame
@@ -3646,6 +3674,10 @@ module fcsa_tb;
         if (selected("notice_flood_all")) begin
           next_scenario("notice_flood_all");
           order_notice_flood_all();
+        end
+        if (selected("abort_burst")) begin
+          next_scenario("abort_burst");
+          order_abort_burst();
         end
         if (selected("ports_order")) begin
           next_scenario("ports_order");
