@@ -344,7 +344,6 @@ package fcsa_ref_pkg;
   class release_item;
     bit notice;
     bit loose;                       // notice of a LOGO, PLOGI or ABTS: later sequences may pass it
-    real walk_over;                  // loose notice: sequences completed from then on may not pass it
     int port;
     exchange owner;
     fc_frame frames[$];
@@ -1298,19 +1297,14 @@ package fcsa_ref_pkg;
 
     function void observe_release(int port, int index, fc_frame frames[$]);
       port_model p;
-      real earliest;
       p = ports[port];
       if (verbose)
         $display("%.1f ns: released port %0d index %0d, %0d frames, first %s", $realtime, port, index,
                  frames.size(), frames[0].name());
       if (p.ended_by_event[index])
         p.used_again[index] = 1;
-      earliest = 0.0;
       for (int i = 0; i < p.releases.size() && p.releases[i].notice && p.releases[i].loose; i++) begin
-        if (p.releases[i].walk_over > 0.0 && (earliest == 0.0 || p.releases[i].walk_over < earliest))
-          earliest = p.releases[i].walk_over;
-        if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)
-            && (earliest == 0.0 || p.releases[i + 1].completed < earliest)) begin
+        if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)) begin
           check_release_order(port, p.releases[i + 1]);
           void'(bind_index(p.releases[i + 1].owner, index, 1));
           release_seen(p, p.releases[i + 1].owner);
@@ -1353,7 +1347,7 @@ package fcsa_ref_pkg;
           repeat (i) begin
             release_item skipped;
             skipped = p.releases.pop_front();
-            if (skipped.notice && skipped.loose && (skipped.walk_over == 0.0 || found.completed < skipped.walk_over))
+            if (skipped.notice && skipped.loose)
               passed.push_back(skipped);
             else if (skipped.notice)
               error($sformatf("port %0d released %s before the notice for %s", port, frames[0].name(),
@@ -1381,15 +1375,6 @@ package fcsa_ref_pkg;
         error($sformatf("sequence on port %0d index %0d (first %s, %0d frames), expected first %s, %0d frames",
                         port, index, frames[0].name(), frames.size(), p.releases[0].frames[0].name(),
                         p.releases[0].frames.size()));
-    endfunction
-
-    // The abort walks of the port's events so far are over, so their notices now go ahead of every
-    // sequence that completes.
-    function void walks_over(int port);
-      foreach (ports[port].releases[i])
-        if (ports[port].releases[i].notice && ports[port].releases[i].loose
-            && ports[port].releases[i].walk_over == 0.0)
-          ports[port].releases[i].walk_over = $realtime;
     endfunction
 
     // Release follows completion over all ports. The oldest sequence that each other port still
