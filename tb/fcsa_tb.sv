@@ -3075,6 +3075,8 @@ module fcsa_tb;
   // emulator frame (the model rejects any other), none may be cut once the link is back, C
   // must go out whole as its own frame, and the three frames count once each: TX_FRAMES for
   // those whole on the link, TX_UNDERRUNS for those cut on it and TX_FLUSHED for the rest.
+  // TX_UNDERRUNS may also hold one frame whose SOF the framer had issued but the pins had not
+  // yet taken when the link left ACTIVE.
   int split_delays[$] = '{1, 0, 2, 3};
   int split_holds[$] = '{0, 3, 6};
   int split_words[3] = '{29, 164, 21};
@@ -3188,7 +3190,7 @@ module fcsa_tb;
     if (peers[n].incoming == null || peers[n].incoming.words != requests[2].frame.words
         || peers[n].incoming.eof != OS_EOFN)
       fail($sformatf("port %0d did not send frame C whole as its own frame after the link reset, %s", n, how));
-    if (counted[0] != whole || counted[1] != cut || counted[2] != 3 - whole - cut)
+    if (counted[0] != whole || counted[1] < cut || counted[1] > cut + 1 || counted[0] + counted[1] + counted[2] != 3)
       fail($sformatf("port %0d counted 3 emulator frames as TX_FRAMES +%0d, TX_UNDERRUNS +%0d, TX_FLUSHED +%0d with %0d whole and %0d cut on the link, %s",
                      n, counted[0], counted[1], counted[2], whole, cut, how));
   endtask
