@@ -516,13 +516,10 @@ later, from a bench case.
        a sequence's last frame, or sends more than 11 full frames back to
        back with the quota blocked, loses the sequence.
      - serious
-     - Partly fixed: the wait starts again at the end of each frame of the
-       port. A gap of more than 4,095 CLK_FAB cycles between two frames
-       still drops the sequence, as Slots and quota states. The top cannot
-       tell slots that back credit from slots held in a link reset, which
-       a wait without bound would need.
-     - ``quota`` cases ``held_slot`` and ``lr_blocked``. No run has a gap
-       of more than 4,095 cycles.
+     - Partly fixed in release 1.3: the wait starts again at the end of
+       each frame of the port. Fixed in release 1.4 (F1): in ACTIVE the top
+       drops nothing while the port holds a slot.
+     - ``quota`` cases ``held_slot``, ``lr_blocked`` and ``long_gap``.
    * - R3
      - A sequence that the top drops (a lost frame, the quota drop) gives
        no ``seq_done``, so its exchange keeps its index; 64 such exchanges
@@ -590,3 +587,70 @@ later, from a bench case.
        itself has Last_Sequence, and only such a sequence frees the index.
      - ``order`` case ``index_sweep``, which fails on the RTL of commit
        6c9874a.
+
+Faults found in release 1.3
+---------------------------
+
+Simulation of release 1.3's top level against the interface specification
+found five faults that lose or corrupt frames with legal input. Release 1.4
+mends each of them where it arises. Each cover is a bench case that fails on
+release 1.3's RTL (commit dd2611d) with the text that ``make reason`` holds
+it to, and passes on release 1.4's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - F1
+     - A two-frame sequence within the quota less ``BB_CREDIT`` slots, whose
+       second frame the fabric sends 13.8 us after the first on the credit
+       that it holds. The quota drop came 4,095 CLK_FAB cycles after the
+       first frame's end, and the second frame was dropped alone.
+     - serious
+     - The port reports ``link_active``. In ACTIVE a held slot backs a
+       credit, so the top drops nothing while the port holds a slot or a
+       frame is being written. The 4,095-cycle wait stays outside ACTIVE,
+       where the LRR may wait for a slot.
+     - ``quota`` case ``long_gap``; ``lr_blocked`` still passes.
+   * - F2
+     - A LOGO that ends 40 exchanges whose sequences wait for a stalled
+       emulator. Notices beyond the 32 places held the port's staging, its
+       RX FIFO overflowed, and 12 of the next 20 frames on credit were
+       dropped as bad.
+     - serious
+     - Each port walks its aborts only while fewer than 4 of its notices
+       are out, and the top returns each notice taken on ``notice_done``.
+       The notice queue never fills, and staging never waits for it.
+     - ``order`` cases ``notice_flood`` and ``notice_flood_all`` (eight
+       ports, 64 exchanges each).
+   * - F3
+     - A LOGO that ends 24 exchanges, followed six fill words after its EOF
+       by frames of another originator. The walk queued an abort a cycle
+       while staging takes a descriptor in two, the descriptor queue was
+       full at the next frame's SOF, and the frame was dropped as bad.
+     - serious
+     - An abort is queued only while fewer than 4 descriptors are queued
+       or on their way, so a walk leaves half of the queue to frames.
+     - ``order`` case ``abort_burst``, at 16 and 20 banks.
+   * - F4
+     - At 20 banks, a burst request that waits for its grant while the
+       frame keeps arriving. The RX FIFO of 16 doublewords held a granule
+       of 10 and only 6 more, and a frame was dropped as bad.
+     - serious
+     - The RX FIFO holds two granules rounded up to a power of two (16
+       doublewords at 12 to 16 banks, 32 at 18 and 20).
+     - ``grant_wait`` at 18 and 20 banks.
+   * - F5
+     - An LR one cycle after an emulator frame's SOF, with the next frame
+       stored in part. The flush stopped when the link was ACTIVE again,
+       the write side discarded that frame's rest, and the framer sent its
+       stored part joined to the following frame under one good CRC.
+     - serious
+     - The flush goes on after the link is ACTIVE again until every beat
+       written before that is gone, and no frame starts meanwhile.
+     - ``linkreset`` case ``split_frames``.

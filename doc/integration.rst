@@ -423,6 +423,11 @@ Receive stream (``emu_rx_*``):
   ended without its sequences. The emulator must drop what it holds for that
   exchange and send no more frames with that RX_ID for it, because the index
   can be given to a new exchange.
+* Each port has 4 of the block's 32 notice places. An ended exchange keeps
+  its index until its notice has a place, so an emulator that holds
+  ``emu_rx_ready`` low while a LOGO or link loss ends many exchanges leaves
+  each port at most 4 of them to reuse, and new exchanges beyond the free
+  indexes are refused (``RX_REFUSED``) until it takes the notices.
 * Back pressure with ``emu_rx_ready`` is allowed at any beat.
 
 Transmit stream (``emu_tx_*``):
