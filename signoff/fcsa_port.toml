@@ -60,13 +60,18 @@ modes = ["func"]
 input_ns = [0.0, 0.4444]
 
 [[timing.port]]
+name = "notice_done"
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+
+[[timing.port]]
 name = "slot_*"
 modes = ["func"]
 input_ns = [0.0, 0.4444]
 output_ns = [0.0, 1.3333]
 
 [[timing.port]]
-name = "link_up"
+name = "link_*"
 modes = ["func"]
 output_ns = [0.0, 1.3333]
 
