@@ -1388,6 +1388,190 @@ module fcsa_tb;
     end
   endfunction
 
+  // ORDER: BURSTS WAITING FOR THEIR GRANTS
+  // Eight ports at the line rate, each with its own receive size and BB_Credit. Every port first
+  // takes its credit's worth of full-size frames, all started in the same cycle, so that the
+  // eight request their granules together, and then sequences of one to three frames of mixed
+  // sizes. Then the emulator is held while port 0 alone stages one-granule frames. Group 0 wins
+  // every tie, so it runs out of rows, and every later burst goes to group 1, one grant a cycle
+  // and at most four writers. Port 5 receives two frames of 117 payload words, and 60 cycles
+  // into the first the other ports' header-only frames take group 1's writers, so its bursts
+  // wait for their grants while the frame keeps arriving. Every frame is sent within credit
+  // and must be staged.
+  bit request_probes = 0;              // set by tb/fcsa_tb_probes.sv
+  bit request_watch = 0;
+  int fifo_peak[PORTS];
+  int wait_cycles[PORTS];
+  int wait_grants[PORTS];
+  int wait_fill[PORTS];                // RX FIFO fill when the longest wait began
+  localparam int GRANTS_AHEAD_LIMIT = 8;
+
+  int grant_wait_credit[PORTS] = '{1, 1, 1, 2, 1, 2, 4, 3};
+  int grant_wait_rdfs[PORTS] = '{256, 1056, 768, 512, 1024, 528, 256, 256};
+
+  // Slots are counted in 48-byte granules, the smallest (12 banks). While the emulator is held,
+  // port 0 keeps 258 staged granules beside two slots, and every other port its twelve short
+  // frames, or port 5 its two long ones, beside its credit.
+  int grant_wait_mixed_quota[PORTS] = '{18, 69, 51, 48, 66, 48, 36, 30};
+  int grant_wait_held_quota[PORTS] = '{270, 38, 32, 39, 37, 24, 39, 33};
+  localparam int GRANT_WAIT_FILL = 86;
+  localparam int GRANT_WAIT_DELAY = 60;      // CLK_LINK cycles from port 5's first frame
+  fc_frame grant_wait_sent[PORTS][$];
+  int grant_wait_base[PORTS];
+  int grant_wait_checked[PORTS];             // frames already held to RX_BAD_FRAMES
+  int grant_wait_ended[PORTS];
+  real grant_wait_eof[PORTS];
+
+  task automatic order_grant_wait();
+    real start;
+    bit pending;
+
+    for (int n = 0; n < PORTS; n++) begin
+      configure_port(n, grant_wait_credit[n], grant_wait_rdfs[n]);
+      peers[n].line_words = 31;
+      peers[n].line_cycles = 40;
+      peers[n].empty_percent = 0;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    set_quotas(grant_wait_mixed_quota);
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(traffic.els_request(n, ELS_PLOGI, 0, 1));
+    for (int n = 0; n < PORTS; n++)
+      wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "PLOGI accepts");
+    grant_wait_clear();
+    request_watch = 1;
+
+    // full-size frames started together, then mixed sequences
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 1;
+    for (int n = 0; n < PORTS; n++)
+      repeat (grant_wait_credit[n])
+        traffic.send_exchange(n, 0, '{grant_wait_rdfs[n]});
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+    wait_released(20000, "full-size frames started together");
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 1;
+    for (int n = 0; n < PORTS; n++)
+      repeat (3) begin
+        int sizes[$];
+        sizes.delete();
+        repeat (rng_range(1, 3))
+          case (rng_range(0, 2))
+            0: sizes.push_back(payload(0, 32));
+            1: sizes.push_back(payload(0, grant_wait_rdfs[n]));
+            default: sizes.push_back(grant_wait_rdfs[n]);
+          endcase
+        traffic.send_exchange(n, 0, sizes);
+      end
+    traffic.send_exchange(5, 0, '{468});
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+    wait_released(40000, "mixed sequences");
+    grant_wait_report("both groups");
+
+    // group 0 filled by port 0 alone
+    grant_wait_clear();
+    set_quotas(grant_wait_held_quota);
+    sink.hold_ready = 1;
+    repeat (GRANT_WAIT_FILL)
+      traffic.send_exchange(0, 0, '{payload(0, 24), payload(0, 24), payload(0, 24)});
+    wait_sent(0, 20000);
+    link_cycles(200);
+
+    // port 5's long frames against short frames in group 1
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 1;
+    repeat (2)
+      traffic.send_exchange(5, 0, '{468});
+    for (int n = 1; n < PORTS; n++)
+      if (n != 5)
+        repeat (4)
+          traffic.send_exchange(n, 0, '{0, 0, 0});
+    for (int n = 0; n < PORTS; n++) begin
+      grant_wait_sent[n] = peers[n].queue;
+      grant_wait_base[n] = peers[n].frames_sent;
+      grant_wait_checked[n] = 0;
+      grant_wait_ended[n] = 0;
+    end
+    peers[5].hold_frames = 0;
+    link_cycles(GRANT_WAIT_DELAY);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+
+    // The counters are read while the frames arrive and before the emulator takes anything,
+    // because a later release of the port would report the lost sequence without its cause.
+    start = $realtime;
+    do begin
+      pending = 0;
+      grant_wait_drops();
+      for (int n = 0; n < PORTS; n++)
+        pending |= peers[n].queue.size() > 0 || peers[n].current != null
+                   || peers[n].frames_sent - grant_wait_base[n] != grant_wait_checked[n];
+      if ($realtime - start > 20000)
+        stop("frames against group 1 not sent and counted within 20 us");
+      link_cycles(8);
+    end while (pending);
+    grant_wait_report("group 1 alone");
+    sink.hold_ready = 0;
+    wait_released(40000, "sequences held with group 0 full");
+    request_watch = 0;
+  endtask
+
+  // A frame counts in RX_BAD_FRAMES a few cycles after its EOF, so a port's counter is read once
+  // 64 cycles have passed since its latest EOF, and held to the frames that ended since its
+  // last reading.
+  task automatic grant_wait_drops();
+    for (int n = 0; n < PORTS; n++) begin
+      bit [31:0] value;
+      int ended;
+      int first;
+      ended = peers[n].frames_sent - grant_wait_base[n];
+      if (ended != grant_wait_ended[n]) begin
+        grant_wait_ended[n] = ended;
+        grant_wait_eof[n] = $realtime;
+      end
+      if (ended == grant_wait_checked[n] || $realtime - grant_wait_eof[n] < 64 * period_ns)
+        continue;
+      reg_read(port_reg(n, RX_BAD_FRAMES), value);
+      if (peers[n].frames_sent - grant_wait_base[n] != ended)
+        continue;
+      first = grant_wait_checked[n];
+      if (!model.ports[n].rx_bad_frames.holds(value)) begin
+        grant_wait_report("group 1 alone");
+        if (ended - first == 1)
+          fail($sformatf("port %0d dropped %s as bad while its bursts waited for their grants (RX_BAD_FRAMES %0d, expected %s)",
+                         n, grant_wait_sent[n][first].name(), value, model.ports[n].rx_bad_frames.text()));
+        else
+          fail($sformatf("port %0d dropped one of %s to %s as bad while its bursts waited for their grants (RX_BAD_FRAMES %0d, expected %s)",
+                         n, grant_wait_sent[n][first].name(), grant_wait_sent[n][ended - 1].name(), value,
+                         model.ports[n].rx_bad_frames.text()));
+      end
+      grant_wait_checked[n] = ended;
+    end
+  endtask
+
+  function automatic void grant_wait_clear();
+    for (int n = 0; n < PORTS; n++) begin
+      fifo_peak[n] = 0;
+      wait_cycles[n] = 0;
+      wait_grants[n] = 0;
+      wait_fill[n] = 0;
+    end
+  endfunction
+
+  function automatic void grant_wait_report(string part);
+    if (!request_probes) begin
+      $display("- grant_wait, %s: RX FIFO fill and grant waits not measured (no probes in this build)", part);
+      return;
+    end
+    for (int n = 0; n < PORTS; n++)
+      $display("- grant_wait, %s: port %0d RX FIFO peak %0d, longest wait %0d CLK_FAB cycles (from %0d entries), most grants ahead %0d",
+               part, n, fifo_peak[n], wait_cycles[n], wait_fill[n], wait_grants[n]);
+  endfunction
+
   // ORDER: END_SEQUENCE FRAME AHEAD OF AN EARLIER FRAME
   // The frame behind the End_Sequence frame is found by its tag in a first
   // sequence and by its index in a later one, so both must stay until the
@@ -3424,7 +3608,7 @@ module fcsa_tb;
       "workload": watchdog_ns = 80000;
       "txpath":   watchdog_ns = 200000;
       "txcredit": watchdog_ns = 200000;
-      "order":    watchdog_ns = 240000;
+      "order":    watchdog_ns = 280000;
       "linkreset": watchdog_ns = 120000;
       default:    watchdog_ns = 80000;
     endcase
@@ -3460,6 +3644,10 @@ module fcsa_tb;
         if (selected("index_sweep")) begin
           next_scenario("index_sweep");
           order_index_sweep();
+        end
+        if (selected("grant_wait")) begin
+          next_scenario("grant_wait");
+          order_grant_wait();
         end
       end
       "quota":     run_quota();

@@ -45,6 +45,64 @@ module fcsa_tb_probes;
     fcsa_tb.crc_preset_done = 1;
   end
 
+  // POOL WRITE REQUESTS
+  // Largest RX FIFO fill of each port and longest wait from rxq_req to rxq_grant, for the order
+  // run's grant_wait case. Both are read on the falling edge of CLK_FAB, where the port's
+  // request and the allocator's grant have settled. A wait counts the cycles from the first
+  // with rxq_req high to the one with rxq_grant, and the grants to other ports in the cycles
+  // between. Grants seen in the request's first cycle were decided before it and do not count.
+  localparam int PORTS = fcsa_ref_pkg::PORTS;
+
+  int request_cycles [PORTS];
+  int request_grants [PORTS];
+  int request_fill [PORTS];
+
+  function automatic int fifo_fill(int n);
+    case (n)
+      0: return int'(fcsa_tb.dut.u_port0.u_rx_fifo.count);
+      1: return int'(fcsa_tb.dut.u_port1.u_rx_fifo.count);
+      2: return int'(fcsa_tb.dut.u_port2.u_rx_fifo.count);
+      3: return int'(fcsa_tb.dut.u_port3.u_rx_fifo.count);
+      4: return int'(fcsa_tb.dut.u_port4.u_rx_fifo.count);
+      5: return int'(fcsa_tb.dut.u_port5.u_rx_fifo.count);
+      6: return int'(fcsa_tb.dut.u_port6.u_rx_fifo.count);
+      default: return int'(fcsa_tb.dut.u_port7.u_rx_fifo.count);
+    endcase
+  endfunction
+
+  initial
+    fcsa_tb.request_probes = 1;
+
+  always @(negedge fcsa_tb.dut.clk_fab)
+    for (int n = 0; n < PORTS; n++)
+      if (!fcsa_tb.request_watch) begin
+        request_cycles[n] = 0;
+        request_grants[n] = 0;
+      end else begin
+        if (fifo_fill(n) > fcsa_tb.fifo_peak[n])
+          fcsa_tb.fifo_peak[n] = fifo_fill(n);
+        if (fcsa_tb.dut.rxq_grant[n] && request_cycles[n] > 0) begin
+          if (request_cycles[n] > fcsa_tb.wait_cycles[n]) begin
+            fcsa_tb.wait_cycles[n] = request_cycles[n];
+            fcsa_tb.wait_fill[n] = request_fill[n];
+          end
+          if (request_grants[n] > fcsa_tb.wait_grants[n])
+            fcsa_tb.wait_grants[n] = request_grants[n];
+          if (request_grants[n] > fcsa_tb.GRANTS_AHEAD_LIMIT)
+            fcsa_tb.fail($sformatf("port %0d burst granted after %0d grants to other ports (%0d CLK_FAB cycles)",
+                                   n, request_grants[n], request_cycles[n]));
+          request_cycles[n] = 0;
+          request_grants[n] = 0;
+        end else if (fcsa_tb.dut.rxq_req[n]) begin
+          if (request_cycles[n] == 0)
+            request_fill[n] = fifo_fill(n);
+          else
+            for (int k = 0; k < PORTS; k++)
+              request_grants[n] += k != n && fcsa_tb.dut.rxq_grant[k];
+          request_cycles[n]++;
+        end
+      end
+
 endmodule
 
 // The probes reach inside the design, which the sign-off bench must not do, so only
