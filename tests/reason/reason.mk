@@ -1,7 +1,8 @@
 # REASON
 # The bench cases added with a release's fixes, one at a time, on benches
 # built with the release before (the current RTL with a patch applied), at
-# 16 banks and at 20. Each must fail there with the text listed. The patches
+# 16 banks and at 20 (18 for a case that needs it). Each must fail there
+# with the text listed. The patches
 # are written by tests/reason/write_patch.sh.
 REASON = $(FCSA_BUILD)/reason
 REASON_JOBS ?= 7
@@ -28,9 +29,12 @@ REASON_13_CASES_16 = \
   order:notice_flood:40+notices+waiting+for+the+emulator:+port+0+dropped \
   order:abort_burst:during+the+abort+walk+of+24+exchanges:+port+0+dropped \
   linkreset:split_frames:holds+two+emulator+frames
+REASON_13_CASES_18 = \
+  order:grant_wait:as+bad+while+its+bursts+waited+for+their+grants
 REASON_13_CASES_20 = \
   order:notice_flood:40+notices+waiting+for+the+emulator:+port+0+dropped \
-  order:abort_burst:during+the+abort+walk+of+24+exchanges:+port+0+dropped
+  order:abort_burst:during+the+abort+walk+of+24+exchanges:+port+0+dropped \
+  order:grant_wait:as+bad+while+its+bursts+waited+for+their+grants
 
 # $(call reason_bench,FOLDER)
 reason_bench = cd $(1)/source && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
@@ -54,4 +58,5 @@ reason-1.2:
 
 reason-1.3:
 	$(call reason_set,1.3,$(REASON_13_PATCH),16,$(REASON_13_CASES_16))
+	$(call reason_set,1.3,$(REASON_13_PATCH),18,$(REASON_13_CASES_18))
 	$(call reason_set,1.3,$(REASON_13_PATCH),20,$(REASON_13_CASES_20))
