@@ -644,7 +644,7 @@ it to, and passes on release 1.4's.
      - serious
      - The RX FIFO holds two granules rounded up to a power of two (16
        doublewords at 12 to 16 banks, 32 at 18 and 20).
-     - ``grant_wait`` at 18 and 20 banks.
+     - ``order`` case ``grant_wait``, at 18 and 20 banks.
    * - F5
      - An LR one cycle after an emulator frame's SOF, with the next frame
        stored in part. The flush stopped when the link was ACTIVE again,

@@ -54,17 +54,17 @@ that all three clocks reach the registers of both levels at one latency
 ================================= =============== ===============
 latency from ``clk_link``, ps     SS              FF
 ================================= =============== ===============
-at the ports' clock pins          353.7 to 365.6  239.2 to 248.1
-deepest CLK_LINK register (late)  568.5           378.4
-deepest CLK_FAB or CLK_SYS        594.1           386.8
+at the ports' clock pins          366.8 to 375.6  249.2 to 257.8
+deepest CLK_LINK register (late)  592.5           391.5
+deepest CLK_FAB or CLK_SYS        598.7           400.7
 register (late)
 ================================= =============== ===============
 
 The limits are 595 ps for CLK_LINK and 714 ps for the divided clocks. The
-figures come from the flat timing of run release-1.3-final (the skew check of
+figures come from the flat timing of run release-1.4 (the skew check of
 the timing checks). From a port's clock pins its Liberty view adds the
 latency given under Timing views, and transfers in one clock between the
-levels differ by at most 44.2 ps of mean arrival.
+levels differ by at most 45.5 ps of mean arrival.
 
 ``scan_clk`` (100 MHz at most) also enters at the keep-out's east face
 (y 211.1), so the chip routes it into the PLL area. It is asynchronous to
@@ -77,8 +77,8 @@ clocks. A CLK_SYS made outside the block from ``clk_link`` will not work,
 because its divider starts at any of four phases against the one inside.
 Both pins sit at the middle of the east edge on M4 (``emu_clk`` at y 209.1,
 ``ahb_hclk`` at y 211.1), beside the CLK_SYS tree. Both outputs leave the
-tree through a buffer each and reach their pins within 26.5 ps of CLK_SYS's
-mean arrival at the top's registers (limit 30 ps, run release-1.3-final), so the
+tree through a buffer each and reach their pins within 10.9 ps of CLK_SYS's
+mean arrival at the top's registers (limit 30 ps, run release-1.4), so the
 outside logic may count its budgets from the forwarded clock at the pin.
 
 The budgets of the outside logic at the block's pins, counted from the
@@ -190,7 +190,7 @@ each pad as five supply points (``make bump-sites``).
 
 The static IR limit of 2.5% per rail is taken inside the block and shared
 between the levels: 0.5% in a port and 2.0% at top. The release run reads
-0.33% in the port and 1.66% at the top, 1.99% of the 2.5%, with
+0.28% in the port and 1.66% at the top, 1.94% of the 2.5%, with
 each SRAM at 2 mW. The drop in the chip's grid above the bumps is not part of
 it.
 
@@ -232,12 +232,12 @@ file                            contents                                     mad
 =============================== ============================================ ==========================================
 
 The figures below come from ``make handoff`` on the layouts of run
-release-1.3-final (commit d8f1684).
+release-1.4 (commit 5c114b6).
 
-Release 1.3 keeps the top's pins, pin order, outline and supply, so the
+Release 1.4 keeps the top's pins, pin order, outline and supply, so the
 floorplan and the chip's routing to the block stay as they were. Both levels
-were laid out anew, so every view changes with them, and the port gains three
-inputs from the top (``seq_done``, ``seq_done_index``, ``seq_done_last``),
+were laid out anew, so every view changes with them, and the port gains an
+input from the top (``notice_done``) and an output to it (``link_active``),
 which only the top connects.
 
 Layout
@@ -247,7 +247,7 @@ The top's GDS contains the eight ports' layout. The check compares the port
 cell in it with the port's own GDS: every shape of the cell itself, the set of
 library cells below it and its outline must match, and it must be placed eight
 times. The library cells that the port shares with the top hold most shapes
-twice in the top's GDS (215 of 216), because the merge takes them both from
+twice in the top's GDS (224 of 225), because the merge takes them both from
 the kit and from the port's GDS. The geometry is the same. The SRAMs are left
 as empty cells, because the kit's memories come with LEF and Liberty views
 only. Those views are not copied. They are typical only, and the constraints
@@ -281,9 +281,9 @@ pin (the sign-off limit of clock pin slew on ASAP7), are:
 ========== ================ ================ ================
 clock pin  SS (ps)          TT (ps)          FF (ps)
 ========== ================ ================ ================
-clk_link   159.6 to 173.1   123.0 to 133.8   101.9 to 111.9
-clk_fab    166.5 to 185.2   125.8 to 141.9   102.4 to 116.9
-clk_sys    167.2 to 184.6   127.4 to 141.9   104.4 to 117.2
+clk_link   171.3 to 183.7   129.7 to 140.4   105.0 to 114.4
+clk_fab    168.5 to 185.9   127.6 to 144.2   104.3 to 120.2
+clk_sys    175.5 to 190.8   132.5 to 144.9   107.4 to 118.4
 ========== ================ ================ ================
 
 ``LEVEL.latency.txt`` gives the same arcs at 0 and 60 ps for both levels.
@@ -318,10 +318,10 @@ session, for comparison only, because the two may name different registers.
 file                    unconstrained endpoints     worst setup (ps)   worst hold (ps)
                         (hand-off, sign-off)        hand-off, sign-off hand-off, sign-off
 ======================= =========================== ================== ==================
-``fcsa_port.func.sdc``  0, 0                        33.8, 33.5         40.5, 40.3
-``fcsa_port.shift.sdc`` 0, 0                        3288.1, 3288.1     40.1, 40.0
-``fcsa_top.func.sdc``   3, 3                        18.9, 16.5         36.9, 36.9
-``fcsa_top.shift.sdc``  49, 49                      249.1, 249.1       36.9, 36.9
+``fcsa_port.func.sdc``  0, 0                        33.2, 33.2         34.3, 34.1
+``fcsa_port.shift.sdc`` 0, 0                        3144.3, 3142.7     31.5, 30.0
+``fcsa_top.func.sdc``   3, 3                        24.7, 24.7         31.3, 31.3
+``fcsa_top.shift.sdc``  49, 49                      210.5, 210.5       31.3, 31.3
 ======================= =========================== ================== ==================
 
 The check's report counts the lines of the timer's list, which opens with a
@@ -371,25 +371,25 @@ counted. The report is also written as a TSV with the same columns.
 =================================== ================================================
 figure                              value
 =================================== ================================================
-crossing rows, SS and FF            36,296
-same-clock rows, SS and FF          69,380
-worst crossing setup                60.5 ps, CLK_FAB to CLK_LINK in a port, SS
-worst crossing hold                 21.4 ps, CLK_LINK to CLK_FAB in a port, FF
-largest difference of a crossing    82.9 ps, CLK_SYS port to CLK_FAB top, SS
-worst same-clock setup              138.9 ps, CLK_FAB port to top, SS
-worst same-clock hold               36.0 ps, CLK_FAB port to top, FF
-largest difference in one clock     90.8 ps with the spread, 30.8 ps of mean
-                                    arrival, CLK_SYS top to port, SS
+crossing rows, SS and FF            36,376
+same-clock rows, SS and FF          69,540
+worst crossing setup                86.9 ps, CLK_FAB to CLK_SYS in a port, SS
+worst crossing hold                 18.3 ps, CLK_SYS to CLK_FAB in a port, FF
+largest difference of a crossing    90.1 ps, CLK_SYS port to CLK_FAB top, SS
+worst same-clock setup              144.0 ps, CLK_FAB port to top, SS
+worst same-clock hold               29.5 ps, CLK_FAB top to port, FF
+largest difference in one clock     91.9 ps with the spread, CLK_FAB port to
+                                    top, SS; 44.5 ps of mean arrival at most
 =================================== ================================================
 
 The report lists only the worst path into each endpoint for each pair of
 clocks, and its difference is taken at that path's registers. The crossings
 check of the timing checks takes every launching register behind an endpoint,
-so its largest difference can be larger than the report's; in this run both
-give 82.9 ps between domains, port to top, against the limit of 100 ps. A
+so its largest difference can be larger than the report's; in this run the
+check gives 91.3 ps between domains against the limit of 100 ps. A
 transfer in one clock between the levels is held to the skew limit on the
-difference of the means (at most 44.2 ps in the check, CLK_FAB port to top
-at FF), not on the difference with the spread. No
+difference of the means (at most 45.5 ps in the check), not on the
+difference with the spread. No
 path of CLK_LINK itself (the phase counters and the full-reset pipeline on the
 raw trunk) reaches a register of another clock in these sessions. The
 script fails when a session or one of its sections is missing, when a session

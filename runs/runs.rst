@@ -83,4 +83,7 @@ release-1.3-repeat          2026-12-23 6c9874a     port and top, GDS,       sign
 release-1.3-final           2026-12-23 d8f1684     port, GDS, sign-off      sign-off +34.1                  0            11.3   --       0    54,888  8,751
 release-1.3-final           2026-12-23 d8f1684     top, GDS, sign-off, own  sign-off +32.9                  0            15.4   --       0    109,149 13,190
                                                    checks, hand-off
+release-1.4                 2026-12-24 5c114b6     port, GDS, sign-off      sign-off +33.5                  0            10.2   --       0    54,314  8,770
+release-1.4                 2026-12-24 5c114b6     top, GDS, sign-off, own  sign-off +46.1                  0            12.5   --       0    108,106 14,029
+                                                   checks, hand-off
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
