@@ -3112,13 +3112,22 @@ module fcsa_tb;
           cut_after_data(3, 0, eof_delays[i], eof_triggers[k]);
 
     // port 7: a short link reset while emulator frames stream back to back
-    if (selected("split_frames")) begin
+    if (selected("split_frames") || selected("cut_at_sof"))
       split_frames_setup(7);
+    if (selected("split_frames"))
       foreach (split_delays[i])
         foreach (split_holds[k])
           split_frames(7, split_delays[i], split_holds[k]);
-      split_frames_done(7);
+
+    // port 7: the link reset comes as the framer starts B or C
+    if (selected("cut_at_sof")) begin
+      for (int trial = 0; trial < CUT_SOF_TRIALS; trial++)
+        cut_at_sof(7, trial);
+      $display("run linkreset: cut_at_sof: %0d trials, %0d with a frame cut before its SOF reached the pins, %0d with frames flushed",
+               CUT_SOF_TRIALS, cut_sof_unseen, cut_sof_flushed);
     end
+    if (selected("split_frames") || selected("cut_at_sof"))
+      split_frames_done(7);
   endtask
 
   // LINK RESET: FRAMES CUT BEHIND THEIR LAST DATA WORD
@@ -3377,6 +3386,83 @@ module fcsa_tb;
     if (counted[0] != whole || counted[1] < cut || counted[1] > cut + 1 || counted[0] + counted[1] + counted[2] != 3)
       fail($sformatf("port %0d counted 3 emulator frames as TX_FRAMES +%0d, TX_UNDERRUNS +%0d, TX_FLUSHED +%0d with %0d whole and %0d cut on the link, %s",
                      n, counted[0], counted[1], counted[2], whole, cut, how));
+  endtask
+
+  // LINK RESET: FRAMES CUT AT THEIR SOF
+  // The emulator sends three class 3 frames back to back: A of 0 to 120 payload words, B of 20
+  // to 200 and C of 0 to 30. The fabric starts LR 17 to 28 cycles after A's SOF is on the pins
+  // and then lets the link return. The PCS takes words in 31 of 40 cycles, and in odd trials
+  // also drops pcs_tx_ready at random, which moves the cut across A's end and B's start. Each
+  // frame taken must count once: TX_FRAMES for those whole on the link, TX_UNDERRUNS for those
+  // cut on it and for at most one more whose SOF the framer had issued but the pins had not
+  // taken, and TX_FLUSHED for the rest.
+  localparam int CUT_SOF_TRIALS = 96;
+  int cut_sof_unseen = 0;              // trials with an issued SOF that never reached the pins
+  int cut_sof_flushed = 0;             // trials with a frame flushed
+
+  task automatic cut_at_sof(int n, int trial);
+    tx_request requests[3];
+    int words[3];
+    bit [15:0] counters[3] = '{TX_FRAMES, TX_UNDERRUNS, TX_FLUSHED};
+    bit [31:0] counts_before[3];
+    bit [31:0] counts_after[3];
+    int counted[3];
+    int taken;
+    int received;
+    int aborted;
+    int cuts;
+    int whole;
+    int cut;
+    int delay;
+    string how;
+    real start;
+
+    words[0] = rng_range(0, 120);
+    words[1] = rng_range(20, 200);
+    words[2] = rng_range(0, 30);
+    delay = rng_range(17, 28);
+    peers[n].ready_low_percent = trial % 2 == 1 ? 10 : 0;
+    how = $sformatf("trial %0d, A %0d, B %0d and C %0d payload words, LR %0d cycles after A's SOF%s", trial,
+                    words[0], words[1], words[2], delay, trial % 2 == 1 ? ", pcs_tx_ready also low at random" : "");
+
+    wait_transmitted(5000, "frames ahead of the link reset");
+    foreach (counters[i])
+      reg_read(port_reg(n, counters[i]), counts_before[i]);
+    taken = source.frames_taken[n];
+    received = peers[n].frames_received;
+    aborted = peers[n].frames_aborted;
+    cuts = peers[n].frames_cut;
+
+    foreach (requests[i]) begin
+      requests[i] = split_frame(n, words[i]);
+      source.send(requests[i]);
+    end
+    wait_tx_sof(n, "frame A");
+    link_cycles(delay);
+    peers[n].start_link_reset();
+    model.data_at_risk(model.ports[n]);
+    start = $realtime;
+    while (!peers[n].settled()) begin
+      if ($realtime - start > 5000)
+        fail($sformatf("port %0d did not finish the link reset, %s", n, how));
+      link_cycles(8);
+    end
+    wait_transmitted(5000, "frames behind a link reset at an SOF");
+    link_cycles(64);
+
+    foreach (counters[i]) begin
+      reg_read(port_reg(n, counters[i]), counts_after[i]);
+      counted[i] = counts_after[i] - counts_before[i];
+    end
+    taken = source.frames_taken[n] - taken;
+    whole = peers[n].frames_received - received - (peers[n].frames_aborted - aborted);
+    cut = peers[n].frames_cut - cuts + peers[n].frames_aborted - aborted;
+    if (taken != 3 || counted[0] != whole || counted[1] < cut || counted[1] > cut + 1
+        || counted[0] + counted[1] + counted[2] != taken)
+      fail($sformatf("port %0d counted %0d emulator frames taken as TX_FRAMES +%0d, TX_UNDERRUNS +%0d, TX_FLUSHED +%0d with %0d whole and %0d cut on the link, %s",
+                     n, taken, counted[0], counted[1], counted[2], whole, cut, how));
+    cut_sof_unseen += counted[1] - cut;
+    cut_sof_flushed += counted[2] != 0;
   endtask
 
   // An ACK_1 cut behind its last data word counts in TX_UNDERRUNS and is
