@@ -3414,6 +3414,8 @@ module fcsa_tb;
     int whole;
     int cut;
     int delay;
+    int quiet;
+    string lows;
     string how;
     real start;
 
@@ -3421,9 +3423,14 @@ module fcsa_tb;
     words[1] = rng_range(20, 200);
     words[2] = rng_range(0, 30);
     delay = rng_range(17, 28);
-    peers[n].ready_low_percent = trial % 2 == 1 ? 10 : 0;
+    peers[n].ready_low_percent = 0;
+    lows = "";
+    if (trial % 2 == 1) begin
+      peers[n].ready_low_percent = 10;
+      lows = ", pcs_tx_ready also low at random";
+    end
     how = $sformatf("trial %0d, A %0d, B %0d and C %0d payload words, LR %0d cycles after A's SOF%s", trial,
-                    words[0], words[1], words[2], delay, trial % 2 == 1 ? ", pcs_tx_ready also low at random" : "");
+                    words[0], words[1], words[2], delay, lows);
 
     wait_transmitted(5000, "frames ahead of the link reset");
     foreach (counters[i])
@@ -3448,7 +3455,17 @@ module fcsa_tb;
       link_cycles(8);
     end
     wait_transmitted(5000, "frames behind a link reset at an SOF");
-    link_cycles(64);
+
+    // Frames at risk are not waited for above, so the counters are read only once the line
+    // has been out of a frame for 100 cycles, well beyond the gap between two frames.
+    quiet = 0;
+    start = $realtime;
+    while (quiet < 100) begin
+      if ($realtime - start > 5000)
+        fail($sformatf("port %0d line never went quiet after the link reset, %s", n, how));
+      link_cycles(1);
+      quiet = peers[n].in_frame ? 0 : quiet + 1;
+    end
 
     foreach (counters[i]) begin
       reg_read(port_reg(n, counters[i]), counts_after[i]);
