@@ -945,12 +945,13 @@ event can take more than one course.
   EOF that waits only for ``pcs_tx_ready`` when the link leaves ACTIVE still
   goes out. A frame that the loss of ACTIVE cuts off before its EOF counts
   in ``TX_UNDERRUNS`` once the framer has issued its SOF, even if the SOF is
-  not yet on ``pcs_tx_data``, and in ``TX_FLUSHED`` while its first beat is
-  still in the TX FIFO, which then discards it. Between domain resets, every
-  frame taken from the emulator therefore counts once in ``TX_FRAMES``,
-  ``TX_UNDERRUNS`` or ``TX_FLUSHED``. An emulator frame frees an exchange
-  index only when its EOF enters ``pcs_tx_data`` and is a normal EOF. A
-  reset of CLK_SYS alone empties the whole TX FIFO.
+  not yet on ``pcs_tx_data`` and its first beat is still in the TX FIFO. A
+  frame that the framer has not started counts in ``TX_FLUSHED`` when the TX
+  FIFO discards it, and ``TX_FLUSHED`` counts no other frame. Between domain
+  resets, every frame taken from the emulator therefore counts once in
+  ``TX_FRAMES``, ``TX_UNDERRUNS`` or ``TX_FLUSHED``. An emulator frame frees
+  an exchange index only when its EOF enters ``pcs_tx_data`` and is a normal
+  EOF. A reset of CLK_SYS alone empties the whole TX FIFO.
 * ``credit_target`` becomes ``BB_CREDIT`` when the login accept's SOF is
   sent. ``LINK_STATUS`` fields saturate at 15.
 * A template read returns the committed row, not the holding register.

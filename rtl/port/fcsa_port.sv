@@ -500,6 +500,7 @@ module fcsa_port
 
   // TX FIFO
   logic         framer_idle;
+  logic         fifo_start;
   logic         fifo_pop;
   logic [4:0]   fifo_available;
   logic [127:0] fifo_head_data;
@@ -533,6 +534,7 @@ module fcsa_port
     .answer_wait (answer_ready),
     .spare       (answer_spare),
     .framer_idle (framer_idle),
+    .start       (fifo_start),
     .pop         (fifo_pop),
     .available   (fifo_available),
     .head_data   (fifo_head_data),
@@ -582,6 +584,7 @@ module fcsa_port
     .fifo_sofi         (fifo_head_sofi),
     .fifo_class2       (fifo_head_class2),
     .fifo_start_ok     (fifo_start_ok),
+    .fifo_start        (fifo_start),
     .fifo_pop          (fifo_pop),
     .idle              (framer_idle),
     .room              (gearbox_room),

@@ -34,6 +34,7 @@ module fcsa_port_framer
   input  logic         fifo_sofi,
   input  logic         fifo_class2,
   input  logic         fifo_start_ok,
+  output logic         fifo_start,
   output logic         fifo_pop,
   output logic         idle,
 
@@ -190,6 +191,7 @@ module fcsa_port_framer
   assign underrun = (frame_state == FRAME_BODY) && active && room && !data_present;
   assign finish = (frame_state == FRAME_CRC || frame_state == FRAME_EOF) && active && room;
   assign sent = start_answer || start_fifo;
+  assign fifo_start = start_fifo;
   assign crc_odd = ~crc_word(crc, data[63:32]);
 
   always_comb begin

@@ -24,6 +24,7 @@ module fcsa_port_tx_fifo
   output logic         spare,           // a credit beyond those kept for the FIFO
 
   input  logic         framer_idle,
+  input  logic         start,           // the framer issues the head frame's SOF
   input  logic         pop,
   output logic [4:0]   available,
   output logic [127:0] head_data,
@@ -133,7 +134,8 @@ module fcsa_port_tx_fifo
   end
 
   // TX_FLUSHED counts frames whose first beat was discarded, here or by the
-  // flush in CLK_FAB, whose count is carried over as a wrapping counter.
+  // flush in CLK_FAB, whose count is carried over as a wrapping counter. A
+  // frame that the framer has started counts in TX_UNDERRUNS instead.
   always_ff @(posedge clk_sys) begin
     if (rst_sys) begin
       tx_flushed <= 32'd0;
@@ -219,10 +221,24 @@ module fcsa_port_tx_fifo
     end
   end
 
+  // The head's first beat stays in the FIFO after the framer has issued its
+  // SOF, until the framer takes it or the flush drops it uncounted.
+  logic head_started;
+
+  always_ff @(posedge clk_fab) begin
+    if (sys_reset || rst_fab) begin
+      head_started <= 1'b0;
+    end else if (start) begin
+      head_started <= 1'b1;
+    end else if ((pop || flush) && head.first) begin
+      head_started <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk_fab) begin
     if (sys_reset) begin
       flush_count <= 3'd0;
-    end else if (flush && head.first && !rst_fab) begin
+    end else if (flush && head.first && !head_started && !rst_fab) begin
       flush_count <= flush_count + 3'd1;
     end
   end
@@ -254,6 +270,10 @@ module fcsa_port_tx_fifo
   always_ff @(posedge clk_fab) begin
     if (!rst_fab && !sys_reset) begin
       assert (!(pop && available == 5'd0)) else $error("TX FIFO read while empty");
+      assert (!(start && !start_ok)) else $error("TX FIFO frame started without its first beat at the head");
+      assert (!(start && (pop || flush))) else $error("TX FIFO read in the cycle of a frame start");
+      assert (!(head_started && !(head.first && available != 5'd0))) else $error("TX FIFO started frame lost its first beat");
+      assert (!(pop && head.first && !head_started)) else $error("TX FIFO first beat taken from a frame not started");
     end
   end
 
