@@ -85,12 +85,14 @@ package fcsa_ref_pkg;
     return PORT_BASE + PORT_STRIDE * port[15:0] + offset;
   endfunction
 
+  localparam int GRANULE_BYTES = 4 * fcsa_pkg::NUM_BANKS;
+
   function automatic int slot_granules(int rdfs);
-    return (24 + rdfs + 63) / 64;
+    return (24 + rdfs + GRANULE_BYTES - 1) / GRANULE_BYTES;
   endfunction
 
   function automatic int frame_granules(int bytes);
-    return (bytes + 63) / 64;
+    return (bytes + GRANULE_BYTES - 1) / GRANULE_BYTES;
   endfunction
 
   // RANDOM NUMBERS
