@@ -1480,6 +1480,74 @@ module fcsa_tb;
     expect_staged('1, "frames sent within credit with 512 notices waiting for the emulator");
   endtask
 
+  // Port 0 with BB_CREDIT 6 and a fabric logged in with BB_Credit 8. Originator A's first
+  // sequences are released on 63 indexes, then the emulator is held and A's 64th first sequence
+  // (400 payload words) waits for it. A's LOGO finds no free index, is refused, and ends all 64
+  // exchanges. Originator B's 16 first sequences then need the indexes that the LOGO ended, so
+  // every one of them must be staged while 64 notices wait for the emulator.
+  task automatic logo_port(int n);
+    int quotas[PORTS];
+    quotas = '{500, 1, 1, 1, 1, 1, 1, 1};
+    set_quotas(quotas);
+    configure_port(n, 6, 2112);
+    links_up(8'h01 << n);
+    peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 8));
+    wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "FLOGI accept");
+  endtask
+
+  function automatic void long_first_sequence(int n);
+    fc_frame frames[$];
+    traffic.build_sequence(frames, n, 0, '{1600}, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'(rng()),
+                           16'(rng_range(0, 1000)), 1, 0);
+    traffic.send_frames(n, frames);
+  endfunction
+
+  task automatic order_logo_refused();
+    logo_port(0);
+    originator_sequences(0, fabric_id(0), INDEXES - 1, 0);
+    wait_released(20000, "first sequences on 63 indexes");
+
+    sink.hold_ready = 1;
+    long_first_sequence(0);
+    wait_sent(0, 5000);
+    link_cycles(200);
+    logo_walks(8'h01);
+    watch_losses();
+    originator_sequences(0, fabric_id(0) + 24'h10, 16, 0);
+    expect_staged(8'h01, "new exchanges after a refused LOGO ended 64 with the emulator held");
+  endtask
+
+  // A's first sequences on indexes 0 to 3 are released. On indexes 4 to 7 A sends three-frame
+  // first sequences whose second frame is lost, so their third frames fill the four park places.
+  // With the emulator held behind A's ninth first sequence, A's LOGO ends the nine exchanges,
+  // which frees the park places. B's three-frame first sequence then arrives with its last two
+  // frames swapped, so its third frame must be parked and the sequence released.
+  task automatic order_logo_parked();
+    fc_frame frames[$];
+    logo_port(0);
+    originator_sequences(0, fabric_id(0), 4, 0);
+    wait_released(20000, "first sequences on indexes 0 to 3");
+    repeat (PARK_LIMIT) begin
+      traffic.build_sequence(frames, 0, 0, '{64, 64, 64}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'(rng()),
+                             16'(rng_range(0, 1000)), 1, 0);
+      traffic.send_order(0, frames, '{0, 2});
+    end
+    wait_sent(0, 5000);
+    link_cycles(200);
+
+    sink.hold_ready = 1;
+    long_first_sequence(0);
+    wait_sent(0, 5000);
+    link_cycles(200);
+    logo_walks(8'h01);
+    watch_losses();
+    traffic.build_sequence(frames, 0, 0, '{64, 64, 64}, fabric_id(0) + 24'h10, traffic.take_ox(0), 16'hFFFF,
+                           8'(rng()), 16'(rng_range(0, 1000)), 1, 0);
+    traffic.send_order(0, frames, '{0, 2, 1});
+    expect_staged(8'h01, "out-of-order sequence after a LOGO ended exchanges with parked frames");
+  endtask
+
   // Originator A's LOGO ends 24 exchanges, and six fill words after its EOF originator B sends 24
   // one-frame exchanges back to back at the line rate, 31 words in 40 cycles. A second round ends
   // all 64 indexes (the LOGO itself is refused for want of one). The walk must leave room for the
@@ -4045,6 +4113,14 @@ module fcsa_tb;
         if (case_name == "notice_flood_all") begin
           next_scenario("notice_flood_all");
           order_notice_flood_all();
+        end
+        if (selected("logo_refused")) begin
+          next_scenario("logo_refused");
+          order_logo_refused();
+        end
+        if (selected("logo_parked")) begin
+          next_scenario("logo_parked");
+          order_logo_parked();
         end
         if (selected("abort_burst")) begin
           next_scenario("abort_burst");
