@@ -1295,6 +1295,18 @@ package fcsa_ref_pkg;
       return 1;
     endfunction
 
+    // A sequence may pass the notices of exchanges that an event ended, but never the notice of
+    // an exchange that held its own index: the emulator learns of the index's new exchange only
+    // through that sequence.
+    function void check_passed_notices(int port, int index, int count, fc_frame frames[$]);
+      port_model p;
+      p = ports[port];
+      for (int i = 0; i < count && i < p.releases.size(); i++)
+        if (p.releases[i].notice && !p.releases[i].may_lose && p.releases[i].owner.index == index)
+          error($sformatf("port %0d released %s on index %0d before the notice for %s", port, frames[0].name(),
+                          index, p.releases[i].owner.name()));
+    endfunction
+
     function void observe_release(int port, int index, fc_frame frames[$]);
       port_model p;
       p = ports[port];
@@ -1305,6 +1317,7 @@ package fcsa_ref_pkg;
         p.used_again[index] = 1;
       for (int i = 0; i < p.releases.size() && p.releases[i].notice && p.releases[i].loose; i++) begin
         if (i + 1 < p.releases.size() && sequence_matches(p.releases[i + 1], frames)) begin
+          check_passed_notices(port, index, i + 1, frames);
           check_release_order(port, p.releases[i + 1]);
           void'(bind_index(p.releases[i + 1].owner, index, 1));
           release_seen(p, p.releases[i + 1].owner);
@@ -1344,6 +1357,7 @@ package fcsa_ref_pkg;
           release_item found;
           release_item passed[$];
           found = p.releases[i];
+          check_passed_notices(port, index, i, frames);
           repeat (i) begin
             release_item skipped;
             skipped = p.releases.pop_front();

@@ -4108,9 +4108,7 @@ module fcsa_tb;
           next_scenario("notice_flood");
           order_notice_flood();
         end
-        // A known miss, run only when named: with the emulator held, each port frees only 4 of
-        // its ended indexes, so most of the new exchanges are refused.
-        if (case_name == "notice_flood_all") begin
+        if (selected("notice_flood_all")) begin
           next_scenario("notice_flood_all");
           order_notice_flood_all();
         end

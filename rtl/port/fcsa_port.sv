@@ -37,6 +37,7 @@ module fcsa_port
   output logic         rxd_last_seq,
   output logic         rxd_drop,
   output logic         rxd_abort,
+  output logic         rxd_notice,
   input  logic         seq_done,
   input  logic [5:0]   seq_done_index,
   input  logic         seq_done_last,
@@ -311,6 +312,7 @@ module fcsa_port
   logic [5:0]  tx_free_index;
   logic        info_push;
   logic        info_abort;
+  logic        info_notice;
   logic [5:0]  info_index;
   logic [7:0]  info_seq_id;
   logic [15:0] info_seq_cnt;
@@ -384,6 +386,7 @@ module fcsa_port
     .notice_done       (notice_done),
     .info_push         (info_push),
     .info_abort        (info_abort),
+    .info_notice       (info_notice),
     .info_index        (info_index),
     .info_seq_id       (info_seq_id),
     .info_seq_cnt      (info_seq_cnt),
@@ -424,6 +427,7 @@ module fcsa_port
     .free          (fifo_free),
     .info_push     (info_push),
     .info_abort    (info_abort),
+    .info_notice   (info_notice),
     .info_index    (info_index),
     .info_seq_id   (info_seq_id),
     .info_seq_cnt  (info_seq_cnt),
@@ -447,7 +451,8 @@ module fcsa_port
     .rxd_end_seq   (rxd_end_seq),
     .rxd_last_seq  (rxd_last_seq),
     .rxd_drop      (rxd_drop),
-    .rxd_abort     (rxd_abort)
+    .rxd_abort     (rxd_abort),
+    .rxd_notice    (rxd_notice)
   );
 
   // RESPONDER

@@ -59,6 +59,7 @@ module fcsa_port_exchange
   // descriptor information, in frame order
   output logic        info_push,
   output logic        info_abort,
+  output logic        info_notice,      // the index's notice goes with this descriptor
   output logic [5:0]  info_index,
   output logic [7:0]  info_seq_id,
   output logic [15:0] info_seq_cnt,
@@ -102,6 +103,7 @@ module fcsa_port_exchange
   // INDEX STATE
   logic [INDEXES-1:0] allocated;
   logic [INDEXES-1:0] ending;
+  logic [INDEXES-1:0] owed;             // freed by an abort that went without its notice
   logic [INDEXES-1:0] tag_valid;
   logic [INDEXES-1:0] closing;          // the open sequence ends the exchange
   logic [23:0]        tag_s_id  [INDEXES];
@@ -348,6 +350,9 @@ module fcsa_port_exchange
   logic       walk_allowed;
   logic       loss_walk;
   logic [5:0] walk_index;
+  logic       notice_walk;
+  logic       notice_room;
+  logic [5:0] owed_index;
 
   always_comb begin
     walk_index = 6'd0;
@@ -358,14 +363,27 @@ module fcsa_port_exchange
     end
   end
 
+  always_comb begin
+    owed_index = 6'd0;
+    for (int i = INDEXES - 1; i >= 0; i--) begin
+      if (owed[i]) begin
+        owed_index = 6'(i);
+      end
+    end
+  end
+
   // An abort leaves half of the descriptor queue to frames, so that a walk
-  // under full-rate traffic never refuses room to a frame on credit. It also
-  // waits for one of this port's notice places in the top, so that staging
-  // never waits for notice room; the index stays allocated meanwhile.
+  // under full-rate traffic never refuses room to a frame on credit. Its
+  // index is freed at once. The abort carries the notice while one of this
+  // port's notice places in the top is free, so that staging never waits for
+  // notice room. Otherwise the index owes its notice, which follows on a
+  // descriptor of its own once a place is free, or goes to the top with the
+  // first frame of the index's next exchange if that comes first.
   logic [2:0] notices_out;
 
+  assign notice_room = notices_out < 3'(NOTICE_CREDITS);
   assign walk_allowed = (!loss_walk || (receive_idle && !end_valid && !e2_valid)) &&
-                        info_used < 5'(WALK_LIMIT) && notices_out < 3'(NOTICE_CREDITS);
+                        info_used < 5'(WALK_LIMIT);
 
   // The tags are cleared on a link loss only once the receive path is empty,
   // so that a frame whose EOF came before OFFLINE still finds its exchange.
@@ -373,12 +391,13 @@ module fcsa_port_exchange
 
   assign loss_clear = link_offline && receive_idle && !end_valid && !e2_valid && !e3_valid;
   assign walk = (ending != '0) && walk_allowed && !e3_valid;
+  assign notice_walk = (ending == '0) && (owed != '0) && notice_room && info_used < 5'(WALK_LIMIT) && !e3_valid;
 
   always_ff @(posedge clk_fab) begin
     if (rst_fab) begin
       notices_out <= 3'd0;
     end else begin
-      notices_out <= notices_out + 3'(walk) - 3'(notice_done);
+      notices_out <= notices_out + 3'(walk && notice_room || notice_walk) - 3'(notice_done);
     end
   end
 
@@ -386,10 +405,11 @@ module fcsa_port_exchange
     if (rst_fab) begin
       info_push <= 1'b0;
     end else begin
-      info_push <= (e3_valid && e3_admitted) || walk;
+      info_push <= (e3_valid && e3_admitted) || walk || notice_walk;
     end
-    info_abort <= walk;
-    info_index <= walk ? walk_index : index;
+    info_abort <= walk || notice_walk;
+    info_notice <= walk ? notice_room : notice_walk || allocate && owed[index];
+    info_index <= walk ? walk_index : notice_walk ? owed_index : index;
     info_seq_id <= e3_seq_id;
     info_seq_cnt <= e3_seq_cnt;
     info_sofi <= e3_sofi;
@@ -596,6 +616,21 @@ module fcsa_port_exchange
     clear_allocated = done_end | tx_select | walk_select;
   end
 
+  // An owed index is never allocated: its next allocation takes the notice along.
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      owed <= '0;
+    end else begin
+      for (int i = 0; i < INDEXES; i++) begin
+        if (walk && !notice_room && walk_index == 6'(i)) begin
+          owed[i] <= 1'b1;
+        end else if (notice_walk && owed_index == 6'(i) || set_allocated[i]) begin
+          owed[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // A new allocation wins over a free of the same index in one cycle. An
   // index that the emulator or a released sequence ends while its abort
   // waits is freed at once and gets no abort, so that the walk never frees
@@ -664,6 +699,7 @@ module fcsa_port_exchange
       assert (!(answer_direct && wait_count != 5'd0)) else $error("answer passed a waiting one");
       assert (!(e3_valid && e3_hold && e3_need != 2'd0)) else $error("held frame with reserved room");
       assert (!(notice_done && notices_out == 3'd0)) else $error("notice released with none out");
+      assert ((owed & allocated) == '0) else $error("owed index allocated");
     end
   end
 

@@ -13,6 +13,7 @@ module fcsa_port_rx_fifo
 
   input  logic        info_push,
   input  logic        info_abort,
+  input  logic        info_notice,
   input  logic [5:0]  info_index,
   input  logic [7:0]  info_seq_id,
   input  logic [15:0] info_seq_cnt,
@@ -38,7 +39,8 @@ module fcsa_port_rx_fifo
   output logic        rxd_end_seq,
   output logic        rxd_last_seq,
   output logic        rxd_drop,
-  output logic        rxd_abort
+  output logic        rxd_abort,
+  output logic        rxd_notice
 );
 
   localparam int DEPTH = RX_FIFO_DEPTH;
@@ -166,6 +168,7 @@ module fcsa_port_rx_fifo
   // DESCRIPTOR INFORMATION QUEUE
   typedef struct packed {
     logic       notice;
+    logic       notice_along;                // the index's notice goes to the top with this descriptor
     logic [5:0] index;
     logic [7:0] seq_id;
     logic [15:0] seq_cnt;
@@ -191,7 +194,8 @@ module fcsa_port_rx_fifo
 
   always_ff @(posedge clk_fab) begin
     if (info_push) begin
-      info[info_write[2:0]] <= {info_abort, info_index, info_seq_id, info_seq_cnt, info_sofi, info_end_seq, info_last_seq, info_drop};
+      info[info_write[2:0]] <= {info_abort, info_notice, info_index, info_seq_id, info_seq_cnt, info_sofi, info_end_seq,
+                                info_last_seq, info_drop};
     end
   end
 
@@ -222,6 +226,7 @@ module fcsa_port_rx_fifo
     end
     if (pop) begin
       rxd_abort <= head.notice;
+      rxd_notice <= head.notice_along;
       rxd_index <= head.index;
       rxd_seq_id <= head.notice ? 8'h0 : head.seq_id;
       rxd_seq_cnt <= head.notice ? 16'h0 : head.seq_cnt;

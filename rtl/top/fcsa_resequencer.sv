@@ -75,6 +75,7 @@ module fcsa_resequencer
   // kind, so the reader can rebuild the order of intake from the two.
   typedef struct packed {
     logic                  after_notice;
+    logic                  notice_first;
     logic [2:0]            port;
     logic [5:0]            index;
     logic [8:0]            head;
@@ -145,7 +146,7 @@ module fcsa_resequencer
   // A sequence that completes meanwhile is chained behind the gathered ones
   // through its predecessor's tail link entry, and the chain later takes one
   // place in the queue. Notices have their own queue, which never fills,
-  // because each port walks its aborts only while fewer than 4 of its
+  // because each port hands over a notice only while fewer than 4 of its
   // notices are out, and learns of each one taken on notice_done.
   logic                   gather_valid;
   queued_t                gather;
@@ -191,6 +192,7 @@ module fcsa_resequencer
     end
     intake_entry = release_entry[intake_port];
     intake_queued.after_notice = notice_last;
+    intake_queued.notice_first = intake_entry.notice_first;
     intake_queued.port = intake_port;
     intake_queued.index = intake_entry.index;
     intake_queued.head = intake_entry.head;
@@ -216,6 +218,7 @@ module fcsa_resequencer
   always_comb begin
     append_boundary.seq_end = 1'b1;
     append_boundary.after_notice = notice_last;
+    append_boundary.notice_first = intake_entry.notice_first;
     append_boundary.port = intake_port;
     append_boundary.index = intake_entry.index;
     append_link.frame_end = 1'b1;
@@ -358,7 +361,10 @@ module fcsa_resequencer
   // NEXT ITEM
   // Between two sequences the reader picks the item that was taken first.
   // Within a run of one kind the next entry carries no flag; an entry that
-  // follows the other kind waits until that kind's run is out.
+  // follows the other kind waits until that kind's run is out. A sequence
+  // whose index owes a notice is preceded by that notice, which takes pend as
+  // a queued notice would, so the emulator learns of the ended exchange
+  // before the index's next one.
   logic              chain_after_notice;  // notices were taken before the chain's next sequence
   logic              notice_run;          // the reader took a notice last
   logic              chain_inside;        // the chain's next granule is inside a sequence
@@ -366,6 +372,11 @@ module fcsa_resequencer
   logic              sequence_flagged;
   logic              take_notice;
   logic              take_sequence;
+  logic              chain_notice_first;  // the chain's next sequence owes its index's notice
+  logic              sequence_notice;     // the sequence to start owes a notice, sent just ahead of it
+  logic              notice_sent;
+  logic              notice_ahead;
+  logic              start_sequence;
 
   always_comb begin
     chain_inside = chain_active && !seq_start_next;
@@ -384,11 +395,14 @@ module fcsa_resequencer
     end
     take_sequence = (chain_active || queue_valid) && !take_notice;
     notice_take = pend_state == EMPTY && !chain_inside && take_notice;
+    sequence_notice = chain_active ? chain_notice_first : queue_head.notice_first;
+    notice_ahead = pend_state == EMPTY && !chain_inside && take_sequence && sequence_notice && !notice_sent;
+    start_sequence = take_sequence && !(sequence_notice && !notice_sent);
   end
 
   always_comb begin
-    fetch_head = pend_state == EMPTY && !chain_active && take_sequence;
-    fetch = pend_state == EMPTY && (chain_inside || take_sequence);
+    fetch_head = pend_state == EMPTY && !chain_active && start_sequence;
+    fetch = pend_state == EMPTY && (chain_inside || start_sequence);
     fetch_granule = chain_active ? chain_next : queue_head.head;
     fetch_tail = chain_active ? chain_next == chain_tail : queue_head.head == queue_head.tail;
     tail_entry.seq_end = 1'b1;
@@ -432,7 +446,13 @@ module fcsa_resequencer
       pend_state <= EMPTY;
       chain_active <= 1'b0;
       notice_run <= 1'b0;
+      notice_sent <= 1'b0;
     end else begin
+      if (notice_ahead) begin
+        notice_sent <= 1'b1;
+      end else if (fetch) begin
+        notice_sent <= 1'b0;
+      end
       if (fetch && fetch_tail) begin
         chain_active <= 1'b0;
       end else if (fetch_head) begin
@@ -444,7 +464,7 @@ module fcsa_resequencer
         notice_run <= 1'b0;
       end
       if (pend_state == EMPTY) begin
-        if (notice_take || fetch && fetch_tail) begin
+        if (notice_take || notice_ahead || fetch && fetch_tail) begin
           pend_state <= READY;
         end else if (fetch) begin
           pend_state <= FETCH;
@@ -480,6 +500,7 @@ module fcsa_resequencer
     end
     if (fetched_valid && boundary.seq_end) begin
       chain_after_notice <= boundary.after_notice;
+      chain_notice_first <= boundary.notice_first;
     end
     if (fetched_valid) begin
       chain_next <= fetched.next;
@@ -493,6 +514,14 @@ module fcsa_resequencer
         pend.granule <= '0;
         pend.port <= notice_head.port;
         pend.index <= notice_head.index;
+        pend.head <= 1'b1;
+        pend.frame_first <= 1'b1;
+        pend.notice <= 1'b1;
+        pend.discard <= 1'b0;
+      end else if (notice_ahead) begin
+        pend.granule <= '0;
+        pend.port <= chain_active ? chain_port : queue_head.port;
+        pend.index <= chain_active ? chain_index : queue_head.index;
         pend.head <= 1'b1;
         pend.frame_first <= 1'b1;
         pend.notice <= 1'b1;
@@ -913,6 +942,7 @@ module fcsa_resequencer
   always_ff @(posedge clk_fab) begin
     if (!rst_fab) begin
       assert (!(notice_in && notice_full)) else $error("notice queue overflow");
+      assert (!(notice_take && notice_sent)) else $error("queued notice taken between a sequence's notice and its head");
     end
   end
 

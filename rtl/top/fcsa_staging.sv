@@ -17,10 +17,13 @@ module fcsa_staging
   input  logic                   rxd_last_seq,
   input  logic                   rxd_drop,
   input  logic                   rxd_abort,
+  input  logic                   rxd_notice,
   input  logic                   record_valid,
   input  frame_record_t          record,
   output logic                   record_pop,
   input  logic                   links_written,    // the frame's own links are in the link memory
+  input  logic                   clear,            // contexts cleared one a cycle after a reset
+  input  logic [5:0]             clear_index,
 
   // LINK WRITES
   output logic                   link_req,
@@ -43,10 +46,11 @@ module fcsa_staging
   output logic                   dropped           // pulse: a sequence was dropped
 );
 
-  localparam int STAMP_BITS = 64 - (8 + 16 + 9 + 9 + WORDS_BITS + ROT_BITS + 1);
+  localparam int STAMP_BITS = 64 - (8 + 16 + 9 + 9 + WORDS_BITS + ROT_BITS + 2);
 
   typedef struct packed {
     logic [STAMP_BITS-1:0] stamp;                  // order of opening, for the quota drop
+    logic                  notice_owed;            // the index's next released sequence takes its notice along
     logic                  broken;
     logic [ROT_BITS-1:0]   tail_rot;
     logic [WORDS_BITS-1:0] tail_words;
@@ -59,6 +63,7 @@ module fcsa_staging
   typedef struct packed {
     logic                  quota;                  // drop the index's sequence for the quota
     logic                  ended;                  // exchange ended, no frame
+    logic                  notice;                 // the index's notice comes with the descriptor
     logic                  parked;                 // a parked frame whose gap has closed
     logic [5:0]            index;
     logic [7:0]            seq_id;
@@ -163,7 +168,7 @@ module fcsa_staging
 
   // A parked frame whose gap the write stage closes goes ahead of the next descriptor.
   assign take_parked = !read_valid && !scan_active && !scan_load && any_ready;
-  assign take_descriptor = !read_valid && !scan_active && !scan_load && !any_ready && !(write_valid && write_closes_gap) &&
+  assign take_descriptor = !read_valid && !scan_active && !scan_load && !any_ready && !(write_valid && write_closes_gap) && !clear &&
                            !drop_waiting && rxd_valid && (rxd_abort || record_valid && links_written);
   assign load_read = take_parked || take_descriptor || scan_load;
   assign rxd_ready = take_descriptor;
@@ -186,6 +191,7 @@ module fcsa_staging
       load_item.tail_rot = park[parked_pick].tail_rot;
     end else begin
       load_item.ended = rxd_abort;
+      load_item.notice = rxd_notice;
       load_item.index = rxd_index;
       load_item.seq_id = rxd_seq_id;
       load_item.seq_cnt = rxd_seq_cnt;
@@ -333,15 +339,17 @@ module fcsa_staging
     for (int i = 0; i < PARK_ENTRIES; i++) begin
       plan_purge[i] = park[i].valid && park[i].index == read_item.index;
     end
+    plan_new.notice_owed = read_context_now.notice_owed || read_item.notice;
     same_sequence = read_open && (read_item.parked || read_item.seq_id == read_context_now.seq_id);
     lead = read_item.seq_cnt - read_context_now.expected;
     in_order = same_sequence && lead == 16'd0;
 
     if (read_item.quota || read_item.ended) begin
-      // the index's sequence and its parked frames go, with a notice for an ended exchange
+      // the index's sequence and its parked frames go; an ended exchange's notice goes now or is owed in the port
       plan_steps[STEP_WALK_OLD] = read_open;
       plan_steps[STEP_PURGE] = |plan_purge;
-      plan_steps[STEP_RELEASE] = read_item.ended;
+      plan_steps[STEP_RELEASE] = read_item.ended && read_item.notice;
+      plan_new.notice_owed = read_context_now.notice_owed && !read_item.ended;
       plan_count = read_item.quota && read_open;
       plan_open = 1'b0;
     end else if (read_item.drop) begin
@@ -433,6 +441,7 @@ module fcsa_staging
 
     release_req = write_valid && step == STEP_RELEASE;
     release_entry.notice = item.ended;
+    release_entry.notice_first = new_context.notice_owed;
     release_entry.port = '0;
     release_entry.index = item.index;
     release_entry.head = new_context.head;
@@ -481,16 +490,29 @@ module fcsa_staging
       if (step == STEP_PURGE && walk_ack) begin
         purge[purge_pick] <= 1'b0;
       end
+      if (writeback) begin
+        new_context.notice_owed <= written_context.notice_owed;
+      end
     end
   end
 
   // WRITE-BACK
+  // A released sequence has taken the index's notice along, so the context
+  // is written without it, and the write stage's copy drops it too for a
+  // read that is forwarded from it later.
+  context_t                  written_context;
+
+  always_comb begin
+    written_context = new_context;
+    written_context.notice_owed = new_context.notice_owed && !release_req;
+  end
+
   assign wb_index = item.index;
-  assign wb_context = new_context;
+  assign wb_context = written_context;
   assign wb_open = now_open;
-  assign ram_write = writeback;
-  assign ram_write_addr = item.index;
-  assign ram_write_data = new_context;
+  assign ram_write = writeback || clear;
+  assign ram_write_addr = clear ? clear_index : item.index;
+  assign ram_write_data = clear ? '0 : written_context;
   assign dropped = writeback && count_drop;
   assign quota_finish = writeback && item.quota;
 
@@ -539,6 +561,14 @@ module fcsa_staging
           end
         end
       end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(clear && (read_valid || write_valid))) else $error("context cleared while staging works");
+      assert (!(writeback && item.notice && !item.ended && !item.sofi)) else $error("notice with a frame that opens no exchange");
     end
   end
 

@@ -179,6 +179,7 @@ module fcsa_top
   logic [PORTS-1:0]                 rxd_last_seq;
   logic [PORTS-1:0]                 rxd_drop;
   logic [PORTS-1:0]                 rxd_abort;
+  logic [PORTS-1:0]                 rxd_notice;
   logic [PORTS-1:0]                 seq_done;
   logic [PORTS-1:0][5:0]            seq_done_index;
   logic [PORTS-1:0]                  seq_done_last;
@@ -250,6 +251,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[0]),
     .rxd_drop     (rxd_drop[0]),
     .rxd_abort    (rxd_abort[0]),
+    .rxd_notice   (rxd_notice[0]),
     .seq_done     (seq_done[0]),
     .seq_done_index (seq_done_index[0]),
     .seq_done_last  (seq_done_last[0]),
@@ -307,6 +309,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[1]),
     .rxd_drop     (rxd_drop[1]),
     .rxd_abort    (rxd_abort[1]),
+    .rxd_notice   (rxd_notice[1]),
     .seq_done     (seq_done[1]),
     .seq_done_index (seq_done_index[1]),
     .seq_done_last  (seq_done_last[1]),
@@ -364,6 +367,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[2]),
     .rxd_drop     (rxd_drop[2]),
     .rxd_abort    (rxd_abort[2]),
+    .rxd_notice   (rxd_notice[2]),
     .seq_done     (seq_done[2]),
     .seq_done_index (seq_done_index[2]),
     .seq_done_last  (seq_done_last[2]),
@@ -421,6 +425,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[3]),
     .rxd_drop     (rxd_drop[3]),
     .rxd_abort    (rxd_abort[3]),
+    .rxd_notice   (rxd_notice[3]),
     .seq_done     (seq_done[3]),
     .seq_done_index (seq_done_index[3]),
     .seq_done_last  (seq_done_last[3]),
@@ -478,6 +483,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[4]),
     .rxd_drop     (rxd_drop[4]),
     .rxd_abort    (rxd_abort[4]),
+    .rxd_notice   (rxd_notice[4]),
     .seq_done     (seq_done[4]),
     .seq_done_index (seq_done_index[4]),
     .seq_done_last  (seq_done_last[4]),
@@ -535,6 +541,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[5]),
     .rxd_drop     (rxd_drop[5]),
     .rxd_abort    (rxd_abort[5]),
+    .rxd_notice   (rxd_notice[5]),
     .seq_done     (seq_done[5]),
     .seq_done_index (seq_done_index[5]),
     .seq_done_last  (seq_done_last[5]),
@@ -592,6 +599,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[6]),
     .rxd_drop     (rxd_drop[6]),
     .rxd_abort    (rxd_abort[6]),
+    .rxd_notice   (rxd_notice[6]),
     .seq_done     (seq_done[6]),
     .seq_done_index (seq_done_index[6]),
     .seq_done_last  (seq_done_last[6]),
@@ -649,6 +657,7 @@ module fcsa_top
     .rxd_last_seq (rxd_last_seq[7]),
     .rxd_drop     (rxd_drop[7]),
     .rxd_abort    (rxd_abort[7]),
+    .rxd_notice   (rxd_notice[7]),
     .seq_done     (seq_done[7]),
     .seq_done_index (seq_done_index[7]),
     .seq_done_last  (seq_done_last[7]),
@@ -808,6 +817,22 @@ module fcsa_top
   logic [PORTS-1:0]                  walks_pending;
   logic [PORTS-1:0][31:0]            pool_drops;
 
+  // Every context is written once after a fabric reset, before staging takes
+  // a descriptor, because a closed context's owed notice is read at the
+  // index's next exchange. Frames cannot come before the link is up again.
+  logic [6:0]                        clear_count;
+  logic                              context_clear;
+
+  assign context_clear = !clear_count[6];
+
+  always_ff @(posedge clk_fab) begin
+    if (rst_fab) begin
+      clear_count <= '0;
+    end else if (context_clear) begin
+      clear_count <= clear_count + 1'b1;
+    end
+  end
+
   for (genvar p = 0; p < PORTS; p++) begin : gen_staging
     fcsa_staging u_staging (
       .clk             (clk_fab),
@@ -822,10 +847,13 @@ module fcsa_top
       .rxd_last_seq    (rxd_last_seq[p]),
       .rxd_drop        (rxd_drop[p]),
       .rxd_abort       (rxd_abort[p]),
+      .rxd_notice      (rxd_notice[p]),
       .record_valid    (record_valid[p]),
       .record          (record[p]),
       .record_pop      (record_pop[p]),
       .links_written   (context_link_idle[p]),
+      .clear           (context_clear),
+      .clear_index     (clear_count[5:0]),
       .link_req        (stage_link_req[p]),
       .link_granule    (stage_link_granule[p]),
       .link_data       (stage_link_data[p]),

@@ -24,6 +24,7 @@ package fcsa_top_pkg;
   typedef struct packed {
     logic       seq_end;                            // the granule ends its sequence, next is the following head
     logic       after_notice;                       // notices were taken between the two sequences
+    logic       notice_first;                       // the following sequence's index owes a notice
     logic [2:0] port;                               // of the following sequence
     logic [5:0] index;
   } boundary_t;
@@ -43,6 +44,7 @@ package fcsa_top_pkg;
   // The tail's link entry is never written, so the tail's word count and rotation travel here.
   typedef struct packed {
     logic                  notice;
+    logic                  notice_first;            // the index owes a notice, sent ahead of the sequence
     logic [2:0]            port;
     logic [5:0]            index;
     logic [8:0]            head;

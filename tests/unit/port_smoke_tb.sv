@@ -60,6 +60,7 @@ module port_smoke_tb;
   logic         rxd_last_seq;
   logic         rxd_drop;
   logic         rxd_abort;
+  logic         rxd_notice;
   logic         slot_ready = 1'b0;
   logic         slot_take;
   logic         link_up;
@@ -109,7 +110,8 @@ module port_smoke_tb;
     .rxd_last_seq (rxd_last_seq),
     .rxd_drop     (rxd_drop),
     .rxd_abort    (rxd_abort),
-    .notice_done  (rxd_valid && rxd_abort),
+    .rxd_notice   (rxd_notice),
+    .notice_done  (rxd_valid && rxd_abort && rxd_notice),
     .slot_ready   (slot_ready),
     .slot_take    (slot_take),
     .link_up      (link_up),
