@@ -181,10 +181,12 @@ pin                dir   width clock     function
 ``rxd_last_seq``   out   1     CLK_FAB   F_CTL Last_Sequence
 ``rxd_drop``       out   1     CLK_FAB   the frame is not staged (its granules are freed)
 ``rxd_abort``      out   1     CLK_FAB   the exchange is ended, and no frame goes with this descriptor
+``rxd_notice``     out   1     CLK_FAB   the index's notice is handed to the top with this descriptor
 ``seq_done``       in    1     CLK_FAB   pulse: the top has staged a sequence of this port whole
 ``seq_done_index`` in    6     CLK_FAB   that sequence's exchange index
 ``seq_done_last``  in    1     CLK_FAB   that sequence's End_Sequence frame has Last_Sequence
-``notice_done``    in    1     CLK_FAB   pulse: the top has taken a notice of this port
+``notice_done``    in    1     CLK_FAB   pulse: the re-sequencer has taken a notice that the port
+                                         handed over on an abort descriptor
 ``slot_ready``     in    1     CLK_FAB   a slot is set aside for this port
 ``slot_take``      out   1     CLK_FAB   pulse: the port takes that slot
 ``link_up``        out   1     CLK_FAB   the port's slots are in use: high from leaving
@@ -402,8 +404,17 @@ after a reset. The index is the RX_ID that the emulator uses in its replies.
   link loss, LOGO, PLOGI or ABTS (below).
 * An ended index is reported to the top on the descriptor interface with
   ``rxd_abort`` = 1, one descriptor for each index, so the top discards what
-  it has staged for it and tells the emulator. The index returns to the free
-  list when its abort descriptor is queued.
+  it has staged for it. The index returns to the free list when its abort
+  descriptor is queued.
+* The emulator learns of an ended exchange from a notice (see Staging and
+  order). The port hands the notice to the top with ``rxd_notice`` = 1 on
+  the abort descriptor while fewer than 4 of its notices are out, and counts
+  a notice out until ``notice_done``. Otherwise the index owes its notice.
+  The port then sends the notice on a descriptor of its own, with
+  ``rxd_abort`` and ``rxd_notice`` both 1, lowest owed index first, once
+  fewer than 4 are out and no abort is due. When a new exchange takes an
+  owed index before that, the descriptor of the frame that allocates it has
+  ``rxd_notice`` = 1 instead, and the index owes nothing more in the port.
 
 A refused class 2 frame is answered with P_RJT. A refused class 3 frame is
 discarded. Both count in ``RX_REFUSED``.
@@ -447,13 +458,14 @@ ABTS         R_CTL 81h, TYPE 00h          the one index that the ABTS names, fou
   exchange on another index.
 * The event frame's own descriptor comes first, then one abort descriptor
   for each ended index, lowest index first, one a cycle in the CLK_FAB
-  cycles where no frame's descriptor is due, fewer than 4 descriptors are
-  queued or on their way, and fewer than 4 of the port's notices are out
-  (see Staging and order). A walk therefore leaves half of the descriptor
-  queue to frames, and an ended index stays allocated until its abort is
-  queued. Descriptors of frames received after the event may come between
-  them. After a link loss the aborts wait instead until the receive path is
-  empty (see Port details).
+  cycles where no frame's descriptor is due and fewer than 4 descriptors
+  are queued or on their way. A walk therefore leaves half of the
+  descriptor queue to frames, and an ended index stays allocated until its
+  abort is queued, which never waits for the emulator. Descriptors of
+  frames received after the event may come between them. After a link loss the
+  aborts wait instead until the receive path is empty (see Port details).
+  The descriptors of owed notices (see Exchange index) keep to the same
+  rule and wait for every abort that is due.
 * An index that the emulator ends (a frame with Last_Sequence and
   End_Sequence) or whose last sequence ends while its abort waits, or in
   the cycle of the event, is freed then and gets no abort and no notice.
@@ -745,20 +757,24 @@ sequence is staged frame by frame, in SEQ_CNT order:
   sequences are released in the order in which they completed, over all
   ports.
 * A descriptor with ``rxd_abort`` drops the index's open sequence and its
-  parked frames, and the release stream then carries a notice for the index
-  (see below). Notices and complete sequences are released in the order in
-  which staging handed them over, so the notice comes after every sequence
-  that completed before the abort descriptor was taken, and ahead of every
-  later sequence of its port.
+  parked frames at once. With ``rxd_notice`` it also hands the release a
+  notice for the index (see below). Notices and complete sequences are
+  released in the order in which staging handed them over.
+* A frame descriptor with ``rxd_notice`` leaves the notice with its index,
+  and the index's next complete sequence that is released takes it along.
+  If the exchange on the index is ended again first, its abort's notice is
+  the only one, since the emulator never saw that exchange.
+* A notice therefore comes after every sequence that completed before the
+  abort descriptor was taken, and ahead of every later sequence of its
+  index. Later sequences of other indexes may pass it.
 
 Staging takes descriptors at the rate the ports deliver them, however many
-complete sequences or notices wait for release. Notices wait in a queue of 32
-places, 4 for each port. A port queues an abort descriptor only while fewer
-than 4 of its notices are out, and the top pulses ``notice_done`` when the
-re-sequencer takes one of them, so the queue never fills. While the emulator
-takes nothing, a port frees at most 4 ended indexes, and the others stay
-allocated until their notices can follow. A complete sequence stays in the pool,
-counted in its port's ``POOL_USED``, until the re-sequencer has read it. When
+complete sequences or notices wait for release. Notices handed over on
+descriptors wait in a queue of 32 places, 4 for each port. A port hands over
+a notice only while fewer than 4 of its notices are out, and the top pulses
+``notice_done`` when the re-sequencer takes one of them, so the queue never
+fills. A complete sequence stays in the pool, counted in its port's
+``POOL_USED``, until the re-sequencer has read it. When
 the emulator takes sequences more slowly than the links bring them, the
 ports' quotas therefore fill, the top sets no more slots aside, and the
 R_RDYs stop, so the fabric is held back by its credit rather than by dropped
@@ -780,6 +796,10 @@ bytes. ``emu_rx_port`` and ``emu_rx_index`` hold for the whole sequence.
   ``emu_rx_seq_end`` and ``emu_rx_drop`` high, data zero and
   ``emu_rx_bytes`` 0: the exchange of ``emu_rx_index`` on ``emu_rx_port`` has
   ended without its sequences, and the index may be reused.
+* A sequence that takes its index's notice along (see Staging and order)
+  is preceded by that notice, with the same port and index, and the notice
+  beat waits like the sequence's first beat until the emulator has taken
+  every beat before it.
 * A beat is transferred when ``emu_rx_valid`` and ``emu_rx_ready`` are both
   high. ``emu_rx_valid`` does not fall, and the beat does not change, until it
   is transferred.
@@ -1028,10 +1048,14 @@ link loss with exchanges open                        indexes freed; staged incom
 LOGO, PLOGI or ABTS with exchanges open              as link loss for the indexes that it ends;
                                                      its own descriptor before their aborts
 new exchange while the aborts of an event are        takes the lowest free index; an ended index
-queued                                               is free once its abort is queued
+queued                                               is free once its abort is queued, and a notice
+                                                     that it owes goes ahead of its next released
+                                                     sequence
 a frame's descriptor and an abort due in one cycle   the frame's descriptor first
-aborts due while 4 of the port's notices are out    the aborts wait in the port with their indexes
-                                                     allocated; frames are described and staged
+aborts due while 4 of the port's notices are out     the aborts go without their notices and free
+                                                     their indexes; each notice follows on a
+                                                     descriptor of its own, or ahead of the index's
+                                                     next released sequence
 frame for an exchange that an event ended            refused; with RX_ID FFFFh and SOFi, a new
                                                      exchange on another index
 emulator frame ending an index whose abort waits,    the emulator's frame frees the index; no
