@@ -1613,6 +1613,7 @@ module fcsa_tb;
   // and must be staged.
   bit request_probes = 0;              // set by tb/fcsa_tb_probes.sv
   bit request_watch = 0;
+  bit grants_checked = 0;              // the probes fail a burst granted behind too many others
   int fifo_peak[PORTS];
   int wait_cycles[PORTS];
   int wait_grants[PORTS];
@@ -1655,6 +1656,7 @@ module fcsa_tb;
     wait_transmitted(5000, "PLOGI accepts");
     grant_wait_clear();
     request_watch = 1;
+    grants_checked = 1;
 
     // full-size frames started together, then mixed sequences
     for (int n = 0; n < PORTS; n++)
@@ -1731,6 +1733,7 @@ module fcsa_tb;
     sink.hold_ready = 0;
     wait_released(40000, "sequences held with group 0 full");
     request_watch = 0;
+    grants_checked = 0;
   endtask
 
   // A frame counts in RX_BAD_FRAMES a few cycles after its EOF, so a port's counter is read once
@@ -2003,24 +2006,108 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       wait_accepts(n, 1, 5000);
     wait_transmitted(5000, "accepts");
-    for (int n = 0; n < PORTS; n++)
-      for (int k = 0; k < 24; k++) begin
-        int sizes[$];
-        fc_frame frames[$];
-        sizes.delete();
-        repeat (rng_range(1, 4))
-          sizes.push_back(0);
+    if (main_part())
+      for (int n = 0; n < PORTS; n++)
+        for (int k = 0; k < 24; k++) begin
+          int sizes[$];
+          fc_frame frames[$];
+          sizes.delete();
+          repeat (rng_range(1, 4))
+            sizes.push_back(0);
 
-        // a frame without its EOF, ended by the next frame's SOF
-        if (k % 8 == 3) begin
-          traffic.build_sequence(frames, n, k % 16 == 3, '{payload(0, 128)}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
-                                 8'(k), 16'h0, 1, 1);
-          frames[0].fault = FAULT_NO_EOF;
-          traffic.send_frames(n, frames);
+          // a frame without its EOF, ended by the next frame's SOF
+          if (k % 8 == 3) begin
+            traffic.build_sequence(frames, n, k % 16 == 3, '{payload(0, 128)}, fabric_id(n), traffic.take_ox(n),
+                                   16'hFFFF, 8'(k), 16'h0, 1, 1);
+            frames[0].fault = FAULT_NO_EOF;
+            traffic.send_frames(n, frames);
+          end
+          traffic.send_exchange(n, 0, sizes);
         end
-        traffic.send_exchange(n, 0, sizes);
-      end
+
+    if (selected("line_rate_single")) begin
+      next_scenario("line_rate_single");
+      line_rate(LINE_RATE_SEQUENCES, 1, "one-frame sequences at the line rate on every port");
+    end
+    if (selected("line_rate_open")) begin
+      next_scenario("line_rate_open");
+      line_rate(INDEXES, 0, "64 exchanges opened by one-frame first sequences at the line rate on every port");
+    end
   endtask
+
+  // MINFRAMES: ONE-FRAME SEQUENCES AT THE LINE RATE
+  // Every fabric logs in with BB_Credit 8 and sends one-frame sequences of header-only frames,
+  // 2 payload words on every seventh, six fill words apart at 31 words in 40 cycles. The
+  // emulator takes every beat but drains far fewer sequences than eight links bring, so the
+  // pool fills while the release queue is full. Every frame sent within credit must be staged,
+  // and every port must end up holding its fabric back by credit, which shows that the pool
+  // did fill. In line_rate_single each sequence ends its exchange, in line_rate_open each one
+  // opens a new exchange until the port's 64 indexes are taken.
+  localparam int LINE_RATE_SEQUENCES = 96;
+
+  task automatic line_rate(int count, bit last_sequence, string what);
+    int quotas[PORTS];
+    bit [PORTS-1:0] credit_waited;
+    real start;
+
+    for (int n = 0; n < PORTS; n++) begin
+      quotas[n] = 64;
+      configure_port(n, 8, 256);
+      peers[n].line_words = 31;
+      peers[n].line_cycles = 40;
+      peers[n].empty_percent = 0;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    set_quotas(quotas);
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 8));
+    for (int n = 0; n < PORTS; n++)
+      wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "FLOGI accepts");
+
+    // all ports start in the same cycle
+    watch_losses();
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 1;
+    for (int n = 0; n < PORTS; n++)
+      for (int k = 0; k < count; k++) begin
+        fc_frame frames[$];
+        traffic.build_sequence(frames, n, 0, '{k % 7 == 6 ? 8 : 0}, fabric_id(n), traffic.take_ox(n), 16'hFFFF,
+                               8'(rng()), 16'(rng_range(0, 1000)), 1, last_sequence);
+        traffic.send_frames(n, frames);
+      end
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+
+    grant_wait_clear();
+    request_watch = 1;
+    credit_waited = '0;
+    start = $realtime;
+    for (int n = 0; n < PORTS; n++)
+      while ((peers[n].queue.size() > 0 || peers[n].current != null) && $realtime - start < 10000) begin
+        for (int m = 0; m < PORTS; m++)
+          if (peers[m].outstanding >= peers[m].credit_limit)
+            credit_waited[m] = 1;
+        link_cycles(4);
+      end
+    request_watch = 0;
+    line_rate_report();
+    expect_staged('1, $sformatf("frames sent within credit, %s", what));
+    for (int n = 0; n < PORTS; n++)
+      if (!credit_waited[n])
+        fail($sformatf("port %0d never held its fabric back by credit: the pool did not fill with %s", n, what));
+  endtask
+
+  function automatic void line_rate_report();
+    if (!request_probes) begin
+      $display("- %s: RX FIFO fill and grant waits not measured (no probes in this build)", scenario);
+      return;
+    end
+    for (int n = 0; n < PORTS; n++)
+      $display("- %s: port %0d RX FIFO peak %0d, longest wait %0d CLK_FAB cycles, most grants ahead %0d",
+               scenario, n, fifo_peak[n], wait_cycles[n], wait_grants[n]);
+  endfunction
 
   // RUN: TXPATH
   task automatic run_txpath();

@@ -47,8 +47,9 @@ module fcsa_tb_probes;
 
   // POOL WRITE REQUESTS
   // Largest RX FIFO fill of each port and longest wait from rxq_req to rxq_grant, for the order
-  // run's grant_wait case. Both are read on the falling edge of CLK_FAB, where the port's
-  // request and the allocator's grant have settled. A wait counts the cycles from the first
+  // run's grant_wait case and the minframes line-rate cases. Only grant_wait holds the wait to a
+  // limit. Both are read on the falling edge of CLK_FAB, where the port's request and the
+  // allocator's grant have settled. A wait counts the cycles from the first
   // with rxq_req high to the one with rxq_grant, and the grants to other ports in the cycles
   // between. Grants seen in the request's first cycle were decided before it and do not count.
   localparam int PORTS = fcsa_ref_pkg::PORTS;
@@ -88,7 +89,7 @@ module fcsa_tb_probes;
           end
           if (request_grants[n] > fcsa_tb.wait_grants[n])
             fcsa_tb.wait_grants[n] = request_grants[n];
-          if (request_grants[n] > fcsa_tb.GRANTS_AHEAD_LIMIT)
+          if (fcsa_tb.grants_checked && request_grants[n] > fcsa_tb.GRANTS_AHEAD_LIMIT)
             fcsa_tb.fail($sformatf("port %0d burst granted after %0d grants to other ports (%0d CLK_FAB cycles)",
                                    n, request_grants[n], request_cycles[n]));
           request_cycles[n] = 0;
