@@ -147,13 +147,19 @@ module fcsa_resequencer
   // place in the queue. Notices have their own queue, which never fills,
   // because each port walks its aborts only while fewer than 4 of its
   // notices are out, and learns of each one taken on notice_done.
+  // The boundary register takes the next write in the cycle that its last one
+  // goes, so a sequence is taken in every cycle but one in which a chain read
+  // may hold the write back. A chain goes into the queue with its last write
+  // still waiting, because that write goes at the latest one cycle later,
+  // before any read can reach it (see the boundary write below).
   logic                   gather_valid;
   queued_t                gather;
   logic                   gather_push;
-  logic                   append_pending;     // the boundary is not yet in the link memory
+  logic                   append_pending;     // the last boundary is not yet in the link memory
   logic [8:0]             append_granule;
   logic [LINK_BITS-1:0]   append_data;
   logic                   append_go;
+  logic                   append_held;        // a chain read may hold the write back, from registers
   logic [PORTS-1:0]       intake_ok;
   logic [2:0]             intake_port;
   release_entry_t         intake_entry;
@@ -171,7 +177,7 @@ module fcsa_resequencer
       if (release_entry[p].notice) begin
         intake_ok[p] = release_req[p];
       end else begin
-        intake_ok[p] = release_req[p] && !(gather_valid && append_pending);
+        intake_ok[p] = release_req[p] && !(gather_valid && queue_full && append_held);
       end
     end
     for (int p = 0; p < PORTS; p++) begin
@@ -206,7 +212,7 @@ module fcsa_resequencer
   assign intake_any = |release_ack;
   assign notice_in = intake_any && intake_entry.notice;
   assign sequence_in = intake_any && !intake_entry.notice;
-  assign gather_push = gather_valid && !append_pending && !queue_full;
+  assign gather_push = gather_valid && !queue_full;
   assign start_gather = sequence_in && (gather_valid ? gather_push : queue_full);
   assign append_now = sequence_in && gather_valid && !gather_push;
 
@@ -400,9 +406,15 @@ module fcsa_resequencer
 
   assign pop = fetch_head;
 
-  // A boundary write goes in a cycle in which no chain read can start, which
-  // registers alone tell, so the link arbiters' grants do not wait for it.
-  assign append_go = append_pending && (pend_state != EMPTY || !chain_active && !queue_valid);
+  // A boundary write goes in a cycle in which no chain read of its link
+  // memory can start, which registers alone tell, so the link arbiters'
+  // grants do not wait for it. The intake waits on append_held alone, which
+  // keeps the group compare off its path to staging. A cycle that holds the
+  // write back starts a read or takes a notice, so pend is not empty in the
+  // next one, the write goes then, and the read that reaches its granule
+  // comes later.
+  assign append_held = append_pending && pend_state == EMPTY && (chain_active || queue_valid);
+  assign append_go = append_pending && (!append_held || fetch_granule[8] != append_granule[8]);
 
   always_comb begin
     fetch_read = '0;
@@ -913,6 +925,10 @@ module fcsa_resequencer
   always_ff @(posedge clk_fab) begin
     if (!rst_fab) begin
       assert (!(notice_in && notice_full)) else $error("notice queue overflow");
+      assert (!(append_pending && !append_go && !fetch && !notice_take))
+        else $error("boundary write held back without a read");
+      assert (!(fetch && !fetch_tail && append_pending && fetch_granule == append_granule))
+        else $error("chain read of granule %0d ahead of its boundary write", append_granule);
     end
   end
 
