@@ -4096,6 +4096,7 @@ module fcsa_tb;
       "txcredit": watchdog_ns = 200000;
       "order":    watchdog_ns = 360000;
       "linkreset": watchdog_ns = 120000;
+      "minframes": watchdog_ns = 120000;
       default:    watchdog_ns = 80000;
     endcase
     fork
