@@ -1884,6 +1884,10 @@ module fcsa_tb;
       next_scenario("lr_blocked");
       quota_lr_blocked();
     end
+    if (selected("group_full")) begin
+      next_scenario("group_full");
+      quota_group_full();
+    end
   endtask
 
   // QUOTA: A SEQUENCE BEHIND A HELD SLOT
@@ -1988,6 +1992,116 @@ module fcsa_tb;
       link_cycles(100);
       reg_read(port_reg(0, LINK_STATUS), value);
     end
+  endtask
+
+  // QUOTA: ONE PORT'S GRANULES, THEN SEVEN FULL FRAMES AT ONCE
+  // With the emulator held, port 0 alone stages 256 granules, as many as a group has rows, in
+  // one-frame sequences of 256 payload bytes topped up with header-only frames. Then ports 1 to
+  // 7 each receive one full-size frame, all started in the same cycle at the line rate. The
+  // quotas add up to at most 512, so the pool has room for all of it, and a group that is full
+  // while the other has rows leaves the seven ports only four writers. Every frame is sent
+  // within credit and must be staged.
+  localparam int GROUP_FULL_ROWS = 256;
+
+  // The bank count is not visible at the pins, so a first part reads what one port holds at
+  // RDFS 2,112 on the reset quota of 64. That is one or two slots, and the slot differs at
+  // every bank count from 12 to 20.
+  task automatic group_full_granule(output int granule_bytes);
+    bit [31:0] value;
+    configure_port(1, 1, 2112);
+    links_up(8'h02);
+    link_cycles(64);
+    reg_read(REG_POOL_USED + 4, value);
+    granule_bytes = 0;
+    for (int banks = 12; banks <= 20; banks += 2) begin
+      int slot;
+      slot = (24 + 2112 + 4 * banks - 1) / (4 * banks);
+      if (int'(value) == slot || int'(value) == 2 * slot)
+        granule_bytes = 4 * banks;
+    end
+    if (granule_bytes == 0)
+      fail($sformatf("POOL_USED[1] reads %0d at RDFS 2112, which is no slot or two at any bank count from 12 to 20",
+                     value));
+  endtask
+
+  task automatic quota_group_full();
+    int granule_bytes;
+    int quotas[PORTS];
+    int fill_slot;
+    int long_slot;
+    int long_rdfs;
+    fc_frame sent[PORTS];
+    bit [31:0] value;
+    real start;
+
+    group_full_granule(granule_bytes);
+    next_scenario("group_full");
+
+    // quotas: port 0's rows and one slot, the rest shared by the other seven
+    fill_slot = (24 + 256 + granule_bytes - 1) / granule_bytes;
+    quotas[0] = GROUP_FULL_ROWS + fill_slot;
+    for (int n = 1; n < PORTS; n++)
+      quotas[n] = (POOL_GRANULES - quotas[0]) / (PORTS - 1);
+    long_rdfs = 2112;
+    if ((24 + long_rdfs + granule_bytes - 1) / granule_bytes > quotas[1])
+      long_rdfs = quotas[1] * granule_bytes - 24;
+    long_slot = (24 + long_rdfs + granule_bytes - 1) / granule_bytes;
+    $display("run quota: group_full: %0d-byte granules, quotas %0d and %0d, slots of %0d and %0d granules, RDFS %0d on ports 1 to 7",
+             granule_bytes, quotas[0], quotas[1], fill_slot, long_slot, long_rdfs);
+
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].line_words = 31;
+      peers[n].line_cycles = 40;
+      peers[n].empty_percent = 0;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    set_quotas(quotas);
+    login_ports(8'h01, 1, 256);
+    login_ports(8'hFE, 1, long_rdfs);
+
+    // port 0 fills one group's worth
+    sink.hold_ready = 1;
+    repeat (GROUP_FULL_ROWS / fill_slot)
+      traffic.send_exchange(0, 0, '{256});
+    repeat (GROUP_FULL_ROWS % fill_slot)
+      traffic.send_exchange(0, 0, '{0});
+    wait_sent(0, 40000);
+    link_cycles(400);
+    reg_read(port_reg(0, RX_FRAMES), value);
+    if (!model.ports[0].rx_frames.holds(value))
+      fail($sformatf("port 0 staged %0d frames of its %0d granules, expected %s", value, GROUP_FULL_ROWS,
+                     model.ports[0].rx_frames.text()));
+
+    // seven full-size frames started together
+    for (int n = 1; n < PORTS; n++) begin
+      peers[n].hold_frames = 1;
+      traffic.send_exchange(n, 0, '{long_rdfs});
+      sent[n] = peers[n].queue[0];
+    end
+    for (int n = 1; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+    start = $realtime;
+    for (int n = 1; n < PORTS; n++)
+      while (peers[n].queue.size() > 0 || peers[n].current != null) begin
+        if ($realtime - start > 10000)
+          stop($sformatf("port %0d peer could not send its full-size frame", n));
+        link_cycles(8);
+      end
+    link_cycles(400);
+
+    // counters read before the emulator takes anything
+    for (int n = 1; n < PORTS; n++) begin
+      reg_read(port_reg(n, RX_BAD_FRAMES), value);
+      if (!model.ports[n].rx_bad_frames.holds(value))
+        fail($sformatf("port %0d dropped %s as bad with %0d granules of port 0 staged (RX_BAD_FRAMES %0d, expected %s)",
+                       n, sent[n].name(), GROUP_FULL_ROWS, value, model.ports[n].rx_bad_frames.text()));
+      reg_read(port_reg(n, RX_FRAMES), value);
+      if (!model.ports[n].rx_frames.holds(value))
+        fail($sformatf("port %0d staged %0d frames with %0d granules of port 0 staged, expected %s", n, value,
+                       GROUP_FULL_ROWS, model.ports[n].rx_frames.text()));
+    end
+    sink.hold_ready = 0;
+    wait_released(40000, "sequences held while port 0's granules filled the pool");
   endtask
 
   // RUN: MINFRAMES
