@@ -660,8 +660,14 @@ the bank count. Each burst from a port fills one granule.
 * The allocator grants at most one burst a cycle in each group, round robin
   from the port after the last one granted, and only to a port whose frame
   has a slot behind it. The first port in that order takes the group with
-  fewer writers, group 0 on a tie, the next port the other group, and a
-  group never has more than four writers.
+  more free rows (on a tie the one with fewer writers, then group 0), the
+  next port the other group, and a group never has more than four writers.
+* A single grant thus goes to the group with more free rows whenever both
+  groups can take a writer, and one port alone spreads its granules over
+  the two. Freed granules return to their own group, so a release or a drop
+  can leave one group with more free rows than the other, by as many as it
+  freed more from that group. Later single grants narrow the gap, and a
+  pair of grants leaves it as it is.
 * Two ports requesting in one cycle are granted together, one in each group,
   when both groups can take a writer. Otherwise one is granted and the other
   in a later cycle. Which goes first is free; no request waits more than 8

@@ -1605,12 +1605,11 @@ module fcsa_tb;
   // Eight ports at the line rate, each with its own receive size and BB_Credit. Every port first
   // takes its credit's worth of full-size frames, all started in the same cycle, so that the
   // eight request their granules together, and then sequences of one to three frames of mixed
-  // sizes. Then the emulator is held while port 0 alone stages one-granule frames. Group 0 wins
-  // every tie, so it runs out of rows, and every later burst goes to group 1, one grant a cycle
-  // and at most four writers. Port 5 receives two frames of 117 payload words, and 60 cycles
-  // into the first the other ports' header-only frames take group 1's writers, so its bursts
-  // wait for their grants while the frame keeps arriving. Every frame is sent within credit
-  // and must be staged.
+  // sizes. Then the emulator is held while port 0 alone stages 258 one-granule frames, which
+  // the allocator spreads over both groups. Port 5 receives two frames of 117 payload words, and
+  // 60 cycles into the first the other ports' header-only frames take the groups' writers, so
+  // its bursts wait for their grants while the frame keeps arriving. Every frame is sent within
+  // credit and must be staged.
   bit request_probes = 0;              // set by tb/fcsa_tb_probes.sv
   bit request_watch = 0;
   int fifo_peak[PORTS];
@@ -1685,7 +1684,7 @@ module fcsa_tb;
     wait_released(40000, "mixed sequences");
     grant_wait_report("both groups");
 
-    // group 0 filled by port 0 alone
+    // half of the pool filled by port 0 alone
     grant_wait_clear();
     set_quotas(grant_wait_held_quota);
     sink.hold_ready = 1;
@@ -1694,7 +1693,7 @@ module fcsa_tb;
     wait_sent(0, 20000);
     link_cycles(200);
 
-    // port 5's long frames against short frames in group 1
+    // port 5's long frames against short frames
     for (int n = 0; n < PORTS; n++)
       peers[n].hold_frames = 1;
     repeat (2)
@@ -1724,12 +1723,12 @@ module fcsa_tb;
         pending |= peers[n].queue.size() > 0 || peers[n].current != null
                    || peers[n].frames_sent - grant_wait_base[n] != grant_wait_checked[n];
       if ($realtime - start > 20000)
-        stop("frames against group 1 not sent and counted within 20 us");
+        stop("frames after port 0's not sent and counted within 20 us");
       link_cycles(8);
     end while (pending);
-    grant_wait_report("group 1 alone");
+    grant_wait_report("after port 0's frames");
     sink.hold_ready = 0;
-    wait_released(40000, "sequences held with group 0 full");
+    wait_released(40000, "sequences held after port 0's frames");
     request_watch = 0;
   endtask
 
@@ -1753,7 +1752,7 @@ module fcsa_tb;
         continue;
       first = grant_wait_checked[n];
       if (!model.ports[n].rx_bad_frames.holds(value)) begin
-        grant_wait_report("group 1 alone");
+        grant_wait_report("after port 0's frames");
         if (ended - first == 1)
           fail($sformatf("port %0d dropped %s as bad while its bursts waited for their grants (RX_BAD_FRAMES %0d, expected %s)",
                          n, grant_wait_sent[n][first].name(), value, model.ports[n].rx_bad_frames.text()));
@@ -2042,6 +2041,7 @@ module fcsa_tb;
     quotas[0] = GROUP_FULL_ROWS + fill_slot;
     for (int n = 1; n < PORTS; n++)
       quotas[n] = (POOL_GRANULES - quotas[0]) / (PORTS - 1);
+    // At 12 and 14 banks a slot at RDFS 2,112 is larger than that share, so the size shrinks to it.
     long_rdfs = 2112;
     if ((24 + long_rdfs + granule_bytes - 1) / granule_bytes > quotas[1])
       long_rdfs = quotas[1] * granule_bytes - 24;

@@ -103,6 +103,43 @@ module fcsa_tb_probes;
         end
       end
 
+  // POOL GROUPS
+  // Largest difference between the free rows of the two groups, and most free rows in one
+  // group while the other had none, over the whole run. A group may run out of rows only
+  // with the pool nearly full, because a burst that finds it so has only the other group's
+  // four writers.
+  localparam int FULL_SPREAD_LIMIT = 8;
+
+  int group_spread = 0;
+  int full_spread = -1;
+  bit group_counts = 0;                // from the first reset on
+
+  always @(negedge fcsa_tb.dut.clk_fab)
+    if (fcsa_tb.dut.u_allocator.rst) begin
+      group_counts = 1;
+    end else if (group_counts) begin
+      int free [2];
+      free[0] = int'(fcsa_tb.dut.u_allocator.free_rows[0]);
+      free[1] = int'(fcsa_tb.dut.u_allocator.free_rows[1]);
+      if (free[0] - free[1] > group_spread)
+        group_spread = free[0] - free[1];
+      if (free[1] - free[0] > group_spread)
+        group_spread = free[1] - free[0];
+      for (int g = 0; g < 2; g++)
+        if (free[g] == 0 && free[1 - g] > full_spread) begin
+          full_spread = free[1 - g];
+          if (full_spread > FULL_SPREAD_LIMIT)
+            fcsa_tb.fail($sformatf("pool group %0d full while group %0d has %0d free rows", g, 1 - g, full_spread));
+        end
+    end
+
+  final
+    if (full_spread < 0)
+      $display("- pool groups: free rows differed by at most %0d, no group was full", group_spread);
+    else
+      $display("- pool groups: free rows differed by at most %0d, at most %0d free in one group while the other was full",
+               group_spread, full_spread);
+
 endmodule
 
 // The probes reach inside the design, which the sign-off bench must not do, so only

@@ -54,6 +54,7 @@ module fcsa_allocator
 
   logic  [1:0]         row_valid;
   logic  [1:0][7:0]    row_head;
+  logic  [1:0][8:0]    free_rows;
   logic  [1:0]         row_take;
   logic  [1:0][1:0]    release_valid;
   logic  [1:0][1:0][7:0] release_row;
@@ -93,17 +94,25 @@ module fcsa_allocator
       .row_valid     (row_valid[g]),
       .row           (row_head[g]),
       .release_valid (release_valid[g]),
-      .release_row   (release_row[g])
+      .release_row   (release_row[g]),
+      .free_count    (free_rows[g])
     );
   end
 
   // GROUP CHOICE
+  // The first grant takes the group with more free rows, so that one port alone
+  // spreads its granules over both groups and neither fills while the other has
+  // room. Fewer writers, then group 0, decide a tie.
   always_comb begin
     for (int g = 0; g < 2; g++) begin
       group_open[g] = row_valid[g] && (writers[g] - finishing[g]) < 3'(MAX_WRITERS);
     end
     if (group_open[0] && group_open[1]) begin
-      group_pick = writers[1] < writers[0];
+      if (free_rows[0] != free_rows[1]) begin
+        group_pick = free_rows[1] > free_rows[0];
+      end else begin
+        group_pick = writers[1] < writers[0];
+      end
     end else begin
       group_pick = !group_open[0];
     end

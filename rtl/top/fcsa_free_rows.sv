@@ -8,7 +8,8 @@ module fcsa_free_rows #(
   output logic            row_valid,
   output logic [7:0]      row,
   input  logic [1:0]      release_valid,
-  input  logic [1:0][7:0] release_row
+  input  logic [1:0][7:0] release_row,
+  output logic [8:0]      free_count        // prefetched rows included
 );
 
   localparam int CHUNK = 16;
@@ -64,6 +65,15 @@ module fcsa_free_rows #(
     end
   end
 
+  // FREE COUNT
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= 9'd256;
+    end else begin
+      free_count <= free_count - (take ? 9'd1 : 9'd0) + 9'(release_valid[0]) + 9'(release_valid[1]);
+    end
+  end
+
   // PREFETCH QUEUE
   fcsa_queue #(
     .WIDTH (8),
@@ -78,5 +88,15 @@ module fcsa_free_rows #(
     .valid     (row_valid),
     .full      (prefetch_full)
   );
+
+  // CHECKS
+  // The allocator chooses groups by the count, so it must match the rows in the map and the queue.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (int'(free_count) == $countones(free_map) + int'(u_prefetch.count))
+        else $error("free row count %0d, but %0d rows free in the map and %0d prefetched", free_count,
+                    $countones(free_map), u_prefetch.count);
+    end
+  end
 
 endmodule
