@@ -66,11 +66,18 @@ module fcsa_free_rows #(
   end
 
   // FREE COUNT
+  // The take arrives late in the cycle, so it only selects between two sums made without it.
+  logic [8:0] free_returned;
+  logic [8:0] free_taken;
+
+  assign free_returned = free_count + 9'(release_valid[0]) + 9'(release_valid[1]);
+  assign free_taken = free_returned - 9'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_count <= 9'd256;
     end else begin
-      free_count <= free_count - (take ? 9'd1 : 9'd0) + 9'(release_valid[0]) + 9'(release_valid[1]);
+      free_count <= take ? free_taken : free_returned;
     end
   end
 
