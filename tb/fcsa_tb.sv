@@ -1673,12 +1673,11 @@ module fcsa_tb;
   // Eight ports at the line rate, each with its own receive size and BB_Credit. Every port first
   // takes its credit's worth of full-size frames, all started in the same cycle, so that the
   // eight request their granules together, and then sequences of one to three frames of mixed
-  // sizes. Then the emulator is held while port 0 alone stages one-granule frames. Group 0 wins
-  // every tie, so it runs out of rows, and every later burst goes to group 1, one grant a cycle
-  // and at most four writers. Port 5 receives two frames of 117 payload words, and 60 cycles
-  // into the first the other ports' header-only frames take group 1's writers, so its bursts
-  // wait for their grants while the frame keeps arriving. Every frame is sent within credit
-  // and must be staged.
+  // sizes. Then the emulator is held while port 0 alone stages 258 one-granule frames, which
+  // the allocator spreads over both groups. Port 5 receives two frames of 117 payload words, and
+  // 60 cycles into the first the other ports' header-only frames take the groups' writers, so
+  // its bursts wait for their grants while the frame keeps arriving. Every frame is sent within
+  // credit and must be staged.
   bit request_probes = 0;              // set by tb/fcsa_tb_probes.sv
   bit request_watch = 0;
   bit grants_checked = 0;              // the probes fail a burst granted behind too many others
@@ -1755,7 +1754,7 @@ module fcsa_tb;
     wait_released(40000, "mixed sequences");
     grant_wait_report("both groups");
 
-    // group 0 filled by port 0 alone
+    // half of the pool filled by port 0 alone
     grant_wait_clear();
     set_quotas(grant_wait_held_quota);
     sink.hold_ready = 1;
@@ -1764,7 +1763,7 @@ module fcsa_tb;
     wait_sent(0, 20000);
     link_cycles(200);
 
-    // port 5's long frames against short frames in group 1
+    // port 5's long frames against short frames
     for (int n = 0; n < PORTS; n++)
       peers[n].hold_frames = 1;
     repeat (2)
@@ -1794,12 +1793,12 @@ module fcsa_tb;
         pending |= peers[n].queue.size() > 0 || peers[n].current != null
                    || peers[n].frames_sent - grant_wait_base[n] != grant_wait_checked[n];
       if ($realtime - start > 20000)
-        stop("frames against group 1 not sent and counted within 20 us");
+        stop("frames after port 0's not sent and counted within 20 us");
       link_cycles(8);
     end while (pending);
-    grant_wait_report("group 1 alone");
+    grant_wait_report("after port 0's frames");
     sink.hold_ready = 0;
-    wait_released(40000, "sequences held with group 0 full");
+    wait_released(40000, "sequences held after port 0's frames");
     request_watch = 0;
     grants_checked = 0;
   endtask
@@ -1824,7 +1823,7 @@ module fcsa_tb;
         continue;
       first = grant_wait_checked[n];
       if (!model.ports[n].rx_bad_frames.holds(value)) begin
-        grant_wait_report("group 1 alone");
+        grant_wait_report("after port 0's frames");
         if (ended - first == 1)
           fail($sformatf("port %0d dropped %s as bad while its bursts waited for their grants (RX_BAD_FRAMES %0d, expected %s)",
                          n, grant_wait_sent[n][first].name(), value, model.ports[n].rx_bad_frames.text()));
@@ -1955,6 +1954,10 @@ module fcsa_tb;
       next_scenario("lr_blocked");
       quota_lr_blocked();
     end
+    if (selected("group_full")) begin
+      next_scenario("group_full");
+      quota_group_full();
+    end
   endtask
 
   // QUOTA: A SEQUENCE BEHIND A HELD SLOT
@@ -2059,6 +2062,117 @@ module fcsa_tb;
       link_cycles(100);
       reg_read(port_reg(0, LINK_STATUS), value);
     end
+  endtask
+
+  // QUOTA: ONE PORT'S GRANULES, THEN SEVEN FULL FRAMES AT ONCE
+  // With the emulator held, port 0 alone stages 256 granules, as many as a group has rows, in
+  // one-frame sequences of 256 payload bytes topped up with header-only frames. Then ports 1 to
+  // 7 each receive one full-size frame, all started in the same cycle at the line rate. The
+  // quotas add up to at most 512, so the pool has room for all of it, and a group that is full
+  // while the other has rows leaves the seven ports only four writers. Every frame is sent
+  // within credit and must be staged.
+  localparam int GROUP_FULL_ROWS = 256;
+
+  // The bank count is not visible at the pins, so a first part reads what one port holds at
+  // RDFS 2,112 on the reset quota of 64. That is one or two slots, and the slot differs at
+  // every bank count from 12 to 20.
+  task automatic group_full_granule(output int granule_bytes);
+    bit [31:0] value;
+    configure_port(1, 1, 2112);
+    links_up(8'h02);
+    link_cycles(64);
+    reg_read(REG_POOL_USED + 4, value);
+    granule_bytes = 0;
+    for (int banks = 12; banks <= 20; banks += 2) begin
+      int slot;
+      slot = (24 + 2112 + 4 * banks - 1) / (4 * banks);
+      if (int'(value) == slot || int'(value) == 2 * slot)
+        granule_bytes = 4 * banks;
+    end
+    if (granule_bytes == 0)
+      fail($sformatf("POOL_USED[1] reads %0d at RDFS 2112, which is no slot or two at any bank count from 12 to 20",
+                     value));
+  endtask
+
+  task automatic quota_group_full();
+    int granule_bytes;
+    int quotas[PORTS];
+    int fill_slot;
+    int long_slot;
+    int long_rdfs;
+    fc_frame sent[PORTS];
+    bit [31:0] value;
+    real start;
+
+    group_full_granule(granule_bytes);
+    next_scenario("group_full");
+
+    // quotas: port 0's rows and one slot, the rest shared by the other seven
+    fill_slot = (24 + 256 + granule_bytes - 1) / granule_bytes;
+    quotas[0] = GROUP_FULL_ROWS + fill_slot;
+    for (int n = 1; n < PORTS; n++)
+      quotas[n] = (POOL_GRANULES - quotas[0]) / (PORTS - 1);
+    // At 12 and 14 banks a slot at RDFS 2,112 is larger than that share, so the size shrinks to it.
+    long_rdfs = 2112;
+    if ((24 + long_rdfs + granule_bytes - 1) / granule_bytes > quotas[1])
+      long_rdfs = quotas[1] * granule_bytes - 24;
+    long_slot = (24 + long_rdfs + granule_bytes - 1) / granule_bytes;
+    $display("run quota: group_full: %0d-byte granules, quotas %0d and %0d, slots of %0d and %0d granules, RDFS %0d on ports 1 to 7",
+             granule_bytes, quotas[0], quotas[1], fill_slot, long_slot, long_rdfs);
+
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].line_words = 31;
+      peers[n].line_cycles = 40;
+      peers[n].empty_percent = 0;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    set_quotas(quotas);
+    login_ports(8'h01, 1, 256);
+    login_ports(8'hFE, 1, long_rdfs);
+
+    // port 0 fills one group's worth
+    sink.hold_ready = 1;
+    repeat (GROUP_FULL_ROWS / fill_slot)
+      traffic.send_exchange(0, 0, '{256});
+    repeat (GROUP_FULL_ROWS % fill_slot)
+      traffic.send_exchange(0, 0, '{0});
+    wait_sent(0, 40000);
+    link_cycles(400);
+    reg_read(port_reg(0, RX_FRAMES), value);
+    if (!model.ports[0].rx_frames.holds(value))
+      fail($sformatf("port 0 staged %0d frames of its %0d granules, expected %s", value, GROUP_FULL_ROWS,
+                     model.ports[0].rx_frames.text()));
+
+    // seven full-size frames started together
+    for (int n = 1; n < PORTS; n++) begin
+      peers[n].hold_frames = 1;
+      traffic.send_exchange(n, 0, '{long_rdfs});
+      sent[n] = peers[n].queue[0];
+    end
+    for (int n = 1; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+    start = $realtime;
+    for (int n = 1; n < PORTS; n++)
+      while (peers[n].queue.size() > 0 || peers[n].current != null) begin
+        if ($realtime - start > 10000)
+          stop($sformatf("port %0d peer could not send its full-size frame", n));
+        link_cycles(8);
+      end
+    link_cycles(400);
+
+    // counters read before the emulator takes anything
+    for (int n = 1; n < PORTS; n++) begin
+      reg_read(port_reg(n, RX_BAD_FRAMES), value);
+      if (!model.ports[n].rx_bad_frames.holds(value))
+        fail($sformatf("port %0d dropped %s as bad with %0d granules of port 0 staged (RX_BAD_FRAMES %0d, expected %s)",
+                       n, sent[n].name(), GROUP_FULL_ROWS, value, model.ports[n].rx_bad_frames.text()));
+      reg_read(port_reg(n, RX_FRAMES), value);
+      if (!model.ports[n].rx_frames.holds(value))
+        fail($sformatf("port %0d staged %0d frames with %0d granules of port 0 staged, expected %s", n, value,
+                       GROUP_FULL_ROWS, model.ports[n].rx_frames.text()));
+    end
+    sink.hold_ready = 0;
+    wait_released(40000, "sequences held while port 0's granules filled the pool");
   endtask
 
   // RUN: MINFRAMES
@@ -4266,6 +4380,7 @@ module fcsa_tb;
       "txpath":   watchdog_ns = 200000;
       "txcredit": watchdog_ns = 200000;
       "order":    watchdog_ns = 360000;
+      "quota":    watchdog_ns = 120000;
       "linkreset": watchdog_ns = 120000;
       "minframes": watchdog_ns = 120000;
       default:    watchdog_ns = 80000;
