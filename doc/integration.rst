@@ -25,7 +25,7 @@ north edge, west to east     ``pcs0_*`` to ``pcs3_*``, each over its port, with
 south edge, west to east     ``pcs4_*`` to ``pcs7_*``, the same way
 east edge                    ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``,
                              ``ahb_hclk``, ``ahb_*``, ``scan_in``/``scan_out``
-                             112 to 123
+                             112 to 127
 keep-out east face (x 40)    ``clk_link``, ``scan_clk``
 west edge, beside keep-out   ``rst_link_n``, ``rst_fab_n``, ``rst_sys_n``,
                              ``scan_mode``, ``scan_en``
@@ -145,10 +145,10 @@ func      0             0           ``clk_link`` and its divided clocks
 shift     1             1           ``scan_clk`` on every register
 ========= ============= =========== ============================================
 
-``scan_mode`` is static during a test. There are 124 chains, 14 per port
+``scan_mode`` is static during a test. There are 128 chains, 14 per port
 (``scan_in``/``scan_out`` 14N to 14N+13 for port N: 14N to 14N+8 in CLK_FAB,
-14N+9 to 14N+12 in CLK_SYS and 14N+13 in CLK_LINK) and 12 at top (112 to 122
-in CLK_FAB, 123 in CLK_SYS). Each chain stays in one clock domain, so it has
+14N+9 to 14N+12 in CLK_SYS and 14N+13 in CLK_LINK) and 16 at top (112 to 126
+in CLK_FAB, 127 in CLK_SYS). Each chain stays in one clock domain, so it has
 no lockup latch, and no chain crosses a partition: a port's chains enter and
 leave on the top's pins over that port. The longest chain holds
 975 registers (limit 1,000). The pin order files list every chain
@@ -346,7 +346,7 @@ and ``generated`` on a forwarded clock. A pin held by case analysis reads
 ``constant``, and a reset with only a bound and no clock reads
 ``asynchronous``. Below the pins follows the chain table of the scan stitch,
 with each chain's clock, length, inversion and pins. The top's file lists its
-own chains 112 to 123, and the port's file its chains 0 to 13, which are
+own chains 112 to 127, and the port's file its chains 0 to 13, which are
 chains 14N to 14N+13 of port N at the top.
 
 Crossing report

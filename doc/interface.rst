@@ -94,8 +94,8 @@ pin                    dir   width clock     function
 ``scan_clk``           in    1     -         scan shift clock
 ``scan_mode``          in    1     static    selects SCAN_CLK for all registers
 ``scan_en``            in    1     SCAN_CLK  shift enable
-``scan_in``            in    124   SCAN_CLK  chain inputs: 14N..14N+13 port N, 112..123 top
-``scan_out``           out   124   SCAN_CLK  chain outputs, same numbering
+``scan_in``            in    128   SCAN_CLK  chain inputs: 14N..14N+13 port N, 112..127 top
+``scan_out``           out   128   SCAN_CLK  chain outputs, same numbering
 ``rst_link_n``         in    1     async     CLK_LINK domain reset
 ``rst_fab_n``          in    1     async     CLK_FAB domain reset
 ``rst_sys_n``          in    1     async     CLK_SYS domain reset

@@ -539,7 +539,7 @@ Pins by side:
      - 408
    * - east
      - ``emu_clk``, ``emu_rx_*``, ``emu_tx_*``, ``ahb_*`` and
-       ``scan_in``/``scan_out`` 112 to 123
+       ``scan_in``/``scan_out`` 112 to 127
      - 412
    * - keep-out east face
      - ``clk_link``, ``scan_clk``

@@ -68,14 +68,14 @@ module fcsa_tb;
   wire  [31:0]  ahb_hrdata;
   wire          ahb_hready = ahb_hreadyout;
 
-  wire  [123:0] scan_out;
+  wire  [127:0] scan_out;
 
   fcsa_top dut (
     .clk_link          (clk_link),
     .scan_clk          (scan_clk),
     .scan_mode         (scan_mode),
     .scan_en           (scan_en),
-    .scan_in           (124'd0),
+    .scan_in           (128'd0),
     .scan_out          (scan_out),
     .rst_link_n        (rst_link_n),
     .rst_fab_n         (rst_fab_n),

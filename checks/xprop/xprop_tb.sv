@@ -57,7 +57,7 @@ module xprop_tb;
   wire         ahb_hreadyout;
   wire         ahb_hresp;
   wire [31:0]  ahb_hrdata;
-  wire [123:0] scan_out;
+  wire [127:0] scan_out;
 
   // DESIGN
   // Inputs are idle: no words from the PCS, which takes every word, the
@@ -67,7 +67,7 @@ module xprop_tb;
     .scan_clk          (1'b0),
     .scan_mode         (1'b0),
     .scan_en           (1'b0),
-    .scan_in           (124'd0),
+    .scan_in           (128'd0),
     .scan_out          (scan_out),
     .rst_link_n        (reset_n),
     .rst_fab_n         (reset_n),

@@ -52,9 +52,9 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 # SCAN CHAINS
-# The top's own chains 112 to 122 in CLK_FAB and 123 in CLK_SYS, with their
+# The top's own chains 112 to 126 in CLK_FAB and 127 in CLK_SYS, with their
 # pins on the east edge.
-export FCSA_SCAN_PLAN = CLK_FAB 11 CLK_SYS 1
+export FCSA_SCAN_PLAN = CLK_FAB 15 CLK_SYS 1
 export FCSA_SCAN_EDGE = east
 export FCSA_SCAN_FIRST = 112
 

@@ -55,7 +55,7 @@ if { [regexp {There (is|are) ([0-9]+) unconstrained endpoint} $text -> verb coun
 # Chain counts per clock and the length limit are the specification's.
 set scan_plans {
   fcsa_port {0 {CLK_FAB 9 CLK_SYS 4 CLK_LINK 1}}
-  fcsa_top {112 {CLK_FAB 11 CLK_SYS 1}}
+  fcsa_top {112 {CLK_FAB 15 CLK_SYS 1}}
 }
 set scan_max_length 1000
 lassign [dict get $scan_plans $::env(DESIGN_NAME)] first_chain scan_plan

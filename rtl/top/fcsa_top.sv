@@ -8,8 +8,8 @@ module fcsa_top
   input  logic         scan_clk,
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [123:0] scan_in,
-  output logic [123:0] scan_out,
+  input  logic [127:0] scan_in,
+  output logic [127:0] scan_out,
   input  logic         rst_link_n,
   input  logic         rst_fab_n,
   input  logic         rst_sys_n,
@@ -675,7 +675,7 @@ module fcsa_top
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[123:112] = '0;
+  assign scan_out[127:112] = '0;
 
   // POOL WRITE: ALLOCATOR, CROSSBAR AND BANKS
   logic [PORTS-1:0]                 port_ok;

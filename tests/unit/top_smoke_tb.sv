@@ -39,7 +39,7 @@ module top_smoke_tb #(
   logic         ahb_hreadyout;
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
-  logic [123:0] scan_out;
+  logic [127:0] scan_out;
   logic [31:0]  tx_data0;
   logic [3:0]   tx_ctrl0;
   int           rrdy_count = 0;
