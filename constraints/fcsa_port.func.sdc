@@ -54,7 +54,7 @@ set fabric [at_mean_arrival CLK_FAB]
 
 set fabric_inputs [get_ports {rxd_ready seq_done seq_done_index* seq_done_last notice_done slot_ready rst_fab}]
 set fabric_outputs [get_ports {rxq_req rxq_words* rxq_end rxq_valid rxq_data* rxd_valid rxd_index*
-  rxd_seq_id* rxd_seq_cnt* rxd_sofi rxd_end_seq rxd_last_seq rxd_drop rxd_abort slot_take link_up link_active}]
+  rxd_seq_id* rxd_seq_cnt* rxd_sofi rxd_end_seq rxd_last_seq rxd_drop rxd_abort rxd_notice slot_take link_up link_active}]
 set_input_delay {*}$fabric -max 444.4 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_input_delay {*}$fabric -max 888.9 [get_ports rxq_grant]
