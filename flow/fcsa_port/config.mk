@@ -5,10 +5,11 @@ export SYNTH_NETLIST_FILES = $(FCSA_BUILD)/fcsa_port/synth/synth.v
 export SDC_FILE = $(FCSA_PORT_SDC)
 
 # FLOORPLAN
-# The core was sized from the netlist (scan flops counted) to the starting
+# The core was sized from the netlist (scan flops counted) to 58% starting
 # utilization, in the port's planned 104 x 70 um proportion, and is frozen
-# at that size since the RTL freeze (die 146.61 x 99.63 um).
-export FCSA_UTILIZATION = 58
+# at that size since the RTL freeze (die 146.61 x 99.63 um). The repairs
+# since then are placed inside it, so the target is now 60%.
+export FCSA_UTILIZATION = 60
 export FCSA_ASPECT = 104 70
 export FCSA_CORE_SIZE = 144.450 97.470
 export FCSA_CORE_MARGIN = 1.08
