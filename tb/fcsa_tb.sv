@@ -1884,6 +1884,11 @@ module fcsa_tb;
       next_scenario("lr_blocked");
       quota_lr_blocked();
     end
+    if (selected("oldest_wrap")) begin
+      next_scenario("oldest_wrap");
+      quota_oldest_wrap(100, 0);
+      quota_oldest_wrap(2 ** OLDEST_STAMP_BITS - 2, 1);
+    end
   endtask
 
   // QUOTA: A SEQUENCE BEHIND A HELD SLOT
@@ -1988,6 +1993,84 @@ module fcsa_tb;
       link_cycles(100);
       reg_read(port_reg(0, LINK_STATUS), value);
     end
+  endtask
+
+  // QUOTA: THE OLDEST SEQUENCE AFTER MANY OPENINGS
+  // Port 0 takes 256-byte frames with BB_Credit 1, and its quota holds two such frames and a slot
+  // less one granule. Sequence X sends its first frame, then a run of one-frame sequences of
+  // another S_ID is received and released, then sequence Y sends its first frame, which leaves
+  // the quota without a slot. The top must drop X, whose first frame was staged first, however
+  // many sequences lie between the two, so Y's last frame releases Y and X's completes nothing.
+  // The longer round wraps an opening stamp kept in the spare bits of the 64-bit context, which
+  // then makes Y look one opening older than X. Indexes go lowest free first, so X's index is
+  // below Y's in the first round. In the second a sequence W opens just before X and is released
+  // before the run, which leaves X's index above Y's.
+  localparam int OLDEST_STAMP_BITS = 64 - (8 + 16 + 9 + 9 + 1 + fcsa_top_pkg::WORDS_BITS + fcsa_top_pkg::ROT_BITS);  // context bits beside its fields
+  localparam int OLDEST_GRANULE_BYTES = 4 * fcsa_pkg::NUM_BANKS;
+  localparam bit [23:0] OLDEST_OTHER_SID = 24'h0A0F01;
+
+  task automatic quota_oldest_wrap(int between, bit x_above);
+    int quotas[PORTS];
+    int frame_granules;
+    fc_frame first[$];
+    fc_frame second[$];
+    fc_frame earlier[$];
+    fc_frame frames[$];
+    bit [31:0] drops;
+    bit [31:0] drops_before;
+    real start;
+
+    // quota of two 256-byte frames and one slot, less a granule
+    frame_granules = (24 + 256 + OLDEST_GRANULE_BYTES - 1) / OLDEST_GRANULE_BYTES;
+    quotas = '{3 * frame_granules - 1, 64, 64, 64, 64, 64, 64, 64};
+    if (!peers[0].active()) begin
+      configure_port(0, 1, 256);
+      set_quotas(quotas);
+      links_up(8'h01);
+      peers[0].send(traffic.els_request(0, ELS_FLOGI, 0, 8));
+      wait_accepts(0, 1, 5000);
+      wait_transmitted(5000, "FLOGI accept");
+    end
+    reg_read(REG_POOL_DROPS, drops_before);
+
+    traffic.build_sequence(first, 0, 0, '{256, 8}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h51, 16'h0, 1, 1);
+    first[0].quota_drop = 1;
+    traffic.build_sequence(second, 0, 0, '{256, 8}, fabric_id(0), traffic.take_ox(0), 16'hFFFF, 8'h52, 16'h0, 1, 1);
+    if (x_above) begin
+      traffic.build_sequence(earlier, 0, 0, '{0, 0}, OLDEST_OTHER_SID, traffic.take_ox(0), 16'hFFFF, 8'h50, 16'h0, 1, 1);
+      earlier.insert(1, first[0]);
+      traffic.send_frames(0, earlier);
+      wait_released(5000, "W, opened just before X");
+    end else begin
+      peers[0].send(first[0]);
+      wait_sent(0, 3000);
+    end
+
+    start = $realtime;
+    for (int k = 0; k < between; k++) begin
+      traffic.build_sequence(frames, 0, 0, '{0}, OLDEST_OTHER_SID, traffic.take_ox(0), 16'hFFFF, 8'(k), 16'h0, 1, 1);
+      traffic.send_frames(0, frames);
+      if (k % 64 == 63)
+        wait_sent(0, 20000);
+    end
+    wait_released(5000, $sformatf("%0d one-frame sequences between the first frames of X and Y", between));
+    $display("run quota: oldest_wrap: %0d sequences between X and Y in %.0f ns", between, $realtime - start);
+
+    // Y's first frame leaves no slot, and the drop must come before the last frames are sent
+    peers[0].send(second[0]);
+    wait_sent(0, 3000);
+    start = $realtime;
+    reg_read(REG_POOL_DROPS, drops);
+    while (drops == drops_before) begin
+      if ($realtime - start > 5000)
+        stop($sformatf("no quota drop %.0f ns after Y's first frame left port 0 without a slot (POOL_DROPS %0d)",
+                       $realtime - start, drops));
+      link_cycles(100);
+      reg_read(REG_POOL_DROPS, drops);
+    end
+    peers[0].send(second[1]);
+    peers[0].send(first[1]);
+    wait_released(5000, $sformatf("Y after the quota drop, %0d sequences behind X", between));
   endtask
 
   // RUN: MINFRAMES
@@ -4008,6 +4091,7 @@ module fcsa_tb;
       "txpath":   watchdog_ns = 200000;
       "txcredit": watchdog_ns = 200000;
       "order":    watchdog_ns = 360000;
+      "quota":    watchdog_ns = 400000;
       "linkreset": watchdog_ns = 120000;
       default:    watchdog_ns = 80000;
     endcase
