@@ -696,7 +696,9 @@ up and ``slot_ready`` has been low for a cycle), none of its sequences is
 complete and waiting for release, none of its drops is still freeing
 granules, and all this has held for 255 CLK_FAB cycles, the top drops its
 oldest incomplete sequence (the one whose first frame was staged first),
-frees its granules and counts it in ``POOL_DROPS[N]``. While the port holds a
+frees its granules and counts it in ``POOL_DROPS[N]``. The order of opening
+is kept for every open sequence, so the oldest is found however many
+sequences have opened and closed since it opened. While the port holds a
 slot or a frame is being written, the fabric may still send a frame that
 completes the sequence:
 

@@ -43,10 +43,7 @@ module fcsa_staging
   output logic                   dropped           // pulse: a sequence was dropped
 );
 
-  localparam int STAMP_BITS = 64 - (8 + 16 + 9 + 9 + WORDS_BITS + ROT_BITS + 1);
-
   typedef struct packed {
-    logic [STAMP_BITS-1:0] stamp;                  // order of opening, for the quota drop
     logic                  broken;
     logic [ROT_BITS-1:0]   tail_rot;
     logic [WORDS_BITS-1:0] tail_words;
@@ -55,6 +52,8 @@ module fcsa_staging
     logic [15:0]           expected;
     logic [7:0]            seq_id;
   } context_t;
+
+  localparam int CONTEXT_BITS = $bits(context_t);
 
   typedef struct packed {
     logic                  quota;                  // drop the index's sequence for the quota
@@ -98,7 +97,8 @@ module fcsa_staging
   } step_t;
 
   logic [INDEXES-1:0]        open;
-  logic [STAMP_BITS-1:0]     stamp_next;
+  logic [5:0]                rank [INDEXES];       // order of opening among the open indexes, 0 oldest
+  logic [6:0]                open_count;
   park_t [PARK_ENTRIES-1:0]  park;
 
   // CONTEXT TABLE
@@ -107,7 +107,7 @@ module fcsa_staging
   logic [63:0]               ram_read_data;
   logic                      ram_write;
   logic [5:0]                ram_write_addr;
-  context_t                  ram_write_data;
+  logic [63:0]               ram_write_data;
 
   fcsa_context_ram u_contexts (
     .clk        (clk),
@@ -203,7 +203,7 @@ module fcsa_staging
   // A write-back of the read's index, in the cycle of the read or while it waits, makes the write stage's
   // context the one to use. The table holds its read data until the next read, which waits for this one.
   always_comb begin
-    read_context_now = read_forwarded ? wb_context : context_t'(ram_read_data);
+    read_context_now = read_forwarded ? wb_context : context_t'(ram_read_data[CONTEXT_BITS-1:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -227,55 +227,45 @@ module fcsa_staging
     end
   end
 
-  // QUOTA SCAN: the open sequence opened first, one context a cycle
-  logic [6:0]                scan_count;
-  logic                      scan_data_valid;
-  logic [5:0]                scan_data_index;
-  logic                      scan_found;
-  logic [STAMP_BITS-1:0]     scan_age;
-  logic [STAMP_BITS-1:0]     age_now;
+  // QUOTA PICK
+  // The oldest open sequence is the one open index of rank 0, so its number is the OR of the
+  // matching indexes. The pick is registered in the cycle after the drop starts, while no item
+  // is staged and the ranks stand still.
+  logic [5:0]                oldest;
   logic                      quota_finish;
 
-  assign age_now = stamp_next - ram_read_data[63 -: STAMP_BITS];
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < INDEXES; i++) begin
+      if (open[i] && rank[i] == 6'd0) begin
+        oldest = oldest | 6'(i);
+      end
+    end
+  end
 
   always_comb begin
-    ram_read = load_read || scan_active && scan_count < 7'd64 && open[scan_count[5:0]];
-    ram_read_addr = scan_active ? scan_count[5:0] : load_item.index;
+    ram_read = load_read;
+    ram_read_addr = load_item.index;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_active <= 1'b0;
       scan_load <= 1'b0;
-      scan_data_valid <= 1'b0;
       quota_drop_done <= 1'b0;
     end else begin
-      scan_load <= 1'b0;
-      quota_drop_done <= quota_finish || scan_active && scan_count == 7'd65 && !scan_found ||
+      scan_load <= scan_active;
+      scan_active <= !scan_active && !scan_load && drop_waiting && !quota_drop_done && !read_valid && !write_valid &&
+                     !any_ready;
+      quota_drop_done <= quota_finish ||
                          quota_drop && !quota_drop_done && !scan_active && !scan_load && (open == '0);
-      scan_data_valid <= scan_active && scan_count < 7'd64 && open[scan_count[5:0]];
-      if (!scan_active && !scan_load && drop_waiting && !quota_drop_done && !read_valid && !write_valid && !any_ready) begin
-        scan_active <= 1'b1;
-      end else if (scan_active && scan_count == 7'd65) begin
-        scan_active <= 1'b0;
-        scan_load <= scan_found;
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!scan_active) begin
-      scan_count <= '0;
-      scan_found <= 1'b0;
-    end else begin
-      scan_count <= scan_count + 1'b1;
-      if (scan_data_valid && (!scan_found || age_now > scan_age)) begin
-        scan_found <= 1'b1;
-        scan_age <= age_now;
-        scan_best <= scan_data_index;
-      end
+    if (scan_active) begin
+      scan_best <= oldest;
     end
-    scan_data_index <= scan_count[5:0];
   end
 
   // WRITE STAGE
@@ -359,7 +349,6 @@ module fcsa_staging
       plan_new.tail_words = read_item.tail_words;
       plan_new.tail_rot = read_item.tail_rot;
       plan_new.broken = 1'b0;
-      plan_new.stamp = stamp_next;
       complete = read_item.end_seq;
     end else if (in_order) begin
       plan_steps[STEP_LINK_APPEND] = 1'b1;
@@ -490,19 +479,92 @@ module fcsa_staging
   assign wb_open = now_open;
   assign ram_write = writeback;
   assign ram_write_addr = item.index;
-  assign ram_write_data = new_context;
+  assign ram_write_data = 64'(new_context);
   assign dropped = writeback && count_drop;
   assign quota_finish = writeback && item.quota;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       open <= '0;
-      stamp_next <= '0;
     end else if (writeback) begin
       open[item.index] <= now_open;
-      if (item.sofi && !item.drop && !item.quota && !item.ended) begin
-        stamp_next <= stamp_next + 1'b1;
+    end
+  end
+
+  // ORDER OF OPENING
+  // A new sequence takes the rank after every open one. When a sequence leaves, the open ranks
+  // above its own move down one, so the ranks of the open indexes stay 0 to open_count - 1.
+  // A SOFi that replaces an open sequence of its index does both.
+  // The ranks follow a write-back in the next cycle, which keeps the write stage's handshakes
+  // off the rank registers. Write-backs come at least two cycles apart and the quota pick waits
+  // for an empty stage, so no rank is read while it is behind.
+  logic                      item_restart;
+  logic                      rank_leave;
+  logic                      rank_enter;
+  logic                      order_leave;          // the last write-back's index left the order
+  logic                      order_enter;          // and took the youngest rank
+  logic [5:0]                order_index;
+  logic [5:0]                order_rank;           // rank of the write stage's index
+
+  assign item_restart = item.sofi && !item.drop && !item.quota && !item.ended;
+  assign rank_leave = writeback && open[item.index] && (!now_open || item_restart);
+  assign rank_enter = writeback && now_open && item_restart;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_leave <= 1'b0;
+      order_enter <= 1'b0;
+    end else begin
+      order_leave <= rank_leave;
+      order_enter <= rank_enter;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_index <= item.index;
+    order_rank <= rank[item.index];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < INDEXES; i++) begin
+      if (order_leave && open[i] && rank[i] > order_rank) begin
+        rank[i] <= rank[i] - 1'b1;
       end
+    end
+    if (order_enter) begin
+      rank[order_index] <= 6'(open_count - 1'b1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_count <= '0;
+    end else if (rank_enter && !rank_leave) begin
+      open_count <= open_count + 1'b1;
+    end else if (rank_leave && !rank_enter) begin
+      open_count <= open_count - 1'b1;
+    end
+  end
+
+  // CHECKS
+  logic [INDEXES-1:0]        ranks_held;
+
+  always_comb begin
+    ranks_held = '0;
+    for (int i = 0; i < INDEXES; i++) begin
+      if (open[i]) begin
+        ranks_held[rank[i]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (open_count == 7'($countones(open))) else $error("open count out of step");
+      assert (order_leave || order_enter || ranks_held == (INDEXES'(1) << open_count) - INDEXES'(1))
+        else $error("open ranks not 0 to open_count - 1");
+      assert (!((writeback || scan_active) && (order_leave || order_enter))) else $error("rank read while behind");
+      assert (!scan_load || open[scan_best] && rank[scan_best] == 6'd0) else $error("quota pick not the oldest open sequence");
     end
   end
 
