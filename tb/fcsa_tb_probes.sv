@@ -105,6 +105,8 @@ module fcsa_tb_probes;
       end
 
   // POOL GROUPS
+  // A bench of a release without free-row counts is built with FCSA_NO_GROUP_PROBE.
+`ifndef FCSA_NO_GROUP_PROBE
   // Largest difference between the free rows of the two groups, and most free rows in one
   // group while the other had none, over the whole run. A group may run out of rows only
   // with the pool nearly full, because a burst that finds it so has only the other group's
@@ -140,6 +142,7 @@ module fcsa_tb_probes;
     else
       $display("- pool groups: free rows differed by at most %0d, at most %0d free in one group while the other was full",
                group_spread, full_spread);
+`endif
 
 endmodule
 

@@ -36,9 +36,30 @@ REASON_13_CASES_20 = \
   order:abort_burst:during+the+abort+walk+of+24+exchanges:+port+0+dropped \
   order:grant_wait:as+bad+while+its+bursts+waited+for+their+grants
 
+# Release 1.5's cases on release 1.4's RTL
+REASON_14_PATCH = tests/reason/release-1.4.patch
+REASON_14_CASES_16 = \
+  order:logo_refused:port+0+refused+12+frames+for+want+of+an+exchange+index \
+  order:logo_parked:out-of-order+sequence+after+a+LOGO+ended+exchanges+with+parked+frames \
+  minframes:line_rate_single:one-frame+sequences+at+the+line+rate+on+every+port:+8+ports+dropped \
+  minframes:line_rate_open:64+exchanges+opened+by+one-frame+first+sequences \
+  quota:group_full:as+bad+with+256+granules+of+port+0+staged \
+  quota:oldest_wrap:sequence+on+port+0+index+2 \
+  linkreset:cut_at_sof:emulator+frames+taken+as
+REASON_14_CASES_20 = \
+  order:logo_refused:port+0+refused+12+frames+for+want+of+an+exchange+index \
+  order:logo_parked:out-of-order+sequence+after+a+LOGO+ended+exchanges+with+parked+frames \
+  minframes:line_rate_single:one-frame+sequences+at+the+line+rate+on+every+port:+8+ports+dropped \
+  minframes:line_rate_open:64+exchanges+opened+by+one-frame+first+sequences \
+  quota:group_full:as+bad+with+256+granules+of+port+0+staged \
+  quota:oldest_wrap:sequence+on+port+0+index+2 \
+  linkreset:cut_at_sof:emulator+frames+taken+as
+
 # $(call reason_bench,FOLDER)
+# The releases before have no free-row counts, which a probe of the pool's
+# groups reads, so their benches are built without it.
 reason_bench = cd $(1)/source && verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
-  --build-jobs $(NUM_CORES) -CFLAGS -O0 --top-module fcsa_tb -Mdir $(1)/obj -o fcsa_tb \
+  --build-jobs $(NUM_CORES) -CFLAGS -O0 +define+FCSA_NO_GROUP_PROBE --top-module fcsa_tb -Mdir $(1)/obj -o fcsa_tb \
   -F tb/files.f > $(1)/verilate.log 2>&1 || { tail -20 $(1)/verilate.log; exit 1; }
 
 # $(call reason_set,RELEASE,PATCH,BANKS,CASES)
@@ -49,8 +70,8 @@ python3 tests/reason/reason.py --label "reason on release $(1), $(3) banks" --bi
   --logs $(REASON)/$(1)-$(3)/logs --jobs $(REASON_JOBS) $(foreach case,$(4),'$(case)')
 endef
 
-.PHONY: reason reason-1.2 reason-1.3
-reason: reason-1.2 reason-1.3
+.PHONY: reason reason-1.2 reason-1.3 reason-1.4
+reason: reason-1.2 reason-1.3 reason-1.4
 
 reason-1.2:
 	$(call reason_set,1.2,$(REASON_12_PATCH),16,$(REASON_12_CASES_16))
@@ -60,3 +81,7 @@ reason-1.3:
 	$(call reason_set,1.3,$(REASON_13_PATCH),16,$(REASON_13_CASES_16))
 	$(call reason_set,1.3,$(REASON_13_PATCH),18,$(REASON_13_CASES_18))
 	$(call reason_set,1.3,$(REASON_13_PATCH),20,$(REASON_13_CASES_20))
+
+reason-1.4:
+	$(call reason_set,1.4,$(REASON_14_PATCH),16,$(REASON_14_CASES_16))
+	$(call reason_set,1.4,$(REASON_14_PATCH),20,$(REASON_14_CASES_20))
