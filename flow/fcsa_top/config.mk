@@ -18,6 +18,7 @@ export FCSA_TYPICAL_MACRO_LIBS = $(FCSA_SRAM_LIBS) $(FCSA_PORT_VIEWS)/fcsa_port_
 # utilization over the core less the keep-out, as a 3:2 rectangle, and grows
 # where the port columns, the bank rows or the staging column need more.
 export FCSA_UTILIZATION = 54
+export FCSA_UTILIZATION_TOLERANCE = 1.5
 export FCSA_ASPECT = 3 2
 # Frozen since the RTL freeze, when the port columns set it.
 export FCSA_DIE_WIDTH = 630.396

@@ -69,8 +69,21 @@ dict for {name width} $bounds {
 }
 set die_width [dict get $bounds $bound]
 
-# The outline is frozen once set: a netlist that needs more fails here.
+# The outline is frozen once set: a netlist that needs more fails here. The
+# area may take the floorplan check's tolerance above the target, as the
+# check allows a frozen outline.
 if { [info exists ::env(FCSA_DIE_WIDTH)] && $::env(FCSA_DIE_WIDTH) != "" } {
+  set frozen_utilization [expr { ($::env(FCSA_UTILIZATION) + $::env(FCSA_UTILIZATION_TOLERANCE)) / 100.0 }]
+  set frozen_needed [expr { ($port_area + $sram_area + $cell_area) / $frozen_utilization
+                            + $keepout_width * $keepout_height }]
+  dict set bounds area [expr { sqrt($frozen_needed * $shape_x / $shape_y) }]
+  set bound area
+  dict for {name width} $bounds {
+    if { $width > [dict get $bounds $bound] } {
+      set bound $name
+    }
+  }
+  set die_width [dict get $bounds $bound]
   if { $die_width > $::env(FCSA_DIE_WIDTH) + 0.5 } {
     utl::error FLW 947 [format "top floorplan: the %s needs a die %.1f um wide, over the frozen %.1f um" \
       $bound $die_width $::env(FCSA_DIE_WIDTH)]
