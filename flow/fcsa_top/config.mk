@@ -115,3 +115,8 @@ export PRE_FINAL_REPORT_TCL = $(FCSA_ROOT)/flow/scripts/top_final_report.tcl
 # top-hold-and-insertion).
 export FCSA_ECO_HOLD_MARGIN_FUNC = 10
 export FCSA_ECO_HOLD_MARGIN_SHIFT = 10
+# The PCS ready inputs reach the ports through the input buffer and the func
+# round's hold buffers. Their func setup leaves about 16 ps beyond those, a
+# buffer of the shift round takes 31, and their shift hold is met without it,
+# so the shift round leaves these paths alone.
+export FCSA_ECO_KEEP_SHIFT = u_port*/pcs_tx_ready

@@ -19,6 +19,18 @@ write_spef $spef
 read_spef $spef
 puts [format "Hold ECO: worst hold before %.1f ps" [worst_slack -min]]
 
+# KEPT PATHS
+# Pins whose fan-in this round leaves alone, since its buffers there would
+# break the other mode's setup.
+set keep_name FCSA_ECO_KEEP_$::env(FCSA_ECO_MODE)
+if { [info exists ::env($keep_name)] && $::env($keep_name) != "" } {
+  set keep_pins [get_pins $::env($keep_name)]
+  set keep_cells [all_fanin -to $keep_pins -only_cells]
+  set keep_nets [get_nets -of_objects [get_pins -of_objects $keep_cells]]
+  set_dont_touch $keep_nets
+  puts [format "Hold ECO: %d nets in the fan-in of %d pins left alone" [llength $keep_nets] [llength $keep_pins]]
+}
+
 # REPAIR
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(FCSA_ECO_HOLD_MARGIN_$::env(FCSA_ECO_MODE))
