@@ -25,8 +25,14 @@ puts [format "Hold ECO: worst hold before %.1f ps" [worst_slack -min]]
 set keep_name FCSA_ECO_KEEP_$::env(FCSA_ECO_MODE)
 if { [info exists ::env($keep_name)] && $::env($keep_name) != "" } {
   set keep_pins [get_pins $::env($keep_name)]
-  set keep_cells [all_fanin -to $keep_pins -only_cells]
-  set keep_nets [get_nets -of_objects [get_pins -of_objects $keep_cells]]
+  set keep_nets {}
+  foreach pin [get_fanin -to $keep_pins -flat] {
+    set found [get_pins -quiet [get_full_name $pin]]
+    if { [llength $found] == 1 } {
+      lappend keep_nets [get_full_name [get_nets -of_objects $found]]
+    }
+  }
+  set keep_nets [lsort -unique $keep_nets]
   set_dont_touch $keep_nets
   puts [format "Hold ECO: %d nets in the fan-in of %d pins left alone" [llength $keep_nets] [llength $keep_pins]]
 }
