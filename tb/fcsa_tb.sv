@@ -1963,6 +1963,10 @@ module fcsa_tb;
       quota_oldest_wrap(100, 0);
       quota_oldest_wrap(2 ** OLDEST_STAMP_BITS - 2, 1);
     end
+    if (selected("oldest_ports")) begin
+      next_scenario("oldest_ports");
+      quota_oldest_ports();
+    end
   endtask
 
   // QUOTA: A SEQUENCE BEHIND A HELD SLOT
@@ -2256,6 +2260,134 @@ module fcsa_tb;
     peers[0].send(second[1]);
     peers[0].send(first[1]);
     wait_released(5000, $sformatf("Y after the quota drop, %0d sequences behind X", between));
+  endtask
+
+  // QUOTA: THE OLDEST SEQUENCE ON EVERY PORT
+  // Every port receives the same traffic at once. Sequence W opens, then X, then W completes, so
+  // X becomes the oldest only once the order has moved down. Y opens next, and X and Y each take
+  // a middle frame that leaves them open. Runs of one-frame sequences of another S_ID are
+  // received and released between these steps. X's first frame and Z's are 256 bytes, the others
+  // header-only, and the quota holds them and a slot less one granule, so Z's first frame leaves
+  // no slot. The top must then drop X on every port, once, and the last frames of Y, Z and X
+  // release Y and Z and complete nothing of X.
+  localparam int OLDEST_PORTS_BETWEEN = 4;
+
+  task automatic oldest_ports_between();
+    fc_frame frames[$];
+    for (int n = 0; n < PORTS; n++)
+      repeat (OLDEST_PORTS_BETWEEN) begin
+        traffic.build_sequence(frames, n, 0, '{0}, OLDEST_OTHER_SID, traffic.take_ox(n), 16'hFFFF, 8'h64, 16'h0, 1, 1);
+        traffic.send_frames(n, frames);
+      end
+  endtask
+
+  task automatic quota_oldest_ports();
+    int quotas[PORTS];
+    int frame_granules;
+    fc_frame frames[$];
+    fc_frame earlier[PORTS][$];
+    fc_frame oldest[PORTS][$];
+    fc_frame middle[PORTS][$];
+    fc_frame young[PORTS][$];
+    bit [31:0] drops_before[PORTS];
+    bit [31:0] drops;
+    bit [PORTS-1:0] dropped;
+    string missing;
+    real start;
+
+    // two 256-byte frames, three header-only ones and a slot, less a granule
+    frame_granules = (24 + 256 + OLDEST_GRANULE_BYTES - 1) / OLDEST_GRANULE_BYTES;
+    for (int n = 0; n < PORTS; n++) begin
+      quotas[n] = 3 * frame_granules + 2;
+      configure_port(n, 1, 256);
+    end
+    set_quotas(quotas);
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 8));
+    for (int n = 0; n < PORTS; n++)
+      wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "FLOGI accepts");
+    for (int n = 0; n < PORTS; n++)
+      reg_read(REG_POOL_DROPS + 4 * n, drops_before[n]);
+
+    // W, X, W's end, Y, X's middle, Y's middle
+    for (int n = 0; n < PORTS; n++) begin
+      traffic.build_sequence(frames, n, 0, '{0, 0}, OLDEST_OTHER_SID, traffic.take_ox(n), 16'hFFFF, 8'h60, 16'h0, 1, 1);
+      earlier[n] = frames;
+      traffic.build_sequence(frames, n, 0, '{256, 8, 8}, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'h61, 16'h0, 1, 1);
+      frames[0].quota_drop = 1;
+      oldest[n] = frames;
+      traffic.build_sequence(frames, n, 0, '{0, 8, 8}, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'h62, 16'h0, 1, 1);
+      middle[n] = frames;
+      traffic.build_sequence(frames, n, 0, '{256, 8}, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'h63, 16'h0, 1, 1);
+      young[n] = frames;
+      peers[n].send(earlier[n][0]);
+      peers[n].send(oldest[n][0]);
+      peers[n].send(earlier[n][1]);
+    end
+    oldest_ports_between();
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(middle[n][0]);
+    oldest_ports_between();
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(oldest[n][1]);
+    oldest_ports_between();
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(middle[n][1]);
+    oldest_ports_between();
+    wait_released(10000, "W and the one-frame sequences around X and Y on every port");
+
+    // Z's first frame leaves no slot
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(young[n][0]);
+    for (int n = 0; n < PORTS; n++)
+      wait_sent(n, 3000);
+    start = $realtime;
+    dropped = '0;
+    while (dropped != '1) begin
+      if ($realtime - start > 5000) begin
+        missing = "";
+        for (int n = 0; n < PORTS; n++)
+          if (!dropped[n])
+            missing = {missing, $sformatf(" %0d", n)};
+        stop($sformatf("no quota drop on port(s)%s %.0f ns after Z's first frame left them without a slot", missing,
+                       $realtime - start));
+      end
+      link_cycles(100);
+      for (int n = 0; n < PORTS; n++) begin
+        reg_read(REG_POOL_DROPS + 4 * n, drops);
+        dropped[n] = drops != drops_before[n];
+      end
+    end
+
+    // one drop each, then the last frames
+    link_cycles(400);
+    for (int n = 0; n < PORTS; n++) begin
+      reg_read(REG_POOL_DROPS + 4 * n, drops);
+      if (drops != drops_before[n] + 1)
+        fail($sformatf("POOL_DROPS[%0d] rose by %0d when Z's first frame left no slot, expected one drop of X",
+                       n, drops - drops_before[n]));
+    end
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].send(middle[n][2]);
+      peers[n].send(young[n][1]);
+      peers[n].send(oldest[n][2]);
+    end
+    for (int n = 0; n < PORTS; n++)
+      wait_sent(n, 3000);
+    start = $realtime;
+    while (model.exact_releases_pending() > 0 || sink.busy() || $realtime - start < 2000) begin
+      if (model.errors > 0)
+        fail($sformatf("after the quota drop of X on every port: %s", model.first_error));
+      if ($realtime - start > 5000) begin
+        model.report_pending();
+        fail($sformatf("Y and Z not released after the quota drop on every port: %s", model.first_error));
+      end
+      link_cycles(16);
+    end
+    if (model.errors > 0)
+      fail($sformatf("after the quota drop of X on every port: %s", model.first_error));
   endtask
 
   // RUN: MINFRAMES
