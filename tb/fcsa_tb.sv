@@ -2264,9 +2264,11 @@ module fcsa_tb;
 
   // QUOTA: THE OLDEST SEQUENCE ON EVERY PORT
   // Every port receives the same traffic at once. Sequence W opens, then X, then W completes, so
-  // X becomes the oldest only once the order has moved down. Y opens next, and X and Y each take
-  // a middle frame that leaves them open. Runs of one-frame sequences of another S_ID are
-  // received and released between these steps. X's first frame and Z's are 256 bytes, the others
+  // X becomes the oldest only once the order has moved down. U and Y open next, and X and Y each
+  // take a middle frame that leaves them open, with U completing between the two. Runs of
+  // one-frame sequences of another S_ID are received and released between these steps. Indexes
+  // go lowest free first, and U waits for W's release, so U takes W's index and Y one with a bit
+  // that X's lacks. A pick that ORs the indexes of two open sequences then finds neither. X's first frame and Z's are 256 bytes, the others
   // header-only, and the quota holds them and a slot less one granule, so Z's first frame leaves
   // no slot. The top must then drop X on every port, once, and the last frames of Y, Z and X
   // release Y and Z and complete nothing of X.
@@ -2287,6 +2289,7 @@ module fcsa_tb;
     fc_frame frames[$];
     fc_frame earlier[PORTS][$];
     fc_frame oldest[PORTS][$];
+    fc_frame later[PORTS][$];
     fc_frame middle[PORTS][$];
     fc_frame young[PORTS][$];
     bit [31:0] drops_before[PORTS];
@@ -2311,7 +2314,7 @@ module fcsa_tb;
     for (int n = 0; n < PORTS; n++)
       reg_read(REG_POOL_DROPS + 4 * n, drops_before[n]);
 
-    // W, X, W's end, Y, X's middle, Y's middle
+    // W, X, W's end, U, Y, X's middle, U's end, Y's middle
     for (int n = 0; n < PORTS; n++) begin
       traffic.build_sequence(frames, n, 0, '{0, 0}, OLDEST_OTHER_SID, traffic.take_ox(n), 16'hFFFF, 8'h60, 16'h0, 1, 1);
       earlier[n] = frames;
@@ -2322,21 +2325,28 @@ module fcsa_tb;
       middle[n] = frames;
       traffic.build_sequence(frames, n, 0, '{256, 8}, fabric_id(n), traffic.take_ox(n), 16'hFFFF, 8'h63, 16'h0, 1, 1);
       young[n] = frames;
+      traffic.build_sequence(frames, n, 0, '{0, 0}, OLDEST_OTHER_SID, traffic.take_ox(n), 16'hFFFF, 8'h65, 16'h0, 1, 1);
+      later[n] = frames;
       peers[n].send(earlier[n][0]);
       peers[n].send(oldest[n][0]);
       peers[n].send(earlier[n][1]);
     end
-    oldest_ports_between();
-    for (int n = 0; n < PORTS; n++)
+    wait_released(5000, "W, opened just before X, on every port");
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].send(later[n][0]);
       peers[n].send(middle[n][0]);
+    end
     oldest_ports_between();
     for (int n = 0; n < PORTS; n++)
       peers[n].send(oldest[n][1]);
     oldest_ports_between();
     for (int n = 0; n < PORTS; n++)
+      peers[n].send(later[n][1]);
+    oldest_ports_between();
+    for (int n = 0; n < PORTS; n++)
       peers[n].send(middle[n][1]);
     oldest_ports_between();
-    wait_released(10000, "W and the one-frame sequences around X and Y on every port");
+    wait_released(10000, "W, U and the one-frame sequences around X and Y on every port");
 
     // Z's first frame leaves no slot
     for (int n = 0; n < PORTS; n++)
