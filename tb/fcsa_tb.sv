@@ -2268,9 +2268,9 @@ module fcsa_tb;
   // take a middle frame that leaves them open, with U completing between the two. Runs of
   // one-frame sequences of another S_ID are received and released between these steps. Indexes
   // go lowest free first, and U waits for W's release, so U takes W's index and Y one with a bit
-  // that X's lacks. A pick that ORs the indexes of two open sequences then finds neither. X's first frame and Z's are 256 bytes, the others
-  // header-only, and the quota holds them and a slot less one granule, so Z's first frame leaves
-  // no slot. The top must then drop X on every port, once, and the last frames of Y, Z and X
+  // that X's lacks, which keeps a wrong pick from landing on X by chance. X's first frame and Z's
+  // are 256 bytes, the others header-only, and the quota holds them and a slot less one granule,
+  // so Z's first frame leaves no slot. The top must then drop X on every port, once, and the last frames of Y, Z and X
   // release Y and Z and complete nothing of X.
   localparam int OLDEST_PORTS_BETWEEN = 4;
 
@@ -2386,6 +2386,7 @@ module fcsa_tb;
     end
     for (int n = 0; n < PORTS; n++)
       wait_sent(n, 3000);
+    // X's last frame comes after Y's and Z's, so a release of X would follow theirs within 2 us
     start = $realtime;
     while (model.exact_releases_pending() > 0 || sink.busy() || $realtime - start < 2000) begin
       if (model.errors > 0)
