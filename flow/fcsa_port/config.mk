@@ -43,7 +43,10 @@ export CTS_ARGS = -max_skew 30 -repair_clock_nets -buf_list $(FCSA_CLOCK_BUFFERS
 export FCSA_POST_TREE_TCL = $(FCSA_ROOT)/flow/scripts/port_tree_balance.tcl
 export FCSA_TREE_REFERENCE = clk_fab
 export FCSA_TREE_PADDED = clk_link clk_sys
-export FCSA_TREE_PAD_CELL = BUFx4_ASAP7_75t_L
+# A BUFx4 pad took release 1.5's CLK_LINK tree 7.5 ps past the aim, and its
+# latest register then set the flat insertion at 596.0 ps against 595; a
+# BUFx2 pad is about 19 ps a step.
+export FCSA_TREE_PAD_CELL = BUFx2_ASAP7_75t_L
 # A BUFx4 at the pin took 36 to 45 ps to drive the wire to the tree's root.
 export FCSA_TREE_ENTRY_CELL = BUFx12f_ASAP7_75t_L
 export FCSA_TREE_PAD_TOLERANCE = 10
