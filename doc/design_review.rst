@@ -554,9 +554,11 @@ later, from a bench case.
        openings (about 70 us of minimum frames), so a sequence left open
        longer compares as younger.
      - moderate
-     - Not fixed in release 1.3; the stamp is unchanged since release 1.0.
-       Listed as open in the release note.
-     - No run.
+     - Fixed in release 1.5 (G4): each port's staging keeps a rank of
+       opening for every exchange index in registers in place of the
+       stamp, and the quota drop takes the open index of rank 0.
+     - ``quota`` case ``oldest_wrap`` (8,190 sequences between the two at
+       16 banks, 4,094 at 20).
    * - R7
      - One age bit for each pair of ports cannot order several waiting
        sequences of one port against another port's.
@@ -623,9 +625,11 @@ it to, and passes on release 1.4's.
        RX FIFO overflowed, and 12 of the next 20 frames on credit were
        dropped as bad.
      - serious
-     - Each port walks its aborts only while fewer than 4 of its notices
-       are out, and the top returns each notice taken on ``notice_done``.
-       The notice queue never fills, and staging never waits for it.
+     - Each port hands over a notice only while fewer than 4 of its
+       notices are out, and the top returns each notice taken on
+       ``notice_done``. The notice queue never fills, and staging never
+       waits for it. Release 1.4 held the aborts back instead, which G1
+       found and release 1.5 replaces.
      - ``order`` cases ``notice_flood`` and ``notice_flood_all`` (eight
        ports, 64 exchanges each).
    * - F3
@@ -654,3 +658,73 @@ it to, and passes on release 1.4's.
      - The flush goes on after the link is ACTIVE again until every beat
        written before that is gone, and no frame starts meanwhile.
      - ``linkreset`` case ``split_frames``.
+
+Faults found in release 1.4
+---------------------------
+
+Simulation of release 1.4's top level against the interface specification
+and the requirements found five more faults that lose frames or miscount
+them with legal input. Release 1.5 mends each of them where it arises. Each
+cover is a bench case that fails on release 1.4's RTL (commit 6eebd86) with
+the text that ``make reason`` holds it to, at 16 and 20 banks, and passes on
+release 1.5's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - A LOGO that ends 64 exchanges while the emulator takes nothing. The
+       abort walk waited for the port's notice places, so 60 ended indexes
+       stayed allocated and 12 of 16 new exchanges were refused; and the
+       park places still held the frames of ended exchanges, so a later
+       out-of-order sequence of another exchange was lost.
+     - serious
+     - An abort frees its index and drops the open sequence and parked
+       frames at once. Its notice goes with it while the port has a notice
+       place, and is owed otherwise: the port sends it later on a
+       descriptor of its own, or a new exchange on the index carries it and
+       the re-sequencer sends it ahead of the index's next sequence.
+     - ``order`` cases ``logo_refused`` and ``logo_parked``;
+       ``notice_flood_all`` (eight ports, 64 exchanges each) now passes and
+       runs in the order run.
+   * - G2
+     - Eight ports at the line rate with one-frame sequences. Behind a full
+       release queue the re-sequencer's intake took one sequence in two
+       cycles, staging waited, and frames on credit were dropped as bad.
+     - serious
+     - The intake takes a sequence in every cycle but one in which a chain
+       read may hold the previous boundary write back, and a gathered chain
+       enters the release queue with its last write still to go.
+     - ``minframes`` cases ``line_rate_single`` and ``line_rate_open``.
+   * - G3
+     - One port fills group 0 of the pool (a lone writer took group 0 on a
+       tie), then seven ports bring full-size frames at once. Group 1's
+       four writers took less than the line rate, and an RX FIFO
+       overflowed.
+     - serious
+     - The first grant of a cycle takes the group with more free rows, so
+       one port alone spreads its granules over both groups. The groups can
+       still differ by up to a freed sequence when two ports keep
+       requesting together.
+     - ``quota`` case ``group_full``.
+   * - G4
+     - A sequence left open while 8,190 others opened and closed (4,094 at
+       20 banks). The quota drop compared wrapped stamps and dropped a
+       newer sequence in place of the oldest (R6).
+     - moderate
+     - A rank of opening for every index in registers (see R6).
+     - ``quota`` case ``oldest_wrap``.
+   * - G5
+     - A link reset 17 to 28 cycles after an emulator frame's SOF. The
+       frame behind it was counted in both ``TX_UNDERRUNS`` and
+       ``TX_FLUSHED``.
+     - moderate
+     - A frame whose SOF the framer has issued counts in ``TX_UNDERRUNS``
+       only; the flush counts only frames that the framer has not started.
+     - ``linkreset`` case ``cut_at_sof`` (96 trials).

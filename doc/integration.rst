@@ -232,13 +232,16 @@ file                            contents                                     mad
 =============================== ============================================ ==========================================
 
 The figures below come from ``make handoff`` on the layouts of run
-release-1.4 (commit 5c114b6).
+release-1.4 (commit 5c114b6), and have not yet been taken again for
+release 1.5's layouts.
 
-Release 1.4 keeps the top's pins, pin order, outline and supply, so the
-floorplan and the chip's routing to the block stay as they were. Both levels
-were laid out anew, so every view changes with them, and the port gains an
-input from the top (``notice_done``) and an output to it (``link_active``),
-which only the top connects.
+Release 1.5 keeps the top's outline and supply and the order of its
+functional pins, so the floorplan and the chip's routing to the block stay
+as they were. The top has four more scan chains of its own, so
+``scan_in`` and ``scan_out`` are 128 bits wide, with the top's chains 112
+to 127 on the east edge. Both levels were laid out anew, so every view
+changes with them, and the port gains an output to the top
+(``rxd_notice``), which only the top connects.
 
 Layout
 ~~~~~~
@@ -423,11 +426,14 @@ Receive stream (``emu_rx_*``):
   ended without its sequences. The emulator must drop what it holds for that
   exchange and send no more frames with that RX_ID for it, because the index
   can be given to a new exchange.
-* Each port has 4 of the block's 32 notice places. An ended exchange keeps
-  its index until its notice has a place, so an emulator that holds
-  ``emu_rx_ready`` low while a LOGO or link loss ends many exchanges leaves
-  each port at most 4 of them to reuse, and new exchanges beyond the free
-  indexes are refused (``RX_REFUSED``) until it takes the notices.
+* An ended exchange frees its index at once, whatever the emulator takes,
+  and its notice may come later. The notice comes after every sequence of
+  the exchange that was complete before it ended, and ahead of every later
+  sequence on its index: where a new exchange reuses the index first, the
+  notice comes just before that exchange's first released sequence, with
+  the same port and index. Later sequences of other indexes may pass a
+  notice. An index that is ended again before its notice has gone gets one
+  notice, since the emulator has seen no sequence of the second exchange.
 * Back pressure with ``emu_rx_ready`` is allowed at any beat.
 
 Transmit stream (``emu_tx_*``):

@@ -50,14 +50,21 @@ Receive, at top:
   the release queue of sequences. A flag on each entry of either queue marks
   where the other kind was taken in between, so the reader rebuilds the
   order of intake, and a notice never waits for a place in the release
-  queue, which a slow emulator can keep full. One event can end 64
-  exchanges of a port, and all eight ports can have events at once, but the
-  top's CLK_FAB scan chains, 11 of at most 1,000 flops, leave room for no
-  more than 32 places. Each port therefore holds 4 of them: its abort walk
-  queues an abort only while fewer than 4 of its notices are out, and the
-  top returns each one that the re-sequencer takes on ``notice_done``. The
-  queue never fills, staging never waits for it, and an ended index stays
-  allocated in its port until its abort is queued.
+  queue, which a slow emulator can keep full. Each port holds 4 of the 32
+  places: an abort descriptor carries its notice (``rxd_notice``) only while
+  fewer than 4 of the port's notices are out, and the top returns each one
+  that the re-sequencer takes on ``notice_done``. The queue never fills and
+  staging never waits for it.
+* An abort never waits for a notice place. It frees its index and drops the
+  index's open sequence and parked frames at once, so one event that ends 64
+  exchanges of every port while the emulator takes nothing leaves every
+  index free for new exchanges. A notice that finds no place is owed: the
+  port keeps a bit for the index and sends the notice on a descriptor of its
+  own once a place is free. If a new exchange takes the index first, the
+  frame's descriptor carries the notice, staging keeps it in the index's
+  context word, and the re-sequencer sends it just ahead of the index's next
+  released sequence. A notice thus comes after every sequence that completed
+  before its event and ahead of every later sequence of its index.
 
 Transmit:
 
@@ -231,7 +238,12 @@ Word j of a burst that starts in cycle t0 goes to bank (phase + t0 + j) mod 8
 of its group. Writers in one group hold different phases, so two writers
 do not meet in a bank. One phase per group is kept for the re-sequencer, which
 leaves seven, and the allocator keeps at most four writers in a group. With
-two groups that still lets all eight ports write at once.
+two groups that still lets all eight ports write at once, but one group alone
+takes less than seven ports bring at the line rate (7 x 0.76 doublewords a
+cycle against four writers, and only five phases at 12 banks). The first grant
+of a cycle therefore takes the group with more free rows, so one port alone
+spreads its granules over both groups, and a group runs out of rows only when
+the pool is nearly full.
 
 The allocator grants at most one burst a cycle. With minimum frames (SOF, 6
 header words, CRC, EOF and 6 fill words, 15 words) at the line rate, one port
@@ -239,7 +251,11 @@ starts a frame every 15 / 0.775 = 19.4 CLK_LINK cycles, or 9.7 CLK_FAB cycles.
 Eight ports then ask for 8 / 9.7 = 0.83 bursts a cycle, within the one grant
 a cycle. Each granule's link entry is written once, when its successor is
 known, so the two link memories see the same 0.83 writes a cycle between
-them.
+them. Eight ports of one-frame sequences also complete 0.83 sequences a
+cycle, so the re-sequencer's intake takes a sequence in every CLK_FAB cycle
+while it gathers them behind a full release queue. Only a cycle in which a
+chain read may hold the previous boundary write back refuses one; that write
+goes in the next cycle, before any read can reach its granule.
 
 A port's use of the pool is its staged granules plus ``slot_size`` for each
 slot it holds or has set aside. The top sets a slot aside only while the use
@@ -271,8 +287,9 @@ Context word
 ------------
 
 Staging keeps one 64-bit word per exchange index in its port's context
-table, a 64 x 64 register file. It is read for each descriptor and by the
-quota scan, and written back when the frame is staged. The context first
+table, a 64 x 64 register file. It is read for each descriptor and written
+back when the frame is staged, and after a fabric reset every word is
+written with zeros, one a cycle, before the first descriptor. The context first
 planned held OX_ID, SEQ_ID, the first and the expected SEQ_CNT, head, tail
 and the tail's pending link entry. That is 16 + 8 + 16 + 16 + 9 + 9 + 18 =
 92 bits, which does not fit the word. The RTL keeps only what the staging
@@ -290,12 +307,16 @@ bits    field          width content
 49:47   ``tail_rot``   3     bank rotation of the tail granule
 50      ``broken``     1     a frame was lost, so the sequence is dropped when
                              it completes
-63:51   ``stamp``      13    order of opening, for the quota drop
+51      ``notice_owed`` 1    the index's next released sequence takes the
+                             index's notice along
+63:52   -              12    unused, written as zero
 ======= ============== ===== ================================================
 
-``tail_rot`` is ceil(log2(``NUM_BANKS`` / 2)) bits wide and ``stamp`` takes
-what is left, 12 bits at 18 and 20 banks. The fields of the first plan that
-are not in the word, and the staging state kept beside it:
+``tail_rot`` is ceil(log2(``NUM_BANKS`` / 2)) bits wide, 4 bits at 18 and 20
+banks, which moves ``broken`` and ``notice_owed`` up by one. Up to release
+1.4 the unused bits held a stamp of the order of opening for the quota drop,
+which wrapped after 8,192 openings (design review, R6). The fields of the
+first plan that are not in the word, and the staging state kept beside it:
 
 =============================== ==============================================
 field                           where it is kept
@@ -312,8 +333,15 @@ granule and frame end           when the next frame is appended; the tail of
                                 a complete sequence travels in its release
                                 queue entry instead
 open sequence flag              a register for each index, which the quota
-                                scan and the read forwarding need without a
+                                pick and the read forwarding need without a
                                 table read
+order of opening                a 6-bit rank for each index in registers, 0
+                                for the open sequence opened first, and a
+                                count of open sequences; a new sequence takes
+                                the count, and when one closes every rank
+                                above it moves down one, so the quota drop
+                                takes the open index of rank 0 however many
+                                sequences opened since
 parked frames                   four register entries for each port (index,
                                 SEQ_CNT, End_Sequence, head, tail, word count
                                 and rotation)
@@ -453,7 +481,11 @@ measured after first synthesis      7,026 um2 of cells (with scan flops), so
 =================================== ==========================================
 
 The outline is derived again from the first synthesized cell area. A change
-of the width moves the port columns and the top outline with it.
+of the width moves the port columns and the top outline with it. The outline
+was frozen with the RTL, and the repairs since then are placed inside it.
+Release 1.5's repairs bring the port to 8,421 um2 of cells with scan twins,
+59.8% of the frozen core at the start, beyond the 58% +/- 1.5 that sized it,
+so the floorplan check now holds the port to 60% +/- 1.5.
 
 The port's 74 PCS pins are on its north edge. Everything else, 354 pins, is
 on its south edge, with the three clock pins at the middle of that edge.
@@ -933,7 +965,11 @@ one in CLK_LINK). The class 2 answer store (interface specification,
 Responder) added 1,888 CLK_FAB registers, 12,466 in all, so each port now has
 fourteen chains (nine in CLK_FAB, four in CLK_SYS and one in CLK_LINK). The
 eight chains a port of the first plan were a planning figure for a smaller
-port, and fourteen stand. The top has twelve (chains 112 to 123). No chain
+port, and fourteen stand. The top had twelve (chains 112 to 123), eleven
+of them in CLK_FAB with 10,946 registers. Release 1.5 adds the quota drop's
+order of opening, a rank of 6 bits for each of the 512 exchange indexes,
+which brings the top to 13,798 CLK_FAB registers (920 a chain), so the top now has
+sixteen chains (112 to 126 in CLK_FAB, 127 in CLK_SYS). No chain
 holds more than 1,000 registers, and none needs to cross a domain inside a
 port. A port's chains run from top pins on its own edge and back, so no chain
 crosses a partition. A chain that must cross a clock domain does so through a

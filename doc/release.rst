@@ -1,15 +1,78 @@
-Pinerolo-FCSA 1.4
+Pinerolo-FCSA 1.5
 =================
 
-Release 1.4 is release 1.3's logic with the five repairs below, laid out
+Release 1.5 is release 1.4's logic with the five repairs below, laid out
 anew at both levels: ``fcsa_port`` (146.6 x 99.6 um, placed eight times) and
 ``fcsa_top`` (630.4 x 420.1 um with its own logic and 26 SRAMs), in the
-outlines frozen at release 1.0. The release run (run release-1.4, records in
-``runs/``) laid out both levels from a clean checkout of commit 5c114b6 with
-an empty build folder and signed them off on it.
+outlines frozen at release 1.0. The first release run (records in
+``runs/``) laid out both levels from a clean checkout with an empty build
+folder and signed each off (run release-1.5-first). The own checks passed
+but for the clock insertion, and the fix for it is not yet laid out.
 
-Changes since 1.3
+Changes since 1.4
 -----------------
+
+* An abort never waits for the emulator. It frees its index and drops the
+  index's open sequence and parked frames at once. Its notice goes with it
+  on the new port output ``rxd_notice`` while the port has one of its 4
+  notice places, and is owed otherwise: the port sends it later on a
+  descriptor of its own, or a new exchange on the index carries it and the
+  re-sequencer sends it just ahead of the index's next released sequence. A
+  notice comes after every sequence that completed before its event and
+  ahead of every later sequence of its index (Exchange index, Ending
+  exchanges, Staging and order, Release to the emulator).
+* The re-sequencer's intake takes a complete sequence in every CLK_FAB cycle
+  while it gathers them behind a full release queue, so eight ports at the
+  line rate with one-frame sequences are staged whole.
+* The first pool grant of a cycle takes the group with more free rows, so one
+  port alone spreads its granules over both groups and the other ports keep
+  both groups' writers (Frame pool).
+* The quota drop keeps the order of opening as a rank for every exchange
+  index, so it takes the oldest incomplete sequence however many sequences
+  opened since (Slots and quota).
+* A frame whose SOF the framer has issued counts only in ``TX_UNDERRUNS``
+  when the loss of ACTIVE cuts it off, also while its first beat is still in
+  the TX FIFO; ``TX_FLUSHED`` counts only frames that the framer has not
+  started (Port details).
+* The top has sixteen scan chains of its own (112 to 127), up from twelve,
+  for the registers of the ranks; ``scan_in`` and ``scan_out`` are 128 bits
+  wide.
+* The port's floorplan target is 60% in its frozen outline, where the
+  repairs bring it to 59.8%.
+
+Each repair has a bench case that fails on release 1.4's RTL at 16 and 20
+banks (``make reason``, also in CI): ``order`` cases ``logo_refused`` and
+``logo_parked``, ``minframes`` cases ``line_rate_single`` and
+``line_rate_open``, ``quota`` cases ``group_full`` and ``oldest_wrap`` and
+``linkreset`` case ``cut_at_sof``. ``notice_flood_all`` (eight ports, 64
+exchanges each ended while the emulator is held) now passes and runs in the
+``order`` run. The design review lists the faults as G1 to G5.
+
+Contents
+--------
+
+* The RTL of both levels, frozen, with the changes after the freeze named in
+  the README, and the testbench with its reference model: twelve sign-off
+  runs and two runs that probe inside the design, and ``tb/banks.sh`` for
+  other bank counts.
+* Constraints of both levels in ``func`` and ``shift``, and the flow from RTL
+  to GDS with scan, floorplan, power grid, clock trunks and trees, routing and
+  the scripted hold rounds (``make signoff``).
+* The hand-off views (``make handoff``): GDS of the port and of the top with
+  its ports merged, the port's LEF and Liberty at SS, TT and FF with its clock
+  latency, routed netlists and SPEF of both levels, standalone constraints of
+  each mode and level, pin orders, the crossing report and a manifest
+  (integration notes, Hand-off views).
+* The cases of the releases' fixes on the RTL of the release before
+  (``make reason``): each must fail there.
+* ECO 1 of release 1.2 (``eco/``): its patches, scripts and configurations
+  stay in the tree but run only at commit fd870a5, since the sources
+  already contain its changes.
+* The interface specification, the plan, the design review, the integration
+  notes and the records of the runs.
+
+Changes in 1.4 since 1.3
+------------------------
 
 * In ACTIVE the quota drop no longer removes a sequence while the port holds
   a slot or a frame is being written, however long the fabric waits between
@@ -39,29 +102,6 @@ Each repair has a bench case that fails on release 1.3's RTL (``make
 reason``, also in CI): ``quota`` case ``long_gap``, ``order`` cases
 ``notice_flood`` and ``abort_burst`` (at 16 and 20 banks) and ``grant_wait``
 (at 18 and 20 banks), and ``linkreset`` case ``split_frames``. The design review lists them as F1 to F5.
-
-Contents
---------
-
-* The RTL of both levels, frozen, with the changes after the freeze named in
-  the README, and the testbench with its reference model: twelve sign-off
-  runs and two runs that probe inside the design, and ``tb/banks.sh`` for
-  other bank counts.
-* Constraints of both levels in ``func`` and ``shift``, and the flow from RTL
-  to GDS with scan, floorplan, power grid, clock trunks and trees, routing and
-  the scripted hold rounds (``make signoff``).
-* The hand-off views (``make handoff``): GDS of the port and of the top with
-  its ports merged, the port's LEF and Liberty at SS, TT and FF with its clock
-  latency, routed netlists and SPEF of both levels, standalone constraints of
-  each mode and level, pin orders, the crossing report and a manifest
-  (integration notes, Hand-off views).
-* The cases of the releases' fixes on the RTL of the release before
-  (``make reason``): each must fail there.
-* ECO 1 of release 1.2 (``eco/``): its patches, scripts and configurations
-  stay in the tree but run only at commit fd870a5, since the sources
-  already contain its changes.
-* The interface specification, the plan, the design review, the integration
-  notes and the records of the runs.
 
 Changes in 1.3 since 1.2
 ------------------------
@@ -141,75 +181,56 @@ Changes in 1.1 since 1.0
 Sign-off
 --------
 
-Run release-1.4 gave SIGNOFF PASS at both levels, in both modes:
+Run release-1.5-first gave SIGNOFF PASS at both levels, in both modes:
 
 =================================== ============================ ============================
 figure                              port                         top
 =================================== ============================ ============================
 verdict                             SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
-setup func SS / TT / FF             +33.5 / +143.3 / +199.3 ps   +46.1 / +201.8 / +282.3 ps
-hold func SS / TT / FF              +42.3 / +23.3 / +10.2 ps     +31.3 / +21.0 / +12.5 ps
-setup shift SS                      3.16 ns                      +218.5 ps
-hold shift FF                       +10.2 ps                     +12.5 ps
-static IR drop                      0.28%                        1.66%
-power (TT, workload)                11.58 mW                     216.9 mW, ports included
-DRC, LVS                            clean                        clean (DRC on 551 windows)
-mutants, whole draw / control       30/30, 20/20                 27/30, 19/20
-coverage, lines / branches          99.5% / 99.0%                99.5% / 98.8%
-cells after synthesis               50,743                       60,027
-placed cells                        54,314                       108,106
+setup func SS / TT / FF             +51.8 / +157.5 / +210.5 ps   +64.9 / +214.8 / +287.6 ps
+hold func SS / TT / FF              +41.8 / +22.9 / +10.0 ps     +31.3 / +20.0 / +12.7 ps
+setup shift SS                      3.35 ns                      +356.5 ps
+hold shift FF                       +8.1 ps                      +5.0 ps
+static IR drop                      0.18%                        1.66%
+power (TT, workload)                11.65 mW                     220.5 mW, ports included
+DRC, LVS                            clean                        clean
+mutants, whole draw / control       30/30, 20/20                 27/30, 16/20
+coverage, lines / branches          99.5% / 99.1%                99.5% / 98.8%
+cells after synthesis               51,402                       82,467
+placed cells                        54,731                       137,450
 =================================== ============================ ============================
 
-Every own check passed on the same build (``runs/release-1.4.rst``): flat
-timing +7.2 / +10.5 ps, the largest crossing 91.3 ps, forwarded clocks
-10.9 ps, IR split 1.94% of 2.5%. ``make handoff`` ran on it and every
-hand-off check passed. ``signoff run --release`` was not run on these
-layouts. The bench case ``grant_wait`` came after this run and has not been
-through the sign-off command.
+On the same build (``runs/release-1.5-first.rst``) every own check passed
+but the skew check: flat timing +39.9 / +11.2 ps, the largest crossing
+83.0 ps, forwarded clocks 3.9 ps, IR split 1.84% of 2.5%, and CLK_LINK_TAP's
+insertion 596.0 ps against the limit of 595 ps. ``make handoff`` ran on it
+and every hand-off check passed. ``signoff run --release`` was not run.
 
 Known limitations
 -----------------
 
-* Each port has 4 of the 32 notice places, and an ended exchange keeps its
-  index until its notice has one. While the emulator holds notices back, a
-  LOGO or link loss that ends many exchanges therefore leaves each port at
-  most 4 of them to reuse, and new exchanges beyond the free indexes are
-  refused (``RX_REFUSED``). The ``order`` case ``notice_flood_all`` (eight
-  ports, 64 exchanges each ended while the emulator is held, then new
-  exchanges) fails on it, with 94 of 128 new exchanges refused, and is run
-  only when named (``+case=notice_flood_all``), not by the sign-off. More
-  places did not fit the top's scan chains (11 chains of at most 1,000
-  flops).
-* Eight ports at the full line rate with one-frame sequences outrun the
-  re-sequencer's intake of complete sequences, which takes one in two
-  CLK_FAB cycles while it gathers them behind a full release queue. Staging
-  then waits and frames on credit are dropped as bad, with the emulator
-  always ready. Found by a probe while writing ``notice_flood_all``, which
-  leaves half of its peers' cycles empty to keep it out; release 1.3 does
-  the same. Not fixed, and no case covers it.
-* A frame whose SOF the framer has issued when the link leaves ACTIVE,
-  while its first beat is still in the TX FIFO, counts in both
-  ``TX_UNDERRUNS`` and ``TX_FLUSHED``. Found by a probe of ``split_frames``
-  (an LR 210 cycles after a frame's SOF); release 1.3 does the same. Not
-  fixed, and ``split_frames`` allows one extra underrun.
+* The pool's groups can still differ in free rows by up to a sequence's
+  granules: when two ports keep requesting together, each keeps taking one
+  group, and a release or drop of such a port's sequence frees rows in that
+  group alone. Single grants then narrow the gap. Near a full pool one group
+  can therefore run out of rows while the other has some, and the bursts
+  then have that group's four writers. The bench saw gaps of up to 33 rows
+  (``workload``) and no full group; no case shows a loss from it.
+* At 20 banks the whole ``order`` run stops in ``index_sweep`` ("port 0
+  peer could not send its frames"), and ``index_sweep`` fails alone there
+  too, on release 1.4's RTL as on this one. The ``quota`` run's main part
+  and its case ``lr_blocked`` fail at 20 banks, and ``linkreset`` at 12,
+  because their quota figures assume the granules of 16 banks; release 1.4
+  does the same. Not traced further.
 * No case exercises the TX FIFO's rule that no frame starts while the flush
   after a link reset goes on: a copy without it passes ``split_frames``.
-* The ``order`` case ``grant_wait`` (eight ports at the line rate, bursts
-  that wait for their grants, then group 0 of the pool full so that only
-  group 1's four writers take bursts) came after the sign-off run. It passes
-  at 12 to 20 banks on release 1.4's RTL and fails on release 1.3's at 18
-  and 20 (``make reason``); it has not been through the sign-off command.
-  At 16 banks it leaves port 5's RX FIFO at 14 of 16 entries, one short of
-  a drop.
-* With group 0 of the pool full, only group 1's four writers take bursts,
-  which is less than eight ports bring at the line rate. Bursts then wait
-  up to 15 CLK_FAB cycles and the RX FIFO overflows at 12 to 16 banks, with
-  frames on credit dropped as bad (five full-size frames at once at 16
-  banks; other timings of ``grant_wait``'s traffic at 12 and 14). Found by
-  probes while writing ``grant_wait``; release 1.3 does the same. Not fixed.
-* At 20 banks the whole ``order`` run stops in ``index_sweep`` ("port 0
-  peer could not send its frames"), on release 1.3's RTL as on this one;
-  each other case passes alone there. Not traced.
+* No case checks that the context words are cleared after a fabric reset,
+  which the owed notices need: a copy without the clear passes every run.
+* A system reset that cuts the notice beat sent ahead of a sequence still
+  sends the sequence, as a queued notice cut by it is lost.
+* The reference model still wants a link loss's notices ahead of every later
+  sequence of the port, which the specification no longer asks; no run has
+  4 notices out at a loss.
 * A sequence that the top drops (a lost frame, the quota drop) gives no
   ``seq_done``, so its exchange keeps its index until an ABTS, LOGO, PLOGI
   or link loss (design review, R3). No run covers 64 such exchanges.
@@ -217,20 +238,23 @@ Known limitations
   index and a new exchange has taken the index removes the new exchange's
   tag, so a later frame of the new exchange's first sequence is refused.
   Found by reasoning; no run reaches it.
-* The quota drop's 13-bit opening stamp wraps (design review, R6), and a
-  link reset received while frames past the credit wait gives the fabric
-  credit without slots (design review, E2). Neither is fixed, and no run
-  covers them.
-* Mutant survivors: none in the port's draw (110 of release 1.3's draw is
-  gone with the abort walk's change), and the top's draw leaves 14, 17, 29
-  and 91 as before.
+* A link reset received while frames past the credit wait gives the fabric
+  credit without slots (design review, E2). Not fixed, and no run covers
+  it.
+* Mutant survivors: none in the port's draw; the top's draw leaves 14, 17
+  and 29 of the whole draw and 91 of the control draw as before, and 94,
+  100 and 105 in the ranks of ports 2, 1 and 3. The case ``oldest_ports``,
+  added after the first release run, fails on each of the three in copies
+  of the RTL built without assertions; no sign-off run has read it yet.
 * The port unit bench ``tests/unit/port_hold_tb.sv`` fails (answers 9 to 11
-  expect RX_ID 0000 where the port answers with the index), on release 1.3's
-  RTL as on this one. No make target or CI step runs it.
+  expect RX_ID 0000 where the port answers with the index), as on release
+  1.4's RTL. No make target or CI step runs it.
 * The four-state reset check watches the pins from 8 CLK_SYS cycles after
   the release, since the dividers' phase is unknown from an all-X start
   until the release realigns them.
-* ``signoff run --release`` was not run on release 1.4.
+* CLK_LINK_TAP's insertion read 596.0 ps in run release-1.5-first, 1.0 ps
+  over the limit of 595 ps, at a register of port 6. The smaller pad of the
+  port's trees (commit 39fb661) has not been laid out and signed off.
+* ``signoff run --release`` was not run on release 1.5.
 * The SRAMs have typical timing views only, derated by 10%, and 2 mW each,
   so the figures that rest on them are estimates.
-

@@ -86,4 +86,14 @@ release-1.3-final           2026-12-23 d8f1684     top, GDS, sign-off, own  sign
 release-1.4                 2026-12-24 5c114b6     port, GDS, sign-off      sign-off +33.5                  0            10.2   --       0    54,314  8,770
 release-1.4                 2026-12-24 5c114b6     top, GDS, sign-off, own  sign-off +46.1                  0            12.5   --       0    108,106 14,029
                                                    checks, hand-off
+release-1.5-first           2026-12-24 87825d8     top, routed, floorplan   --                              --           --     --       --   --      --
+                                                   stopped (FLW-0947, at
+                                                   fcf98d1)
+release-1.5-first           2026-12-24 87825d8     top, routed, shift hold  361.8, -16.3, 117.5, 193.4      -41.0        13.1   --       0    137,463 17,634
+                                                   round buffers on PCS
+                                                   ready (at be62dcc)
+release-1.5-first           2026-12-24 681c9c9     port, GDS, sign-off      sign-off +51.8                  0            8.1    --       0    54,731  8,771
+release-1.5-first           2026-12-24 87825d8     top, GDS, sign-off, own  sign-off +64.9                  0            5.0    --       0    137,450 16,909
+                                                   checks (insertion 596.0
+                                                   over 595), hand-off
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
