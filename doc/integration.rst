@@ -232,8 +232,9 @@ file                            contents                                     mad
 =============================== ============================================ ==========================================
 
 The figures below come from ``make handoff`` on the layouts of run
-release-1.4 (commit 5c114b6), and have not yet been taken again for
-release 1.5's layouts.
+release-1.4 (commit 5c114b6). Run release-1.5 passed every hand-off check
+(``runs/excerpts/release-1.5-handoff.txt``), but its figures have not been
+copied into these notes.
 
 Release 1.5 keeps the top's outline and supply and the order of its
 functional pins, so the floorplan and the chip's routing to the block stay

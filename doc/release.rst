@@ -4,10 +4,9 @@ Pinerolo-FCSA 1.5
 Release 1.5 is release 1.4's logic with the five repairs below, laid out
 anew at both levels: ``fcsa_port`` (146.6 x 99.6 um, placed eight times) and
 ``fcsa_top`` (630.4 x 420.1 um with its own logic and 26 SRAMs), in the
-outlines frozen at release 1.0. The first release run (records in
-``runs/``) laid out both levels from a clean checkout with an empty build
-folder and signed each off (run release-1.5-first). The own checks passed
-but for the clock insertion, and the fix for it is not yet laid out.
+outlines frozen at release 1.0. The release run (run release-1.5, records in
+``runs/``) laid out both levels from a clean checkout of commit 39fb661 with
+an empty build folder and signed them off on it.
 
 Changes since 1.4
 -----------------
@@ -38,7 +37,8 @@ Changes since 1.4
   for the registers of the ranks; ``scan_in`` and ``scan_out`` are 128 bits
   wide.
 * The port's floorplan target is 60% in its frozen outline, where the
-  repairs bring it to 59.8%.
+  repairs bring it to 59.8%, and its CLK_LINK and CLK_SYS trees are padded
+  with BUFx2, which keeps CLK_LINK's insertion within 595 ps.
 
 Each repair has a bench case that fails on release 1.4's RTL at 16 and 20
 banks (``make reason``, also in CI): ``order`` cases ``logo_refused`` and
@@ -181,30 +181,31 @@ Changes in 1.1 since 1.0
 Sign-off
 --------
 
-Run release-1.5-first gave SIGNOFF PASS at both levels, in both modes:
+Run release-1.5 gave SIGNOFF PASS at both levels, in both modes:
 
 =================================== ============================ ============================
 figure                              port                         top
 =================================== ============================ ============================
 verdict                             SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
-setup func SS / TT / FF             +51.8 / +157.5 / +210.5 ps   +64.9 / +214.8 / +287.6 ps
-hold func SS / TT / FF              +41.8 / +22.9 / +10.0 ps     +31.3 / +20.0 / +12.7 ps
-setup shift SS                      3.35 ns                      +356.5 ps
-hold shift FF                       +8.1 ps                      +5.0 ps
-static IR drop                      0.18%                        1.66%
-power (TT, workload)                11.65 mW                     220.5 mW, ports included
+setup func SS / TT / FF             +39.0 / +153.0 / +209.9 ps   +84.1 / +225.6 / +296.4 ps
+hold func SS / TT / FF              +34.0 / +22.5 / +10.4 ps     +32.3 / +21.4 / +13.0 ps
+setup shift SS                      3.36 ns                      +311.6 ps
+hold shift FF                       +9.7 ps                      +7.7 ps
+static IR drop                      0.20%                        1.66%
+power (TT, workload)                11.66 mW                     220.7 mW, ports included
 DRC, LVS                            clean                        clean
-mutants, whole draw / control       30/30, 20/20                 27/30, 16/20
+mutants, whole draw / control       30/30, 20/20                 27/30, 17/20
 coverage, lines / branches          99.5% / 99.1%                99.5% / 98.8%
 cells after synthesis               51,402                       82,467
-placed cells                        54,731                       137,450
+placed cells                        54,720                       137,730
 =================================== ============================ ============================
 
-On the same build (``runs/release-1.5-first.rst``) every own check passed
-but the skew check: flat timing +39.9 / +11.2 ps, the largest crossing
-83.0 ps, forwarded clocks 3.9 ps, IR split 1.84% of 2.5%, and CLK_LINK_TAP's
-insertion 596.0 ps against the limit of 595 ps. ``make handoff`` ran on it
-and every hand-off check passed. ``signoff run --release`` was not run.
+Every own check passed on the same build (``runs/release-1.5.rst``): flat
+timing +67.6 / +11.5 ps, the largest crossing 85.1 ps, insertion 587.4 ps,
+forwarded clocks 7.1 ps, IR split 1.855% of 2.5%. ``make handoff`` ran on it
+and every hand-off check passed. ``signoff run --release`` was not run. A
+first run (run release-1.5-first) read an insertion of 596.0 ps, which the
+smaller pad of the port's clock trees (commit 39fb661) mended.
 
 Known limitations
 -----------------
@@ -242,19 +243,16 @@ Known limitations
   credit without slots (design review, E2). Not fixed, and no run covers
   it.
 * Mutant survivors: none in the port's draw; the top's draw leaves 14, 17
-  and 29 of the whole draw and 91 of the control draw as before, and 94,
-  100 and 105 in the ranks of ports 2, 1 and 3. The case ``oldest_ports``,
-  added after the first release run, fails on each of the three in copies
-  of the RTL built without assertions; no sign-off run has read it yet.
+  and 29 of the whole draw and 91 of the control draw as before, and 100
+  and 105, faults of the ranks of ports 1 and 3. The case ``oldest_ports``
+  fails on both in hand-made copies of the RTL built without assertions,
+  but not in the sign-off's draw. Not traced.
 * The port unit bench ``tests/unit/port_hold_tb.sv`` fails (answers 9 to 11
   expect RX_ID 0000 where the port answers with the index), as on release
   1.4's RTL. No make target or CI step runs it.
 * The four-state reset check watches the pins from 8 CLK_SYS cycles after
   the release, since the dividers' phase is unknown from an all-X start
   until the release realigns them.
-* CLK_LINK_TAP's insertion read 596.0 ps in run release-1.5-first, 1.0 ps
-  over the limit of 595 ps, at a register of port 6. The smaller pad of the
-  port's trees (commit 39fb661) has not been laid out and signed off.
 * ``signoff run --release`` was not run on release 1.5.
 * The SRAMs have typical timing views only, derated by 10%, and 2 mW each,
   so the figures that rest on them are estimates.

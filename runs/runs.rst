@@ -96,4 +96,7 @@ release-1.5-first           2026-12-24 681c9c9     port, GDS, sign-off      sign
 release-1.5-first           2026-12-24 87825d8     top, GDS, sign-off, own  sign-off +64.9                  0            5.0    --       0    137,450 16,909
                                                    checks (insertion 596.0
                                                    over 595), hand-off
+release-1.5                 2026-12-24 39fb661     port, GDS, sign-off      sign-off +39.0                  0            9.7    --       0    54,720  8,782
+release-1.5                 2026-12-24 39fb661     top, GDS, sign-off, own  sign-off +84.1                  0            7.7    --       0    137,730 16,919
+                                                   checks, hand-off
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
