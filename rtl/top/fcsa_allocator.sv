@@ -118,6 +118,35 @@ module fcsa_allocator
     end
   end
 
+  // GROUP BALANCE
+  // A pair of grants leaves the gap between the groups' free rows as it is,
+  // and releases can widen it without bound. Once one group has more than
+  // PAIR_GAP rows more than the other, the second port waits a cycle and then
+  // takes that group too, unless the group would have its four writers. The
+  // gap is a cycle old, and one cycle moves it by three rows at most.
+  localparam int PAIR_GAP = 4;
+
+  logic [1:0] ahead;                              // more than PAIR_GAP rows more than the other group
+  logic [1:0] spare_writers;                      // room for two more writers
+  logic       hold_pair;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ahead <= '0;
+    end else begin
+      ahead[0] <= free_rows[0] > free_rows[1] + 9'(PAIR_GAP);
+      ahead[1] <= free_rows[1] > free_rows[0] + 9'(PAIR_GAP);
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 2; g++) begin
+      spare_writers[g] = (writers[g] - finishing[g]) < 3'(MAX_WRITERS - 1);
+    end
+  end
+
+  assign hold_pair = (ahead[0] && spare_writers[0]) || (ahead[1] && spare_writers[1]);
+
   // ROUND ROBIN
   // The first grant takes the chosen group and the next eligible port the other.
   assign eligible = rxq_req & ~rxq_grant & port_ok & (port_cut | {PORTS{|group_open}});
@@ -177,8 +206,9 @@ module fcsa_allocator
   end
 
   // The second port is granted only if it can take the other group, so that
-  // no port is passed over in the round.
-  assign second_any = second_one_hot != '0 && (port_cut[second_port] || group_open[!group_pick]);
+  // no port is passed over in the round. A port that waits is the first of the
+  // next cycle, unless a port between the two asks meanwhile.
+  assign second_any = second_one_hot != '0 && (port_cut[second_port] || (group_open[!group_pick] && !hold_pair));
 
   assign grant_any = {second_any, first_any};
   assign grant_port = {second_port, first_port};
