@@ -47,7 +47,7 @@ proc near { a b } {
 # TARGETS
 # Utilization in percent at the start, with the tolerance that snapping to
 # rows and sites leaves.
-set targets(port,utilization) 60.0
+set targets(port,utilization) 58.0
 set targets(top,utilization) 54.0
 set targets(tolerance) 1.5
 set targets(port,max_layer) M5

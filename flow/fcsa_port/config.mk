@@ -6,13 +6,14 @@ export SDC_FILE = $(FCSA_PORT_SDC)
 
 # FLOORPLAN
 # The core was sized from the netlist (scan flops counted) to 58% starting
-# utilization, in the port's planned 104 x 70 um proportion, and is frozen
-# at that size since the RTL freeze (die 146.61 x 99.63 um). The repairs
-# since then are placed inside it, so the target is now 60%.
-export FCSA_UTILIZATION = 60
+# utilization, in the port's planned 104 x 70 um proportion, and the die is
+# frozen at 146.61 x 99.63 um since the RTL freeze. The core keeps two rows
+# and ten sites to the die edge, half the first margin, which holds the
+# repaired port's 8,425 um2 of cells at 58.7%.
+export FCSA_UTILIZATION = 58
 export FCSA_ASPECT = 104 70
-export FCSA_CORE_SIZE = 144.450 97.470
-export FCSA_CORE_MARGIN = 1.08
+export FCSA_CORE_SIZE = 145.530 98.550
+export FCSA_CORE_MARGIN = 0.54
 export PRE_FLOORPLAN_TCL = $(FCSA_ROOT)/flow/scripts/port_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FCSA_SCAN_SWAP)
 export PDN_TCL = $(FCSA_ROOT)/flow/scripts/port_pdn.tcl

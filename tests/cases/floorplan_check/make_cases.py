@@ -208,7 +208,7 @@ def top_layout(channel=12000, port5="FS", cell_in_keepout=False, emu_west=False,
 def main():
     core = (SITES * SITE / DBU) * (ROWS * ROW / DBU)
     flop = FLOP_WIDTH * ROW / DBU / DBU
-    at_target = round(0.60 * core / flop)
+    at_target = round(0.58 * core / flop)
     cases = {
         "good_floorplan.def": layout(at_target),
         "good_placed.def": layout(at_target),

@@ -19,7 +19,7 @@ ROW ROW_10 asap7sc7p5t 1080 3780 N DO 108 BY 1 STEP 54 0 ;
 ROW ROW_11 asap7sc7p5t 1080 4050 FS DO 108 BY 1 STEP 54 0 ;
 ROW ROW_12 asap7sc7p5t 1080 4320 N DO 108 BY 1 STEP 54 0 ;
 ROW ROW_13 asap7sc7p5t 1080 4590 FS DO 108 BY 1 STEP 54 0 ;
-COMPONENTS 36 ;
+COMPONENTS 35 ;
 - flop_0 DFFHQNx1_ASAP7_75t_R + PLACED ( 1080 1080 ) N ;
 - flop_1 DFFHQNx1_ASAP7_75t_R + PLACED ( 2430 1080 ) N ;
 - flop_2 DFFHQNx1_ASAP7_75t_R + PLACED ( 3780 1080 ) N ;
@@ -55,7 +55,6 @@ COMPONENTS 36 ;
 - flop_32 SDFHx1_ASAP7_75t_R + PLACED ( 1080 3240 ) N ;
 - flop_33 SDFHx1_ASAP7_75t_R + PLACED ( 2430 3240 ) N ;
 - flop_34 SDFHx1_ASAP7_75t_R + PLACED ( 3780 3240 ) N ;
-- flop_35 SDFHx1_ASAP7_75t_R + PLACED ( 5130 3240 ) N ;
 END COMPONENTS
 PINS 9 ;
 - pcs_rx_valid + NET pcs_rx_valid + DIRECTION INPUT + USE SIGNAL
