@@ -709,9 +709,8 @@ release 1.5's.
        overflowed.
      - serious
      - The first grant of a cycle takes the group with more free rows, so
-       one port alone spreads its granules over both groups. The groups can
-       still differ by up to a freed sequence when two ports keep
-       requesting together.
+       one port alone spreads its granules over both groups. Pairs of
+       grants are balanced since release 1.6 (H1).
      - ``quota`` case ``group_full``.
    * - G4
      - A sequence left open while 8,190 others opened and closed (4,094 at
@@ -728,3 +727,44 @@ release 1.5's.
      - A frame whose SOF the framer has issued counts in ``TX_UNDERRUNS``
        only; the flush counts only frames that the framer has not started.
      - ``linkreset`` case ``cut_at_sof`` (96 trials).
+
+Faults found in release 1.5
+---------------------------
+
+Simulation of release 1.5's top level against the interface specification
+and the requirements found a fault that loses frames sent within credit,
+and a requirement target that had been moved instead of met. Release 1.6
+mends both. The bench case is held by ``make reason`` to fail on release
+1.5's RTL (commit 39fb661) at 16 and 20 banks, and passes on release 1.6's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - H1
+     - Ports 0 and 1 receive the same stream at the line rate, frame for
+       frame, port 1 one open sequence and port 0 one-frame sequences that
+       are released. Every pair of grants put port 1 in the group that
+       port 0's releases did not refill, until that group had 6 free rows
+       and the other 256. Seven ports then brought four frames each with the
+       emulator held, the bursts had one group's four writers, and 21 of the
+       28 frames were dropped as bad (14 of 28 at 20 banks).
+     - serious
+     - A pair is held back while one group has more than 4 free rows more
+       than the other and room for two more writers, and the second port
+       takes that group a cycle later (Frame pool).
+     - ``quota`` case ``pair_drift``.
+   * - H2
+     - The port's starting utilization was 59.8% of its frozen core, and
+       the floorplan check and the flow had been moved to a 60% target in
+       place of the requirement's 58%.
+     - moderate
+     - The check and the flow hold the port to 58% +/- 1.5 again. The die
+       stays frozen and the core keeps 0.54 um to its edge instead of
+       1.08 um, which gives 58.7% at the start.
+     - ``make check-floorplan-port``, in CI and in the release run.

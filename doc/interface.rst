@@ -678,12 +678,20 @@ the bank count. Each burst from a port fills one granule.
   groups can take a writer, and one port alone spreads its granules over
   the two. Freed granules return to their own group, so a release or a drop
   can leave one group with more free rows than the other, by as many as it
-  freed more from that group. Later single grants narrow the gap, and a
-  pair of grants leaves it as it is.
+  freed more from that group.
 * Two ports requesting in one cycle are granted together, one in each group,
-  when both groups can take a writer. Otherwise one is granted and the other
-  in a later cycle. Which goes first is free; no request waits more than 8
-  grants.
+  when both groups can take a writer. The pair is held back when, in the
+  cycle before, one group had more than 4 free rows more than the other,
+  and that group will still have room for a writer after the first grant
+  (it keeps at most two writers into the next cycle). The next port then
+  waits for a later cycle, in which it takes the group with more free rows
+  as well. Otherwise one is granted and the other in a later cycle. Which
+  goes first is free; no request waits more than 8 grants.
+* Grants thus narrow a gap of more than 4 rows whenever the group with more
+  free rows has room, and a pair leaves the gap as it is only while that
+  group has its writers. Two ports that keep requesting together therefore
+  cannot drive the groups apart. A release can still open a gap of up to a
+  sequence's granules at once, which later grants close.
 * A granule is free again once the re-sequencer has read it, or when its
   frame or sequence is dropped.
 

@@ -245,6 +245,19 @@ of a cycle therefore takes the group with more free rows, so one port alone
 spreads its granules over both groups, and a group runs out of rows only when
 the pool is nearly full.
 
+Two ports that request together are granted one in each group. That leaves
+the gap between the groups' free rows as it is, while each release frees rows
+in their own group, so two ports that keep requesting together, one of them
+released and the other not, would drive the groups apart until one is empty.
+A pair is therefore held back while one group has more than 4 free rows more
+than the other and room for two more writers, and the second port takes that
+group a cycle later. The gap is read a cycle late, and a cycle moves it by
+three rows at most (one take, two frees), so the group with more rows is still
+the one that the first grant takes. Over a wider gap a pair goes ahead only
+while the group with more rows has its writers. Holding every pair back over
+the gap would instead leave a nearly full pool's last rows in the other group
+unused, while all bursts wait for one group's four writers.
+
 The allocator grants at most one burst a cycle. With minimum frames (SOF, 6
 header words, CRC, EOF and 6 fill words, 15 words) at the line rate, one port
 starts a frame every 15 / 0.775 = 19.4 CLK_LINK cycles, or 9.7 CLK_FAB cycles.
@@ -483,9 +496,13 @@ measured after first synthesis      7,026 um2 of cells (with scan flops), so
 The outline is derived again from the first synthesized cell area. A change
 of the width moves the port columns and the top outline with it. The outline
 was frozen with the RTL, and the repairs since then are placed inside it.
-Release 1.5's repairs bring the port to 8,421 um2 of cells with scan twins,
-59.8% of the frozen core at the start, beyond the 58% +/- 1.5 that sized it,
-so the floorplan check now holds the port to 60% +/- 1.5.
+Release 1.5's repairs bring the port to 8,425 um2 of cells with scan twins,
+which is 59.8% of the first core (144.45 x 97.47 um) and beyond the 58% +/- 1.5
+that sized it. The die stays frozen at 146.61 x 99.63 um, and the core now
+keeps 0.54 um (two rows, ten sites) to the die edge instead of 1.08 um. That
+gives a core of 145.53 x 98.55 um = 14,342 um2 and 58.7% at the start. The
+top keeps its placement 1 um off the port's edge, so the cells of the two
+levels stay 1.54 um apart.
 
 The port's 74 PCS pins are on its north edge. Everything else, 354 pins, is
 on its south edge, with the three clock pins at the middle of that edge.
