@@ -1958,6 +1958,10 @@ module fcsa_tb;
       next_scenario("group_full");
       quota_group_full();
     end
+    if (selected("pair_drift")) begin
+      next_scenario("pair_drift");
+      quota_pair_drift();
+    end
     if (selected("oldest_wrap")) begin
       next_scenario("oldest_wrap");
       quota_oldest_wrap(100, 0);
@@ -2182,6 +2186,94 @@ module fcsa_tb;
     end
     sink.hold_ready = 0;
     wait_released(40000, "sequences held while port 0's granules filled the pool");
+  endtask
+
+  // QUOTA: PAIRED GRANTS WHILE ONE PORT'S GRANULES STAY
+  // Ports 0 and 1 receive the same stream of 256-byte frames at the line rate, in the same
+  // cycles, so their bursts ask together and are granted in pairs. The emulator takes port 0's
+  // one-frame sequences at once, while port 1's frames stay staged in one open sequence, as many
+  // as leave a group rows for more than one frame. A pair leaves the gap between the groups'
+  // free rows as it is, so if every pair splits the same way, all of port 1's granules land in
+  // one group. Then the emulator is held and ports 0 and 2 to 7 each receive four one-frame
+  // sequences at the line rate, all started in the same cycle, which needs the writers of both
+  // groups. Every frame is sent within credit and quota and must be staged. Port 1's sequence
+  // is closed at the end.
+  localparam int PAIR_DRIFT_ROWS = 256;
+
+  task automatic quota_pair_drift();
+    int granule_bytes;
+    int frame_granules;
+    int frames;
+    int quotas[PORTS];
+    int sizes[$];
+    fc_frame drift[$];
+    string what;
+
+    group_full_granule(granule_bytes);
+    next_scenario("pair_drift");
+
+    // quotas: port 0 eight frames, port 1 its sequence and seven frames, the rest shared
+    frame_granules = (24 + 256 + granule_bytes - 1) / granule_bytes;
+    frames = (PAIR_DRIFT_ROWS - frame_granules - 1) / frame_granules;
+    quotas[0] = 8 * frame_granules;
+    quotas[1] = (frames + 7) * frame_granules;
+    for (int n = 2; n < PORTS; n++)
+      quotas[n] = (POOL_GRANULES - quotas[0] - quotas[1]) / (PORTS - 2);
+    $display("run quota: pair_drift: %0d-byte granules, %0d frames of %0d granules on ports 0 and 1, quotas %0d, %0d and %0d",
+             granule_bytes, frames, frame_granules, quotas[0], quotas[1], quotas[2]);
+
+    // The line phase is set alike on every peer, so that frames started together stay in step.
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].line_words = 31;
+      peers[n].line_cycles = 40;
+      peers[n].line_tokens = 0;
+      peers[n].empty_percent = 0;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    sink.ready_percent = 100;
+    set_quotas(quotas);
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, n < 2 ? 6 : 4, 256);
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 8));
+    for (int n = 0; n < PORTS; n++)
+      wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "FLOGI accepts");
+
+    // ports 0 and 1 in step
+    sizes.delete();
+    repeat (frames)
+      sizes.push_back(256);
+    sizes.push_back(0);
+    traffic.build_sequence(drift, 1, 0, sizes, fabric_id(1), traffic.take_ox(1), 16'hFFFF, 8'h70, 16'h0, 1, 1);
+    watch_losses();
+    peers[0].hold_frames = 1;
+    peers[1].hold_frames = 1;
+    for (int k = 0; k < frames; k++) begin
+      traffic.send_exchange(0, 0, '{256});
+      peers[1].send(drift[k]);
+    end
+    peers[0].hold_frames = 0;
+    peers[1].hold_frames = 0;
+    expect_staged(8'h03, $sformatf("%0d frames on ports 0 and 1 in step", frames));
+
+    // seven ports at once with the emulator held
+    what = $sformatf("four frames on seven ports at once with %0d granules of port 1 staged", frames * frame_granules);
+    sink.hold_ready = 1;
+    watch_losses();
+    for (int n = 0; n < PORTS; n++)
+      if (n != 1) begin
+        peers[n].hold_frames = 1;
+        repeat (4)
+          traffic.send_exchange(n, 0, '{256});
+      end
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+    expect_staged(8'hFD, what);
+
+    peers[1].send(drift[frames]);
+    wait_released(10000, $sformatf("port 1's sequence of %0d frames", frames + 1));
   endtask
 
   // QUOTA: THE OLDEST SEQUENCE AFTER MANY OPENINGS
