@@ -1962,6 +1962,10 @@ module fcsa_tb;
       next_scenario("pair_drift");
       quota_pair_drift();
     end
+    if (selected("pairs_full")) begin
+      next_scenario("pairs_full");
+      quota_pairs_full();
+    end
     if (selected("oldest_wrap")) begin
       next_scenario("oldest_wrap");
       quota_oldest_wrap(100, 0);
@@ -2274,6 +2278,83 @@ module fcsa_tb;
 
     peers[1].send(drift[frames]);
     wait_released(10000, $sformatf("port 1's sequence of %0d frames", frames + 1));
+  endtask
+
+  // QUOTA: EIGHT PORTS WITH THE POOL NEARLY FULL
+  // Every port receives eight one-frame sequences of its receive size at the line rate, all
+  // started in the same cycle, and the emulator takes beats in 90% of its cycles, far fewer than
+  // eight links bring. The quota of 64 holds two slots, as many as BB_CREDIT, so the pool fills
+  // and every fabric is held back by credit until a release frees a slot. Freed granules return
+  // to their own group, which moves the groups' free rows apart. With eight ports at the line
+  // rate the writers of both groups stay busy, so a burst that waits a cycle for the groups to
+  // even out leaves less room in the RX FIFOs of the ports behind it. Every frame is sent within
+  // credit and quota and must be staged.
+  localparam int PAIRS_FULL_SLOTS = 2;
+  localparam int PAIRS_FULL_FRAMES = 8;
+
+  task automatic quota_pairs_full();
+    int granule_bytes;
+    int rdfs;
+    int quotas[PORTS];
+    bit [PORTS-1:0] credit_waited;
+    real start;
+
+    group_full_granule(granule_bytes);
+    next_scenario("pairs_full");
+
+    // the largest frame of which two fit in the quota
+    for (int n = 0; n < PORTS; n++)
+      quotas[n] = POOL_GRANULES / PORTS;
+    rdfs = quotas[0] / PAIRS_FULL_SLOTS * granule_bytes - 24;
+    if (rdfs > 2112)
+      rdfs = 2112;
+    $display("run quota: pairs_full: %0d-byte granules, RDFS %0d, quota %0d", granule_bytes, rdfs, quotas[0]);
+
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].line_words = 31;
+      peers[n].line_cycles = 40;
+      peers[n].line_tokens = 0;
+      peers[n].empty_percent = 0;
+      peers[n].rrdy_inside_percent = 0;
+    end
+    sink.ready_percent = 90;
+    set_quotas(quotas);
+    for (int n = 0; n < PORTS; n++)
+      configure_port(n, PAIRS_FULL_SLOTS, rdfs);
+    links_up('1);
+    for (int n = 0; n < PORTS; n++)
+      peers[n].send(traffic.els_request(n, ELS_FLOGI, 0, 8));
+    for (int n = 0; n < PORTS; n++)
+      wait_accepts(n, 1, 5000);
+    wait_transmitted(5000, "FLOGI accepts");
+
+    // all ports start in the same cycle
+    watch_losses();
+    for (int n = 0; n < PORTS; n++) begin
+      peers[n].hold_frames = 1;
+      repeat (PAIRS_FULL_FRAMES)
+        traffic.send_exchange(n, 0, '{rdfs});
+    end
+    for (int n = 0; n < PORTS; n++)
+      peers[n].hold_frames = 0;
+
+    grant_wait_clear();
+    request_watch = 1;
+    credit_waited = '0;
+    start = $realtime;
+    for (int n = 0; n < PORTS; n++)
+      while ((peers[n].queue.size() > 0 || peers[n].current != null) && $realtime - start < 60000) begin
+        for (int m = 0; m < PORTS; m++)
+          if (peers[m].outstanding >= peers[m].credit_limit)
+            credit_waited[m] = 1;
+        link_cycles(4);
+      end
+    request_watch = 0;
+    line_rate_report();
+    expect_staged('1, $sformatf("%0d frames of %0d bytes on every port with the pool nearly full", PAIRS_FULL_FRAMES, rdfs));
+    for (int n = 0; n < PORTS; n++)
+      if (!credit_waited[n])
+        fail($sformatf("port %0d never held its fabric back by credit: the pool did not fill", n));
   endtask
 
   // QUOTA: THE OLDEST SEQUENCE AFTER MANY OPENINGS
