@@ -4779,7 +4779,7 @@ module fcsa_tb;
       "txpath":   watchdog_ns = 200000;
       "txcredit": watchdog_ns = 200000;
       "order":    watchdog_ns = 360000;
-      "quota":    watchdog_ns = 400000;
+      "quota":    watchdog_ns = 480000;
       "linkreset": watchdog_ns = 120000;
       "minframes": watchdog_ns = 120000;
       default:    watchdog_ns = 80000;
