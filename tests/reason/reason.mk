@@ -55,6 +55,13 @@ REASON_14_CASES_20 = \
   quota:oldest_wrap:sequence+on+port+0+index+2 \
   linkreset:cut_at_sof:emulator+frames+taken+as
 
+# Cases added after release 1.5, on release 1.5's RTL
+REASON_15_PATCH = tests/reason/release-1.5.patch
+REASON_15_CASES_16 = \
+  quota:pair_drift:250+granules+of+port+1+staged:+7+ports+dropped+21+frames+as+bad
+REASON_15_CASES_20 = \
+  quota:pair_drift:248+granules+of+port+1+staged:+7+ports+dropped+14+frames+as+bad
+
 # $(call reason_bench,FOLDER)
 # The releases before have no free-row counts, which a probe of the pool's
 # groups reads, so their benches are built without it.
@@ -70,8 +77,8 @@ python3 tests/reason/reason.py --label "reason on release $(1), $(3) banks" --bi
   --logs $(REASON)/$(1)-$(3)/logs --jobs $(REASON_JOBS) $(foreach case,$(4),'$(case)')
 endef
 
-.PHONY: reason reason-1.2 reason-1.3 reason-1.4
-reason: reason-1.2 reason-1.3 reason-1.4
+.PHONY: reason reason-1.2 reason-1.3 reason-1.4 reason-1.5
+reason: reason-1.2 reason-1.3 reason-1.4 reason-1.5
 
 reason-1.2:
 	$(call reason_set,1.2,$(REASON_12_PATCH),16,$(REASON_12_CASES_16))
@@ -85,3 +92,7 @@ reason-1.3:
 reason-1.4:
 	$(call reason_set,1.4,$(REASON_14_PATCH),16,$(REASON_14_CASES_16))
 	$(call reason_set,1.4,$(REASON_14_PATCH),20,$(REASON_14_CASES_20))
+
+reason-1.5:
+	$(call reason_set,1.5,$(REASON_15_PATCH),16,$(REASON_15_CASES_16))
+	$(call reason_set,1.5,$(REASON_15_PATCH),20,$(REASON_15_CASES_20))
