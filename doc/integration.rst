@@ -54,17 +54,17 @@ that all three clocks reach the registers of both levels at one latency
 ================================= =============== ===============
 latency from ``clk_link``, ps     SS              FF
 ================================= =============== ===============
-at the ports' clock pins          366.8 to 375.6  249.2 to 257.8
-deepest CLK_LINK register (late)  592.5           391.5
-deepest CLK_FAB or CLK_SYS        598.7           400.7
+at the ports' clock pins          359.2 to 370.5  244.2 to 252.6
+deepest CLK_LINK register (late)  591.0           392.5
+deepest CLK_FAB or CLK_SYS        596.7           395.8
 register (late)
 ================================= =============== ===============
 
 The limits are 595 ps for CLK_LINK and 714 ps for the divided clocks. The
-figures come from the flat timing of run release-1.4 (the skew check of
+figures come from the flat timing of run release-1.6 (the skew check of
 the timing checks). From a port's clock pins its Liberty view adds the
 latency given under Timing views, and transfers in one clock between the
-levels differ by at most 45.5 ps of mean arrival.
+levels differ by at most 49.4 ps of mean arrival.
 
 ``scan_clk`` (100 MHz at most) also enters at the keep-out's east face
 (y 211.1), so the chip routes it into the PLL area. It is asynchronous to
@@ -77,8 +77,8 @@ clocks. A CLK_SYS made outside the block from ``clk_link`` will not work,
 because its divider starts at any of four phases against the one inside.
 Both pins sit at the middle of the east edge on M4 (``emu_clk`` at y 209.1,
 ``ahb_hclk`` at y 211.1), beside the CLK_SYS tree. Both outputs leave the
-tree through a buffer each and reach their pins within 10.9 ps of CLK_SYS's
-mean arrival at the top's registers (limit 30 ps, run release-1.4), so the
+tree through a buffer each and reach their pins within 12.3 ps of CLK_SYS's
+mean arrival at the top's registers (limit 30 ps, run release-1.6), so the
 outside logic may count its budgets from the forwarded clock at the pin.
 
 The budgets of the outside logic at the block's pins, counted from the
@@ -190,7 +190,7 @@ each pad as five supply points (``make bump-sites``).
 
 The static IR limit of 2.5% per rail is taken inside the block and shared
 between the levels: 0.5% in a port and 2.0% at top. The release run reads
-0.28% in the port and 1.66% at the top, 1.94% of the 2.5%, with
+0.27% in the port and 1.66% at the top, 1.93% of the 2.5%, with
 each SRAM at 2 mW. The drop in the chip's grid above the bumps is not part of
 it.
 
@@ -232,17 +232,13 @@ file                            contents                                     mad
 =============================== ============================================ ==========================================
 
 The figures below come from ``make handoff`` on the layouts of run
-release-1.4 (commit 5c114b6). Run release-1.5 passed every hand-off check
-(``runs/excerpts/release-1.5-handoff.txt``), but its figures have not been
-copied into these notes.
+release-1.6 (laid out at commit 3b24f67, handed off at commit 0557a49).
 
-Release 1.5 keeps the top's outline and supply and the order of its
-functional pins, so the floorplan and the chip's routing to the block stay
-as they were. The top has four more scan chains of its own, so
-``scan_in`` and ``scan_out`` are 128 bits wide, with the top's chains 112
-to 127 on the east edge. Both levels were laid out anew, so every view
-changes with them, and the port gains an output to the top
-(``rxd_notice``), which only the top connects.
+Release 1.6 keeps the top's outline and supply and the order of its pins,
+so the floorplan and the chip's routing to the block stay as they were. The
+top has 128 scan chains, with its own chains 112 to 127 on the east edge.
+Both levels were laid out anew, so every view changes with them. The port's
+die is unchanged, and its core now keeps 0.54 um to the die edge.
 
 Layout
 ~~~~~~
@@ -251,7 +247,7 @@ The top's GDS contains the eight ports' layout. The check compares the port
 cell in it with the port's own GDS: every shape of the cell itself, the set of
 library cells below it and its outline must match, and it must be placed eight
 times. The library cells that the port shares with the top hold most shapes
-twice in the top's GDS (224 of 225), because the merge takes them both from
+twice in the top's GDS (239 of 240), because the merge takes them both from
 the kit and from the port's GDS. The geometry is the same. The SRAMs are left
 as empty cells, because the kit's memories come with LEF and Liberty views
 only. Those views are not copied. They are typical only, and the constraints
@@ -285,9 +281,9 @@ pin (the sign-off limit of clock pin slew on ASAP7), are:
 ========== ================ ================ ================
 clock pin  SS (ps)          TT (ps)          FF (ps)
 ========== ================ ================ ================
-clk_link   171.3 to 183.7   129.7 to 140.4   105.0 to 114.4
-clk_fab    168.5 to 185.9   127.6 to 144.2   104.3 to 120.2
-clk_sys    175.5 to 190.8   132.5 to 144.9   107.4 to 118.4
+clk_link   175.3 to 188.4   134.8 to 145.1   111.1 to 119.8
+clk_fab    167.7 to 188.2   128.4 to 145.1   106.0 to 120.9
+clk_sys    173.9 to 190.6   131.4 to 144.7   106.9 to 118.5
 ========== ================ ================ ================
 
 ``LEVEL.latency.txt`` gives the same arcs at 0 and 60 ps for both levels.
@@ -322,10 +318,10 @@ session, for comparison only, because the two may name different registers.
 file                    unconstrained endpoints     worst setup (ps)   worst hold (ps)
                         (hand-off, sign-off)        hand-off, sign-off hand-off, sign-off
 ======================= =========================== ================== ==================
-``fcsa_port.func.sdc``  0, 0                        33.2, 33.2         34.3, 34.1
-``fcsa_port.shift.sdc`` 0, 0                        3144.3, 3142.7     31.5, 30.0
-``fcsa_top.func.sdc``   3, 3                        24.7, 24.7         31.3, 31.3
-``fcsa_top.shift.sdc``  49, 49                      210.5, 210.5       31.3, 31.3
+``fcsa_port.func.sdc``  0, 0                        49.9, 49.9         39.3, 39.2
+``fcsa_port.shift.sdc`` 0, 0                        3213.7, 3213.5     35.6, 35.6
+``fcsa_top.func.sdc``   3, 3                        52.2, 62.0         34.7, 34.7
+``fcsa_top.shift.sdc``  49, 49                      394.5, 394.5       34.7, 34.7
 ======================= =========================== ================== ==================
 
 The check's report counts the lines of the timer's list, which opens with a

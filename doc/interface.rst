@@ -690,8 +690,10 @@ the bank count. Each burst from a port fills one granule.
 * Grants thus narrow a gap of more than 4 rows whenever the group with more
   free rows has room, and a pair leaves the gap as it is only while that
   group has its writers. Two ports that keep requesting together therefore
-  cannot drive the groups apart. A release can still open a gap of up to a
-  sequence's granules at once, which later grants close.
+  cannot drive the groups apart while the group with more free rows has
+  room. A release can still open a gap of up to a sequence's granules at
+  once, and while both groups have their writers, as with eight ports at
+  the line rate, grants follow the writers and not the gap.
 * A granule is free again once the re-sequencer has read it, or when its
   frame or sequence is dropped.
 

@@ -1,52 +1,36 @@
-Pinerolo-FCSA 1.5
+Pinerolo-FCSA 1.6
 =================
 
-Release 1.5 is release 1.4's logic with the five repairs below, laid out
-anew at both levels: ``fcsa_port`` (146.6 x 99.6 um, placed eight times) and
-``fcsa_top`` (630.4 x 420.1 um with its own logic and 26 SRAMs), in the
-outlines frozen at release 1.0. The release run (run release-1.5, records in
-``runs/``) laid out both levels from a clean checkout of commit 39fb661 with
-an empty build folder and signed them off on it.
+Release 1.6 is release 1.5's logic with one repair, and the port's core
+widened inside its frozen die, laid out anew at both levels: ``fcsa_port``
+(146.6 x 99.6 um, placed eight times) and ``fcsa_top`` (630.4 x 420.1 um with
+its own logic and 26 SRAMs), in the outlines frozen at release 1.0. The
+release run (run release-1.6, records in ``runs/``) laid out both levels from
+a clean checkout of commit 3b24f67 with an empty build folder, and signed
+them off on the same build at commit 0557a49, which adds only bench cases
+to it.
 
-Changes since 1.4
+Changes since 1.5
 -----------------
 
-* An abort never waits for the emulator. It frees its index and drops the
-  index's open sequence and parked frames at once. Its notice goes with it
-  on the new port output ``rxd_notice`` while the port has one of its 4
-  notice places, and is owed otherwise: the port sends it later on a
-  descriptor of its own, or a new exchange on the index carries it and the
-  re-sequencer sends it just ahead of the index's next released sequence. A
-  notice comes after every sequence that completed before its event and
-  ahead of every later sequence of its index (Exchange index, Ending
-  exchanges, Staging and order, Release to the emulator).
-* The re-sequencer's intake takes a complete sequence in every CLK_FAB cycle
-  while it gathers them behind a full release queue, so eight ports at the
-  line rate with one-frame sequences are staged whole.
-* The first pool grant of a cycle takes the group with more free rows, so one
-  port alone spreads its granules over both groups and the other ports keep
-  both groups' writers (Frame pool).
-* The quota drop keeps the order of opening as a rank for every exchange
-  index, so it takes the oldest incomplete sequence however many sequences
-  opened since (Slots and quota).
-* A frame whose SOF the framer has issued counts only in ``TX_UNDERRUNS``
-  when the loss of ACTIVE cuts it off, also while its first beat is still in
-  the TX FIFO; ``TX_FLUSHED`` counts only frames that the framer has not
-  started (Port details).
-* The top has sixteen scan chains of its own (112 to 127), up from twelve,
-  for the registers of the ranks; ``scan_in`` and ``scan_out`` are 128 bits
-  wide.
-* The port's floorplan target is 60% in its frozen outline, where the
-  repairs bring it to 59.8%, and its CLK_LINK and CLK_SYS trees are padded
-  with BUFx2, which keeps CLK_LINK's insertion within 595 ps.
+* Two ports that request the pool in the same cycle are no longer granted
+  together while one group has more than 4 free rows more than the other
+  and room for two more writers. The second port then takes that group a
+  cycle later. Before, the second port of a pair took the other group
+  whatever its free rows, so two ports that kept requesting together, one
+  released and the other not, drove the groups apart until one was empty,
+  and bursts then had one group's four writers (Frame pool).
+* The port's core keeps 0.54 um to its frozen die instead of 1.08 um, so its
+  8,425 um2 of cells start at 58.7% of a 145.53 x 98.55 um core, within the
+  58% +/- 1.5 that the floorplan check holds it to. Release 1.5 had moved the
+  check and the flow to a 60% target.
 
-Each repair has a bench case that fails on release 1.4's RTL at 16 and 20
-banks (``make reason``, also in CI): ``order`` cases ``logo_refused`` and
-``logo_parked``, ``minframes`` cases ``line_rate_single`` and
-``line_rate_open``, ``quota`` cases ``group_full`` and ``oldest_wrap`` and
-``linkreset`` case ``cut_at_sof``. ``notice_flood_all`` (eight ports, 64
-exchanges each ended while the emulator is held) now passes and runs in the
-``order`` run. The design review lists the faults as G1 to G5.
+The repair has a bench case that fails on release 1.5's RTL at 16 and 20
+banks (``make reason``, also in CI): ``quota`` case ``pair_drift``. The
+``quota`` case ``pairs_full`` (eight ports at the line rate with the pool
+nearly full) fails on a weaker form of the repair that holds every pair
+back over the gap, whatever the writers. The design review lists the two
+items as H1 and H2.
 
 Contents
 --------
@@ -70,6 +54,48 @@ Contents
   already contain its changes.
 * The interface specification, the plan, the design review, the integration
   notes and the records of the runs.
+
+Changes in 1.5 since 1.4
+------------------------
+
+* An abort never waits for the emulator. It frees its index and drops the
+  index's open sequence and parked frames at once. Its notice goes with it
+  on the new port output ``rxd_notice`` while the port has one of its 4
+  notice places, and is owed otherwise: the port sends it later on a
+  descriptor of its own, or a new exchange on the index carries it and the
+  re-sequencer sends it just ahead of the index's next released sequence. A
+  notice comes after every sequence that completed before its event and
+  ahead of every later sequence of its index (Exchange index, Ending
+  exchanges, Staging and order, Release to the emulator).
+* The re-sequencer's intake takes a complete sequence in every CLK_FAB cycle
+  while it gathers them behind a full release queue, so eight ports at the
+  line rate with one-frame sequences are staged whole.
+* The first pool grant of a cycle takes the group with more free rows, so one
+  port alone spreads its granules over both groups and the other ports keep
+  both groups' writers (Frame pool). Pairs of grants are balanced since
+  release 1.6.
+* The quota drop keeps the order of opening as a rank for every exchange
+  index, so it takes the oldest incomplete sequence however many sequences
+  opened since (Slots and quota).
+* A frame whose SOF the framer has issued counts only in ``TX_UNDERRUNS``
+  when the loss of ACTIVE cuts it off, also while its first beat is still in
+  the TX FIFO; ``TX_FLUSHED`` counts only frames that the framer has not
+  started (Port details).
+* The top has sixteen scan chains of its own (112 to 127), up from twelve,
+  for the registers of the ranks; ``scan_in`` and ``scan_out`` are 128 bits
+  wide.
+* The port's CLK_LINK and CLK_SYS trees are padded with BUFx2, which keeps
+  CLK_LINK's insertion within 595 ps. Release 1.5 also held the port's
+  floorplan to a 60% target, where its repairs brought it to 59.8%; release
+  1.6 holds it to 58% again.
+
+Each repair has a bench case that fails on release 1.4's RTL at 16 and 20
+banks (``make reason``, also in CI): ``order`` cases ``logo_refused`` and
+``logo_parked``, ``minframes`` cases ``line_rate_single`` and
+``line_rate_open``, ``quota`` cases ``group_full`` and ``oldest_wrap`` and
+``linkreset`` case ``cut_at_sof``. ``notice_flood_all`` (eight ports, 64
+exchanges each ended while the emulator is held) now passes and runs in the
+``order`` run. The design review lists the faults as G1 to G5.
 
 Changes in 1.4 since 1.3
 ------------------------
@@ -181,42 +207,47 @@ Changes in 1.1 since 1.0
 Sign-off
 --------
 
-Run release-1.5 gave SIGNOFF PASS at both levels, in both modes:
+Run release-1.6 gave SIGNOFF PASS at both levels, in both modes:
 
 =================================== ============================ ============================
 figure                              port                         top
 =================================== ============================ ============================
 verdict                             SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
-setup func SS / TT / FF             +39.0 / +153.0 / +209.9 ps   +84.1 / +225.6 / +296.4 ps
-hold func SS / TT / FF              +34.0 / +22.5 / +10.4 ps     +32.3 / +21.4 / +13.0 ps
-setup shift SS                      3.36 ns                      +311.6 ps
-hold shift FF                       +9.7 ps                      +7.7 ps
-static IR drop                      0.20%                        1.66%
+setup func SS / TT / FF             +51.6 / +164.3 / +217.4 ps   +79.4 / +222.2 / +295.8 ps
+hold func SS / TT / FF              +39.2 / +21.5 / +10.4 ps     +34.5 / +22.6 / +12.8 ps
+setup shift SS                      3.25 ns                      +399.2 ps
+hold shift FF                       +7.3 ps                      +7.8 ps
+static IR drop                      0.27%                        1.66%
 power (TT, workload)                11.66 mW                     220.7 mW, ports included
 DRC, LVS                            clean                        clean
 mutants, whole draw / control       30/30, 20/20                 27/30, 17/20
 coverage, lines / branches          99.5% / 99.1%                99.5% / 98.8%
-cells after synthesis               51,402                       82,467
-placed cells                        54,720                       137,730
+cells after synthesis               51,402                       82,376
+placed cells                        54,804                       136,744
 =================================== ============================ ============================
 
-Every own check passed on the same build (``runs/release-1.5.rst``): flat
-timing +67.6 / +11.5 ps, the largest crossing 85.1 ps, insertion 587.4 ps,
-forwarded clocks 7.1 ps, IR split 1.855% of 2.5%. ``make handoff`` ran on it
-and every hand-off check passed. ``signoff run --release`` was not run. A
-first run (run release-1.5-first) read an insertion of 596.0 ps, which the
-smaller pad of the port's clock trees (commit 39fb661) mended.
+Every own check passed on the same build (``runs/release-1.6.rst``): flat
+timing +50.0 / +11.6 ps, the largest crossing 88.1 ps, CLK_LINK_TAP
+insertion 591.0 ps, forwarded clocks 12.3 ps, IR split 1.929% of 2.5%, floorplans 58.7%
+(port) and 54.8% (top) at the start. ``make handoff`` ran on it and every hand-off check passed. ``signoff run
+--release`` was not run.
 
 Known limitations
 -----------------
 
-* The pool's groups can still differ in free rows by up to a sequence's
-  granules: when two ports keep requesting together, each keeps taking one
-  group, and a release or drop of such a port's sequence frees rows in that
-  group alone. Single grants then narrow the gap. Near a full pool one group
-  can therefore run out of rows while the other has some, and the bursts
-  then have that group's four writers. The bench saw gaps of up to 33 rows
-  (``workload``) and no full group; no case shows a loss from it.
+* The held-back pairs leave the RX FIFOs less room when all eight ports
+  write at the line rate with the pool nearly full. In the ``quota`` case
+  ``pairs_full`` at 16 banks port 7's RX FIFO peaks at 14 of its 16
+  doublewords (12 on release 1.5's RTL), its longest wait for a grant is 6
+  cycles (3), and the groups' free rows differ by up to 101 rows (32). No
+  frame is lost there at 16 or 20 banks. Why the gap grows is not traced.
+* ``pairs_full`` fails on the weaker mend that holds every pair back over
+  a gap of 8 rows only at 16 banks. At 20 banks both forms pass it.
+* With the emulator taking beats in 50% to 75% of its cycles, a trial form
+  of ``pairs_full`` (not in the bench) filled one group while the other had
+  24 to 32 free rows, on release 1.5's RTL and on this one, so the bench's
+  probe of the pool groups (at most 8 rows) failed. A run of it without the
+  probe lost no frame at 50%.
 * At 20 banks the whole ``order`` run stops in ``index_sweep`` ("port 0
   peer could not send its frames"), and ``index_sweep`` fails alone there
   too, on release 1.4's RTL as on this one. The ``quota`` run's main part
@@ -253,6 +284,6 @@ Known limitations
 * The four-state reset check watches the pins from 8 CLK_SYS cycles after
   the release, since the dividers' phase is unknown from an all-X start
   until the release realigns them.
-* ``signoff run --release`` was not run on release 1.5.
+* ``signoff run --release`` was not run on release 1.6.
 * The SRAMs have typical timing views only, derated by 10%, and 2 mW each,
   so the figures that rest on them are estimates.

@@ -99,4 +99,7 @@ release-1.5-first           2026-12-24 87825d8     top, GDS, sign-off, own  sign
 release-1.5                 2026-12-24 39fb661     port, GDS, sign-off      sign-off +39.0                  0            9.7    --       0    54,720  8,782
 release-1.5                 2026-12-24 39fb661     top, GDS, sign-off, own  sign-off +84.1                  0            7.7    --       0    137,730 16,919
                                                    checks, hand-off
+release-1.6                 2026-12-25 3b24f67     port, GDS, sign-off      sign-off +51.6                  0            7.3    --       0    54,804  8,796
+release-1.6                 2026-12-25 3b24f67     top, GDS, sign-off, own  sign-off +79.4                  0            7.8    --       0    136,744 16,913
+                                                   checks, hand-off
 =========================== ========== =========== ======================== =============================== ============ ====== ======== ==== ======= ======
